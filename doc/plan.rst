@@ -1,0 +1,330 @@
+Chamois-SIC specification
+=========================
+
+Chamois-SIC cancels the transmit leakage in the eight receive chains of an
+8T8R full-duplex radio. For every receive chain it subtracts a 24-tap complex
+FIR replica of the eight transmit streams, three taps and one coarse delay per
+transmitter, and adapts the taps by QR-decomposition RLS computed with CORDIC
+units. The block is one hardened partition, ``chamois_chain``, placed eight
+times under the top level ``chamois``, in ASAP7 at 983.04 MHz (period
+1.0172 ns, 32 cycles per sample).
+
+This document is the specification. Ports, registers and the outcome of
+colliding requests are in the interface specification (doc/interface.rst).
+The reference model in model/ implements every rule below bit for bit.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Function
+--------
+
+Notation
+~~~~~~~~
+
+* Sample ``n`` of a chain is the n-th pair of receive and transmit samples
+  accepted since the first frame started (see Frames).
+* Transmitter ``p`` is 0 to 7, tap ``k`` is 0 to 2 and the tap index is
+  ``t = 3p + k``.
+* The coarse delay of transmitter ``p`` is ``D_p`` samples, 2 to 60.
+* The regressor of sample ``n`` is ``h_t(n) = tx_p(n - D_p - k)``.
+
+Replica and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every sample, each chain computes
+
+* ``acc = sum over t of w_t * h_t(n)``, complex, exact in 40 bits,
+* ``replica = (acc + 2^19) >>> 20``, which is the sum in sample units,
+* ``cancel = saturate12(rx(n) - replica)`` for I and Q separately.
+
+``w_t`` are the active weights. ``>>>`` is an arithmetic shift (rounding
+towards minus infinity) and ``saturate12`` clamps to -2048 to 2047.
+
+Word lengths
+~~~~~~~~~~~~
+
+All values are two's complement.
+
+=====================  ======  ========  ==========================
+Quantity               Bits    Format    Stored as
+=====================  ======  ========  ==========================
+Sample I, Q            12      Q1.11     ``{I[11:0], Q[11:0]}``
+Weight I, Q            23      Q3.20     ``{I[22:0], Q[22:0]}``
+Factor entry I, Q      32      Q8.24     ``{I[31:0], Q[31:0]}``
+CORDIC internal        40      Q13.27    registers only
+MAC accumulator        40      Q5.31     registers only
+=====================  ======  ========  ==========================
+
+Conversions between formats:
+
+* sample to internal: shift left by 16;
+* entry to internal: shift left by 3;
+* internal to entry: ``to_entry(v) = saturate32((v + 4) >>> 3)``;
+
+Internal arithmetic wraps modulo 2^40. Only the conversions saturate.
+
+CORDIC operations
+~~~~~~~~~~~~~~~~~
+
+The CORDIC units run ``n = 18`` micro-rotations. Micro-rotation ``i`` with
+direction ``s`` (+1 or -1) maps ``(x, y)`` to
+``(x - s*(y >>> i), y + s*(x >>> i))``.
+
+*Phase vectoring* of a complex value ``(x, y)``:
+
+1. If ``x < 0``, it is first turned by 90 degrees: ``(y, -x)`` when
+   ``y >= 0`` (quadrant code +1), else ``(-y, x)`` (quadrant code -1).
+   Otherwise the quadrant code is 0.
+2. Micro-rotations 0 to 17 with ``s_i = +1`` when ``y < 0``, else -1.
+3. The magnitude is ``scale(x)``.
+
+*Real vectoring* of ``(a, b)`` with ``a >= 0`` runs step 2 only, and gives
+``scale(x)`` and 18 directions.
+
+*Rotation* applies a recorded quadrant code and directions to another pair,
+then ``scale`` to both results.
+
+``scale`` removes the CORDIC gain (1/K = 0.6072529350):
+
+``scale(v) = (v>>>1) + (v>>>3) - (v>>>6) - (v>>>9) - (v>>>12) + (v>>>14) +
+(v>>>16) - (v>>>20) - (v>>>23) - (v>>>25) + (v>>>27) + (v>>>29)``
+
+*Linear division* of ``Y`` by ``X > 0`` gives 24 digits ``q_e`` for weights
+``2^-e``, ``e = -5`` to 18, so the quotient lies within plus or minus 64: ``q_e = +1`` when ``Y >= 0`` else -1, then
+``Y = Y - q_e * shift(X, e)``, where ``shift(X, e)`` is ``X >>> e`` for
+``e >= 0`` and ``X << -e`` otherwise. When the dividend is exactly zero the
+digits are all zero and the quotient is 0. A quotient beyond the range
+saturates at about 64, which limits the flush to diagonals above 1/64 (a
+transmit power of about -54 dBFS at m = 6).
+
+*Linear multiply-subtract* of ``x - q * r`` with complex ``q`` given as two
+digit strings ``qr``, ``qi`` and complex ``r``:
+
+* real part ``x.re - sum(qr_e * shift(r.re, e)) + sum(qi_e * shift(r.im, e))``,
+* imaginary part ``x.im - sum(qr_e * shift(r.im, e)) - sum(qi_e * shift(r.re, e))``.
+
+Factor storage
+~~~~~~~~~~~~~~
+
+The factor is the upper-triangular ``R`` (24 x 24, real diagonal) and the
+right-hand column ``z`` (24 entries), stored as column 24 of ``R``. Entry
+``(i, j)``, ``j >= i``, has the linear index
+``L = 25*i - i*(i-1)/2 + (j - i)``, 0 to 323, and lies in bank ``L mod 3`` at
+word ``L div 3``. Words 108 to 127 of each bank are spare.
+
+Forgetting factor
+~~~~~~~~~~~~~~~~~
+
+The forgetting factor is ``lambda = 1 - 2^-m``, ``m`` from 3 to 8 (register
+value clamped). Each update pass scales an entry ``v`` by about
+``sqrt(lambda)`` as ``beta(v) = v - (v >>> (m+1))``, in internal format,
+before it is rotated.
+
+Update pass
+~~~~~~~~~~~
+
+An update pass rotates one regressor into the factor. Its inputs are
+``x_t = h_t(n)`` and ``x_24 = d = rx(n)``, each in entry format (a sample
+shifted left by 13). The pass works on internal values and keeps the row in
+entry format between rows. For ``i = 0`` to 23:
+
+1. *Boundary.* ``a = beta(R_ii)``. If ``x_i`` is exactly zero, the row is an
+   identity row. Otherwise phase vectoring of ``x_i`` gives its magnitude
+   ``g`` and the phase directions, and real vectoring of ``(a, g)`` gives
+   ``r`` and the row directions. ``R_ii`` becomes ``to_entry(r)``, or
+   ``to_entry(a)`` in an identity row.
+2. *Rotation*, for ``j = i+1`` to 24 in that order. ``b = beta(R_ij)``.
+   In an identity row ``R_ij`` becomes ``to_entry(b)`` and ``x_j`` is
+   unchanged. Otherwise ``u`` is ``x_j`` rotated by the phase directions,
+   ``(b.re, u.re)`` and ``(b.im, u.im)`` are each rotated by the row
+   directions, the first results form the new ``R_ij`` and the second the
+   new ``x_j``, both through ``to_entry``.
+
+The diagonal stays real. The imaginary half of a diagonal word is written as
+zero.
+
+Flush pass
+~~~~~~~~~~
+
+A flush computes ``w = R^-1 z`` from the frozen factor by 24 linear-mode
+passes, with no forgetting and no write to the factor. Pass ``k`` starts with
+``x_k = 2^24`` (1.0 in entry format), every other ``x_j = 0`` and ``d = 0``,
+and for ``i = k`` to 23:
+
+1. *Boundary.* If the entry ``R_ii`` is below the threshold
+   ``T_m = 2^(m+10)`` (the value ``2^(m-14)``), ``q = 0``. Otherwise
+   ``q.re`` and ``q.im`` are the linear divisions of ``x_i.re`` and
+   ``x_i.im`` by ``R_ii``, both in internal format.
+2. *Elimination*, ``j = i+1`` to 24: ``x_j`` becomes ``to_entry`` of the
+   linear multiply-subtract ``x_j - q * R_ij`` (``z_i`` for ``j = 24``) in
+   internal format. Where ``q`` is zero, ``x_j`` is unchanged.
+
+The weight is ``w_k = saturate23((8 - d) >>> 4)`` for I and Q, computed in 34
+bits: ``-d`` rounded from entry to weight format. The threshold holds an idle
+transmitter's weight at zero: its ``R_kk`` decays to the rounding floor of
+about ``2^m`` entry steps while a stuck ``z_k`` can stay near ``2^m`` steps
+too, which would give a weight near 1. With the threshold at ``2^(m+10)``
+entry steps such a weight is zero, and a weight that is kept has at most
+``2^-10`` of error from a stuck ``z_k``.
+
+Clear pass
+~~~~~~~~~~
+
+A clear pass writes ``R = delta * I`` (delta from the DELTA register),
+``z = 0``, both weight memories to zero and all 64 history words to zero. A
+factor clear writes only ``R``, ``z`` and the two weight memories. A full
+clear follows every core reset and every BIST run, and takes 128 cycles or
+less. The status bit ``clear_busy`` is high while it runs.
+
+
+Frames and throughput
+---------------------
+
+Frames
+~~~~~~
+
+A frame is 512 samples, 16,384 cycles at one sample every 32 cycles. The top's
+adaptation scheduler starts frames on all chains together. The first frame
+starts with the first sample accepted after every chain has ended its full
+clear. Within a frame, samples are numbered 0 to 511.
+
+========================  =========================================
+Frame sample              Action on every adapting chain
+========================  =========================================
+``8 + 19u``, u = 0..15    update pass ``u`` on that sample's regressor
+after update 15           flush into the shadow weights
+508                       swap: sample 508's replica uses new weights
+========================  =========================================
+
+* An update pass captures the 24 regressor values that the replica of that
+  sample used, and that sample's receive value as ``d``.
+* The swap exchanges active and shadow weights if the flush has ended;
+  otherwise the old weights stay and the chain's sticky overrun flag is set.
+* A chain with adaptation disabled (CONTROL) runs no pass and no swap.
+* A delay written to DELAY0 or DELAY1 takes effect at sample 0 of the next
+  frame. If it changed any delay, the chain runs a factor clear at that
+  sample and the frame's updates follow it.
+
+Passes in flight
+~~~~~~~~~~~~~~~~
+
+The rotation unit accepts one element every ``ROTATION_CYCLES`` cycles (2).
+An update pass is 24 boundary operations and 300 rotations; a flush is 300
+boundary operations and 2,600 eliminations. Row ``i+1``'s boundary needs
+``x_{i+1}`` from row ``i``'s first rotation, a loop of about 45 cycles, so one
+pass alone would leave the rotation unit idle. Passes therefore overlap by
+rows.
+
+* The sequencer holds up to three passes in flight, each with its own row
+  store (25 complex values) and its own direction registers.
+* A pass issues in order: row by row, and within a row by column.
+* A rotation of ``(i, j)`` for pass ``p+1`` issues only after pass ``p``'s
+  write of ``R_ij`` has landed in its bank (the interlock). The factor macros
+  give old data on a read of the word being written in the same cycle, and
+  the interlock never relies on it.
+* Flush passes read the factor only, and may overlap each other freely. They
+  start after update 15 has written the rows that they read.
+
+Budget at ROTATION_CYCLES = 2: 16 x 600 + 5,200 = 14,800 of 16,384 cycles.
+The last update starts at frame sample 293 (cycle 9,376), which leaves 6,880
+cycles for its 600 and the flush's 5,200 before the swap at cycle 16,256.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The workload run of the testbench prints these lines.
+
+==========================  ===============================================
+Figure                      Definition
+==========================  ===============================================
+``sample_interval_cycles``  longest time between two cancelled samples
+``update_interval_cycles``  frame length over updates completed in it,
+                            slowest chain, over at least two frames
+``flush_interval_cycles``   longest time between two swaps on any chain
+``latency_cycles``          longest time from a receive sample at the pins
+                            to its cancelled sample at the pins
+==========================  ===============================================
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+===============  ===========  ================================  ============
+Clock            Port         Period                            Modes
+===============  ===========  ================================  ============
+``clk``          clk          1.0172 ns (983.04 MHz)            func, capture
+``reg_clk``      reg_clk      8.138 ns (122.88 MHz), async      func, capture
+``shift_clk0-3`` shift_clk    5.0 ns, rising at 0, 1.25, 2.5,   shift
+                              3.75 ns
+===============  ===========  ================================  ============
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously at the pins and released through a
+two-stage synchroniser in their own domain. Inside, they are synchronous
+resets, because the ASAP7 scan flops have no asynchronous reset. The
+partitions receive a registered core reset. The synchronised reset is ORed
+into every clock-gate enable.
+
+* ``rst_n`` must be low for at least 16 ``clk`` cycles. It clears the core
+  domain, the partitions and the core side of the register port, then starts
+  a full clear in every chain. While the core is in reset the register port
+  holds a request unacknowledged and completes it after the reset ends.
+* ``reg_rst_n`` must be low for at least 4 ``reg_clk`` cycles and
+  3 ``clk`` cycles. It clears the register port's ``reg_clk`` side only. A
+  request that was in flight is either performed whole or not at all, and
+  ``reg_ack`` is low after the reset.
+
+Modes
+~~~~~
+
+* ``func``: scan mode and ``scan_enable`` at 0.
+* ``capture``: scan mode 1, ``scan_enable`` 0. The capture clock controller
+  passes exactly two ``clk`` pulses, and the register-port controller two
+  ``reg_clk`` pulses, after the fall of ``scan_enable`` has been
+  synchronised and counted (8 cycles of each clock).
+* ``shift``: scan mode 1, ``scan_enable`` 1. Each partition's clock is its
+  shift clock. Partitions ``k`` and ``k+4`` share ``shift_clk[k]``, the
+  top's west group shifts on ``shift_clk[1]`` and its east group, with the
+  ``reg_clk`` flops, on ``shift_clk[3]``.
+
+Scan mode is bit 0 of the TEST register. It is clocked by the free-running
+``clk`` and reset only by ``rst_n`` through a synchroniser of its own. While it
+is set, writes to TEST are ignored, so a scan pattern can never clear it. The
+scan-mode bit, its reset synchroniser and the two capture controllers are
+kept off the scan chains.
+
+The partition clock mux changes only while both of its inputs are low:
+``scan_enable`` changes in a tester cycle without shift pulses, and the capture
+controller's output is low from the end of its burst until the next fall of
+``scan_enable``. The tester leaves two empty shift cycles around every change of
+``scan_enable``; the first holds the change.
+
+
+Memory BIST
+-----------
+
+Each partition tests its six macros with March C-
+(``w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0``), following the
+March algorithms and fault models of *A New Application of Embedded Memory
+Built-In Self-Test*, section 2. The test runs twice, with a solid background
+(all zeros) and with a checkerboard background (alternating bits, 0101...),
+and each macro records pass or fail and its first failing address. BIST is
+started for all partitions by the BIST_START bit of CONTROL. Normal traffic is
+suspended in a chain while its BIST runs: the cancelled output equals the
+receive input and no adaptation runs. A full clear follows the test, and the
+first frame starts after it.
+
+
+Floorplan and power
+-------------------
+
+The floorplan, power grid and the derivation of their sizes are in the
+floorplan section of the flow (flow/README.rst).
