@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Bit-exact integer model of the Chamois-SIC arithmetic.
-
-Values are plain Python ints in two's complement. A factor entry is an int of
-32 bits (Q8.24), an internal value an int of 40 bits (Q13.27), a sample an int
-of 12 bits (Q1.11) and a weight an int of 23 bits (Q3.20). A complex value is
-a tuple (re, im).
-
-The factor is a list of 24 rows of 25 complex entries. Entry R[i][j] is used
-for j >= i only, column 24 holds z and the diagonal is held as (R_ii, 0).
-"""
-
 import random
 import sys
 from pathlib import Path
