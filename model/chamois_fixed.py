@@ -291,7 +291,9 @@ def flush_pass(factor, k, m):
 
 
 def weight_from_d(d):
-    """Weight (23-bit I, Q) from a flush result d (entry I, Q)."""
+    """Weight from a flush result d, either one entry or an (I, Q) pair."""
+    if isinstance(d, int):
+        return saturate23((8 - d) >> 4)
     return saturate23((8 - d[0]) >> 4), saturate23((8 - d[1]) >> 4)
 
 
