@@ -57,7 +57,7 @@ Sample interface
 * ``cancel_valid`` is high for one cycle per sample, 5 cycles after the
   ``rx_valid`` of that sample, with all eight cancelled samples.
 * Samples that arrive while the core is in reset are dropped. Samples that
-  arrive during a clear pass or BIST are passed through, ``cancel_data``
+  arrive during a full clear or BIST are passed through, ``cancel_data``
   equal to ``rx_data``, and are not counted as frame samples.
 
 Register port

@@ -55,7 +55,7 @@ Sample I, Q            12      Q1.11     ``{I[11:0], Q[11:0]}``
 Weight I, Q            23      Q3.20     ``{I[22:0], Q[22:0]}``
 Factor entry I, Q      32      Q8.24     ``{I[31:0], Q[31:0]}``
 CORDIC internal        40      Q13.27    registers only
-MAC accumulator        40      Q5.31     registers only
+MAC accumulator        40      Q9.31     registers only
 =====================  ======  ========  ==========================
 
 Conversions between formats:
@@ -138,7 +138,8 @@ entry format between rows. For ``i = 0`` to 23:
    ``to_entry(a)`` in an identity row.
 2. *Rotation*, for ``j = i+1`` to 24 in that order. ``b = beta(R_ij)``.
    In an identity row ``R_ij`` becomes ``to_entry(b)`` and ``x_j`` is
-   unchanged. Otherwise ``u`` is ``x_j`` rotated by the phase directions,
+   unchanged. Otherwise ``u`` is ``x_j`` rotated by the phase directions
+   (kept in internal format, after ``scale``),
    ``(b.re, u.re)`` and ``(b.im, u.im)`` are each rotated by the row
    directions, the first results form the new ``R_ij`` and the second the
    new ``x_j``, both through ``to_entry``.
@@ -155,7 +156,8 @@ passes, with no forgetting and no write to the factor. Pass ``k`` starts with
 and for ``i = k`` to 23:
 
 1. *Boundary.* If the entry ``R_ii`` is below the threshold
-   ``T_m = 2^(m+10)`` (the value ``2^(m-14)``), ``q = 0``. Otherwise
+   ``T_m = 2^(m+10)`` (the value ``2^(m-14)``), ``q = 0`` (an identity row;
+   a row whose two dividends are zero is one too). Otherwise
    ``q.re`` and ``q.im`` are the linear divisions of ``x_i.re`` and
    ``x_i.im`` by ``R_ii``, both in internal format.
 2. *Elimination*, ``j = i+1`` to 24: ``x_j`` becomes ``to_entry`` of the
@@ -205,8 +207,10 @@ after update 15           flush into the shadow weights
   otherwise the old weights stay and the chain's sticky overrun flag is set.
 * A chain with adaptation disabled (CONTROL) runs no pass and no swap.
 * A delay written to DELAY0 or DELAY1 takes effect at sample 0 of the next
-  frame. If it changed any delay, the chain runs a factor clear at that
-  sample and the frame's updates follow it.
+  frame. If the clamped delays differ from those in use, the chain runs a
+  factor clear at that sample and the frame's updates follow it. The frame
+  count goes on during a factor clear, and the replica is zero from that
+  sample until the next swap.
 
 Passes in flight
 ~~~~~~~~~~~~~~~~
