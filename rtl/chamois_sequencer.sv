@@ -1,0 +1,700 @@
+// Adaptation sequencer: update, flush and clear passes on the factor banks.
+module chamois_sequencer import chamois_pkg::*; (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [3:0]                        forget,
+  input  logic [ENTRY_BITS-1:0]             delta,
+  input  logic                              factor_clear,
+  output logic                              factor_clear_busy,
+  input  logic                              update_start,
+  input  logic [TAPS*24-1:0]                regressor,
+  input  logic [23:0]                       desired,
+  input  logic                              flush_start,
+  input  logic                              swap,
+  input  logic                              frame_start,
+  output logic                              active_bank,
+  output logic                              overrun,
+  output logic [7:0]                        updates_last_frame,
+  output logic [15:0]                       swap_count,
+
+  output logic [FACTOR_BANKS-1:0]           fb_ren,
+  output logic [FACTOR_BANKS*7-1:0]         fb_raddr,
+  input  logic [FACTOR_BANKS*FACTOR_BITS-1:0] fb_rdata,
+  output logic [FACTOR_BANKS-1:0]           fb_wen,
+  output logic [FACTOR_BANKS*7-1:0]         fb_waddr,
+  output logic [FACTOR_BANKS*FACTOR_BITS-1:0] fb_wdata,
+
+  output logic                              wt_wen,
+  output logic [4:0]                        wt_addr,
+  output logic [WEIGHT_WORD_BITS-1:0]       wt_wdata
+);
+
+  localparam int SLOTS = PASS_SLOTS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // Boundary writes are delayed to the rotation latency, so that the two
+  // units never write in the same cycle (one issue per cycle).
+  localparam int LANDING_GAP = ROTATION_LATENCY - BOUNDARY_LATENCY;
+
+  // SLOT SIGNALS
+  logic [SLOTS-1:0]       slot_start;
+  logic                   start_flush;
+  logic [4:0]             start_row;
+  logic [3:0]             start_forget;
+  logic [SLOTS-1:0]       boundary_grant;
+  logic [SLOTS-1:0]       rotation_grant;
+  logic [SLOTS-1:0]       boundary_land;
+  logic [SLOTS-1:0]       boundary_written;
+  logic [SLOTS-1:0]       rotation_land;
+
+  logic [SLOTS-1:0]       slot_busy;
+  logic [SLOTS-1:0]       slot_flush;
+  logic [SLOTS-1:0]       slot_done;
+  logic [SLOTS-1:0]       slot_boundary_ready;
+  logic [SLOTS-1:0]       slot_rotation_ready;
+  logic [3:0]             slot_forget [SLOTS];
+  logic [4:0]             slot_boundary_row [SLOTS];
+  logic [1:0]             slot_boundary_bank [SLOTS];
+  logic [6:0]             slot_boundary_word [SLOTS];
+  logic [4:0]             slot_boundary_landed [SLOTS];
+  logic [4:0]             slot_rotation_row [SLOTS];
+  logic [4:0]             slot_rotation_column [SLOTS];
+  logic [1:0]             slot_rotation_bank [SLOTS];
+  logic [6:0]             slot_rotation_word [SLOTS];
+  logic [1:0]             slot_land_bank [SLOTS];
+  logic [6:0]             slot_land_word [SLOTS];
+  logic [FACTOR_BITS-1:0] slot_read_x [SLOTS];
+  rotation_t              slot_read_rotation [SLOTS];
+
+  // READ PIPELINE
+  logic                   s1_boundary;
+  logic                   s1_rotation;
+  logic [SLOT_BITS-1:0]   s1_slot;
+  logic [4:0]             s1_row;
+  logic [4:0]             s1_column;
+  logic [1:0]             s1_bank;
+  logic [6:0]             s1_word;
+  logic                   s1_linear;
+  logic [3:0]             s1_forget;
+
+  logic                   s2_boundary;
+  logic                   s2_rotation;
+  logic [SLOT_BITS-1:0]   s2_slot;
+  logic [4:0]             s2_row;
+  logic [4:0]             s2_column;
+  logic [4:0]             s2_read_column;
+  logic                   s2_parity;
+  logic [1:0]             s2_bank;
+  logic                   s2_linear;
+  logic [3:0]             s2_forget;
+
+  logic                   x_bypass;
+  logic                   rotation_bypass;
+  logic                   unit_boundary_valid;
+  logic                   unit_rotation_valid;
+  logic [TAG_BITS-1:0]    unit_tag;
+  logic [3:0]             unit_forget;
+  logic                   unit_linear;
+  logic [FACTOR_BITS-1:0] unit_r;
+  logic [FACTOR_BITS-1:0] unit_x;
+  rotation_t              unit_rotation;
+
+  // UNIT OUTPUTS
+  logic                   boundary_out_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TAG_BITS-1:0]    boundary_out_tag;   // column field unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENTRY_BITS-1:0]  boundary_out_diag;
+  rotation_t              boundary_out_rotation;
+  logic                   rotation_out_valid;
+  logic [TAG_BITS-1:0]    rotation_out_tag;
+  logic [FACTOR_BITS-1:0] rotation_out_r;
+  logic [FACTOR_BITS-1:0] rotation_out_x;
+
+  // PASS SLOTS
+  for (genvar s = 0; s < SLOTS; s++) begin : slot
+    chamois_pass_slot pass (
+      .clk                    (clk),
+      .rst_n                  (rst_n),
+      .start                  (slot_start[s]),
+      .start_flush            (start_flush),
+      .start_row              (start_row),
+      .start_forget           (start_forget),
+      .regressor              (regressor),
+      .desired                (desired),
+      .boundary_issue         (boundary_grant[s]),
+      .rotation_issue         (rotation_grant[s]),
+      .boundary_land          (boundary_land[s]),
+      .boundary_written       (boundary_written[s]),
+      .boundary_land_parity   (boundary_out_tag[5]),
+      .boundary_land_rotation (boundary_out_rotation),
+      .rotation_land          (rotation_land[s]),
+      .rotation_land_row      (rotation_out_tag[9:5]),
+      .rotation_land_column   (rotation_out_tag[4:0]),
+      .rotation_land_x        (rotation_out_x),
+      .read_column            (s2_read_column),
+      .read_parity            (s2_parity),
+      .read_x                 (slot_read_x[s]),
+      .read_rotation          (slot_read_rotation[s]),
+      .busy                   (slot_busy[s]),
+      .flush                  (slot_flush[s]),
+      .forget                 (slot_forget[s]),
+      .done                   (slot_done[s]),
+      .boundary_ready         (slot_boundary_ready[s]),
+      .boundary_row           (slot_boundary_row[s]),
+      .boundary_bank          (slot_boundary_bank[s]),
+      .boundary_word          (slot_boundary_word[s]),
+      .boundary_landed        (slot_boundary_landed[s]),
+      .rotation_ready         (slot_rotation_ready[s]),
+      .rotation_tag_row       (slot_rotation_row[s]),
+      .rotation_tag_column    (slot_rotation_column[s]),
+      .rotation_bank          (slot_rotation_bank[s]),
+      .rotation_word          (slot_rotation_word[s]),
+      .land_bank              (slot_land_bank[s]),
+      .land_word              (slot_land_word[s])
+    );
+  end
+
+  // PASS STARTS
+  logic                 clear_busy;
+  logic                 flush_active;
+  logic [4:0]           flush_next_row;
+  logic [3:0]           flush_forget;
+  logic                 flush_done;
+  logic [4:0]           weights_written;
+  logic [SLOTS-1:0]     free_slot;
+  logic                 update_accept;
+  logic                 flush_accept;
+  logic                 flush_begin;
+  logic                 update_done;
+  logic [SLOT_BITS-1:0] update_done_slot;
+  logic                 last_update_valid;
+  logic [SLOT_BITS-1:0] last_update_slot;
+  logic                 last_update_ending;
+  logic                 pred_valid [SLOTS];
+  logic [SLOT_BITS-1:0] pred_slot [SLOTS];
+  logic                 older [SLOTS][SLOTS];  // older[a][b]: a started before b
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!slot_busy[s]) begin
+        free_slot = '0;
+        free_slot[s] = 1'b1;
+      end
+    end
+  end
+
+  assign update_accept = update_start && free_slot != '0 && !flush_active && !clear_busy;
+  assign flush_accept = flush_active && flush_next_row != 5'd24 && free_slot != '0;
+  assign flush_begin = flush_start && !flush_active && !clear_busy;
+
+  assign slot_start = (update_accept || flush_accept) ? free_slot : '0;
+  assign start_flush = flush_accept;
+  assign start_row = flush_accept ? flush_next_row : 5'd0;
+  assign start_forget = flush_accept ? flush_forget : forget;
+
+  // Passes in flight keep the m they started with, so the flush takes its
+  // m once for all 24 passes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_active <= 1'b0;
+      flush_done <= 1'b0;
+    end else begin
+      if (flush_begin) begin
+        flush_active <= 1'b1;
+      end else if (wt_wen && weights_written == 5'(TAPS - 1)) begin
+        flush_active <= 1'b0;
+      end
+
+      if (flush_begin || (swap && flush_done)) begin
+        flush_done <= 1'b0;
+      end else if (wt_wen && weights_written == 5'(TAPS - 1)) begin
+        flush_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_begin) begin
+      flush_next_row <= 5'd0;
+      flush_forget <= forget;
+      weights_written <= 5'd0;
+    end else begin
+      if (flush_accept) begin
+        flush_next_row <= flush_next_row + 5'd1;
+      end
+      if (wt_wen) begin
+        weights_written <= weights_written + 5'd1;
+      end
+    end
+  end
+
+  // ORDER OF PASSES
+  // Every pass is ordered behind the youngest update pass in flight when it
+  // starts, and reads an entry only after that pass has written it.
+  always_comb begin
+    update_done = 1'b0;
+    update_done_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_done[s]) begin
+        update_done = 1'b1;
+        update_done_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  assign last_update_ending = update_done && update_done_slot == last_update_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_update_valid <= 1'b0;
+    end else if (update_accept) begin
+      last_update_valid <= 1'b1;
+    end else if (last_update_ending) begin
+      last_update_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_accept) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (free_slot[s]) begin
+          last_update_slot <= SLOT_BITS'(s);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        pred_valid[s] <= 1'b0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_start[s]) begin
+          pred_valid[s] <= last_update_valid && !last_update_ending;
+        end else if (update_done && pred_slot[s] == update_done_slot) begin
+          pred_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_start[s]) begin
+        pred_slot[s] <= last_update_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int a = 0; a < SLOTS; a++) begin
+        for (int b = 0; b < SLOTS; b++) begin
+          older[a][b] <= a < b;
+        end
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_start[s]) begin
+          for (int t = 0; t < SLOTS; t++) begin
+            if (t != s) begin
+              older[t][s] <= 1'b1;
+              older[s][t] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ISSUE FLAGS
+  logic [SLOTS-1:0] boundary_flag;
+  logic [SLOTS-1:0] rotation_flag;
+  logic [SLOTS-1:0] boundary_flag_next;
+  logic [SLOTS-1:0] rotation_flag_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic boundary_clear;
+      logic rotation_clear;
+      boundary_clear = !pred_valid[s]
+                    || slot_boundary_landed[pred_slot[s]] > slot_boundary_row[s];
+      rotation_clear = !pred_valid[s]
+                    || {slot_land_word[pred_slot[s]], slot_land_bank[pred_slot[s]]}
+                       > {slot_rotation_word[s], slot_rotation_bank[s]};
+      boundary_flag_next[s] = slot_boundary_ready[s] && boundary_clear;
+      rotation_flag_next[s] = slot_rotation_ready[s] && rotation_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_flag <= '0;
+      rotation_flag <= '0;
+    end else begin
+      boundary_flag <= boundary_flag_next;
+      rotation_flag <= rotation_flag_next;
+    end
+  end
+
+  // ISSUE
+  // A flag is one cycle old, so a slot that issued in the last cycle is
+  // masked until its flag shows the next operation.
+  logic [SLOTS-1:0] boundary_candidate;
+  logic [SLOTS-1:0] rotation_candidate;
+  logic [SLOTS-1:0] boundary_oldest;
+  logic [SLOTS-1:0] rotation_oldest;
+  logic [SLOTS-1:0] boundary_issued;
+  logic [SLOTS-1:0] rotation_issued;
+  logic [1:0]       rotation_wait;
+  logic             boundary_waited;
+  logic             take_boundary;
+  logic             take_rotation;
+  logic [SLOTS-1:0] grant;
+
+  assign boundary_candidate = boundary_flag & ~boundary_issued;
+  assign rotation_candidate = rotation_flag & ~rotation_issued;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      boundary_oldest[s] = boundary_candidate[s];
+      rotation_oldest[s] = rotation_candidate[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && older[t][s]) begin
+          boundary_oldest[s] = boundary_oldest[s] && !boundary_candidate[t];
+          rotation_oldest[s] = rotation_oldest[s] && !rotation_candidate[t];
+        end
+      end
+    end
+  end
+
+  // The rotation unit goes first, and a boundary that has already waited a
+  // cycle goes next. At two or more cycles per rotation a boundary never
+  // waits longer than one cycle.
+  assign take_rotation = rotation_wait == 2'd0 && rotation_candidate != '0
+                         && !(boundary_waited && boundary_candidate != '0);
+  assign take_boundary = boundary_candidate != '0 && !take_rotation;
+  assign boundary_grant = take_boundary ? boundary_oldest : '0;
+  assign rotation_grant = take_rotation ? rotation_oldest : '0;
+  assign grant = boundary_grant | rotation_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_issued <= '0;
+      rotation_issued <= '0;
+      rotation_wait <= 2'd0;
+      boundary_waited <= 1'b0;
+    end else begin
+      boundary_issued <= boundary_grant;
+      rotation_issued <= rotation_grant;
+      boundary_waited <= boundary_candidate != '0 && !take_boundary;
+      if (take_rotation) begin
+        rotation_wait <= 2'(ROTATION_CYCLES - 1);
+      end else if (rotation_wait != 2'd0) begin
+        rotation_wait <= rotation_wait - 2'd1;
+      end
+    end
+  end
+
+  // STAGE 1: BANK READ
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_boundary <= 1'b0;
+      s1_rotation <= 1'b0;
+    end else begin
+      s1_boundary <= take_boundary;
+      s1_rotation <= take_rotation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (grant[s]) begin
+        s1_slot <= SLOT_BITS'(s);
+        s1_linear <= slot_flush[s];
+        s1_forget <= slot_forget[s];
+        if (take_boundary) begin
+          s1_row <= slot_boundary_row[s];
+          s1_column <= slot_boundary_row[s];
+          s1_bank <= slot_boundary_bank[s];
+          s1_word <= slot_boundary_word[s];
+        end else begin
+          s1_row <= slot_rotation_row[s];
+          s1_column <= slot_rotation_column[s];
+          s1_bank <= slot_rotation_bank[s];
+          s1_word <= slot_rotation_word[s];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < FACTOR_BANKS; b++) begin
+      fb_ren[b] = (s1_boundary || s1_rotation) && s1_bank == 2'(b);
+      fb_raddr[b*7 +: 7] = s1_word;
+    end
+  end
+
+  // STAGE 2: OPERANDS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_boundary <= 1'b0;
+      s2_rotation <= 1'b0;
+    end else begin
+      s2_boundary <= s1_boundary;
+      s2_rotation <= s1_rotation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_slot <= s1_slot;
+    s2_row <= s1_row;
+    s2_column <= s1_column;
+    s2_bank <= s1_bank;
+    s2_linear <= s1_linear;
+    s2_forget <= s1_forget;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_boundary_valid <= 1'b0;
+      unit_rotation_valid <= 1'b0;
+    end else begin
+      unit_boundary_valid <= s2_boundary;
+      unit_rotation_valid <= s2_rotation;
+    end
+  end
+
+  // The last elimination of a flush pass is tagged with column 31.
+  assign s2_read_column = (s2_column == 5'd31) ? 5'd24 : s2_column;
+  assign s2_parity = s2_column == 5'd31 || s2_row[0];
+
+  // A row's first boundary and first rotation meet their operand as it
+  // leaves the other unit, one cycle before it is stored.
+  assign x_bypass = rotation_out_valid && rotation_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
+                    && rotation_out_tag[4:0] == s2_read_column;
+  assign rotation_bypass = boundary_out_valid
+                           && boundary_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
+                           && boundary_out_tag[5] == s2_parity;
+
+  always_ff @(posedge clk) begin
+    unit_tag <= {s2_slot, s2_row, s2_column};
+    unit_forget <= s2_forget;
+    unit_linear <= s2_linear;
+    unit_r <= fb_rdata[s2_bank*FACTOR_BITS +: FACTOR_BITS];
+    unit_x <= x_bypass ? rotation_out_x : slot_read_x[s2_slot];
+    unit_rotation <= rotation_bypass ? boundary_out_rotation : slot_read_rotation[s2_slot];
+  end
+
+  // CORDIC UNITS
+  chamois_boundary boundary (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (unit_boundary_valid),
+    .in_linear    (unit_linear),
+    .in_forget    (unit_forget),
+    .in_tag       (unit_tag),
+    .in_diag      (unit_r[FACTOR_BITS-1 -: ENTRY_BITS]),
+    .in_x         (unit_x),
+    .out_valid    (boundary_out_valid),
+    .out_tag      (boundary_out_tag),
+    .out_diag     (boundary_out_diag),
+    .out_rotation (boundary_out_rotation)
+  );
+
+  chamois_rotation rotation (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (unit_rotation_valid),
+    .in_forget   (unit_forget),
+    .in_tag      (unit_tag),
+    .in_rotation (unit_rotation),
+    .in_r        (unit_r),
+    .in_x        (unit_x),
+    .out_valid   (rotation_out_valid),
+    .out_tag     (rotation_out_tag),
+    .out_r       (rotation_out_r),
+    .out_x       (rotation_out_x)
+  );
+
+  // LANDING
+  logic [SLOT_BITS-1:0] boundary_land_slot;
+  logic [SLOT_BITS-1:0] rotation_land_slot;
+  logic                 rotation_write;
+  logic                 weight_write;
+
+  assign boundary_land_slot = boundary_out_tag[TAG_BITS-1 -: SLOT_BITS];
+  assign rotation_land_slot = rotation_out_tag[TAG_BITS-1 -: SLOT_BITS];
+
+  // The last elimination of a flush pass lands after its slot has been
+  // handed on, so it only writes the weight.
+  assign weight_write = rotation_out_valid && rotation_out_tag[4:0] == 5'd31;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      boundary_land[s] = boundary_out_valid && boundary_land_slot == SLOT_BITS'(s);
+      rotation_land[s] = rotation_out_valid && rotation_land_slot == SLOT_BITS'(s)
+                         && !weight_write;
+    end
+  end
+
+  assign rotation_write = rotation_out_valid && !slot_flush[rotation_land_slot];
+
+  // BOUNDARY WRITE DELAY
+  logic [LANDING_GAP:0]                      delay_valid;
+  logic [LANDING_GAP:0][SLOT_BITS-1:0]       delay_slot;
+  logic [LANDING_GAP:0][4:0]                 delay_row;
+  logic [LANDING_GAP:0][ENTRY_BITS-1:0]      delay_diag;
+  logic                                      boundary_write;
+  logic [1:0]                                boundary_write_bank;
+  logic [6:0]                                boundary_write_word;
+
+  assign delay_valid[0] = boundary_out_valid && !slot_flush[boundary_land_slot];
+  assign delay_slot[0] = boundary_land_slot;
+  assign delay_row[0] = boundary_out_tag[9:5];
+  assign delay_diag[0] = boundary_out_diag;
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= LANDING_GAP; k++) begin
+      delay_valid[k] <= rst_n && delay_valid[k-1];
+      delay_slot[k] <= delay_slot[k-1];
+      delay_row[k] <= delay_row[k-1];
+      delay_diag[k] <= delay_diag[k-1];
+    end
+  end
+
+  assign boundary_write = delay_valid[LANDING_GAP];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      boundary_written[s] = boundary_write && delay_slot[LANDING_GAP] == SLOT_BITS'(s);
+    end
+  end
+
+  chamois_diagonal landing_diagonal (
+    .row  (delay_row[LANDING_GAP]),
+    .bank (boundary_write_bank),
+    .word (boundary_write_word)
+  );
+
+  // FACTOR WRITES
+  logic                   clear_write;
+  logic [6:0]             clear_word;
+  logic [2:0]             clear_diagonal;
+  logic [FACTOR_BANKS-1:0] write_zero;
+  logic [6:0]             write_word;
+  logic [FACTOR_BITS-1:0] write_data;
+
+  chamois_factor_clear clear (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .request  (factor_clear),
+    .hold     (slot_busy != '0),
+    .busy     (clear_busy),
+    .write    (clear_write),
+    .word     (clear_word),
+    .diagonal (clear_diagonal)
+  );
+
+  assign factor_clear_busy = clear_busy;
+
+  // At most one of the three sources writes in a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_wen <= '0;
+    end else if (clear_write) begin
+      fb_wen <= '1;
+    end else if (boundary_write) begin
+      fb_wen <= FACTOR_BANKS'(1) << boundary_write_bank;
+    end else if (rotation_write) begin
+      fb_wen <= FACTOR_BANKS'(1) << slot_land_bank[rotation_land_slot];
+    end else begin
+      fb_wen <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_write) begin
+      write_word <= clear_word;
+      write_data <= {delta, 32'h0};
+      write_zero <= ~clear_diagonal;
+    end else if (boundary_write) begin
+      write_word <= boundary_write_word;
+      write_data <= {delay_diag[LANDING_GAP], 32'h0};
+      write_zero <= '0;
+    end else begin
+      write_word <= slot_land_word[rotation_land_slot];
+      write_data <= rotation_out_r;
+      write_zero <= '0;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < FACTOR_BANKS; b++) begin
+      fb_waddr[b*7 +: 7] = write_word;
+      fb_wdata[b*FACTOR_BITS +: FACTOR_BITS] = write_zero[b] ? '0 : write_data;
+    end
+  end
+
+  // WEIGHTS
+  // w = saturate23((8 - d) >>> 4) in 34 bits, d rounded to weight format.
+  function automatic logic [WEIGHT_BITS-1:0] weight_of(input logic [ENTRY_BITS-1:0] d);
+    logic [29:0] rounded;
+    rounded = 30'((34'd8 - {{2{d[ENTRY_BITS-1]}}, d}) >> 4);
+    if (!rounded[29] && rounded[28:22] != 7'h00) begin
+      weight_of = 23'h3f_ffff;
+    end else if (rounded[29] && rounded[28:22] != 7'h7f) begin
+      weight_of = 23'h40_0000;
+    end else begin
+      weight_of = rounded[22:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wt_wen <= 1'b0;
+    end else begin
+      wt_wen <= weight_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wt_addr <= rotation_out_tag[9:5];
+    wt_wdata <= {weight_of(rotation_out_x[FACTOR_BITS-1 -: ENTRY_BITS]),
+                 weight_of(rotation_out_x[ENTRY_BITS-1:0])};
+  end
+
+  // SWAP AND COUNTS
+  logic [7:0] update_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_bank <= 1'b0;
+      overrun <= 1'b0;
+      swap_count <= 16'd0;
+    end else begin
+      overrun <= swap && !flush_done;
+      if (swap && flush_done) begin
+        active_bank <= !active_bank;
+        swap_count <= swap_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_count <= 8'd0;
+      updates_last_frame <= 8'd0;
+    end else if (frame_start) begin
+      update_count <= {7'd0, update_done};
+      updates_last_frame <= update_count;
+    end else if (update_done && update_count != 8'hff) begin
+      update_count <= update_count + 8'd1;
+    end
+  end
+
+endmodule
