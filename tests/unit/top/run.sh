@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Top-level smoke test with partition stand-ins: lint, simulation and synthesis of the top alone.
+set -euo pipefail
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+build="$root/build/top"
+mkdir -p "$build"
+export TMPDIR=/tmp
+FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+libs="$FLOW_HOME/platforms/asap7/lib/NLDM"
+
+rtl=()
+for module in pkg sync clock_gate clock_mux capture_clock test_control register_port register_bus \
+              scheduler meter receive broadcast; do
+  rtl+=("$root/rtl/chamois_$module.sv")
+done
+rtl+=("$root/rtl/chamois.sv")
+
+status=0
+
+echo "== lint"
+verilator --lint-only -Wall "${rtl[@]}" "$here/lint.vlt" "$here/lint_cells.sv" "$here/standin_chain.sv" \
+  --top-module chamois || status=1
+
+echo "== simulation"
+iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${rtl[@]}" "$here/standin_chain.sv" "$here/tb_top.sv" \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" 2> "$build/iverilog.log" || { cat "$build/iverilog.log"; exit 1; }
+vvp -n "$build/tb_top.vvp" | tee "$build/tb_top.out"
+tail -n 1 "$build/tb_top.out" | grep -qx "PASS" || status=1
+
+echo "== synthesis of the top, partitions as black boxes"
+for lib in AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120; do
+  gzip -dc "$libs/asap7sc7p5t_$lib.lib.gz" > "$build/$lib.lib"
+done
+cp "$libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$build/SEQ_RVT_SS.lib"
+liberty=""
+for lib in SEQ_RVT_SS AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 \
+           SIMPLE_RVT_SS_nldm_211120; do
+  liberty="$liberty -liberty $build/$lib.lib"
+done
+yosys -q -l "$build/synth.log" -p "
+  read_liberty -lib $build/SEQ_RVT_SS.lib $build/AO_RVT_SS_nldm_211120.lib $build/INVBUF_RVT_SS_nldm_220122.lib
+  read_slang ${rtl[*]} $here/chain_blackbox.sv --top chamois
+  synth -top chamois -flatten
+  dfflibmap -liberty $build/SEQ_RVT_SS.lib
+  abc -D 1017 $liberty
+  opt_clean -purge
+  tee -o $build/synth_stat.txt stat $liberty" > /dev/null || status=1
+grep -E "cells$|DFF|ICG|chamois_chain" "$build/synth_stat.txt" || status=1
+
+exit $status
