@@ -96,8 +96,10 @@ module chamois_chain_registers
       forget = 4'(FORGET_MAX);
     else
       forget = config_forget;
-    for (int p = 0; p < TRANSMITTERS; p++)
-      delay_settings[6*p +: 6] = clamp_delay(delay_fields[6*p +: 6]);
+  end
+
+  for (genvar p = 0; p < TRANSMITTERS; p++) begin : g_delay
+    assign delay_settings[6*p +: 6] = clamp_delay(delay_fields[6*p +: 6]);
   end
 
   // OVERRUN FLAG

@@ -81,6 +81,7 @@ module chamois_slot_control
   logic       slot_live;
   logic [4:0] slot_cycle;
   logic       replica_ok;
+  logic       replica_done;
   logic       frame_pending;
   logic       update_pending;
   logic       flush_pending;
@@ -194,23 +195,26 @@ module chamois_slot_control
       slot_live <= 1'b0;
       slot_cycle <= '0;
       replica_ok <= 1'b0;
-      replica_valid <= 1'b0;
+      replica_done <= 1'b0;
     end else if (kill) begin
       slot_live <= 1'b0;
-      replica_valid <= 1'b0;
+      replica_done <= 1'b0;
     end else if (accept) begin
       slot_live <= 1'b1;
       slot_cycle <= 5'd1;
       replica_ok <= !frame_clear;
-      replica_valid <= 1'b0;
+      replica_done <= 1'b0;
     end else if (slot_live) begin
       slot_cycle <= slot_cycle + 5'd1;
       if (slot_cycle == 5'(LAST_SLOT_CYCLE)) begin
         slot_live <= 1'b0;
-        replica_valid <= replica_ok;
+        replica_done <= replica_ok;
       end
     end
   end
+
+  // A sample that meets the start of BIST passes through like the ones after it.
+  assign replica_valid = replica_done && !bist_running;
 
   assign history_read_next = slot_live && !kill
                              && (slot_cycle < 5'(WRITE_CYCLE)
