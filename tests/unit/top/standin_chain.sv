@@ -159,7 +159,7 @@ module chamois_chain (
           errors <= errors + 1;
           $display("ERROR chain %0d: cfg_req while busy", ID);
         end
-        cfg_wait <= (cfg_addr >= 8'h40 ? 30 : 3) + ID;
+        cfg_wait <= (cfg_addr >= 8'h80 ? 120 : cfg_addr >= 8'h40 ? 30 : 3) + ID;
         cfg_pending_write <= cfg_write;
         cfg_pending_word <= cfg_addr[7:2];
         cfg_pending_data <= cfg_wdata;

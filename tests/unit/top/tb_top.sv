@@ -466,6 +466,11 @@ module tb_top;
     end
   endtask
 
+  int abandoned_count = 0;
+
+  always @(posedge dut.u_register_port.abandoned)
+    abandoned_count++;
+
   // EDGE COUNTS
   int edges_core = 0;
   int edges_strip = 0;
@@ -665,6 +670,31 @@ module tb_top;
       control_value = 8'hFF;
     end
     enable_check = 1'b1;
+
+    // A slow partition write cut by reg_rst_n, with the next access right
+    // behind it while the core may still be busy with the cut one.
+    reg_write_word(chain_addr(6, 8'h08), 32'h0A0B_0006);
+    for (int delay = 2; delay <= 9; delay++) begin
+      reg_read(chain_addr(7, 8'h80), previous);
+      fork
+        begin
+          reg_timeout = delay;
+          reg_access(1'b1, chain_addr(7, 8'h80), 32'h7700_0000 + 32'(delay), value, acked);
+          reg_timeout = 200;
+        end
+        begin
+          repeat (delay + 1) @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          repeat (4) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      reg_expect(chain_addr(6, 8'h08), 32'h0A0B_0006, "read right after a cut partition write");
+      reg_read(chain_addr(7, 8'h80), value);
+      check(value == previous || value == 32'h7700_0000 + 32'(delay),
+            $sformatf("chain 7 word 0x80 %08h after a cut write, previously %08h", value, previous));
+    end
+    $display("[%0t] %0d accesses abandoned by register resets", $time, abandoned_count);
     reg_expect(ID_ADDR, 32'h4348_4D53, "ID after register resets");
     $display("[%0t] register resets done", $time);
 
