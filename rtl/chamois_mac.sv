@@ -26,71 +26,95 @@ module chamois_mac
 );
 
   localparam int PRODUCT_BITS = 36;    // sI*wI - sQ*wQ fits with a bit to spare
+  localparam int DIGITS = SAMPLE_BITS / 2;
   localparam logic [MAC_BITS-1:0] ROUNDING = MAC_BITS'(1) << (WEIGHT_FRACTION - 1);
 
   typedef logic [PRODUCT_BITS-1:0] product_t;
 
-  // Sum and carry of one 12 x 23 product, modulo 2^36. The sample is Booth
-  // recoded in radix 4, and negate turns every digit round to give -s*w.
-  function automatic logic [2*PRODUCT_BITS-1:0] product_carry_save(
+  // Partial products of one 12 x 23 product, modulo 2^36, with the sample
+  // Booth recoded in radix 4, row j at [36j+35:36j]. Negate turns every
+  // digit round to give -s*w. The +1 of a negative digit j goes into the
+  // empty low bits of row j+1, and that of the top digit is returned in the
+  // top bit.
+  function automatic logic [DIGITS*PRODUCT_BITS:0] booth_rows(
     input logic [SAMPLE_BITS-1:0] multiplier,
     input logic [WEIGHT_BITS-1:0] multiplicand,
     input logic                   negate
   );
-    product_t   rows [7];
-    product_t   single;
-    product_t   double;
-    product_t   magnitude;
-    product_t   correction;
+    logic [DIGITS*PRODUCT_BITS-1:0] rows;
+    product_t    single;
+    product_t    magnitude;
     logic [SAMPLE_BITS:0] bits;
-    logic [2:0] group;
-    logic       minus;
-    product_t   sum [4];
-    product_t   carry [4];
+    logic [2:0]  group;
+    logic        minus;
+    logic        minus_below;
 
     single = PRODUCT_BITS'(signed'(multiplicand));
-    double = single << 1;
     bits = {multiplier, 1'b0};
-    correction = '0;
-    for (int j = 0; j < 6; j++) begin
+    minus_below = 1'b0;
+    for (int j = 0; j < DIGITS; j++) begin
       group = bits[2*j +: 3];
       minus = group[2] ^ negate;
       if (group[1] ^ group[0])
         magnitude = single;
       else if (group == 3'b011 || group == 3'b100)
-        magnitude = double;
+        magnitude = single << 1;
       else
         magnitude = '0;
-      rows[j] = (minus ? ~magnitude : magnitude) << (2 * j);
-      correction[2*j] = minus;
+      rows[PRODUCT_BITS*j +: PRODUCT_BITS] = ((minus ? ~magnitude : magnitude) << (2 * j))
+                                             | ((product_t'(minus_below) << (2 * j)) >> 2);
+      minus_below = minus;
     end
-    rows[6] = correction;
-
-    // 7 rows to 2 in four levels
-    sum[0] = rows[0] ^ rows[1] ^ rows[2];
-    carry[0] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-    sum[1] = rows[3] ^ rows[4] ^ rows[5];
-    carry[1] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-    sum[2] = sum[0] ^ carry[0] ^ sum[1];
-    carry[2] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
-    sum[3] = sum[2] ^ carry[2] ^ carry[1];
-    carry[3] = ((sum[2] & carry[2]) | (sum[2] & carry[1]) | (carry[2] & carry[1])) << 1;
-    return {sum[3] ^ carry[3] ^ rows[6],
-            ((sum[3] & carry[3]) | (sum[3] & rows[6]) | (carry[3] & rows[6])) << 1};
+    return {minus_below, rows};
   endfunction
 
-  // Sum of four words through one carry-save level pair and one adder.
-  function automatic product_t add_four(input product_t a, input product_t b,
-                                        input product_t c, input product_t d);
-    product_t sum;
-    product_t carry;
-    product_t sum2;
-    product_t carry2;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    sum2 = sum ^ carry ^ d;
-    carry2 = ((sum & carry) | (sum & d) | (carry & d)) << 1;
-    return sum2 + carry2;
+  function automatic logic [2*PRODUCT_BITS-1:0] compress(input product_t a, input product_t b,
+                                                         input product_t c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // Sum and carry of two products: 13 rows to 2 in five carry-save levels.
+  function automatic logic [2*PRODUCT_BITS-1:0] product_pair(
+    input logic [SAMPLE_BITS-1:0] first_sample,
+    input logic [WEIGHT_BITS-1:0] first_weight,
+    input logic [SAMPLE_BITS-1:0] second_sample,
+    input logic [WEIGHT_BITS-1:0] second_weight,
+    input logic                   negate_second
+  );
+    logic [DIGITS*PRODUCT_BITS:0] first_rows;
+    logic [DIGITS*PRODUCT_BITS:0] second_rows;
+    logic [2*DIGITS*PRODUCT_BITS-1:0] rows;
+    product_t tops;
+    logic [9*PRODUCT_BITS-1:0] level1;
+    logic [6*PRODUCT_BITS-1:0] level2;
+    logic [4*PRODUCT_BITS-1:0] level3;
+    logic [3*PRODUCT_BITS-1:0] level4;
+
+    first_rows = booth_rows(first_sample, first_weight, 1'b0);
+    second_rows = booth_rows(second_sample, second_weight, negate_second);
+    tops = product_t'({first_rows[DIGITS*PRODUCT_BITS] & second_rows[DIGITS*PRODUCT_BITS],
+                       first_rows[DIGITS*PRODUCT_BITS] ^ second_rows[DIGITS*PRODUCT_BITS]})
+           << (2 * DIGITS - 2);
+    rows = {second_rows[DIGITS*PRODUCT_BITS-1:0], first_rows[DIGITS*PRODUCT_BITS-1:0]};
+
+    for (int g = 0; g < 4; g++)
+      level1[2*PRODUCT_BITS*g +: 2*PRODUCT_BITS] = compress(rows[PRODUCT_BITS*(3*g) +: PRODUCT_BITS],
+                                                            rows[PRODUCT_BITS*(3*g+1) +: PRODUCT_BITS],
+                                                            rows[PRODUCT_BITS*(3*g+2) +: PRODUCT_BITS]);
+    level1[8*PRODUCT_BITS +: PRODUCT_BITS] = tops;
+    for (int g = 0; g < 3; g++)
+      level2[2*PRODUCT_BITS*g +: 2*PRODUCT_BITS] = compress(level1[PRODUCT_BITS*(3*g) +: PRODUCT_BITS],
+                                                            level1[PRODUCT_BITS*(3*g+1) +: PRODUCT_BITS],
+                                                            level1[PRODUCT_BITS*(3*g+2) +: PRODUCT_BITS]);
+    for (int g = 0; g < 2; g++)
+      level3[2*PRODUCT_BITS*g +: 2*PRODUCT_BITS] = compress(level2[PRODUCT_BITS*(3*g) +: PRODUCT_BITS],
+                                                            level2[PRODUCT_BITS*(3*g+1) +: PRODUCT_BITS],
+                                                            level2[PRODUCT_BITS*(3*g+2) +: PRODUCT_BITS]);
+    level4 = {level3[3*PRODUCT_BITS +: PRODUCT_BITS],
+              compress(level3[0 +: PRODUCT_BITS], level3[PRODUCT_BITS +: PRODUCT_BITS],
+                       level3[2*PRODUCT_BITS +: PRODUCT_BITS])};
+    return compress(level4[0 +: PRODUCT_BITS], level4[PRODUCT_BITS +: PRODUCT_BITS],
+                    level4[2*PRODUCT_BITS +: PRODUCT_BITS]);
   endfunction
 
   // Difference of a receive value and a replica, saturated to 12 bits. A
@@ -121,13 +145,10 @@ module chamois_mac
 
   logic               products_valid;
   logic               products_first;
-  logic [2*PRODUCT_BITS-1:0] real_plus;    // sI * wI
-  logic [2*PRODUCT_BITS-1:0] real_minus;   // -sQ * wQ
-  logic [2*PRODUCT_BITS-1:0] imag_first;   // sI * wQ
-  logic [2*PRODUCT_BITS-1:0] imag_second;  // sQ * wI
+  logic [2*PRODUCT_BITS-1:0] products_real;   // sI*wI - sQ*wQ as sum and carry
+  logic [2*PRODUCT_BITS-1:0] products_imag;   // sI*wQ + sQ*wI as sum and carry
 
   logic               sum_valid;
-  logic               sum_first;
   product_t           sum_real;
   product_t           sum_imag;
 
@@ -157,10 +178,8 @@ module chamois_mac
 
   always_ff @(posedge clk) begin
     products_first <= sample_tap == '0;
-    real_plus <= product_carry_save(sample_i, weight_i, 1'b0);
-    real_minus <= product_carry_save(sample_q, weight_q, 1'b1);
-    imag_first <= product_carry_save(sample_i, weight_q, 1'b0);
-    imag_second <= product_carry_save(sample_q, weight_i, 1'b0);
+    products_real <= product_pair(sample_i, weight_i, sample_q, weight_q, 1'b1);
+    products_imag <= product_pair(sample_i, weight_q, sample_q, weight_i, 1'b0);
   end
 
   // PRODUCT SUMS
@@ -172,19 +191,21 @@ module chamois_mac
   end
 
   always_ff @(posedge clk) begin
-    sum_first <= products_first;
-    sum_real <= add_four(real_plus[PRODUCT_BITS +: PRODUCT_BITS], real_plus[0 +: PRODUCT_BITS],
-                         real_minus[PRODUCT_BITS +: PRODUCT_BITS], real_minus[0 +: PRODUCT_BITS]);
-    sum_imag <= add_four(imag_first[PRODUCT_BITS +: PRODUCT_BITS], imag_first[0 +: PRODUCT_BITS],
-                         imag_second[PRODUCT_BITS +: PRODUCT_BITS], imag_second[0 +: PRODUCT_BITS]);
+    sum_real <= products_real[PRODUCT_BITS +: PRODUCT_BITS] + products_real[0 +: PRODUCT_BITS];
+    sum_imag <= products_imag[PRODUCT_BITS +: PRODUCT_BITS] + products_imag[0 +: PRODUCT_BITS];
   end
 
   // ACCUMULATOR
-  // The rounding constant is the start value, so acc >>> 20 is the replica.
+  // The accumulator is loaded with the rounding constant while the first
+  // tap's products are summed, so acc >>> 20 is the replica and no select
+  // sits in front of the adder.
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      acc_real <= (sum_first ? ROUNDING : acc_real) + MAC_BITS'(signed'(sum_real));
-      acc_imag <= (sum_first ? ROUNDING : acc_imag) + MAC_BITS'(signed'(sum_imag));
+    if (products_valid && products_first) begin
+      acc_real <= ROUNDING;
+      acc_imag <= ROUNDING;
+    end else if (sum_valid) begin
+      acc_real <= acc_real + MAC_BITS'(signed'(sum_real));
+      acc_imag <= acc_imag + MAC_BITS'(signed'(sum_imag));
     end
   end
 

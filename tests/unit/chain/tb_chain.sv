@@ -123,6 +123,7 @@ module tb_chain;
   int          checked_nonzero = 0;
   int          saturated = 0;
   int          regressors_checked = 0;
+  int          replicas_checked = 0;
   int          clear_cycles [$];
   int          reset_release = 0;
 
@@ -145,12 +146,19 @@ module tb_chain;
   logic [23:0] true_history [0:1023][8];
   int          true_count = 0;
 
+  // Full-scale corners turn up now and then.
+  function automatic int random_value(input int level);
+    int corner;
+    corner = $urandom_range(15, 0);
+    if (corner == 0)
+      return -2048;
+    if (corner == 1)
+      return 2047;
+    return $urandom_range(2 * level, 0) - level;
+  endfunction
+
   function automatic logic [23:0] random_sample(input int level);
-    int i;
-    int q;
-    i = $urandom_range(2 * level, 0) - level;
-    q = $urandom_range(2 * level, 0) - level;
-    return {12'(i), 12'(q)};
+    return {12'(random_value(level)), 12'(random_value(level))};
   endfunction
 
   task automatic pick_offsets();
@@ -388,6 +396,15 @@ module tb_chain;
         value[k] = saturate12(sext(32'(rx_data[23 - 12*k -: 12]), 12)
                               - (replica_valid_cur ? replica_cur[k] : 0));
       expect_value = {12'(value[0]), 12'(value[1])};
+
+      // the replica itself, which saturation would hide
+      if (replica_valid_cur) begin
+        replicas_checked++;
+        if (sext(32'(dut.u_mac.acc_real[39:20]), 20) != replica_cur[0]
+            || sext(32'(dut.u_mac.acc_imag[39:20]), 20) != replica_cur[1])
+          fail($sformatf("replica %0d %0d expected %0d %0d", sext(32'(dut.u_mac.acc_real[39:20]), 20),
+                         sext(32'(dut.u_mac.acc_imag[39:20]), 20), replica_cur[0], replica_cur[1]));
+      end
       replica_valid_next = 1'b0;
       slot_accepted = adapt_ready;
       slot_clean = 1'b1;
@@ -505,6 +522,10 @@ module tb_chain;
       if (extreme && t % 7 == 3) begin
         w_i = -4194304;
         w_q = 4194303;
+      end
+      if (extreme && t % 7 == 5) begin
+        w_i = 4194303;
+        w_q = -4194304;
       end
       $fdisplay(fd, "%h", {23'(w_i), 23'(w_q)});
     end
@@ -704,8 +725,8 @@ module tb_chain;
     end
     if (weight_read_worst > 40)
       fail($sformatf("weight read took %0d cycles", weight_read_worst));
-    $display("checked %0d cancelled samples, %0d with a replica, %0d saturated, %0d regressors",
-             checked, checked_nonzero, saturated, regressors_checked);
+    $display("checked %0d cancelled samples, %0d with a replica, %0d saturated, %0d regressors, %0d replicas",
+             checked, checked_nonzero, saturated, regressors_checked, replicas_checked);
     foreach (clear_cycles[k])
       $display("full clear %0d: %0d cycles", k, clear_cycles[k]);
     $display("slowest weight read %0d cycles, frames %0d", weight_read_worst, frames_started);
