@@ -141,22 +141,23 @@ module chamois
 
   // REGISTER PORT
   chamois_register_port u_register_port (
-    .reg_clk      (register_clk),
-    .reg_rst_n    (register_rst_n),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_word     (reg_addr[11:2]),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .access_valid (access_valid),
-    .access_write (access_write),
-    .access_word  (access_word),
-    .access_wdata (access_wdata),
-    .access_done  (access_done),
-    .access_rdata (access_rdata)
+    .reg_clk       (register_clk),
+    .reg_rst_n     (register_rst_n),
+    .reg_rst_pin_n (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_word      (reg_addr[11:2]),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .access_valid  (access_valid),
+    .access_write  (access_write),
+    .access_word   (access_word),
+    .access_wdata  (access_wdata),
+    .access_done   (access_done),
+    .access_rdata  (access_rdata)
   );
 
   chamois_register_bus u_register_bus (

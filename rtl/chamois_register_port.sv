@@ -3,6 +3,7 @@ module chamois_register_port (
   // register clock side
   input  logic        reg_clk,
   input  logic        reg_rst_n,        // synchronised
+  input  logic        reg_rst_pin_n,    // the pin itself
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_word,         // byte address bits 11:2
@@ -30,6 +31,7 @@ module chamois_register_port (
   logic        acknowledge_sync;
   logic        start;
   logic        finish;
+  logic        acknowledged;
 
   // core side
   logic        request_sync;
@@ -50,7 +52,7 @@ module chamois_register_port (
   );
 
   // A new request waits until the core has dropped the acknowledge of the last one.
-  assign start = reg_rst_n && request_pin && !request && !reg_ack && !acknowledge_sync;
+  assign start = reg_rst_n && request_pin && !request && !acknowledged && !acknowledge_sync;
   assign finish = request && acknowledge_sync;
 
   // The reset drops the request at once. An access that the core has already
@@ -58,16 +60,21 @@ module chamois_register_port (
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      acknowledged <= 1'b0;
     end else if (start) begin
       request <= 1'b1;
     end else if (finish) begin
       request <= 1'b0;
-      reg_ack <= 1'b1;
-    end else if (reg_ack && !request_pin) begin
-      reg_ack <= 1'b0;
+      acknowledged <= 1'b1;
+    end else if (acknowledged && !request_pin) begin
+      acknowledged <= 1'b0;
     end
   end
+
+  // The reset pin masks the acknowledge at once, so that it cannot rise while
+  // the reset passes the synchroniser. This path from reg_rst_n to reg_ack is
+  // asynchronous.
+  assign reg_ack = acknowledged && reg_rst_pin_n;
 
   // The hold registers are not reset, so an access in flight on the core side
   // never sees them change.

@@ -1,4 +1,4 @@
-// Behavioural stand-ins of the three library cells, for lint only.
+// Behavioural stand-ins of the three library cells, for lint and Verilator.
 // verilator lint_off DECLFILENAME
 // verilator lint_off MULTITOP
 module ICGx1_ASAP7_75t_R (

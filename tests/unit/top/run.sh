@@ -20,15 +20,22 @@ rtl+=("$root/rtl/chamois.sv")
 status=0
 
 echo "== lint"
-verilator --lint-only -Wall "${rtl[@]}" "$here/lint.vlt" "$here/lint_cells.sv" "$here/standin_chain.sv" \
+verilator --lint-only -Wall "${rtl[@]}" "$here/lint.vlt" "$here/cells.sv" "$here/standin_chain.sv" \
   --top-module chamois || status=1
 
-echo "== simulation"
+echo "== simulation, Icarus with the kit's cell models"
 iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${rtl[@]}" "$here/standin_chain.sv" "$here/tb_top.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" 2> "$build/iverilog.log" || { cat "$build/iverilog.log"; exit 1; }
 vvp -n "$build/tb_top.vvp" | tee "$build/tb_top.out"
 tail -n 1 "$build/tb_top.out" | grep -qx "PASS" || status=1
+
+echo "== simulation, Verilator with behavioural cells"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Mdir "$build/verilator" \
+  "${rtl[@]}" "$here/standin_chain.sv" "$here/cells.sv" "$here/tb_top.sv" > "$build/verilator.log" 2>&1 \
+  || { tail -n 20 "$build/verilator.log"; exit 1; }
+"$build/verilator/Vtb_top" | grep -v "^- " | tee "$build/tb_top_verilator.out"
+tail -n 1 "$build/tb_top_verilator.out" | grep -qx "PASS" || status=1
 
 echo "== synthesis of the top, partitions as black boxes"
 for lib in AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120; do

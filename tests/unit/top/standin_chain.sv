@@ -32,7 +32,7 @@ module chamois_chain (
   output logic        bist_pass
 );
 
-  parameter int ID = 0;                 // set by the testbench with defparam
+  int ID;                               // from the instance name, u_chain0 to u_chain7
   localparam int CLEAR_CYCLES = 100;
   localparam int BIST_CYCLES = 300;
   localparam int WRITE_CYCLE = 14;      // the real partition stores its beats at slot cycle 14
@@ -53,6 +53,13 @@ module chamois_chain (
   logic cfg_pending_write;
   logic [5:0] cfg_pending_word;
   logic [31:0] cfg_pending_data;
+
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    ID = path[path.len() - 1] - "0";
+  end
 
   assign scan_out = '0;
   assign adapt_ready = clear_count == 0 && bist_count == 0;

@@ -63,14 +63,6 @@ module tb_top;
     .scan_out     (scan_out)
   );
 
-  defparam dut.u_chain1.ID = 1;
-  defparam dut.u_chain2.ID = 2;
-  defparam dut.u_chain3.ID = 3;
-  defparam dut.u_chain4.ID = 4;
-  defparam dut.u_chain5.ID = 5;
-  defparam dut.u_chain6.ID = 6;
-  defparam dut.u_chain7.ID = 7;
-
   // RESULT
   int errors = 0;
 
@@ -465,6 +457,14 @@ module tb_top;
                                                      value, power_expected[1][k]));
     end
   endtask
+
+  // reg_ack never rises while reg_rst_n is low.
+  logic reg_ack_last = 1'b0;
+
+  always @(negedge reg_clk) begin
+    check(reg_rst_n || reg_ack !== 1'b1 || reg_ack_last === 1'b1, "reg_ack rose during reg_rst_n");
+    reg_ack_last = reg_ack;
+  end
 
   int abandoned_count = 0;
 
