@@ -55,12 +55,14 @@ fi
 echo "stand-ins: ${standins[*]:-none}"
 
 sources+=("$here/tb_chain.sv")
-iverilog -g2012 -o "$build/tb_chain.vvp" -s tb_chain "${sources[@]}"
+verilator --binary --timing -j 2 --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_chain -Mdir "$build/obj" -o tb_chain "${sources[@]}" >"$build/verilator.log" 2>&1 \
+  || { tail -40 "$build/verilator.log"; exit 1; }
 
 status=0
-for seed in ${SEEDS:-1 2}; do
+for seed in ${SEEDS:-1 2 3 4}; do
   echo "== seed $seed"
-  vvp -n "$build/tb_chain.vvp" +seed="$seed" +weights="$build/weights_$seed.hex" \
+  "$build/obj/tb_chain" +seed="$seed" +weights="$build/weights_$seed.hex" \
     +dump="$build/replica_$seed.txt" | tee "$build/seed_$seed.out"
   grep -q "^errors 0$" "$build/seed_$seed.out" || status=1
   python3 "$here/check_replica.py" "$build/replica_$seed.txt" || status=1

@@ -1,5 +1,3 @@
-`timescale 1ns / 10ps
-
 module tb_chain;
   import chamois_pkg::*;
 
