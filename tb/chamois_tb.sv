@@ -1,0 +1,1717 @@
+`timescale 1ns/1ps
+
+module chamois_tb;
+
+  // SIZES AND MAP
+  localparam int CHAINS = 8;
+  localparam int TAPS = 24;
+  localparam int FRAME_SAMPLES = 512;
+  localparam int SAMPLE_CYCLES = 32;
+  localparam int SWAP_SAMPLE = 508;
+  localparam int LATENCY = 5;                   // rx_valid to cancel_valid
+  localparam int MAX_SAMPLES = 4096;
+  localparam int MAX_EVENTS = 512;
+  localparam int MAX_POWERS = 256;
+  localparam int MAX_WRITES = 32;
+  localparam real REG_PERIOD_NS = 8.138;
+  localparam int ACK_GRACE = 5;                 // reg_clk cycles an ack may trail a core reset
+
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CONTROL_ADDR = 12'h004;
+  localparam logic [11:0] STATUS_ADDR = 12'h008;
+  localparam logic [11:0] FRAME_ADDR = 12'h00C;
+  localparam logic [11:0] OVERRUN_ADDR = 12'h010;
+  localparam logic [11:0] TEST_ADDR = 12'h014;
+  localparam logic [31:0] ID_VALUE = 32'h4348_4D53;
+
+  localparam int CONFIG_OFFSET = 'h00;
+  localparam int DELTA_OFFSET = 'h04;
+  localparam int DELAY0_OFFSET = 'h08;
+  localparam int DELAY1_OFFSET = 'h0C;
+  localparam int CHAIN_STATUS_OFFSET = 'h10;
+  localparam int BIST_OFFSET = 'h14;
+  localparam int BIST_ADDR_OFFSET = 'h18;
+  localparam int WEIGHT_OFFSET = 'h40;
+
+  localparam logic [31:0] CONFIG_DEFAULT = 32'd6;
+  localparam logic [31:0] DELTA_DEFAULT = 32'h0020_0000;
+  localparam logic [31:0] DELAY_DEFAULT = 32'h0202_0202;
+
+  // Expectation kinds of a sample in flight
+  localparam int EXACT = 0;                     // equals the model's cancelled sample
+  localparam int PASS = 1;                      // equals the receive sample
+  localparam int MAYBE = 2;                     // near a core reset: may be dropped, any value
+  localparam int DROPPED = 3;                   // arrived while rst_n was low
+
+  localparam int SOURCE_OFF = 0;
+  localparam int SOURCE_CASE = 1;
+  localparam int SOURCE_RANDOM = 2;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic tx_valid = 1'b0;
+  logic rx_valid = 1'b0;
+  logic [191:0] tx_data = '0;
+  logic [191:0] rx_data = '0;
+  logic cancel_valid;
+  logic [191:0] cancel_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_enable = 1'b0;
+  logic [3:0] shift_clk = '0;
+  logic [33:0] scan_in = '0;
+  logic [33:0] scan_out;
+
+  chamois dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .tx_valid(tx_valid),
+    .rx_valid(rx_valid),
+    .cancel_valid(cancel_valid),
+    .tx_data(tx_data),
+    .rx_data(rx_data),
+    .cancel_data(cancel_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_enable(scan_enable),
+    .shift_clk(shift_clk),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RESULT
+  bit failed = 1'b0;
+  string test_name = "";
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", reason);
+    end
+    $finish;
+  endfunction
+
+  // A deviation that leaves the rest of the run meaningful fails the run at its end.
+  string deferred = "";
+
+  function automatic void fail_later(input string reason);
+    $display("[%0d ns] deviation: %s", longint'($realtime), reason);
+    if (deferred.len() == 0)
+      deferred = reason;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d ns] %s", longint'($realtime), text);
+  endfunction
+
+  // CLOCKS
+  real clk_period_ns = 1.0172;
+  real reg_offset_ns = 1.3;
+  bit clocks_on = 1'b0;
+  longint cycle = 0;
+  longint reg_cycle = 0;
+
+  initial begin : clock_core
+    real start;
+    longint edges;
+    wait (clocks_on);
+    start = $realtime;
+    edges = 0;
+    forever begin
+      edges++;
+      #(start + edges * clk_period_ns / 2.0 - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : clock_register
+    real start;
+    longint edges;
+    wait (clocks_on);
+    start = $realtime + reg_offset_ns;
+    edges = 0;
+    forever begin
+      edges++;
+      #(start + edges * REG_PERIOD_NS / 2.0 - $realtime);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+  real watchdog_us = 0.0;
+
+  initial begin : watchdog
+    wait (watchdog_us > 0.0);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+  end
+
+  // CASE DATA
+  string case_name = "";
+  int case_samples = 0;
+  logic [191:0] case_tx [MAX_SAMPLES];
+  logic [191:0] case_rx [MAX_SAMPLES];
+  logic [191:0] case_cancel [MAX_SAMPLES];
+  logic [31:0] case_control = 32'hFF;
+  logic [31:0] case_config [CHAINS];
+  logic [31:0] case_delta [CHAINS];
+  logic [31:0] case_delay0 [CHAINS];
+  logic [31:0] case_delay1 [CHAINS];
+  int write_count = 0;
+  int write_sample [MAX_WRITES];
+  int write_chain [MAX_WRITES];
+  int write_offset [MAX_WRITES];
+  logic [31:0] write_value [MAX_WRITES];
+  int event_count = 0;
+  int event_sample [MAX_EVENTS];
+  int event_chain [MAX_EVENTS];
+  logic [31:0] event_weight [MAX_EVENTS][2*TAPS];
+  int power_count = 0;
+  int power_frame [MAX_POWERS];
+  int power_chain [MAX_POWERS];
+  logic [31:0] power_rx [MAX_POWERS];
+  logic [31:0] power_cancel [MAX_POWERS];
+
+  function automatic void default_settings();
+    for (int c = 0; c < CHAINS; c++) begin
+      case_config[c] = CONFIG_DEFAULT;
+      case_delta[c] = DELTA_DEFAULT;
+      case_delay0[c] = DELAY_DEFAULT;
+      case_delay1[c] = DELAY_DEFAULT;
+    end
+    case_control = 32'hFF;
+    write_count = 0;
+  endfunction
+
+  function automatic int open_case_file(input string name);
+    int fd;
+    fd = $fopen({"tests/cases/", case_name, "/", name}, "r");
+    if (fd == 0)
+      fail($sformatf("cannot read tests/cases/%s/%s", case_name, name));
+    return fd;
+  endfunction
+
+  // Splits a line into whitespace-separated words.
+  function automatic int split(input string line, output string words [64]);
+    int count;
+    string word;
+    count = 0;
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word.len() > 0 && count < 64) begin
+          words[count] = word;
+          count++;
+        end
+        word = "";
+      end else begin
+        word = {word, string'(line[i])};
+      end
+    end
+    if (word.len() > 0 && count < 64) begin
+      words[count] = word;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int offset_of(input string register);
+    case (register)
+      "config": return CONFIG_OFFSET;
+      "delta": return DELTA_OFFSET;
+      "delay0": return DELAY0_OFFSET;
+      "delay1": return DELAY1_OFFSET;
+      default: fail({"unknown register in case.cfg: ", register});
+    endcase
+    return 0;
+  endfunction
+
+  task automatic load_case(input string name);
+    int fd;
+    int count;
+    int code;
+    string line;
+    string words [64];
+    int n;
+
+    case_name = name;
+    default_settings();
+    case_samples = -1;
+
+    fd = open_case_file("case.cfg");
+    while ($fgets(line, fd) > 0) begin
+      count = split(line, words);
+      if (count == 0 || words[0][0] == "#")
+        continue;
+      if (words[0] == "samples" && count == 2) begin
+        case_samples = words[1].atoi();
+      end else if (words[0] == "control" && count == 2) begin
+        case_control = words[1].atohex();
+      end else if (words[0] == "chain" && count == 10) begin
+        n = words[1].atoi();
+        case_config[n] = words[3].atohex();
+        case_delta[n] = words[5].atohex();
+        case_delay0[n] = words[7].atohex();
+        case_delay1[n] = words[9].atohex();
+      end else if (words[0] == "write" && count == 6 && write_count < MAX_WRITES) begin
+        write_sample[write_count] = words[1].atoi();
+        write_chain[write_count] = words[3].atoi();
+        write_offset[write_count] = offset_of(words[4]);
+        write_value[write_count] = words[5].atohex();
+        write_count++;
+      end else begin
+        fail({"unreadable line in case.cfg: ", line});
+      end
+    end
+    $fclose(fd);
+    if (case_samples <= 0 || case_samples > MAX_SAMPLES)
+      fail($sformatf("case %s: sample count %0d", name, case_samples));
+
+    fd = open_case_file("samples.hex");
+    n = 0;
+    while (n < case_samples && $fgets(line, fd) > 0) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      code = $sscanf(line, "%h %h %h", case_tx[n], case_rx[n], case_cancel[n]);
+      if (code != 3)
+        fail($sformatf("case %s: samples.hex line of sample %0d unreadable", name, n));
+      n++;
+    end
+    $fclose(fd);
+    if (n != case_samples)
+      fail($sformatf("case %s: %0d samples in samples.hex, %0d in case.cfg", name, n, case_samples));
+
+    fd = open_case_file("weights.hex");
+    event_count = 0;
+    while ($fgets(line, fd) > 0) begin
+      count = split(line, words);
+      if (count == 0 || words[0][0] == "#")
+        continue;
+      if (count != 2 + 2 * TAPS || event_count == MAX_EVENTS)
+        fail({"unreadable line in weights.hex: ", line});
+      event_sample[event_count] = words[0].atoi();
+      event_chain[event_count] = words[1].atoi();
+      for (int w = 0; w < 2 * TAPS; w++)
+        event_weight[event_count][w] = words[2 + w].atohex();
+      event_count++;
+    end
+    $fclose(fd);
+
+    fd = open_case_file("power.hex");
+    power_count = 0;
+    while ($fgets(line, fd) > 0) begin
+      count = split(line, words);
+      if (count == 0 || words[0][0] == "#")
+        continue;
+      if (count != 4 || power_count == MAX_POWERS)
+        fail({"unreadable line in power.hex: ", line});
+      power_frame[power_count] = words[0].atoi();
+      power_chain[power_count] = words[1].atoi();
+      power_rx[power_count] = words[2].atohex();
+      power_cancel[power_count] = words[3].atohex();
+      power_count++;
+    end
+    $fclose(fd);
+    note($sformatf("case %s: %0d samples, %0d weight events, %0d meter frames, %0d writes",
+                   name, case_samples, event_count, power_count, write_count));
+  endtask
+
+  // Model weight word w (2t for I, 2t+1 for Q) of chain c while sample s is cancelled.
+  function automatic logic [31:0] model_weight(input int c, input int s, input int w);
+    logic [31:0] value;
+    value = '0;
+    for (int e = 0; e < event_count; e++)
+      if (event_chain[e] == c && event_sample[e] <= s)
+        value = event_weight[e][w];
+    return value;
+  endfunction
+
+  function automatic bit model_power(input int c, input int frame, input bit cancelled,
+                                     output logic [31:0] value);
+    for (int p = 0; p < power_count; p++)
+      if (power_chain[p] == c && power_frame[p] == frame) begin
+        value = cancelled ? power_cancel[p] : power_rx[p];
+        return 1'b1;
+      end
+    value = '0;
+    return 1'b0;
+  endfunction
+
+  // SAMPLE STREAM
+  int source = SOURCE_OFF;
+  bit stream_exact = 1'b1;                      // case samples against the model, else pass-through
+  bit hold_data = 1'b0;                         // hold the bus between samples, else drive noise
+  int next_index = 0;                           // next case sample
+  int sent_index = -1;                          // last case sample driven
+  longint sent_cycle [MAX_SAMPLES];
+  int samples_sent = 0;
+  int sample_phase = 0;
+  longint maybe_until = -1;                     // samples up to this cycle may be dropped
+  int random_left = 0;                          // noise samples allowed before a swap could use them
+
+  typedef struct packed {
+    longint cycle;
+    int index;
+    logic [191:0] rx;
+    logic [191:0] expected;
+    logic [1:0] kind;
+  } pending_t;
+
+  pending_t pending [$];
+
+  function automatic logic [191:0] noise_bus();
+    logic [191:0] value;
+    for (int w = 0; w < 6; w++)
+      value[32*w +: 32] = $urandom;
+    return value;
+  endfunction
+
+  initial begin : sample_driver
+    pending_t entry;
+    logic [191:0] tx;
+    logic [191:0] rx;
+    forever begin
+      @(negedge clk);
+      tx_valid = 1'b0;
+      rx_valid = 1'b0;
+      if (!hold_data) begin
+        tx_data = noise_bus();
+        rx_data = noise_bus();
+      end
+      if (source == SOURCE_CASE && next_index >= case_samples)
+        source = SOURCE_OFF;
+      if (source == SOURCE_OFF) begin
+        sample_phase = 0;
+      end else begin
+        if (sample_phase == 0) begin
+          entry.cycle = cycle;
+          if (source == SOURCE_CASE) begin
+            tx = case_tx[next_index];
+            rx = case_rx[next_index];
+            entry.index = next_index;
+            entry.kind = stream_exact ? EXACT : PASS;
+            entry.expected = stream_exact ? case_cancel[next_index] : rx;
+            sent_cycle[next_index] = cycle;
+            sent_index = next_index;
+            next_index++;
+          end else begin
+            if (random_left <= 0)
+              fail("bench: noise samples would reach a swap");
+            random_left--;
+            tx = noise_bus();
+            rx = noise_bus();
+            entry.index = -1;
+            entry.kind = PASS;
+            entry.expected = rx;
+          end
+          if (!rst_n)
+            entry.kind = DROPPED;
+          else if (cycle <= maybe_until)
+            entry.kind = MAYBE;
+          entry.rx = rx;
+          tx_data = tx;
+          rx_data = rx;
+          tx_valid = 1'b1;
+          rx_valid = 1'b1;
+          pending.push_back(entry);
+          samples_sent++;
+        end
+        sample_phase = (sample_phase == SAMPLE_CYCLES - 1) ? 0 : sample_phase + 1;
+      end
+    end
+  end
+
+  task automatic wait_sent(input int index);
+    while (sent_index < index) begin
+      if (source != SOURCE_CASE)
+        fail($sformatf("waiting for case sample %0d with the stream stopped at %0d", index, sent_index));
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_samples(input int count);
+    int target;
+    target = samples_sent + count;
+    while (samples_sent < target)
+      @(negedge clk);
+  endtask
+
+  task automatic stop_stream();
+    source = SOURCE_OFF;
+    repeat (LATENCY + 2) @(negedge clk);
+    if (pending.size() != 0)
+      fail($sformatf("%0d samples still without a cancelled sample", pending.size()));
+  endtask
+
+  // Noise samples, passed through until the first swap of the frames that start after them.
+  task automatic start_noise_stream();
+    random_left = 480;
+    @(negedge clk);
+    sample_phase = 0;
+    source = SOURCE_RANDOM;
+  endtask
+
+  task automatic start_case_stream(input bit exact);
+    stream_exact = exact;
+    next_index = 0;
+    sent_index = -1;
+    @(negedge clk);
+    sample_phase = 0;
+    source = SOURCE_CASE;
+  endtask
+
+  // CANCELLED SAMPLE CHECK
+  bit check_on = 1'b0;
+  int cancelled_count = 0;
+  int exact_count = 0;
+  longint last_cancel_cycle = -1;
+  int last_cancel_index = -1;
+  longint sample_interval_max = 0;
+  longint latency_max = 0;
+
+  function automatic string sample_text(input logic [23:0] value);
+    return $sformatf("(%0d,%0d)", $signed(value[23:12]), $signed(value[11:0]));
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string kind_name(input logic [1:0] kind);
+    if (kind == EXACT)
+      return "against the model";
+    return "pass-through";
+  endfunction
+
+  initial begin : cancel_check
+    pending_t entry;
+    string report;
+    int wrong;
+    forever begin
+      @(negedge clk);
+      if (check_on) begin
+        while (pending.size() > 0 && pending[0].kind >= MAYBE && pending[0].cycle + LATENCY < cycle)
+          void'(pending.pop_front());
+        if (pending.size() > 0 && pending[0].cycle + LATENCY < cycle)
+          fail($sformatf("no cancelled sample %0d cycles after the receive sample of cycle %0d (case sample %0d)",
+                         LATENCY, pending[0].cycle, pending[0].index));
+        if (cancel_valid) begin
+          if (pending.size() == 0 || pending[0].cycle + LATENCY != cycle)
+            fail($sformatf("cancel_valid at cycle %0d without a receive sample %0d cycles before",
+                           cycle, LATENCY));
+          entry = pending.pop_front();
+          if (entry.kind == DROPPED)
+            fail($sformatf("cancelled sample at cycle %0d for a receive sample that arrived %0d cycles into a core reset",
+                           cycle, entry.cycle - core_fall_cycle));
+          if (entry.kind == EXACT || entry.kind == PASS) begin
+            wrong = 0;
+            report = "";
+            for (int c = 0; c < CHAINS; c++)
+              if (cancel_data[24*c +: 24] !== entry.expected[24*c +: 24]) begin
+                wrong++;
+                report = {report, $sformatf(" chain %0d expected %s got %s rx %s;", c,
+                          sample_text(entry.expected[24*c +: 24]), sample_text(cancel_data[24*c +: 24]),
+                          sample_text(entry.rx[24*c +: 24]))};
+              end
+            if (wrong > 0)
+              fail($sformatf("cancelled sample at %0d ns (cycle %0d), case sample %0d (frame %0d sample %0d), %s:%s",
+                             longint'($realtime), cycle, entry.index, entry.index / FRAME_SAMPLES,
+                             entry.index % FRAME_SAMPLES, kind_name(entry.kind), report));
+            if (entry.kind == EXACT)
+              exact_count++;
+          end
+          if (entry.index >= 0 && entry.index == last_cancel_index + 1 && last_cancel_cycle >= 0)
+            if (cycle - last_cancel_cycle > sample_interval_max)
+              sample_interval_max = cycle - last_cancel_cycle;
+          if (cycle - entry.cycle > latency_max)
+            latency_max = cycle - entry.cycle;
+          last_cancel_cycle = cycle;
+          last_cancel_index = entry.index;
+          cancelled_count++;
+        end
+      end
+    end
+  end
+
+  // REGISTER PORT
+  bit reg_busy = 1'b0;
+  bit reg_aligned = 1'b0;                       // caller already stands on a reg_clk falling edge
+  int reg_timeout = 400;
+  int reg_release_limit = 8;                    // reg_clk cycles from reg_req low to reg_ack low
+  int reg_cycles = 0;                           // request to acknowledge of the last access
+  int reg_cycles_max [2];                       // other registers, weights
+  int reg_first_index = 0;                      // case samples around the last access
+  int reg_last_index = 0;
+  real reg_ack_time = 0.0;
+  int reg_count = 0;
+
+  task automatic drive_idle_request();
+    reg_write = 1'($urandom);
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+    if (!reg_aligned)
+      @(negedge reg_clk);
+    reg_aligned = 1'b0;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high before a request to %03h", addr));
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = write ? wdata : $urandom;
+    reg_first_index = sent_index;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > reg_timeout)
+        fail($sformatf("no reg_ack %0d reg_clk cycles after a %s of %03h", waited,
+                       access_name(write), addr));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    reg_ack_time = $realtime;
+    reg_last_index = sent_index;
+    reg_cycles = waited;
+    if (addr[11:8] != 0 && addr[7:0] >= WEIGHT_OFFSET) begin
+      if (waited > reg_cycles_max[1])
+        reg_cycles_max[1] = waited;
+    end else if (waited > reg_cycles_max[0]) begin
+      reg_cycles_max[0] = waited;
+    end
+    reg_req = 1'b0;
+    drive_idle_request();
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1)
+        break;
+      if (reg_rdata !== rdata)
+        fail($sformatf("reg_rdata of %03h changed while reg_ack was high", addr));
+      waited++;
+      if (waited > reg_release_limit)
+        fail($sformatf("reg_ack of %03h still high %0d cycles after reg_req fell", addr, waited));
+    end
+    reg_count++;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, value, expected));
+  endtask
+
+  function automatic logic [11:0] chain_addr(input int c, input int offset);
+    return 12'(256 * (c + 1) + offset);
+  endfunction
+
+  function automatic logic [11:0] weight_addr(input int c, input int w);
+    return chain_addr(c, WEIGHT_OFFSET + 4 * w);
+  endfunction
+
+  // Reads weight word w of chain c and compares it with the model over the samples of the access.
+  task automatic check_weight(input int c, input int w, output logic [31:0] value);
+    logic [31:0] expected;
+    bit matched;
+    string text;
+    reg_read(weight_addr(c, w), value);
+    matched = 1'b0;
+    text = "";
+    for (int s = reg_first_index; s <= reg_last_index + 1; s++) begin
+      expected = model_weight(c, s, w);
+      if (value === expected)
+        matched = 1'b1;
+      text = {text, $sformatf(" %08h", expected)};
+    end
+    if (!matched)
+      fail($sformatf("chain %0d WEIGHT_%s%0d reads %08h between case samples %0d and %0d, model:%s",
+                     c, w % 2 ? "Q" : "I", w / 2, value, reg_first_index, reg_last_index, text));
+  endtask
+
+  task automatic check_weights(input int c);
+    logic [31:0] value;
+    int nonzero;
+    nonzero = 0;
+    for (int w = 0; w < 2 * TAPS; w++) begin
+      check_weight(c, w, value);
+      if (value != 0)
+        nonzero++;
+    end
+    note($sformatf("chain %0d: 48 weight words match the model near case sample %0d (%0d nonzero)",
+                   c, reg_last_index, nonzero));
+  endtask
+
+  function automatic string meter_name(input int k);
+    if (k == 1)
+      return "CANCEL_POWER";
+    return "RX_POWER";
+  endfunction
+
+  logic [31:0] meter_rx [CHAINS];
+  logic [31:0] meter_cancel [CHAINS];
+
+  // Meter reads against the model frame before the read.
+  task automatic check_meters(input int c);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int frame;
+    for (int k = 0; k < 2; k++) begin
+      reg_read(12'h040 + 12'(8 * c + 4 * k), value);
+      frame = reg_first_index / FRAME_SAMPLES - 1;
+      if (reg_last_index / FRAME_SAMPLES - 1 != frame || reg_first_index % FRAME_SAMPLES < 8)
+        fail("bench: meter read too close to a frame start");
+      if (frame < 0)
+        fail("bench: meter read before the first complete frame");
+      if (!model_power(c, frame, k == 1, expected))
+        fail($sformatf("bench: no model meter for chain %0d frame %0d", c, frame));
+      if (value !== expected)
+        fail($sformatf("chain %0d %s reads %08h after frame %0d, model %08h", c,
+                       meter_name(k), value, frame, expected));
+      if (k == 0)
+        meter_rx[c] = value;
+      else
+        meter_cancel[c] = value;
+    end
+  endtask
+
+  // RESETS
+  longint core_fall_cycle = -1;
+  longint core_rise_cycle = -1;
+  real core_fall_time = -1.0;
+  real core_rise_time = -1.0;
+
+  // Samples driven shortly before the fall may be lost with the core state.
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_fall_cycle = cycle;
+    core_fall_time = $realtime;
+    for (int i = 0; i < pending.size(); i++)
+      if (pending[i].cycle + LATENCY + 3 >= cycle)
+        pending[i].kind = MAYBE;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_rise_cycle = cycle;
+    core_rise_time = $realtime;
+    maybe_until = cycle + 10;
+    random_left = 480;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk);
+    core_reset_assert();
+    repeat (cycles) @(negedge clk);
+    core_reset_release();
+  endtask
+
+  real register_rise_time = -1.0;
+
+  // Power-up: both resets from a random start, released at their given lengths.
+  task automatic power_up(input int core_cycles, input int reg_cycles);
+    logic [31:0] value;
+    #0.2;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_fall_cycle = 0;
+    core_fall_time = $realtime;
+    clocks_on = 1'b1;
+    fork
+      begin
+        repeat (core_cycles) @(negedge clk);
+        core_reset_release();
+      end
+      begin
+        repeat (reg_cycles) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        register_rise_time = $realtime;
+      end
+    join
+    reg_aligned = register_rise_time == $realtime;
+    check_on = 1'b1;
+  endtask
+
+  // Polls STATUS until no clear or BIST runs, at least 300 cycles after the last core reset.
+  task automatic wait_idle_core();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    while (cycle < core_rise_cycle + 300)
+      @(negedge clk);
+    forever begin
+      reg_read(STATUS_ADDR, status);
+      if (status[2:1] == 2'b00)
+        break;
+      polls++;
+      if (polls > 400)
+        fail($sformatf("STATUS %08h: clear or BIST still busy", status));
+    end
+  endtask
+
+  task automatic start_core();
+    power_up(24, 6);
+    reg_expect(ID_ADDR, ID_VALUE, "ID after reset");
+    wait_idle_core();
+  endtask
+
+  // Writes the case configuration, only where it differs from the reset values.
+  task automatic configure_case(input int skip_delay0 = -1);
+    if (case_control != 32'hFF)
+      reg_write_word(CONTROL_ADDR, case_control & 32'hFF);
+    for (int c = 0; c < CHAINS; c++) begin
+      if (case_config[c] != CONFIG_DEFAULT)
+        reg_write_word(chain_addr(c, CONFIG_OFFSET), case_config[c]);
+      if (case_delta[c] != DELTA_DEFAULT)
+        reg_write_word(chain_addr(c, DELTA_OFFSET), case_delta[c]);
+      if (case_delay0[c] != DELAY_DEFAULT && c != skip_delay0)
+        reg_write_word(chain_addr(c, DELAY0_OFFSET), case_delay0[c]);
+      if (case_delay1[c] != DELAY_DEFAULT)
+        reg_write_word(chain_addr(c, DELAY1_OFFSET), case_delay1[c]);
+    end
+  endtask
+
+  function automatic bit used_delays_default(input int c);
+    for (int p = 0; p < 8; p++) begin
+      int written;
+      written = p < 4 ? int'(case_delay0[c][8*p +: 6]) : int'(case_delay1[c][8*(p-4) +: 6]);
+      if (written > 2)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A start diagonal other than the reset value reaches the factor only through the factor
+  // clear that a delay change runs at the first frame.
+  task automatic check_case_startable();
+    for (int c = 0; c < CHAINS; c++)
+      if (case_delta[c] != DELTA_DEFAULT && used_delays_default(c))
+        fail($sformatf("bench: case %s chain %0d sets DELTA with default delays", case_name, c));
+  endtask
+
+  // Case writes during the stream, each right after its sample.
+  task automatic case_writes();
+    for (int i = 0; i < write_count; i++) begin
+      while (sent_index < write_sample[i]) begin
+        if (source != SOURCE_CASE)
+          return;
+        @(negedge clk);
+      end
+      reg_write_word(chain_addr(write_chain[i], write_offset[i]), write_value[i]);
+      if (write_offset[i] == DELAY0_OFFSET || write_offset[i] == DELAY1_OFFSET) begin
+        if ((reg_last_index + 2) / FRAME_SAMPLES != write_sample[i] / FRAME_SAMPLES)
+          fail("bench: case DELAY write landed in the next frame");
+      end else if (reg_last_index > write_sample[i] + 1) begin
+        fail("bench: case write landed after a later sample");
+      end
+    end
+  endtask
+
+  // FRAME STATUS POLLS
+  int swaps_seen [CHAINS];
+  longint swap_cycle [CHAINS][8];
+  int swap_frames [CHAINS];
+  int updates_min = 1000;
+  int updates_frames = 0;
+
+  // Chain STATUS of every chain, checking swaps and updates against the frame position.
+  task automatic poll_chains(input int frame, input bit after_swap, input bit check_updates);
+    logic [31:0] status;
+    int swaps;
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), status);
+      swaps = status[31:16];
+      if ((status & 32'hB) != 0)
+        fail($sformatf("chain %0d STATUS %08h in frame %0d: busy or overrun", c, status, frame));
+      if (case_control[c]) begin
+        if (after_swap) begin
+          if (swaps != swaps_seen[c] + 1)
+            fail($sformatf("chain %0d: %0d swaps after frame %0d sample %0d, expected %0d", c, swaps,
+                           frame, SWAP_SAMPLE, swaps_seen[c] + 1));
+          if (reg_first_index < frame * FRAME_SAMPLES + SWAP_SAMPLE)
+            fail("bench: swap poll too early");
+          swap_cycle[c][swap_frames[c]] = sent_cycle[frame * FRAME_SAMPLES + SWAP_SAMPLE];
+          swap_frames[c]++;
+        end else if (swaps != swaps_seen[c]) begin
+          fail($sformatf("chain %0d: %0d swaps before frame %0d sample %0d, expected %0d", c, swaps,
+                         frame, SWAP_SAMPLE, swaps_seen[c]));
+        end
+        if (check_updates) begin
+          if (status[15:8] != 16)
+            fail($sformatf("chain %0d: %0d updates in frame %0d, expected 16", c, status[15:8], frame - 1));
+          if (status[15:8] < updates_min)
+            updates_min = status[15:8];
+        end
+      end else if (swaps != 0 || status[15:8] != 0) begin
+        fail($sformatf("chain %0d not adapting: STATUS %08h", c, status));
+      end
+      swaps_seen[c] = swaps;
+    end
+    if (after_swap && reg_last_index >= (frame + 1) * FRAME_SAMPLES + SWAP_SAMPLE - 1)
+      fail("bench: swap poll ran into the next swap");
+    if (!after_swap && reg_last_index >= frame * FRAME_SAMPLES + SWAP_SAMPLE - 2)
+      fail("bench: chain poll before the swap ran into it");
+    if (check_updates)
+      updates_frames++;
+  endtask
+
+  int frame_base = 0;
+
+  // FRAME against the frames started over the case samples of the read.
+  task automatic check_frame_count();
+    logic [31:0] value;
+    int low;
+    int high;
+    reg_read(FRAME_ADDR, value);
+    low = frame_base + (reg_first_index < 0 ? 0 : reg_first_index / FRAME_SAMPLES + 1);
+    high = frame_base + (reg_last_index < 0 ? 0 : reg_last_index / FRAME_SAMPLES + 1);
+    if (value < low || value > high)
+      fail($sformatf("FRAME reads %0d between case samples %0d and %0d, expected %0d", value - frame_base,
+                     reg_first_index, reg_last_index, low - frame_base));
+  endtask
+
+  task automatic check_top_running();
+    logic [31:0] status;
+    check_frame_count();
+    reg_read(STATUS_ADDR, status);
+    if (status[2:0] != 3'b001)
+      fail($sformatf("STATUS %08h while frames run", status));
+  endtask
+
+  // Follows a whole case: frame polls, meters and the weights of `per_frame` chains after each swap.
+  task automatic follow_case(input int per_frame);
+    int frames;
+    int chain;
+    frames = (case_samples - SWAP_SAMPLE - 1) / FRAME_SAMPLES + 1;
+    chain = 0;
+    for (int f = 0; f < frames; f++) begin
+      wait_sent(f * FRAME_SAMPLES + 440);
+      poll_chains(f, 1'b0, f > 0);
+      wait_sent(f * FRAME_SAMPLES + SWAP_SAMPLE + 1);
+      poll_chains(f, 1'b1, 1'b0);
+      check_top_running();
+      wait_sent((f + 1) * FRAME_SAMPLES + 8);
+      if (f > 0)
+        for (int c = 0; c < CHAINS; c++)
+          check_meters(c);
+      for (int k = 0; k < per_frame; k++) begin
+        check_weights(chain);
+        chain = (chain + 1) % CHAINS;
+      end
+    end
+    while (source == SOURCE_CASE)
+      @(negedge clk);
+    if (case_samples % FRAME_SAMPLES > 8) begin
+      poll_chains(frames, 1'b0, 1'b1);
+      for (int c = 0; c < CHAINS; c++)
+        check_meters(c);
+    end
+  endtask
+
+  // Configures the case and starts it at frame sample 0.
+  task automatic begin_case(input bit exact, input int skip_delay0 = -1);
+    logic [31:0] value;
+    check_case_startable();
+    configure_case(skip_delay0);
+    wait_idle_core();
+    reg_read(FRAME_ADDR, value);
+    frame_base = value;
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      swaps_seen[c] = value[31:16];
+      swap_frames[c] = 0;
+    end
+    start_case_stream(exact);
+    fork
+      case_writes();
+    join_none
+  endtask
+
+
+  // ACCESSES ACROSS RESETS
+  localparam int AT_ACK = -1;                   // reg_ack just seen, reg_req still high
+  localparam int AT_DROP = -2;                  // reg_req fallen, reg_ack still high
+  localparam int AT_IDLE = -3;                  // handshake over
+
+  logic [31:0] delta_now [CHAINS];
+
+  // One access with rst_n low for `length` cycles from `offset` cycles after reg_req rises.
+  // window: 0 acknowledged before the reset, 1 just after it fell, 2 held and done after it.
+  task automatic access_across_core_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                          input int offset, input int length, output logic [31:0] rdata,
+                                          output int window);
+    int saved_timeout;
+    saved_timeout = reg_timeout;
+    reg_timeout = 400 + length / 8;
+    fork
+      reg_access(write, addr, wdata, rdata);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(negedge clk);
+        if (source == SOURCE_CASE) begin
+          random_left = 480;
+          source = SOURCE_RANDOM;
+        end
+        core_reset_assert();
+        repeat (length) @(negedge clk);
+        core_reset_release();
+      end
+    join
+    reg_timeout = saved_timeout;
+    for (int c = 0; c < CHAINS; c++)
+      delta_now[c] = DELTA_DEFAULT;
+    if (reg_ack_time < core_fall_time)
+      window = 0;
+    else if (reg_ack_time <= core_fall_time + ACK_GRACE * REG_PERIOD_NS)
+      window = 1;
+    else if (reg_ack_time < core_rise_time)
+      fail($sformatf("%s of %03h acknowledged %0.1f ns into a core reset of %0d cycles",
+                     access_name(write), addr, reg_ack_time - core_fall_time, length));
+    else
+      window = 2;
+  endtask
+
+  function automatic void expect_across(input int window, input logic [31:0] value, input logic [31:0] earlier,
+                                        input logic [31:0] later, input string what);
+    if ((window == 0 && value !== earlier) || (window == 2 && value !== later) ||
+        (window == 1 && value !== earlier && value !== later))
+      fail($sformatf("%s: %08h, expected %08h if done before the core reset, %08h if held (acknowledged in window %0d)",
+                     what, value, earlier, later, window));
+  endfunction
+
+  function automatic string phase_name(input int at);
+    if (at == AT_ACK)
+      return "acknowledge";
+    if (at == AT_DROP)
+      return "request fall";
+    if (at == AT_IDLE)
+      return "idle";
+    return $sformatf("request cycle %0d", at);
+  endfunction
+
+  bit core_with_register_reset = 1'b0;
+  int ack_fall_max = 0;                         // reg_clk cycles from reg_rst_n to reg_ack low
+
+  // One access with reg_rst_n low for `length` reg_clk cycles, from `at` reg_clk falling edges after
+  // reg_req rises or at a phase of the handshake; the host drops the request with the reset.
+  task automatic access_across_register_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                              input int at, input int length, output bit acked,
+                                              output logic [31:0] rdata);
+    int step;
+    bit done;
+    bit ack_low;
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+    if (!reg_aligned)
+      @(negedge reg_clk);
+    reg_aligned = 1'b0;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high before a request to %03h", addr));
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = write ? wdata : $urandom;
+    acked = 1'b0;
+    done = 1'b0;
+    rdata = '0;
+    step = 0;
+    while (step != at) begin
+      @(negedge reg_clk);
+      step++;
+      if (step > reg_timeout)
+        fail($sformatf("register access to %03h did not end", addr));
+      if (done) begin
+        if (at == AT_IDLE)
+          break;
+      end else if (reg_req && reg_ack === 1'b1) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+        if (at == AT_ACK)
+          break;
+        reg_req = 1'b0;
+        drive_idle_request();
+        if (at == AT_DROP) begin
+          #(REG_PERIOD_NS / 4.0);
+          if (reg_ack !== 1'b1)
+            fail("bench: reg_ack fell before the register reset");
+          break;
+        end
+      end else if (!reg_req && reg_ack !== 1'b1) begin
+        done = 1'b1;
+      end
+    end
+
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    drive_idle_request();
+    if (core_with_register_reset)
+      fork
+        begin
+          core_reset_assert();
+          repeat (16) @(negedge clk);
+          core_reset_release();
+        end
+      join_none
+    ack_low = reg_ack !== 1'b1;
+    for (int i = 1; i <= length; i++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1 && ack_low) begin
+        fail_later($sformatf("reg_ack rose %0d reg_clk cycles after reg_rst_n fell (%s of %03h cut at %s)",
+                             i, access_name(write), addr, phase_name(at)));
+        ack_low = 1'b0;
+      end
+      if (reg_ack !== 1'b1 && !ack_low) begin
+        ack_low = 1'b1;
+        if (i > ack_fall_max)
+          ack_fall_max = i;
+      end
+    end
+    reg_rst_n = 1'b1;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high at the end of reg_rst_n, %0d reg_clk cycles long", length));
+    reg_busy = 1'b0;
+    reg_aligned = 1'b1;
+  endtask
+
+  // reg_rst_n across an access to DELTA of chain c, then a new access in the first reg_clk cycle.
+  task automatic register_reset_point(input bit write, input int c, input int at, input int length,
+                                      input int follow);
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] written;
+    logic [31:0] rdata;
+    bit acked;
+    int other;
+    string where;
+    string outcome;
+    old = delta_now[c];
+    written = ~old;
+    access_across_register_reset(write, chain_addr(c, DELTA_OFFSET), written, at, length, acked, rdata);
+    if (!write && acked && rdata !== old)
+      fail($sformatf("DELTA of chain %0d read %08h before the register reset, expected %08h", c, rdata, old));
+
+    other = (c + 1 + follow % 7) % CHAINS;
+    case (follow % 3)
+      0: reg_expect(ID_ADDR, ID_VALUE, "ID read in the first reg_clk cycle after reg_rst_n");
+      1: reg_expect(chain_addr(other, DELTA_OFFSET), delta_now[other],
+                    "DELTA read in the first reg_clk cycle after reg_rst_n");
+      default: begin
+        reg_write_word(chain_addr(other, DELTA_OFFSET), delta_now[other] ^ 32'h00FF_FF00);
+        delta_now[other] ^= 32'h00FF_FF00;
+        reg_expect(chain_addr(other, DELTA_OFFSET), delta_now[other],
+                   "DELTA written in the first reg_clk cycle after reg_rst_n");
+      end
+    endcase
+
+    reg_read(chain_addr(c, DELTA_OFFSET), value);
+    if (write) begin
+      if (value !== old && value !== written)
+        fail($sformatf("DELTA of chain %0d reads %08h after a write of %08h cut by reg_rst_n, old value %08h",
+                       c, value, written, old));
+      delta_now[c] = value;
+    end else if (value !== old) begin
+      fail($sformatf("DELTA of chain %0d reads %08h after a read cut by reg_rst_n, expected %08h", c, value, old));
+    end
+    where = phase_name(at);
+    outcome = "not acknowledged";
+    if (acked)
+      outcome = "acknowledged";
+    if (write && value === old)
+      outcome = "not done";
+    else if (write)
+      outcome = "done";
+    note($sformatf("reg_rst_n at %s of a %s: %s", where, access_name(write), outcome));
+  endtask
+
+  // rst_n alone across an access to CONFIG of chain c
+  task automatic core_reset_point(input int offset, input int length, input int n);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] written;
+    int window;
+    int c;
+    c = n % CHAINS;
+    written = (n % 4 == 3) ? 32'd7 : 32'(3 + n % 4);
+    if (n % 2 == 0) begin
+      access_across_core_reset(1'b1, chain_addr(c, CONFIG_OFFSET), written, offset, length, rdata, window);
+      reg_read(chain_addr(c, CONFIG_OFFSET), value);
+      expect_across(window, value, CONFIG_DEFAULT, written,
+                    $sformatf("CONFIG of chain %0d after a write across rst_n", c));
+    end else begin
+      reg_write_word(chain_addr(c, CONFIG_OFFSET), written);
+      access_across_core_reset(1'b0, chain_addr(c, CONFIG_OFFSET), '0, offset, length, rdata, window);
+      expect_across(window, rdata, written, CONFIG_DEFAULT,
+                    $sformatf("CONFIG of chain %0d read across rst_n", c));
+    end
+    reg_expect(chain_addr((c + 1) % CHAINS, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG after rst_n");
+  endtask
+
+  // Both resets at their minimum lengths, together, across a write of CONFIG of chain c.
+  task automatic both_reset_point(input int at, input int n);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] written;
+    bit acked;
+    int c;
+    c = n % CHAINS;
+    written = 32'(3 + n % 3);
+    core_with_register_reset = 1'b1;
+    access_across_register_reset(1'b1, chain_addr(c, CONFIG_OFFSET), written, at, 4, acked, rdata);
+    core_with_register_reset = 1'b0;
+    reg_expect(ID_ADDR, ID_VALUE, "ID read in the first reg_clk cycle after both resets");
+    wait (rst_n === 1'b1);
+    reg_read(chain_addr(c, CONFIG_OFFSET), value);
+    if (value !== CONFIG_DEFAULT && value !== written)
+      fail($sformatf("CONFIG of chain %0d reads %08h after a write of %08h cut by both resets", c, value, written));
+    for (int k = 0; k < CHAINS; k++)
+      delta_now[k] = DELTA_DEFAULT;
+  endtask
+
+  // BIST
+  longint bist_reference = 0;
+
+  // Runs BIST on all chains; `restart` writes BIST_START again halfway, else other accesses meet it.
+  // noise: samples sent from the start of the test, stopped while it runs so that frames restart aligned
+  task automatic run_memory_test(input bit restart, input bit expect_pass, input int noise,
+                                 output longint duration);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start;
+    int polls;
+    reg_write_word(CONTROL_ADDR, 32'h100 | (case_control & 32'hFF));
+    start = cycle;
+    if (noise > 0) begin
+      start_noise_stream();
+      wait_samples(noise);
+      stop_stream();
+    end
+    reg_read(STATUS_ADDR, status);
+    if (status[2] !== 1'b1)
+      fail($sformatf("STATUS %08h after BIST_START: BIST not busy", status));
+    if (restart) begin
+      while (cycle < start + bist_reference / 2)
+        @(negedge clk);
+      reg_read(STATUS_ADDR, status);
+      if (status[2] !== 1'b1)
+        fail("bench: BIST ended before the second BIST_START");
+      reg_write_word(CONTROL_ADDR, 32'h100 | (case_control & 32'hFF));
+    end else begin
+      reg_expect(CONTROL_ADDR, case_control & 32'hFF, "CONTROL while BIST runs");
+      reg_expect(ID_ADDR, ID_VALUE, "ID while BIST runs");
+      reg_read(chain_addr(5, CHAIN_STATUS_OFFSET), value);
+      if (value[1] !== 1'b1)
+        fail($sformatf("chain 5 STATUS %08h while BIST runs", value));
+      reg_write_word(chain_addr(5, CONFIG_OFFSET), 32'd4);
+      reg_expect(chain_addr(5, CONFIG_OFFSET), 32'd4, "CONFIG written while BIST runs");
+      reg_write_word(chain_addr(5, CONFIG_OFFSET), case_config[5]);
+      reg_read(weight_addr(5, 3), value);
+    end
+    polls = 0;
+    do begin
+      reg_read(STATUS_ADDR, status);
+      polls++;
+      if (polls > 2000)
+        fail("BIST never ended");
+    end while (status[2] === 1'b1);
+    duration = cycle - start;
+    if (status[3] !== 1'b1 || status[4] !== expect_pass)
+      fail($sformatf("STATUS %08h after BIST, expected done and pass %0d", status, expect_pass));
+    if (restart)
+      note($sformatf("BIST with a second BIST_START ended %0d cycles after the first", duration));
+    else
+      note($sformatf("BIST ended %0d cycles after BIST_START", duration));
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    longint flush_interval;
+    logic [31:0] value;
+    watchdog_us = 200.0;
+    load_case("workload");
+    hold_data = 1'b1;
+    start_core();
+    begin_case(1'b1);
+    follow_case(3);
+    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+
+    flush_interval = 0;
+    for (int c = 0; c < CHAINS; c++)
+      for (int s = 1; s < swap_frames[c]; s++)
+        if (swap_cycle[c][s] - swap_cycle[c][s-1] > flush_interval)
+          flush_interval = swap_cycle[c][s] - swap_cycle[c][s-1];
+    if (updates_frames < 2 || updates_min == 0)
+      fail($sformatf("updates counted over %0d frames, fewest %0d", updates_frames, updates_min));
+    $display("FIGURE sample_interval_cycles %0d", sample_interval_max);
+    $display("FIGURE update_interval_cycles %0d", FRAME_SAMPLES * SAMPLE_CYCLES / updates_min);
+    $display("FIGURE flush_interval_cycles %0d", flush_interval);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    note($sformatf("register accesses: %0d, longest %0d reg_clk cycles, weights %0d",
+                   reg_count, reg_cycles_max[0], reg_cycles_max[1]));
+  endtask
+
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    int window;
+    watchdog_us = 150.0;
+    load_case("workload");
+    start_core();
+    begin_case(1'b1);
+    wait_sent(150);
+
+    // mid-traffic and mid-write
+    access_across_core_reset(1'b1, chain_addr(6, CONFIG_OFFSET), 32'd3, 24, 150, rdata, window);
+    reg_read(chain_addr(6, CONFIG_OFFSET), value);
+    expect_across(window, value, CONFIG_DEFAULT, 32'd3, "CONFIG of chain 6 after a write across rst_n");
+    note($sformatf("CONFIG write across rst_n acknowledged %0.1f ns after the fall", reg_ack_time - core_fall_time));
+    wait_samples(60);
+    access_across_core_reset(1'b0, chain_addr(6, CONFIG_OFFSET), '0, 40, 150, rdata, window);
+    expect_across(window, rdata, value, CONFIG_DEFAULT, "CONFIG of chain 6 read across rst_n");
+    wait_samples(100);
+    reg_expect(FRAME_ADDR, 1, "FRAME 100 samples after rst_n");
+    reg_read(STATUS_ADDR, value);
+    if (value[2:0] != 3'b001)
+      fail($sformatf("STATUS %08h 100 samples after rst_n", value));
+    reg_read(chain_addr(2, CHAIN_STATUS_OFFSET), value);
+    if (value[31:16] != 0)
+      fail($sformatf("chain 2 STATUS %08h: swaps not cleared by rst_n", value));
+    stop_stream();
+
+    // request raised in the first reg_clk cycle after the reset
+    core_reset_pulse(40);
+    @(negedge reg_clk);
+    reg_aligned = 1'b1;
+    reg_expect(chain_addr(6, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG read raised in the first reg_clk cycle after rst_n");
+    note($sformatf("read raised in the first reg_clk cycle after rst_n took %0d reg_clk cycles", reg_cycles));
+
+    // restart against the model from frame 0
+    begin_case(1'b1);
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+    wait_sent(SWAP_SAMPLE + 1);
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+    check_weights(3);
+  endtask
+
+  task automatic run_reset_reg();
+    int phases [5] = '{2, 5, AT_ACK, AT_DROP, AT_IDLE};
+    int n;
+    watchdog_us = 100.0;
+    load_case("workload");
+    start_core();
+    begin_case(1'b1);
+    for (int c = 0; c < CHAINS; c++)
+      delta_now[c] = case_delta[c];
+    wait_sent(16);
+    n = 0;
+    foreach (phases[p])
+      for (int write = 1; write >= 0; write--) begin
+        register_reset_point(write[0], n % CHAINS, phases[p], 4 + n % 3, n);
+        n++;
+      end
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+    wait_sent(SWAP_SAMPLE + 1);
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+    check_weights(5);
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] value;
+    int length;
+    int n;
+    watchdog_us = 150.0;
+    power_up(16, 4);
+    reg_expect(ID_ADDR, ID_VALUE, "ID read in the first reg_clk cycle after both resets at minimum length");
+    start_noise_stream();
+    wait_idle_core();
+    for (int c = 0; c < CHAINS; c++)
+      delta_now[c] = DELTA_DEFAULT;
+    reg_read(chain_addr(0, CONFIG_OFFSET), value);
+    length = reg_cycles;
+
+    for (int at = 0; at <= length + 3; at++)
+      register_reset_point(at % 2 == 0, at % CHAINS, at, 4, at);
+    n = 0;
+    for (int offset = 0; offset <= 8 * (length + 2); offset += 3) begin
+      core_reset_point(offset, 16, n);
+      n++;
+    end
+    for (int at = 0; at <= length + 2; at += 2)
+      both_reset_point(at, at / 2);
+    wait (rst_n === 1'b1);
+    wait_samples(8);
+    note($sformatf("%0d register resets, %0d core resets, transfer of %0d reg_clk cycles",
+                   length + 4, n, length));
+    note($sformatf("reg_ack fell up to %0d reg_clk cycles after reg_rst_n", ack_fall_max));
+  endtask
+
+  task automatic run_collide();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] old_value;
+    longint duration;
+    int w;
+    int word;
+    int window;
+    bit seen_new;
+    bit differs;
+    watchdog_us = 200.0;
+    load_case("workload");
+    start_core();
+    begin_case(1'b1);
+
+    // weight reads against the MAC, then during the flush of frame 0 (active bank zero)
+    wait_sent(12);
+    w = 0;
+    while (sent_index < 290) begin
+      check_weight(0, w % (2 * TAPS), value);
+      w++;
+    end
+    while (sent_index < 496) begin
+      check_weight(1, w % (2 * TAPS), value);
+      w++;
+    end
+
+    // one word against the swap
+    word = -1;
+    for (int k = 2 * TAPS - 1; k >= 0; k--)
+      if (model_weight(2, SWAP_SAMPLE, k) != model_weight(2, SWAP_SAMPLE - 1, k))
+        word = k;
+    if (word < 0)
+      fail("bench: chain 2 weights do not change at the first swap");
+    seen_new = 1'b0;
+    while (sent_index < SWAP_SAMPLE + 24) begin
+      check_weight(2, word, value);
+      if (value === model_weight(2, SWAP_SAMPLE, word))
+        seen_new = 1'b1;
+      else if (seen_new)
+        fail($sformatf("chain 2 weight word %0d returned to the old bank after the swap", word));
+    end
+    if (!seen_new)
+      fail("chain 2 weight never showed the swap");
+
+    // flush of frame 1: the active bank differs from the flush results
+    wait_sent(FRAME_SAMPLES + 290);
+    differs = 1'b0;
+    while (sent_index < FRAME_SAMPLES + 496) begin
+      check_weight(3, w % (2 * TAPS), value);
+      if (model_weight(3, 2 * FRAME_SAMPLES + SWAP_SAMPLE, w % (2 * TAPS)) !== value)
+        differs = 1'b1;
+      w++;
+    end
+    if (!differs)
+      fail("bench: chain 3 flush results equal the active weights");
+    stop_stream();
+    if (reg_cycles_max[1] > reg_cycles_max[0] + 5)
+      fail($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
+                     reg_cycles_max[0]));
+    note($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
+                   reg_cycles_max[0]));
+
+    // a weight read held across rst_n returns the old word or the cleared one
+    word = -1;
+    for (int k = 2 * TAPS - 1; k >= 0; k--)
+      if (model_weight(4, sent_index, k) != 0)
+        word = k;
+    old_value = model_weight(4, sent_index, word);
+    access_across_core_reset(1'b0, weight_addr(4, word), '0, 8, 60, rdata, window);
+    if (rdata !== old_value && rdata !== 0)
+      fail($sformatf("chain 4 weight word %0d read across rst_n: %08h, expected %08h or zero", word, rdata,
+                     old_value));
+    wait_idle_core();
+    reg_expect(weight_addr(4, word), 0, "weight after the clear");
+
+    // a DELAY0 write held across rst_n lands in the clear and sets the first frame's delays
+    access_across_core_reset(1'b1, chain_addr(0, DELAY0_OFFSET), case_delay0[0], 8, 60, rdata, window);
+    if (window != 2)
+      fail("bench: the DELAY0 write was not held by the core reset");
+    begin_case(1'b1, 0);
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+    wait_sent(SWAP_SAMPLE + 1);
+    poll_chains(0, 1'b1, 1'b0);
+    check_weights(0);
+    stop_stream();
+
+    // register accesses and a second BIST_START meet BIST
+    run_memory_test(1'b0, 1'b1, 0, bist_reference);
+    start_noise_stream();
+    wait_idle_core();
+    for (int k = 0; k < 4; k++)
+      reg_expect(weight_addr(5, 11 * k), 0, "weight after BIST");
+    run_memory_test(1'b1, 1'b1, 0, duration);
+    if (duration > bist_reference + bist_reference / 4 || duration < bist_reference - bist_reference / 4)
+      fail($sformatf("BIST with a second BIST_START took %0d cycles, alone %0d", duration, bist_reference));
+    random_left = 480;
+    wait_idle_core();
+    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+  endtask
+
+  string fault_instance = "u_chain3.u_factor1.u_macro";
+  int fault_chain = 3;
+  int fault_macro = 2;                          // factor bank 1
+  int fault_address = 117;                      // spare word
+
+  task automatic run_bist();
+    logic [31:0] value;
+    longint duration;
+    watchdog_us = 150.0;
+    start_core();
+    start_noise_stream();
+    run_memory_test(1'b0, 1'b1, 0, bist_reference);
+    random_left = 480;
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_expect(chain_addr(c, BIST_OFFSET), 32'h0000_3F00, $sformatf("chain %0d BIST after a clean test", c));
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      if (value[2:1] != 2'b10)
+        fail($sformatf("chain %0d STATUS %08h after BIST: expected done, not busy", c, value));
+    end
+
+    chamois_macro_fault::instance_name = fault_instance;
+    chamois_macro_fault::address = fault_address;
+    chamois_macro_fault::bit_index = 37;
+    chamois_macro_fault::value = 1'b1;
+    chamois_macro_fault::enable = 1'b1;
+    stop_stream();
+    run_memory_test(1'b0, 1'b0, 16, duration);
+    for (int c = 0; c < CHAINS; c++)
+      reg_expect(chain_addr(c, BIST_OFFSET), c == fault_chain ? 32'h0000_3F00 | (1 << fault_macro) : 32'h0000_3F00,
+                 $sformatf("chain %0d BIST with a stuck bit in %s", c, fault_instance));
+    reg_expect(chain_addr(fault_chain, BIST_ADDR_OFFSET + 4 * fault_macro), fault_address,
+               "BIST_ADDR of the faulty macro");
+
+    // function after the test, stuck bit still in a spare word
+    load_case("workload");
+    begin_case(1'b1);
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+    wait_sent(SWAP_SAMPLE + 1);
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+    check_weights(fault_chain);
+  endtask
+
+  // Reads back every chain register that the case wrote.
+  task automatic check_case_registers();
+    logic [31:0] expected [CHAINS][4];
+    for (int c = 0; c < CHAINS; c++) begin
+      expected[c][0] = case_config[c];
+      expected[c][1] = case_delta[c];
+      expected[c][2] = case_delay0[c];
+      expected[c][3] = case_delay1[c];
+    end
+    for (int i = 0; i < write_count; i++)
+      expected[write_chain[i]][write_offset[i] / 4] = write_value[i];
+    for (int c = 0; c < CHAINS; c++)
+      for (int k = 0; k < 4; k++)
+        reg_expect(chain_addr(c, 4 * k), expected[c][k], $sformatf("chain %0d register %0d as written", c, k));
+    reg_expect(CONTROL_ADDR, case_control & 32'hFF, "CONTROL");
+  endtask
+
+  task automatic run_case_test(input string name);
+    logic [31:0] value;
+    real ratio;
+    watchdog_us = 160.0;
+    load_case(name);
+    start_core();
+    begin_case(1'b1);
+    follow_case(1);
+    case (name)
+      "idle": begin
+        for (int c = 0; c < CHAINS; c++)
+          for (int w = 18; w < 24; w++)
+            check_weight(c, w, value);
+        note("weights of transmitter 3 match the model on every chain");
+        for (int c = 0; c < CHAINS; c++) begin
+          ratio = meter_cancel[c] == 0 ? 0.0 : real'(meter_rx[c]) / real'(meter_cancel[c]);
+          note($sformatf("chain %0d last frame: rx power %0d, residual %0d, cancellation %0.1f dB", c,
+                         meter_rx[c], meter_cancel[c], ratio > 0.0 ? 10.0 * $log10(ratio) : 0.0));
+        end
+      end
+      "delays": begin
+        check_weights(4);
+      end
+      default: begin
+        for (int c = 0; c < CHAINS; c++)
+          if (!case_control[c])
+            check_weights(c);
+      end
+    endcase
+    check_case_registers();
+    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+  endtask
+
+  // Accesses once scan mode is set, with capture bursts when the register port has no clock.
+  int bursts = 0;
+
+  task automatic capture_burst();
+    @(negedge reg_clk);
+    scan_enable = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    scan_enable = 1'b0;
+    repeat (12) @(negedge reg_clk);
+    bursts++;
+  endtask
+
+  task automatic scan_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    bit finished;
+    finished = 1'b0;
+    fork
+      begin
+        reg_timeout = 4000;
+        reg_release_limit = 4000;
+        reg_access(write, addr, wdata, rdata);
+        reg_timeout = 400;
+        reg_release_limit = 8;
+        finished = 1'b1;
+      end
+      begin
+        repeat (40) @(negedge reg_clk);
+        while (!finished)
+          capture_burst();
+      end
+    join
+  endtask
+
+  task automatic run_scan();
+    logic [31:0] value;
+    watchdog_us = 100.0;
+    start_core();
+
+    // register map
+    reg_expect(12'h003, ID_VALUE, "ID at a byte address");
+    reg_write_word(ID_ADDR, 32'h0);
+    reg_expect(ID_ADDR, ID_VALUE, "ID after a write");
+    reg_expect(CONTROL_ADDR, 32'hFF, "CONTROL after reset");
+    reg_write_word(CONTROL_ADDR, 32'h0A5);
+    reg_expect(CONTROL_ADDR, 32'hA5, "CONTROL as written");
+    reg_write_word(CONTROL_ADDR, 32'h0FF);
+    reg_expect(FRAME_ADDR, 0, "FRAME without samples");
+    reg_write_word(OVERRUN_ADDR, 32'hFF);
+    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+    reg_expect(TEST_ADDR, 0, "TEST after reset");
+    for (int k = 0; k < 7; k++) begin
+      logic [11:0] unmapped [7] = '{12'h018, 12'h03C, 12'h0FC, 12'h130, 12'h13C, 12'h900, 12'hFFC};
+      reg_write_word(unmapped[k], 32'hFFFF_FFFF);
+      reg_expect(unmapped[k], 0, "unmapped address");
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_expect(chain_addr(c, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG after reset");
+      reg_expect(chain_addr(c, DELTA_OFFSET), DELTA_DEFAULT, "DELTA after reset");
+      reg_expect(chain_addr(c, DELAY0_OFFSET), DELAY_DEFAULT, "DELAY0 after reset");
+      reg_expect(chain_addr(c, DELAY1_OFFSET), DELAY_DEFAULT, "DELAY1 after reset");
+      reg_write_word(chain_addr(c, CHAIN_STATUS_OFFSET), 32'hFFFF_FFFF);
+      reg_expect(chain_addr(c, CHAIN_STATUS_OFFSET), 0, "chain STATUS after reset and a write");
+      reg_expect(weight_addr(c, 7 * c), 0, "weight after reset");
+    end
+    reg_write_word(chain_addr(2, CONFIG_OFFSET), 32'h0000_000F);
+    reg_expect(chain_addr(2, CONFIG_OFFSET), 32'h0000_000F, "CONFIG as written");
+    reg_write_word(chain_addr(4, DELTA_OFFSET), 32'h89AB_CDEF);
+    reg_expect(chain_addr(4, DELTA_OFFSET), 32'h89AB_CDEF, "DELTA as written");
+    reg_write_word(chain_addr(7, DELAY1_OFFSET), 32'h3F00_3F01);
+    reg_expect(chain_addr(7, DELAY1_OFFSET), 32'h3F00_3F01, "DELAY1 as written");
+
+    // scan mode lock
+    scan_access(1'b1, TEST_ADDR, 32'h1, value);
+    scan_access(1'b0, TEST_ADDR, '0, value);
+    if (value !== 32'h1)
+      fail($sformatf("TEST reads %08h after scan mode was set", value));
+    scan_access(1'b1, TEST_ADDR, 32'h0, value);
+    scan_access(1'b0, TEST_ADDR, '0, value);
+    if (value !== 32'h1)
+      fail($sformatf("TEST reads %08h after a write of zero in scan mode", value));
+    reg_rst_n = 1'b0;
+    fork
+      repeat (3) capture_burst();
+    join
+    reg_rst_n = 1'b1;
+    scan_access(1'b0, TEST_ADDR, '0, value);
+    if (value !== 32'h1)
+      fail($sformatf("TEST reads %08h after reg_rst_n", value));
+    note($sformatf("scan mode held through a write and reg_rst_n, %0d capture bursts", bursts));
+    core_reset_pulse(40);
+    reg_expect(TEST_ADDR, 0, "TEST after rst_n");
+    reg_expect(ID_ADDR, ID_VALUE, "ID after scan mode");
+    reg_expect(chain_addr(2, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG after rst_n");
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME");
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    if (clk_period_ns < 0.5 || clk_period_ns > 20.0)
+      fail($sformatf("clock period %f ns", clk_period_ns));
+    reg_cycles_max[0] = 0;
+    reg_cycles_max[1] = 0;
+    default_settings();
+    for (int c = 0; c < CHAINS; c++) begin
+      delta_now[c] = DELTA_DEFAULT;
+      swaps_seen[c] = 0;
+      swap_frames[c] = 0;
+    end
+    void'($value$plusargs("fault_instance=%s", fault_instance));
+    note($sformatf("run %s, clk %0.4f ns, reg_clk %0.3f ns", test_name, clk_period_ns, REG_PERIOD_NS));
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_min": run_reset_min();
+      "collide": run_collide();
+      "bist": run_bist();
+      "idle": run_case_test("idle");
+      "delays": run_case_test("delays");
+      "config": run_case_test("config");
+      "scan": run_scan();
+      default: fail({"unknown test ", test_name});
+    endcase
+    stop_stream();
+    if (deferred.len() > 0)
+      fail(deferred);
+    if (!failed) begin
+      note($sformatf("%0d cancelled samples checked, %0d against the model", cancelled_count, exact_count));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
