@@ -77,9 +77,9 @@ module chamois
   logic                 adapt_update;
   logic                 adapt_flush;
   logic                 adapt_swap;
-  logic                 meter_count;
-  logic                 meter_first;
-  logic                 meter_last;
+  logic                 sample_counted;
+  logic                 sample_first;
+  logic                 sample_last;
   logic                 meter_valid;
   logic [23:0]          meter_sample;
 
@@ -214,26 +214,26 @@ module chamois
     .adapt_update   (adapt_update),
     .adapt_flush    (adapt_flush),
     .adapt_swap     (adapt_swap),
-    .meter_count    (meter_count),
-    .meter_first    (meter_first),
-    .meter_last     (meter_last),
+    .sample_counted (sample_counted),
+    .sample_first   (sample_first),
+    .sample_last    (sample_last),
     .running        (running),
     .frame_count    (frame_count),
     .overrun        (overrun)
   );
 
   chamois_meter u_meter (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .scan_enable   (shift_select),
-    .sample_valid  (sample_valid),
-    .frame_count   (meter_count),
-    .frame_first   (meter_first),
-    .frame_last    (meter_last),
-    .stream_valid  (meter_valid),
-    .stream_sample (meter_sample),
-    .read_index    (power_index),
-    .read_power    (power)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .scan_enable    (shift_select),
+    .sample_valid   (sample_valid),
+    .sample_counted (sample_counted),
+    .sample_first   (sample_first),
+    .sample_last    (sample_last),
+    .stream_valid   (meter_valid),
+    .stream_sample  (meter_sample),
+    .read_index     (power_index),
+    .read_power     (power)
   );
 
   // SOUTH STRIP

@@ -6,9 +6,9 @@ module chamois_meter (
 
   // frame flags of the sample, valid with sample_valid
   input  logic        sample_valid,
-  input  logic        frame_count,
-  input  logic        frame_first,
-  input  logic        frame_last,
+  input  logic        sample_counted,   // the sample belongs to a frame
+  input  logic        sample_first,
+  input  logic        sample_last,
 
   // receive and cancelled sample of each chain in turn
   input  logic        stream_valid,
@@ -24,6 +24,8 @@ module chamois_meter (
   logic              first;
   logic              last;
 
+  logic              input_valid;
+  logic [23:0]       input_sample;
   logic              product_valid;
   logic [11:0]       high_high [2];     // I then Q
   logic signed [11:0] high_low [2];
@@ -33,7 +35,11 @@ module chamois_meter (
   logic              power_valid;
   logic [23:0]       power;
 
-  logic [32:0]       total;
+  logic [31:0]       base;
+  logic [16:0]       partial_low;       // middle stage of the adder
+  logic [15:0]       partial_high;
+  logic [7:0]        partial_power;
+  logic [16:0]       high_total;
   logic [31:0]       sum;
   logic              sum_write;
   logic [3:0]        slot;
@@ -41,33 +47,46 @@ module chamois_meter (
   logic              results_valid;
   logic              sum_clk;
   logic              result_clk;
-  logic [31:0]       sums [SUMS];       // sums[0] takes the next sample
+  logic [31:0]       sums [SUMS-1];     // sums[0] takes the next sample
   logic [31:0]       results [SUMS];
 
   // FRAME FLAGS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       counting <= 1'b0;
-    end else if (sample_valid) begin
-      counting <= frame_count;
-      first <= frame_first;
-      last <= frame_last;
+    else if (sample_valid)
+      counting <= sample_counted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      first <= sample_first;
+      last <= sample_last;
     end
   end
 
   // SQUARES
-  // Each part is split as 64 * high + low, high signed, so a square is three
-  // 6-bit products and one sum.
+  // The stream arrives from the strip and is registered first. Each part is
+  // split as 64 * high + low, high signed, so a square is three 6-bit products
+  // and one sum.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= stream_valid;
+    input_sample <= stream_sample;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       product_valid <= 1'b0;
     else
-      product_valid <= stream_valid;
+      product_valid <= input_valid;
     for (int p = 0; p < 2; p++) begin
       logic signed [5:0] high;
       logic [5:0] low;
-      high = stream_sample[12*(1-p) + 6 +: 6];
-      low = stream_sample[12*(1-p) +: 6];
+      high = input_sample[12*(1-p) + 6 +: 6];
+      low = input_sample[12*(1-p) +: 6];
       high_high[p] <= 12'(high * high);
       high_low[p] <= high * $signed({1'b0, low});
       low_low[p] <= low * low;
@@ -92,12 +111,15 @@ module chamois_meter (
   end
 
   // FRAME SUMS
-  // The sums rotate through sums[0] once per sample, so one adder serves all
-  // sixteen. A frame's first sample starts them from zero, and the sum stops
-  // at 2^32 - 1.
+  // The sixteen sums rotate once per sample through a ring of fifteen
+  // registers and the adder's middle stage, so one adder serves all of them.
+  // The low half is added on the way out of sums[0], the high half on the way
+  // into sums[14]. A frame's first sample starts the sums from zero, and a sum
+  // stops at 2^32 - 1.
   assign sum_write = power_valid && counting;
-  assign total = (first ? 33'd0 : {1'b0, sums[0]}) + 33'(power);
-  assign sum = total[32] ? '1 : total[31:0];
+  assign base = first ? '0 : sums[0];
+  assign high_total = 17'(partial_high) + 17'(partial_power) + 17'(partial_low[16]);
+  assign sum = high_total[16] ? '1 : {high_total[15:0], partial_low[15:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,9 +140,12 @@ module chamois_meter (
   );
 
   always_ff @(posedge sum_clk) begin
-    for (int s = 0; s < SUMS - 1; s++)
+    partial_low <= 17'(base[15:0]) + 17'(power[15:0]);
+    partial_high <= base[31:16];
+    partial_power <= power[23:16];
+    for (int s = 0; s < SUMS - 2; s++)
       sums[s] <= sums[s+1];
-    sums[SUMS-1] <= sum;
+    sums[SUMS-2] <= sum;
   end
 
   // RESULTS
@@ -132,9 +157,12 @@ module chamois_meter (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk)
-    for (int s = 0; s < SUMS; s++)
+  // After a sample's sixteenth addition the last sum is still in the middle stage.
+  always_ff @(posedge result_clk) begin
+    for (int s = 0; s < SUMS - 1; s++)
       results[s] <= sums[s];
+    results[SUMS-1] <= sum;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -66,6 +66,7 @@ module chamois_register_bus
   localparam logic [31:0] CHAIN_OVERRUN_CLEAR = 32'h0000_0008;
 
   logic [3:0]        region;
+  logic [5:0]        top_word;
   logic              top_access;
   logic              top_write;
   logic              overrun_write;
@@ -91,19 +92,16 @@ module chamois_register_bus
 
   // DECODE
   assign region = access_word[9:6];
+  assign top_word = access_word[5:0];
   assign top_access = region == 4'd0;
   assign top_write = access_valid && access_write && top_access;
-  assign overrun_write = top_access && access_write && access_word[5:0] == OVERRUN_WORD;
+  assign overrun_write = top_access && access_write && top_word == OVERRUN_WORD;
 
   // Chains that take part in the access: the addressed chain, or those whose
   // overrun flag an OVERRUN write clears.
-  always_comb begin
-    chain_mask = '0;
-    if (overrun_write)
-      chain_mask = access_wdata[CHAINS-1:0];
-    else if (region != 4'd0 && region <= 4'(CHAINS))
-      chain_mask = CHAINS'(1) << (region - 4'd1);
-  end
+  assign chain_mask = overrun_write ? access_wdata[CHAINS-1:0]
+                    : region != 4'd0 && region <= 4'(CHAINS) ? CHAINS'(1) << (region - 4'd1)
+                    : '0;
 
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
@@ -134,25 +132,25 @@ module chamois_register_bus
       test_write <= 1'b0;
       overrun_clear <= '0;
     end else begin
-      bist_write <= top_write && access_word[5:0] == CONTROL_WORD && access_wdata[BIST_START_BIT];
-      test_write <= top_write && access_word[5:0] == TEST_WORD;
-      overrun_clear <= top_write && access_word[5:0] == OVERRUN_WORD ? access_wdata[CHAINS-1:0] : '0;
-      if (top_write && access_word[5:0] == CONTROL_WORD)
+      bist_write <= top_write && top_word == CONTROL_WORD && access_wdata[BIST_START_BIT];
+      test_write <= top_write && top_word == TEST_WORD;
+      overrun_clear <= top_write && top_word == OVERRUN_WORD ? access_wdata[CHAINS-1:0] : '0;
+      if (top_write && top_word == CONTROL_WORD)
         adapt_enable <= access_wdata[CHAINS-1:0];
     end
   end
 
   assign test_data = access_wdata[0];
-  assign power_index = access_word[3:0];
+  assign power_index = top_word[3:0];
 
   // Unmapped addresses read as zero. Words 0x10 to 0x1F are the power meters.
   always_comb begin
     top_read = '0;
     if (top_access) begin
-      if (access_word[5:4] == 2'b01) begin
+      if (top_word[5:4] == 2'b01) begin
         top_read = power;
       end else begin
-        case (access_word[5:0])
+        case (top_word)
           ID_WORD: top_read = ID_VALUE;
           CONTROL_WORD: top_read[CHAINS-1:0] = adapt_enable;
           STATUS_WORD: top_read[4:0] = {bist_pass, bist_done, bist_busy, chains_clearing, running};
@@ -179,7 +177,7 @@ module chamois_register_bus
           forward_bist[g] <= bist_start;
         end
         forward_write[g] <= access_write;
-        forward_address[g] <= overrun_write ? CHAIN_STATUS_OFFSET : {access_word[5:0], 2'b00};
+        forward_address[g] <= overrun_write ? CHAIN_STATUS_OFFSET : {top_word, 2'b00};
         forward_wdata[g] <= overrun_write ? CHAIN_OVERRUN_CLEAR : access_wdata;
       end
     end else begin : g_link

@@ -16,10 +16,10 @@ module chamois_scheduler
   output logic              adapt_flush,
   output logic              adapt_swap,
 
-  // meter flags of this sample, valid with sample_valid
-  output logic              meter_count,
-  output logic              meter_first,
-  output logic              meter_last,
+  // frame flags of this sample, valid with sample_valid
+  output logic              sample_counted,
+  output logic              sample_first,
+  output logic              sample_last,
 
   output logic              running,
   output logic [31:0]       frame_count,
@@ -38,6 +38,7 @@ module chamois_scheduler
   logic                     update_before;
   logic                     flush_before;
   logic                     swap_before;
+  logic [31:0]              frame_next;
 
   // FRAME POSITION
   // The first sample accepted once every partition is ready is frame sample 0.
@@ -79,16 +80,21 @@ module chamois_scheduler
   assign adapt_flush = running && flush_before;
   assign adapt_swap = running && swap_before;
 
-  assign meter_count = running || starting;
-  assign meter_first = running ? first_sample : 1'b1;
-  assign meter_last = running && last_sample;
+  assign sample_counted = running || starting;
+  assign sample_first = running ? first_sample : 1'b1;
+  assign sample_last = running && last_sample;
 
   // FRAME COUNTER
+  // Frames start at least 512 samples apart, so the increment is prepared a
+  // cycle ahead and the count only selects it.
+  always_ff @(posedge clk)
+    frame_next <= frame_count + 32'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       frame_count <= '0;
-    else if (sample_valid && meter_count && meter_first)
-      frame_count <= frame_count + 32'd1;
+    else if (sample_valid && sample_counted && sample_first)
+      frame_count <= frame_next;
   end
 
   // OVERRUN FLAGS
