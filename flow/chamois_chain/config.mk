@@ -1,0 +1,64 @@
+CHAMOIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CHAMOIS_FLOW := $(CHAMOIS_ROOT)/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = chamois_chain
+export DESIGN_NICKNAME = chamois_chain
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(CHAMOIS_ROOT)/rtl/chamois_pkg.sv \
+	$(filter-out %/chamois_pkg.sv %/chamois.sv,$(sort $(wildcard $(CHAMOIS_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(CHAMOIS_FLOW)/constraints/chamois_chain_func.sdc
+export CHAMOIS_SDC = $(SDC_FILE)
+
+export MEMORIES = fakeram7_64x256 fakeregfile_128x64 fakeram_32x46
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(ASAP7)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(ASAP7)/lib/NLDM/$(memory).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both ends, and
+# the memories' typical view stands in at each of them.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# FLOORPLAN
+export DIE_AREA = 0 0 116.64 390.15
+export CORE_AREA = 1.08 1.08 115.56 389.07
+export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/chain_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/keep_outs.tcl
+export PDN_TCL = $(CHAMOIS_FLOW)/scripts/chain_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/chain_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

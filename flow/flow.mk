@@ -1,0 +1,112 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so ours must come from the command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# orfs LEVEL, TARGETS: one ORFS run on a level, in build/flow/LEVEL
+define orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/$(1) \
+	  RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+	  LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+	  REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+	  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+	  NUM_CORES=$(FLOW_CORES) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  $(FLOW_ARGS) $(2)
+endef
+
+CHAIN_RESULTS := $(FLOW_BUILD)/chamois_chain/results
+TOP_RESULTS := $(FLOW_BUILD)/chamois/results
+CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+.PHONY: synth-chain floorplan-chain place-chain repair-chain congestion-chain abstract-chain early-chain \
+	synth-top floorplan-top place-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top
+
+# PARTITION
+synth-chain:
+	$(call orfs,chamois_chain,synth)
+	cp $(CHAIN_RESULTS)/1_2_yosys.v $(CHAIN_RESULTS)/1_synth.v
+	python3 $(FLOW_DIR)/scripts/cell_counts.py $(FLOW_BUILD)/chamois_chain/reports/synth_stat.txt
+
+floorplan-chain: synth-chain
+	$(call orfs,chamois_chain,floorplan)
+
+place-chain: floorplan-chain
+	$(call orfs,chamois_chain,3_3_place_gp)
+	LEVEL=chamois_chain ODB=$(CHAIN_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+
+repair-chain: place-chain
+	$(call orfs,chamois_chain,place_repair_timing)
+
+congestion-chain:
+	$(call orfs,chamois_chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  CONGESTION_STAGE=3_6_place_repair_timing)
+
+# One session for each corner's view; the slow one also writes the LEF.
+CHAIN_ABSTRACT_STAGE ?= 3_6_place_repair_timing
+abstract-chain:
+	for corner in slow fast typical; do \
+	  $(call orfs,chamois_chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=$(CHAIN_ABSTRACT_STAGE)) || exit 1; \
+	done
+
+early-chain:
+	signoff run signoff/chamois_chain.toml --early $(CHAIN_RESULTS)/3_3_place_gp.odb
+
+clean-flow-chain:
+	rm -rf $(FLOW_BUILD)/chamois_chain
+
+# TOP
+synth-top:
+	$(call orfs,chamois,synth)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	python3 $(FLOW_DIR)/scripts/cell_counts.py $(FLOW_BUILD)/chamois/reports/synth_stat.txt
+
+floorplan-top: synth-top
+	$(call orfs,chamois,floorplan)
+
+place-top: floorplan-top
+	$(call orfs,chamois,3_3_place_gp)
+	LEVEL=chamois ODB=$(TOP_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+
+early-top:
+	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v
+
+clean-flow-top:
+	rm -rf $(FLOW_BUILD)/chamois
+
+# CI
+# The partition from a clean start through global placement. Any unconstrained
+# endpoint, unmatched constraint, illegal macro or floating supply fails it.
+ci-flow:
+	rm -rf $(FLOW_BUILD)/chamois_chain
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-chain
+	python3 $(FLOW_DIR)/scripts/scan_logs.py $(FLOW_BUILD)/chamois_chain
+
+# PICTURES
+# picture LEVEL, STAGE, IMAGE: a KLayout view of a stage of a level
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram_32x46.lef \
+	$(wildcard $(CHAIN_RESULTS)/chamois_chain.lef)
+define picture
+	ODB=$(FLOW_BUILD)/$(1)/results/$(2).odb DEF=$(FLOW_BUILD)/$(1)/objects/$(2).def \
+	  openroad -no_splash -exit $(FLOW_DIR)/scripts/write_def.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/$(1)/objects/$(2).def LEFS='$(PICTURE_LEFS)' IMAGE=$(3) \
+	  klayout -z -r $(FLOW_DIR)/scripts/picture.py
+endef
+
+picture-chain:
+	mkdir -p $(PROJECT_DIR)/runs
+	$(call picture,chamois_chain,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_chain_placed.png)
+
+picture-top:
+	mkdir -p $(PROJECT_DIR)/runs
+	$(call picture,chamois,3_3_place_gp,$(PROJECT_DIR)/runs/chamois_placed.png)
