@@ -171,6 +171,8 @@ module chamois_meter (
       results_valid <= 1'b1;
   end
 
-  assign read_power = results_valid ? results[read_index] : '0;
+  // The read is registered. The register bus takes it a cycle after the index.
+  always_ff @(posedge clk)
+    read_power <= results_valid ? results[read_index] : '0;
 
 endmodule

@@ -20,7 +20,7 @@ module chamois_register_bus
   output logic                 test_data,
   output logic [CHAINS-1:0]    overrun_clear,
   output logic [3:0]           power_index,
-  input  logic [31:0]          power,
+  input  logic [31:0]          power,             // registered, a cycle after power_index
   input  logic                 running,
   input  logic                 bist_busy,
   input  logic                 bist_done,
@@ -68,9 +68,13 @@ module chamois_register_bus
   logic [3:0]        region;
   logic [5:0]        top_word;
   logic              top_access;
-  logic              top_write;
   logic              overrun_write;
   logic [CHAINS-1:0] chain_mask;
+  logic              start;             // access_valid a cycle later
+  logic              start_top_write;
+  logic              start_overrun;
+  logic [CHAINS-1:0] start_mask;
+  logic              top_write;
   logic [CHAINS-1:0] pending;
   logic [31:0]       top_read;
   logic              chains_clearing;
@@ -91,10 +95,11 @@ module chamois_register_bus
   logic [CHAINS-1:0] return_overrun [GROUPS];
 
   // DECODE
+  // The access fields hold from access_valid to the end of the access, so the
+  // decode is registered and the access starts a cycle later.
   assign region = access_word[9:6];
   assign top_word = access_word[5:0];
   assign top_access = region == 4'd0;
-  assign top_write = access_valid && access_write && top_access;
   assign overrun_write = top_access && access_write && top_word == OVERRUN_WORD;
 
   // Chains that take part in the access: the addressed chain, or those whose
@@ -103,14 +108,26 @@ module chamois_register_bus
                     : region != 4'd0 && region <= 4'(CHAINS) ? CHAINS'(1) << (region - 4'd1)
                     : '0;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start <= 1'b0;
+    else
+      start <= access_valid;
+    start_top_write <= top_access && access_write;
+    start_overrun <= overrun_write;
+    start_mask <= chain_mask;
+  end
+
+  assign top_write = start && start_top_write;
+
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       access_done <= 1'b0;
-    end else if (access_valid) begin
-      pending <= chain_mask;
-      access_done <= chain_mask == '0;
+    end else if (start) begin
+      pending <= start_mask;
+      access_done <= start_mask == '0;
     end else begin
       pending <= pending & ~return_ack[0];
       access_done <= pending != '0 && (pending & ~return_ack[0]) == '0;
@@ -118,7 +135,7 @@ module chamois_register_bus
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid)
+    if (start)
       access_rdata <= top_read;
     else if ((pending & return_ack[0]) != '0)
       access_rdata <= return_rdata[0];
@@ -173,12 +190,12 @@ module chamois_register_bus
           forward_request[g] <= '0;
           forward_bist[g] <= 1'b0;
         end else begin
-          forward_request[g] <= access_valid ? chain_mask : '0;
+          forward_request[g] <= start ? start_mask : '0;
           forward_bist[g] <= bist_start;
         end
         forward_write[g] <= access_write;
-        forward_address[g] <= overrun_write ? CHAIN_STATUS_OFFSET : {top_word, 2'b00};
-        forward_wdata[g] <= overrun_write ? CHAIN_OVERRUN_CLEAR : access_wdata;
+        forward_address[g] <= start_overrun ? CHAIN_STATUS_OFFSET : {top_word, 2'b00};
+        forward_wdata[g] <= start_overrun ? CHAIN_OVERRUN_CLEAR : access_wdata;
       end
     end else begin : g_link
       always_ff @(posedge clk) begin

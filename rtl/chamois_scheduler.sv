@@ -38,6 +38,7 @@ module chamois_scheduler
   logic                     update_before;
   logic                     flush_before;
   logic                     swap_before;
+  logic [16:0]              frame_low_next;
   logic [31:0]              frame_next;
 
   // FRAME POSITION
@@ -85,10 +86,12 @@ module chamois_scheduler
   assign sample_last = running && last_sample;
 
   // FRAME COUNTER
-  // Frames start at least 512 samples apart, so the increment is prepared a
-  // cycle ahead and the count only selects it.
-  always_ff @(posedge clk)
-    frame_next <= frame_count + 32'd1;
+  // Frames start at least 512 samples apart, so the increment is prepared in
+  // two steps ahead of time and the count only selects it.
+  always_ff @(posedge clk) begin
+    frame_low_next <= {1'b0, frame_count[15:0]} + 17'd1;
+    frame_next <= {frame_count[31:16] + 16'(frame_low_next[16]), frame_low_next[15:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -50,11 +50,20 @@ done
 yosys -q -l "$build/synth.log" -p "
   read_liberty -lib $build/SEQ_RVT_SS.lib $build/AO_RVT_SS_nldm_211120.lib $build/INVBUF_RVT_SS_nldm_220122.lib
   read_slang ${rtl[*]} $here/chain_blackbox.sv --top chamois
-  synth -top chamois -flatten
+  synth -top chamois -flatten -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v
   dfflibmap -liberty $build/SEQ_RVT_SS.lib
   abc -D 1017 $liberty
   opt_clean -purge
-  tee -o $build/synth_stat.txt stat $liberty" > /dev/null || status=1
+  tee -o $build/synth_stat.txt stat $liberty
+  delete t:chamois_chain
+  hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+  write_verilog -noattr -noexpr $build/top_netlist.v" > /dev/null || status=1
 grep -E "cells$|DFF|ICG|chamois_chain" "$build/synth_stat.txt" || status=1
+
+echo "== stage timing at RVT SS before wiring"
+BUILD="$build" FLOW_HOME="$FLOW_HOME" LIBERTY="${liberty//-liberty /}" \
+  openroad -no_splash -exit "$here/stage_timing.tcl" > "$build/stage_timing.log" 2>&1 || status=1
+grep -E "^worst slack" "$build/stage_timing.log" || status=1
+grep -qE "^worst slack -" "$build/stage_timing.log" && status=1
 
 exit $status
