@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+
+export TMPDIR=/tmp
+build=build/cordic
+here=tests/unit/cordic
+cases=${CORDIC_CASES:-5000}
+mkdir -p "$build"
+
+stages="rtl/chamois_pkg.sv rtl/chamois_sum4.sv rtl/chamois_cordic_step.sv rtl/chamois_cordic_pair.sv
+        rtl/chamois_turn_pair.sv rtl/chamois_vector_pair.sv rtl/chamois_gain.sv rtl/chamois_forget.sv
+        rtl/chamois_entry_round.sv"
+boundary="$stages rtl/chamois_boundary.sv"
+rotation="$stages rtl/chamois_rotation_row.sv rtl/chamois_rotation.sv"
+
+# LINT
+verilator --lint-only -Wall $here/lint.vlt $boundary --top-module chamois_boundary
+for cycles in 1 2 3 4; do
+  verilator --lint-only -Wall -GCYCLES=$cycles $here/lint.vlt $rotation --top-module chamois_rotation
+done
+
+# VECTORS
+# Two seeds of the reference model, each with update and flush cases.
+for seed in 1 2; do
+  python3 model/chamois_fixed.py unit-vectors "$build/vectors$seed" "$cases" "$seed"
+done
+
+# SIMULATION
+run_bench() {
+  local name=$1 log=$2
+  shift 2
+  rm -rf "$build/$name"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/$name" -o bench \
+    "$@" > "$build/$name.log" 2>&1 || { tail -30 "$build/$name.log"; exit 1; }
+  for seed in 1 2; do
+    timeout 600 "$build/$name/bench" +vectors="$build/vectors$seed" +seed=$seed | tee "$log.$seed"
+    grep -q "^PASS" "$log.$seed"
+  done
+}
+
+run_bench boundary "$build/boundary.sim" --top-module chamois_boundary_tb $boundary \
+  $here/chamois_boundary_tb.sv
+for cycles in 1 2 3 4; do
+  run_bench rotation$cycles "$build/rotation$cycles.sim" --top-module chamois_rotation_tb \
+    -GCYCLES=$cycles $rotation $here/chamois_rotation_tb.sv
+done
+echo "CORDIC UNITS PASS"
