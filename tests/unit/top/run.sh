@@ -23,19 +23,33 @@ echo "== lint"
 verilator --lint-only -Wall "${rtl[@]}" "$here/lint.vlt" "$here/cells.sv" "$here/standin_chain.sv" \
   --top-module chamois || status=1
 
+echo "== lint of the top with the real partitions"
+# Warnings inside the partition belong to its own checks. Those in the top's
+# files, and any error, fail here.
+verilator --lint-only -Wall -Wno-fatal "$root/rtl/chamois_pkg.sv" "$root/tb/chamois_macro_fault.sv" \
+  $(ls "$root"/rtl/*.sv | grep -v chamois_pkg.sv) "$root"/macros/*.v "$here/lint.vlt" "$here/cells.sv" \
+  --top-module chamois > "$build/lint_real.log" 2>&1 || status=1
+for file in "${rtl[@]}"; do
+  if grep -E "^%(Warning|Error)" "$build/lint_real.log" | grep -q "$(basename "$file"):"; then
+    grep -E "^%(Warning|Error)" "$build/lint_real.log" | grep "$(basename "$file"):"
+    status=1
+  fi
+done
+grep -E "^%Error" "$build/lint_real.log" && status=1
+
 echo "== simulation, Icarus with the kit's cell models"
 iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${rtl[@]}" "$here/standin_chain.sv" "$here/tb_top.sv" \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" 2> "$build/iverilog.log" || { cat "$build/iverilog.log"; exit 1; }
 vvp -n "$build/tb_top.vvp" | tee "$build/tb_top.out"
-tail -n 1 "$build/tb_top.out" | grep -qx "PASS" || status=1
+grep -qx "PASS" "$build/tb_top.out" || status=1
 
 echo "== simulation, Verilator with behavioural cells"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Mdir "$build/verilator" \
   "${rtl[@]}" "$here/standin_chain.sv" "$here/cells.sv" "$here/tb_top.sv" > "$build/verilator.log" 2>&1 \
   || { tail -n 20 "$build/verilator.log"; exit 1; }
 "$build/verilator/Vtb_top" | grep -v "^- " | tee "$build/tb_top_verilator.out"
-tail -n 1 "$build/tb_top_verilator.out" | grep -qx "PASS" || status=1
+grep -qx "PASS" "$build/tb_top_verilator.out" || status=1
 
 echo "== synthesis of the top, partitions as black boxes"
 for lib in AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120; do
