@@ -91,11 +91,12 @@ Address  Name            Type  Fields
 0x000    ID              RO    0x4348_4D53
 0x004    CONTROL         RW    [7:0] adapt enable per chain (reset 0xFF);
                                [8] BIST_START (write 1 starts, reads 0)
-0x008    STATUS          RO    [0] running, [1] clear busy (any chain),
+0x008    STATUS          RO    [0] running, [1] full clear busy (any chain),
                                [2] BIST busy, [3] BIST done,
                                [4] BIST pass (all 48 macros)
 0x00C    FRAME           RO    frames started since reset, 32 bits
-0x010    OVERRUN         RW1C  [7:0] sticky overrun flag per chain
+0x010    OVERRUN         RW1C  [7:0] sticky overrun flag per chain; writing 1
+                               also clears the chain's STATUS[3]
 0x014    TEST            RW    [0] scan mode (see Scan mode)
 0x040    RX_POWER0..7    RO    at 0x040 + 8c: sum of ``I^2 + Q^2`` of
                                chain c's receive samples over the last
@@ -191,7 +192,8 @@ Port               Dir    Width  Function
 ``cfg_wdata``      in     32     write data
 ``cfg_ack``        out    1      one-cycle pulse, access done
 ``cfg_rdata``      out    32     read data with ``cfg_ack``
-``adapt_enable``   in     1      adaptation enabled
+``adapt_enable``   in     1      adaptation enabled; gates update, flush
+                                 and swap, while ``adapt_frame`` always acts
 ``adapt_frame``    in     1      with ``rx_valid``: the next sample is frame
                                  sample 0
 ``adapt_update``   in     1      with ``rx_valid``: the next sample is an
@@ -206,6 +208,7 @@ Port               Dir    Width  Function
 =================  =====  =====  ============================================
 
 The transmit beats of sample ``n`` and ``rx_valid`` of sample ``n`` reach the
-partition within 12 cycles of each other. The commands on ``adapt_*`` refer to
+partition within 12 cycles of each other. After a reset or BIST, the sample
+that carries the first ``adapt_frame`` is itself frame sample 0. The commands on ``adapt_*`` refer to
 the sample after the one that ``rx_valid`` carries, because that sample's
 replica is computed during the current sample period.
