@@ -142,13 +142,13 @@ module chamois_pass_slot import chamois_pkg::*; (
     end
   end
 
-  // The timers mark a row ready three cycles before its data lands, so that
-  // the operand stage meets the unit output on the bypass.
+  // The timers mark a row ready two cycles before its data leaves the other
+  // unit, so that the operand stage meets it on the bypass.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       direction_timer <= 5'd0;
     end else if (boundary_issue) begin
-      direction_timer <= 5'(BOUNDARY_LATENCY - 1);
+      direction_timer <= 5'(BOUNDARY_LATENCY - 2);
     end else if (direction_timer != 5'd0) begin
       direction_timer <= direction_timer - 5'd1;
     end
@@ -188,7 +188,7 @@ module chamois_pass_slot import chamois_pkg::*; (
     if (!rst_n) begin
       x_timer <= 5'd0;
     end else if (rotation_issue && first_of_row && rotation_row != 5'd23) begin
-      x_timer <= 5'(ROTATION_LATENCY - 1);
+      x_timer <= 5'(ROTATION_LATENCY - 2);
     end else if (x_timer != 5'd0) begin
       x_timer <= x_timer - 5'd1;
     end

@@ -90,11 +90,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   logic                   x_bypass;
   logic                   rotation_bypass;
-  logic                   unit_boundary_valid;
-  logic                   unit_rotation_valid;
   logic [TAG_BITS-1:0]    unit_tag;
-  logic [3:0]             unit_forget;
-  logic                   unit_linear;
   logic [FACTOR_BITS-1:0] unit_r;
   logic [FACTOR_BITS-1:0] unit_x;
   rotation_t              unit_rotation;
@@ -158,6 +154,7 @@ module chamois_sequencer import chamois_pkg::*; (
   // PASS STARTS
   logic                 clear_busy;
   logic                 flush_active;
+  logic                 flush_waiting;            // flush passes not yet started
   logic [4:0]           flush_next_row;
   logic [3:0]           flush_forget;
   logic                 flush_done;
@@ -186,21 +183,32 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   assign update_accept = update_start && free_slot != '0 && !flush_active && !clear_busy;
-  assign flush_accept = flush_active && flush_next_row != 5'd24 && free_slot != '0;
+  assign flush_accept = flush_waiting && free_slot != '0;
   assign flush_begin = flush_start && !flush_active && !clear_busy;
 
-  assign slot_start = (update_accept || flush_accept) ? free_slot : '0;
-  assign start_flush = flush_accept;
-  assign start_row = flush_accept ? flush_next_row : 5'd0;
-  assign start_forget = flush_accept ? flush_forget : forget;
+  // Updates are refused during a flush, so the start values follow
+  // flush_active, and the start strobe, which loads a whole row store, is
+  // kept a few gates from its flops.
+  assign slot_start = ((update_start && !flush_active && !clear_busy) || flush_waiting)
+                      ? free_slot : '0;
+  assign start_flush = flush_active;
+  assign start_row = flush_active ? flush_next_row : 5'd0;
+  assign start_forget = flush_active ? flush_forget : forget;
 
   // Passes in flight keep the m they started with, so the flush takes its
   // m once for all 24 passes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
+      flush_waiting <= 1'b0;
       flush_done <= 1'b0;
     end else begin
+      if (flush_begin) begin
+        flush_waiting <= 1'b1;
+      end else if (flush_accept && flush_next_row == 5'(TAPS - 1)) begin
+        flush_waiting <= 1'b0;
+      end
+
       if (flush_begin) begin
         flush_active <= 1'b1;
       end else if (wt_wen && weights_written == 5'(TAPS - 1)) begin
@@ -459,16 +467,6 @@ module chamois_sequencer import chamois_pkg::*; (
     s2_forget <= s1_forget;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unit_boundary_valid <= 1'b0;
-      unit_rotation_valid <= 1'b0;
-    end else begin
-      unit_boundary_valid <= s2_boundary;
-      unit_rotation_valid <= s2_rotation;
-    end
-  end
-
   // The last elimination of a flush pass is tagged with column 31.
   assign s2_read_column = (s2_column == 5'd31) ? 5'd24 : s2_column;
   assign s2_parity = s2_column == 5'd31 || s2_row[0];
@@ -481,22 +479,19 @@ module chamois_sequencer import chamois_pkg::*; (
                            && boundary_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
                            && boundary_out_tag[5] == s2_parity;
 
-  always_ff @(posedge clk) begin
-    unit_tag <= {s2_slot, s2_row, s2_column};
-    unit_forget <= s2_forget;
-    unit_linear <= s2_linear;
-    unit_r <= fb_rdata[s2_bank*FACTOR_BITS +: FACTOR_BITS];
-    unit_x <= x_bypass ? rotation_out_x : slot_read_x[s2_slot];
-    unit_rotation <= rotation_bypass ? boundary_out_rotation : slot_read_rotation[s2_slot];
-  end
+  // Both units take their operands straight into their input registers.
+  assign unit_tag = {s2_slot, s2_row, s2_column};
+  assign unit_r = fb_rdata[s2_bank*FACTOR_BITS +: FACTOR_BITS];
+  assign unit_x = x_bypass ? rotation_out_x : slot_read_x[s2_slot];
+  assign unit_rotation = rotation_bypass ? boundary_out_rotation : slot_read_rotation[s2_slot];
 
   // CORDIC UNITS
   chamois_boundary boundary (
     .clk          (clk),
     .rst_n        (rst_n),
-    .in_valid     (unit_boundary_valid),
-    .in_linear    (unit_linear),
-    .in_forget    (unit_forget),
+    .in_valid     (s2_boundary),
+    .in_linear    (s2_linear),
+    .in_forget    (s2_forget),
     .in_tag       (unit_tag),
     .in_diag      (unit_r[FACTOR_BITS-1 -: ENTRY_BITS]),
     .in_x         (unit_x),
@@ -509,8 +504,8 @@ module chamois_sequencer import chamois_pkg::*; (
   chamois_rotation rotation (
     .clk         (clk),
     .rst_n       (rst_n),
-    .in_valid    (unit_rotation_valid),
-    .in_forget   (unit_forget),
+    .in_valid    (s2_rotation),
+    .in_forget   (s2_forget),
     .in_tag      (unit_tag),
     .in_rotation (unit_rotation),
     .in_r        (unit_r),
