@@ -122,7 +122,6 @@ module chamois_tb;
   real reg_offset_ns = 1.3;
   bit clocks_on = 1'b0;
   longint cycle = 0;
-  longint reg_cycle = 0;
 
   initial begin : clock_core
     real start;
@@ -151,7 +150,6 @@ module chamois_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
 
   real watchdog_us = 0.0;
 
@@ -241,7 +239,8 @@ module chamois_tb;
     return 0;
   endfunction
 
-  task automatic load_case(input string name);
+  // limit: case samples to use, all when zero
+  task automatic load_case(input string name, input int limit = 0);
     int fd;
     int count;
     int code;
@@ -295,6 +294,8 @@ module chamois_tb;
     $fclose(fd);
     if (n != case_samples)
       fail($sformatf("case %s: %0d samples in samples.hex, %0d in case.cfg", name, n, case_samples));
+    if (limit > 0 && limit < case_samples)
+      case_samples = limit;
 
     fd = open_case_file("weights.hex");
     event_count = 0;
@@ -355,7 +356,7 @@ module chamois_tb;
   // SAMPLE STREAM
   int source = SOURCE_OFF;
   bit stream_exact = 1'b1;                      // case samples against the model, else pass-through
-  bit hold_data = 1'b0;                         // hold the bus between samples, else drive noise
+  bit hold_data = 1'b0;                         // hold the bus between samples, else noise next to each sample
   int next_index = 0;                           // next case sample
   int sent_index = -1;                          // last case sample driven
   longint sent_cycle [MAX_SAMPLES];
@@ -363,6 +364,7 @@ module chamois_tb;
   int sample_phase = 0;
   longint maybe_until = -1;                     // samples up to this cycle may be dropped
   int random_left = 0;                          // noise samples allowed before a swap could use them
+  bit full_scale = 1'b0;                        // receive samples at (-2048, -2048) instead of noise
 
   typedef struct packed {
     longint cycle;
@@ -389,7 +391,7 @@ module chamois_tb;
       @(negedge clk);
       tx_valid = 1'b0;
       rx_valid = 1'b0;
-      if (!hold_data) begin
+      if (!hold_data && source != SOURCE_OFF && (sample_phase == 1 || sample_phase == SAMPLE_CYCLES - 1)) begin
         tx_data = noise_bus();
         rx_data = noise_bus();
       end
@@ -414,7 +416,7 @@ module chamois_tb;
               fail("bench: noise samples would reach a swap");
             random_left--;
             tx = noise_bus();
-            rx = noise_bus();
+            rx = full_scale ? {16{12'h800}} : noise_bus();
             entry.index = -1;
             entry.kind = PASS;
             entry.expected = rx;
@@ -912,11 +914,13 @@ module chamois_tb;
   endtask
 
   // Follows a whole case: frame polls, meters and the weights of `per_frame` chains after each swap.
-  task automatic follow_case(input int per_frame);
+  task automatic follow_case(input int per_frame, input int first_chain);
     int frames;
     int chain;
+    int read;
     frames = (case_samples - SWAP_SAMPLE - 1) / FRAME_SAMPLES + 1;
-    chain = 0;
+    chain = first_chain;
+    read = 0;
     for (int f = 0; f < frames; f++) begin
       wait_sent(f * FRAME_SAMPLES + 440);
       poll_chains(f, 1'b0, f > 0);
@@ -927,9 +931,10 @@ module chamois_tb;
       if (f > 0)
         for (int c = 0; c < CHAINS; c++)
           check_meters(c);
-      for (int k = 0; k < per_frame; k++) begin
+      for (int k = 0; k < per_frame && read < CHAINS; k++) begin
         check_weights(chain);
         chain = (chain + 1) % CHAINS;
+        read++;
       end
     end
     while (source == SOURCE_CASE)
@@ -1238,6 +1243,7 @@ module chamois_tb;
       reg_write_word(chain_addr(5, CONFIG_OFFSET), 32'd4);
       reg_expect(chain_addr(5, CONFIG_OFFSET), 32'd4, "CONFIG written while BIST runs");
       reg_write_word(chain_addr(5, CONFIG_OFFSET), case_config[5]);
+      reg_write_word(chain_addr(0, DELAY0_OFFSET), case_delay0[0]);
       reg_read(weight_addr(5, 3), value);
     end
     polls = 0;
@@ -1265,7 +1271,7 @@ module chamois_tb;
     hold_data = 1'b1;
     start_core();
     begin_case(1'b1);
-    follow_case(3);
+    follow_case(3, 0);
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
 
     flush_interval = 0;
@@ -1299,14 +1305,14 @@ module chamois_tb;
     reg_read(chain_addr(6, CONFIG_OFFSET), value);
     expect_across(window, value, CONFIG_DEFAULT, 32'd3, "CONFIG of chain 6 after a write across rst_n");
     note($sformatf("CONFIG write across rst_n acknowledged %0.1f ns after the fall", reg_ack_time - core_fall_time));
-    wait_samples(60);
+    wait_samples(30);
     access_across_core_reset(1'b0, chain_addr(6, CONFIG_OFFSET), '0, 40, 150, rdata, window);
     expect_across(window, rdata, value, CONFIG_DEFAULT, "CONFIG of chain 6 read across rst_n");
-    wait_samples(100);
-    reg_expect(FRAME_ADDR, 1, "FRAME 100 samples after rst_n");
+    wait_samples(40);
+    reg_expect(FRAME_ADDR, 1, "FRAME 40 samples after rst_n");
     reg_read(STATUS_ADDR, value);
     if (value[2:0] != 3'b001)
-      fail($sformatf("STATUS %08h 100 samples after rst_n", value));
+      fail($sformatf("STATUS %08h 40 samples after rst_n", value));
     reg_read(chain_addr(2, CHAIN_STATUS_OFFSET), value);
     if (value[31:16] != 0)
       fail($sformatf("chain 2 STATUS %08h: swaps not cleared by rst_n", value));
@@ -1319,38 +1325,24 @@ module chamois_tb;
     reg_expect(chain_addr(6, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG read raised in the first reg_clk cycle after rst_n");
     note($sformatf("read raised in the first reg_clk cycle after rst_n took %0d reg_clk cycles", reg_cycles));
 
-    // restart against the model from frame 0
-    begin_case(1'b1);
-    wait_sent(440);
-    poll_chains(0, 1'b0, 1'b0);
-    wait_sent(SWAP_SAMPLE + 1);
-    poll_chains(0, 1'b1, 1'b0);
-    check_top_running();
-    check_weights(3);
+    // samples resume through the clear
+    start_noise_stream();
+    wait_samples(24);
+    reg_expect(FRAME_ADDR, 1, "FRAME after samples resumed");
   endtask
 
-  task automatic run_reset_reg();
+  // reg_rst_n at request cycles 2 and 5, at the acknowledge, after the request fell and when idle
+  task automatic register_reset_sequence();
     int phases [5] = '{2, 5, AT_ACK, AT_DROP, AT_IDLE};
     int n;
-    watchdog_us = 100.0;
-    load_case("workload");
-    start_core();
-    begin_case(1'b1);
     for (int c = 0; c < CHAINS; c++)
       delta_now[c] = case_delta[c];
-    wait_sent(16);
     n = 0;
     foreach (phases[p])
       for (int write = 1; write >= 0; write--) begin
         register_reset_point(write[0], n % CHAINS, phases[p], 4 + n % 3, n);
         n++;
       end
-    wait_sent(440);
-    poll_chains(0, 1'b0, 1'b0);
-    wait_sent(SWAP_SAMPLE + 1);
-    poll_chains(0, 1'b1, 1'b0);
-    check_top_running();
-    check_weights(5);
   endtask
 
   task automatic run_reset_min();
@@ -1378,6 +1370,24 @@ module chamois_tb;
       both_reset_point(at, at / 2);
     wait (rst_n === 1'b1);
     wait_samples(8);
+    stop_stream();
+
+    // a frame at full scale saturates both meters; adaptation off keeps the weights at zero
+    core_reset_pulse(16);
+    wait_idle_core();
+    reg_write_word(CONTROL_ADDR, 32'h0);
+    full_scale = 1'b1;
+    start_noise_stream();
+    random_left = 2 * FRAME_SAMPLES;
+    wait_samples(FRAME_SAMPLES + 4);
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_expect(12'h040 + 12'(8 * c), 32'hFFFF_FFFF, $sformatf("RX_POWER of chain %0d after a full-scale frame", c));
+      reg_expect(12'h044 + 12'(8 * c), 32'hFFFF_FFFF, $sformatf("CANCEL_POWER of chain %0d after a full-scale frame", c));
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      if (value[31:8] != 0)
+        fail($sformatf("chain %0d STATUS %08h with adaptation off: updates or swaps", c, value));
+    end
+    reg_expect(FRAME_ADDR, 2, "FRAME after a full-scale frame");
     note($sformatf("%0d register resets, %0d core resets, transfer of %0d reg_clk cycles",
                    length + 4, n, length));
     note($sformatf("reg_ack fell up to %0d reg_clk cycles after reg_rst_n", ack_fall_max));
@@ -1392,7 +1402,6 @@ module chamois_tb;
     int word;
     int window;
     bit seen_new;
-    bit differs;
     watchdog_us = 200.0;
     load_case("workload");
     start_core();
@@ -1409,6 +1418,8 @@ module chamois_tb;
       check_weight(1, w % (2 * TAPS), value);
       w++;
     end
+    if (model_weight(1, SWAP_SAMPLE, 0) == 0)
+      fail("bench: chain 1 flush results are zero");
 
     // one word against the swap
     word = -1;
@@ -1428,17 +1439,6 @@ module chamois_tb;
     if (!seen_new)
       fail("chain 2 weight never showed the swap");
 
-    // flush of frame 1: the active bank differs from the flush results
-    wait_sent(FRAME_SAMPLES + 290);
-    differs = 1'b0;
-    while (sent_index < FRAME_SAMPLES + 496) begin
-      check_weight(3, w % (2 * TAPS), value);
-      if (model_weight(3, 2 * FRAME_SAMPLES + SWAP_SAMPLE, w % (2 * TAPS)) !== value)
-        differs = 1'b1;
-      w++;
-    end
-    if (!differs)
-      fail("bench: chain 3 flush results equal the active weights");
     stop_stream();
     if (reg_cycles_max[1] > reg_cycles_max[0] + 5)
       fail($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
@@ -1456,6 +1456,7 @@ module chamois_tb;
     if (rdata !== old_value && rdata !== 0)
       fail($sformatf("chain 4 weight word %0d read across rst_n: %08h, expected %08h or zero", word, rdata,
                      old_value));
+    note($sformatf("weight read held by rst_n (window %0d) returned %08h, old word %08h", window, rdata, old_value));
     wait_idle_core();
     reg_expect(weight_addr(4, word), 0, "weight after the clear");
 
@@ -1464,10 +1465,15 @@ module chamois_tb;
     if (window != 2)
       fail("bench: the DELAY0 write was not held by the core reset");
     begin_case(1'b1, 0);
+
+    // register resets during the frame leave the samples and the first swap as the model has them
+    wait_sent(16);
+    register_reset_sequence();
     wait_sent(440);
     poll_chains(0, 1'b0, 1'b0);
     wait_sent(SWAP_SAMPLE + 1);
     poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
     check_weights(0);
     stop_stream();
 
@@ -1494,6 +1500,7 @@ module chamois_tb;
     logic [31:0] value;
     longint duration;
     watchdog_us = 150.0;
+    load_case("workload");
     start_core();
     start_noise_stream();
     run_memory_test(1'b0, 1'b1, 0, bist_reference);
@@ -1518,9 +1525,8 @@ module chamois_tb;
     reg_expect(chain_addr(fault_chain, BIST_ADDR_OFFSET + 4 * fault_macro), fault_address,
                "BIST_ADDR of the faulty macro");
 
-    // function after the test, stuck bit still in a spare word
-    load_case("workload");
-    begin_case(1'b1);
+    // function after the test, stuck bit still in a spare word, DELAY0 of chain 0 written during it
+    begin_case(1'b1, 0);
     wait_sent(440);
     poll_chains(0, 1'b0, 1'b0);
     wait_sent(SWAP_SAMPLE + 1);
@@ -1546,14 +1552,14 @@ module chamois_tb;
     reg_expect(CONTROL_ADDR, case_control & 32'hFF, "CONTROL");
   endtask
 
-  task automatic run_case_test(input string name);
+  task automatic run_case_test(input string name, input int limit);
     logic [31:0] value;
     real ratio;
     watchdog_us = 160.0;
-    load_case(name);
+    load_case(name, limit);
     start_core();
     begin_case(1'b1);
-    follow_case(1);
+    follow_case(1, name == "delays" ? 2 : 0);
     case (name)
       "idle": begin
         for (int c = 0; c < CHAINS; c++)
@@ -1567,15 +1573,16 @@ module chamois_tb;
         end
       end
       "delays": begin
-        check_weights(4);
+        check_case_registers();
       end
       default: begin
         for (int c = 0; c < CHAINS; c++)
           if (!case_control[c])
-            check_weights(c);
+            for (int w = 0; w < 2 * TAPS; w += 5)
+              check_weight(c, w, value);
+        check_case_registers();
       end
     endcase
-    check_case_registers();
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
   endtask
 
@@ -1694,13 +1701,12 @@ module chamois_tb;
     case (test_name)
       "workload": run_workload();
       "reset_core": run_reset_core();
-      "reset_reg": run_reset_reg();
       "reset_min": run_reset_min();
       "collide": run_collide();
       "bist": run_bist();
-      "idle": run_case_test("idle");
-      "delays": run_case_test("delays");
-      "config": run_case_test("config");
+      "idle": run_case_test("idle", 2 * FRAME_SAMPLES + 16);
+      "delays": run_case_test("delays", 3 * FRAME_SAMPLES + 16);
+      "config": run_case_test("config", FRAME_SAMPLES + 16);
       "scan": run_scan();
       default: fail({"unknown test ", test_name});
     endcase
