@@ -57,6 +57,11 @@ module chamois_pass_slot import chamois_pkg::*; (
   // of row i+1, which issues only after the last rotation of row i.
   rotation_t direction [2];
 
+  logic [4:0] first_row;
+  logic [4:0] rotation_row;
+  logic [4:0] rotation_column;
+  logic       last_issue;
+  logic       flush_release;
   logic [4:0] diagonal_row;
   logic [1:0] diagonal_bank;
   logic [6:0] diagonal_word;
@@ -91,12 +96,6 @@ module chamois_pass_slot import chamois_pkg::*; (
   // the slot as soon as its last elimination has read its operands; that
   // elimination carries the pass row in its tag, with column 31, to address
   // the weight.
-  logic [4:0] first_row;
-  logic [4:0] rotation_row;
-  logic [4:0] rotation_column;
-  logic       last_issue;
-  logic       flush_release;
-
   assign last_issue = rotation_issue && rotation_row == 5'd23;
   assign done = rotation_land && rotation_land_row == 5'd23 && rotation_land_column == 5'd24;
 
@@ -126,9 +125,6 @@ module chamois_pass_slot import chamois_pkg::*; (
     end
   end
 
-  assign rotation_tag_row = (flush && rotation_row == 5'd23) ? first_row : rotation_row;
-  assign rotation_tag_column = (flush && rotation_row == 5'd23) ? 5'd31 : rotation_column;
-
   // BOUNDARY ISSUE
   always_ff @(posedge clk) begin
     if (start) begin
@@ -145,7 +141,7 @@ module chamois_pass_slot import chamois_pkg::*; (
   // The timers mark a row ready two cycles before its data leaves the other
   // unit, so that the operand stage meets it on the bypass.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start) begin
       direction_timer <= 5'd0;
     end else if (boundary_issue) begin
       direction_timer <= 5'(BOUNDARY_LATENCY - 2);
@@ -167,6 +163,8 @@ module chamois_pass_slot import chamois_pkg::*; (
   // ROTATION ISSUE
   assign first_of_row = rotation_column == rotation_row + 5'd1;
   assign row_end = rotation_column == 5'd24;
+  assign rotation_tag_row = (flush && rotation_row == 5'd23) ? first_row : rotation_row;
+  assign rotation_tag_column = (flush && rotation_row == 5'd23) ? 5'd31 : rotation_column;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -185,7 +183,7 @@ module chamois_pass_slot import chamois_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start) begin
       x_timer <= 5'd0;
     end else if (rotation_issue && first_of_row && rotation_row != 5'd23) begin
       x_timer <= 5'(ROTATION_LATENCY - 2);

@@ -537,7 +537,7 @@ module chamois_sequencer import chamois_pkg::*; (
     end
   end
 
-  assign rotation_write = rotation_out_valid && !slot_flush[rotation_land_slot];
+  assign rotation_write = rotation_out_valid && !weight_write && !slot_flush[rotation_land_slot];
 
   // BOUNDARY WRITE DELAY
   logic [LANDING_GAP:0]                      delay_valid;

@@ -72,6 +72,7 @@ module tb_sequencer;
   int weights_seen = 0;
   longint last_update_cycle;
   longint worst_flush = 0;
+  longint busy_since_update = 0;
   int missed_swaps = 0;
 
   function automatic int sample(input logic [11:0] value);
@@ -88,6 +89,10 @@ module tb_sequencer;
         end
         $fwrite(log_file, " %0d %0d\n", sample(desired[23:12]), sample(desired[11:0]));
         last_update_cycle = cycle;
+        busy_since_update = 0;
+      end
+      if (dut.s2_rotation) begin
+        busy_since_update++;
       end
       if (dut.flush_begin) begin
         $fwrite(log_file, "flush %0d\n", forget);
@@ -106,8 +111,9 @@ module tb_sequencer;
                 int'(signed'(wt_wdata[22:0])));
         weights_seen++;
         if (weights_seen % TAPS == 0) begin
-          $display("flush %0d: last update to last weight %0d cycles", weights_seen / TAPS - 1,
-                   cycle - last_update_cycle);
+          $display("flush %0d: last update to last weight %0d cycles, rotation unit busy %0d",
+                   weights_seen / TAPS - 1, cycle - last_update_cycle,
+                   busy_since_update * ROTATION_CYCLES);
           if (cycle - last_update_cycle > worst_flush) begin
             worst_flush = cycle - last_update_cycle;
           end
