@@ -972,9 +972,11 @@ module chamois_tb;
   localparam int AT_IDLE = -3;                  // handshake over
 
   logic [31:0] delta_now [CHAINS];
+  int window_count [3] = '{0, 0, 0};            // accesses done before, across, and after a core reset
 
   // One access with rst_n low for `length` cycles from `offset` cycles after reg_req rises.
-  // window: 0 acknowledged before the reset, 1 just after it fell, 2 held and done after it.
+  // window: 0 done before the reset (acknowledged before it ended), 1 acknowledged after a
+  // short reset but soon enough after its fall to have been done before it, 2 held and done after it.
   task automatic access_across_core_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                           input int offset, input int length, output logic [31:0] rdata,
                                           output int window);
@@ -998,15 +1000,16 @@ module chamois_tb;
     reg_timeout = saved_timeout;
     for (int c = 0; c < CHAINS; c++)
       delta_now[c] = DELTA_DEFAULT;
-    if (reg_ack_time < core_fall_time)
+    if (reg_ack_time > core_fall_time + ACK_GRACE * REG_PERIOD_NS && reg_ack_time < core_rise_time)
+      fail($sformatf("%s of %03h acknowledged %0.1f ns into a core reset of %0d cycles",
+                     access_name(write), addr, reg_ack_time - core_fall_time, length));
+    if (reg_ack_time < core_rise_time)
       window = 0;
     else if (reg_ack_time <= core_fall_time + ACK_GRACE * REG_PERIOD_NS)
       window = 1;
-    else if (reg_ack_time < core_rise_time)
-      fail($sformatf("%s of %03h acknowledged %0.1f ns into a core reset of %0d cycles",
-                     access_name(write), addr, reg_ack_time - core_fall_time, length));
     else
       window = 2;
+    window_count[window]++;
   endtask
 
   function automatic void expect_across(input int window, input logic [31:0] value, input logic [31:0] earlier,
@@ -1362,7 +1365,7 @@ module chamois_tb;
     for (int at = 0; at <= length + 3; at++)
       register_reset_point(at % 2 == 0, at % CHAINS, at, 4, at);
     n = 0;
-    for (int offset = 0; offset <= 8 * (length + 2); offset += 3) begin
+    for (int offset = 0; offset <= 8 * (length + 2); offset++) begin
       core_reset_point(offset, 16, n);
       n++;
     end
@@ -1391,6 +1394,8 @@ module chamois_tb;
     note($sformatf("%0d register resets, %0d core resets, transfer of %0d reg_clk cycles",
                    length + 4, n, length));
     note($sformatf("reg_ack fell up to %0d reg_clk cycles after reg_rst_n", ack_fall_max));
+    note($sformatf("accesses across rst_n: %0d done before it, %0d either, %0d held and done after it",
+                   window_count[0], window_count[1], window_count[2]));
   endtask
 
   task automatic run_collide();
@@ -1697,7 +1702,20 @@ module chamois_tb;
       swap_frames[c] = 0;
     end
     void'($value$plusargs("fault_instance=%s", fault_instance));
-    note($sformatf("run %s, clk %0.4f ns, reg_clk %0.3f ns", test_name, clk_period_ns, REG_PERIOD_NS));
+    // each run starts reg_clk at its own phase to clk
+    case (test_name)
+      "reset_core": reg_offset_ns = 2.1;
+      "reset_min": reg_offset_ns = 3.7;
+      "collide": reg_offset_ns = 0.6;
+      "bist": reg_offset_ns = 4.4;
+      "idle": reg_offset_ns = 1.9;
+      "delays": reg_offset_ns = 5.3;
+      "config": reg_offset_ns = 2.6;
+      "scan": reg_offset_ns = 3.1;
+      default: reg_offset_ns = 1.3;
+    endcase
+    note($sformatf("run %s, clk %0.4f ns, reg_clk %0.3f ns from %0.1f ns", test_name, clk_period_ns,
+                   REG_PERIOD_NS, reg_offset_ns));
     case (test_name)
       "workload": run_workload();
       "reset_core": run_reset_core();
