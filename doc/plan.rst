@@ -69,7 +69,9 @@ Internal arithmetic wraps modulo 2^40. Only the conversions saturate.
 CORDIC operations
 ~~~~~~~~~~~~~~~~~
 
-The CORDIC units run ``n = 18`` micro-rotations. Micro-rotation ``i`` with
+The CORDIC units run ``n = 12`` micro-rotations, the fewest that keep the
+residual within 1 dB of the floating-point model with margin (the model's
+check gives the figures). Micro-rotation ``i`` with
 direction ``s`` (+1 or -1) maps ``(x, y)`` to
 ``(x - s*(y >>> i), y + s*(x >>> i))``.
 
@@ -78,27 +80,28 @@ direction ``s`` (+1 or -1) maps ``(x, y)`` to
 1. If ``x < 0``, it is first turned by 90 degrees: ``(y, -x)`` when
    ``y >= 0`` (quadrant code +1), else ``(-y, x)`` (quadrant code -1).
    Otherwise the quadrant code is 0.
-2. Micro-rotations 0 to 17 with ``s_i = +1`` when ``y < 0``, else -1.
+2. Micro-rotations 0 to 11 with ``s_i = +1`` when ``y < 0``, else -1.
 3. The magnitude is ``scale(x)``.
 
 *Real vectoring* of ``(a, b)`` with ``a >= 0`` runs step 2 only, and gives
-``scale(x)`` and 18 directions.
+``scale(x)`` and 12 directions.
 
 *Rotation* applies a recorded quadrant code and directions to another pair,
 then ``scale`` to both results.
 
-``scale`` removes the CORDIC gain (1/K = 0.6072529350):
+``scale`` removes the gain of 12 micro-rotations (1/K = 0.6072529591):
 
 ``scale(v) = (v>>>1) + (v>>>3) - (v>>>6) - (v>>>9) - (v>>>12) + (v>>>14) +
-(v>>>16) - (v>>>20) - (v>>>23) - (v>>>25) + (v>>>27) + (v>>>29)``
+(v>>>16) - (v>>>20) - (v>>>23) + (v>>>28)``
 
-*Linear division* of ``Y`` by ``X > 0`` gives 24 digits ``q_e`` for weights
-``2^-e``, ``e = -5`` to 18, so the quotient lies within plus or minus 64: ``q_e = +1`` when ``Y >= 0`` else -1, then
-``Y = Y - q_e * shift(X, e)``, where ``shift(X, e)`` is ``X >>> e`` for
-``e >= 0`` and ``X << -e`` otherwise. When the dividend is exactly zero the
-digits are all zero and the quotient is 0. A quotient beyond the range
-saturates at about 64, which limits the flush to diagonals above 1/64 (a
-transmit power of about -54 dBFS at m = 6).
+*Linear division* of ``Y`` by ``X > 0`` gives 22 digits ``q_e`` for weights
+``2^-e``, ``e = -1`` to 20, in that order: ``q_e = +1`` when ``Y >= 0``
+else -1, then ``Y = Y - q_e * shift(X, e)``, where ``shift(X, e)`` is
+``X >>> e`` for ``e >= 0`` and ``X << 1`` for ``e = -1``. The quotient is
+odd in steps of ``2^-20`` and lies within plus or minus 4, which is the
+weight range. As a weight in steps of ``2^-20`` it is ``2P - (2^22 - 1)``,
+where ``P`` has bit ``20 - e`` set for each digit +1. When the dividend is
+exactly zero the digits are all zero and the quotient is 0.
 
 *Linear multiply-subtract* of ``x - q * r`` with complex ``q`` given as two
 digit strings ``qr``, ``qi`` and complex ``r``:
@@ -147,25 +150,25 @@ entry format between rows. For ``i = 0`` to 23:
 The diagonal stays real. The imaginary half of a diagonal word is written as
 zero.
 
-Flush pass
-~~~~~~~~~~
+Flush
+~~~~~
 
-A flush computes ``w = R^-1 z`` from the frozen factor by 24 linear-mode
-passes, with no forgetting and no write to the factor. Pass ``k`` starts with
-``x_k = 2^24`` (1.0 in entry format), every other ``x_j = 0`` and ``d = 0``,
-and for ``i = k`` to 23:
+A flush solves ``R w = z`` on the frozen factor by back substitution in
+linear mode, with no forgetting and no write to the factor. A working vector
+starts as ``x = z``, and for ``i = 23`` down to 0:
 
 1. *Boundary.* If the entry ``R_ii`` is below the threshold
    ``T_m = 2^(m+10)`` (the value ``2^(m-14)``), ``q = 0`` (an identity row;
-   a row whose two dividends are zero is one too). Otherwise
-   ``q.re`` and ``q.im`` are the linear divisions of ``x_i.re`` and
-   ``x_i.im`` by ``R_ii``, both in internal format.
-2. *Elimination*, ``j = i+1`` to 24: ``x_j`` becomes ``to_entry`` of the
-   linear multiply-subtract ``x_j - q * R_ij`` (``z_i`` for ``j = 24``) in
-   internal format. Where ``q`` is zero, ``x_j`` is unchanged.
+   a row whose two dividends are zero is one too). Otherwise ``q.re`` and
+   ``q.im`` are the linear divisions of ``x_i.re`` and ``x_i.im`` by
+   ``R_ii``, both in internal format. The weight ``w_i`` is ``q`` in weight
+   format.
+2. *Elimination*, ``j = i-1`` down to 0: ``x_j`` becomes ``to_entry`` of the
+   linear multiply-subtract ``x_j - q * R_ji`` in internal format. Where
+   ``q`` is zero, ``x_j`` is unchanged.
 
-The weight is ``w_k = saturate23((8 - d) >>> 4)`` for I and Q, computed in 34
-bits: ``-d`` rounded from entry to weight format. The threshold holds an idle
+Every ``x_j`` therefore takes its eliminations in falling ``i``, and the
+result does not depend on how the sequencer interleaves them. The threshold holds an idle
 transmitter's weight at zero: its ``R_kk`` decays to the rounding floor of
 about ``2^m`` entry steps while a stuck ``z_k`` can stay near ``2^m`` steps
 too, which would give a weight near 1. With the threshold at ``2^(m+10)``
@@ -216,25 +219,30 @@ Passes in flight
 ~~~~~~~~~~~~~~~~
 
 The rotation unit accepts one element every ``ROTATION_CYCLES`` cycles (2).
-An update pass is 24 boundary operations and 300 rotations; a flush is 300
-boundary operations and 2,600 eliminations. Row ``i+1``'s boundary needs
+An update pass is 24 boundary operations and 300 rotations; a flush is 24
+divisions and 276 eliminations. Row ``i+1``'s boundary needs
 ``x_{i+1}`` from row ``i``'s first rotation, a loop of about 45 cycles, so one
 pass alone would leave the rotation unit idle. Passes therefore overlap by
 rows.
 
 * The sequencer holds up to three passes in flight, each with its own row
-  store (25 complex values) and its own direction registers.
+  store (25 complex values) and its own direction registers. The flush
+  uses one of them for its working vector.
 * A pass issues in order: row by row, and within a row by column.
 * A rotation of ``(i, j)`` for pass ``p+1`` issues only after pass ``p``'s
   write of ``R_ij`` has landed in its bank (the interlock). The factor macros
   give old data on a read of the word being written in the same cycle, and
   the interlock never relies on it.
-* Flush passes read the factor only, and may overlap each other freely. They
-  start after update 15 has written the rows that they read.
+* The flush reads the factor only. Row ``i``'s division can start once
+  update 15 has written ``R_ii`` and the eliminations into ``x_i`` have
+  landed; the eliminations of step ``i`` issue with ``j`` falling, so the
+  next division waits one loop of about 45 cycles.
 
-Budget at ROTATION_CYCLES = 2: 16 x 600 + 5,200 = 14,800 of 16,384 cycles.
-The last update starts at frame sample 293 (cycle 9,376), which leaves 6,880
-cycles for its 600 and the flush's 5,200 before the swap at cycle 16,256.
+Budget at ROTATION_CYCLES = 2: 16 x 600 + 552 = 10,152 of 16,384 rotation-unit
+cycles. The flush is bound by its 24 division loops, about 1,100 cycles. The
+last update starts at frame sample 293 (cycle 9,376), and sample 508's replica
+is read during sample 507's period, from cycle 16,224, so the flush has about
+6,800 cycles for its 1,100 and the last update's 600.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
