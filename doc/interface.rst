@@ -56,6 +56,7 @@ Sample interface
   together.
 * ``cancel_valid`` is high for one cycle per sample, 5 cycles after the
   ``rx_valid`` of that sample, with all eight cancelled samples.
+  ``cancel_data`` holds its value until the next sample.
 * Samples that arrive while the core is in reset are dropped. Samples that
   arrive during a full clear or BIST are passed through, ``cancel_data``
   equal to ``rx_data``, and are not counted as frame samples.
@@ -162,7 +163,8 @@ Scan mode
 ~~~~~~~~~
 
 TEST[0] enters scan test. Once set, writes to TEST are ignored, and only
-``rst_n`` clears it. The scan-mode bit, its reset synchroniser and the capture
+``rst_n`` clears it. With TEST[0] set, ``reg_clk`` reaches the register port
+only as capture pulses, so an access advances only with capture bursts. The scan-mode bit, its reset synchroniser and the capture
 controllers are not on any scan chain.
 
 

@@ -1,0 +1,116 @@
+{
+  "top": "chamois",
+  "files": [
+    "rtl/chamois_pkg.sv",
+    "rtl/chamois_bist.sv",
+    "rtl/chamois_boundary.sv",
+    "rtl/chamois_chain.sv",
+    "rtl/chamois_chain_registers.sv",
+    "rtl/chamois_cordic_pair.sv",
+    "rtl/chamois_cordic_step.sv",
+    "rtl/chamois_diagonal.sv",
+    "rtl/chamois_entry_round.sv",
+    "rtl/chamois_factor_clear.sv",
+    "rtl/chamois_factor_ram.sv",
+    "rtl/chamois_forget.sv",
+    "rtl/chamois_gain.sv",
+    "rtl/chamois_history.sv",
+    "rtl/chamois_history_ram.sv",
+    "rtl/chamois_mac.sv",
+    "rtl/chamois_mbist.sv",
+    "rtl/chamois_pass_slot.sv",
+    "rtl/chamois_regressor.sv",
+    "rtl/chamois_rotation.sv",
+    "rtl/chamois_rotation_row.sv",
+    "rtl/chamois_row_store.sv",
+    "rtl/chamois_sequencer.sv",
+    "rtl/chamois_slot_control.sv",
+    "rtl/chamois_sum4.sv",
+    "rtl/chamois_turn_pair.sv",
+    "rtl/chamois_vector_pair.sv",
+    "rtl/chamois_weight_ram.sv",
+    "rtl/chamois.sv",
+    "rtl/chamois_broadcast.sv",
+    "rtl/chamois_capture_clock.sv",
+    "rtl/chamois_clock_gate.sv",
+    "rtl/chamois_clock_mux.sv",
+    "rtl/chamois_meter.sv",
+    "rtl/chamois_receive.sv",
+    "rtl/chamois_register_bus.sv",
+    "rtl/chamois_register_port.sv",
+    "rtl/chamois_scheduler.sv",
+    "rtl/chamois_sync.sv",
+    "rtl/chamois_test_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0172,
+      "target_ns": 1.0172
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "chamois_tb",
+    "files": [
+      "tb/chamois_macro_fault.sv",
+      "tb/chamois_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_min",
+      "+test=collide",
+      "+test=bist",
+      "+test=idle",
+      "+test=delays",
+      "+test=config",
+      "+test=scan"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/chamois_chain_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeram_32x46",
+    "chamois_chain"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chamois/config.mk",
+    "sdc": [
+      "flow/constraints/chamois_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
