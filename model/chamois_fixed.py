@@ -6,14 +6,15 @@ from pathlib import Path
 # SIZES
 TAPS = 24
 COLUMNS = TAPS + 1
-CORDIC_ITERATIONS = 18
-LINEAR_FIRST_SHIFT = -5
-LINEAR_DIGITS = 24
+CORDIC_ITERATIONS = 12
+LINEAR_FIRST_SHIFT = -1
+LINEAR_DIGITS = 22
 
 # FORMATS
 INTERNAL_BITS = 40
 ENTRY_BITS = 32
 WEIGHT_BITS = 23
+WEIGHT_FRACTION = 20
 SAMPLE_BITS = 12
 SAMPLE_TO_ENTRY = 13
 SAMPLE_TO_INTERNAL = 16
@@ -29,8 +30,6 @@ _MASK40 = (1 << INTERNAL_BITS) - 1
 _HALF40 = 1 << (INTERNAL_BITS - 1)
 _ENTRY_MAX = (1 << (ENTRY_BITS - 1)) - 1
 _ENTRY_MIN = -(1 << (ENTRY_BITS - 1))
-_WEIGHT_MAX = (1 << (WEIGHT_BITS - 1)) - 1
-_WEIGHT_MIN = -(1 << (WEIGHT_BITS - 1))
 _SAMPLE_MAX = (1 << (SAMPLE_BITS - 1)) - 1
 _SAMPLE_MIN = -(1 << (SAMPLE_BITS - 1))
 _ITERATIONS = range(CORDIC_ITERATIONS)
@@ -43,18 +42,8 @@ def wrap40(v):
     return ((v + _HALF40) & _MASK40) - _HALF40
 
 
-def saturate(v, bits):
-    high = (1 << (bits - 1)) - 1
-    low = -(1 << (bits - 1))
-    return high if v > high else low if v < low else v
-
-
 def saturate12(v):
     return _SAMPLE_MAX if v > _SAMPLE_MAX else _SAMPLE_MIN if v < _SAMPLE_MIN else v
-
-
-def saturate23(v):
-    return _WEIGHT_MAX if v > _WEIGHT_MAX else _WEIGHT_MIN if v < _WEIGHT_MIN else v
 
 
 def saturate32(v):
@@ -76,7 +65,7 @@ def sample_to_entry(s):
 
 def scale(v):
     v = ((v >> 1) + (v >> 3) - (v >> 6) - (v >> 9) - (v >> 12) + (v >> 14)
-         + (v >> 16) - (v >> 20) - (v >> 23) - (v >> 25) + (v >> 27) + (v >> 29))
+         + (v >> 16) - (v >> 20) - (v >> 23) + (v >> 28))
     return ((v + _HALF40) & _MASK40) - _HALF40
 
 
@@ -134,10 +123,10 @@ def _shift(v, e):
 
 def _divide(y, x):
     bits = 0
-    for index, e in enumerate(_DIGIT_SHIFTS):
+    for e in _DIGIT_SHIFTS:
         step = _shift(x, e)
         if y >= 0:
-            bits |= 1 << index
+            bits |= 1 << (WEIGHT_FRACTION - e)
             y = y - step
         else:
             y = y + step
@@ -147,9 +136,9 @@ def _divide(y, x):
 
 def _digit_sum(v, bits):
     total = 0
-    for index, e in enumerate(_DIGIT_SHIFTS):
+    for e in _DIGIT_SHIFTS:
         step = v << -e if e < 0 else v >> e
-        total += step if (bits >> index) & 1 else -step
+        total += step if (bits >> (WEIGHT_FRACTION - e)) & 1 else -step
     return total
 
 
@@ -232,12 +221,20 @@ def eliminate(r_re, r_im, x_re, x_im, rot):
     return to_entry(wrap40(new_re)), to_entry(wrap40(new_im))
 
 
-def quotient_value(bits, zero):
-    """Quotient of a digit string as a float, for checks."""
+def quotient_weight(bits, zero):
+    """Quotient of a digit string in weight steps (2^-20), odd unless zero."""
     if zero:
-        return 0.0
-    return sum((1.0 if (bits >> index) & 1 else -1.0) * 2.0 ** -e
-               for index, e in enumerate(_DIGIT_SHIFTS))
+        return 0
+    return 2 * bits - ((1 << LINEAR_DIGITS) - 1)
+
+
+def quotient_value(bits, zero):
+    return quotient_weight(bits, zero) / float(1 << WEIGHT_FRACTION)
+
+
+def flush_weight(rot):
+    return (quotient_weight(rot["quotient_re"], rot["zero_re"]),
+            quotient_weight(rot["quotient_im"], rot["zero_im"]))
 
 
 # FACTOR
@@ -276,29 +273,19 @@ def update_pass(factor, x, d, m):
     return update_pass_entries(factor, entries, m)
 
 
-def flush_pass(factor, k, m):
-    """Flush pass k: returns the final d (entry format)."""
-    x = [(0, 0)] * COLUMNS
-    x[k] = (ENTRY_ONE, 0)
-    for i in range(k, TAPS):
-        row = factor[i]
-        rot = boundary_flush(row[i][0], x[i][0], x[i][1], m)
+def flush(factor, m):
+    """Back substitution of R w = z on the frozen factor, 24 weights (I, Q)."""
+    x = [factor[i][TAPS] for i in range(TAPS)]
+    weights = [(0, 0)] * TAPS
+    for i in range(TAPS - 1, -1, -1):
+        rot = boundary_flush(factor[i][i][0], x[i][0], x[i][1], m)
+        weights[i] = flush_weight(rot)
         if rot["identity"]:
             continue
-        for j in range(i + 1, COLUMNS):
-            x[j] = eliminate(row[j][0], row[j][1], x[j][0], x[j][1], rot)
-    return x[TAPS]
-
-
-def weight_from_d(d):
-    """Weight from a flush result d, either one entry or an (I, Q) pair."""
-    if isinstance(d, int):
-        return saturate23((8 - d) >> 4)
-    return saturate23((8 - d[0]) >> 4), saturate23((8 - d[1]) >> 4)
-
-
-def flush(factor, m):
-    return [weight_from_d(flush_pass(factor, k, m)) for k in range(TAPS)]
+        for j in range(i - 1, -1, -1):
+            column = factor[j][i]
+            x[j] = eliminate(column[0], column[1], x[j][0], x[j][1], rot)
+    return weights
 
 
 # REPLICA AND CANCELLATION
@@ -349,6 +336,17 @@ def _random_x_pair(rng):
     if rng.random() < 0.05:
         return 0, 0
     return _random_x(rng), _random_x(rng)
+
+
+def _random_dividend(rng, diag):
+    """A flush x_i: mostly a quotient inside the weight range, some beyond it or zero."""
+    choice = rng.random()
+    if choice < 0.1:
+        return 0
+    if choice < 0.8:
+        value = int(round(diag * 2.0 ** rng.uniform(-22, 2)))
+        return saturate32(-value if rng.random() < 0.5 else value)
+    return _random_entry(rng, high=6, zero_rate=0.0)
 
 
 def _update_rotation_fields(rot):
@@ -417,10 +415,11 @@ def write_unit_vectors(outdir, count, seed=1):
         m = rng.randint(FORGET_MIN, FORGET_MAX)
         diag = _random_diag(rng, low=-12, high=5)
         if index % 8 == 0:
-            x_re, x_im = ENTRY_ONE, 0
+            x_re = saturate32(rng.choice((-4, -2, -1, 1, 2, 4)) * diag)
+            x_im = saturate32(rng.choice((-4, -1, 0, 1, 4)) * diag)
         else:
-            x_re = _random_entry(rng, high=6, zero_rate=0.1)
-            x_im = _random_entry(rng, high=6, zero_rate=0.1)
+            x_re = _random_dividend(rng, diag)
+            x_im = _random_dividend(rng, diag)
         rot = boundary_flush(diag, x_re, x_im, m)
         flush_rotations.append(rot)
         lines.append(" ".join([_hex(diag, 32), _hex(x_re, 32), _hex(x_im, 32), _hex(m, 4)]

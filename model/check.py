@@ -12,11 +12,11 @@ FRAMES = 32
 SETTLED_FRAME = 20
 BOUND_DB = 1.0
 
-# Weight check tolerance in weight steps (2^-20). A quotient digit string
-# resolves 2^-18 and every elimination rounds to an entry step, so the flushed
-# weight differs from the exact R^-1 z of the same factor by a few weight
-# steps times the growth along the back-substitution.
-WEIGHT_TOLERANCE = 64
+# Weight check tolerance in weight steps (2^-20). Each division is within one
+# step and each elimination rounds to an entry step, and the back substitution
+# carries an error in w_i into w_j scaled by R_ji / R_jj. The channels below
+# stay under 5 steps.
+WEIGHT_TOLERANCE = 16
 
 CASES = [
     ("uncorrelated", {"correlation": 0.0, "idle": ()}, fixed.FORGET_DEFAULT),

@@ -17,20 +17,21 @@ ENTRY = float(1 << 24)
 # Givens and division in floating point by the tests below.
 GOLDEN_BOUNDARY = [
     ((0x00200000, 0x00800000, -0x00300000, 6),
-     (9197497, {"identity": 0, "quadrant": 0, "phase": 206149, "row": 212376})),
+     (9197496, {"identity": 0, "quadrant": 0, "phase": 0x545, "row": 0xD98})),
     ((0x01000000, -(2048 << 13), 0x00123456, 4),
-     (23389229, {"identity": 0, "quadrant": 1, "phase": 6640, "row": 20284})),
+     (23389227, {"identity": 0, "quadrant": 1, "phase": 0x9F0, "row": 0xF3C})),
 ]
 GOLDEN_ROTATION = [
     ((0x00400000, -0x00234567, 0x00055555, -(1000 << 13), 1, 4),
-     (0x0020E1EB, 0x0041A59B, -0x0036713E, 0x006EF38F)),
+     (0x0020E717, 0x00419B71, -0x00366E0E, 0x006EF99A)),
 ]
 GOLDEN_FLUSH = [
     ((0x00C00000, 0x01000000, -0x00400000, 6),
-     {"identity": 0, "zero_re": 0, "zero_im": 0, "quotient_re": 0x555541, "quotient_im": 0xAAAAFE}),
+     {"identity": 0, "zero_re": 0, "zero_im": 0, "quotient_re": 0x2AAAAA, "quotient_im": 0x1D5555}),
 ]
+GOLDEN_WEIGHT = (0x155555, -0x55555)
 GOLDEN_ELIMINATION = [
-    ((0x00400000, -0x00234567, 0x00055555, -0x00100000, 0), (-0x00443E31, 0x00345C81)),
+    ((0x00400000, -0x00234567, 0x00055555, -0x00100000, 0), (-0x00443E33, 0x00345C87)),
 ]
 
 
@@ -52,8 +53,12 @@ def test_conversions():
     assert fixed.to_entry(-(1 << 39)) == -(1 << 31)
     assert fixed.entry_to_internal(-1) == -8
     assert fixed.sample_to_entry(-2048) == -(1 << 24)
-    assert fixed.weight_from_d((-(1 << 24), 1 << 24)) == (1 << 20, -(1 << 20))
-    assert fixed.weight_from_d((-(1 << 31), (1 << 31) - 1)) == ((1 << 22) - 1, -(1 << 22))
+    top = (1 << fixed.LINEAR_DIGITS) - 1
+    assert fixed.quotient_weight(top, 0) == (1 << (fixed.WEIGHT_BITS - 1)) - 1
+    assert fixed.quotient_weight(0, 0) == -top
+    assert fixed.quotient_weight(1 << 21, 0) == 1
+    assert fixed.quotient_weight(0, 1) == 0
+    assert fixed.quotient_value(top, 0) == 4.0 - 2.0 ** -20
 
 
 def test_scale_removes_gain():
@@ -125,11 +130,27 @@ def test_rotation_of_pivot_row_matches_boundary():
         new_diag, rot = fixed.boundary_update(diag, x_re, x_im, m)
         r_re, r_im, left_re, left_im = fixed.rotate_update(diag, 0, x_re, x_im, rot, m)
         assert r_re == new_diag, (diag, x_re, x_im, m)
-        limit = 4 + (diag + abs(x_re) + abs(x_im)) * 2.0 ** -16
+        limit = 4 + (diag + abs(x_re) + abs(x_im)) * 2.0 ** -(fixed.CORDIC_ITERATIONS - 2)
         assert max(abs(r_im), abs(left_re), abs(left_im)) <= limit, (r_im, left_re, left_im)
 
 
+def recorded_angle(directions):
+    return sum((1.0 if (directions >> i) & 1 else -1.0) * math.atan(2.0 ** -i)
+               for i in range(fixed.CORDIC_ITERATIONS))
+
+
+def rotate_by_record(rot, b, x):
+    """Exact rotation by the angles that the recorded directions stand for."""
+    quarter = {0: 0.0, 1: -math.pi / 2, 3: math.pi / 2}[rot["quadrant"]]
+    u = x * cmath.exp(1j * (quarter + recorded_angle(rot["phase"])))
+    angle = recorded_angle(rot["row"])
+    return b * math.cos(angle) - u * math.sin(angle), b * math.sin(angle) + u * math.cos(angle)
+
+
 def test_rotate_update_matches_givens():
+    # Against the rotation by the recorded angles the only errors are the
+    # roundings. The recorded angles miss the Givens angles by up to the last
+    # micro-rotation's angle.
     rng = random.Random(3)
     for _ in range(300):
         m = rng.randint(3, 8)
@@ -139,14 +160,21 @@ def test_rotate_update_matches_givens():
         x = random_pivot(rng)
         _, rot = fixed.boundary_update(diag, entry(pivot.real), entry(pivot.imag), m)
         result = fixed.rotate_update(entry(r.real), entry(r.imag), entry(x.real), entry(x.imag), rot, m)
+        new_r = complex(result[0], result[1]) / ENTRY
+        new_x = complex(result[2], result[3]) / ENTRY
         forget = 1.0 - 2.0 ** -(m + 1)
-        _, new_r, new_x = givens(diag / ENTRY * forget,
-                                 complex(entry(pivot.real), entry(pivot.imag)) / ENTRY,
-                                 complex(entry(r.real), entry(r.imag)) / ENTRY * forget,
-                                 complex(entry(x.real), entry(x.imag)) / ENTRY)
+        b = complex(entry(r.real), entry(r.imag)) / ENTRY * forget
+        u = complex(entry(x.real), entry(x.imag)) / ENTRY
         scale = abs(r) + abs(x)
-        assert abs(complex(result[0], result[1]) / ENTRY - new_r) <= 3e-5 * scale
-        assert abs(complex(result[2], result[3]) / ENTRY - new_x) <= 3e-5 * scale
+
+        exact_r, exact_x = rotate_by_record(rot, b, u)
+        assert abs(new_r - exact_r) <= 1e-6 * scale, (new_r, exact_r)
+        assert abs(new_x - exact_x) <= 1e-6 * scale, (new_x, exact_x)
+
+        _, givens_r, givens_x = givens(diag / ENTRY * forget,
+                                       complex(entry(pivot.real), entry(pivot.imag)) / ENTRY, b, u)
+        limit = 2.0 ** -(fixed.CORDIC_ITERATIONS - 2) * scale
+        assert abs(new_r - givens_r) <= limit and abs(new_x - givens_x) <= limit
 
 
 def test_golden_update_units():
@@ -170,9 +198,13 @@ def test_division():
             assert rot["identity"] == 1 and rot["quotient_re"] == 0
             continue
         for part, zero, bits in ((x.real, "zero_re", "quotient_re"), (x.imag, "zero_im", "quotient_im")):
+            # last digit plus one truncated step of the divisor per digit below 2^-3
             quotient = fixed.quotient_value(rot[bits], rot[zero])
-            expected = max(min(entry(part) / diag, 64.0), -64.0)
-            assert abs(quotient - expected) <= 2.0 ** -17, (diag, part, quotient, expected)
+            largest = 4.0 - 2.0 ** -20
+            expected = max(min(entry(part) / diag, largest), -largest)
+            limit = 2.0 ** -20 + 17.0 / (diag << fixed.ENTRY_TO_INTERNAL)
+            assert abs(quotient - expected) <= limit, (diag, part, quotient, expected)
+            assert rot[zero] or fixed.quotient_weight(rot[bits], 0) % 2 == 1
 
 
 def test_flush_flags():
@@ -182,7 +214,9 @@ def test_flush_flags():
     assert start["identity"] == 0 and start["zero_im"] == 1 and start["quotient_im"] == 0
     assert fixed.boundary_flush(fixed.ENTRY_ONE, 0, 0, 6)["identity"] == 1
     saturated = fixed.boundary_flush(1 << 18, (1 << 31) - 1, -(1 << 31), 8)
-    assert saturated["quotient_re"] == (1 << 24) - 1 and saturated["quotient_im"] == 0
+    assert saturated["quotient_re"] == (1 << 22) - 1 and saturated["quotient_im"] == 0
+    assert fixed.flush_weight(saturated) == ((1 << 22) - 1, -(1 << 22) + 1)
+    assert fixed.flush_weight(below) == (0, 0) and fixed.flush_weight(start)[1] == 0
 
 
 def test_eliminate_matches_float():
@@ -204,6 +238,7 @@ def test_eliminate_matches_float():
 def test_golden_flush_units():
     for arguments, expected in GOLDEN_FLUSH:
         assert fixed.boundary_flush(*arguments) == expected, arguments
+    assert fixed.flush_weight(GOLDEN_FLUSH[0][1]) == GOLDEN_WEIGHT
     for (r_re, r_im, x_re, x_im, golden), expected in GOLDEN_ELIMINATION:
         rot = fixed.boundary_flush(*GOLDEN_FLUSH[golden][0])
         assert fixed.eliminate(r_re, r_im, x_re, x_im, rot) == expected
@@ -234,7 +269,7 @@ def test_passes_solve_least_squares():
     weights = fixed.flush(factor, 6)
     exact = floating.back_substitute(floating.factor_from_entries(factor))
     flushed = np.array([complex(*w) for w in weights]) / float(1 << 20)
-    assert np.max(np.abs(flushed - exact)) <= 64 * 2.0 ** -20
+    assert np.max(np.abs(flushed - exact)) <= 16 * 2.0 ** -20
     for t in idle:
         assert weights[t] == (0, 0)
     busy = [t for t in range(fixed.TAPS) if t not in idle]
