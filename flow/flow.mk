@@ -19,6 +19,7 @@ define orfs
 	  OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
 	  NUM_CORES=$(FLOW_CORES) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  RTL_DIR=$(FLOW_BUILD)/$(1)/rtl \
 	  $(FLOW_ARGS) $(2)
 endef
 
@@ -27,22 +28,36 @@ TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 .PHONY: synth-chain floorplan-chain place-chain repair-chain congestion-chain abstract-chain early-chain \
-	synth-top floorplan-top place-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top
+	synth-top floorplan-top place-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
+	test-check-floorplan
+
+# snapshot LEVEL: copy the RTL that a run reads, keeping the dates of
+# unchanged files so that ORFS sees no change in them
+define snapshot
+	mkdir -p $(FLOW_BUILD)/$(1)/rtl
+	rsync -a --checksum --delete --include='*.sv' --exclude='*' $(PROJECT_DIR)/rtl/ $(FLOW_BUILD)/$(1)/rtl/
+endef
 
 # PARTITION
+# Only synthesis takes a new copy of the RTL. The later targets go on from
+# the copy that the last synthesis read, or take one if there is none.
+$(FLOW_BUILD)/%/rtl/chamois_pkg.sv:
+	$(call snapshot,$*)
+
 synth-chain:
+	$(call snapshot,chamois_chain)
 	$(call orfs,chamois_chain,synth)
 	cp $(CHAIN_RESULTS)/1_2_yosys.v $(CHAIN_RESULTS)/1_synth.v
 	python3 $(FLOW_DIR)/scripts/cell_counts.py $(FLOW_BUILD)/chamois_chain/reports/synth_stat.txt
 
-floorplan-chain: synth-chain
+floorplan-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 	$(call orfs,chamois_chain,floorplan)
 
 place-chain: floorplan-chain
 	$(call orfs,chamois_chain,3_3_place_gp)
 	LEVEL=chamois_chain ODB=$(CHAIN_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
 
-repair-chain: place-chain
+repair-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 	$(call orfs,chamois_chain,place_repair_timing)
 
 congestion-chain:
@@ -65,11 +80,12 @@ clean-flow-chain:
 
 # TOP
 synth-top:
+	$(call snapshot,chamois)
 	$(call orfs,chamois,synth)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	python3 $(FLOW_DIR)/scripts/cell_counts.py $(FLOW_BUILD)/chamois/reports/synth_stat.txt
 
-floorplan-top: synth-top
+floorplan-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,floorplan)
 
 place-top: floorplan-top
@@ -87,7 +103,7 @@ clean-flow-top:
 # endpoint, unmatched constraint, illegal macro or floating supply fails it.
 ci-flow:
 	rm -rf $(FLOW_BUILD)/chamois_chain
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-chain
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk synth-chain place-chain
 	python3 $(FLOW_DIR)/scripts/scan_logs.py $(FLOW_BUILD)/chamois_chain
 
 # PICTURES
@@ -110,3 +126,15 @@ picture-chain:
 picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
 	$(call picture,chamois,3_3_place_gp,$(PROJECT_DIR)/runs/chamois_placed.png)
+
+# The floorplan check must fail on a partition with a mirrored memory and a
+# pin off the south edge.
+test-check-floorplan:
+	ODB=$(CHAIN_RESULTS)/3_3_place_gp.odb SPOILED=$(FLOW_BUILD)/chamois_chain/objects/spoiled.odb \
+	  openroad -no_splash -exit $(FLOW_DIR)/scripts/spoil_floorplan.tcl
+	if LEVEL=chamois_chain ODB=$(FLOW_BUILD)/chamois_chain/objects/spoiled.odb $(CHECK_FLOORPLAN) \
+	  > $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt; then \
+	  echo "check_floorplan passed a spoiled floorplan"; exit 1; fi
+	cat $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt
+	grep -q "u_history/u_macro is turned MY" $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt
+	grep -q "port clk is on the north edge" $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt

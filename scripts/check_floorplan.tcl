@@ -8,7 +8,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 # Sizes, halos and pin sides as derived in the flow notes.
 set targets {
   chamois_chain {
-    die {116.64 390.15}
+    die {155.52 408.78}
     utilization 0.60
     halo {2.16 1.08}
     macros {
@@ -25,7 +25,7 @@ set targets {
     scan_chains 4
   }
   chamois {
-    die {520.56 255.15}
+    die {1300.968 422.82}
     utilization 0.70
     halo {2.16 1.08}
     macros {

@@ -8,8 +8,11 @@ export DESIGN_NICKNAME = chamois_chain
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(CHAMOIS_ROOT)/rtl/chamois_pkg.sv \
-	$(filter-out %/chamois_pkg.sv %/chamois.sv,$(sort $(wildcard $(CHAMOIS_ROOT)/rtl/*.sv)))
+# RTL_DIR is a copy of rtl/ taken by the flow's makefile, so that edits made
+# while a run is under way do not restart it.
+RTL_DIR ?= $(CHAMOIS_ROOT)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/chamois_pkg.sv \
+	$(filter-out %/chamois_pkg.sv %/chamois.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FILE = $(CHAMOIS_FLOW)/constraints/chamois_chain_func.sdc
 export CHAMOIS_SDC = $(SDC_FILE)
 
@@ -36,8 +39,8 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 116.64 390.15
-export CORE_AREA = 1.08 1.08 115.56 389.07
+export DIE_AREA = 0 0 155.52 408.78
+export CORE_AREA = 1.08 1.08 154.44 407.70
 export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/chain_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

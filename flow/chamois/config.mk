@@ -1,0 +1,72 @@
+CHAMOIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CHAMOIS_FLOW := $(CHAMOIS_ROOT)/flow
+CHAIN := $(CHAMOIS_ROOT)/build/flow/chamois_chain/results
+
+export PLATFORM = asap7
+export DESIGN_NAME = chamois
+export DESIGN_NICKNAME = chamois
+
+# SOURCES
+# The partition is a hardened block: its placed abstract stands in for its RTL.
+export SYNTH_HDL_FRONTEND = slang
+RTL_DIR ?= $(CHAMOIS_ROOT)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/chamois_pkg.sv \
+	$(filter-out %/chamois_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_BLACKBOXES = chamois_chain
+export SDC_FILE = $(CHAMOIS_FLOW)/constraints/chamois_func.sdc
+export CHAMOIS_SDC = $(SDC_FILE)
+
+# Until the partition has its abstract, the top synthesises against a black
+# box. The memories' views let the partition's sources be read, though none of
+# them is placed here.
+export MEMORIES = fakeram7_64x256 fakeregfile_128x64 fakeram_32x46
+export ADDITIONAL_LEFS = $(wildcard $(CHAIN)/chamois_chain.lef)
+export ADDITIONAL_LIBS = $(wildcard $(CHAIN)/chamois_chain_slow.lib) \
+	$(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+export ADDITIONAL_GDS = $(wildcard $(CHAIN)/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.* chamois_chain
+
+# CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(CHAIN)/chamois_chain_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(CHAIN)/chamois_chain_fast.lib)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# FLOORPLAN
+export DIE_AREA = 0 0 1300.968 422.82
+export CORE_AREA = 1.08 1.08 1299.888 421.74
+export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/keep_outs.tcl
+export PDN_TCL = $(CHAMOIS_FLOW)/scripts/top_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/top_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+# M8 and M9 carry the supply mesh, and the platform gives them no resistance.
+export PRE_FINAL_REPORT_TCL = $(CHAMOIS_FLOW)/scripts/upper_metal_rc.tcl

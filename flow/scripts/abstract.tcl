@@ -1,0 +1,29 @@
+# Abstract of a placed partition for the top: its LEF, and a Liberty view of
+# the one corner named in CORNERS. A session holds one corner only, because
+# with several loaded every view gets the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The model would count the boundary's driving cells into every arc, so the
+# constraints are read without them.
+rename set_driving_cell set_driving_cell_in_sdc
+proc set_driving_cell {args} {}
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc $::env(CHAMOIS_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_in_sdc set_driving_cell
+
+estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
