@@ -64,7 +64,10 @@ Conversions between formats:
 * entry to internal: shift left by 3;
 * internal to entry: ``to_entry(v) = saturate32((v + 4) >>> 3)``;
 
-Internal arithmetic wraps modulo 2^40. Only the conversions saturate.
+Internal arithmetic wraps modulo 2^40. Only the conversions saturate. The
+internal word keeps 13 integer bits because an elimination can reach 1,152
+(an entry of 128 less two products of 4 and 128), which must not wrap before
+``to_entry`` saturates it.
 
 CORDIC operations
 ~~~~~~~~~~~~~~~~~
@@ -101,7 +104,7 @@ else -1, then ``Y = Y - q_e * shift(X, e)``, where ``shift(X, e)`` is
 odd in steps of ``2^-20`` and lies within plus or minus 4, which is the
 weight range. As a weight in steps of ``2^-20`` it is ``2P - (2^22 - 1)``,
 where ``P`` has bit ``20 - e`` set for each digit +1. When the dividend is
-exactly zero the digits are all zero and the quotient is 0.
+exactly zero the digits are all zero and the quotient, and the weight, is 0.
 
 *Linear multiply-subtract* of ``x - q * r`` with complex ``q`` given as two
 digit strings ``qr``, ``qi`` and complex ``r``:

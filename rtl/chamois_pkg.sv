@@ -27,10 +27,10 @@ package chamois_pkg;
   localparam int MAC_BITS = 40;
 
   // CORDIC
-  localparam int CORDIC_ITERATIONS = 18;
+  localparam int CORDIC_ITERATIONS = 12;
   localparam int CORDIC_ITERATIONS_PER_STAGE = 2;
-  localparam int LINEAR_FIRST_SHIFT = -5;   // digits weigh 2^5 down to 2^-18
-  localparam int LINEAR_DIGITS = 24;
+  localparam int LINEAR_FIRST_SHIFT = -1;   // digits weigh 2^1 down to 2^-20
+  localparam int LINEAR_DIGITS = 22;
 
   // Unit latencies in cycles, from in_valid to out_valid.
   localparam int BOUNDARY_LATENCY = 22;
@@ -52,7 +52,7 @@ package chamois_pkg;
     logic [1:0] quadrant;                   // 00 none, 01 (y,-x), 11 (-y,x)
     logic [CORDIC_ITERATIONS-1:0] phase;    // bit i set: s_i = +1
     logic [CORDIC_ITERATIONS-1:0] row;
-    logic [LINEAR_DIGITS-1:0] quotient_re;  // bit e+5 set: digit +1
+    logic [LINEAR_DIGITS-1:0] quotient_re;  // bit b set: digit +1 of weight 2^(b-20)
     logic [LINEAR_DIGITS-1:0] quotient_im;
   } rotation_t;
 
