@@ -101,31 +101,30 @@ clean-flow-top:
 # CI
 # The partition from a clean start through global placement. Any unconstrained
 # endpoint, unmatched constraint, illegal macro or floating supply fails it.
+# It builds in a folder of its own, and leaves out the timing-driven and
+# routability passes of the global placer, which take most of its time.
 ci-flow:
-	rm -rf $(FLOW_BUILD)/chamois_chain
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk synth-chain place-chain
-	python3 $(FLOW_DIR)/scripts/scan_logs.py $(FLOW_BUILD)/chamois_chain
+	rm -rf $(FLOW_BUILD)/ci
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk synth-chain place-chain FLOW_BUILD=$(FLOW_BUILD)/ci \
+	  FLOW_ARGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
+	python3 $(FLOW_DIR)/scripts/scan_logs.py $(FLOW_BUILD)/ci/chamois_chain
 
 # PICTURES
-# picture LEVEL, STAGE, IMAGE: a KLayout view of a stage of a level
-ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-	$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeram_32x46.lef \
-	$(wildcard $(CHAIN_RESULTS)/chamois_chain.lef)
+# picture LEVEL, STAGE, IMAGE, SCALE: cells coloured by module, with its key
 define picture
-	ODB=$(FLOW_BUILD)/$(1)/results/$(2).odb DEF=$(FLOW_BUILD)/$(1)/objects/$(2).def \
-	  openroad -no_splash -exit $(FLOW_DIR)/scripts/write_def.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/$(1)/objects/$(2).def LEFS='$(PICTURE_LEFS)' IMAGE=$(3) \
-	  klayout -z -r $(FLOW_DIR)/scripts/picture.py
+	ODB=$(FLOW_BUILD)/$(1)/results/$(2).odb DUMP=$(FLOW_BUILD)/$(1)/objects/$(2).placement \
+	  openroad -no_splash -exit $(FLOW_DIR)/scripts/placement_dump.tcl
+	python3 $(FLOW_DIR)/scripts/placement_map.py $(FLOW_BUILD)/$(1)/objects/$(2).placement $(3) $(4) \
+	  | tee $(3:.png=.txt)
 endef
 
 picture-chain:
 	mkdir -p $(PROJECT_DIR)/runs
-	$(call picture,chamois_chain,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_chain_placed.png)
+	$(call picture,chamois_chain,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_chain_placed.png,4)
 
 picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
-	$(call picture,chamois,3_3_place_gp,$(PROJECT_DIR)/runs/chamois_placed.png)
+	$(call picture,chamois,3_3_place_gp,$(PROJECT_DIR)/runs/chamois_placed.png,1.5)
 
 # The floorplan check must fail on a partition with a mirrored memory and a
 # pin off the south edge.

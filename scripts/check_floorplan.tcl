@@ -9,7 +9,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set targets {
   chamois_chain {
     die {155.52 408.78}
-    utilization 0.60
+    utilization {core 0.60}
     halo {2.16 1.08}
     macros {
       u_history/u_macro fakeram7_64x256
@@ -26,7 +26,7 @@ set targets {
   }
   chamois {
     die {1300.968 422.82}
-    utilization 0.70
+    utilization {free 0.60}
     halo {2.16 1.08}
     macros {
       u_chain0 chamois_chain
@@ -106,21 +106,33 @@ if {[dict get $settings DIE_AREA] ne "0 0 $width $height"} {
 }
 
 # UTILIZATION
-# Cells and macros over the core, as the placer leaves them.
-set area 0.0
+# A partition counts cells and macros over its core, as the placer leaves
+# them. The top, whose core the partitions nearly fill, counts its cells over
+# the core that the partitions leave free.
+set cell_area 0.0
+set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization > [dict get $target utilization]} {
-  fail [format "utilization %.3f over %.2f" $utilization [dict get $target utilization]]
+lassign [dict get $target utilization] basis limit
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$basis eq "core"} {
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
 } else {
-  pass [format "utilization %.3f (at most %.2f)" $utilization [dict get $target utilization]]
+  set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+}
+if {$utilization > $limit} {
+  fail [format "utilization %.3f of the %s area over %.2f" $utilization $basis $limit]
+} else {
+  pass [format "utilization %.3f of the %s area (at most %.2f)" $utilization $basis $limit]
 }
 
 # MACROS
@@ -223,7 +235,11 @@ if {$covered != [llength $boxes] / 2} {
 
 # Before legalisation the placer leaves a few cells and its new buffers
 # overlapping the blockages: those count only once the placement is legal.
+suppress_message DPL 6
+suppress_message DPL 33
 set legal [expr {![catch {check_placement} message]}]
+unsuppress_message DPL 6
+unsuppress_message DPL 33
 set intruders {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue

@@ -45,6 +45,9 @@ export DIE_AREA = 0 0 1300.968 422.82
 export CORE_AREA = 1.08 1.08 1299.888 421.74
 export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
+# The macro placer still checks fixed macros with its halo, and the row of
+# partitions fills the core from the strip to the north edge.
+export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/keep_outs.tcl
 export PDN_TCL = $(CHAMOIS_FLOW)/scripts/top_pdn.tcl

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
-set strip 12.0
+set strip 11.88
 set column 12.0
 set channel 6.0
 set step_x 0.432
