@@ -5,7 +5,6 @@ module chamois_pass_slot import chamois_pkg::*; (
 
   input  logic                     start,
   input  logic                     start_flush,
-  input  logic [4:0]               start_row,
   input  logic [3:0]               start_forget,
   input  logic [TAPS*24-1:0]       regressor,
   input  logic [23:0]              desired,
@@ -14,13 +13,13 @@ module chamois_pass_slot import chamois_pkg::*; (
   input  logic                     rotation_issue,
 
   input  logic                     boundary_land,
-  input  logic                     boundary_written,
-  input  logic                     boundary_land_parity,
+  input  logic [4:0]               boundary_land_row,
   input  rotation_t                boundary_land_rotation,
+  input  logic                     boundary_written,
   input  logic                     rotation_land,
   input  logic [4:0]               rotation_land_row,
   input  logic [4:0]               rotation_land_column,
-  input  logic [FACTOR_BITS-1:0]   rotation_land_x,
+  input  logic [FACTOR_BITS-1:0]   rotation_land_data,
 
   input  logic [4:0]               read_column,
   input  logic                     read_parity,
@@ -39,37 +38,68 @@ module chamois_pass_slot import chamois_pkg::*; (
   output logic [4:0]               boundary_landed,
 
   output logic                     rotation_ready,
-  output logic [4:0]               rotation_tag_row,
-  output logic [4:0]               rotation_tag_column,
+  output logic [4:0]               rotation_row,
+  output logic [4:0]               rotation_column,
   output logic [1:0]               rotation_bank,
   output logic [6:0]               rotation_word,
   output logic [1:0]               land_bank,
   output logic [6:0]               land_word
 );
 
-  logic [4:0] x_ready_rows;                 // rows whose x_i the boundary may read
+  // A pass is a sequence of steps, each a boundary operation on a pivot
+  // followed by the rotations of the other elements. An update pass takes
+  // rows 0 to 23 with columns rising. A flush takes rows 23 to 0 with the
+  // rows above the pivot falling, after a first step without pivot that
+  // fetches z into x (tagged with row 24). Step t has 24-t rotations in both.
+  logic [4:0] boundary_step;                // step of the next boundary operation
+  logic [4:0] x_ready_steps;                // steps whose pivot x is final
   logic [4:0] x_timer;
-  logic [4:0] direction_ready_rows;         // rows whose directions the rotations may read
+  logic [4:0] direction_ready_steps;        // steps whose directions are ready
   logic [4:0] direction_timer;
+  logic [4:0] rotation_step;
+  logic       rotation_first;
   logic [4:0] in_flight;                    // rotations issued and not landed
 
-  // Two direction words suffice because row i+2's boundary needs a rotation
-  // of row i+1, which issues only after the last rotation of row i.
+  // Two direction words suffice because step t+2's boundary needs a rotation
+  // of step t+1, which issues only after the last rotation of step t.
   rotation_t direction [2];
 
-  logic [4:0] first_row;
-  logic [4:0] rotation_row;
-  logic [4:0] rotation_column;
-  logic       last_issue;
-  logic       flush_release;
   logic [4:0] diagonal_row;
   logic [1:0] diagonal_bank;
   logic [6:0] diagonal_word;
-  logic       first_of_row;
-  logic       row_end;
+  logic       step_end;
+  logic [4:0] next_row;
+  logic [4:0] next_column;
+  logic [4:0] element_base;
+  logic [4:0] element_offset;
+  logic [1:0] element_bank;
+  logic [6:0] element_word;
+  logic [1:0] boundary_next_bank;
+  logic [6:0] boundary_next_word;
+  logic [8:0] rotation_next_address;
   logic       land_row_end;
 
-  // NEXT ADDRESS IN LINEAR ORDER
+  localparam logic [8:0] DIAGONAL_0 = {7'd0, 2'd0};
+  localparam logic [8:0] DIAGONAL_23 = {7'd107, 2'd1};
+
+  // ADDRESS ARITHMETIC
+  // Entry (i, j) lies offset j-i after the diagonal entry of row i.
+  function automatic logic [8:0] add_offset(input logic [8:0] address, input logic [4:0] offset);
+    logic [6:0] word;
+    logic [2:0] bank;
+    logic [4:0] words;
+    logic [1:0] banks;
+    words = offset / 5'd3;
+    banks = 2'(offset % 5'd3);
+    bank = {1'b0, address[1:0]} + {1'b0, banks};
+    word = address[8:2] + {2'b00, words};
+    if (bank >= 3'd3) begin
+      bank = bank - 3'd3;
+      word = word + 7'd1;
+    end
+    add_offset = {word, bank[1:0]};
+  endfunction
+
   function automatic logic [8:0] advance(input logic [8:0] address, input logic twice);
     logic [6:0] word;
     logic [1:0] bank;
@@ -82,37 +112,17 @@ module chamois_pass_slot import chamois_pkg::*; (
     end
   endfunction
 
-  // DIAGONAL ADDRESS
-  assign diagonal_row = start ? start_row : boundary_row + 5'd1;
-
-  chamois_diagonal diagonal (
-    .row  (diagonal_row),
-    .bank (diagonal_bank),
-    .word (diagonal_word)
-  );
-
   // PASS STATE
-  // An update pass ends when its last write has landed. A flush pass frees
-  // the slot as soon as its last elimination has read its operands; that
-  // elimination carries the pass row in its tag, with column 31, to address
-  // the weight.
-  assign last_issue = rotation_issue && rotation_row == 5'd23;
-  assign done = rotation_land && rotation_land_row == 5'd23 && rotation_land_column == 5'd24;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_release <= 1'b0;
-    end else begin
-      flush_release <= last_issue && flush;
-    end
-  end
+  assign done = (rotation_land && !flush
+                 && rotation_land_row == 5'd23 && rotation_land_column == 5'd24)
+             || (boundary_land && flush && boundary_land_row == 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
-    end else if (flush_release || done) begin
+    end else if (done) begin
       busy <= 1'b0;
     end
   end
@@ -121,24 +131,58 @@ module chamois_pass_slot import chamois_pkg::*; (
     if (start) begin
       flush <= start_flush;
       forget <= start_forget;
-      first_row <= start_row;
     end
+  end
+
+  // ISSUE ADDRESSES
+  // The address after the current operation is looked up a cycle ahead. A
+  // slot never issues in two consecutive cycles, so it is always current
+  // when it is taken.
+  assign diagonal_row = flush ? boundary_row - 5'd1 : boundary_row + 5'd1;
+
+  chamois_diagonal diagonal (
+    .row  (diagonal_row),
+    .bank (diagonal_bank),
+    .word (diagonal_word)
+  );
+
+  always_comb begin
+    if (step_end) begin
+      next_row = flush ? rotation_row - 5'd1 : rotation_row + 5'd1;
+      next_column = flush ? rotation_row - 5'd2 : rotation_row + 5'd2;
+    end else begin
+      next_row = rotation_row;
+      next_column = flush ? rotation_column - 5'd1 : rotation_column + 5'd1;
+    end
+    element_base = flush ? next_column : next_row;
+    element_offset = flush ? next_row - next_column : next_column - next_row;
+  end
+
+  chamois_diagonal element_diagonal (
+    .row  (element_base),
+    .bank (element_bank),
+    .word (element_word)
+  );
+
+  always_ff @(posedge clk) begin
+    {boundary_next_word, boundary_next_bank} <= {diagonal_word, diagonal_bank};
+    rotation_next_address <= add_offset({element_word, element_bank}, element_offset);
   end
 
   // BOUNDARY ISSUE
   always_ff @(posedge clk) begin
     if (start) begin
-      boundary_row <= start_row;
-      boundary_bank <= diagonal_bank;
-      boundary_word <= diagonal_word;
+      boundary_step <= start_flush ? 5'd1 : 5'd0;
+      boundary_row <= start_flush ? 5'd23 : 5'd0;
+      {boundary_word, boundary_bank} <= start_flush ? DIAGONAL_23 : DIAGONAL_0;
     end else if (boundary_issue) begin
-      boundary_row <= boundary_row + 5'd1;
-      boundary_bank <= diagonal_bank;
-      boundary_word <= diagonal_word;
+      boundary_step <= boundary_step + 5'd1;
+      boundary_row <= diagonal_row;
+      {boundary_word, boundary_bank} <= {boundary_next_word, boundary_next_bank};
     end
   end
 
-  // The timers mark a row ready two cycles before its data leaves the other
+  // The timers mark a step ready two cycles before its data leaves the other
   // unit, so that the operand stage meets it on the bypass.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -152,40 +196,45 @@ module chamois_pass_slot import chamois_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      direction_ready_rows <= start_row;
+      direction_ready_steps <= start_flush ? 5'd1 : 5'd0;
     end else if (direction_timer == 5'd1) begin
-      direction_ready_rows <= direction_ready_rows + 5'd1;
+      direction_ready_steps <= direction_ready_steps + 5'd1;
     end
   end
 
-  assign boundary_ready = busy && boundary_row != x_ready_rows;
+  assign boundary_ready = busy && boundary_step != x_ready_steps;
 
   // ROTATION ISSUE
-  assign first_of_row = rotation_column == rotation_row + 5'd1;
-  assign row_end = rotation_column == 5'd24;
-  assign rotation_tag_row = (flush && rotation_row == 5'd23) ? first_row : rotation_row;
-  assign rotation_tag_column = (flush && rotation_row == 5'd23) ? 5'd31 : rotation_column;
+  assign step_end = rotation_column == (flush ? 5'd0 : 5'd24);
 
   always_ff @(posedge clk) begin
     if (start) begin
-      rotation_row <= start_row;
-      rotation_column <= start_row + 5'd1;
-      {rotation_word, rotation_bank} <= advance({diagonal_word, diagonal_bank}, 1'b0);
+      rotation_row <= start_flush ? 5'd24 : 5'd0;
+      rotation_column <= start_flush ? 5'd23 : 5'd1;
+      {rotation_word, rotation_bank} <= add_offset(start_flush ? DIAGONAL_23 : DIAGONAL_0, 5'd1);
     end else if (rotation_issue) begin
-      if (row_end) begin
-        rotation_row <= rotation_row + 5'd1;
-        rotation_column <= rotation_row + 5'd2;
-      end else begin
-        rotation_column <= rotation_column + 5'd1;
-      end
-      {rotation_word, rotation_bank} <= advance({rotation_word, rotation_bank}, row_end);
+      rotation_row <= next_row;
+      rotation_column <= next_column;
+      {rotation_word, rotation_bank} <= rotation_next_address;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (start) begin
+      rotation_step <= 5'd0;
+      rotation_first <= 1'b1;
+    end else if (rotation_issue) begin
+      rotation_step <= rotation_step + 5'(step_end);
+      rotation_first <= step_end;
+    end
+  end
+
+  // The first rotation of a step makes the next pivot final. The last step
+  // of an update pass has no pivot after it.
+  always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       x_timer <= 5'd0;
-    end else if (rotation_issue && first_of_row && rotation_row != 5'd23) begin
+    end else if (rotation_issue && rotation_first && (flush || rotation_step != 5'd23)) begin
       x_timer <= 5'(ROTATION_LATENCY - 2);
     end else if (x_timer != 5'd0) begin
       x_timer <= x_timer - 5'd1;
@@ -194,16 +243,17 @@ module chamois_pass_slot import chamois_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      x_ready_rows <= start_row + 5'd1;
+      x_ready_steps <= 5'd1;
     end else if (x_timer == 5'd1) begin
-      x_ready_rows <= x_ready_rows + 5'd1;
+      x_ready_steps <= x_ready_steps + 5'd1;
     end
   end
 
-  // Rotation (i, j) needs x_j from (i-1, j), which is 24-i issues back in
-  // the pass, so at most 23-i rotations may still be in flight.
-  assign rotation_ready = busy && rotation_row != direction_ready_rows
-                       && 6'(in_flight) + 6'(rotation_row) <= 6'd23;
+  // A rotation of step t needs its element from step t-1, issued 23-t
+  // rotations earlier, so at most 23-t rotations may still be in flight.
+  assign rotation_ready = busy && rotation_step != 5'd24
+                       && rotation_step != direction_ready_steps
+                       && 6'(in_flight) + 6'(rotation_step) <= 6'd23;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -216,11 +266,12 @@ module chamois_pass_slot import chamois_pkg::*; (
   end
 
   // LANDING
+  // The landing address only serves the interlock behind an update pass.
   assign land_row_end = rotation_land_column == 5'd24;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      {land_word, land_bank} <= advance({diagonal_word, diagonal_bank}, 1'b0);
+      {land_word, land_bank} <= {7'd0, 2'd1};
     end else if (rotation_land) begin
       {land_word, land_bank} <= advance({land_word, land_bank}, land_row_end);
     end
@@ -228,7 +279,7 @@ module chamois_pass_slot import chamois_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      boundary_landed <= start_row;
+      boundary_landed <= 5'd0;
     end else if (boundary_written) begin
       boundary_landed <= boundary_landed + 5'd1;
     end
@@ -236,7 +287,7 @@ module chamois_pass_slot import chamois_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (boundary_land) begin
-      direction[boundary_land_parity] <= boundary_land_rotation;
+      direction[boundary_land_row[0]] <= boundary_land_rotation;
     end
   end
 
@@ -247,23 +298,21 @@ module chamois_pass_slot import chamois_pkg::*; (
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      load_data[tap*FACTOR_BITS +: FACTOR_BITS] = start_flush
-          ? {(tap == int'(start_row)) ? 32'h0100_0000 : 32'h0, 32'h0}
-          : {{7{regressor[tap*24+23]}}, regressor[tap*24+12 +: 12], 13'h0,
-             {7{regressor[tap*24+11]}}, regressor[tap*24 +: 12], 13'h0};
+      load_data[tap*FACTOR_BITS +: FACTOR_BITS] =
+          {{7{regressor[tap*24+23]}}, regressor[tap*24+12 +: 12], 13'h0,
+           {7{regressor[tap*24+11]}}, regressor[tap*24 +: 12], 13'h0};
     end
-    load_data[TAPS*FACTOR_BITS +: FACTOR_BITS] = start_flush
-        ? 64'h0
-        : {{7{desired[23]}}, desired[23:12], 13'h0, {7{desired[11]}}, desired[11:0], 13'h0};
+    load_data[TAPS*FACTOR_BITS +: FACTOR_BITS] =
+        {{7{desired[23]}}, desired[23:12], 13'h0, {7{desired[11]}}, desired[11:0], 13'h0};
   end
 
   chamois_row_store row_store (
     .clk          (clk),
-    .load         (start),
+    .load         (start && !start_flush),
     .load_data    (load_data),
     .write        (rotation_land),
     .write_column (rotation_land_column),
-    .write_data   (rotation_land_x),
+    .write_data   (rotation_land_data),
     .read_column  (read_column),
     .read_data    (read_x)
   );

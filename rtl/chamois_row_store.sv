@@ -13,12 +13,13 @@ module chamois_row_store import chamois_pkg::*; (
   logic [FACTOR_BITS-1:0] entry [COLUMNS];
 
   // STORAGE
+  // A row is loaded only into a free slot, so a load never meets a write.
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
-      if (load) begin
-        entry[column] <= load_data[column*FACTOR_BITS +: FACTOR_BITS];
-      end else if (write && write_column == 5'(column)) begin
+      if (write && write_column == 5'(column)) begin
         entry[column] <= write_data;
+      end else if (load) begin
+        entry[column] <= load_data[column*FACTOR_BITS +: FACTOR_BITS];
       end
     end
   end

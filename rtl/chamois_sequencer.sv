@@ -39,13 +39,13 @@ module chamois_sequencer import chamois_pkg::*; (
   // SLOT SIGNALS
   logic [SLOTS-1:0]       slot_start;
   logic                   start_flush;
-  logic [4:0]             start_row;
   logic [3:0]             start_forget;
   logic [SLOTS-1:0]       boundary_grant;
   logic [SLOTS-1:0]       rotation_grant;
   logic [SLOTS-1:0]       boundary_land;
   logic [SLOTS-1:0]       boundary_written;
   logic [SLOTS-1:0]       rotation_land;
+  logic [FACTOR_BITS-1:0] rotation_land_data;
 
   logic [SLOTS-1:0]       slot_busy;
   logic [SLOTS-1:0]       slot_flush;
@@ -82,8 +82,7 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [SLOT_BITS-1:0]   s2_slot;
   logic [4:0]             s2_row;
   logic [4:0]             s2_column;
-  logic [4:0]             s2_read_column;
-  logic                   s2_parity;
+  rotation_t              fetch_rotation;
   logic [1:0]             s2_bank;
   logic                   s2_linear;
   logic [3:0]             s2_forget;
@@ -114,7 +113,6 @@ module chamois_sequencer import chamois_pkg::*; (
       .rst_n                  (rst_n),
       .start                  (slot_start[s]),
       .start_flush            (start_flush),
-      .start_row              (start_row),
       .start_forget           (start_forget),
       .regressor              (regressor),
       .desired                (desired),
@@ -122,14 +120,14 @@ module chamois_sequencer import chamois_pkg::*; (
       .rotation_issue         (rotation_grant[s]),
       .boundary_land          (boundary_land[s]),
       .boundary_written       (boundary_written[s]),
-      .boundary_land_parity   (boundary_out_tag[5]),
+      .boundary_land_row      (boundary_out_tag[9:5]),
       .boundary_land_rotation (boundary_out_rotation),
       .rotation_land          (rotation_land[s]),
       .rotation_land_row      (rotation_out_tag[9:5]),
       .rotation_land_column   (rotation_out_tag[4:0]),
-      .rotation_land_x        (rotation_out_x),
-      .read_column            (s2_read_column),
-      .read_parity            (s2_parity),
+      .rotation_land_data     (rotation_land_data),
+      .read_column            (s2_column),
+      .read_parity            (s2_row[0]),
       .read_x                 (slot_read_x[s]),
       .read_rotation          (slot_read_rotation[s]),
       .busy                   (slot_busy[s]),
@@ -142,8 +140,8 @@ module chamois_sequencer import chamois_pkg::*; (
       .boundary_word          (slot_boundary_word[s]),
       .boundary_landed        (slot_boundary_landed[s]),
       .rotation_ready         (slot_rotation_ready[s]),
-      .rotation_tag_row       (slot_rotation_row[s]),
-      .rotation_tag_column    (slot_rotation_column[s]),
+      .rotation_row           (slot_rotation_row[s]),
+      .rotation_column        (slot_rotation_column[s]),
       .rotation_bank          (slot_rotation_bank[s]),
       .rotation_word          (slot_rotation_word[s]),
       .land_bank              (slot_land_bank[s]),
@@ -154,8 +152,7 @@ module chamois_sequencer import chamois_pkg::*; (
   // PASS STARTS
   logic                 clear_busy;
   logic                 flush_active;
-  logic                 flush_waiting;            // flush passes not yet started
-  logic [4:0]           flush_next_row;
+  logic                 flush_waiting;            // flush pass not yet started
   logic [3:0]           flush_forget;
   logic                 flush_done;
   logic [4:0]           weights_written;
@@ -192,11 +189,9 @@ module chamois_sequencer import chamois_pkg::*; (
   assign slot_start = ((update_start && !flush_active && !clear_busy) || flush_waiting)
                       ? free_slot : '0;
   assign start_flush = flush_active;
-  assign start_row = flush_active ? flush_next_row : 5'd0;
   assign start_forget = flush_active ? flush_forget : forget;
 
-  // Passes in flight keep the m they started with, so the flush takes its
-  // m once for all 24 passes.
+  // The flush keeps the m of its request while it waits for a slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
@@ -205,7 +200,7 @@ module chamois_sequencer import chamois_pkg::*; (
     end else begin
       if (flush_begin) begin
         flush_waiting <= 1'b1;
-      end else if (flush_accept && flush_next_row == 5'(TAPS - 1)) begin
+      end else if (flush_accept) begin
         flush_waiting <= 1'b0;
       end
 
@@ -225,16 +220,10 @@ module chamois_sequencer import chamois_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (flush_begin) begin
-      flush_next_row <= 5'd0;
       flush_forget <= forget;
       weights_written <= 5'd0;
-    end else begin
-      if (flush_accept) begin
-        flush_next_row <= flush_next_row + 5'd1;
-      end
-      if (wt_wen) begin
-        weights_written <= weights_written + 5'd1;
-      end
+    end else if (wt_wen) begin
+      weights_written <= weights_written + 5'd1;
     end
   end
 
@@ -245,7 +234,7 @@ module chamois_sequencer import chamois_pkg::*; (
     update_done = 1'b0;
     update_done_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_done[s]) begin
+      if (slot_done[s] && !slot_flush[s]) begin
         update_done = 1'b1;
         update_done_slot = SLOT_BITS'(s);
       end
@@ -467,23 +456,36 @@ module chamois_sequencer import chamois_pkg::*; (
     s2_forget <= s1_forget;
   end
 
-  // The last elimination of a flush pass is tagged with column 31.
-  assign s2_read_column = (s2_column == 5'd31) ? 5'd24 : s2_column;
-  assign s2_parity = s2_column == 5'd31 || s2_row[0];
-
-  // A row's first boundary and first rotation meet their operand as it
-  // leaves the other unit, one cycle before it is stored.
+  // A step's boundary and first rotation meet their operand as it leaves
+  // the other unit, one cycle before it is stored.
   assign x_bypass = rotation_out_valid && rotation_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
-                    && rotation_out_tag[4:0] == s2_read_column;
+                    && rotation_out_tag[4:0] == s2_column;
   assign rotation_bypass = boundary_out_valid
                            && boundary_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
-                           && boundary_out_tag[5] == s2_parity;
+                           && boundary_out_tag[5] == s2_row[0];
+
+  // The fetch of z into the flush vector (row 24) passes R through the
+  // rotation unit as a linear identity.
+  always_comb begin
+    fetch_rotation = '0;
+    fetch_rotation.linear = 1'b1;
+    fetch_rotation.identity = 1'b1;
+  end
 
   // Both units take their operands straight into their input registers.
   assign unit_tag = {s2_slot, s2_row, s2_column};
   assign unit_r = fb_rdata[s2_bank*FACTOR_BITS +: FACTOR_BITS];
-  assign unit_x = x_bypass ? rotation_out_x : slot_read_x[s2_slot];
-  assign unit_rotation = rotation_bypass ? boundary_out_rotation : slot_read_rotation[s2_slot];
+  assign unit_x = x_bypass ? rotation_land_data : slot_read_x[s2_slot];
+
+  always_comb begin
+    if (s2_row == 5'd24) begin
+      unit_rotation = fetch_rotation;
+    end else if (rotation_bypass) begin
+      unit_rotation = boundary_out_rotation;
+    end else begin
+      unit_rotation = slot_read_rotation[s2_slot];
+    end
+  end
 
   // CORDIC UNITS
   chamois_boundary boundary (
@@ -525,19 +527,16 @@ module chamois_sequencer import chamois_pkg::*; (
   assign boundary_land_slot = boundary_out_tag[TAG_BITS-1 -: SLOT_BITS];
   assign rotation_land_slot = rotation_out_tag[TAG_BITS-1 -: SLOT_BITS];
 
-  // The last elimination of a flush pass lands after its slot has been
-  // handed on, so it only writes the weight.
-  assign weight_write = rotation_out_valid && rotation_out_tag[4:0] == 5'd31;
-
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       boundary_land[s] = boundary_out_valid && boundary_land_slot == SLOT_BITS'(s);
-      rotation_land[s] = rotation_out_valid && rotation_land_slot == SLOT_BITS'(s)
-                         && !weight_write;
+      rotation_land[s] = rotation_out_valid && rotation_land_slot == SLOT_BITS'(s);
     end
   end
 
-  assign rotation_write = rotation_out_valid && !weight_write && !slot_flush[rotation_land_slot];
+  assign rotation_land_data = (rotation_out_tag[9:5] == 5'd24) ? rotation_out_r : rotation_out_x;
+  assign rotation_write = rotation_out_valid && !slot_flush[rotation_land_slot];
+  assign weight_write = boundary_out_valid && slot_flush[boundary_land_slot];
 
   // BOUNDARY WRITE DELAY
   logic [LANDING_GAP:0]                      delay_valid;
@@ -636,17 +635,11 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   // WEIGHTS
-  // w = saturate23((8 - d) >>> 4) in 34 bits, d rounded to weight format.
-  function automatic logic [WEIGHT_BITS-1:0] weight_of(input logic [ENTRY_BITS-1:0] d);
-    logic [29:0] rounded;
-    rounded = 30'((34'd8 - {{2{d[ENTRY_BITS-1]}}, d}) >> 4);
-    if (!rounded[29] && rounded[28:22] != 7'h00) begin
-      weight_of = 23'h3f_ffff;
-    end else if (rounded[29] && rounded[28:22] != 7'h7f) begin
-      weight_of = 23'h40_0000;
-    end else begin
-      weight_of = rounded[22:0];
-    end
+  // A quotient of digits P is 2P - (2^22 - 1) in weight steps, which is P
+  // with a one appended and the top bit inverted.
+  function automatic logic [WEIGHT_BITS-1:0] weight_of(input logic [LINEAR_DIGITS-1:0] digits,
+                                                       input logic zero);
+    weight_of = zero ? '0 : {!digits[LINEAR_DIGITS-1], digits[LINEAR_DIGITS-2:0], 1'b1};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -658,9 +651,9 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    wt_addr <= rotation_out_tag[9:5];
-    wt_wdata <= {weight_of(rotation_out_x[FACTOR_BITS-1 -: ENTRY_BITS]),
-                 weight_of(rotation_out_x[ENTRY_BITS-1:0])};
+    wt_addr <= boundary_out_tag[9:5];
+    wt_wdata <= {weight_of(boundary_out_rotation.quotient_re, boundary_out_rotation.zero_re),
+                 weight_of(boundary_out_rotation.quotient_im, boundary_out_rotation.zero_im)};
   end
 
   // SWAP AND COUNTS

@@ -26,10 +26,10 @@ package standin_math;
 
   function automatic longint scale(input longint v);
     return wrap40((v >>> 1) + (v >>> 3) - (v >>> 6) - (v >>> 9) - (v >>> 12) + (v >>> 14)
-                  + (v >>> 16) - (v >>> 20) - (v >>> 23) - (v >>> 25) + (v >>> 27) + (v >>> 29));
+                  + (v >>> 16) - (v >>> 20) - (v >>> 23) + (v >>> 28));
   endfunction
 
-  task automatic vector(inout longint x, inout longint y, output logic [17:0] directions);
+  task automatic vector(inout longint x, inout longint y, output logic [CORDIC_ITERATIONS-1:0] directions);
     longint nx;
     longint ny;
     directions = '0;
@@ -47,7 +47,7 @@ package standin_math;
     end
   endtask
 
-  task automatic rotate(inout longint x, inout longint y, input logic [17:0] directions);
+  task automatic rotate(inout longint x, inout longint y, input logic [CORDIC_ITERATIONS-1:0] directions);
     longint nx;
     longint ny;
     for (int i = 0; i < CORDIC_ITERATIONS; i++) begin
@@ -76,8 +76,8 @@ package standin_math;
     end
   endtask
 
-  function automatic logic [23:0] divide(input longint y, input longint x);
-    logic [23:0] bits;
+  function automatic logic [LINEAR_DIGITS-1:0] divide(input longint y, input longint x);
+    logic [LINEAR_DIGITS-1:0] bits;
     longint step;
     bits = '0;
     for (int index = 0; index < LINEAR_DIGITS; index++) begin
@@ -85,7 +85,7 @@ package standin_math;
       e = index + LINEAR_FIRST_SHIFT;
       step = (e < 0) ? wrap40(x <<< -e) : (x >>> e);
       if (y >= 0) begin
-        bits[index] = 1'b1;
+        bits[WEIGHT_FRACTION - e] = 1'b1;
         y = y - step;
       end else begin
         y = y + step;
@@ -95,7 +95,7 @@ package standin_math;
     return bits;
   endfunction
 
-  function automatic longint digit_sum(input longint v, input logic [23:0] bits);
+  function automatic longint digit_sum(input longint v, input logic [LINEAR_DIGITS-1:0] bits);
     longint total;
     longint step;
     total = 0;
@@ -103,7 +103,7 @@ package standin_math;
       int e;
       e = index + LINEAR_FIRST_SHIFT;
       step = (e < 0) ? (v <<< -e) : (v >>> e);
-      total = bits[index] ? total + step : total - step;
+      total = bits[WEIGHT_FRACTION - e] ? total + step : total - step;
     end
     return total;
   endfunction
