@@ -28,7 +28,7 @@ TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 .PHONY: synth-chain floorplan-chain place-chain repair-chain congestion-chain abstract-chain early-chain \
-	synth-top floorplan-top place-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
+	synth-top floorplan-top place-top repair-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
 	test-check-floorplan
 
 # snapshot LEVEL: copy the RTL that a run reads, keeping the dates of
@@ -91,6 +91,10 @@ floorplan-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 place-top: floorplan-top
 	$(call orfs,chamois,3_3_place_gp)
 	LEVEL=chamois ODB=$(TOP_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+
+repair-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call orfs,chamois,place_repair_timing)
+	LEVEL=chamois ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb $(CHECK_FLOORPLAN)
 
 early-top:
 	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v
