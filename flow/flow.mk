@@ -128,7 +128,7 @@ picture-chain:
 
 picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
-	$(call picture,chamois,3_3_place_gp,$(PROJECT_DIR)/runs/chamois_placed.png,1.5)
+	$(call picture,chamois,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_placed.png,1.5)
 
 # The floorplan check must fail on a partition with a mirrored memory and a
 # pin off the south edge.
