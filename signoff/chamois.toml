@@ -1,0 +1,83 @@
+include = "signoff/chamois.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/flow/chamois/results/1_synth.v"
+odb = "build/flow/chamois/results/6_final.odb"
+gds = "build/flow/chamois/results/6_final.gds"
+
+[[macro]]
+name = "chamois_chain"
+lef = "build/flow/chamois_chain/results/chamois_chain.lef"
+gds = "build/flow/chamois_chain/results/6_final.gds"
+lib = { slow = "build/flow/chamois_chain/results/chamois_chain_slow.lib", fast = "build/flow/chamois_chain/results/chamois_chain_fast.lib", typical = "build/flow/chamois_chain/results/chamois_chain_typical.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/fakeram_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/chamois_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/chamois_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/chamois_shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 1.0172
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["shift"]
+period_ns = 8.138
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in", "scan_enable"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["tx_*", "rx_*", "reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["cancel_*", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]

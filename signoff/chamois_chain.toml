@@ -1,0 +1,54 @@
+include = "signoff/chamois_chain.limits.toml"
+design = "designs/chamois_chain.json"
+patience = 4
+
+[files]
+synth = "build/flow/chamois_chain/results/1_synth.v"
+odb = "build/flow/chamois_chain/results/6_final.odb"
+gds = "build/flow/chamois_chain/results/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/fakeram_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/chamois_chain_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/chamois_chain_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/chamois_chain_shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
