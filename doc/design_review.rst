@@ -170,3 +170,36 @@ Second review
        exactly two pulses; every pattern gives a fixed number of edges in each
        domain.
      - Scan shift and capture simulation on the final netlists.
+
+Changes after the first implementation
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The flush as 24 forward passes is bound by its division loops with
+       three row stores: it took 6,990 cycles after the last update, past the
+       6,849 left before sample 507's period, and two of four seeds of the
+       partition test overran the swap.
+     - serious
+     - The flush solves ``R w = z`` by back substitution in linear mode: 24
+       divisions and 276 eliminations in one row store, about 2,400 cycles
+       after the last update. The quotient is the weight.
+     - Sequencer unit test against the model; workload figures with no
+       overrun.
+   * - 20
+     - At 18 CORDIC iterations, two per stage with both outcomes of the second
+       direction computed, the partition synthesized to 216,620 cells against
+       the size limit of 78,000 (1.5 times 52,000).
+     - serious
+     - 12 iterations, the fewest that keep the residual within 1 dB of
+       floating point (0.24 to 0.35 dB on the check channels); the datapath
+       rebuilt for area.
+     - Model check; partition synthesis count in runs/.
