@@ -14,9 +14,9 @@ module chamois_boundary import chamois_pkg::*; (
   output rotation_t           out_rotation
 );
 
-  // Stage 0 is the input register, stages 1 to 9 run the phase vectoring,
-  // stage 10 the first gain, stages 11 to 20 the real vectoring and the second
-  // gain, and stage 21 is the output register.
+  // Stage 0 is the input register, stages 1 to 6 run the phase vectoring,
+  // stage 7 the first gain, stages 8 to 14 the real vectoring and the second
+  // gain, and stage 15 is the output register.
   localparam int PHASE_STAGES = CORDIC_ITERATIONS / CORDIC_ITERATIONS_PER_STAGE;
   localparam int GAIN_STAGE = PHASE_STAGES + 1;
   localparam int ROW_STAGES = PHASE_STAGES + 1;
@@ -35,6 +35,15 @@ module chamois_boundary import chamois_pkg::*; (
       return value << (-weight);
     end
     return 40'($signed(value) >>> weight);
+  endfunction
+
+  // Three operands and two unit bits, one of them in the free low bit of
+  // the carry-save row.
+  function automatic logic [39:0] add_three(input logic [39:0] a, input logic [39:0] b,
+                                            input logic [39:0] c, input logic [1:0] units);
+    logic [39:0] carry;
+    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), units[0]};
+    return (a ^ b ^ c) + carry + 40'(units[1]);
   endfunction
 
   // The directions of both vectorings and the digits of both divisions share
@@ -213,11 +222,11 @@ module chamois_boundary import chamois_pkg::*; (
   end
 
   // REAL VECTORING
-  // Stage 11 takes the magnitude in carry-save form. The magnitude is never
+  // Stage 8 takes the magnitude in carry-save form. The magnitude is never
   // negative, because the turn leaves x at zero or above and every phase
-  // micro-rotation adds to x, so the first row direction is s = -1. Stage 20
+  // micro-rotation adds to x, so the first row direction is s = -1. Stage 14
   // ends in the second gain, and both run one micro-rotation. A flush takes
-  // the last six digits of both divisions in stages 11 to 14.
+  // the last ten digits of both divisions in stages 8 to 13.
   for (genvar v = 1; v <= ROW_STAGES; v++) begin : row
     localparam int STAGE = GAIN_STAGE + v;
     localparam int STEPS = (v == 1 || v == ROW_STAGES) ? 1 : 2;
@@ -242,23 +251,17 @@ module chamois_boundary import chamois_pkg::*; (
       assign x_digit = {1'b0, ~row_x[GAIN_STAGE][39]};
       assign y_digit = {1'b0, ~gain_sum[39]};
 
-      chamois_sum4 u_x (
-        .a     (row_x[GAIN_STAGE]),
-        .b     (flush[STAGE-1] ? term ^ {40{x_digit[0]}} : gain_sum),
-        .c     (flush[STAGE-1] ? 40'd0 : gain_carry),
-        .d     (40'd0),
-        .units ({2'b00, flush[STAGE-1] & x_digit[0]}),
-        .sum   (x_end)
-      );
+      assign x_end = add_three(
+          row_x[GAIN_STAGE],
+          flush[STAGE-1] ? term ^ {40{x_digit[0]}} : gain_sum,
+          flush[STAGE-1] ? 40'd0 : gain_carry,
+          {1'b0, flush[STAGE-1] & x_digit[0]});
 
-      chamois_sum4 u_y (
-        .a     (gain_sum),
-        .b     (gain_carry),
-        .c     (flush[STAGE-1] ? term ^ {40{y_digit[0]}} : ~row_x[GAIN_STAGE]),
-        .d     (40'd0),
-        .units ({2'b00, ~flush[STAGE-1] | y_digit[0]}),
-        .sum   (y_end)
-      );
+      assign y_end = add_three(
+          gain_sum,
+          gain_carry,
+          flush[STAGE-1] ? term ^ {40{y_digit[0]}} : ~row_x[GAIN_STAGE],
+          {1'b0, ~flush[STAGE-1] | y_digit[0]});
 
       always_ff @(posedge clk) begin
         row_x[STAGE] <= x_end;
@@ -367,6 +370,17 @@ module chamois_boundary import chamois_pkg::*; (
   assign quotient_zero_im = zero_im[ROOT_STAGE] | low_diag[ROOT_STAGE];
   assign rotate = ~flush[ROOT_STAGE] & ~update_identity;
 
+  // Digit j has weight 2^(1-j) and leaves as quotient bit LINEAR_DIGITS-1-j.
+  logic [LINEAR_DIGITS-1:0] quotient_re;
+  logic [LINEAR_DIGITS-1:0] quotient_im;
+
+  always_comb begin
+    for (int j = 0; j < LINEAR_DIGITS; j++) begin
+      quotient_re[LINEAR_DIGITS-1-j] = bits[ROOT_STAGE][j];
+      quotient_im[LINEAR_DIGITS-1-j] = bits[ROOT_STAGE][HIGH + j];
+    end
+  end
+
   always_ff @(posedge clk) begin
     out_diag <= rotate ? root : diag[ROOT_STAGE];
     out_rotation.linear <= flush[ROOT_STAGE];
@@ -377,10 +391,8 @@ module chamois_boundary import chamois_pkg::*; (
     out_rotation.quadrant <= rotate ? quadrant[ROOT_STAGE] : 2'b00;
     out_rotation.phase <= rotate ? bits[ROOT_STAGE][CORDIC_ITERATIONS-1:0] : '0;
     out_rotation.row <= rotate ? bits[ROOT_STAGE][HIGH +: CORDIC_ITERATIONS] : '0;
-    out_rotation.quotient_re <= (flush[ROOT_STAGE] & ~quotient_zero_re)
-                                ? bits[ROOT_STAGE][HIGH-1:0] : '0;
-    out_rotation.quotient_im <= (flush[ROOT_STAGE] & ~quotient_zero_im)
-                                ? bits[ROOT_STAGE][BITS-1:HIGH] : '0;
+    out_rotation.quotient_re <= (flush[ROOT_STAGE] & ~quotient_zero_re) ? quotient_re : '0;
+    out_rotation.quotient_im <= (flush[ROOT_STAGE] & ~quotient_zero_im) ? quotient_im : '0;
   end
 
   assign out_valid = valid[LAST];

@@ -1,13 +1,13 @@
-// Two micro-rotations with known directions, or two linear steps, in one add per lane.
+// Two micro-rotations with known directions, or three linear terms, in one add per lane.
 module chamois_cordic_pair #(
   parameter int SHIFT = 2          // first micro-rotation i, the second is i+1
 ) (
   input  logic             linear,     // add the terms instead of rotating
   input  logic [1:0]       direction,  // set for s = +1
-  input  logic [1:0]       x_negate,   // linear: subtract the term
-  input  logic [1:0]       y_negate,
-  input  logic [1:0][39:0] x_term,
-  input  logic [1:0][39:0] y_term,
+  input  logic [2:0]       x_negate,   // linear: subtract the term
+  input  logic [2:0]       y_negate,
+  input  logic [2:0][39:0] x_term,
+  input  logic [2:0][39:0] y_term,
   input  logic [39:0]      x_in,
   input  logic [39:0]      y_in,
   output logic [39:0]      x_out,
@@ -34,51 +34,60 @@ module chamois_cordic_pair #(
     return 40'($signed(value) >>> distance) ^ {40{invert}};
   endfunction
 
-  logic        x_carry;
-  logic        y_carry;
-  logic [39:0] x_first;
-  logic [39:0] x_second;
-  logic [39:0] x_third;
-  logic [2:0]  x_units;
-  logic [39:0] y_first;
-  logic [39:0] y_second;
-  logic [39:0] y_third;
-  logic [2:0]  y_units;
+  // Four operands and three unit bits. Two carry-save rows take the first two
+  // units in their free low bits, and the late unit enters the carries after
+  // the prefix tree.
+  function automatic logic [39:0] add_four(input logic [39:0] a, input logic [39:0] b,
+                                           input logic [39:0] c, input logic [39:0] d,
+                                           input logic [1:0] units, input logic late);
+    logic [39:0] sum_first;
+    logic [39:0] carry_first;
+    logic [39:0] sum_second;
+    logic [39:0] carry_second;
+    logic [39:0] generate_bits;
+    logic [39:0] propagate_bits;
+    sum_first = a ^ b ^ c;
+    carry_first = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), units[0]};
+    sum_second = sum_first ^ carry_first ^ d;
+    carry_second = {(sum_first[38:0] & carry_first[38:0]) | (sum_first[38:0] & d[38:0])
+                    | (carry_first[38:0] & d[38:0]), units[1]};
+    generate_bits = sum_second & carry_second;
+    propagate_bits = sum_second ^ carry_second;
+    for (int distance = 1; distance < 40; distance = 2 * distance) begin
+      for (int i = 39; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return sum_second ^ carry_second
+           ^ {generate_bits[38:0] | (propagate_bits[38:0] & {39{late}}), late};
+  endfunction
+
+  logic x_carry;
+  logic y_carry;
 
   // X LANE
   // x - s0*(y >>> i) - s1*(y1 >>> (i+1)), with y1 = y + s0*(x >>> i)
   assign x_carry = low_carry(y_in[NEXT-1:0], x_in[SHIFT +: NEXT], ~direction[0]);
-  assign x_first = linear ? x_term[0] ^ {40{x_negate[0]}} : shifted(y_in, SHIFT, direction[0]);
-  assign x_second = linear ? x_term[1] ^ {40{x_negate[1]}} : shifted(y_in, NEXT, direction[1]);
-  assign x_third = linear ? 40'd0 : shifted(x_in, SHIFT + NEXT, direction[0] ~^ direction[1]);
-  assign x_units = linear ? {1'b0, x_negate[1], x_negate[0]}
-                          : {x_carry ^ direction[1], direction[1], direction[0]};
-
-  chamois_sum4 u_x (
-    .a     (x_in),
-    .b     (x_first),
-    .c     (x_second),
-    .d     (x_third),
-    .units (x_units),
-    .sum   (x_out)
-  );
+  assign x_out = add_four(
+      x_in,
+      linear ? x_term[0] ^ {40{x_negate[0]}} : shifted(y_in, SHIFT, direction[0]),
+      linear ? x_term[1] ^ {40{x_negate[1]}} : shifted(y_in, NEXT, direction[1]),
+      linear ? x_term[2] ^ {40{x_negate[2]}}
+             : shifted(x_in, SHIFT + NEXT, direction[0] ~^ direction[1]),
+      linear ? x_negate[1:0] : direction,
+      linear ? x_negate[2] : x_carry ^ direction[1]);
 
   // Y LANE
   // y + s0*(x >>> i) + s1*(x1 >>> (i+1)), with x1 = x - s0*(y >>> i)
   assign y_carry = low_carry(x_in[NEXT-1:0], y_in[SHIFT +: NEXT], direction[0]);
-  assign y_first = linear ? y_term[0] ^ {40{y_negate[0]}} : shifted(x_in, SHIFT, ~direction[0]);
-  assign y_second = linear ? y_term[1] ^ {40{y_negate[1]}} : shifted(x_in, NEXT, ~direction[1]);
-  assign y_third = linear ? 40'd0 : shifted(y_in, SHIFT + NEXT, direction[0] ~^ direction[1]);
-  assign y_units = linear ? {1'b0, y_negate[1], y_negate[0]}
-                          : {y_carry ^ ~direction[1], ~direction[1], ~direction[0]};
-
-  chamois_sum4 u_y (
-    .a     (y_in),
-    .b     (y_first),
-    .c     (y_second),
-    .d     (y_third),
-    .units (y_units),
-    .sum   (y_out)
-  );
+  assign y_out = add_four(
+      y_in,
+      linear ? y_term[0] ^ {40{y_negate[0]}} : shifted(x_in, SHIFT, ~direction[0]),
+      linear ? y_term[1] ^ {40{y_negate[1]}} : shifted(x_in, NEXT, ~direction[1]),
+      linear ? y_term[2] ^ {40{y_negate[2]}}
+             : shifted(y_in, SHIFT + NEXT, direction[0] ~^ direction[1]),
+      linear ? y_negate[1:0] : ~direction,
+      linear ? y_negate[2] : y_carry ^ ~direction[1]);
 
 endmodule

@@ -6,20 +6,16 @@ module chamois_entry_round (
 );
 
   logic [39:0] total;
-  logic        wrapped;
   logic        fits;
 
   assign total = sum + carry;
 
-  // A value within 4 of the top wraps when the rounding 4 is added, and the
-  // total then lies in the lowest four codes, which no other value reaches.
-  assign wrapped = total[39:2] == {1'b1, 37'd0};
+  // The rounding 4 cannot wrap the total: no result of the units comes
+  // within 2^38 of the top of the internal word.
   assign fits = (&total[39:34]) | ~(|total[39:34]);
 
   always_comb begin
-    if (wrapped) begin
-      entry = 32'h7fff_ffff;
-    end else if (fits) begin
+    if (fits) begin
       entry = 32'(total >> 3);
     end else begin
       entry = total[39] ? 32'h8000_0000 : 32'h7fff_ffff;

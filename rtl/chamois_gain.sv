@@ -1,4 +1,4 @@
-// CORDIC gain removal, 12 shifted terms of v summed in carry-save form.
+// CORDIC gain removal, 10 shifted terms of v summed in carry-save form.
 module chamois_gain #(
   parameter bit ROUND = 1'b0   // add 4, the rounding of a later to_entry
 ) (
@@ -9,9 +9,9 @@ module chamois_gain #(
   output logic [39:0] carry
 );
 
-  localparam int TERMS = 12;
-  localparam int SHIFTS [TERMS] = '{1, 3, 6, 9, 12, 14, 16, 20, 23, 25, 27, 29};
-  localparam bit NEGATIVE [TERMS] = '{0, 0, 1, 1, 1, 0, 0, 1, 1, 1, 0, 0};
+  localparam int TERMS = 10;
+  localparam int SHIFTS [TERMS] = '{1, 3, 6, 9, 12, 14, 16, 20, 23, 28};
+  localparam bit NEGATIVE [TERMS] = '{0, 0, 1, 1, 1, 0, 0, 1, 1, 0};
 
   // Every term is written with its sign bit flipped and no sign extension,
   // which moves -2^(39-k) per term into one constant. A negated term is the
@@ -37,7 +37,7 @@ module chamois_gain #(
   endfunction
 
   logic [39:0] terms [TERMS+1];
-  logic [39:0] level1 [9];
+  logic [39:0] level1 [8];
   logic [39:0] level2 [6];
   logic [39:0] level3 [4];
   logic [39:0] level4 [3];
@@ -61,14 +61,17 @@ module chamois_gain #(
   assign terms[TERMS] = scale ? SCALE_CONSTANT : PASS_CONSTANT;
 
   // CARRY-SAVE TREE
-  for (genvar j = 0; j < 4; j++) begin : row1
+  for (genvar j = 0; j < 3; j++) begin : row1
     assign {level1[2*j], level1[2*j+1]} = compress(terms[3*j], terms[3*j+1], terms[3*j+2]);
   end
-  assign level1[8] = terms[TERMS];
+  assign level1[6] = terms[9];
+  assign level1[7] = terms[TERMS];
 
-  for (genvar j = 0; j < 3; j++) begin : row2
+  for (genvar j = 0; j < 2; j++) begin : row2
     assign {level2[2*j], level2[2*j+1]} = compress(level1[3*j], level1[3*j+1], level1[3*j+2]);
   end
+  assign level2[4] = level1[6];
+  assign level2[5] = level1[7];
 
   for (genvar j = 0; j < 2; j++) begin : row3
     assign {level3[2*j], level3[2*j+1]} = compress(level2[3*j], level2[3*j+1], level2[3*j+2]);

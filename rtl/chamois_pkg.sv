@@ -33,8 +33,8 @@ package chamois_pkg;
   localparam int LINEAR_DIGITS = 22;
 
   // Unit latencies in cycles, from in_valid to out_valid.
-  localparam int BOUNDARY_LATENCY = 22;
-  localparam int ROTATION_LATENCY = 23;
+  localparam int BOUNDARY_LATENCY = 16;
+  localparam int ROTATION_LATENCY = 17;
 
   // Rotation-unit issue interval in cycles, 1 to 4.
   localparam int ROTATION_CYCLES = 2;

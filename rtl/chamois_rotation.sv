@@ -16,13 +16,16 @@ module chamois_rotation import chamois_pkg::*; #(
   output logic [63:0]         out_x
 );
 
-  // Stage 0 is the input register and stages 1 to 9 rotate x_j by the phase
+  // Stage 0 is the input register and stages 1 to 6 rotate x_j by the phase
   // directions. The row half then takes the real pair and, one cycle later,
   // the imaginary pair. With a new operation every cycle there is one row
   // half per pair and the pairs run together.
   localparam int STAGES = CORDIC_ITERATIONS / CORDIC_ITERATIONS_PER_STAGE;
   localparam int HIGH = LINEAR_DIGITS;
   localparam int BITS = 2 * LINEAR_DIGITS;
+  localparam int STAGE_TERMS = 3;
+  localparam int EARLY_DIGITS = STAGES * STAGE_TERMS / 2;
+  localparam int LATE_DIGITS = LINEAR_DIGITS - EARLY_DIGITS;
 
   function automatic logic [39:0] internal(input logic [31:0] entry);
     return {{5{entry[31]}}, entry, 3'b000};
@@ -35,11 +38,41 @@ module chamois_rotation import chamois_pkg::*; #(
     return 40'($signed(internal(entry)) >>> weight);
   endfunction
 
-  // Control bit of phase direction i. The directions share one field with
-  // the digits: phase and row directions sit on the bits of the digits that
-  // are used in the same stages.
+  // The directions share one field with the digits, bit j holding real digit
+  // j (weight 2^(1-j)) and bit HIGH+j imaginary digit j. The phase directions
+  // sit on digits used in the phase stages and the row directions on digits
+  // used in the row half.
   function automatic int phase_bit(input int i);
     return (i < STAGES) ? i : i + HIGH - STAGES;
+  endfunction
+
+  function automatic int row_bit(input int i);
+    return (i < STAGES) ? EARLY_DIGITS + i : HIGH + EARLY_DIGITS + i - STAGES;
+  endfunction
+
+  // Term n of the early sum is digit n/2, real for even n. The x lane adds
+  // re - qr*R.re + qi*R.im and the y lane im - qr*R.im - qi*R.re.
+  function automatic logic [39:0] early_term(input int n, input bit imaginary_lane,
+                                             input logic [31:0] real_part,
+                                             input logic [31:0] imaginary_part,
+                                             input logic enable_re, input logic enable_im);
+    logic [39:0] value;
+    if (n % 2 == 0) begin
+      value = digit_term(imaginary_lane ? imaginary_part : real_part,
+                         LINEAR_FIRST_SHIFT + n / 2) & {40{enable_re}};
+    end else begin
+      value = digit_term(imaginary_lane ? real_part : imaginary_part,
+                         LINEAR_FIRST_SHIFT + n / 2) & {40{enable_im}};
+    end
+    return value;
+  endfunction
+
+  function automatic logic early_negate(input int n, input bit imaginary_lane,
+                                        input logic [BITS-1:0] digits);
+    if (n % 2 == 0) begin
+      return digits[n / 2];
+    end
+    return digits[HIGH + n / 2] ~^ imaginary_lane;
   endfunction
 
   logic [STAGES:0]     valid;
@@ -63,16 +96,13 @@ module chamois_rotation import chamois_pkg::*; #(
   // INPUT REGISTER
   always_comb begin
     for (int j = 0; j < HIGH; j++) begin
-      control_next[j] = in_rotation.quotient_re[j];
-      control_next[HIGH + j] = in_rotation.quotient_im[j];
+      control_next[j] = in_rotation.quotient_re[HIGH - 1 - j];
+      control_next[HIGH + j] = in_rotation.quotient_im[HIGH - 1 - j];
     end
     if (!in_rotation.linear) begin
       for (int i = 0; i < CORDIC_ITERATIONS; i++) begin
         control_next[phase_bit(i)] = in_rotation.phase[i];
-      end
-      for (int i = 0; i < STAGES; i++) begin
-        control_next[STAGES + i] = in_rotation.row[i];
-        control_next[HIGH + STAGES + i] = in_rotation.row[STAGES + i];
+        control_next[row_bit(i)] = in_rotation.row[i];
       end
     end
   end
@@ -101,32 +131,28 @@ module chamois_rotation import chamois_pkg::*; #(
   end
 
   // PHASE ROTATION
-  // In a flush the lanes add the terms of the first nine digits, the x lane
-  // re - qr*R.re + qi*R.im and the y lane im - qr*R.im - qi*R.re.
+  // In a flush each lane adds three terms of x - q*R per stage.
   for (genvar k = 1; k <= STAGES; k++) begin : phase
     localparam int FIRST = 2 * (k - 1);
-    localparam int WEIGHT = LINEAR_FIRST_SHIFT + k - 1;
     logic [39:0]      x_start;
     logic [39:0]      y_start;
     logic [39:0]      x_end;
     logic [39:0]      y_end;
-    logic [1:0][39:0] x_term;
-    logic [1:0][39:0] y_term;
-    logic [1:0]       x_negate;
-    logic [1:0]       y_negate;
+    logic [2:0][39:0] x_term;
+    logic [2:0][39:0] y_term;
+    logic [2:0]       x_negate;
+    logic [2:0]       y_negate;
     logic [1:0]       direction;
-    logic             real_digit;
-    logic             imaginary_digit;
 
-    // Terms qr*R and qi*R, each part gated by its zero flag.
-    assign real_digit = control[k-1][k-1];
-    assign imaginary_digit = control[k-1][HIGH + k - 1];
-    assign x_term[0] = digit_term(r_re[k-1], WEIGHT) & {40{enable_re[k-1]}};
-    assign x_term[1] = digit_term(r_im[k-1], WEIGHT) & {40{enable_im[k-1]}};
-    assign y_term[0] = digit_term(r_im[k-1], WEIGHT) & {40{enable_re[k-1]}};
-    assign y_term[1] = digit_term(r_re[k-1], WEIGHT) & {40{enable_im[k-1]}};
-    assign x_negate = {~imaginary_digit, real_digit};
-    assign y_negate = {imaginary_digit, real_digit};
+    for (genvar t = 0; t < STAGE_TERMS; t++) begin : term
+      localparam int N = STAGE_TERMS * (k - 1) + t;
+      assign x_term[t] = early_term(N, 1'b0, r_re[k-1], r_im[k-1], enable_re[k-1],
+                                    enable_im[k-1]);
+      assign y_term[t] = early_term(N, 1'b1, r_re[k-1], r_im[k-1], enable_re[k-1],
+                                    enable_im[k-1]);
+      assign x_negate[t] = early_negate(N, 1'b0, control[k-1]);
+      assign y_negate[t] = early_negate(N, 1'b1, control[k-1]);
+    end
     assign direction = {control[k-1][phase_bit(FIRST + 1)], control[k-1][phase_bit(FIRST)]};
 
     if (k == 1) begin : turn
@@ -216,9 +242,10 @@ module chamois_rotation import chamois_pkg::*; #(
   end
 
   // ROW HALVES
-  logic [29:0] row_control;
+  logic [2*LATE_DIGITS-1:0] row_control;
 
-  assign row_control = {control[STAGES][BITS-1:HIGH+STAGES], control[STAGES][HIGH-1:STAGES]};
+  assign row_control = {control[STAGES][HIGH + EARLY_DIGITS +: LATE_DIGITS],
+                        control[STAGES][EARLY_DIGITS +: LATE_DIGITS]};
 
   if (CYCLES == 1) begin : pair
     logic                valid_re;

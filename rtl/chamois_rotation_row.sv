@@ -10,7 +10,7 @@ module chamois_rotation_row import chamois_pkg::*; (
   input  logic                in_enable_im,
   input  logic [3:0]          in_forget,
   input  logic [TAG_BITS-1:0] in_tag,
-  input  logic [29:0]         in_control,    // row directions or late digits
+  input  logic [25:0]         in_control,    // row directions or late digits
   input  logic [39:0]         in_u,          // phase-rotated x_j part, before the gain
   input  logic [31:0]         in_r_own,      // R_ij part of this pair
   input  logic [31:0]         in_r_other,
@@ -21,17 +21,19 @@ module chamois_rotation_row import chamois_pkg::*; (
   output logic [31:0]         out_x
 );
 
-  // Stage 0 holds the gain of u and beta(R), stages 1 to 10 the row rotation
-  // with the second gains in stage 10, and stage 11 is the output register.
-  // In a flush the x lane starts at zero, and the 30 late terms of x - q*R
-  // are spread over both lanes, the y lane taking the first 15. The second
-  // gain of the y lane then adds the two lanes.
+  // Stage 0 holds the gain of u and beta(R), stages 1 to 7 the row rotation
+  // with the second gains in stage 7, and stage 8 is the output register.
+  // In a flush the x lane starts at zero, and the 26 late terms of x - q*R
+  // are spread over both lanes, one per single micro-rotation and three per
+  // pair. The y lane takes the first 17, and its second gain adds the two
+  // lanes.
   localparam int STAGES = CORDIC_ITERATIONS / CORDIC_ITERATIONS_PER_STAGE + 1;
   localparam int LAST = STAGES + 1;
-  localparam int EARLY_DIGITS = CORDIC_ITERATIONS / CORDIC_ITERATIONS_PER_STAGE;
+  localparam int EARLY_DIGITS = CORDIC_ITERATIONS / CORDIC_ITERATIONS_PER_STAGE * 3 / 2;
   localparam int LATE_DIGITS = LINEAR_DIGITS - EARLY_DIGITS;
-  localparam int LANE_TERMS = LATE_DIGITS;
+  localparam int LANE_TERMS = 3 * (STAGES - 2) + 2;
   localparam int FIRST_WEIGHT = LINEAR_FIRST_SHIFT + EARLY_DIGITS;
+  localparam int HALF = CORDIC_ITERATIONS / 2;
 
   function automatic logic [39:0] internal(input logic [31:0] entry);
     return {{5{entry[31]}}, entry, 3'b000};
@@ -41,9 +43,25 @@ module chamois_rotation_row import chamois_pkg::*; (
     return 40'($signed(internal(entry)) >>> weight);
   endfunction
 
-  // Control bit of row direction i.
+  // Control bit of row direction i, on the bits of the late digits.
   function automatic int row_bit(input int i);
-    return (i < EARLY_DIGITS) ? i : i + LATE_DIGITS - EARLY_DIGITS;
+    return (i < HALF) ? i : LATE_DIGITS + i - HALF;
+  endfunction
+
+  // Late term of lane slot n, the y lane first.
+  function automatic int lane_term(input bit x_lane, input int n);
+    int index;
+    index = x_lane ? n + LANE_TERMS : n;
+    return (index < 2 * LATE_DIGITS && (x_lane || n < LANE_TERMS)) ? index : -1;
+  endfunction
+
+  // Three operands and two unit bits, one of them in the free low bit of
+  // the carry-save row.
+  function automatic logic [39:0] add_three(input logic [39:0] a, input logic [39:0] b,
+                                            input logic [39:0] c, input logic [1:0] units);
+    logic [39:0] carry;
+    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), units[0]};
+    return (a ^ b ^ c) + carry + 40'(units[1]);
   endfunction
 
   // Term n of the late sum has weight 2^-(FIRST_WEIGHT + n/2), the real
@@ -61,7 +79,7 @@ module chamois_rotation_row import chamois_pkg::*; (
     return digit_term(other, FIRST_WEIGHT + n / 2) & {40{enable_im}};
   endfunction
 
-  function automatic logic late_negate(input int n, input logic [29:0] digits, input logic part);
+  function automatic logic late_negate(input int n, input logic [25:0] digits, input logic part);
     if (n < 0) begin
       return 1'b0;
     end
@@ -78,7 +96,7 @@ module chamois_rotation_row import chamois_pkg::*; (
   logic [STAGES-1:0]   enable_re;
   logic [STAGES-1:0]   enable_im;
   logic [TAG_BITS-1:0] tag [LAST+1];
-  logic [29:0]         control [STAGES];
+  logic [25:0]         control [STAGES];
   logic [31:0]         r_own [STAGES];
   logic [31:0]         r_other [STAGES];
   logic [39:0]         lane_x [STAGES];
@@ -145,21 +163,23 @@ module chamois_rotation_row import chamois_pkg::*; (
   end
 
   // ROW ROTATION
-  // Stage 1 takes u in carry-save form and stage 10 ends in the second
-  // gains, so both run one micro-rotation.
+  // Stage 1 takes u in carry-save form and stage 7 ends in the second gains,
+  // so both run one micro-rotation.
   for (genvar v = 1; v <= STAGES; v++) begin : row
-    localparam int STEPS = (v == 1 || v == STAGES) ? 1 : 2;
+    localparam bit SINGLE = v == 1 || v == STAGES;
+    localparam int TERMS = SINGLE ? 1 : 3;
+    localparam int STEPS = SINGLE ? 1 : 2;
     localparam int FIRST = (v == 1) ? 0 : 2 * v - 3;
-    logic [STEPS-1:0][39:0] x_term;
-    logic [STEPS-1:0][39:0] y_term;
-    logic [STEPS-1:0]       x_negate;
-    logic [STEPS-1:0]       y_negate;
+    localparam int FIRST_SLOT = (v == 1) ? 0 : 3 * v - 5;
+    logic [TERMS-1:0][39:0] x_term;
+    logic [TERMS-1:0][39:0] y_term;
+    logic [TERMS-1:0]       x_negate;
+    logic [TERMS-1:0]       y_negate;
     logic [STEPS-1:0]       direction;
 
-    for (genvar t = 0; t < STEPS; t++) begin : step
-      localparam int SLOT = FIRST + t;
-      localparam int Y_TERM = SLOT < LANE_TERMS ? SLOT : -1;
-      localparam int X_TERM = SLOT < 2 * LATE_DIGITS - LANE_TERMS ? SLOT + LANE_TERMS : -1;
+    for (genvar t = 0; t < TERMS; t++) begin : term
+      localparam int Y_TERM = lane_term(1'b0, FIRST_SLOT + t);
+      localparam int X_TERM = lane_term(1'b1, FIRST_SLOT + t);
 
       assign y_term[t] = late_term(Y_TERM, r_own[v-1], r_other[v-1], enable_re[v-1],
                                    enable_im[v-1]);
@@ -167,7 +187,9 @@ module chamois_rotation_row import chamois_pkg::*; (
                                    enable_im[v-1]);
       assign y_negate[t] = late_negate(Y_TERM, control[v-1], part[v-1]);
       assign x_negate[t] = late_negate(X_TERM, control[v-1], part[v-1]);
-      assign direction[t] = control[v-1][row_bit(SLOT)];
+    end
+    for (genvar t = 0; t < STEPS; t++) begin : step
+      assign direction[t] = control[v-1][row_bit(FIRST + t)];
     end
 
     if (v == 1) begin : sum
@@ -175,23 +197,17 @@ module chamois_rotation_row import chamois_pkg::*; (
       logic [39:0] y_end;
 
       // x = b - s0*u and y = u + s0*b, u in carry-save form
-      chamois_sum4 u_x (
-        .a     (lane_x[0]),
-        .b     (linear[0] ? x_term[0] ^ {40{x_negate[0]}} : u_sum ^ {40{direction[0]}}),
-        .c     (linear[0] ? 40'd0 : u_carry ^ {40{direction[0]}}),
-        .d     (40'd0),
-        .units ({1'b0, ~linear[0] & direction[0], linear[0] ? x_negate[0] : direction[0]}),
-        .sum   (x_end)
-      );
+      assign x_end = add_three(
+          lane_x[0],
+          linear[0] ? x_term[0] ^ {40{x_negate[0]}} : u_sum ^ {40{direction[0]}},
+          linear[0] ? 40'd0 : u_carry ^ {40{direction[0]}},
+          {~linear[0] & direction[0], linear[0] ? x_negate[0] : direction[0]});
 
-      chamois_sum4 u_y (
-        .a     (u_sum),
-        .b     (u_carry),
-        .c     (linear[0] ? y_term[0] ^ {40{y_negate[0]}} : lane_x[0] ^ {40{~direction[0]}}),
-        .d     (40'd0),
-        .units ({2'b00, linear[0] ? y_negate[0] : ~direction[0]}),
-        .sum   (y_end)
-      );
+      assign y_end = add_three(
+          u_sum,
+          u_carry,
+          linear[0] ? y_term[0] ^ {40{y_negate[0]}} : lane_x[0] ^ {40{~direction[0]}},
+          {1'b0, linear[0] ? y_negate[0] : ~direction[0]});
 
       always_ff @(posedge clk) begin
         lane_x[v] <= x_end;

@@ -47,10 +47,10 @@ module chamois_rotation_tb #(
     rotation.zero_re = 1'($urandom);
     rotation.zero_im = 1'($urandom);
     rotation.quadrant = 2'($urandom);
-    rotation.phase = 18'($urandom);
-    rotation.row = 18'($urandom);
-    rotation.quotient_re = 24'($urandom);
-    rotation.quotient_im = 24'($urandom);
+    rotation.phase = CORDIC_ITERATIONS'($urandom);
+    rotation.row = CORDIC_ITERATIONS'($urandom);
+    rotation.quotient_re = LINEAR_DIGITS'($urandom);
+    rotation.quotient_im = LINEAR_DIGITS'($urandom);
     return rotation;
   endfunction
 
@@ -65,7 +65,7 @@ module chamois_rotation_tb #(
     logic [3:0] forget;
     logic identity;
     logic [1:0] quadrant;
-    logic [17:0] phase, row;
+    logic [CORDIC_ITERATIONS-1:0] phase, row;
     operation_t op;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
@@ -98,7 +98,7 @@ module chamois_rotation_tb #(
     string header;
     logic [31:0] r_re, r_im, x_re, x_im, new_x_re, new_x_im;
     logic identity, zero_re, zero_im;
-    logic [23:0] quotient_re, quotient_im;
+    logic [LINEAR_DIGITS-1:0] quotient_re, quotient_im;
     operation_t op;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);

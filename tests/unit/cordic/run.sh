@@ -8,7 +8,7 @@ here=tests/unit/cordic
 cases=${CORDIC_CASES:-5000}
 mkdir -p "$build"
 
-stages="rtl/chamois_pkg.sv rtl/chamois_sum4.sv rtl/chamois_cordic_step.sv rtl/chamois_cordic_pair.sv
+stages="rtl/chamois_pkg.sv rtl/chamois_cordic_step.sv rtl/chamois_cordic_pair.sv
         rtl/chamois_turn_pair.sv rtl/chamois_vector_pair.sv rtl/chamois_gain.sv rtl/chamois_forget.sv
         rtl/chamois_entry_round.sv"
 boundary="$stages rtl/chamois_boundary.sv"
@@ -21,10 +21,12 @@ for cycles in 1 2 3 4; do
 done
 
 # VECTORS
-# Two seeds of the reference model, each with update and flush cases.
+# Two random seeds of the reference model and a set of corner cases.
+sets="vectors1 vectors2 corners"
 for seed in 1 2; do
   python3 model/chamois_fixed.py unit-vectors "$build/vectors$seed" "$cases" "$seed"
 done
+python3 $here/corner_vectors.py "$build/corners"
 
 # SIMULATION
 run_bench() {
@@ -33,9 +35,11 @@ run_bench() {
   rm -rf "$build/$name"
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/$name" -o bench \
     "$@" > "$build/$name.log" 2>&1 || { tail -30 "$build/$name.log"; exit 1; }
-  for seed in 1 2; do
-    timeout 600 "$build/$name/bench" +vectors="$build/vectors$seed" +seed=$seed | tee "$log.$seed"
-    grep -q "^PASS" "$log.$seed"
+  local seed=0
+  for set in $sets; do
+    seed=$((seed + 1))
+    timeout 600 "$build/$name/bench" +vectors="$build/$set" +seed=$seed | tee "$log.$set"
+    grep -q "^PASS" "$log.$set"
   done
 }
 
