@@ -32,12 +32,14 @@ package chamois_pkg;
   localparam int LINEAR_FIRST_SHIFT = -1;   // digits weigh 2^1 down to 2^-20
   localparam int LINEAR_DIGITS = 22;
 
+  // Rotation-unit issue interval in cycles, 1 to 4.
+  localparam int ROTATION_CYCLES = 2;
+
   // Unit latencies in cycles, from in_valid to out_valid.
   localparam int BOUNDARY_LATENCY = 16;
   localparam int ROTATION_LATENCY = 17;
+  localparam int BOUNDARY_INTERVAL = 1;     // least cycles between boundary operations
 
-  // Rotation-unit issue interval in cycles, 1 to 4.
-  localparam int ROTATION_CYCLES = 2;
 
   // PASS TAGS
   localparam int PASS_SLOTS = 3;
