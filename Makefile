@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all ci ci-function ci-early ci-floorplan signoff bench units clean-ci
+.PHONY: all ci ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
 
 all: ci
 
@@ -21,11 +21,22 @@ units:
 	bash tests/unit/bist/run.sh
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-flow ci-early ci-floorplan
+# The function checks of both levels and the partition's flow run side by
+# side; the early checks need the flow's results.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-function-top ci-function-chain ci-flow-levels
+	$(MAKE) --no-print-directory ci-early ci-floorplan
 
-ci-function:
-	$(SIGNOFF) run signoff/chamois.toml --only lock,design,bench --out $(CI_OUT)/chamois
-	$(SIGNOFF) run signoff/chamois_chain.toml --only lock,design,bench --out $(CI_OUT)/chamois_chain
+ci-function: ci-function-top ci-function-chain
+
+ci-function-top:
+	$(SIGNOFF) run signoff/chamois.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/chamois
+
+ci-function-chain:
+	$(SIGNOFF) run signoff/chamois_chain.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/chamois_chain
+
+ci-flow-levels: ci-flow
+	$(MAKE) --no-print-directory -f flow/flow.mk synth-top FLOW_BUILD=$(CURDIR)/build/flow/ci
 
 ci-early:
 	$(SIGNOFF) run signoff/chamois_chain.toml --early build/flow/ci/chamois_chain/results/3_3_place_gp.odb --out $(CI_OUT)/chamois_chain.early
