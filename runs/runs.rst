@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks, hold at the fast corner; overflow is
+from global routing; area is the synthesized cell area with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+     - Record
+   * - 1
+     - 18 iterations, 24-pass flush (working tree before 712268f)
+     - partition
+     - placement repair
+     - -1.7 (-29.1 at global placement)
+     - -4.6
+     - 0
+     - 0
+     - not run
+     - 207,274, 28,477
+     - placement.rst
+   * - 1
+     - same
+     - top
+     - placement repair
+     - -50.3 (-266.2 at global placement)
+     - -51.6
+     - 0
+     - not run
+     - not run
+     - 11,793 without the partitions
+     - placement.rst
+   * - 2
+     - 712268f (12 iterations, back-substitution flush)
+     - partition
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 166,602, 22,700
+     - synthesis_712268f.rst
