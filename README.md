@@ -1,0 +1,75 @@
+# Chamois-SIC
+
+Chamois-SIC is the digital self-interference canceller of an 8T8R full-duplex
+radio unit. Each of the eight receive chains subtracts a 24-tap complex FIR
+replica of the eight transmit streams, with three taps and one coarse delay per
+transmitter, and adapts the taps by QR-decomposition RLS computed in CORDIC
+units. The design is one hardened partition, `chamois_chain`, placed eight
+times under the top level `chamois`, in ASAP7 at 983.04 MHz.
+
+The design is **not signed off**. See "Status" below.
+
+![Partition after global placement](runs/chamois_chain_placed.png)
+
+## Targets and results
+
+Figures name the run that gave them (runs/runs.rst) and the commit.
+
+| Target (requirements) | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Sample interval | 32 cycles | 32 | bench workload, 712268f | met (RTL) |
+| Update interval | 1,024 cycles | 1,024 | bench workload, 712268f | met (RTL) |
+| Weight flush interval | 16,384 cycles | 16,384 | bench workload, 712268f | met (RTL) |
+| Receive to cancelled latency | 10 cycles | 5 | bench workload, 712268f | met (RTL) |
+| Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
+| Partition size | about 26,000 cells (limit 78,000 in sign-off) | 166,602 | run 2, 712268f | missed, being rebuilt |
+| Setup, slow corner, func | 0 ps | partition -1.7 ps, top -50.3 ps, placed only | run 1 | open |
+| Hold, fast corner | 0 ps | not measured (no clock tree) | | open |
+| SLVT share per level | 28% | not measured | | open |
+| Partition utilization | 54% | not measured on a routed partition | | open |
+| Top channels | 12 um | 6 um in the floorplan | run 1 | met (floorplan) |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured | | open |
+| Scan chains | 34, within 10% | not inserted | | open |
+| BIST on 48 macros, final netlist | pass | passes on RTL (bench run bist) | 712268f | open on netlists |
+| Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | 712268f | met (RTL) |
+
+## Status
+
+The RTL of both levels is complete and passes its self-checking testbench
+bit for bit against the reference model, and the mutation checks at both
+levels. Both levels have been synthesized and placed at the full 983.04 MHz
+clock. The partition is more than twice the size limit because of its CORDIC
+units and row stores, which are being rebuilt for area. Clock trees, scan
+insertion, routing, GDS and the sign-off checks that need them have not been
+run; `signoff/pending` lists each open item with its figure.
+
+The locked sign-off limits give the partition a planned size of 52,000 cells
+and the top 24,000, twice the requirements' estimates of about 26,000 and
+12,000; the bars are applied as locked.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the continuous-integration checks (`.ci/run` calls it) |
+| `make bench` | the top-level testbench on the RTL through the sign-off command |
+| `make units` | the unit tests of the CORDIC units, the sequencer and the BIST |
+| `make vectors` | regenerates the bench vectors in `tests/cases` from the reference model |
+| `make model-check` | the reference model's self-tests and the 1 dB comparison with floating point |
+| `make place-chain`, `make place-top` | the flow through global placement at each level |
+| `make signoff` | rebuilds every level from a clean checkout and runs the sign-off command |
+
+The project needs the machine's installed tools: the sign-off command
+`signoff` (the project's sign-off; only `SIGNOFF PASS` is signed off),
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, Verilator,
+Icarus Verilog and Python 3 with NumPy. `build/` holds every generated file
+and is never committed.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the frame schedule, word lengths,
+  clocks, resets, modes and BIST.
+- `doc/interface.rst`: ports, registers and the outcome of colliding requests.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `flow/README.rst`: floorplan, power grid and the derivation of their sizes.
+- `runs/`: the table of runs and a record of each run that decided something.
