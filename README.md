@@ -9,7 +9,7 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 The design is **not signed off**. See "Status" below.
 
-![Partition after global placement](runs/chamois_chain_placed.png)
+![The block after placement: eight partitions (dark) above the south strip](runs/chamois_placed.png)
 
 ## Targets and results
 
