@@ -25,7 +25,6 @@
     "rtl/chamois_row_store.sv",
     "rtl/chamois_sequencer.sv",
     "rtl/chamois_slot_control.sv",
-    "rtl/chamois_sum4.sv",
     "rtl/chamois_turn_pair.sv",
     "rtl/chamois_vector_pair.sv",
     "rtl/chamois_weight_ram.sv",
