@@ -1,30 +1,35 @@
-// One pass in flight: its row store, directions and issue and landing counters.
-module chamois_pass_slot import chamois_pkg::*; (
+// One pass in flight: its row store and its issue and landing counters.
+module chamois_pass_slot import chamois_pkg::*; #(
+  parameter int DIRECTION_BITS = 2 * LINEAR_DIGITS + 5
+) (
   input  logic                     clk,
   input  logic                     rst_n,
 
   input  logic                     start,
   input  logic                     start_flush,
   input  logic [3:0]               start_forget,
-  input  logic [TAPS*24-1:0]       regressor,
-  input  logic [23:0]              desired,
+  input  logic [COLUMNS*24-1:0]    load_samples,
 
   input  logic                     boundary_issue,
   input  logic                     rotation_issue,
 
   input  logic                     boundary_land,
   input  logic [4:0]               boundary_land_row,
-  input  rotation_t                boundary_land_rotation,
+  input  logic [DIRECTION_BITS-1:0] boundary_land_direction_n,
+  input  logic [ENTRY_BITS-1:0]    boundary_land_diagonal_n,
   input  logic                     boundary_written,
   input  logic                     rotation_land,
+  input  logic                     rotation_land_pivot,
   input  logic [4:0]               rotation_land_row,
   input  logic [4:0]               rotation_land_column,
-  input  logic [FACTOR_BITS-1:0]   rotation_land_data,
+  input  logic [FACTOR_BITS-1:0]   rotation_land_data_n,
 
-  input  logic [4:0]               read_column,
+  input  logic                     read,
   input  logic                     read_parity,
-  output logic [FACTOR_BITS-1:0]   read_x,
-  output rotation_t                read_rotation,
+  output logic [FACTOR_BITS-1:0]   pivot_n,
+  output logic [FACTOR_BITS-1:0]   queue_n,
+  output logic [DIRECTION_BITS-1:0] direction_n,
+  output logic [ENTRY_BITS-1:0]    diagonal_n,
 
   output logic                     busy,
   output logic                     flush,
@@ -36,6 +41,7 @@ module chamois_pass_slot import chamois_pkg::*; (
   output logic [1:0]               boundary_bank,
   output logic [6:0]               boundary_word,
   output logic [4:0]               boundary_landed,
+  output logic                     diagonal_pending,
 
   output logic                     rotation_ready,
   output logic [4:0]               rotation_row,
@@ -53,16 +59,12 @@ module chamois_pass_slot import chamois_pkg::*; (
   // fetches z into x (tagged with row 24). Step t has 24-t rotations in both.
   logic [4:0] boundary_step;                // step of the next boundary operation
   logic [4:0] x_ready_steps;                // steps whose pivot x is final
-  logic [4:0] x_timer;
+  logic [5:0] x_timer;
   logic [4:0] direction_ready_steps;        // steps whose directions are ready
-  logic [4:0] direction_timer;
+  logic [5:0] direction_timer;
   logic [4:0] rotation_step;
   logic       rotation_first;
   logic [4:0] in_flight;                    // rotations issued and not landed
-
-  // Two direction words suffice because step t+2's boundary needs a rotation
-  // of step t+1, which issues only after the last rotation of step t.
-  rotation_t direction [2];
 
   logic [4:0] diagonal_row;
   logic [1:0] diagonal_bank;
@@ -186,23 +188,25 @@ module chamois_pass_slot import chamois_pkg::*; (
   // unit, so that the operand stage meets it on the bypass.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      direction_timer <= 5'd0;
+      direction_timer <= 6'd0;
     end else if (boundary_issue) begin
-      direction_timer <= 5'(BOUNDARY_LATENCY - 2);
-    end else if (direction_timer != 5'd0) begin
-      direction_timer <= direction_timer - 5'd1;
+      direction_timer <= 6'(BOUNDARY_LATENCY - 2);
+    end else if (direction_timer != 6'd0) begin
+      direction_timer <= direction_timer - 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       direction_ready_steps <= start_flush ? 5'd1 : 5'd0;
-    end else if (direction_timer == 5'd1) begin
+    end else if (direction_timer == 6'd1) begin
       direction_ready_steps <= direction_ready_steps + 5'd1;
     end
   end
 
-  assign boundary_ready = busy && boundary_step != x_ready_steps;
+  // A slot holds one new diagonal until the write port is free, and issues
+  // its next boundary operation, or the last rotation, only after the write.
+  assign boundary_ready = busy && boundary_step != x_ready_steps && !diagonal_pending;
 
   // ROTATION ISSUE
   assign step_end = rotation_column == (flush ? 5'd0 : 5'd24);
@@ -233,18 +237,18 @@ module chamois_pass_slot import chamois_pkg::*; (
   // of an update pass has no pivot after it.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      x_timer <= 5'd0;
+      x_timer <= 6'd0;
     end else if (rotation_issue && rotation_first && (flush || rotation_step != 5'd23)) begin
-      x_timer <= 5'(ROTATION_LATENCY - 2);
-    end else if (x_timer != 5'd0) begin
-      x_timer <= x_timer - 5'd1;
+      x_timer <= 6'(ROTATION_LATENCY - 2);
+    end else if (x_timer != 6'd0) begin
+      x_timer <= x_timer - 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       x_ready_steps <= 5'd1;
-    end else if (x_timer == 5'd1) begin
+    end else if (x_timer == 6'd1) begin
       x_ready_steps <= x_ready_steps + 5'd1;
     end
   end
@@ -252,6 +256,7 @@ module chamois_pass_slot import chamois_pkg::*; (
   // A rotation of step t needs its element from step t-1, issued 23-t
   // rotations earlier, so at most 23-t rotations may still be in flight.
   assign rotation_ready = busy && rotation_step != 5'd24
+                       && !(diagonal_pending && rotation_step == 5'd23)
                        && rotation_step != direction_ready_steps
                        && 6'(in_flight) + 6'(rotation_step) <= 6'd23;
 
@@ -286,35 +291,81 @@ module chamois_pass_slot import chamois_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (boundary_land) begin
-      direction[boundary_land_row[0]] <= boundary_land_rotation;
+    if (!rst_n || start) begin
+      diagonal_pending <= 1'b0;
+    end else if (boundary_land && !flush) begin
+      diagonal_pending <= 1'b1;
+    end else if (boundary_written) begin
+      diagonal_pending <= 1'b0;
     end
   end
 
-  assign read_rotation = direction[read_parity];
-
   // ROW STORE
-  logic [COLUMNS*FACTOR_BITS-1:0] load_data;
+  // The first rotation of a step lands in the pivot, which the next
+  // boundary operation takes, and the others join the queue in the order in
+  // which the next step reads them. Two direction words suffice because step
+  // t+2's boundary needs a rotation of step t+1, which issues only after the
+  // last rotation of step t.
+  logic             load;
+  logic [4:0]       queue_in;               // queue entry of the next landing
+  logic [4:0]       queue_out;              // queue entry of the next read
+  logic             pivot_write;
+  logic [TAPS-1:0]  queue_write;
+  logic [TAPS-1:0]  queue_select;
+  logic [1:0]       direction_write;
+  logic [1:0]       direction_select;
+
+  assign load = start && !start_flush;
+  assign pivot_write = rotation_land && rotation_land_pivot;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      queue_in <= 5'd0;
+    end else if (rotation_land && !rotation_land_pivot) begin
+      queue_in <= (queue_in == 5'(TAPS - 1)) ? 5'd0 : queue_in + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      queue_out <= 5'd0;
+    end else if (read) begin
+      queue_out <= (queue_out == 5'(TAPS - 1)) ? 5'd0 : queue_out + 5'd1;
+    end
+  end
 
   always_comb begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      load_data[tap*FACTOR_BITS +: FACTOR_BITS] =
-          {{7{regressor[tap*24+23]}}, regressor[tap*24+12 +: 12], 13'h0,
-           {7{regressor[tap*24+11]}}, regressor[tap*24 +: 12], 13'h0};
+    for (int entry = 0; entry < TAPS; entry++) begin
+      queue_write[entry] = rotation_land && !rotation_land_pivot && queue_in == 5'(entry);
+      queue_select[entry] = read && queue_out == 5'(entry);
     end
-    load_data[TAPS*FACTOR_BITS +: FACTOR_BITS] =
-        {{7{desired[23]}}, desired[23:12], 13'h0, {7{desired[11]}}, desired[11:0], 13'h0};
+    for (int word = 0; word < 2; word++) begin
+      direction_write[word] = boundary_land && boundary_land_row[0] == word[0];
+      direction_select[word] = read && read_parity == word[0];
+    end
   end
 
   chamois_row_store row_store (
-    .clk          (clk),
-    .load         (start && !start_flush),
-    .load_data    (load_data),
-    .write        (rotation_land),
-    .write_column (rotation_land_column),
-    .write_data   (rotation_land_data),
-    .read_column  (read_column),
-    .read_data    (read_x)
+    .clk              (clk),
+    .keep             (!load),
+    .load_samples     (load_samples),
+    .write_data_n     (rotation_land_data_n),
+    .pivot_write      (pivot_write),
+    .pivot_hold       (!(pivot_write || load)),
+    .queue_write      (queue_write),
+    .queue_hold       (~(queue_write | {TAPS{load}})),
+    .direction_n      (boundary_land_direction_n),
+    .direction_write  (direction_write),
+    .direction_hold   (~direction_write),
+    .diagonal_n       (boundary_land_diagonal_n),
+    .diagonal_write   (boundary_land),
+    .diagonal_hold    (!boundary_land),
+    .queue_select     (queue_select),
+    .direction_select (direction_select),
+    .pivot_n          (pivot_n),
+    .queue_n          (queue_n),
+    .direction_read_n (direction_n),
+    .diagonal_read_n  (diagonal_n)
   );
 
 endmodule

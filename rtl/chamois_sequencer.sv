@@ -32,9 +32,7 @@ module chamois_sequencer import chamois_pkg::*; (
   localparam int SLOTS = PASS_SLOTS;
   localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // Boundary writes are delayed to the rotation latency, so that the two
-  // units never write in the same cycle (one issue per cycle).
-  localparam int LANDING_GAP = ROTATION_LATENCY - BOUNDARY_LATENCY;
+  localparam int DIRECTION_BITS = 2 * LINEAR_DIGITS + 5;
 
   // SLOT SIGNALS
   logic [SLOTS-1:0]       slot_start;
@@ -45,7 +43,10 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [SLOTS-1:0]       boundary_land;
   logic [SLOTS-1:0]       boundary_written;
   logic [SLOTS-1:0]       rotation_land;
+  logic                   rotation_land_pivot;
   logic [FACTOR_BITS-1:0] rotation_land_data;
+  logic [DIRECTION_BITS-1:0] landing_direction;
+  logic [SLOTS-1:0]       slot_read;
 
   logic [SLOTS-1:0]       slot_busy;
   logic [SLOTS-1:0]       slot_flush;
@@ -63,8 +64,11 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [6:0]             slot_rotation_word [SLOTS];
   logic [1:0]             slot_land_bank [SLOTS];
   logic [6:0]             slot_land_word [SLOTS];
-  logic [FACTOR_BITS-1:0] slot_read_x [SLOTS];
-  rotation_t              slot_read_rotation [SLOTS];
+  logic [FACTOR_BITS-1:0] slot_pivot_n [SLOTS];
+  logic [FACTOR_BITS-1:0] slot_queue_n [SLOTS];
+  logic [DIRECTION_BITS-1:0] slot_direction_n [SLOTS];
+  logic [ENTRY_BITS-1:0]  slot_diagonal_n [SLOTS];
+  logic [SLOTS-1:0]       slot_diagonal_pending;
 
   // READ PIPELINE
   logic                   s1_boundary;
@@ -85,13 +89,15 @@ module chamois_sequencer import chamois_pkg::*; (
   rotation_t              fetch_rotation;
   logic [1:0]             s2_bank;
   logic                   s2_linear;
+  logic                   s2_initial;         // update row 0: elements as loaded
   logic [3:0]             s2_forget;
 
   logic                   x_bypass;
   logic                   rotation_bypass;
   logic [TAG_BITS-1:0]    unit_tag;
   logic [FACTOR_BITS-1:0] unit_r;
-  logic [FACTOR_BITS-1:0] unit_x;
+  logic [FACTOR_BITS-1:0] boundary_x;
+  logic [FACTOR_BITS-1:0] rotation_x;
   rotation_t              unit_rotation;
 
   // UNIT OUTPUTS
@@ -100,7 +106,9 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [TAG_BITS-1:0]    boundary_out_tag;   // column field unused
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ENTRY_BITS-1:0]  boundary_out_diag;
-  rotation_t              boundary_out_rotation;
+  /* verilator lint_off UNUSEDSIGNAL */
+  rotation_t              boundary_out_rotation;  // linear flag unused
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   rotation_out_valid;
   logic [TAG_BITS-1:0]    rotation_out_tag;
   logic [FACTOR_BITS-1:0] rotation_out_r;
@@ -114,22 +122,25 @@ module chamois_sequencer import chamois_pkg::*; (
       .start                  (slot_start[s]),
       .start_flush            (start_flush),
       .start_forget           (start_forget),
-      .regressor              (regressor),
-      .desired                (desired),
+      .load_samples           ({desired, regressor}),
       .boundary_issue         (boundary_grant[s]),
       .rotation_issue         (rotation_grant[s]),
       .boundary_land          (boundary_land[s]),
       .boundary_written       (boundary_written[s]),
       .boundary_land_row      (boundary_out_tag[9:5]),
-      .boundary_land_rotation (boundary_out_rotation),
+      .boundary_land_direction_n (~landing_direction),
+      .boundary_land_diagonal_n (~boundary_out_diag),
       .rotation_land          (rotation_land[s]),
+      .rotation_land_pivot    (rotation_land_pivot),
       .rotation_land_row      (rotation_out_tag[9:5]),
       .rotation_land_column   (rotation_out_tag[4:0]),
-      .rotation_land_data     (rotation_land_data),
-      .read_column            (s2_column),
+      .rotation_land_data_n   (~rotation_land_data),
+      .read                   (slot_read[s]),
       .read_parity            (s2_row[0]),
-      .read_x                 (slot_read_x[s]),
-      .read_rotation          (slot_read_rotation[s]),
+      .pivot_n                (slot_pivot_n[s]),
+      .queue_n                (slot_queue_n[s]),
+      .direction_n            (slot_direction_n[s]),
+      .diagonal_n             (slot_diagonal_n[s]),
       .busy                   (slot_busy[s]),
       .flush                  (slot_flush[s]),
       .forget                 (slot_forget[s]),
@@ -139,6 +150,7 @@ module chamois_sequencer import chamois_pkg::*; (
       .boundary_bank          (slot_boundary_bank[s]),
       .boundary_word          (slot_boundary_word[s]),
       .boundary_landed        (slot_boundary_landed[s]),
+      .diagonal_pending       (slot_diagonal_pending[s]),
       .rotation_ready         (slot_rotation_ready[s]),
       .rotation_row           (slot_rotation_row[s]),
       .rotation_column        (slot_rotation_column[s]),
@@ -341,17 +353,19 @@ module chamois_sequencer import chamois_pkg::*; (
   // ISSUE
   // A flag is one cycle old, so a slot that issued in the last cycle is
   // masked until its flag shows the next operation.
-  logic [SLOTS-1:0] boundary_candidate;
-  logic [SLOTS-1:0] rotation_candidate;
-  logic [SLOTS-1:0] boundary_oldest;
-  logic [SLOTS-1:0] rotation_oldest;
-  logic [SLOTS-1:0] boundary_issued;
-  logic [SLOTS-1:0] rotation_issued;
-  logic [1:0]       rotation_wait;
-  logic             boundary_waited;
-  logic             take_boundary;
-  logic             take_rotation;
-  logic [SLOTS-1:0] grant;
+  logic [SLOTS-1:0]  boundary_candidate;
+  logic [SLOTS-1:0]  rotation_candidate;
+  logic [SLOTS-1:0]  boundary_oldest;
+  logic [SLOTS-1:0]  rotation_oldest;
+  logic [SLOTS-1:0]  boundary_issued;
+  logic [SLOTS-1:0]  rotation_issued;
+  logic [1:0]        rotation_wait;
+  logic [3:0]        boundary_wait;
+  logic              boundary_waited;
+  logic              boundary_want;
+  logic              take_boundary;
+  logic              take_rotation;
+  logic [SLOTS-1:0]  grant;
 
   assign boundary_candidate = boundary_flag & ~boundary_issued;
   assign rotation_candidate = rotation_flag & ~rotation_issued;
@@ -369,12 +383,13 @@ module chamois_sequencer import chamois_pkg::*; (
     end
   end
 
-  // The rotation unit goes first, and a boundary that has already waited a
-  // cycle goes next. At two or more cycles per rotation a boundary never
-  // waits longer than one cycle.
-  assign take_rotation = rotation_wait == 2'd0 && rotation_candidate != '0
-                         && !(boundary_waited && boundary_candidate != '0);
-  assign take_boundary = boundary_candidate != '0 && !take_rotation;
+  // The rotation unit goes first, and a boundary that has already waited
+  // goes next. At two or more cycles per rotation a boundary never waits
+  // longer than one cycle for the rotation unit.
+  assign boundary_want = boundary_candidate != '0 && boundary_wait == 4'd0;
+  assign take_rotation = rotation_candidate != '0 && rotation_wait == 2'd0
+                         && !(boundary_waited && boundary_want);
+  assign take_boundary = boundary_want && !take_rotation;
   assign boundary_grant = take_boundary ? boundary_oldest : '0;
   assign rotation_grant = take_rotation ? rotation_oldest : '0;
   assign grant = boundary_grant | rotation_grant;
@@ -384,15 +399,21 @@ module chamois_sequencer import chamois_pkg::*; (
       boundary_issued <= '0;
       rotation_issued <= '0;
       rotation_wait <= 2'd0;
+      boundary_wait <= 4'd0;
       boundary_waited <= 1'b0;
     end else begin
       boundary_issued <= boundary_grant;
       rotation_issued <= rotation_grant;
-      boundary_waited <= boundary_candidate != '0 && !take_boundary;
+      boundary_waited <= boundary_want && !take_boundary;
       if (take_rotation) begin
         rotation_wait <= 2'(ROTATION_CYCLES - 1);
       end else if (rotation_wait != 2'd0) begin
         rotation_wait <= rotation_wait - 2'd1;
+      end
+      if (take_boundary) begin
+        boundary_wait <= 4'(BOUNDARY_INTERVAL - 1);
+      end else if (boundary_wait != 4'd0) begin
+        boundary_wait <= boundary_wait - 4'd1;
       end
     end
   end
@@ -453,16 +474,67 @@ module chamois_sequencer import chamois_pkg::*; (
     s2_column <= s1_column;
     s2_bank <= s1_bank;
     s2_linear <= s1_linear;
+    s2_initial <= s1_row == 5'd0 && !s1_linear;
     s2_forget <= s1_forget;
   end
 
-  // A step's boundary and first rotation meet their operand as it leaves
-  // the other unit, one cycle before it is stored.
-  assign x_bypass = rotation_out_valid && rotation_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
-                    && rotation_out_tag[4:0] == s2_column;
+  // Each slot reads its queue and a direction word when its rotation is in
+  // this stage, and returns zero otherwise.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_read[s] = s2_rotation && s2_slot == SLOT_BITS'(s) && s2_row != 5'd24;
+    end
+  end
+
+  // An element of row 0 holds only its sample bits.
+  function automatic logic [FACTOR_BITS-1:0] as_entry(input logic [FACTOR_BITS-1:0] value,
+                                                      input logic initial_row);
+    as_entry = value;
+    if (initial_row) begin
+      for (int half = 0; half < 2; half++) begin
+        as_entry[half*32 +: 32] = {{7{value[half*32 + 24]}}, value[half*32 + 13 +: 12], 13'h0};
+      end
+    end
+  endfunction
+
+  function automatic rotation_t unpacked_direction(input logic [DIRECTION_BITS-1:0] value,
+                                                   input logic linear);
+    unpacked_direction.linear = linear;
+    unpacked_direction.identity = value[DIRECTION_BITS-1];
+    unpacked_direction.zero_re = value[DIRECTION_BITS-2];
+    unpacked_direction.zero_im = value[DIRECTION_BITS-3];
+    unpacked_direction.quadrant = value[DIRECTION_BITS-4 -: 2];
+    unpacked_direction.phase = value[CORDIC_ITERATIONS-1:0];
+    unpacked_direction.row = value[2*CORDIC_ITERATIONS-1:CORDIC_ITERATIONS];
+    unpacked_direction.quotient_re = linear ? value[LINEAR_DIGITS-1:0] : '0;
+    unpacked_direction.quotient_im = linear ? value[2*LINEAR_DIGITS-1:LINEAR_DIGITS] : '0;
+  endfunction
+
+  // A step's boundary meets its pivot, and its first rotation its
+  // directions, as they leave the other unit, one cycle before they are
+  // stored.
+  assign x_bypass = rotation_out_valid && rotation_land_pivot
+                    && rotation_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot;
   assign rotation_bypass = boundary_out_valid
                            && boundary_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
                            && boundary_out_tag[5] == s2_row[0];
+
+  logic [FACTOR_BITS-1:0]    pivot;
+  logic [FACTOR_BITS-1:0]    queue_n;
+  logic [DIRECTION_BITS-1:0] direction_n;
+  logic [DIRECTION_BITS-1:0] direction;
+
+  always_comb begin
+    pivot = ~slot_pivot_n[s2_slot];
+    queue_n = '0;
+    direction_n = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      queue_n |= slot_queue_n[s];
+      direction_n |= slot_direction_n[s];
+    end
+  end
+
+  assign direction = rotation_bypass ? landing_direction : ~direction_n;
 
   // The fetch of z into the flush vector (row 24) passes R through the
   // rotation unit as a linear identity.
@@ -475,17 +547,9 @@ module chamois_sequencer import chamois_pkg::*; (
   // Both units take their operands straight into their input registers.
   assign unit_tag = {s2_slot, s2_row, s2_column};
   assign unit_r = fb_rdata[s2_bank*FACTOR_BITS +: FACTOR_BITS];
-  assign unit_x = x_bypass ? rotation_land_data : slot_read_x[s2_slot];
-
-  always_comb begin
-    if (s2_row == 5'd24) begin
-      unit_rotation = fetch_rotation;
-    end else if (rotation_bypass) begin
-      unit_rotation = boundary_out_rotation;
-    end else begin
-      unit_rotation = slot_read_rotation[s2_slot];
-    end
-  end
+  assign boundary_x = x_bypass ? rotation_land_data : as_entry(pivot, s2_initial);
+  assign rotation_x = as_entry(~queue_n, s2_initial);
+  assign unit_rotation = (s2_row == 5'd24) ? fetch_rotation : unpacked_direction(direction, s2_linear);
 
   // CORDIC UNITS
   chamois_boundary boundary (
@@ -496,7 +560,7 @@ module chamois_sequencer import chamois_pkg::*; (
     .in_forget    (s2_forget),
     .in_tag       (unit_tag),
     .in_diag      (unit_r[FACTOR_BITS-1 -: ENTRY_BITS]),
-    .in_x         (unit_x),
+    .in_x         (boundary_x),
     .out_valid    (boundary_out_valid),
     .out_tag      (boundary_out_tag),
     .out_diag     (boundary_out_diag),
@@ -511,7 +575,7 @@ module chamois_sequencer import chamois_pkg::*; (
     .in_tag      (unit_tag),
     .in_rotation (unit_rotation),
     .in_r        (unit_r),
-    .in_x        (unit_x),
+    .in_x        (rotation_x),
     .out_valid   (rotation_out_valid),
     .out_tag     (rotation_out_tag),
     .out_r       (rotation_out_r),
@@ -521,8 +585,14 @@ module chamois_sequencer import chamois_pkg::*; (
   // LANDING
   logic [SLOT_BITS-1:0] boundary_land_slot;
   logic [SLOT_BITS-1:0] rotation_land_slot;
+  logic                 boundary_write;
   logic                 rotation_write;
   logic                 weight_write;
+  logic [SLOTS-1:0]     diagonal_slot;
+  logic [4:0]           diagonal_row;
+  logic [ENTRY_BITS-1:0] diagonal;
+  logic [1:0]           boundary_write_bank;
+  logic [6:0]           boundary_write_word;
 
   assign boundary_land_slot = boundary_out_tag[TAG_BITS-1 -: SLOT_BITS];
   assign rotation_land_slot = rotation_out_tag[TAG_BITS-1 -: SLOT_BITS];
@@ -531,63 +601,66 @@ module chamois_sequencer import chamois_pkg::*; (
     for (int s = 0; s < SLOTS; s++) begin
       boundary_land[s] = boundary_out_valid && boundary_land_slot == SLOT_BITS'(s);
       rotation_land[s] = rotation_out_valid && rotation_land_slot == SLOT_BITS'(s);
+      boundary_written[s] = boundary_write && diagonal_slot[s];
     end
   end
 
+  // The first rotation of a step (the column next to the pivot row) lands
+  // in the pivot. The fetch's first column is 23.
+  assign rotation_land_pivot = slot_flush[rotation_land_slot]
+                               ? rotation_out_tag[4:0] == rotation_out_tag[9:5] - 5'd1
+                               : rotation_out_tag[4:0] == rotation_out_tag[9:5] + 5'd1;
   assign rotation_land_data = (rotation_out_tag[9:5] == 5'd24) ? rotation_out_r : rotation_out_x;
+  // Both fields of a direction word share the low 44 bits: the boundary unit
+  // clears the quotients of an update and the angles of a flush. The slot
+  // keeps the linear flag.
+  assign landing_direction = {boundary_out_rotation.identity, boundary_out_rotation.zero_re,
+                              boundary_out_rotation.zero_im, boundary_out_rotation.quadrant,
+                              {boundary_out_rotation.quotient_im, boundary_out_rotation.quotient_re}
+                              | {(2*LINEAR_DIGITS - 2*CORDIC_ITERATIONS)'(0), boundary_out_rotation.row,
+                                 boundary_out_rotation.phase}};
+
   assign rotation_write = rotation_out_valid && !slot_flush[rotation_land_slot];
   assign weight_write = boundary_out_valid && slot_flush[boundary_land_slot];
 
-  // BOUNDARY WRITE DELAY
-  logic [LANDING_GAP:0]                      delay_valid;
-  logic [LANDING_GAP:0][SLOT_BITS-1:0]       delay_slot;
-  logic [LANDING_GAP:0][4:0]                 delay_row;
-  logic [LANDING_GAP:0][ENTRY_BITS-1:0]      delay_diag;
-  logic                                      boundary_write;
-  logic [1:0]                                boundary_write_bank;
-  logic [6:0]                                boundary_write_word;
-
-  assign delay_valid[0] = boundary_out_valid && !slot_flush[boundary_land_slot];
-  assign delay_slot[0] = boundary_land_slot;
-  assign delay_row[0] = boundary_out_tag[9:5];
-  assign delay_diag[0] = boundary_out_diag;
-
-  always_ff @(posedge clk) begin
-    for (int k = 1; k <= LANDING_GAP; k++) begin
-      delay_valid[k] <= rst_n && delay_valid[k-1];
-      delay_slot[k] <= delay_slot[k-1];
-      delay_row[k] <= delay_row[k-1];
-      delay_diag[k] <= delay_diag[k-1];
-    end
-  end
-
-  assign boundary_write = delay_valid[LANDING_GAP];
-
+  // A new diagonal waits in its slot and takes the write port in a cycle
+  // without a rotation write. Its row is the slot's count of written
+  // diagonals.
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      boundary_written[s] = boundary_write && delay_slot[LANDING_GAP] == SLOT_BITS'(s);
+    diagonal_slot = '0;
+    diagonal_row = '0;
+    diagonal = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_diagonal_pending[s]) begin
+        diagonal_slot = '0;
+        diagonal_slot[s] = 1'b1;
+        diagonal_row = slot_boundary_landed[s];
+        diagonal = ~slot_diagonal_n[s];
+      end
     end
   end
+
+  assign boundary_write = slot_diagonal_pending != '0 && !rotation_write;
 
   chamois_diagonal landing_diagonal (
-    .row  (delay_row[LANDING_GAP]),
+    .row  (diagonal_row),
     .bank (boundary_write_bank),
     .word (boundary_write_word)
   );
 
   // FACTOR WRITES
-  logic                   clear_write;
-  logic [6:0]             clear_word;
-  logic [2:0]             clear_diagonal;
+  logic                    clear_write;
+  logic [6:0]              clear_word;
+  logic [2:0]              clear_diagonal;
   logic [FACTOR_BANKS-1:0] write_zero;
-  logic [6:0]             write_word;
-  logic [FACTOR_BITS-1:0] write_data;
+  logic [6:0]              write_word;
+  logic [FACTOR_BITS-1:0]  write_data;
 
   chamois_factor_clear clear (
     .clk      (clk),
     .rst_n    (rst_n),
     .request  (factor_clear),
-    .hold     (slot_busy != '0),
+    .hold     (slot_busy != '0 || slot_diagonal_pending != '0),
     .busy     (clear_busy),
     .write    (clear_write),
     .word     (clear_word),
@@ -596,16 +669,17 @@ module chamois_sequencer import chamois_pkg::*; (
 
   assign factor_clear_busy = clear_busy;
 
-  // At most one of the three sources writes in a cycle.
+  // The clear waits for the passes and their diagonals, so it never meets
+  // another write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fb_wen <= '0;
     end else if (clear_write) begin
       fb_wen <= '1;
-    end else if (boundary_write) begin
-      fb_wen <= FACTOR_BANKS'(1) << boundary_write_bank;
     end else if (rotation_write) begin
       fb_wen <= FACTOR_BANKS'(1) << slot_land_bank[rotation_land_slot];
+    end else if (boundary_write) begin
+      fb_wen <= FACTOR_BANKS'(1) << boundary_write_bank;
     end else begin
       fb_wen <= '0;
     end
@@ -616,13 +690,13 @@ module chamois_sequencer import chamois_pkg::*; (
       write_word <= clear_word;
       write_data <= {delta, 32'h0};
       write_zero <= ~clear_diagonal;
-    end else if (boundary_write) begin
-      write_word <= boundary_write_word;
-      write_data <= {delay_diag[LANDING_GAP], 32'h0};
-      write_zero <= '0;
-    end else begin
+    end else if (rotation_write) begin
       write_word <= slot_land_word[rotation_land_slot];
       write_data <= rotation_out_r;
+      write_zero <= '0;
+    end else begin
+      write_word <= boundary_write_word;
+      write_data <= {diagonal, 32'h0};
       write_zero <= '0;
     end
   end

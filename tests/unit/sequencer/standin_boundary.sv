@@ -1,4 +1,4 @@
-// Behavioural boundary unit with the latency of the real one.
+// Behavioural boundary unit with the latency and issue interval of the package.
 module chamois_boundary import chamois_pkg::*, standin_math::*; (
   input  logic                clk,
   input  logic                rst_n,
@@ -21,6 +21,7 @@ module chamois_boundary import chamois_pkg::*, standin_math::*; (
 
   logic [31:0] new_diag;
   rotation_t   new_rot;
+  int          since_last;
 
   always @(posedge clk) begin
     standin_boundary_op(in_linear, in_forget, in_diag, in_x, new_diag, new_rot);
@@ -33,6 +34,20 @@ module chamois_boundary import chamois_pkg::*, standin_math::*; (
       tag[k] <= tag[k-1];
       diag[k] <= diag[k-1];
       rot[k] <= rot[k-1];
+    end
+  end
+
+  // Issue interval check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_last <= BOUNDARY_INTERVAL;
+    end else if (in_valid) begin
+      if (since_last < BOUNDARY_INTERVAL) begin
+        $error("boundary issued %0d cycles after the previous one", since_last);
+      end
+      since_last <= 1;
+    end else begin
+      since_last <= since_last + 1;
     end
   end
 

@@ -58,6 +58,31 @@ module tb_sequencer;
     end
   end
 
+  // The units share the factor write port, and the clear waits for the passes.
+  always @(posedge clk) begin
+    if (rst_n && int'(dut.boundary_write) + int'(dut.rotation_write) + int'(dut.clear_write) > 1) begin
+      $display("ERROR cycle %0d: factor written by two sources", cycle);
+      errors++;
+    end
+  end
+
+  // PASS DURATION
+  // With updates 608 cycles apart, three slots hold a pass only if it ends
+  // within three update periods.
+  longint pass_begin [3];
+  longint longest_pass = 0;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (dut.slot_start[s]) begin
+        pass_begin[s] = cycle;
+      end
+      if (dut.slot_done[s] && !dut.slot_flush[s] && cycle - pass_begin[s] > longest_pass) begin
+        longest_pass = cycle - pass_begin[s];
+      end
+    end
+  end
+
   // WEIGHT BANKS
   logic [45:0] weight [2][32];
 
@@ -210,6 +235,7 @@ module tb_sequencer;
       tick(int'(frame_begin + FRAME_CYCLES - cycle) - 1);
     end
     $display("worst last update to last weight %0d cycles", worst_flush);
+    $display("longest update pass %0d cycles (%0d per row)", longest_pass, longest_pass / TAPS);
     if (missed_swaps != 0) begin
       $display("ERROR %0d swaps found the flush unfinished", missed_swaps);
       errors++;
@@ -273,6 +299,8 @@ module tb_sequencer;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("count=%d", count)) count = 3;
     if (!$value$plusargs("log=%s", log_name)) log_name = "sequencer.log";
+    $display("latencies: boundary %0d, rotation %0d; intervals: boundary %0d, rotation %0d",
+             BOUNDARY_LATENCY, ROTATION_LATENCY, BOUNDARY_INTERVAL, ROTATION_CYCLES);
     void'($urandom(seed));
     log_file = $fopen(log_name, "w");
 
