@@ -3,6 +3,8 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
+# Another checkout's rtl/ can be built with the flow of this one.
+RTL_SOURCE ?= $(PROJECT_DIR)/rtl
 
 # The platform sets DONT_USE_CELLS itself, so ours must come from the command
 # line. DFFHQx4 has no scan twin.
@@ -35,7 +37,7 @@ CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorp
 # unchanged files so that ORFS sees no change in them
 define snapshot
 	mkdir -p $(FLOW_BUILD)/$(1)/rtl
-	rsync -a --checksum --delete --include='*.sv' --exclude='*' $(PROJECT_DIR)/rtl/ $(FLOW_BUILD)/$(1)/rtl/
+	rsync -a --checksum --delete --include='*.sv' --exclude='*' $(RTL_SOURCE)/ $(FLOW_BUILD)/$(1)/rtl/
 endef
 
 # PARTITION
@@ -79,9 +81,10 @@ clean-flow-chain:
 	rm -rf $(FLOW_BUILD)/chamois_chain
 
 # TOP
+# Only Yosys: the netlist needs no abstract, which the floorplan reads.
 synth-top:
 	$(call snapshot,chamois)
-	$(call orfs,chamois,synth)
+	$(call orfs,chamois,$(TOP_RESULTS)/1_2_yosys.v)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 	python3 $(FLOW_DIR)/scripts/cell_counts.py $(FLOW_BUILD)/chamois/reports/synth_stat.txt
 

@@ -5,10 +5,11 @@ set level $::env(LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # TARGETS
-# Sizes, halos and pin sides as derived in the flow notes.
+# Halos, pin sides and limits as in the flow notes. The sizes follow the
+# netlist, by the same derivation as the floorplan step.
+source $root/flow/scripts/floorplan_size.tcl
 set targets {
   chamois_chain {
-    die {155.52 408.78}
     utilization {core 0.60}
     halo {2.16 1.08}
     macros {
@@ -25,7 +26,6 @@ set targets {
     scan_chains 4
   }
   chamois {
-    die {1300.968 422.82}
     utilization {free 0.60}
     halo {2.16 1.08}
     macros {
@@ -93,16 +93,50 @@ proc um {value} {
 }
 
 # DIE
+# A partition's size follows the standard-cell area of its netlist, which its
+# floorplan step keeps in the block, and the top's follows the partition.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-lassign [dict get $target die] width height
+foreach name {DIE_AREA CORE_AREA CORE_UTILIZATION} {
+  if {[dict exists $settings $name]} {
+    fail "$name is set, so the size does not follow the netlist"
+  }
+}
+lassign [dict get $target halo] halo_x halo_y
+if {$level eq "chamois_chain"} {
+  set recorded [odb::dbDoubleProperty_find $block chamois_cell_area]
+  if {$recorded eq "NULL"} {
+    fail "the block has no record of its synthesised cell area"
+    set partition {width 0 height 0}
+  } else {
+    set areas [netlist_areas $halo_x $halo_y]
+    set partition [partition_floorplan [$recorded getValue] [dict get $areas blocked]]
+    pass [format "synthesised cells %.0f um2, core of %.0f um2 needed" [$recorded getValue] [dict get $partition core_needed]]
+  }
+  set width [dict get $partition width]
+  set height [dict get $partition height]
+  set top [top_floorplan $width $height]
+} else {
+  set master [[$block findInst u_chain0] getMaster]
+  set top [top_floorplan [um [$master getWidth]] [um [$master getHeight]]]
+  set width [dict get $top width]
+  set height [dict get $top height]
+}
 if {abs([um [$die dx]] - $width) > 0.001 || abs([um [$die dy]] - $height) > 0.001} {
   fail "die is [um [$die dx]] x [um [$die dy]] um, the floorplan has $width x $height"
 } else {
   pass "die $width x $height um"
 }
-if {[dict get $settings DIE_AREA] ne "0 0 $width $height"} {
-  fail "DIE_AREA '[dict get $settings DIE_AREA]' differs from the floorplan"
+set margin $chamois_margin
+if {abs([um [$core xMin]] - $margin) > 0.001 || abs([um [$core yMin]] - $margin) > 0.001 ||
+    abs([um [expr {[$die xMax] - [$core xMax]}]] - $margin) > 0.001 || abs([um [expr {[$die yMax] - [$core yMax]}]] - $margin) > 0.001} {
+  fail "core is not $margin um inside the die"
+}
+set aspect [expr {[dict get $top width] / [dict get $top height]}]
+if {$aspect < 1.9 || $aspect > 2.1} {
+  fail [format "the block is %.3f x %.3f um, not about 2:1" [dict get $top width] [dict get $top height]]
+} else {
+  pass [format "block %.3f x %.3f um (%.2f:1)" [dict get $top width] [dict get $top height] $aspect]
 }
 
 # UTILIZATION
@@ -207,7 +241,6 @@ if {$failures == $before} {
 }
 
 # KEEP-OUTS
-lassign [dict get $target halo] halo_x halo_y
 foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} value [list $halo_x $halo_y] {
   if {![dict exists $settings $key] || abs([dict get $settings $key] - $value) > 0.001} {
     fail "$key differs from the keep-out of $value um"

@@ -1,6 +1,6 @@
 CHAMOIS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export CHAMOIS_FLOW := $(CHAMOIS_ROOT)/flow
-CHAIN := $(CHAMOIS_ROOT)/build/flow/chamois_chain/results
+CHAIN := $(abspath $(WORK_HOME)/../chamois_chain/results)
 
 export PLATFORM = asap7
 export DESIGN_NAME = chamois
@@ -39,10 +39,15 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
+export SYNTH_SCRIPT = $(CHAMOIS_FLOW)/scripts/synth.tcl
+# The command tree and the broadcast load of the strip are one register
+# copied for each part of the strip, which synthesis would merge back.
+export SYNTH_CANONICALIZE_TCL = $(CHAMOIS_FLOW)/scripts/keep_registers.tcl
+export CHAMOIS_KEPT_REGISTERS = chamois_receive*:spine_* chamois_receive*:group_* chamois_broadcast*:load
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1300.968 422.82
-export CORE_AREA = 1.08 1.08 1299.888 421.74
+# The die follows the partition's abstract (flow notes, top floorplan).
+export PRE_FLOORPLAN_TCL = $(CHAMOIS_FLOW)/scripts/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 # The macro placer still checks fixed macros with its halo, and the row of

@@ -37,10 +37,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
+export SYNTH_SCRIPT = $(CHAMOIS_FLOW)/scripts/synth.tcl
 
 # FLOORPLAN
-export DIE_AREA = 0 0 155.52 408.78
-export CORE_AREA = 1.08 1.08 154.44 407.70
+# The die follows the synthesised netlist (flow notes, partition size).
+export PRE_FLOORPLAN_TCL = $(CHAMOIS_FLOW)/scripts/chain_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/chain_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

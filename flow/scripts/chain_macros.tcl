@@ -48,7 +48,9 @@ set row [expr {$row + [height_in_rows u_weight0/u_macro]}]
 place_east u_weight1/u_macro $row
 
 # FACTOR BANKS, stacked down from the north edge, bank 0 lowest
-set row [expr {int(floor($north / $step_y))}]
+# The top bank keeps one step below the grid row under the north edge. Closer,
+# pdngen leaves slivers of M6 above its grid that it cannot connect (PDN-0110).
+set row [expr {int(floor(($north - $step_y) / $step_y))}]
 foreach bank {2 1 0} {
   set row [expr {$row - [height_in_rows u_factor$bank/u_macro]}]
   place_east u_factor$bank/u_macro $row

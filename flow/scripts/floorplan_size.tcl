@@ -1,0 +1,80 @@
+# Sizes of the partition and of the top, as derived in the flow notes. The
+# floorplan steps of both levels and the floorplan check read them here.
+
+# PARTITION
+set ::chamois_utilization 0.54           ;# grown cells over the free core
+set ::chamois_growth 1.15                ;# scan, clock tree, hold buffers and repair
+set ::chamois_margin 1.08                ;# die edge to core, four rows
+set ::chamois_step_x 0.432               ;# sites of 0.054 um and M5 tracks of 0.048 um
+set ::chamois_row 0.27
+
+# TOP
+set ::chamois_strip 11.88                ;# south strip, core edge to the partition row
+set ::chamois_column 12.0                ;# west column, core edge to the first partition
+set ::chamois_channel 6.0                ;# between two partitions
+set ::chamois_step_y 2.16                ;# partition origins, so that their pins meet the top's tracks
+set ::chamois_partitions 8
+
+# Up to a whole number of steps, on the 1 nm grid
+proc round_up {value step} {
+  return [expr {round(ceil($value / $step - 1e-6) * $step * 1000) / 1000.0}]
+}
+
+# Partition origins and die of the top, for a partition of width x height um.
+proc top_floorplan {width height} {
+  global chamois_margin chamois_column chamois_strip chamois_channel chamois_step_x chamois_step_y chamois_partitions
+  set x0 [round_up [expr {$chamois_margin + $chamois_column}] $chamois_step_x]
+  set y0 [round_up [expr {$chamois_margin + $chamois_strip}] $chamois_step_y]
+  set pitch [round_up [expr {$width + $chamois_channel}] $chamois_step_x]
+  set die_width [expr {round(($x0 + ($chamois_partitions - 1) * $pitch + $width + $chamois_margin) * 1000) / 1000.0}]
+  set die_height [expr {round(($y0 + $height + $chamois_margin) * 1000) / 1000.0}]
+  return [dict create x0 $x0 y0 $y0 pitch $pitch width $die_width height $die_height]
+}
+
+# Partition die for a netlist of cell_area um2 of standard cells, whose macros
+# and their keep-outs take blocked_area um2. Its height makes the top twice as
+# wide as it is tall.
+proc partition_floorplan {cell_area blocked_area} {
+  global chamois_utilization chamois_growth chamois_margin chamois_step_x chamois_row
+  set core [expr {$cell_area * $chamois_growth / $chamois_utilization + $blocked_area}]
+
+  # The top's height is the partition's plus a fixed strip, and its width eight
+  # partitions plus fixed channels. Both are linear in the partition's size,
+  # so height = slope x width + offset, and the core area is quadratic in width.
+  set top0 [top_floorplan 0.0 0.0]
+  set top1 [top_floorplan [expr {100 * $chamois_step_x}] 0.0]
+  set slope [expr {([dict get $top1 width] - [dict get $top0 width]) / (100 * $chamois_step_x) / 2.0}]
+  set offset [expr {[dict get $top0 width] / 2.0 - [dict get $top0 height]}]
+  set m [expr {2 * $chamois_margin}]
+  set a $slope
+  set b [expr {$offset - $m - $slope * $m}]
+  set c [expr {-$m * ($offset - $m) - $core}]
+  set width [round_up [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}] $chamois_step_x]
+  set height [round_up [expr {$slope * $width + $offset}] $chamois_row]
+  return [dict create width $width height $height core_needed $core \
+    core [expr {($width - $m) * ($height - $m)}] slope $slope offset $offset]
+}
+
+# Standard-cell area, flops, and macro area with keep-outs of halo_x by
+# halo_y um, of the loaded block
+proc netlist_areas {halo_x halo_y} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set cells 0.0
+  set flops 0
+  set blocked 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / $micron}]
+    set height [expr {[$master getHeight] / $micron}]
+    if {[$master isBlock]} {
+      set blocked [expr {$blocked + ($width + 2 * $halo_x) * ($height + 2 * $halo_y)}]
+    } else {
+      set cells [expr {$cells + $width * $height}]
+      if {[$master isSequential]} {
+        incr flops
+      }
+    }
+  }
+  return [dict create cells $cells flops $flops blocked $blocked]
+}
