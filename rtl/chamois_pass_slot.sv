@@ -38,17 +38,15 @@ module chamois_pass_slot import chamois_pkg::*; #(
 
   output logic                     boundary_ready,
   output logic [4:0]               boundary_row,
-  output logic [1:0]               boundary_bank,
-  output logic [6:0]               boundary_word,
   output logic [4:0]               boundary_landed,
   output logic                     diagonal_pending,
 
   output logic                     rotation_ready,
   output logic [4:0]               rotation_row,
   output logic [4:0]               rotation_column,
-  output logic [1:0]               rotation_bank,
-  output logic [6:0]               rotation_word,
-  output logic [1:0]               land_bank,
+  output logic [4:0]               land_row,      // last rotation landed
+  output logic [4:0]               land_column,
+  output logic [1:0]               land_bank,     // entry of the next rotation to land
   output logic [6:0]               land_word
 );
 
@@ -57,62 +55,14 @@ module chamois_pass_slot import chamois_pkg::*; #(
   // rows 0 to 23 with columns rising. A flush takes rows 23 to 0 with the
   // rows above the pivot falling, after a first step without pivot that
   // fetches z into x (tagged with row 24). Step t has 24-t rotations in both.
-  logic [4:0] boundary_step;                // step of the next boundary operation
-  logic [4:0] x_ready_steps;                // steps whose pivot x is final
+  logic       pivot_ready;                  // x of the next boundary operation final
   logic [5:0] x_timer;
-  logic [4:0] direction_ready_steps;        // steps whose directions are ready
+  logic [1:0] directions_ahead;             // steps from rotation_step on with directions
   logic [5:0] direction_timer;
   logic [4:0] rotation_step;
   logic       rotation_first;
-  logic [4:0] in_flight;                    // rotations issued and not landed
-
-  logic [4:0] diagonal_row;
-  logic [1:0] diagonal_bank;
-  logic [6:0] diagonal_word;
   logic       step_end;
-  logic [4:0] next_row;
-  logic [4:0] next_column;
-  logic [4:0] element_base;
-  logic [4:0] element_offset;
-  logic [1:0] element_bank;
-  logic [6:0] element_word;
-  logic [1:0] boundary_next_bank;
-  logic [6:0] boundary_next_word;
-  logic [8:0] rotation_next_address;
-  logic       land_row_end;
-
-  localparam logic [8:0] DIAGONAL_0 = {7'd0, 2'd0};
-  localparam logic [8:0] DIAGONAL_23 = {7'd107, 2'd1};
-
-  // ADDRESS ARITHMETIC
-  // Entry (i, j) lies offset j-i after the diagonal entry of row i.
-  function automatic logic [8:0] add_offset(input logic [8:0] address, input logic [4:0] offset);
-    logic [6:0] word;
-    logic [2:0] bank;
-    logic [4:0] words;
-    logic [1:0] banks;
-    words = offset / 5'd3;
-    banks = 2'(offset % 5'd3);
-    bank = {1'b0, address[1:0]} + {1'b0, banks};
-    word = address[8:2] + {2'b00, words};
-    if (bank >= 3'd3) begin
-      bank = bank - 3'd3;
-      word = word + 7'd1;
-    end
-    add_offset = {word, bank[1:0]};
-  endfunction
-
-  function automatic logic [8:0] advance(input logic [8:0] address, input logic twice);
-    logic [6:0] word;
-    logic [1:0] bank;
-    word = address[8:2];
-    bank = address[1:0];
-    if (twice) begin
-      advance = (bank == 2'd0) ? {word, 2'd2} : {word + 7'd1, bank - 2'd1};
-    end else begin
-      advance = (bank == 2'd2) ? {word + 7'd1, 2'd0} : {word, bank + 2'd1};
-    end
-  endfunction
+  logic [4:0] in_flight;                    // rotations issued and not landed
 
   // PASS STATE
   assign done = (rotation_land && !flush
@@ -136,56 +86,17 @@ module chamois_pass_slot import chamois_pkg::*; #(
     end
   end
 
-  // ISSUE ADDRESSES
-  // The address after the current operation is looked up a cycle ahead. A
-  // slot never issues in two consecutive cycles, so it is always current
-  // when it is taken.
-  assign diagonal_row = flush ? boundary_row - 5'd1 : boundary_row + 5'd1;
-
-  chamois_diagonal diagonal (
-    .row  (diagonal_row),
-    .bank (diagonal_bank),
-    .word (diagonal_word)
-  );
-
-  always_comb begin
-    if (step_end) begin
-      next_row = flush ? rotation_row - 5'd1 : rotation_row + 5'd1;
-      next_column = flush ? rotation_row - 5'd2 : rotation_row + 5'd2;
-    end else begin
-      next_row = rotation_row;
-      next_column = flush ? rotation_column - 5'd1 : rotation_column + 5'd1;
-    end
-    element_base = flush ? next_column : next_row;
-    element_offset = flush ? next_row - next_column : next_column - next_row;
-  end
-
-  chamois_diagonal element_diagonal (
-    .row  (element_base),
-    .bank (element_bank),
-    .word (element_word)
-  );
-
-  always_ff @(posedge clk) begin
-    {boundary_next_word, boundary_next_bank} <= {diagonal_word, diagonal_bank};
-    rotation_next_address <= add_offset({element_word, element_bank}, element_offset);
-  end
-
   // BOUNDARY ISSUE
   always_ff @(posedge clk) begin
     if (start) begin
-      boundary_step <= start_flush ? 5'd1 : 5'd0;
       boundary_row <= start_flush ? 5'd23 : 5'd0;
-      {boundary_word, boundary_bank} <= start_flush ? DIAGONAL_23 : DIAGONAL_0;
     end else if (boundary_issue) begin
-      boundary_step <= boundary_step + 5'd1;
-      boundary_row <= diagonal_row;
-      {boundary_word, boundary_bank} <= {boundary_next_word, boundary_next_bank};
+      boundary_row <= flush ? boundary_row - 5'd1 : boundary_row + 5'd1;
     end
   end
 
-  // The timers mark a step ready two cycles before its data leaves the other
-  // unit, so that the operand stage meets it on the bypass.
+  // The timers mark a step ready so that its operation reaches the operand
+  // stage as the data leaves the other unit, and meets it on the bypass.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       direction_timer <= 6'd0;
@@ -196,17 +107,22 @@ module chamois_pass_slot import chamois_pkg::*; #(
     end
   end
 
+  // Step t+1's directions can be ready before step t's last rotation, and
+  // step t+2's boundary needs a rotation of step t+1, so at most two steps
+  // are ahead.
   always_ff @(posedge clk) begin
     if (start) begin
-      direction_ready_steps <= start_flush ? 5'd1 : 5'd0;
-    end else if (direction_timer == 6'd1) begin
-      direction_ready_steps <= direction_ready_steps + 5'd1;
+      directions_ahead <= {1'b0, start_flush};
+    end else if (direction_timer == 6'd1 && !(rotation_issue && step_end)) begin
+      directions_ahead <= directions_ahead + 2'd1;
+    end else if (direction_timer != 6'd1 && rotation_issue && step_end) begin
+      directions_ahead <= directions_ahead - 2'd1;
     end
   end
 
   // A slot holds one new diagonal until the write port is free, and issues
   // its next boundary operation, or the last rotation, only after the write.
-  assign boundary_ready = busy && boundary_step != x_ready_steps && !diagonal_pending;
+  assign boundary_ready = busy && pivot_ready && !diagonal_pending;
 
   // ROTATION ISSUE
   assign step_end = rotation_column == (flush ? 5'd0 : 5'd24);
@@ -215,11 +131,11 @@ module chamois_pass_slot import chamois_pkg::*; #(
     if (start) begin
       rotation_row <= start_flush ? 5'd24 : 5'd0;
       rotation_column <= start_flush ? 5'd23 : 5'd1;
-      {rotation_word, rotation_bank} <= add_offset(start_flush ? DIAGONAL_23 : DIAGONAL_0, 5'd1);
+    end else if (rotation_issue && step_end) begin
+      rotation_row <= flush ? rotation_row - 5'd1 : rotation_row + 5'd1;
+      rotation_column <= flush ? rotation_row - 5'd2 : rotation_row + 5'd2;
     end else if (rotation_issue) begin
-      rotation_row <= next_row;
-      rotation_column <= next_column;
-      {rotation_word, rotation_bank} <= rotation_next_address;
+      rotation_column <= flush ? rotation_column - 5'd1 : rotation_column + 5'd1;
     end
   end
 
@@ -247,9 +163,11 @@ module chamois_pass_slot import chamois_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      x_ready_steps <= 5'd1;
+      pivot_ready <= !start_flush;
     end else if (x_timer == 6'd1) begin
-      x_ready_steps <= x_ready_steps + 5'd1;
+      pivot_ready <= 1'b1;
+    end else if (boundary_issue) begin
+      pivot_ready <= 1'b0;
     end
   end
 
@@ -257,7 +175,7 @@ module chamois_pass_slot import chamois_pkg::*; #(
   // rotations earlier, so at most 23-t rotations may still be in flight.
   assign rotation_ready = busy && rotation_step != 5'd24
                        && !(diagonal_pending && rotation_step == 5'd23)
-                       && rotation_step != direction_ready_steps
+                       && directions_ahead != 2'd0
                        && 6'(in_flight) + 6'(rotation_step) <= 6'd23;
 
   always_ff @(posedge clk) begin
@@ -271,14 +189,24 @@ module chamois_pass_slot import chamois_pkg::*; #(
   end
 
   // LANDING
-  // The landing address only serves the interlock behind an update pass.
-  assign land_row_end = rotation_land_column == 5'd24;
-
+  // Entry (0, 0) is below every rotation entry, so it marks a pass that has
+  // landed none. The entry of the next landing steps over the diagonal at a
+  // row end.
   always_ff @(posedge clk) begin
     if (start) begin
+      land_row <= 5'd0;
+      land_column <= 5'd0;
       {land_word, land_bank} <= {7'd0, 2'd1};
     end else if (rotation_land) begin
-      {land_word, land_bank} <= advance({land_word, land_bank}, land_row_end);
+      land_row <= rotation_land_row;
+      land_column <= rotation_land_column;
+      if (rotation_land_column == 5'd24) begin
+        {land_word, land_bank} <= (land_bank == 2'd0) ? {land_word, 2'd2}
+                                                      : {land_word + 7'd1, land_bank - 2'd1};
+      end else begin
+        {land_word, land_bank} <= (land_bank == 2'd2) ? {land_word + 7'd1, 2'd0}
+                                                      : {land_word, land_bank + 2'd1};
+      end
     end
   end
 

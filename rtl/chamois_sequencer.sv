@@ -55,13 +55,11 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [SLOTS-1:0]       slot_rotation_ready;
   logic [3:0]             slot_forget [SLOTS];
   logic [4:0]             slot_boundary_row [SLOTS];
-  logic [1:0]             slot_boundary_bank [SLOTS];
-  logic [6:0]             slot_boundary_word [SLOTS];
   logic [4:0]             slot_boundary_landed [SLOTS];
   logic [4:0]             slot_rotation_row [SLOTS];
   logic [4:0]             slot_rotation_column [SLOTS];
-  logic [1:0]             slot_rotation_bank [SLOTS];
-  logic [6:0]             slot_rotation_word [SLOTS];
+  logic [4:0]             slot_land_row [SLOTS];
+  logic [4:0]             slot_land_column [SLOTS];
   logic [1:0]             slot_land_bank [SLOTS];
   logic [6:0]             slot_land_word [SLOTS];
   logic [FACTOR_BITS-1:0] slot_pivot_n [SLOTS];
@@ -76,21 +74,33 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [SLOT_BITS-1:0]   s1_slot;
   logic [4:0]             s1_row;
   logic [4:0]             s1_column;
-  logic [1:0]             s1_bank;
-  logic [6:0]             s1_word;
   logic                   s1_linear;
   logic [3:0]             s1_forget;
+  logic [4:0]             entry_row;
+  logic [4:0]             entry_column;
+  logic [1:0]             entry_bank;
+  logic [6:0]             entry_word;
 
   logic                   s2_boundary;
   logic                   s2_rotation;
   logic [SLOT_BITS-1:0]   s2_slot;
   logic [4:0]             s2_row;
   logic [4:0]             s2_column;
-  rotation_t              fetch_rotation;
   logic [1:0]             s2_bank;
+  logic [6:0]             s2_word;
   logic                   s2_linear;
-  logic                   s2_initial;         // update row 0: elements as loaded
   logic [3:0]             s2_forget;
+
+  logic                   s3_boundary;
+  logic                   s3_rotation;
+  logic [SLOT_BITS-1:0]   s3_slot;
+  logic [4:0]             s3_row;
+  logic [4:0]             s3_column;
+  rotation_t              fetch_rotation;
+  logic [1:0]             s3_bank;
+  logic                   s3_linear;
+  logic                   s3_initial;         // update row 0: elements as loaded
+  logic [3:0]             s3_forget;
 
   logic                   x_bypass;
   logic                   rotation_bypass;
@@ -136,7 +146,7 @@ module chamois_sequencer import chamois_pkg::*; (
       .rotation_land_column   (rotation_out_tag[4:0]),
       .rotation_land_data_n   (~rotation_land_data),
       .read                   (slot_read[s]),
-      .read_parity            (s2_row[0]),
+      .read_parity            (s3_row[0]),
       .pivot_n                (slot_pivot_n[s]),
       .queue_n                (slot_queue_n[s]),
       .direction_n            (slot_direction_n[s]),
@@ -147,15 +157,13 @@ module chamois_sequencer import chamois_pkg::*; (
       .done                   (slot_done[s]),
       .boundary_ready         (slot_boundary_ready[s]),
       .boundary_row           (slot_boundary_row[s]),
-      .boundary_bank          (slot_boundary_bank[s]),
-      .boundary_word          (slot_boundary_word[s]),
       .boundary_landed        (slot_boundary_landed[s]),
       .diagonal_pending       (slot_diagonal_pending[s]),
       .rotation_ready         (slot_rotation_ready[s]),
       .rotation_row           (slot_rotation_row[s]),
       .rotation_column        (slot_rotation_column[s]),
-      .rotation_bank          (slot_rotation_bank[s]),
-      .rotation_word          (slot_rotation_word[s]),
+      .land_row               (slot_land_row[s]),
+      .land_column            (slot_land_column[s]),
       .land_bank              (slot_land_bank[s]),
       .land_word              (slot_land_word[s])
     );
@@ -326,6 +334,9 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [SLOTS-1:0] boundary_flag_next;
   logic [SLOTS-1:0] rotation_flag_next;
 
+  // Rotations of an update follow the entry order of the factor. A flush
+  // starts with the last entry, (23, 24), so its rotations wait for the
+  // whole pass ahead.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic boundary_clear;
@@ -333,8 +344,9 @@ module chamois_sequencer import chamois_pkg::*; (
       boundary_clear = !pred_valid[s]
                     || slot_boundary_landed[pred_slot[s]] > slot_boundary_row[s];
       rotation_clear = !pred_valid[s]
-                    || {slot_land_word[pred_slot[s]], slot_land_bank[pred_slot[s]]}
-                       > {slot_rotation_word[s], slot_rotation_bank[s]};
+                    || (!slot_flush[s]
+                        && {slot_land_row[pred_slot[s]], slot_land_column[pred_slot[s]]}
+                           >= {slot_rotation_row[s], slot_rotation_column[s]});
       boundary_flag_next[s] = slot_boundary_ready[s] && boundary_clear;
       rotation_flag_next[s] = slot_rotation_ready[s] && rotation_clear;
     end
@@ -418,7 +430,7 @@ module chamois_sequencer import chamois_pkg::*; (
     end
   end
 
-  // STAGE 1: BANK READ
+  // STAGE 1: ADDRESS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_boundary <= 1'b0;
@@ -438,26 +450,42 @@ module chamois_sequencer import chamois_pkg::*; (
         if (take_boundary) begin
           s1_row <= slot_boundary_row[s];
           s1_column <= slot_boundary_row[s];
-          s1_bank <= slot_boundary_bank[s];
-          s1_word <= slot_boundary_word[s];
         end else begin
           s1_row <= slot_rotation_row[s];
           s1_column <= slot_rotation_column[s];
-          s1_bank <= slot_rotation_bank[s];
-          s1_word <= slot_rotation_word[s];
         end
       end
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < FACTOR_BANKS; b++) begin
-      fb_ren[b] = (s1_boundary || s1_rotation) && s1_bank == 2'(b);
-      fb_raddr[b*7 +: 7] = s1_word;
-    end
-  end
+  // A flush names the element it changes as its column, so its entry is
+  // (column, row). Entry (i, j) lies j-i after the diagonal entry of row i.
+  assign entry_row = (s1_rotation && s1_linear) ? s1_column : s1_row;
+  assign entry_column = (s1_rotation && s1_linear) ? s1_row : s1_column;
 
-  // STAGE 2: OPERANDS
+  chamois_diagonal entry_diagonal (
+    .row  (entry_row),
+    .bank (entry_bank),
+    .word (entry_word)
+  );
+
+  function automatic logic [8:0] add_offset(input logic [8:0] address, input logic [4:0] offset);
+    logic [6:0] word;
+    logic [2:0] bank;
+    logic [4:0] words;
+    logic [1:0] banks;
+    words = offset / 5'd3;
+    banks = 2'(offset % 5'd3);
+    bank = {1'b0, address[1:0]} + {1'b0, banks};
+    word = address[8:2] + {2'b00, words};
+    if (bank >= 3'd3) begin
+      bank = bank - 3'd3;
+      word = word + 7'd1;
+    end
+    add_offset = {word, bank[1:0]};
+  endfunction
+
+  // STAGE 2: BANK READ
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_boundary <= 1'b0;
@@ -472,17 +500,44 @@ module chamois_sequencer import chamois_pkg::*; (
     s2_slot <= s1_slot;
     s2_row <= s1_row;
     s2_column <= s1_column;
-    s2_bank <= s1_bank;
     s2_linear <= s1_linear;
-    s2_initial <= s1_row == 5'd0 && !s1_linear;
     s2_forget <= s1_forget;
+    {s2_word, s2_bank} <= add_offset({entry_word, entry_bank}, entry_column - entry_row);
+  end
+
+  always_comb begin
+    for (int b = 0; b < FACTOR_BANKS; b++) begin
+      fb_ren[b] = (s2_boundary || s2_rotation) && s2_bank == 2'(b);
+      fb_raddr[b*7 +: 7] = s2_word;
+    end
+  end
+
+  // STAGE 3: OPERANDS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_boundary <= 1'b0;
+      s3_rotation <= 1'b0;
+    end else begin
+      s3_boundary <= s2_boundary;
+      s3_rotation <= s2_rotation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_slot <= s2_slot;
+    s3_row <= s2_row;
+    s3_column <= s2_column;
+    s3_bank <= s2_bank;
+    s3_linear <= s2_linear;
+    s3_initial <= s2_row == 5'd0 && !s2_linear;
+    s3_forget <= s2_forget;
   end
 
   // Each slot reads its queue and a direction word when its rotation is in
   // this stage, and returns zero otherwise.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_read[s] = s2_rotation && s2_slot == SLOT_BITS'(s) && s2_row != 5'd24;
+      slot_read[s] = s3_rotation && s3_slot == SLOT_BITS'(s) && s3_row != 5'd24;
     end
   end
 
@@ -514,10 +569,10 @@ module chamois_sequencer import chamois_pkg::*; (
   // directions, as they leave the other unit, one cycle before they are
   // stored.
   assign x_bypass = rotation_out_valid && rotation_land_pivot
-                    && rotation_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot;
+                    && rotation_out_tag[TAG_BITS-1 -: SLOT_BITS] == s3_slot;
   assign rotation_bypass = boundary_out_valid
-                           && boundary_out_tag[TAG_BITS-1 -: SLOT_BITS] == s2_slot
-                           && boundary_out_tag[5] == s2_row[0];
+                           && boundary_out_tag[TAG_BITS-1 -: SLOT_BITS] == s3_slot
+                           && boundary_out_tag[5] == s3_row[0];
 
   logic [FACTOR_BITS-1:0]    pivot;
   logic [FACTOR_BITS-1:0]    queue_n;
@@ -525,7 +580,7 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [DIRECTION_BITS-1:0] direction;
 
   always_comb begin
-    pivot = ~slot_pivot_n[s2_slot];
+    pivot = ~slot_pivot_n[s3_slot];
     queue_n = '0;
     direction_n = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -545,19 +600,19 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   // Both units take their operands straight into their input registers.
-  assign unit_tag = {s2_slot, s2_row, s2_column};
-  assign unit_r = fb_rdata[s2_bank*FACTOR_BITS +: FACTOR_BITS];
-  assign boundary_x = x_bypass ? rotation_land_data : as_entry(pivot, s2_initial);
-  assign rotation_x = as_entry(~queue_n, s2_initial);
-  assign unit_rotation = (s2_row == 5'd24) ? fetch_rotation : unpacked_direction(direction, s2_linear);
+  assign unit_tag = {s3_slot, s3_row, s3_column};
+  assign unit_r = fb_rdata[s3_bank*FACTOR_BITS +: FACTOR_BITS];
+  assign boundary_x = x_bypass ? rotation_land_data : as_entry(pivot, s3_initial);
+  assign rotation_x = as_entry(~queue_n, s3_initial);
+  assign unit_rotation = (s3_row == 5'd24) ? fetch_rotation : unpacked_direction(direction, s3_linear);
 
   // CORDIC UNITS
   chamois_boundary boundary (
     .clk          (clk),
     .rst_n        (rst_n),
-    .in_valid     (s2_boundary),
-    .in_linear    (s2_linear),
-    .in_forget    (s2_forget),
+    .in_valid     (s3_boundary),
+    .in_linear    (s3_linear),
+    .in_forget    (s3_forget),
     .in_tag       (unit_tag),
     .in_diag      (unit_r[FACTOR_BITS-1 -: ENTRY_BITS]),
     .in_x         (boundary_x),
@@ -570,8 +625,8 @@ module chamois_sequencer import chamois_pkg::*; (
   chamois_rotation rotation (
     .clk         (clk),
     .rst_n       (rst_n),
-    .in_valid    (s2_rotation),
-    .in_forget   (s2_forget),
+    .in_valid    (s3_rotation),
+    .in_forget   (s3_forget),
     .in_tag      (unit_tag),
     .in_rotation (unit_rotation),
     .in_r        (unit_r),
@@ -701,10 +756,12 @@ module chamois_sequencer import chamois_pkg::*; (
     end
   end
 
+  // Only the real half of a clear's word differs between the banks.
   always_comb begin
     for (int b = 0; b < FACTOR_BANKS; b++) begin
       fb_waddr[b*7 +: 7] = write_word;
-      fb_wdata[b*FACTOR_BITS +: FACTOR_BITS] = write_zero[b] ? '0 : write_data;
+      fb_wdata[b*FACTOR_BITS +: FACTOR_BITS] = {write_zero[b] ? '0 : write_data[FACTOR_BITS-1 -: ENTRY_BITS],
+                                                write_data[ENTRY_BITS-1:0]};
     end
   end
 
