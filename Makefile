@@ -35,8 +35,10 @@ ci-function-top:
 ci-function-chain:
 	$(SIGNOFF) run signoff/chamois_chain.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/chamois_chain
 
-ci-flow-levels: ci-flow
-	$(MAKE) --no-print-directory -f flow/flow.mk synth-top FLOW_BUILD=$(CURDIR)/build/flow/ci
+# The flow's own makefiles are not safe under -j, so they run one job at a time.
+ci-flow-levels:
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk ci-flow
+	$(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top FLOW_BUILD=$(CURDIR)/build/flow/ci
 
 ci-early:
 	$(SIGNOFF) run signoff/chamois_chain.toml --early build/flow/ci/chamois_chain/results/3_3_place_gp.odb --out $(CI_OUT)/chamois_chain.early
