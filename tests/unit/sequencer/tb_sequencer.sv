@@ -58,7 +58,8 @@ module tb_sequencer;
     end
   end
 
-  // The units share the factor write port, and the clear waits for the passes.
+  // One write source per cycle: the clear waits for the passes and their
+  // diagonals. A write lost to a collision shows in the factor dump.
   always @(posedge clk) begin
     if (rst_n && int'(dut.boundary_write) + int'(dut.rotation_write) + int'(dut.clear_write) > 1) begin
       $display("ERROR cycle %0d: factor written by two sources", cycle);
