@@ -28,7 +28,6 @@ package chamois_pkg;
 
   // CORDIC
   localparam int CORDIC_ITERATIONS = 12;
-  localparam int CORDIC_ITERATIONS_PER_STAGE = 2;
   localparam int LINEAR_FIRST_SHIFT = -1;   // digits weigh 2^1 down to 2^-20
   localparam int LINEAR_DIGITS = 22;
 
@@ -36,9 +35,9 @@ package chamois_pkg;
   localparam int ROTATION_CYCLES = 2;
 
   // Unit latencies in cycles, from in_valid to out_valid.
-  localparam int BOUNDARY_LATENCY = 16;
-  localparam int ROTATION_LATENCY = 17;
-  localparam int BOUNDARY_INTERVAL = 1;     // least cycles between boundary operations
+  localparam int BOUNDARY_LATENCY = 28;
+  localparam int ROTATION_LATENCY = 29;
+  localparam int BOUNDARY_INTERVAL = 14;    // least cycles between boundary operations
 
 
   // PASS TAGS

@@ -109,12 +109,13 @@ module chamois_boundary_tb;
   endfunction
 
   // STIMULUS
-  // Operations issue in bursts at full rate and with random gaps, update and
-  // flush picked at random, until both files are used up.
+  // Operations issue in bursts every BOUNDARY_INTERVAL cycles and with random
+  // gaps, update and flush picked at random, until both files are used up.
   initial begin
     string dir;
     int seed;
     int burst;
+    int wait_cycles;
     operation_t op;
     if (!$value$plusargs("vectors=%s", dir)) $fatal(1, "+vectors=DIR missing");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -122,18 +123,22 @@ module chamois_boundary_tb;
     read_updates({dir, "/boundary_update.txt"});
     read_flushes({dir, "/boundary_flush.txt"});
     if (updates.size() == 0 || flushes.size() == 0) $fatal(1, "no vectors in %s", dir);
-    $display("boundary: %0d update and %0d flush vectors, latency %0d", updates.size(),
-             flushes.size(), BOUNDARY_LATENCY);
+    $display("boundary: %0d update and %0d flush vectors, issue interval %0d, latency %0d",
+             updates.size(), flushes.size(), BOUNDARY_INTERVAL, BOUNDARY_LATENCY);
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     burst = 0;
+    wait_cycles = 0;
     while (updates.size() + flushes.size() > 0) begin
       @(posedge clk);
+      if (wait_cycles > 0) begin
+        wait_cycles--;
+      end
       if (burst == 0 && $urandom_range(0, 3) == 0) begin
         burst = $urandom_range(1, 40);
       end
-      if (burst > 0 || $urandom_range(0, 2) == 0) begin
+      if (wait_cycles == 0 && (burst > 0 || $urandom_range(0, 2) == 0)) begin
         if (burst > 0) burst--;
         if (flushes.size() == 0 || (updates.size() > 0 && $urandom_range(0, 1) == 0)) begin
           op = updates.pop_front();
@@ -147,6 +152,7 @@ module chamois_boundary_tb;
         in_x <= op.x;
         in_tag <= TAG_BITS'(issued.size());
         issued.push_back(op);
+        wait_cycles = BOUNDARY_INTERVAL;
       end else begin
         in_valid <= 1'b0;
         in_linear <= 1'($urandom);

@@ -92,6 +92,17 @@ def eliminations(rng):
                 for r_re in EXTREMES:
                     operands.append((r_re, rng.choice(EXTREMES), rng.choice(EXTREMES),
                                      rng.choice(EXTREMES), rot))
+    # largest sums: every quotient digit and every operand at its extreme
+    ones = (1 << fixed.LINEAR_DIGITS) - 1
+    for x_re in (ENTRY_MIN, ENTRY_MAX):
+        for x_im in (ENTRY_MIN, ENTRY_MAX):
+            for r_re in (ENTRY_MIN, ENTRY_MAX):
+                for r_im in (ENTRY_MIN, ENTRY_MAX):
+                    for quotient_re in (0, ones):
+                        for quotient_im in (0, ones):
+                            rot = {"identity": 0, "zero_re": 0, "zero_im": 0,
+                                   "quotient_re": quotient_re, "quotient_im": quotient_im}
+                            operands.append((r_re, r_im, x_re, x_im, rot))
     for r_re, r_im, x_re, x_im, rot in operands:
         new_re, new_im = fixed.eliminate(r_re, r_im, x_re, x_im, rot)
         lines.append(" ".join([hexed(r_re, 32), hexed(r_im, 32), hexed(x_re, 32), hexed(x_im, 32)]

@@ -3,16 +3,13 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 export TMPDIR=/tmp
-build=build/cordic
+build=${CORDIC_BUILD:-build/cordic}
 here=tests/unit/cordic
 cases=${CORDIC_CASES:-5000}
 mkdir -p "$build"
 
-stages="rtl/chamois_pkg.sv rtl/chamois_cordic_step.sv rtl/chamois_cordic_pair.sv
-        rtl/chamois_turn_pair.sv rtl/chamois_vector_pair.sv rtl/chamois_gain.sv rtl/chamois_forget.sv
-        rtl/chamois_entry_round.sv"
-boundary="$stages rtl/chamois_boundary.sv"
-rotation="$stages rtl/chamois_rotation_row.sv rtl/chamois_rotation.sv"
+boundary="rtl/chamois_pkg.sv rtl/chamois_boundary.sv"
+rotation="rtl/chamois_pkg.sv rtl/chamois_rotation_core.sv rtl/chamois_rotation.sv"
 
 # LINT
 verilator --lint-only -Wall $here/lint.vlt $boundary --top-module chamois_boundary
