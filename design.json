@@ -6,14 +6,9 @@
     "rtl/chamois_boundary.sv",
     "rtl/chamois_chain.sv",
     "rtl/chamois_chain_registers.sv",
-    "rtl/chamois_cordic_pair.sv",
-    "rtl/chamois_cordic_step.sv",
     "rtl/chamois_diagonal.sv",
-    "rtl/chamois_entry_round.sv",
     "rtl/chamois_factor_clear.sv",
     "rtl/chamois_factor_ram.sv",
-    "rtl/chamois_forget.sv",
-    "rtl/chamois_gain.sv",
     "rtl/chamois_history.sv",
     "rtl/chamois_history_ram.sv",
     "rtl/chamois_mac.sv",
@@ -21,12 +16,10 @@
     "rtl/chamois_pass_slot.sv",
     "rtl/chamois_regressor.sv",
     "rtl/chamois_rotation.sv",
-    "rtl/chamois_rotation_row.sv",
+    "rtl/chamois_rotation_core.sv",
     "rtl/chamois_row_store.sv",
     "rtl/chamois_sequencer.sv",
     "rtl/chamois_slot_control.sv",
-    "rtl/chamois_turn_pair.sv",
-    "rtl/chamois_vector_pair.sv",
     "rtl/chamois_weight_ram.sv",
     "rtl/chamois.sv",
     "rtl/chamois_broadcast.sv",
