@@ -1,6 +1,8 @@
 // One pass in flight: its row store and its issue and landing counters.
 module chamois_pass_slot import chamois_pkg::*; #(
-  parameter int DIRECTION_BITS = 2 * LINEAR_DIGITS + 5
+  parameter int DIRECTION_BITS = 2 * LINEAR_DIGITS + 5,
+  parameter int TIMER_BITS = $clog2((BOUNDARY_LATENCY > ROTATION_LATENCY) ? BOUNDARY_LATENCY
+                                                                          : ROTATION_LATENCY)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -56,9 +58,9 @@ module chamois_pass_slot import chamois_pkg::*; #(
   // rows above the pivot falling, after a first step without pivot that
   // fetches z into x (tagged with row 24). Step t has 24-t rotations in both.
   logic       pivot_ready;                  // x of the next boundary operation final
-  logic [5:0] x_timer;
+  logic [TIMER_BITS-1:0] x_timer;
   logic [1:0] directions_ahead;             // steps from rotation_step on with directions
-  logic [5:0] direction_timer;
+  logic [TIMER_BITS-1:0] direction_timer;
   logic [4:0] rotation_step;
   logic       rotation_first;
   logic       step_end;
@@ -99,11 +101,11 @@ module chamois_pass_slot import chamois_pkg::*; #(
   // stage as the data leaves the other unit, and meets it on the bypass.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      direction_timer <= 6'd0;
+      direction_timer <= '0;
     end else if (boundary_issue) begin
-      direction_timer <= 6'(BOUNDARY_LATENCY - 2);
-    end else if (direction_timer != 6'd0) begin
-      direction_timer <= direction_timer - 6'd1;
+      direction_timer <= TIMER_BITS'(BOUNDARY_LATENCY - 2);
+    end else if (direction_timer != '0) begin
+      direction_timer <= direction_timer - 1'b1;
     end
   end
 
@@ -113,9 +115,9 @@ module chamois_pass_slot import chamois_pkg::*; #(
   always_ff @(posedge clk) begin
     if (start) begin
       directions_ahead <= {1'b0, start_flush};
-    end else if (direction_timer == 6'd1 && !(rotation_issue && step_end)) begin
+    end else if (direction_timer == TIMER_BITS'(1) && !(rotation_issue && step_end)) begin
       directions_ahead <= directions_ahead + 2'd1;
-    end else if (direction_timer != 6'd1 && rotation_issue && step_end) begin
+    end else if (direction_timer != TIMER_BITS'(1) && rotation_issue && step_end) begin
       directions_ahead <= directions_ahead - 2'd1;
     end
   end
@@ -153,18 +155,18 @@ module chamois_pass_slot import chamois_pkg::*; #(
   // of an update pass has no pivot after it.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      x_timer <= 6'd0;
+      x_timer <= '0;
     end else if (rotation_issue && rotation_first && (flush || rotation_step != 5'd23)) begin
-      x_timer <= 6'(ROTATION_LATENCY - 2);
-    end else if (x_timer != 6'd0) begin
-      x_timer <= x_timer - 6'd1;
+      x_timer <= TIMER_BITS'(ROTATION_LATENCY - 2);
+    end else if (x_timer != '0) begin
+      x_timer <= x_timer - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       pivot_ready <= !start_flush;
-    end else if (x_timer == 6'd1) begin
+    end else if (x_timer == TIMER_BITS'(1)) begin
       pivot_ready <= 1'b1;
     end else if (boundary_issue) begin
       pivot_ready <= 1'b0;

@@ -33,6 +33,7 @@ module chamois_sequencer import chamois_pkg::*; (
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   localparam int DIRECTION_BITS = 2 * LINEAR_DIGITS + 5;
+  localparam int INTERVAL_BITS = $clog2(BOUNDARY_INTERVAL + 1);
 
   // SLOT SIGNALS
   logic [SLOTS-1:0]       slot_start;
@@ -372,7 +373,7 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [SLOTS-1:0]  boundary_issued;
   logic [SLOTS-1:0]  rotation_issued;
   logic [1:0]        rotation_wait;
-  logic [3:0]        boundary_wait;
+  logic [INTERVAL_BITS-1:0] boundary_wait;
   logic              boundary_waited;
   logic              boundary_want;
   logic              take_boundary;
@@ -398,7 +399,7 @@ module chamois_sequencer import chamois_pkg::*; (
   // The rotation unit goes first, and a boundary that has already waited
   // goes next. At two or more cycles per rotation a boundary never waits
   // longer than one cycle for the rotation unit.
-  assign boundary_want = boundary_candidate != '0 && boundary_wait == 4'd0;
+  assign boundary_want = boundary_candidate != '0 && boundary_wait == '0;
   assign take_rotation = rotation_candidate != '0 && rotation_wait == 2'd0
                          && !(boundary_waited && boundary_want);
   assign take_boundary = boundary_want && !take_rotation;
@@ -411,7 +412,7 @@ module chamois_sequencer import chamois_pkg::*; (
       boundary_issued <= '0;
       rotation_issued <= '0;
       rotation_wait <= 2'd0;
-      boundary_wait <= 4'd0;
+      boundary_wait <= '0;
       boundary_waited <= 1'b0;
     end else begin
       boundary_issued <= boundary_grant;
@@ -423,9 +424,9 @@ module chamois_sequencer import chamois_pkg::*; (
         rotation_wait <= rotation_wait - 2'd1;
       end
       if (take_boundary) begin
-        boundary_wait <= 4'(BOUNDARY_INTERVAL - 1);
-      end else if (boundary_wait != 4'd0) begin
-        boundary_wait <= boundary_wait - 4'd1;
+        boundary_wait <= INTERVAL_BITS'(BOUNDARY_INTERVAL - 1);
+      end else if (boundary_wait != '0) begin
+        boundary_wait <= boundary_wait - 1'b1;
       end
     end
   end
