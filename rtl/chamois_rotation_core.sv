@@ -78,12 +78,14 @@ module chamois_rotation_core import chamois_pkg::*; (
     return propagate_bits[LANE:1] ^ group_generate[LANE-1:0];
   endfunction
 
-  // shift(R, e) of digit p, e = p - 1
+  // shift(R, e) of digit p
   function automatic lane_t digit_term(input logic [31:0] entry, input int p);
-    if (p == 0) begin
-      return internal(entry) << 1;
+    int e;
+    e = p + LINEAR_FIRST_SHIFT;
+    if (e < 0) begin
+      return internal(entry) << -e;
     end
-    return LANE'($signed(internal(entry)) >>> (p - 1));
+    return LANE'($signed(internal(entry)) >>> e);
   endfunction
 
   // The selected value, complemented and given a carry when subtract is set.
