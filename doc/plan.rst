@@ -224,14 +224,18 @@ Passes in flight
 The rotation unit accepts one element every ``ROTATION_CYCLES`` cycles (2).
 An update pass is 24 boundary operations and 300 rotations; a flush is 24
 divisions and 276 eliminations. Row ``i+1``'s boundary needs
-``x_{i+1}`` from row ``i``'s first rotation, a loop of about 45 cycles, so one
-pass alone would leave the rotation unit idle. Passes therefore overlap by
+``x_{i+1}`` from row ``i``'s first rotation, a loop of about 60 cycles
+(boundary latency 28 and rotation latency 29), so one pass alone would leave
+the rotation unit idle. Passes therefore overlap by
 rows.
 
 * The sequencer holds up to three passes in flight, each with its own row
   store (25 complex values) and its own direction registers. The flush
   uses one of them for its working vector.
 * A pass issues in order: row by row, and within a row by column.
+* The boundary unit accepts one operation every 14 cycles. Three slots hold a
+  pass while the two unit latencies add up to 66 cycles or less; beyond that
+  an update that finds no free slot is dropped and not counted.
 * A rotation of ``(i, j)`` for pass ``p+1`` issues only after pass ``p``'s
   write of ``R_ij`` has landed in its bank (the interlock). The factor macros
   give old data on a read of the word being written in the same cycle, and
@@ -239,10 +243,10 @@ rows.
 * The flush reads the factor only. Row ``i``'s division can start once
   update 15 has written ``R_ii`` and the eliminations into ``x_i`` have
   landed; the eliminations of step ``i`` issue with ``j`` falling, so the
-  next division waits one loop of about 45 cycles.
+  next division waits one loop of about 60 cycles.
 
 Budget at ROTATION_CYCLES = 2: 16 x 600 + 552 = 10,152 of 16,384 rotation-unit
-cycles. The flush is bound by its 24 division loops, about 1,100 cycles. The
+cycles. The flush is bound by its 24 division loops, about 1,600 cycles. The
 last update starts at frame sample 293 (cycle 9,376), and sample 508's replica
 is read during sample 507's period, from cycle 16,224, so the flush has about
 6,800 cycles for its 1,100 and the last update's 600.

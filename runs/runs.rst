@@ -52,3 +52,14 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - 166,602, 22,700
      - synthesis_712268f.rst
+   * - 3
+     - cb6f54d (folded CORDIC units, queue row stores)
+     - partition
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 76,068, 13,100
+     - synthesis_cb6f54d.rst

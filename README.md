@@ -17,12 +17,12 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 
 | Target (requirements) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sample interval | 32 cycles | 32 | bench workload, 712268f | met (RTL) |
-| Update interval | 1,024 cycles | 1,024 | bench workload, 712268f | met (RTL) |
-| Weight flush interval | 16,384 cycles | 16,384 | bench workload, 712268f | met (RTL) |
-| Receive to cancelled latency | 10 cycles | 5 | bench workload, 712268f | met (RTL) |
+| Sample interval | 32 cycles | 32 | bench workload, cb6f54d | met (RTL) |
+| Update interval | 1,024 cycles | 1,024 | bench workload, cb6f54d | met (RTL) |
+| Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
+| Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 26,000 cells (limit 78,000 in sign-off) | 166,602 | run 2, 712268f | missed, being rebuilt |
+| Partition size | about 26,000 cells (sign-off limit 78,000) | 76,068 synthesized cells | run 3, cb6f54d | within the sign-off limit, about three times the estimate |
 | Setup, slow corner, func | 0 ps | partition -1.7 ps, top -50.3 ps, placed only | run 1 | open |
 | Hold, fast corner | 0 ps | not measured (no clock tree) | | open |
 | SLVT share per level | 28% | not measured | | open |
@@ -30,16 +30,18 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Top channels | 12 um | 6 um in the floorplan | run 1 | met (floorplan) |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured | | open |
 | Scan chains | 34, within 10% | not inserted | | open |
-| BIST on 48 macros, final netlist | pass | passes on RTL (bench run bist) | 712268f | open on netlists |
-| Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | 712268f | met (RTL) |
+| BIST on 48 macros, final netlist | pass | passes on RTL (bench run bist) | cb6f54d | open on netlists |
+| Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
 
 The RTL of both levels is complete and passes its self-checking testbench
 bit for bit against the reference model, and the mutation checks at both
 levels. Both levels have been synthesized and placed at the full 983.04 MHz
-clock. The partition is more than twice the size limit because of its CORDIC
-units and row stores, which are being rebuilt for area. Clock trees, scan
+clock. The partition synthesizes to 76,068 cells, within the sign-off size
+limit of 78,000 but about three times the requirements' estimate, because a
+complex Givens rotation takes three real CORDIC rotations on 40-bit words and
+each pass in flight keeps a row store. Clock trees, scan
 insertion, routing, GDS and the sign-off checks that need them have not been
 run; `signoff/pending` lists each open item with its figure.
 
