@@ -192,8 +192,12 @@ def complex_gaussian(rng, shape, power):
     return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) * np.sqrt(power / 2.0)
 
 
-def transmit_streams(rng, samples, level_dbfs=-12.0, correlation=0.0, idle=()):
-    """Eight quantized transmit streams, shape (samples, 8) for re and im."""
+def transmit_streams(rng, samples, level_dbfs=-12.0, correlation=0.0, idle=(), gains=None, raised=None):
+    """Eight quantized transmit streams, shape (samples, 8) for re and im.
+
+    gains: {transmitter: amplitude factor}; raised: (first sample, amplitude
+    factor, transmitters), a level step that applies from that sample on.
+    """
     power = 10.0 ** (level_dbfs / 10.0)
     white = complex_gaussian(rng, (samples, TRANSMITTERS), power)
     if correlation:
@@ -206,6 +210,12 @@ def transmit_streams(rng, samples, level_dbfs=-12.0, correlation=0.0, idle=()):
         streams = white
     for p in idle:
         streams[:, p] = 0.0
+    for p, gain in (gains or {}).items():
+        streams[:, p] *= gain
+    if raised:
+        first, gain, transmitters = raised
+        for p in transmitters:
+            streams[first:, p] *= gain
     return quantize(streams)
 
 

@@ -75,11 +75,48 @@ def config_case(rng):
     }
 
 
+def extremes_case(rng):
+    # Start diagonals at half the flush threshold of each chain's m, so that
+    # the weak transmitters' diagonals end on both sides of it.
+    configs = [3, 4, 5, 6, 7, 8, 0, 15]
+    used = [fixed.clamp_forget(c) for c in configs]
+    deltas = [fixed.flush_threshold(m) // 2 for m in used]
+    delays = [random_delays(rng) for _ in range(chain_model.CHAINS)]
+
+    # Chains 6 and 7 change m after the second sample of every update, while
+    # the passes before it are in flight.
+    sequence = [4, 9, 1, 7, 5, 15, 6, 3]
+    writes = []
+    for u in range(chain_model.UPDATES_PER_FRAME - 1):
+        sample = chain_model.FIRST_UPDATE_SAMPLE + chain_model.UPDATE_SPACING_SAMPLES * u + 2
+        for chain in (6, 7):
+            writes.append((sample, chain, "config", sequence[(u + chain) % len(sequence)]))
+
+    # Chains 0 and 5 move to new delays, so frame 1 starts with a factor clear right after
+    # their first swap.
+    for chain in (0, 5):
+        moved = random_delays(rng)
+        writes.append((300, chain, "delay0", chain_model.delay_register(moved[:4])))
+        writes.append((300, chain, "delay1", chain_model.delay_register(moved[4:])))
+    return {
+        "title": "weak transmitters near the flush threshold, m changed during passes, "
+                 "transmit level raised after the last update, factor clear after the first swap",
+        "samples": 800,
+        "tap_rms": 0.3,
+        "transmit": {"gains": {2: 2.0 ** -9, 4: 2.0 ** -7, 6: 2.0 ** -5, 7: 2.0 ** -4},
+                     "raised": (320, 8.0, (0, 1, 3, 5))},
+        "chains": [chain_settings(d, c, delta) for d, c, delta in zip(delays, configs, deltas)],
+        "channels": [[(0, d)] for d in delays],
+        "writes": writes,
+    }
+
+
 CASES = [
     ("workload", 101, workload_case),
     ("idle", 102, idle_case),
     ("delays", 103, delays_case),
     ("config", 104, config_case),
+    ("extremes", 105, extremes_case),
 ]
 
 
@@ -94,10 +131,12 @@ def hex_word(samples):
 def build_case(name, seed, builder):
     rng = np.random.default_rng(seed)
     case = builder(rng)
-    tx_re, tx_im = chain_model.transmit_streams(rng, SAMPLES, **case["transmit"])
+    samples = case.get("samples", SAMPLES)
+    tap_rms = case.get("tap_rms", 0.15)
+    tx_re, tx_im = chain_model.transmit_streams(rng, samples, **case["transmit"])
     rx_streams = []
     for segments in case["channels"]:
-        with_taps = [(start, delays, chain_model.leakage_taps(rng)) for start, delays in segments]
+        with_taps = [(start, delays, chain_model.leakage_taps(rng, tap_rms)) for start, delays in segments]
         rx_streams.append(chain_model.receive_stream(rng, tx_re, tx_im, with_taps))
     tx = chain_model.sample_lists(tx_re, tx_im)
     rx = list(zip(*[chain_model.sample_lists(re, im) for re, im in rx_streams]))
@@ -112,7 +151,7 @@ def run_case(case):
     for sample, chain, register, value in case.get("writes", []):
         writes.setdefault(sample, []).append((chain, register, value))
     cancel = []
-    for n in range(SAMPLES):
+    for n in range(case.get("samples", SAMPLES)):
         cancel.append(top.step(case["tx"][n], case["rx"][n]))
         for chain, register, value in writes.get(n, []):
             top.write(chain, register, value)
@@ -124,8 +163,9 @@ def write_case(outdir, name, case, top, cancel):
     folder.mkdir(parents=True, exist_ok=True)
     control = case.get("control", 0xFF)
 
+    samples = case.get("samples", SAMPLES)
     lines = ["# %s: %s" % (name, case["title"]),
-             "samples %d" % SAMPLES,
+             "samples %d" % samples,
              "control %08x" % control]
     for c, settings in enumerate(case["chains"]):
         used = chain_model.decode_delays(settings["delay0"], settings["delay1"])
@@ -138,7 +178,7 @@ def write_case(outdir, name, case, top, cancel):
     (folder / "case.cfg").write_text("\n".join(lines) + "\n")
 
     lines = ["# tx_data rx_data cancel_data"]
-    for n in range(SAMPLES):
+    for n in range(samples):
         lines.append("%s %s %s" % (hex_word(case["tx"][n]), hex_word(case["rx"][n]), hex_word(cancel[n])))
     (folder / "samples.hex").write_text("\n".join(lines) + "\n")
 
@@ -164,7 +204,7 @@ def main(argv):
         case = build_case(name, seed, builder)
         top, cancel = run_case(case)
         write_case(outdir, name, case, top, cancel)
-        print("%-9s %d samples in %.1f s" % (name, SAMPLES, time.time() - start))
+        print("%-9s %d samples in %.1f s" % (name, case.get("samples", SAMPLES), time.time() - start))
     fixed.write_unit_vectors(Path(outdir) / "units", UNIT_VECTOR_COUNT)
     return 0
 
