@@ -125,13 +125,16 @@ define picture
 	  | tee $(3:.png=.txt)
 endef
 
+# RUN_NAME tells the pictures of one run from another's.
+PICTURE_SUFFIX := $(if $(RUN_NAME),_$(RUN_NAME))
+
 picture-chain:
 	mkdir -p $(PROJECT_DIR)/runs
-	$(call picture,chamois_chain,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_chain_placed.png,4)
+	$(call picture,chamois_chain,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_chain_placed$(PICTURE_SUFFIX).png,4)
 
 picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
-	$(call picture,chamois,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_placed.png,1.5)
+	$(call picture,chamois,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_placed$(PICTURE_SUFFIX).png,1.5)
 
 # The floorplan check must fail on a partition with a mirrored memory and a
 # pin off the south edge.
