@@ -63,3 +63,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - 76,068, 13,100
      - synthesis_cb6f54d.rst
+   * - 4
+     - 2b9e03a (12 iterations, smaller sequencer), floorplan from the netlist
+     - partition
+     - placement repair
+     - -2.7 (-65.7 at global placement)
+     - -3.7
+     - 0
+     - 0
+     - not run
+     - 148,206, 21,200
+     - placement_2b9e03a.rst
+   * - 4
+     - same
+     - top
+     - placement repair
+     - 0 (+113.7)
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - placement_2b9e03a.rst

@@ -23,11 +23,11 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 26,000 cells (sign-off limit 78,000) | 76,068 synthesized cells | run 3, cb6f54d | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, func | 0 ps | partition -1.7 ps, top -50.3 ps, placed only | run 1 | open |
+| Setup, slow corner, func | 0 ps (issue bar at placement: -51 ps) | partition -2.7 ps, top 0 ps after placement repair, ideal clocks | run 4, 2b9e03a (before the CORDIC units were folded) | open: no tree or routing; the folded RTL not yet placed |
 | Hold, fast corner | 0 ps | not measured (no clock tree) | | open |
 | SLVT share per level | 28% | not measured | | open |
 | Partition utilization | 54% | not measured on a routed partition | | open |
-| Top channels | 12 um | 6 um in the floorplan | run 1 | met (floorplan) |
+| Top channels | 12 um | 6 um in the floorplan | run 4 | met (floorplan) |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured | | open |
 | Scan chains | 34, within 10% | not inserted | | open |
 | BIST on 48 macros, final netlist | pass | passes on RTL (bench run bist) | cb6f54d | open on netlists |
