@@ -136,8 +136,8 @@ picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
 	$(call picture,chamois,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_placed$(PICTURE_SUFFIX).png,1.5)
 
-# The floorplan check must fail on a partition with a mirrored memory and a
-# pin off the south edge.
+# The floorplan check must fail on a partition with a mirrored memory, a pin
+# off the south edge and a die that does not follow its netlist.
 test-check-floorplan:
 	ODB=$(CHAIN_RESULTS)/3_3_place_gp.odb SPOILED=$(FLOW_BUILD)/chamois_chain/objects/spoiled.odb \
 	  openroad -no_splash -exit $(FLOW_DIR)/scripts/spoil_floorplan.tcl
@@ -147,3 +147,4 @@ test-check-floorplan:
 	cat $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt
 	grep -q "u_history/u_macro is turned MY" $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt
 	grep -q "port clk is on the north edge" $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt
+	grep -q "^FAIL die is" $(FLOW_BUILD)/chamois_chain/reports/spoiled_check.txt

@@ -105,13 +105,15 @@ foreach name {DIE_AREA CORE_AREA CORE_UTILIZATION} {
 lassign [dict get $target halo] halo_x halo_y
 if {$level eq "chamois_chain"} {
   set recorded [odb::dbDoubleProperty_find $block chamois_cell_area]
-  if {$recorded eq "NULL"} {
-    fail "the block has no record of its synthesised cell area"
+  set flops [odb::dbIntProperty_find $block chamois_flops]
+  if {$recorded eq "NULL" || $flops eq "NULL"} {
+    fail "the block has no record of its synthesised cell area and flops"
     set partition {width 0 height 0}
   } else {
     set areas [netlist_areas $halo_x $halo_y]
-    set partition [partition_floorplan [$recorded getValue] [dict get $areas blocked]]
-    pass [format "synthesised cells %.0f um2, core of %.0f um2 needed" [$recorded getValue] [dict get $partition core_needed]]
+    set partition [partition_floorplan [$recorded getValue] [$flops getValue] [dict get $areas blocked]]
+    pass [format "synthesised cells %.0f um2 with %d flops, grown by %.1f%%, core of %.0f um2 needed" \
+      [$recorded getValue] [$flops getValue] [expr {100 * [dict get $partition growth]}] [dict get $partition core_needed]]
   }
   set width [dict get $partition width]
   set height [dict get $partition height]

@@ -3,7 +3,8 @@
 
 # PARTITION
 set ::chamois_utilization 0.54           ;# grown cells over the free core
-set ::chamois_growth 1.15                ;# scan, clock tree, hold buffers and repair
+set ::chamois_growth 1.10                ;# clock tree, hold buffers and repair
+set ::chamois_scan_flop 0.0729           ;# um2 that a scan flop adds, five sites
 set ::chamois_margin 1.08                ;# die edge to core, four rows
 set ::chamois_step_x 0.432               ;# sites of 0.054 um and M5 tracks of 0.048 um
 set ::chamois_row 0.27
@@ -31,12 +32,13 @@ proc top_floorplan {width height} {
   return [dict create x0 $x0 y0 $y0 pitch $pitch width $die_width height $die_height]
 }
 
-# Partition die for a netlist of cell_area um2 of standard cells, whose macros
-# and their keep-outs take blocked_area um2. Its height makes the top twice as
-# wide as it is tall.
-proc partition_floorplan {cell_area blocked_area} {
-  global chamois_utilization chamois_growth chamois_margin chamois_step_x chamois_row
-  set core [expr {$cell_area * $chamois_growth / $chamois_utilization + $blocked_area}]
+# Partition die for a netlist of cell_area um2 of standard cells and flops
+# flops, whose macros and their keep-outs take blocked_area um2. Its height
+# makes the top twice as wide as it is tall.
+proc partition_floorplan {cell_area flops blocked_area} {
+  global chamois_utilization chamois_growth chamois_scan_flop chamois_margin chamois_step_x chamois_row
+  set grown [expr {$cell_area * $chamois_growth + $flops * $chamois_scan_flop}]
+  set core [expr {$grown / $chamois_utilization + $blocked_area}]
 
   # The top's height is the partition's plus a fixed strip, and its width eight
   # partitions plus fixed channels. Both are linear in the partition's size,
@@ -51,7 +53,7 @@ proc partition_floorplan {cell_area blocked_area} {
   set c [expr {-$m * ($offset - $m) - $core}]
   set width [round_up [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}] $chamois_step_x]
   set height [round_up [expr {$slope * $width + $offset}] $chamois_row]
-  return [dict create width $width height $height core_needed $core \
+  return [dict create width $width height $height core_needed $core growth [expr {$grown / $cell_area - 1}] \
     core [expr {($width - $m) * ($height - $m)}] slope $slope offset $offset]
 }
 

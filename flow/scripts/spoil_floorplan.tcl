@@ -1,6 +1,7 @@
-# A copy of a placed partition with two faults that the floorplan check must
-# find: the history memory mirrored, so that its pins face the core edge, and
-# the clock pin moved to the north edge.
+# A copy of a placed partition with three faults that the floorplan check must
+# find: the history memory mirrored, so that its pins face the core edge, the
+# clock pin moved to the north edge, and a die sized for a netlist of half
+# the cell area.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set memory [$block findInst u_history/u_macro]
@@ -16,4 +17,6 @@ set height [expr {[$box yMax] - [$box yMin]}]
 set top [[$block getDieArea] yMax]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x0 [expr {$top - $height}] $x1 $top
+set area [odb::dbDoubleProperty_find $block chamois_cell_area]
+$area setValue [expr {[$area getValue] / 2}]
 write_db $::env(SPOILED)
