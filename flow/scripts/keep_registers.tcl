@@ -7,6 +7,7 @@ foreach register $::env(CHAMOIS_KEPT_REGISTERS) {
   memory_collect $module
   memory_map $module/$name
   select -set kept $module/w:$name {%ci1:+[Q]} t:*dff* %i
+  select -assert-min 1 @kept
   setattr -set keep 1 @kept
   simplemap @kept
   select -clear
