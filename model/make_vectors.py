@@ -101,7 +101,7 @@ def extremes_case(rng):
     return {
         "title": "weak transmitters near the flush threshold, m changed during passes, "
                  "transmit level raised after the last update, factor clear after the first swap",
-        "samples": 800,
+        "samples": 720,
         "tap_rms": 0.3,
         "transmit": {"gains": {2: 2.0 ** -9, 4: 2.0 ** -7, 6: 2.0 ** -5, 7: 2.0 ** -4},
                      "raised": (320, 8.0, (0, 1, 3, 5))},

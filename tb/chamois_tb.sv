@@ -8,13 +8,17 @@ module chamois_tb;
   localparam int FRAME_SAMPLES = 512;
   localparam int SAMPLE_CYCLES = 32;
   localparam int SWAP_SAMPLE = 508;
+  localparam int FIRST_UPDATE_SAMPLE = 8;
+  localparam int UPDATE_SPACING = 19;
+  localparam int UPDATES = 16;
   localparam int LATENCY = 5;                   // rx_valid to cancel_valid
   localparam int MAX_SAMPLES = 4096;
   localparam int MAX_EVENTS = 512;
   localparam int MAX_POWERS = 256;
-  localparam int MAX_WRITES = 32;
+  localparam int MAX_WRITES = 64;
   localparam real REG_PERIOD_NS = 8.138;
   localparam int ACK_GRACE = 5;                 // reg_clk cycles an ack may trail a core reset
+  localparam int CLEAR_SAMPLES = 4;             // a clear's 128 cycles in samples
 
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CONTROL_ADDR = 12'h004;
@@ -659,6 +663,16 @@ module chamois_tb;
         matched = 1'b1;
       text = {text, $sformatf(" %08h", expected)};
     end
+
+    // A read that meets a factor clear may return the old word until the clear has written it.
+    for (int e = 0; e < event_count; e++)
+      if (event_chain[e] == c && event_sample[e] > 0 && event_sample[e] % FRAME_SAMPLES == 0 &&
+          reg_first_index < event_sample[e] + CLEAR_SAMPLES && reg_last_index + 1 >= event_sample[e]) begin
+        expected = model_weight(c, event_sample[e] - 1, w);
+        if (value === expected)
+          matched = 1'b1;
+        text = {text, $sformatf(" or %08h before the clear", expected)};
+      end
     if (!matched)
       fail($sformatf("chain %0d WEIGHT_%s%0d reads %08h between case samples %0d and %0d, model:%s",
                      c, w % 2 ? "Q" : "I", w / 2, value, reg_first_index, reg_last_index, text));
@@ -824,7 +838,19 @@ module chamois_tb;
         fail($sformatf("bench: case %s chain %0d sets DELTA with default delays", case_name, c));
   endtask
 
-  // Case writes during the stream, each right after its sample.
+  // First update sample after case sample s.
+  function automatic int next_update_sample(input int s);
+    int frame;
+    int u;
+    frame = s / FRAME_SAMPLES;
+    for (u = 0; u < UPDATES; u++)
+      if (FIRST_UPDATE_SAMPLE + UPDATE_SPACING * u > s % FRAME_SAMPLES)
+        return frame * FRAME_SAMPLES + FIRST_UPDATE_SAMPLE + UPDATE_SPACING * u;
+    return (frame + 1) * FRAME_SAMPLES + FIRST_UPDATE_SAMPLE;
+  endfunction
+
+  // Case writes during the stream, each right after its sample. The model applies a CONFIG
+  // write from the next pass, so it must be acknowledged before that pass's sample is sent.
   task automatic case_writes();
     for (int i = 0; i < write_count; i++) begin
       while (sent_index < write_sample[i]) begin
@@ -836,6 +862,10 @@ module chamois_tb;
       if (write_offset[i] == DELAY0_OFFSET || write_offset[i] == DELAY1_OFFSET) begin
         if ((reg_last_index + 2) / FRAME_SAMPLES != write_sample[i] / FRAME_SAMPLES)
           fail("bench: case DELAY write landed in the next frame");
+      end else if (write_offset[i] == CONFIG_OFFSET) begin
+        if (reg_last_index >= next_update_sample(write_sample[i]) - 1)
+          fail($sformatf("bench: CONFIG write after case sample %0d acknowledged at sample %0d, next pass at %0d",
+                         write_sample[i], reg_last_index, next_update_sample(write_sample[i])));
       end else if (reg_last_index > write_sample[i] + 1) begin
         fail("bench: case write landed after a later sample");
       end
@@ -1188,6 +1218,39 @@ module chamois_tb;
     reg_expect(chain_addr((c + 1) % CHAINS, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG after rst_n");
   endtask
 
+  // A CONFIG write to chain c raised `ahead` clk cycles before the end of rst_n, or for a negative value
+  // on the first reg_clk falling edge that many cycles after it: the write is done once, after the reset,
+  // and the next access to the chain returns its own data.
+  task automatic request_near_release(input int ahead, input int n);
+    logic [31:0] written;
+    logic [31:0] unused;
+    int c;
+    c = n % CHAINS;
+    written = 32'(3 + n % 6);
+    @(negedge clk);
+    core_reset_assert();
+    repeat (16) @(negedge clk);
+    if (ahead < 0) begin
+      core_reset_release();
+      repeat (-ahead) @(negedge clk);
+    end
+    @(negedge reg_clk);
+    reg_aligned = 1'b1;
+    fork
+      reg_access(1'b1, chain_addr(c, CONFIG_OFFSET), written, unused);
+      if (ahead >= 0) begin
+        repeat (ahead) @(negedge clk);
+        core_reset_release();
+      end
+    join
+    if (reg_ack_time < core_rise_time)
+      fail($sformatf("CONFIG write raised %0d clk cycles before the end of rst_n acknowledged inside it", ahead));
+    reg_expect(chain_addr(c, DELTA_OFFSET), DELTA_DEFAULT,
+               $sformatf("DELTA of chain %0d after a CONFIG write raised %0d cycles before the end of rst_n", c, ahead));
+    reg_expect(chain_addr(c, CONFIG_OFFSET), written,
+               $sformatf("CONFIG of chain %0d written from %0d cycles before the end of rst_n", c, ahead));
+  endtask
+
   // Both resets at their minimum lengths, together, across a write of CONFIG of chain c.
   task automatic both_reset_point(input int at, input int n);
     logic [31:0] value;
@@ -1218,6 +1281,7 @@ module chamois_tb;
                                  output longint duration);
     logic [31:0] status;
     logic [31:0] value;
+    bit acked;
     longint start;
     int polls;
     reg_write_word(CONTROL_ADDR, 32'h100 | (case_control & 32'hFF));
@@ -1247,6 +1311,11 @@ module chamois_tb;
       reg_expect(chain_addr(5, CONFIG_OFFSET), 32'd4, "CONFIG written while BIST runs");
       reg_write_word(chain_addr(5, CONFIG_OFFSET), case_config[5]);
       reg_write_word(chain_addr(0, DELAY0_OFFSET), case_delay0[0]);
+
+      // A weight read waits for the macros; reg_rst_n cuts one, and the next access
+      // must still return its own data.
+      access_across_register_reset(1'b0, weight_addr(5, 5), '0, 3, 4, acked, value);
+      reg_expect(chain_addr(5, CONFIG_OFFSET), case_config[5], "CONFIG after a weight read cut by reg_rst_n during BIST");
       reg_read(weight_addr(5, 3), value);
     end
     polls = 0;
@@ -1327,6 +1396,11 @@ module chamois_tb;
     reg_aligned = 1'b1;
     reg_expect(chain_addr(6, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG read raised in the first reg_clk cycle after rst_n");
     note($sformatf("read raised in the first reg_clk cycle after rst_n took %0d reg_clk cycles", reg_cycles));
+
+    // writes raised from three reg_clk cycles before the end of the reset to one after it
+    for (int ahead = 24; ahead >= -8; ahead -= 4)
+      request_near_release(ahead, ahead / 4 + 2);
+    note("CONFIG writes raised from 24 clk cycles before to 8 after the end of rst_n were done once, after it");
 
     // samples resume through the clear
     start_noise_stream();
@@ -1444,14 +1518,14 @@ module chamois_tb;
     if (!seen_new)
       fail("chain 2 weight never showed the swap");
 
-    stop_stream();
     if (reg_cycles_max[1] > reg_cycles_max[0] + 5)
       fail($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
                      reg_cycles_max[0]));
     note($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
                    reg_cycles_max[0]));
 
-    // a weight read held across rst_n returns the old word or the cleared one
+    // a weight read held across rst_n returns the old word or the cleared one; samples go on
+    // through the clear, so the MAC reads the weights while they are cleared
     word = -1;
     for (int k = 2 * TAPS - 1; k >= 0; k--)
       if (model_weight(4, sent_index, k) != 0)
@@ -1463,7 +1537,9 @@ module chamois_tb;
                      old_value));
     note($sformatf("weight read held by rst_n (window %0d) returned %08h, old word %08h", window, rdata, old_value));
     wait_idle_core();
-    reg_expect(weight_addr(4, word), 0, "weight after the clear");
+    for (int w = word % 4; w < 2 * TAPS; w += 4)
+      reg_expect(weight_addr(4, w), 0, $sformatf("chain 4 weight word %0d after a clear with samples", w));
+    stop_stream();
 
     // a DELAY0 write held across rst_n lands in the clear and sets the first frame's delays
     access_across_core_reset(1'b1, chain_addr(0, DELAY0_OFFSET), case_delay0[0], 8, 60, rdata, window);
@@ -1500,6 +1576,8 @@ module chamois_tb;
   int fault_chain = 3;
   int fault_macro = 2;                          // factor bank 1
   int fault_address = 117;                      // spare word
+  int bist_point = 296;                         // case sample of BIST_START, after update 15
+  int clear_chains [2] = '{0, 5};               // factor clear in the extremes case
 
   task automatic run_bist();
     logic [31:0] value;
@@ -1517,13 +1595,23 @@ module chamois_tb;
         fail($sformatf("chain %0d STATUS %08h after BIST: expected done, not busy", c, value));
     end
 
+    // BIST started while updates 13 to 15 and the flush are in flight; the weights are still
+    // zero, so every sample passes through, and the stream stops while BIST runs
+    stop_stream();
+    begin_case(1'b1, 0);
+    wait_sent(bist_point);
     chamois_macro_fault::instance_name = fault_instance;
     chamois_macro_fault::address = fault_address;
     chamois_macro_fault::bit_index = 37;
     chamois_macro_fault::value = 1'b1;
     chamois_macro_fault::enable = 1'b1;
-    stop_stream();
-    run_memory_test(1'b0, 1'b0, 16, duration);
+    fork
+      run_memory_test(1'b0, 1'b0, 0, duration);
+      begin
+        wait_samples(8);
+        stop_stream();
+      end
+    join
     for (int c = 0; c < CHAINS; c++)
       reg_expect(chain_addr(c, BIST_OFFSET), c == fault_chain ? 32'h0000_3F00 | (1 << fault_macro) : 32'h0000_3F00,
                  $sformatf("chain %0d BIST with a stuck bit in %s", c, fault_instance));
@@ -1557,6 +1645,18 @@ module chamois_tb;
     reg_expect(CONTROL_ADDR, case_control & 32'hFF, "CONTROL");
   endtask
 
+  // All weights of chain c from case sample `from` on, zero in the model since a factor clear
+  task automatic check_cleared_weights(input int c, input int from);
+    logic [31:0] value;
+    wait_sent(from);
+    for (int w = 0; w < 2 * TAPS; w++) begin
+      if (model_weight(c, from, w) != 0)
+        fail($sformatf("bench: chain %0d weight word %0d not cleared in the model at case sample %0d", c, w, from));
+      check_weight(c, w, value);
+    end
+    note($sformatf("chain %0d: 48 weight words zero after the factor clear, up to case sample %0d", c, reg_last_index));
+  endtask
+
   task automatic run_case_test(input string name, input int limit);
     logic [31:0] value;
     real ratio;
@@ -1564,7 +1664,13 @@ module chamois_tb;
     load_case(name, limit);
     start_core();
     begin_case(1'b1);
-    follow_case(1, name == "delays" ? 2 : 0);
+    if (name == "delays")
+      fork
+        follow_case(1, 2);
+        check_cleared_weights(4, 2 * FRAME_SAMPLES + 80);
+      join
+    else
+      follow_case(1, 0);
     case (name)
       "idle": begin
         for (int c = 0; c < CHAINS; c++)
@@ -1588,6 +1694,45 @@ module chamois_tb;
         check_case_registers();
       end
     endcase
+    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+  endtask
+
+  // Flush thresholds, m changed during passes, replicas beyond the sample range and a factor clear
+  // on chains 0 and 5 right after their first swap; follows another case after a core reset
+  task automatic run_extremes();
+    logic [31:0] value;
+    int taps [2] = '{7, 22};
+    stop_stream();
+    core_reset_pulse(16);
+    load_case("extremes");
+    begin_case(1'b1);
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+
+    // weight reads issued from the swap through the clear at frame sample 0, every word of
+    // the first chain and every third of the second
+    wait_sent(SWAP_SAMPLE + 1);
+    foreach (clear_chains[k])
+      for (int w = 0; w < 2 * TAPS; w += 1 + 2 * k)
+        check_weight(clear_chains[k], w, value);
+    note($sformatf("chains 0 and 5: weight reads from case sample %0d across the factor clear match the model",
+                   SWAP_SAMPLE + 1));
+
+    // weak transmitters' weights, set by the threshold at each chain's m
+    for (int c = 0; c < CHAINS; c++)
+      if (c != clear_chains[0] && c != clear_chains[1])
+        foreach (taps[k])
+          for (int w = 2 * taps[k]; w < 2 * taps[k] + 2; w++)
+            check_weight(c, w, value);
+    note("weights of transmitters 2 and 7 match the model on the other chains");
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+    while (source == SOURCE_CASE)
+      @(negedge clk);
+    poll_chains(1, 1'b0, 1'b1);
+    for (int c = 0; c < CHAINS; c++)
+      check_meters(c);
+    check_case_registers();
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
   endtask
 
@@ -1724,7 +1869,10 @@ module chamois_tb;
       "bist": run_bist();
       "idle": run_case_test("idle", 2 * FRAME_SAMPLES + 16);
       "delays": run_case_test("delays", 3 * FRAME_SAMPLES + 16);
-      "config": run_case_test("config", FRAME_SAMPLES + 16);
+      "config": begin
+        run_case_test("config", FRAME_SAMPLES + 16);
+        run_extremes();
+      end
       "scan": run_scan();
       default: fail({"unknown test ", test_name});
     endcase
