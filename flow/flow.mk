@@ -1,7 +1,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 # Another checkout's rtl/ can be built with the flow of this one.
 RTL_SOURCE ?= $(PROJECT_DIR)/rtl
