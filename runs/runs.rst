@@ -85,3 +85,36 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - not run
      - placement_2b9e03a.rst
+   * - 5
+     - b44a27d (folded CORDIC units), scan counted in the floorplan growth
+     - partition
+     - placement repair
+     - -4.2 (-75.2 at global placement)
+     - -34.5
+     - 0
+     - 0
+     - not run
+     - 76,472, 13,100
+     - placement_b44a27d.rst
+   * - 5
+     - same
+     - top
+     - placement repair
+     - 0 (+236.5)
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - placement_b44a27d.rst
+   * - 6
+     - f17b4e1 with ROTATION_CYCLES = 1
+     - partition
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 104,153, 17,100
+     - synthesis_rotation_cycles.rst
