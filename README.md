@@ -22,8 +22,8 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 26,000 cells (sign-off limit 78,000) | 76,068 synthesized cells | run 3, cb6f54d | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, func | 0 ps (issue bar at placement: -51 ps) | partition -2.7 ps, top 0 ps after placement repair, ideal clocks | run 4, 2b9e03a (before the CORDIC units were folded) | open: no tree or routing; the folded RTL not yet placed |
+| Partition size | about 26,000 cells (sign-off limit 78,000) | 76,472 synthesized cells at ROTATION_CYCLES = 2 (104,153 at 1) | runs 5 and 6, f17b4e1 | within the sign-off limit, about three times the estimate |
+| Setup, slow corner, func | 0 ps | partition -4.2 ps, top +236.5 ps after placement repair, ideal clocks | run 5, b44a27d | open: no tree or routing yet |
 | Hold, fast corner | 0 ps | not measured (no clock tree) | | open |
 | SLVT share per level | 28% | not measured | | open |
 | Partition utilization | 54% | not measured on a routed partition | | open |
@@ -38,7 +38,7 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 The RTL of both levels is complete and passes its self-checking testbench
 bit for bit against the reference model, and the mutation checks at both
 levels. Both levels have been synthesized and placed at the full 983.04 MHz
-clock. The partition synthesizes to 76,068 cells, within the sign-off size
+clock. The partition synthesizes to 76,472 cells, within the sign-off size
 limit of 78,000 but about three times the requirements' estimate, because a
 complex Givens rotation takes three real CORDIC rotations on 40-bit words and
 each pass in flight keeps a row store. Clock trees, scan
