@@ -48,6 +48,7 @@ export CHAMOIS_KEPT_REGISTERS = chamois_receive*:spine_* chamois_receive*:group_
 # FLOORPLAN
 # The die follows the partition's abstract (flow notes, top floorplan).
 export PRE_FLOORPLAN_TCL = $(CHAMOIS_FLOW)/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CHAMOIS_FLOW)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 # The macro placer still checks fixed macros with its halo, and the row of

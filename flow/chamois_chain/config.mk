@@ -42,6 +42,7 @@ export SYNTH_SCRIPT = $(CHAMOIS_FLOW)/scripts/synth.tcl
 # FLOORPLAN
 # The die follows the synthesised netlist (flow notes, partition size).
 export PRE_FLOORPLAN_TCL = $(CHAMOIS_FLOW)/scripts/chain_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CHAMOIS_FLOW)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHAMOIS_FLOW)/scripts/chain_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

@@ -1,3 +1,4 @@
+source $::env(CHAMOIS_FLOW)/scripts/scan_stitch.tcl
 # New buffers join the supplies before anything is judged.
 global_connect
 

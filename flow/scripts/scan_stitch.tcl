@@ -1,0 +1,204 @@
+# Scan chains stitched in placement order between the level's scan ports.
+source $::env(CHAMOIS_FLOW)/scripts/scan_trees.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Splits flops into groups of equal size by one coordinate and orders each
+# group in a serpentine along the other: bins of PITCH along the axis, every
+# other bin walked backwards across it. Even groups go up the axis and odd
+# groups come back down, so that a chain of two groups starts and ends at
+# the same end.
+proc scan_order {insts groups pitch} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set along [expr {$height >= $width ? 1 : 0}]
+  set across [expr {1 - $along}]
+  set points {}
+  foreach inst $insts x $xs y $ys {
+    lappend points [list $inst $x $y]
+  }
+  set points [lsort -integer -index [expr {$across + 1}] $points]
+  set count [llength $points]
+  set ordered {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * $count / $groups}]
+    set last [expr {($group + 1) * $count / $groups - 1}]
+    set keyed {}
+    foreach point [lrange $points $first $last] {
+      set bin [expr {[lindex $point [expr {$along + 1}]] / $pitch}]
+      set position [lindex $point [expr {$across + 1}]]
+      if {$bin % 2} {
+        set position [expr {-$position}]
+      }
+      if {$group % 2} {
+        set bin [expr {-$bin}]
+      }
+      lappend keyed [list [lindex $point 0] $bin $position]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lappend ordered [lmap point $keyed {lindex $point 0}]
+  }
+  return $ordered
+}
+
+proc scan_flavour {inst} {
+  regsub {.*_ASAP7_75t_} [[$inst getMaster] getName] {}
+}
+
+proc scan_place_beside {inst neighbour} {
+  lassign [$neighbour getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A chain must not end on the first stage of a synchroniser: such a last
+# flop trades places with the one before it.
+proc scan_sync_last {insts} {
+  set last [expr {[llength $insts] - 1}]
+  if {$last > 0 && [scan_is_sync_first [lindex $insts $last]]} {
+    set insts [lreplace $insts $last-1 $last [lindex $insts $last] [lindex $insts $last-1]]
+  }
+  return $insts
+}
+
+# UNDO
+# A second run on the same database starts again from the plain netlist.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup* [$inst getName]]} {
+    set net [[$inst findITerm Q] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    lappend scan_flops $inst
+  }
+}
+
+# GROUPS
+# A partition has four chains on its clock. The top has one chain for each
+# shift clock, in segments for each clock tree that it crosses.
+set top [expr {[$block findBTerm {shift_clk[0]}] ne "NULL"}]
+set top_chains {shift_clk[1] 32 shift_clk[3] 33}
+set segments {}
+foreach inst $scan_flops {
+  set clock [scan_clock [$inst findITerm CLK]]
+  set shift [dict get $clock shift]
+  if {!$top} {
+    dict lappend segments all $inst
+  } elseif {[dict exists $top_chains $shift]} {
+    dict lappend segments [list [dict get $top_chains $shift] [dict get $clock tree]] $inst
+  } else {
+    utl::error FLW 933 "[$inst getName] shifts on $shift, which clocks no chain of the top"
+  }
+}
+
+set chains {}
+if {$top} {
+  foreach key [dict keys $segments] {
+    lassign $key index tree
+    dict lappend chains $index [dict get $segments $key]
+  }
+  # The largest tree leads, and a lockup latch on each tree's clock
+  # follows it.
+  dict for {index parts} $chains {
+    set sorted [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+    dict set chains $index [lmap part $sorted {concat {*}[scan_order $part 2 [expr {4 * $row_height}]]}]
+  }
+} else {
+  set groups [scan_order [dict get $segments all] 8 $row_height]
+  for {set index 0} {$index < 4} {incr index} {
+    dict set chains $index [list [concat [lindex $groups [expr {2 * $index}]] [lindex $groups [expr {2 * $index + 1}]]]]
+  }
+}
+
+# STITCH
+foreach index [lsort -integer [dict keys $chains]] {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set span 0
+  set lockups {}
+  set parts [dict get $chains $index]
+  set count 0
+  foreach part $parts {
+    set part [scan_sync_last $part]
+    if {$count > 0} {
+      set launch $last
+      set name scan_lockup_${index}_[llength $lockups]
+      set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_[scan_flavour $launch]] $name]
+      scan_place_beside $lockup $launch
+      [$lockup findITerm D] connect $net
+      [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set net [odb::dbNet_create $block ${name}_q]
+      [$lockup findITerm Q] connect $net
+      lappend lockups "$length ([$launch getName])"
+    }
+    foreach inst $part {
+      if {$length > 0} {
+        lassign [$last getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set span [expr {$span + abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$inst getName]_qn]
+        $output connect $net
+      }
+      set last $inst
+      incr length
+    }
+    incr count
+  }
+
+  # TAIL
+  # The RTL ties scan_out low. The tie goes, and a buffer beside the last
+  # flop drives the port in its place.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tail [$port getNet]
+  while {1} {
+    set driver [scan_driver $tail]
+    if {$driver eq {} || [lindex $driver 0] ne "iterm"} {
+      break
+    }
+    set inst [[lindex $driver 1] getInst]
+    if {[string match scan_tail* [$inst getName]] || ![scan_is_repeater $inst]} {
+      break
+    }
+    set tail [[$inst findITerm A] getNet]
+  }
+  if {[llength [$tail getITerms]] + [llength [$tail getBTerms]] > 2} {
+    utl::error FLW 934 "scan_out\[$index\] shares its net [$tail getName] with other loads"
+  }
+  set name scan_tail_$index
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    if {$driver ne {}} {
+      set tie [[lindex $driver 1] getInst]
+      if {![string match TIELO* [[$tie getMaster] getName]]} {
+        utl::error FLW 935 "scan_out\[$index\] is driven by [$tie getName], not by a tie"
+      }
+      odb::dbInst_destroy $tie
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_[scan_flavour $last]] $name]
+    [$buffer findITerm Y] connect $tail
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  scan_place_beside $buffer $last
+  set span [format %.0f [expr {double($span) / [$block getDbUnitsPerMicron]}]]
+  puts "CHAMOIS scan: chain $index has $length flops and $span um between them[if {[llength $lockups]} {string cat ", lockup after flop " [join $lockups {, }]}]"
+}
