@@ -29,8 +29,8 @@ CHAIN_RESULTS := $(FLOW_BUILD)/chamois_chain/results
 TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth-chain floorplan-chain place-chain repair-chain congestion-chain abstract-chain early-chain \
-	synth-top floorplan-top place-top repair-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
+.PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain final-chain congestion-chain abstract-chain early-chain \
+	synth-top floorplan-top place-top repair-top cts-top grt-top route-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
 	test-check-floorplan
 
 # snapshot LEVEL: copy the RTL that a run reads, keeping the dates of
@@ -61,6 +61,18 @@ place-chain: floorplan-chain
 
 repair-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 	$(call orfs,chamois_chain,place_repair_timing)
+
+cts-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
+	$(call orfs,chamois_chain,cts)
+
+grt-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
+	$(call orfs,chamois_chain,$(CHAIN_RESULTS)/5_1_grt.odb)
+
+route-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
+	$(call orfs,chamois_chain,route)
+
+final-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
+	$(call orfs,chamois_chain,finish)
 
 congestion-chain:
 	$(call orfs,chamois_chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion \
@@ -98,6 +110,18 @@ place-top: floorplan-top
 repair-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,place_repair_timing)
 	LEVEL=chamois ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb $(CHECK_FLOORPLAN)
+
+cts-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call orfs,chamois,cts)
+
+grt-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call orfs,chamois,$(TOP_RESULTS)/5_1_grt.odb)
+
+route-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call orfs,chamois,route)
+
+final-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call orfs,chamois,finish)
 
 early-top:
 	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v

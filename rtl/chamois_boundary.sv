@@ -168,7 +168,8 @@ module chamois_boundary import chamois_pkg::*; (
   // SEQUENCE
   // The phase engine runs at counts 1 to PHASE_LAST. The row engine takes
   // the forgetting scale at phase count STEPS, its micro-rotations at counts
-  // 1 to STEPS and the root at ROW_LAST.
+  // 1 to STEPS and the root at ROW_LAST. The root flag is registered a cycle
+  // ahead, because it selects the gain's 40-bit input.
   logic       phase_run;
   logic [3:0] phase_count;
   logic       row_run;
@@ -181,10 +182,12 @@ module chamois_boundary import chamois_pkg::*; (
     if (!rst_n) begin
       phase_run <= 1'b0;
       row_run <= 1'b0;
+      root <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       phase_run <= prepare | (phase_run & (phase_count != 4'(PHASE_LAST)));
       row_run <= row_load | (row_run & ~root);
+      root <= row_run & ~row_load & (row_count == 4'(ROW_LAST - 1));
       out_valid <= root;
     end
   end
@@ -196,7 +199,6 @@ module chamois_boundary import chamois_pkg::*; (
 
   assign forget_load = phase_run & (phase_count == 4'(STEPS));
   assign row_load = phase_run & (phase_count == 4'(PHASE_LAST));
-  assign root = row_run & (row_count == 4'(ROW_LAST));
 
   // OPERAND FLAGS
   logic [39:0] x_start;

@@ -17,7 +17,13 @@ read_sdc $::env(CHAMOIS_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 
-estimate_parasitics -placement
+# A routed partition is extracted, a placed one estimated.
+if {[string index $stage 0] >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -1,0 +1,24 @@
+# MEMORY CLOCKS
+# The tree builder would put the six memories on a macro tree of their own,
+# clocked well ahead of the flops. Their clock pins are taken off the net here
+# and joined to the register tree once it is built (post_cts.tcl).
+set ::chamois_memory_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![sta::pin_property $pin is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [sta::pin_property $pin lib_pin_name]]
+    lappend ::chamois_memory_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::report "CHAMOIS tree: [llength $::chamois_memory_clocks] memory clock pins held off the tree"
+
+# CLOCK WIRES
+# The platform estimates clock wires at the resistance of M2 and M3. The tree
+# is routed on M5 and above, with about a third of that.
+set_wire_rc -clock -layer M5
