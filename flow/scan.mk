@@ -1,0 +1,50 @@
+SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SCAN_BUILD ?= $(if $(FLOW_BUILD),$(FLOW_BUILD),$(SCAN_ROOT)/build/flow)
+SCAN_STAGE ?= 3_3_place_gp
+SCAN_CHAIN_ODB ?= $(SCAN_BUILD)/chamois_chain/results/$(SCAN_STAGE).odb
+SCAN_TOP_ODB ?= $(SCAN_BUILD)/chamois/results/$(SCAN_STAGE).odb
+SCAN_REPORTS := $(SCAN_BUILD)/scan
+CHECK_CHAINS := openroad -no_splash -exit $(SCAN_ROOT)/scripts/check_chains.tcl
+
+.PHONY: scan-check scan-check-structure scan-check-chain test-scan-check scan-sim scan-sim-chain test-scan-sim
+
+# CHAIN CHECK
+# Both levels together, with the plan's 10% on lengths, which the top's
+# chains miss; the structure alone for CI.
+scan-check:
+	mkdir -p $(SCAN_REPORTS)
+	PARTITION=$(SCAN_CHAIN_ODB) TOP=$(SCAN_TOP_ODB) LIST=$(SCAN_REPORTS)/chain_flops.txt $(CHECK_CHAINS) \
+	  | tee $(SCAN_REPORTS)/check_chains.txt
+
+scan-check-structure:
+	mkdir -p $(SCAN_REPORTS)
+	PARTITION=$(SCAN_CHAIN_ODB) TOP=$(SCAN_TOP_ODB) STRUCTURE=1 $(CHECK_CHAINS) | tee $(SCAN_REPORTS)/check_structure.txt
+
+scan-check-chain:
+	PARTITION=$(SCAN_CHAIN_ODB) STRUCTURE=1 $(CHECK_CHAINS)
+
+# The check must fail on a partition with one scan link cut.
+test-scan-check:
+	mkdir -p $(SCAN_REPORTS)
+	ODB=$(SCAN_CHAIN_ODB) SPOILED=$(SCAN_REPORTS)/spoiled.odb openroad -no_splash -exit $(SCAN_ROOT)/tests/scan/spoil_chain.tcl
+	if PARTITION=$(SCAN_REPORTS)/spoiled.odb STRUCTURE=1 $(CHECK_CHAINS) > $(SCAN_REPORTS)/spoiled_check.txt; then \
+	  echo "check_chains passed a cut chain"; exit 1; fi
+	cat $(SCAN_REPORTS)/spoiled_check.txt
+	grep -q "^FAIL chamois_chain chain 1 stops after" $(SCAN_REPORTS)/spoiled_check.txt
+	grep -q "^FAIL chamois_chain: .* is on no chain" $(SCAN_REPORTS)/spoiled_check.txt
+
+# SHIFT SIMULATION
+scan-sim:
+	bash $(SCAN_ROOT)/tests/scan/run.sh $(SCAN_REPORTS)/sim $(SCAN_CHAIN_ODB) $(SCAN_TOP_ODB)
+
+scan-sim-chain:
+	bash $(SCAN_ROOT)/tests/scan/run.sh $(SCAN_REPORTS)/sim_chain $(SCAN_CHAIN_ODB)
+
+# The simulation must fail on a partition netlist whose chain 2 skips a flop.
+test-scan-sim:
+	if SPOIL=2 bash $(SCAN_ROOT)/tests/scan/run.sh $(SCAN_REPORTS)/sim_spoiled $(SCAN_CHAIN_ODB) \
+	  > $(SCAN_REPORTS)/sim_spoiled.txt 2>&1; then \
+	  echo "the shift simulation passed a spoiled chain"; exit 1; fi
+	cat $(SCAN_REPORTS)/sim_spoiled.txt
+	grep -q "^chamois_chain chain 2: length .* (expected" $(SCAN_REPORTS)/sim_spoiled.txt
+	grep -q "^SCAN FAIL: 1 chains" $(SCAN_REPORTS)/sim_spoiled.txt

@@ -1,0 +1,245 @@
+# Traces the scan chains of placed levels and holds them to the plan's scan rules.
+# Usage: PARTITION=chain.odb TOP=top.odb [STRUCTURE=1] [LIST=flops.txt] openroad -exit scripts/check_chains.tcl
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/scripts/scan_trees.tcl
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+set structure [expr {[info exists ::env(STRUCTURE)] && $::env(STRUCTURE) eq "1"}]
+set listing ""
+if {[info exists ::env(LIST)]} {
+  set listing [open $::env(LIST) w]
+}
+
+# Follows a net back through buffers to its port, with the inversions met.
+set source_cache {}
+proc scan_source {net} {
+  global source_cache
+  if {![dict exists $source_cache $net]} {
+    dict set source_cache $net [scan_source_trace $net]
+  }
+  return [dict get $source_cache $net]
+}
+
+proc scan_source_trace {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq {}} {
+      return [list none $inversions]
+    }
+    lassign $driver kind object
+    if {$kind eq "bterm"} {
+      return [list [$object getName] $inversions]
+    }
+    set inst [$object getInst]
+    if {![scan_is_repeater $inst]} {
+      return [list [$inst getName] $inversions]
+    }
+    incr inversions [scan_is_inverter $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none $inversions]
+}
+
+# LEVEL
+# Checks one database and returns its chains' lengths as {index length ...}.
+proc check_level {path} {
+  global listing
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set level [$block getName]
+  set top [expr {[$block findBTerm {shift_clk[0]}] ne "NULL"}]
+  set indexes [expr {$top ? {32 33} : {0 1 2 3}}]
+  puts "$level ($path)"
+
+  # CHAINS
+  set lengths {}
+  set on_chain {}
+  foreach index $indexes {
+    set walk [scan_walk $block $index]
+    set elements [dict get $walk elements]
+    set label "$level chain $index"
+    if {[dict get $walk error] ne ""} {
+      fail "$label [dict get $walk error]"
+      continue
+    }
+    set tail [dict get $walk tail]
+    if {$tail ne "scan_out\[$index\]"} {
+      fail "$label runs from scan_in\[$index\] to $tail"
+      continue
+    }
+
+    set length 0
+    set lockups {}
+    set trees {}
+    set shifts {}
+    set previous ""
+    set held ""
+    set position 0
+    foreach element $elements {
+      lassign $element kind inst
+      set name [$inst getName]
+      set clock [scan_clock [$inst findITerm CLK]]
+      set tree [dict get $clock tree]
+      incr position
+      if {$listing ne ""} {
+        puts $listing "$level $index $position $kind $name [dict get $clock shift] $tree"
+      }
+      if {$kind eq "lockup"} {
+        if {![string match DLL* [[$inst getMaster] getName]]} {
+          fail "$label: lockup $name is a [[$inst getMaster] getName], which does not hold while its clock is high"
+        }
+        if {$previous eq "" || $tree ne [dict get $previous tree]} {
+          fail "$label: lockup $name is not clocked by the tree of the flop before it"
+        }
+        if {$previous ne "" && [scan_is_sync_first [dict get $previous inst]]} {
+          fail "$label: a synchroniser's first stage [[dict get $previous inst] getName] launches into lockup $name"
+        }
+        lappend lockups "$name after flop $length ($tree)"
+        set held $tree
+        continue
+      }
+      incr length
+      dict set on_chain $name $index
+      dict incr trees $tree
+      dict set shifts [dict get $clock shift] 1
+      if {$previous ne "" && [dict get $previous tree] ne $tree && $held ne [dict get $previous tree]} {
+        fail "$label crosses from [dict get $previous tree] to $tree at $name without a lockup latch"
+      }
+      set previous [dict create tree $tree inst $inst]
+      set held ""
+    }
+    if {$previous ne "" && [scan_is_sync_first [dict get $previous inst]]} {
+      fail "$label ends on the synchroniser's first stage [[dict get $previous inst] getName]"
+    }
+    if {[dict size $shifts] != 1} {
+      fail "$label shifts on [join [dict keys $shifts] {, }]"
+    }
+    set parity [expr {[dict get $walk inversions] % 2 ? "inverted" : "true"}]
+    set summary [join [lmap {tree count} $trees {string cat $tree " " $count}] {, }]
+    pass "$label: scan_in\[$index\] to $tail, $length flops, [llength $lockups] lockups, shift clock [join [dict keys $shifts]], output $parity"
+    puts "     trees: $summary"
+    foreach lockup $lockups {
+      puts "     lockup: $lockup"
+    }
+    lappend lengths $index $length
+  }
+
+  # FLOPS OFF THE CHAINS
+  # They must be exactly the listed exclusions, every one of which exists at
+  # the top.
+  set excluded {}
+  set lost 0
+  set mislaid 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFFL|SDFL)} $master] || ([scan_is_latch $inst] && ![string match scan_lockup* $name])} {
+      fail "$level: $name is a $master, which no rising-edge chain can hold"
+    }
+    if {![scan_is_flop $inst]} {
+      continue
+    }
+    if {[dict exists $on_chain $name]} {
+      if {[scan_excluded $name]} {
+        fail "$level: $name is a listed exclusion but lies on chain [dict get $on_chain $name]"
+      }
+      set source [scan_source [[$inst findITerm SE] getNet]]
+      if {[lindex $source 0] ne "scan_enable" || [lindex $source 1] % 2} {
+        incr mislaid
+        if {$mislaid <= 10} {
+          fail "$level: $name takes SE from [lindex $source 0] with [lindex $source 1] inversions"
+        }
+      }
+    } elseif {[scan_excluded $name]} {
+      lappend excluded $name
+    } else {
+      incr lost
+      if {$lost <= 10} {
+        fail "$level: $name ($master) is on no chain"
+      }
+    }
+  }
+  if {$lost > 10} {
+    fail "$level: [expr {$lost - 10}] more flops on no chain"
+  }
+  if {$mislaid > 10} {
+    fail "$level: [expr {$mislaid - 10}] more flops with SE off scan_enable"
+  }
+  if {$top} {
+    foreach pattern $::scan_exclusions {
+      if {[lsearch -glob $excluded $pattern] < 0} {
+        fail "$level: listed exclusion $pattern matches no flop"
+      }
+    }
+  }
+  if {$lost == 0} {
+    pass "$level: every flop is on a chain but [llength $excluded] listed exclusions"
+  }
+  if {$mislaid == 0} {
+    pass "$level: every chained flop takes SE from scan_enable"
+  }
+  foreach name $excluded {
+    puts "     off the chains: $name"
+  }
+  return $lengths
+}
+
+# LEVELS
+# Partition chain k stands for chains 4c+k of the top.
+set lengths {}
+set levels 0
+if {[info exists ::env(PARTITION)]} {
+  foreach {index length} [check_level $::env(PARTITION)] {
+    for {set copy 0} {$copy < 8} {incr copy} {
+      dict set lengths [expr {4 * $copy + $index}] $length
+    }
+  }
+  incr levels
+}
+if {[info exists ::env(TOP)]} {
+  set lengths [dict merge $lengths [check_level $::env(TOP)]]
+  incr levels
+}
+if {$levels == 0} {
+  fail "no database given (PARTITION, TOP)"
+}
+
+# LENGTHS
+# The plan allows 10% between the longest and the shortest chain.
+if {[dict size $lengths]} {
+  set values [dict values $lengths]
+  set longest [tcl::mathfunc::max {*}$values]
+  set shortest [tcl::mathfunc::min {*}$values]
+  puts "lengths: [join [lmap {index length} [lsort -integer -stride 2 $lengths] {string cat $index ":" $length}]]"
+  set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+  set figures [format "longest %d, shortest %d, %.1f%% apart" $longest $shortest $spread]
+  if {$spread <= 10.0} {
+    pass "chain lengths within 10%: $figures"
+  } elseif {$structure} {
+    puts "MISS chain lengths not within 10%: $figures (not judged in a structure check)"
+  } else {
+    puts "MISS chain lengths not within 10%: $figures"
+    incr failures
+  }
+}
+
+if {$listing ne ""} {
+  close $listing
+}
+if {$failures} {
+  puts "check_chains: $failures failures"
+  exit 1
+}
+puts "check_chains: passed"

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Scan shift simulation of the placed netlists.
+# Usage: tests/scan/run.sh BUILD PARTITION_ODB [TOP_ODB]
+# SPOIL=k breaks one link of the partition's chain k in its netlist.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+export TMPDIR=/tmp
+build=$1
+partition=$2
+top=${3:-}
+mkdir -p "$build"
+for database in "$partition" $top; do
+  [ -f "$database" ] || { echo "SCAN FAIL: no database $database"; exit 1; }
+done
+
+# CELL MODELS
+# Functions of the typical Liberty views. The reader leaves the clock gates
+# out, which have a model of their own.
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+reads=""
+for flavour in LVT RVT SLVT; do
+  for group in AO INVBUF OA SEQ SIMPLE; do
+    for file in "$lib"/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*; do
+      reads="$reads read_liberty -ignore_miss_func $file;"
+    done
+  done
+done
+yosys -q -p "$reads write_verilog -noattr $build/cells.v"
+models="tb/chamois_macro_fault.sv macros/fakeram7_64x256.v macros/fakeram_32x46.v macros/fakeregfile_128x64.v
+  $build/cells.v tests/scan/clock_gates.v tests/scan/scan_check_pkg.sv"
+
+# NETLISTS AND LENGTHS
+# The expected lengths come from the chain check of the same database.
+ODB=$partition NETLIST=$build/chamois_chain.v openroad -no_splash -exit tests/scan/write_netlist.tcl \
+  > "$build/netlist_chain.log" 2>&1 || { tail "$build/netlist_chain.log"; exit 1; }
+grep SPOIL "$build/netlist_chain.log" || true
+PARTITION=$partition STRUCTURE=1 openroad -no_splash -exit scripts/check_chains.tcl > "$build/chains_chain.txt" 2>&1 \
+  || { cat "$build/chains_chain.txt"; echo "SCAN FAIL: the chain check fails on $partition"; exit 1; }
+lengths() {
+  sed -n 's/^ok   [a-z_]* chain \([0-9]*\): .*, \([0-9]*\) flops, .*/\1 \2/p' "$1"
+}
+chain_lengths=$(lengths "$build/chains_chain.txt")
+chain_args=$(echo "$chain_lengths" | awk '{printf "+length%d=%d ", $1, $2}')
+[ "$(echo "$chain_lengths" | wc -l)" = 4 ] || { echo "SCAN FAIL: four partition chains expected"; exit 1; }
+
+# simulate NAME TOP ARGS: build and run one testbench
+simulate() {
+  local name=$1 bench=$2 netlists=$3 args=$4
+  rm -rf "$build/$name"
+  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$bench" -Mdir "$build/$name" $models $netlists "tests/scan/$bench.sv" \
+    > "$build/$name.build.log" 2>&1 || { tail -30 "$build/$name.build.log"; exit 1; }
+  timeout 3600 "$build/$name/V$bench" $args | tee "$build/$name.log"
+  grep -q "^SCAN PASS" "$build/$name.log"
+}
+
+# PARTITION
+status=0
+simulate chain scan_chain_tb "$build/chamois_chain.v" "$chain_args" || status=1
+
+# TOP
+# Every partition is its placed netlist; the copies share the module.
+if [ -n "$top" ]; then
+  env -u SPOIL ODB=$top NETLIST=$build/chamois.v openroad -no_splash -exit tests/scan/write_netlist.tcl \
+    > "$build/netlist_top.log" 2>&1 || { tail "$build/netlist_top.log"; exit 1; }
+  TOP=$top STRUCTURE=1 openroad -no_splash -exit scripts/check_chains.tcl > "$build/chains_top.txt" 2>&1 \
+    || { cat "$build/chains_top.txt"; echo "SCAN FAIL: the chain check fails on $top"; exit 1; }
+  top_args=$(lengths "$build/chains_top.txt" | awk '{printf "+length%d=%d ", $1, $2}')
+  copy_args=$(echo "$chain_lengths" | awk '{for (c = 0; c < 8; c++) printf "+length%d=%d ", 4 * c + $1, $2}')
+  simulate top scan_top_tb "$build/chamois_chain.v $build/chamois.v" "$copy_args $top_args" || status=1
+fi
+exit $status

@@ -1,0 +1,179 @@
+// Shift and capture test of the top's 34 scan chains on the placed netlists.
+module scan_top_tb;
+  import scan_check_pkg::*;
+
+  localparam int CHAINS = 34;
+  localparam realtime CLK_HALF = 0.5086ns;
+  localparam realtime REG_CLK_HALF = 4.069ns;
+  localparam realtime QUARTER = 1.25ns;
+  localparam realtime SHIFT_PERIOD = 5ns;
+  localparam logic [11:0] TEST_ADDRESS = 12'h014;
+
+  logic         clk = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         scan_enable = 1'b0;
+  logic [3:0]   shift_clk = '0;
+  logic [33:0]  scan_in = '0;
+  logic [33:0]  scan_out;
+
+  always #(CLK_HALF) clk = !clk;
+  always #(REG_CLK_HALF) reg_clk = !reg_clk;
+
+  chamois dut (
+    .tx_valid     (1'b0),
+    .rx_valid     (1'b0),
+    .cancel_valid (),
+    .tx_data      (192'd0),
+    .rx_data      (192'd0),
+    .cancel_data  (),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (),
+    .reg_rdata    (),
+    .scan_enable  (scan_enable),
+    .shift_clk    (shift_clk),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Partitions k and k+4 share shift_clk[k]; the strip chain shifts on
+  // shift_clk[1] and the column chain on shift_clk[3].
+  function automatic int shift_clock(input int index);
+    if (index < 32)
+      return (index / 4) % 4;
+    return index == 32 ? 1 : 3;
+  endfunction
+
+  int expected [CHAINS];
+  bit sent [CHAINS][$];
+  bit seen [CHAINS][$];
+  int step [4];
+
+  // CAPTURE PULSES
+  // Rising edges at each partition's clock pin while counting.
+  bit counting = 1'b0;
+  int pulses [8];
+  always @(posedge dut.u_chain0.clk) if (counting) pulses[0]++;
+  always @(posedge dut.u_chain1.clk) if (counting) pulses[1]++;
+  always @(posedge dut.u_chain2.clk) if (counting) pulses[2]++;
+  always @(posedge dut.u_chain3.clk) if (counting) pulses[3]++;
+  always @(posedge dut.u_chain4.clk) if (counting) pulses[4]++;
+  always @(posedge dut.u_chain5.clk) if (counting) pulses[5]++;
+  always @(posedge dut.u_chain6.clk) if (counting) pulses[6]++;
+  always @(posedge dut.u_chain7.clk) if (counting) pulses[7]++;
+
+  // Reads the outputs and drives the next inputs of the chains on one shift
+  // clock, at its falling edge.
+  task automatic serve(input int clock);
+    for (int index = 0; index < CHAINS; index++)
+      if (shift_clock(index) == clock) begin
+        seen[index].push_back(scan_out[index]);
+        scan_in[index] = sent[index][step[clock] + 1];
+      end
+    step[clock]++;
+  endtask
+
+  // Shift cycles of 5 ns, shift_clk[k] rising at 1.25k ns and high for half
+  // the period.
+  task automatic shift(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++)
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        int falling;
+        falling = (quarter + 2) % 4;
+        if (cycle > 0 || quarter >= 2) begin
+          shift_clk[falling] = 1'b0;
+          serve(falling);
+        end
+        shift_clk[quarter] = 1'b1;
+        #(QUARTER);
+      end
+    shift_clk[2] = 1'b0;
+    serve(2);
+    #(QUARTER);
+    shift_clk[3] = 1'b0;
+    serve(3);
+    #(QUARTER);
+  endtask
+
+  initial begin
+    int cycles;
+    int failures;
+
+    cycles = 0;
+    for (int index = 0; index < CHAINS; index++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", index), expected[index]))
+        $fatal(1, "no +length%0d", index);
+      cycles = expected[index] + SETTLED > cycles ? expected[index] + SETTLED : cycles;
+    end
+    for (int index = 0; index < CHAINS; index++)
+      for (int t = 0; t <= cycles; t++)
+        sent[index].push_back(1'($urandom));
+
+    // RESET
+    repeat (32) @(posedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (200) @(posedge clk);
+
+    // SCAN MODE
+    // TEST[0] set through the register port. Scan mode stops the free
+    // clocks of the register port, so the acknowledge may never come.
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = TEST_ADDRESS;
+    reg_wdata = 32'd1;
+    repeat (40) @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    #(2 * SHIFT_PERIOD);
+
+    // SHIFT
+    // Two empty shift cycles stand on each side of every change of
+    // scan_enable.
+    scan_enable = 1'b1;
+    #(2 * SHIFT_PERIOD);
+    for (int index = 0; index < CHAINS; index++)
+      scan_in[index] = sent[index][0];
+    shift(cycles);
+    #(2 * SHIFT_PERIOD);
+
+    // CAPTURE
+    counting = 1'b1;
+    scan_enable = 1'b0;
+    repeat (100) @(posedge clk);
+    counting = 1'b0;
+
+    // CHECK
+    failures = 0;
+    for (int index = 0; index < CHAINS; index++) begin
+      bit inverted;
+      int length;
+      length = measure(sent[index], seen[index], inverted);
+      failures += judge($sformatf("chamois chain %0d", index), length, inverted, expected[index]);
+    end
+    for (int partition = 0; partition < 8; partition++) begin
+      $display("u_chain%0d: %0d capture pulses (expected 2)", partition, pulses[partition]);
+      failures += int'(pulses[partition] != 2);
+    end
+    $display("%0d shift cycles", cycles);
+    if (failures != 0)
+      $display("SCAN FAIL: %0d checks", failures);
+    else
+      $display("SCAN PASS");
+    $finish;
+  end
+
+endmodule
