@@ -6,7 +6,7 @@ SCAN_TOP_ODB ?= $(SCAN_BUILD)/chamois/results/$(SCAN_STAGE).odb
 SCAN_REPORTS := $(SCAN_BUILD)/scan
 CHECK_CHAINS := openroad -no_splash -exit $(SCAN_ROOT)/scripts/check_chains.tcl
 
-.PHONY: scan-check scan-check-structure scan-check-chain test-scan-check scan-sim scan-sim-chain test-scan-sim
+.PHONY: scan-check scan-check-structure scan-check-chain test-scan-check test-scan-check-top scan-sim scan-sim-chain test-scan-sim
 
 # CHAIN CHECK
 # Both levels together, with the plan's 10% on lengths, which the top's
@@ -32,6 +32,16 @@ test-scan-check:
 	cat $(SCAN_REPORTS)/spoiled_check.txt
 	grep -q "^FAIL chamois_chain chain 1 stops after" $(SCAN_REPORTS)/spoiled_check.txt
 	grep -q "^FAIL chamois_chain: .* is on no chain" $(SCAN_REPORTS)/spoiled_check.txt
+
+# The same at the top, whose column chain loses its lockup latch.
+test-scan-check-top:
+	mkdir -p $(SCAN_REPORTS)
+	ODB=$(SCAN_TOP_ODB) SPOILED=$(SCAN_REPORTS)/spoiled_top.odb openroad -no_splash -exit $(SCAN_ROOT)/tests/scan/spoil_chain.tcl
+	if TOP=$(SCAN_REPORTS)/spoiled_top.odb STRUCTURE=1 $(CHECK_CHAINS) > $(SCAN_REPORTS)/spoiled_top_check.txt; then \
+	  echo "check_chains passed a crossing without its lockup"; exit 1; fi
+	cat $(SCAN_REPORTS)/spoiled_top_check.txt
+	grep -q "^FAIL chamois chain 33 crosses from u_test_control/u_core_clock_mux/u_mux to u_test_control/u_register_clock_mux/u_mux .* without a lockup latch" \
+	  $(SCAN_REPORTS)/spoiled_top_check.txt
 
 # SHIFT SIMULATION
 scan-sim:

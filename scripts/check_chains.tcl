@@ -80,6 +80,7 @@ proc check_level {path} {
       continue
     }
 
+    set before $::failures
     set length 0
     set lockups {}
     set trees {}
@@ -127,9 +128,13 @@ proc check_level {path} {
       fail "$label shifts on [join [dict keys $shifts] {, }]"
     }
     set parity [expr {[dict get $walk inversions] % 2 ? "inverted" : "true"}]
-    set summary [join [lmap {tree count} $trees {string cat $tree " " $count}] {, }]
-    pass "$label: scan_in\[$index\] to $tail, $length flops, [llength $lockups] lockups, shift clock [join [dict keys $shifts]], output $parity"
-    puts "     trees: $summary"
+    set summary "$label: scan_in\[$index\] to $tail, $length flops, [llength $lockups] lockups, shift clock [join [dict keys $shifts]], output $parity"
+    if {$::failures == $before} {
+      pass $summary
+    } else {
+      puts "     $summary"
+    }
+    puts "     trees: [join [lmap {tree count} $trees {string cat $tree " " $count}] {, }]"
     foreach lockup $lockups {
       puts "     lockup: $lockup"
     }
@@ -193,7 +198,16 @@ proc check_level {path} {
   foreach name $excluded {
     puts "     off the chains: $name"
   }
+  if {[llength $lengths]} {
+    puts "     [spread [dict values $lengths]] inside $level"
+  }
   return $lengths
+}
+
+proc spread {values} {
+  set longest [tcl::mathfunc::max {*}$values]
+  set shortest [tcl::mathfunc::min {*}$values]
+  format "longest %d, shortest %d, %.1f%% apart" $longest $shortest [expr {100.0 * ($longest - $shortest) / $longest}]
 }
 
 # LEVELS
@@ -223,9 +237,8 @@ if {[dict size $lengths]} {
   set longest [tcl::mathfunc::max {*}$values]
   set shortest [tcl::mathfunc::min {*}$values]
   puts "lengths: [join [lmap {index length} [lsort -integer -stride 2 $lengths] {string cat $index ":" $length}]]"
-  set spread [expr {100.0 * ($longest - $shortest) / $longest}]
-  set figures [format "longest %d, shortest %d, %.1f%% apart" $longest $shortest $spread]
-  if {$spread <= 10.0} {
+  set figures [spread $values]
+  if {$longest - $shortest <= 0.10 * $longest} {
     pass "chain lengths within 10%: $figures"
   } elseif {$structure} {
     puts "MISS chain lengths not within 10%: $figures (not judged in a structure check)"

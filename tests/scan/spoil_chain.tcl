@@ -1,12 +1,27 @@
-# A copy of a stitched database with one scan link cut, which the chain check must find.
+# A copy of a stitched database with one scan fault, which the chain check must find.
 # Usage: ODB=placed.odb SPOILED=copy.odb openroad -exit tests/scan/spoil_chain.tcl
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $root/flow/scripts/scan_trees.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set index [expr {[$block findBTerm {shift_clk[0]}] ne "NULL" ? 33 : 1}]
-set elements [dict get [scan_walk $block $index] elements]
-set flop [lindex $elements [expr {[llength $elements] / 2}] 1]
-[$flop findITerm SI] disconnect
-puts "SPOIL chain $index: scan input of [$flop getName] cut"
+
+# At the top the column chain loses its lockup latch, and in a partition
+# chain 1 is cut in the middle.
+if {[$block findBTerm {shift_clk[0]}] ne "NULL"} {
+  set elements [dict get [scan_walk $block 33] elements]
+  set position [lsearch -index 0 $elements lockup]
+  set lockup [lindex $elements $position 1]
+  set flop [lindex $elements $position+1 1]
+  set name [$lockup getName]
+  set net [[$lockup findITerm D] getNet]
+  [$flop findITerm SI] disconnect
+  [$flop findITerm SI] connect $net
+  odb::dbInst_destroy $lockup
+  puts "SPOIL chain 33: $name bypassed"
+} else {
+  set elements [dict get [scan_walk $block 1] elements]
+  set flop [lindex $elements [expr {[llength $elements] / 2}] 1]
+  [$flop findITerm SI] disconnect
+  puts "SPOIL chain 1: scan input of [$flop getName] cut"
+}
 write_db $::env(SPOILED)
