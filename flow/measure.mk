@@ -1,4 +1,5 @@
-MEASURE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MEASURE_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+MEASURE_ROOT := $(abspath $(dir $(MEASURE_MAKEFILE))/..)
 MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure
 MEASURE_SCRIPTS := $(MEASURE_ROOT)/scripts/measure
 export FLOW_HOME ?= /opt/orfs/flow
@@ -16,9 +17,11 @@ MEASURE_MODES := func capture shift
 MEASURE_CORNERS := slow fast
 
 .PHONY: measure measure-slvt measure-utilization measure-channels measure-views measure-timing \
-	test-measure test-measure-slvt test-measure-utilization test-measure-channels test-measure-timing
+	measure-fourstate measure-fourstate-gates measure-bist \
+	test-measure test-measure-slvt test-measure-utilization test-measure-channels test-measure-timing \
+	test-measure-fourstate test-measure-bist
 
-measure: measure-slvt measure-utilization measure-channels measure-timing
+measure: measure-slvt measure-utilization measure-channels measure-timing measure-fourstate measure-bist
 
 # FLOORPLAN FIGURES
 measure-slvt:
@@ -61,12 +64,76 @@ measure-timing: measure-views
 	$(call flat_timing,final,$(MEASURE_VIEWS)/chamois.v,$(MEASURE_VIEWS)/chamois_chain.v,\
 	  $(MEASURE_VIEWS)/chamois.spef,$(MEASURE_VIEWS)/chamois_chain.spef)
 
+# CELL MODELS
+# Both simulations take the standard cells from their Liberty functions. The
+# clock gate has none, so its model is our own.
+MEASURE_LIBERTY := $(foreach flavour,L R SL,$(foreach family,AO INVBUF OA SIMPLE,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)VT_TT_nldm_*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)VT_TT_nldm_220123.lib)
+MEASURE_CELLS := $(MEASURE_BUILD)/cells/asap7_cells.v $(MEASURE_ROOT)/tests/bist_gates/icg_models.v
+MEASURE_MACROS := $(MEASURE_ROOT)/tb/chamois_macro_fault.sv $(wildcard $(MEASURE_ROOT)/macros/*.v)
+
+$(MEASURE_BUILD)/cells/asap7_cells.v: $(MEASURE_LIBERTY)
+	mkdir -p $(dir $@)
+	yosys -q -p "$(foreach library,$^,read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@"
+
+# FOUR-STATE SIMULATION
+# Icarus on the RTL as it stands: a construct that it refuses fails the
+# target, with the lines in the log.
+MEASURE_RTL := $(MEASURE_ROOT)/rtl/chamois_pkg.sv $(filter-out %/chamois_pkg.sv,$(sort $(wildcard $(MEASURE_ROOT)/rtl/*.sv)))
+MEASURE_FOURSTATE ?= $(MEASURE_BUILD)/fourstate
+MEASURE_FOURSTATE_TB := $(MEASURE_ROOT)/tests/fourstate/chamois_fourstate_tb.sv
+
+# fourstate NAME, SOURCES: compile and run, then demand the PASS line
+define fourstate
+	mkdir -p $(MEASURE_FOURSTATE)
+	iverilog -g2012 -s chamois_fourstate_tb -o $(MEASURE_FOURSTATE)/$(1).vvp $(2) $(MEASURE_FOURSTATE_TB) \
+	  > $(MEASURE_FOURSTATE)/$(1)_compile.log 2>&1 || { grep -E "error|sorry" $(MEASURE_FOURSTATE)/$(1)_compile.log \
+	  | sort -u | head -40; echo "FAIL Icarus refused the sources of $(1)"; exit 1; }
+	vvp -n $(MEASURE_FOURSTATE)/$(1).vvp > $(MEASURE_FOURSTATE)/$(1).log 2>&1 || true
+	grep -E "^FOURSTATE" $(MEASURE_FOURSTATE)/$(1).log
+	grep -q "^FOURSTATE PASS" $(MEASURE_FOURSTATE)/$(1).log
+endef
+
+measure-fourstate: $(MEASURE_CELLS)
+	$(call fourstate,rtl,$(MEASURE_MACROS) $(MEASURE_CELLS) $(MEASURE_RTL))
+
+# The same bench on the gate-level netlists, while the RTL is refused.
+MEASURE_CHAIN_NETLIST ?= $(MEASURE_FLOW)/chamois_chain/results/6_final.v
+MEASURE_TOP_NETLIST ?= $(MEASURE_FLOW)/chamois/results/6_final.v
+measure-fourstate-gates: $(MEASURE_CELLS)
+	$(call fourstate,gates,$(MEASURE_MACROS) $(MEASURE_CELLS) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST))
+
+# GATE-LEVEL BIST
+# Verilator on both netlists flat: BIST clean on all 48 macros, then with a
+# stuck bit that must be reported with its macro and word.
+MEASURE_BIST := $(MEASURE_BUILD)/bist
+MEASURE_BIST_TB := $(MEASURE_ROOT)/tests/bist_gates/chamois_bist_gates_tb.sv
+# Verilator groups its C++ into as many files as build jobs by default, and
+# two files of 190 MB each had not compiled after ten minutes at -Os. At -O0
+# in 64 groups the build takes minutes, and the run stays within a minute.
+MEASURE_VERILATOR := verilator --binary --timing -j 2 --output-groups 64 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	--top-module chamois_bist_gates_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
+
+$(MEASURE_BIST)/obj/sim: $(MEASURE_CELLS) $(MEASURE_MACROS) $(MEASURE_BIST_TB) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST)
+	mkdir -p $(MEASURE_BIST)
+	/usr/bin/time -f "verilator: %e s, %M kB" $(MEASURE_VERILATOR) --Mdir $(MEASURE_BIST)/obj -o sim \
+	  $(MEASURE_MACROS) $(MEASURE_CELLS) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST) $(MEASURE_BIST_TB) \
+	  > $(MEASURE_BIST)/build.log 2>&1 || { tail -20 $(MEASURE_BIST)/build.log; exit 1; }
+	tail -n 1 $(MEASURE_BIST)/build.log
+
+measure-bist: $(MEASURE_BIST)/obj/sim
+	/usr/bin/time -f "simulation: %e s, %M kB" $(MEASURE_BIST)/obj/sim > $(MEASURE_BIST)/run.log 2>&1 || true
+	grep -E "^(BIST|bit|chain)|simulation:" $(MEASURE_BIST)/run.log
+	grep -q "^BIST PASS" $(MEASURE_BIST)/run.log
+
 # SPOILED INPUTS
 # Each script must fail on an input spoiled on purpose, for the reason
 # planted there.
 MEASURE_SPOILED := $(MEASURE_BUILD)/spoiled
 
-test-measure: test-measure-slvt test-measure-utilization test-measure-channels test-measure-timing
+test-measure: test-measure-slvt test-measure-utilization test-measure-channels test-measure-timing \
+	test-measure-fourstate test-measure-bist
 
 # spoiled NAME, ODB, SCRIPT, PATTERN: the script run on a spoiled copy of ODB
 # must fail and print PATTERN
@@ -101,3 +168,23 @@ test-measure-timing: measure-views
 	  echo "flat_timing.tcl passed a cut SPEF"; exit 1; fi
 	grep -E "^FAIL" $(MEASURE_SPOILED)/timing.txt
 	grep -q -E "^FAIL [0-9]+ nets without parasitics" $(MEASURE_SPOILED)/timing.txt
+
+# A stuck bit planted before the clean test must fail it, and the summary
+# must name the macro.
+test-measure-bist: $(MEASURE_BIST)/obj/sim
+	mkdir -p $(MEASURE_SPOILED)
+	if $(MEASURE_BIST)/obj/sim +fault_early > $(MEASURE_SPOILED)/bist.txt 2>&1 && grep -q "^BIST PASS" $(MEASURE_SPOILED)/bist.txt; then \
+	  echo "the BIST bench passed with a fault in the clean test"; exit 1; fi
+	grep -E "^BIST FAIL" $(MEASURE_SPOILED)/bist.txt
+	grep -q "^BIST FAIL chain 6 BIST 00003f08, expected 00003f00" $(MEASURE_SPOILED)/bist.txt
+
+# The top's netlist with the core reset cut off its synchroniser, so that the
+# core is never reset: the bench must find unknown outputs.
+test-measure-fourstate: $(MEASURE_CELLS)
+	mkdir -p $(MEASURE_SPOILED)
+	sed '/u_core_reset_sync (/,/);/s/\.d(rst_n)/.d(1'"'"'b1)/' $(MEASURE_TOP_NETLIST) > $(MEASURE_SPOILED)/chamois_no_reset.v
+	test $$(diff $(MEASURE_TOP_NETLIST) $(MEASURE_SPOILED)/chamois_no_reset.v | grep -c '^>') -eq 1
+	if $(MAKE) --no-print-directory -f $(MEASURE_MAKEFILE) measure-fourstate-gates \
+	  MEASURE_TOP_NETLIST=$(MEASURE_SPOILED)/chamois_no_reset.v MEASURE_FOURSTATE=$(MEASURE_SPOILED)/fourstate; then \
+	  echo "the four-state bench passed a top that is never reset"; exit 1; fi
+	grep -q -E "^FOURSTATE FAIL (cancel_valid|reg_ack|adapt_ready)" $(MEASURE_SPOILED)/fourstate/gates.log
