@@ -74,7 +74,6 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_min",
-      "+test=collide",
       "+test=bist",
       "+test=idle",
       "+test=delays",

@@ -65,7 +65,6 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_min",
-      "+test=collide",
       "+test=bist",
       "+test=idle",
       "+test=delays",

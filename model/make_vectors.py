@@ -50,15 +50,16 @@ def delays_case(rng):
     spread = [[2, 60, 30, 31, 5, 47, 13, 59], [60, 2, 59, 3, 40, 22, 11, 36], [14, 28, 42, 56, 7, 21, 35, 49]]
     settings = [chain_settings(d) for d in written] + [chain_settings(first)] + [chain_settings(d) for d in spread]
     channels = [[(0, [chain_model.clamp_delay(v) for v in d])] for d in written]
-    channels += [[(0, first), (2 * chain_model.FRAME_SAMPLES, second)]]
+    channels += [[(0, first), (chain_model.FRAME_SAMPLES, second)]]
     channels += [[(0, d)] for d in spread]
     return {
         "title": "written delays out of range on chains 0 to 3, delay change on chain 4",
+        "samples": 2 * chain_model.FRAME_SAMPLES + 16,
         "transmit": {},
         "chains": settings,
         "channels": channels,
-        "writes": [(700, 4, "delay0", chain_model.delay_register(second[:4])),
-                   (700, 4, "delay1", chain_model.delay_register(second[4:]))],
+        "writes": [(188, 4, "delay0", chain_model.delay_register(second[:4])),
+                   (188, 4, "delay1", chain_model.delay_register(second[4:]))],
     }
 
 

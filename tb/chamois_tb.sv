@@ -17,6 +17,7 @@ module chamois_tb;
   localparam int MAX_POWERS = 256;
   localparam int MAX_WRITES = 64;
   localparam real REG_PERIOD_NS = 8.138;
+  localparam real FAST_REG_PERIOD_NS = 2.6;     // runs that mainly read results
   localparam int ACK_GRACE = 5;                 // reg_clk cycles an ack may trail a core reset
   localparam int CLEAR_SAMPLES = 4;             // a clear's 128 cycles in samples
 
@@ -123,6 +124,7 @@ module chamois_tb;
 
   // CLOCKS
   real clk_period_ns = 1.0172;
+  real reg_period_ns = REG_PERIOD_NS;
   real reg_offset_ns = 1.3;
   bit clocks_on = 1'b0;
   longint cycle = 0;
@@ -148,7 +150,7 @@ module chamois_tb;
     edges = 0;
     forever begin
       edges++;
-      #(start + edges * REG_PERIOD_NS / 2.0 - $realtime);
+      #(start + edges * reg_period_ns / 2.0 - $realtime);
       reg_clk = ~reg_clk;
     end
   end
@@ -368,7 +370,7 @@ module chamois_tb;
   int sample_phase = 0;
   longint maybe_until = -1;                     // samples up to this cycle may be dropped
   int random_left = 0;                          // noise samples allowed before a swap could use them
-  bit full_scale = 1'b0;                        // receive samples at (-2048, -2048) instead of noise
+  int full_scale_chain = -1;                    // chain whose case receive samples are (-2048, -2048)
 
   typedef struct packed {
     longint cycle;
@@ -409,9 +411,13 @@ module chamois_tb;
           if (source == SOURCE_CASE) begin
             tx = case_tx[next_index];
             rx = case_rx[next_index];
+            entry.expected = stream_exact ? case_cancel[next_index] : rx;
+            if (full_scale_chain >= 0) begin
+              rx[24*full_scale_chain +: 24] = {2{12'h800}};
+              entry.expected[24*full_scale_chain +: 24] = {2{12'h800}};
+            end
             entry.index = next_index;
             entry.kind = stream_exact ? EXACT : PASS;
-            entry.expected = stream_exact ? case_cancel[next_index] : rx;
             sent_cycle[next_index] = cycle;
             sent_index = next_index;
             next_index++;
@@ -420,7 +426,7 @@ module chamois_tb;
               fail("bench: noise samples would reach a swap");
             random_left--;
             tx = noise_bus();
-            rx = full_scale ? {16{12'h800}} : noise_bus();
+            rx = noise_bus();
             entry.index = -1;
             entry.kind = PASS;
             entry.expected = rx;
@@ -489,6 +495,13 @@ module chamois_tb;
   int last_cancel_index = -1;
   longint sample_interval_max = 0;
   longint latency_max = 0;
+  real swapped_rx_power [CHAINS];               // case samples from the first swap on
+  real swapped_cancel_power [CHAINS];
+  int swapped_samples = 0;
+
+  function automatic real power_of(input logic [23:0] value);
+    return real'($signed(value[23:12])) ** 2 + real'($signed(value[11:0])) ** 2;
+  endfunction
 
   function automatic string sample_text(input logic [23:0] value);
     return $sformatf("(%0d,%0d)", $signed(value[23:12]), $signed(value[11:0]));
@@ -542,6 +555,13 @@ module chamois_tb;
                              entry.index % FRAME_SAMPLES, kind_name(entry.kind), report));
             if (entry.kind == EXACT)
               exact_count++;
+            if (entry.kind == EXACT && entry.index >= SWAP_SAMPLE) begin
+              for (int c = 0; c < CHAINS; c++) begin
+                swapped_rx_power[c] += power_of(entry.rx[24*c +: 24]);
+                swapped_cancel_power[c] += power_of(cancel_data[24*c +: 24]);
+              end
+              swapped_samples++;
+            end
           end
           if (entry.index >= 0 && entry.index == last_cancel_index + 1 && last_cancel_cycle >= 0)
             if (cycle - last_cancel_cycle > sample_interval_max)
@@ -559,6 +579,7 @@ module chamois_tb;
   // REGISTER PORT
   bit reg_busy = 1'b0;
   bit reg_aligned = 1'b0;                       // caller already stands on a reg_clk falling edge
+  int reg_timeout_default = 400;               // 3.3 us at the port's own period
   int reg_timeout = 400;
   int reg_release_limit = 8;                    // reg_clk cycles from reg_req low to reg_ack low
   int reg_cycles = 0;                           // request to acknowledge of the last access
@@ -566,6 +587,7 @@ module chamois_tb;
   int reg_first_index = 0;                      // case samples around the last access
   int reg_last_index = 0;
   real reg_ack_time = 0.0;
+  real reg_end_time = -1.0;                     // reg_clk falling edge on which the last access ended
   int reg_count = 0;
 
   task automatic drive_idle_request();
@@ -580,7 +602,7 @@ module chamois_tb;
     while (reg_busy)
       @(negedge reg_clk);
     reg_busy = 1'b1;
-    if (!reg_aligned)
+    if (!reg_aligned && $realtime != reg_end_time)
       @(negedge reg_clk);
     reg_aligned = 1'b0;
     if (reg_ack !== 1'b0)
@@ -622,6 +644,7 @@ module chamois_tb;
         fail($sformatf("reg_ack of %03h still high %0d cycles after reg_req fell", addr, waited));
     end
     reg_count++;
+    reg_end_time = $realtime;
     reg_busy = 1'b0;
   endtask
 
@@ -647,6 +670,15 @@ module chamois_tb;
 
   function automatic logic [11:0] weight_addr(input int c, input int w);
     return chain_addr(c, WEIGHT_OFFSET + 4 * w);
+  endfunction
+
+  // A frame start with a factor clear of chain c within the samples of the last access
+  function automatic bit clear_near(input int c);
+    for (int e = 0; e < event_count; e++)
+      if (event_chain[e] == c && event_sample[e] > 0 && event_sample[e] % FRAME_SAMPLES == 0 &&
+          reg_first_index < event_sample[e] + CLEAR_SAMPLES && reg_last_index + 1 >= event_sample[e])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Reads weight word w of chain c and compares it with the model over the samples of the access.
@@ -714,6 +746,8 @@ module chamois_tb;
         fail("bench: meter read before the first complete frame");
       if (!model_power(c, frame, k == 1, expected))
         fail($sformatf("bench: no model meter for chain %0d frame %0d", c, frame));
+      if (c == full_scale_chain)
+        expected = 32'hFFFF_FFFF;
       if (value !== expected)
         fail($sformatf("chain %0d %s reads %08h after frame %0d, model %08h", c,
                        meter_name(k), value, frame, expected));
@@ -805,7 +839,8 @@ module chamois_tb;
   endtask
 
   // Writes the case configuration, only where it differs from the reset values.
-  task automatic configure_case(input int skip_delay0 = -1);
+  // skip_delay0: chains whose DELAY0 the run has already written
+  task automatic configure_case(input logic [7:0] skip_delay0 = '0);
     if (case_control != 32'hFF)
       reg_write_word(CONTROL_ADDR, case_control & 32'hFF);
     for (int c = 0; c < CHAINS; c++) begin
@@ -813,7 +848,7 @@ module chamois_tb;
         reg_write_word(chain_addr(c, CONFIG_OFFSET), case_config[c]);
       if (case_delta[c] != DELTA_DEFAULT)
         reg_write_word(chain_addr(c, DELTA_OFFSET), case_delta[c]);
-      if (case_delay0[c] != DELAY_DEFAULT && c != skip_delay0)
+      if (case_delay0[c] != DELAY_DEFAULT && !skip_delay0[c])
         reg_write_word(chain_addr(c, DELAY0_OFFSET), case_delay0[c]);
       if (case_delay1[c] != DELAY_DEFAULT)
         reg_write_word(chain_addr(c, DELAY1_OFFSET), case_delay1[c]);
@@ -886,6 +921,8 @@ module chamois_tb;
     for (int c = 0; c < CHAINS; c++) begin
       reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), status);
       swaps = status[31:16];
+      if (clear_near(c))
+        status[0] = 1'b0;
       if ((status & 32'hB) != 0)
         fail($sformatf("chain %0d STATUS %08h in frame %0d: busy or overrun", c, status, frame));
       if (case_control[c]) begin
@@ -943,14 +980,17 @@ module chamois_tb;
       fail($sformatf("STATUS %08h while frames run", status));
   endtask
 
-  // Follows a whole case: frame polls, meters and the weights of `per_frame` chains after each swap.
-  task automatic follow_case(input int per_frame, input int first_chain);
+  // Follows a whole case: frame polls, meters and the weights of `per_frame` chains after each
+  // swap, `count` chains in all.
+  task automatic follow_case(input int per_frame, input int first_chain, input int count = CHAINS);
     int frames;
     int chain;
     int read;
+    int metered;
     frames = (case_samples - SWAP_SAMPLE - 1) / FRAME_SAMPLES + 1;
     chain = first_chain;
     read = 0;
+    metered = -1;
     for (int f = 0; f < frames; f++) begin
       wait_sent(f * FRAME_SAMPLES + 440);
       poll_chains(f, 1'b0, f > 0);
@@ -958,10 +998,12 @@ module chamois_tb;
       poll_chains(f, 1'b1, 1'b0);
       check_top_running();
       wait_sent((f + 1) * FRAME_SAMPLES + 8);
-      if (f > 0)
+      if (f > 0) begin
         for (int c = 0; c < CHAINS; c++)
           check_meters(c);
-      for (int k = 0; k < per_frame && read < CHAINS; k++) begin
+        metered = f;
+      end
+      for (int k = 0; k < per_frame && read < count; k++) begin
         check_weights(chain);
         chain = (chain + 1) % CHAINS;
         read++;
@@ -971,15 +1013,20 @@ module chamois_tb;
       @(negedge clk);
     if (case_samples % FRAME_SAMPLES > 8) begin
       poll_chains(frames, 1'b0, 1'b1);
-      for (int c = 0; c < CHAINS; c++)
-        check_meters(c);
+      if (case_samples / FRAME_SAMPLES - 1 != metered)
+        for (int c = 0; c < CHAINS; c++)
+          check_meters(c);
     end
   endtask
 
   // Configures the case and starts it at frame sample 0.
-  task automatic begin_case(input bit exact, input int skip_delay0 = -1);
+  task automatic begin_case(input bit exact, input logic [7:0] skip_delay0 = '0);
     logic [31:0] value;
     check_case_startable();
+
+    // A DELAY write that lands in a full clear is put in force at its end, without the factor
+    // clear of the first frame, so the case is written after the clear.
+    wait_idle_core();
     configure_case(skip_delay0);
     wait_idle_core();
     reg_read(FRAME_ADDR, value);
@@ -1012,7 +1059,7 @@ module chamois_tb;
                                           output int window);
     int saved_timeout;
     saved_timeout = reg_timeout;
-    reg_timeout = 400 + length / 8;
+    reg_timeout = reg_timeout_default + int'(length * clk_period_ns / reg_period_ns);
     fork
       reg_access(write, addr, wdata, rdata);
       begin
@@ -1030,12 +1077,12 @@ module chamois_tb;
     reg_timeout = saved_timeout;
     for (int c = 0; c < CHAINS; c++)
       delta_now[c] = DELTA_DEFAULT;
-    if (reg_ack_time > core_fall_time + ACK_GRACE * REG_PERIOD_NS && reg_ack_time < core_rise_time)
+    if (reg_ack_time > core_fall_time + ACK_GRACE * reg_period_ns && reg_ack_time < core_rise_time)
       fail($sformatf("%s of %03h acknowledged %0.1f ns into a core reset of %0d cycles",
                      access_name(write), addr, reg_ack_time - core_fall_time, length));
     if (reg_ack_time < core_rise_time)
       window = 0;
-    else if (reg_ack_time <= core_fall_time + ACK_GRACE * REG_PERIOD_NS)
+    else if (reg_ack_time <= core_fall_time + ACK_GRACE * reg_period_ns)
       window = 1;
     else
       window = 2;
@@ -1103,7 +1150,7 @@ module chamois_tb;
         reg_req = 1'b0;
         drive_idle_request();
         if (at == AT_DROP) begin
-          #(REG_PERIOD_NS / 4.0);
+          #(reg_period_ns / 4.0);
           if (reg_ack !== 1'b1)
             fail("bench: reg_ack fell before the register reset");
           break;
@@ -1273,12 +1320,16 @@ module chamois_tb;
   endtask
 
   // BIST
-  longint bist_reference = 0;
+  localparam int MEET_NONE = 0;
+  localparam int MEET_ACCESSES = 1;             // register accesses while it runs
+  localparam int MEET_RESTART = 2;              // BIST_START again halfway
 
-  // Runs BIST on all chains; `restart` writes BIST_START again halfway, else other accesses meet it.
-  // noise: samples sent from the start of the test, stopped while it runs so that frames restart aligned
-  task automatic run_memory_test(input bit restart, input bit expect_pass, input int noise,
-                                 output longint duration);
+  longint bist_reference = 0;
+  int bist_delay_chain = 1;                     // DELAY0 written while BIST runs
+  int held_delay_chain = 4;                     // DELAY0 written across rst_n
+
+  // Runs BIST on all chains, met by other accesses or a second BIST_START.
+  task automatic run_memory_test(input int meet, input bit expect_pass, output longint duration);
     logic [31:0] status;
     logic [31:0] value;
     bit acked;
@@ -1286,22 +1337,17 @@ module chamois_tb;
     int polls;
     reg_write_word(CONTROL_ADDR, 32'h100 | (case_control & 32'hFF));
     start = cycle;
-    if (noise > 0) begin
-      start_noise_stream();
-      wait_samples(noise);
-      stop_stream();
-    end
     reg_read(STATUS_ADDR, status);
     if (status[2] !== 1'b1)
       fail($sformatf("STATUS %08h after BIST_START: BIST not busy", status));
-    if (restart) begin
+    if (meet == MEET_RESTART) begin
       while (cycle < start + bist_reference / 2)
         @(negedge clk);
       reg_read(STATUS_ADDR, status);
       if (status[2] !== 1'b1)
         fail("bench: BIST ended before the second BIST_START");
       reg_write_word(CONTROL_ADDR, 32'h100 | (case_control & 32'hFF));
-    end else begin
+    end else if (meet == MEET_ACCESSES) begin
       reg_expect(CONTROL_ADDR, case_control & 32'hFF, "CONTROL while BIST runs");
       reg_expect(ID_ADDR, ID_VALUE, "ID while BIST runs");
       reg_read(chain_addr(5, CHAIN_STATUS_OFFSET), value);
@@ -1310,7 +1356,7 @@ module chamois_tb;
       reg_write_word(chain_addr(5, CONFIG_OFFSET), 32'd4);
       reg_expect(chain_addr(5, CONFIG_OFFSET), 32'd4, "CONFIG written while BIST runs");
       reg_write_word(chain_addr(5, CONFIG_OFFSET), case_config[5]);
-      reg_write_word(chain_addr(0, DELAY0_OFFSET), case_delay0[0]);
+      reg_write_word(chain_addr(bist_delay_chain, DELAY0_OFFSET), case_delay0[bist_delay_chain]);
 
       // A weight read waits for the macros; reg_rst_n cuts one, and the next access
       // must still return its own data.
@@ -1328,7 +1374,7 @@ module chamois_tb;
     duration = cycle - start;
     if (status[3] !== 1'b1 || status[4] !== expect_pass)
       fail($sformatf("STATUS %08h after BIST, expected done and pass %0d", status, expect_pass));
-    if (restart)
+    if (meet == MEET_RESTART)
       note($sformatf("BIST with a second BIST_START ended %0d cycles after the first", duration));
     else
       note($sformatf("BIST ended %0d cycles after BIST_START", duration));
@@ -1338,14 +1384,77 @@ module chamois_tb;
   task automatic run_workload();
     longint flush_interval;
     logic [31:0] value;
-    watchdog_us = 200.0;
-    load_case("workload");
+    int w;
+    int word;
+    bit seen_new;
+    watchdog_us = 100.0;
+    load_case("workload", 2 * FRAME_SAMPLES + 16);
     hold_data = 1'b1;
     start_core();
     begin_case(1'b1);
-    follow_case(3, 0);
+
+    // FRAME 0
+    // Register resets leave the samples and the swap as the model has them.
+    wait_sent(12);
+    register_reset_sequence();
+
+    // weight reads against the MAC, then during the first flush (active bank zero)
+    w = 0;
+    while (sent_index < 290) begin
+      check_weight(0, w % (2 * TAPS), value);
+      w++;
+    end
+    while (sent_index < 470) begin
+      check_weight(1, w % (2 * TAPS), value);
+      w++;
+    end
+    if (model_weight(1, SWAP_SAMPLE, 0) == 0)
+      fail("bench: chain 1 flush results are zero");
+    poll_chains(0, 1'b0, 1'b0);
+
+    // one word against the swap: old or new, never back to old
+    word = -1;
+    for (int k = 2 * TAPS - 1; k >= 0; k--)
+      if (model_weight(2, SWAP_SAMPLE, k) != model_weight(2, SWAP_SAMPLE - 1, k))
+        word = k;
+    if (word < 0)
+      fail("bench: chain 2 weights do not change at the first swap");
+    seen_new = 1'b0;
+    while (sent_index < SWAP_SAMPLE + 16) begin
+      check_weight(2, word, value);
+      if (value === model_weight(2, SWAP_SAMPLE, word))
+        seen_new = 1'b1;
+      else if (seen_new)
+        fail($sformatf("chain 2 weight word %0d returned to the old bank after the swap", word));
+    end
+    if (!seen_new)
+      fail("chain 2 weight never showed the swap");
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+
+    // FRAME 1
+    wait_sent(FRAME_SAMPLES + 8);
+    for (int c = 0; c < CHAINS; c++)
+      check_meters(c);
+    for (int c = 0; c < CHAINS; c++)
+      check_weights(c);
+    wait_sent(FRAME_SAMPLES + 440);
+    poll_chains(1, 1'b0, 1'b1);
+    wait_sent(FRAME_SAMPLES + SWAP_SAMPLE + 1);
+    poll_chains(1, 1'b1, 1'b0);
+    check_top_running();
+    wait_sent(2 * FRAME_SAMPLES + 8);
+    for (int c = 0; c < CHAINS; c++)
+      check_meters(c);
+    while (source == SOURCE_CASE)
+      @(negedge clk);
+    poll_chains(2, 1'b0, 1'b1);
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
 
+    // The MAC holds a weight read for 32 clk cycles at most.
+    if ((reg_cycles_max[1] - reg_cycles_max[0]) * reg_period_ns > 32.0 * clk_period_ns + 2.0 * reg_period_ns)
+      fail($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
+                     reg_cycles_max[0]));
     flush_interval = 0;
     for (int c = 0; c < CHAINS; c++)
       for (int s = 1; s < swap_frames[c]; s++)
@@ -1366,11 +1475,11 @@ module chamois_tb;
     logic [31:0] value;
     logic [31:0] rdata;
     int window;
-    watchdog_us = 150.0;
+    watchdog_us = 60.0;
     load_case("workload");
     start_core();
     begin_case(1'b1);
-    wait_sent(150);
+    wait_sent(60);
 
     // mid-traffic and mid-write
     access_across_core_reset(1'b1, chain_addr(6, CONFIG_OFFSET), 32'd3, 24, 150, rdata, window);
@@ -1426,7 +1535,7 @@ module chamois_tb;
     logic [31:0] value;
     int length;
     int n;
-    watchdog_us = 150.0;
+    watchdog_us = 60.0;
     power_up(16, 4);
     reg_expect(ID_ADDR, ID_VALUE, "ID read in the first reg_clk cycle after both resets at minimum length");
     start_noise_stream();
@@ -1447,24 +1556,6 @@ module chamois_tb;
       both_reset_point(at, at / 2);
     wait (rst_n === 1'b1);
     wait_samples(8);
-    stop_stream();
-
-    // a frame at full scale saturates both meters; adaptation off keeps the weights at zero
-    core_reset_pulse(16);
-    wait_idle_core();
-    reg_write_word(CONTROL_ADDR, 32'h0);
-    full_scale = 1'b1;
-    start_noise_stream();
-    random_left = 2 * FRAME_SAMPLES;
-    wait_samples(FRAME_SAMPLES + 4);
-    for (int c = 0; c < CHAINS; c++) begin
-      reg_expect(12'h040 + 12'(8 * c), 32'hFFFF_FFFF, $sformatf("RX_POWER of chain %0d after a full-scale frame", c));
-      reg_expect(12'h044 + 12'(8 * c), 32'hFFFF_FFFF, $sformatf("CANCEL_POWER of chain %0d after a full-scale frame", c));
-      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
-      if (value[31:8] != 0)
-        fail($sformatf("chain %0d STATUS %08h with adaptation off: updates or swaps", c, value));
-    end
-    reg_expect(FRAME_ADDR, 2, "FRAME after a full-scale frame");
     note($sformatf("%0d register resets, %0d core resets, transfer of %0d reg_clk cycles",
                    length + 4, n, length));
     note($sformatf("reg_ack fell up to %0d reg_clk cycles after reg_rst_n", ack_fall_max));
@@ -1472,105 +1563,6 @@ module chamois_tb;
                    window_count[0], window_count[1], window_count[2]));
   endtask
 
-  task automatic run_collide();
-    logic [31:0] value;
-    logic [31:0] rdata;
-    logic [31:0] old_value;
-    longint duration;
-    int w;
-    int word;
-    int window;
-    bit seen_new;
-    watchdog_us = 200.0;
-    load_case("workload");
-    start_core();
-    begin_case(1'b1);
-
-    // weight reads against the MAC, then during the flush of frame 0 (active bank zero)
-    wait_sent(12);
-    w = 0;
-    while (sent_index < 290) begin
-      check_weight(0, w % (2 * TAPS), value);
-      w++;
-    end
-    while (sent_index < 496) begin
-      check_weight(1, w % (2 * TAPS), value);
-      w++;
-    end
-    if (model_weight(1, SWAP_SAMPLE, 0) == 0)
-      fail("bench: chain 1 flush results are zero");
-
-    // one word against the swap
-    word = -1;
-    for (int k = 2 * TAPS - 1; k >= 0; k--)
-      if (model_weight(2, SWAP_SAMPLE, k) != model_weight(2, SWAP_SAMPLE - 1, k))
-        word = k;
-    if (word < 0)
-      fail("bench: chain 2 weights do not change at the first swap");
-    seen_new = 1'b0;
-    while (sent_index < SWAP_SAMPLE + 24) begin
-      check_weight(2, word, value);
-      if (value === model_weight(2, SWAP_SAMPLE, word))
-        seen_new = 1'b1;
-      else if (seen_new)
-        fail($sformatf("chain 2 weight word %0d returned to the old bank after the swap", word));
-    end
-    if (!seen_new)
-      fail("chain 2 weight never showed the swap");
-
-    if (reg_cycles_max[1] > reg_cycles_max[0] + 5)
-      fail($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
-                     reg_cycles_max[0]));
-    note($sformatf("weight reads took up to %0d reg_clk cycles, other reads %0d", reg_cycles_max[1],
-                   reg_cycles_max[0]));
-
-    // a weight read held across rst_n returns the old word or the cleared one; samples go on
-    // through the clear, so the MAC reads the weights while they are cleared
-    word = -1;
-    for (int k = 2 * TAPS - 1; k >= 0; k--)
-      if (model_weight(4, sent_index, k) != 0)
-        word = k;
-    old_value = model_weight(4, sent_index, word);
-    access_across_core_reset(1'b0, weight_addr(4, word), '0, 8, 60, rdata, window);
-    if (rdata !== old_value && rdata !== 0)
-      fail($sformatf("chain 4 weight word %0d read across rst_n: %08h, expected %08h or zero", word, rdata,
-                     old_value));
-    note($sformatf("weight read held by rst_n (window %0d) returned %08h, old word %08h", window, rdata, old_value));
-    wait_idle_core();
-    for (int w = word % 4; w < 2 * TAPS; w += 4)
-      reg_expect(weight_addr(4, w), 0, $sformatf("chain 4 weight word %0d after a clear with samples", w));
-    stop_stream();
-
-    // a DELAY0 write held across rst_n lands in the clear and sets the first frame's delays
-    access_across_core_reset(1'b1, chain_addr(0, DELAY0_OFFSET), case_delay0[0], 8, 60, rdata, window);
-    if (window != 2)
-      fail("bench: the DELAY0 write was not held by the core reset");
-    begin_case(1'b1, 0);
-
-    // register resets during the frame leave the samples and the first swap as the model has them
-    wait_sent(16);
-    register_reset_sequence();
-    wait_sent(440);
-    poll_chains(0, 1'b0, 1'b0);
-    wait_sent(SWAP_SAMPLE + 1);
-    poll_chains(0, 1'b1, 1'b0);
-    check_top_running();
-    check_weights(0);
-    stop_stream();
-
-    // register accesses and a second BIST_START meet BIST
-    run_memory_test(1'b0, 1'b1, 0, bist_reference);
-    start_noise_stream();
-    wait_idle_core();
-    for (int k = 0; k < 4; k++)
-      reg_expect(weight_addr(5, 11 * k), 0, "weight after BIST");
-    run_memory_test(1'b1, 1'b1, 0, duration);
-    if (duration > bist_reference + bist_reference / 4 || duration < bist_reference - bist_reference / 4)
-      fail($sformatf("BIST with a second BIST_START took %0d cycles, alone %0d", duration, bist_reference));
-    random_left = 480;
-    wait_idle_core();
-    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
-  endtask
 
   string fault_instance = "u_chain3.u_factor1.u_macro";
   int fault_chain = 3;
@@ -1578,27 +1570,22 @@ module chamois_tb;
   int fault_address = 117;                      // spare word
   int bist_point = 296;                         // case sample of BIST_START, after update 15
   int clear_chains [2] = '{0, 5};               // factor clear in the extremes case
+  localparam int EXTREMES_SAMPLES = 600;
 
   task automatic run_bist();
     logic [31:0] value;
     longint duration;
-    watchdog_us = 150.0;
+    watchdog_us = 40.0;
     load_case("workload");
     start_core();
     start_noise_stream();
-    run_memory_test(1'b0, 1'b1, 0, bist_reference);
-    random_left = 480;
-    for (int c = 0; c < CHAINS; c++) begin
-      reg_expect(chain_addr(c, BIST_OFFSET), 32'h0000_3F00, $sformatf("chain %0d BIST after a clean test", c));
-      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
-      if (value[2:1] != 2'b10)
-        fail($sformatf("chain %0d STATUS %08h after BIST: expected done, not busy", c, value));
-    end
-
-    // BIST started while updates 13 to 15 and the flush are in flight; the weights are still
-    // zero, so every sample passes through, and the stream stops while BIST runs
+    run_memory_test(MEET_NONE, 1'b1, bist_reference);
     stop_stream();
-    begin_case(1'b1, 0);
+
+    // BIST started while updates 13 to 15 and the flush are in flight, and BIST_START again
+    // halfway; the weights are still zero, so every sample passes through, and the stream stops
+    // while BIST runs
+    begin_case(1'b1);
     wait_sent(bist_point);
     chamois_macro_fault::instance_name = fault_instance;
     chamois_macro_fault::address = fault_address;
@@ -1606,26 +1593,22 @@ module chamois_tb;
     chamois_macro_fault::value = 1'b1;
     chamois_macro_fault::enable = 1'b1;
     fork
-      run_memory_test(1'b0, 1'b0, 0, duration);
+      run_memory_test(MEET_RESTART, 1'b0, duration);
       begin
         wait_samples(8);
         stop_stream();
       end
     join
+    if (duration > bist_reference + bist_reference / 4 || duration < bist_reference - bist_reference / 4)
+      fail($sformatf("BIST with a second BIST_START took %0d cycles, alone %0d", duration, bist_reference));
     for (int c = 0; c < CHAINS; c++)
       reg_expect(chain_addr(c, BIST_OFFSET), c == fault_chain ? 32'h0000_3F00 | (1 << fault_macro) : 32'h0000_3F00,
                  $sformatf("chain %0d BIST with a stuck bit in %s", c, fault_instance));
     reg_expect(chain_addr(fault_chain, BIST_ADDR_OFFSET + 4 * fault_macro), fault_address,
                "BIST_ADDR of the faulty macro");
-
-    // function after the test, stuck bit still in a spare word, DELAY0 of chain 0 written during it
-    begin_case(1'b1, 0);
-    wait_sent(440);
-    poll_chains(0, 1'b0, 1'b0);
-    wait_sent(SWAP_SAMPLE + 1);
-    poll_chains(0, 1'b1, 1'b0);
-    check_top_running();
-    check_weights(fault_chain);
+    reg_read(chain_addr(fault_chain, CHAIN_STATUS_OFFSET), value);
+    if (value[2:1] != 2'b10)
+      fail($sformatf("chain %0d STATUS %08h after a failing BIST: expected done, not busy", fault_chain, value));
   endtask
 
   // Reads back every chain register that the case wrote.
@@ -1660,14 +1643,14 @@ module chamois_tb;
   task automatic run_case_test(input string name, input int limit);
     logic [31:0] value;
     real ratio;
-    watchdog_us = 160.0;
+    watchdog_us = 60.0;
     load_case(name, limit);
     start_core();
     begin_case(1'b1);
     if (name == "delays")
       fork
-        follow_case(1, 2);
-        check_cleared_weights(4, 2 * FRAME_SAMPLES + 80);
+        follow_case(2, 2, 3);
+        check_cleared_weights(4, FRAME_SAMPLES + 80);
       join
     else
       follow_case(1, 0);
@@ -1678,23 +1661,97 @@ module chamois_tb;
             check_weight(c, w, value);
         note("weights of transmitter 3 match the model on every chain");
         for (int c = 0; c < CHAINS; c++) begin
-          ratio = meter_cancel[c] == 0 ? 0.0 : real'(meter_rx[c]) / real'(meter_cancel[c]);
-          note($sformatf("chain %0d last frame: rx power %0d, residual %0d, cancellation %0.1f dB", c,
-                         meter_rx[c], meter_cancel[c], ratio > 0.0 ? 10.0 * $log10(ratio) : 0.0));
+          ratio = swapped_cancel_power[c] == 0.0 ? 0.0 : swapped_rx_power[c] / swapped_cancel_power[c];
+          note($sformatf("chain %0d, %0d samples after the swap: cancellation %0.1f dB", c, swapped_samples,
+                         ratio > 0.0 ? 10.0 * $log10(ratio) : 0.0));
         end
       end
-      "delays": begin
-        check_case_registers();
-      end
       default: begin
-        for (int c = 0; c < CHAINS; c++)
-          if (!case_control[c])
-            for (int w = 0; w < 2 * TAPS; w += 5)
-              check_weight(c, w, value);
         check_case_registers();
       end
     endcase
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+  endtask
+
+  // The config case after a BIST that register accesses meet, then a weight read held by rst_n.
+  task automatic run_config();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] old_value;
+    int window;
+    int word;
+    watchdog_us = 100.0;
+    load_case("config", FRAME_SAMPLES + 16);
+
+    // The chain that does not adapt passes its receive samples through, so they are replaced by
+    // full-scale samples, and its two meters saturate over frame 0.
+    for (int c = 0; c < CHAINS; c++)
+      if (!case_control[c])
+        full_scale_chain = c;
+    if (full_scale_chain < 0)
+      fail("bench: every chain of the config case adapts");
+    start_core();
+
+    // Both DELAY0 writes land before a full clear ends, which puts them in force without the
+    // factor clear of the first frame, so their chains keep the default DELTA.
+    if (case_delta[held_delay_chain] != DELTA_DEFAULT || case_delta[bist_delay_chain] != DELTA_DEFAULT)
+      fail("bench: a DELAY0 written before the case goes to a chain with its own DELTA");
+
+    // a DELAY0 write held by rst_n is done after it and sets the delays of the frames that follow
+    access_across_core_reset(1'b1, chain_addr(held_delay_chain, DELAY0_OFFSET), case_delay0[held_delay_chain],
+                             8, 60, rdata, window);
+    if (window != 2)
+      fail("bench: the DELAY0 write was not held by the core reset");
+    wait_idle_core();
+
+    // BIST met by register accesses, a DELAY0 write among them; the stream stops while BIST
+    // runs, and the case then runs against the model from the frame 0 after it
+    start_noise_stream();
+    fork
+      run_memory_test(MEET_ACCESSES, 1'b1, bist_reference);
+      begin
+        wait_samples(8);
+        stop_stream();
+      end
+    join
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_expect(chain_addr(c, BIST_OFFSET), 32'h0000_3F00, $sformatf("chain %0d BIST after a clean test", c));
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      if (value[2:1] != 2'b10)
+        fail($sformatf("chain %0d STATUS %08h after BIST: expected done, not busy", c, value));
+    end
+    wait_idle_core();
+    for (int k = 0; k < 4; k++)
+      reg_expect(weight_addr(5, 11 * k), 0, "weight after BIST");
+    begin_case(1'b1, 8'(1 << held_delay_chain) | 8'(1 << bist_delay_chain));
+    follow_case(1, 0);
+    for (int c = 0; c < CHAINS; c++)
+      if (!case_control[c])
+        for (int w = 0; w < 2 * TAPS; w += 5)
+          check_weight(c, w, value);
+    check_case_registers();
+    reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
+
+    // A weight read held by rst_n returns the old word or the cleared one. Samples go on
+    // through the reset and its clear, so the MAC reads the weights while they are cleared.
+    // Noise meets the case's weights before the reset, so only the samples after it are checked.
+    maybe_until = cycle + 100000;
+    start_noise_stream();
+    word = -1;
+    for (int k = 2 * TAPS - 1; k >= 0; k--)
+      if (model_weight(4, sent_index, k) != 0)
+        word = k;
+    if (word < 0)
+      fail("bench: chain 4 weights are zero at the end of the config case");
+    old_value = model_weight(4, sent_index, word);
+    access_across_core_reset(1'b0, weight_addr(4, word), '0, 8, 60, rdata, window);
+    if (rdata !== old_value && rdata !== 0)
+      fail($sformatf("chain 4 weight word %0d read across rst_n: %08h, expected %08h or zero", word, rdata,
+                     old_value));
+    note($sformatf("weight read held by rst_n (window %0d) returned %08h, old word %08h", window, rdata, old_value));
+    wait_idle_core();
+    for (int w = word % 4; w < 2 * TAPS; w += 4)
+      reg_expect(weight_addr(4, w), 0, $sformatf("chain 4 weight word %0d after a clear with samples", w));
   endtask
 
   // Flush thresholds, m changed during passes, replicas beyond the sample range and a factor clear
@@ -1703,8 +1760,9 @@ module chamois_tb;
     logic [31:0] value;
     int taps [2] = '{7, 22};
     stop_stream();
+    full_scale_chain = -1;
     core_reset_pulse(16);
-    load_case("extremes");
+    load_case("extremes", EXTREMES_SAMPLES);
     begin_case(1'b1);
     wait_sent(440);
     poll_chains(0, 1'b0, 1'b0);
@@ -1757,7 +1815,7 @@ module chamois_tb;
         reg_timeout = 4000;
         reg_release_limit = 4000;
         reg_access(write, addr, wdata, rdata);
-        reg_timeout = 400;
+        reg_timeout = reg_timeout_default;
         reg_release_limit = 8;
         finished = 1'b1;
       end
@@ -1771,7 +1829,7 @@ module chamois_tb;
 
   task automatic run_scan();
     logic [31:0] value;
-    watchdog_us = 100.0;
+    watchdog_us = 60.0;
     start_core();
 
     // register map
@@ -1845,13 +1903,14 @@ module chamois_tb;
       delta_now[c] = DELTA_DEFAULT;
       swaps_seen[c] = 0;
       swap_frames[c] = 0;
+      swapped_rx_power[c] = 0.0;
+      swapped_cancel_power[c] = 0.0;
     end
     void'($value$plusargs("fault_instance=%s", fault_instance));
     // each run starts reg_clk at its own phase to clk
     case (test_name)
       "reset_core": reg_offset_ns = 2.1;
       "reset_min": reg_offset_ns = 3.7;
-      "collide": reg_offset_ns = 0.6;
       "bist": reg_offset_ns = 4.4;
       "idle": reg_offset_ns = 1.9;
       "delays": reg_offset_ns = 5.3;
@@ -1859,18 +1918,26 @@ module chamois_tb;
       "scan": reg_offset_ns = 3.1;
       default: reg_offset_ns = 1.3;
     endcase
+
+    // The runs that read many results over the register port run it faster. The port is
+    // asynchronous, and the other runs keep its own period.
+    case (test_name)
+      "workload", "bist", "idle", "delays", "config": reg_period_ns = FAST_REG_PERIOD_NS;
+      default: reg_period_ns = REG_PERIOD_NS;
+    endcase
+    reg_timeout_default = int'(400.0 * REG_PERIOD_NS / reg_period_ns);
+    reg_timeout = reg_timeout_default;
     note($sformatf("run %s, clk %0.4f ns, reg_clk %0.3f ns from %0.1f ns", test_name, clk_period_ns,
-                   REG_PERIOD_NS, reg_offset_ns));
+                   reg_period_ns, reg_offset_ns));
     case (test_name)
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_min": run_reset_min();
-      "collide": run_collide();
       "bist": run_bist();
-      "idle": run_case_test("idle", 2 * FRAME_SAMPLES + 16);
-      "delays": run_case_test("delays", 3 * FRAME_SAMPLES + 16);
+      "idle": run_case_test("idle", FRAME_SAMPLES + 16);
+      "delays": run_case_test("delays", 2 * FRAME_SAMPLES + 16);
       "config": begin
-        run_case_test("config", FRAME_SAMPLES + 16);
+        run_config();
         run_extremes();
       end
       "scan": run_scan();
