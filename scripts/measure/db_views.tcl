@@ -1,9 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # The slow libraries give the placement estimate its pin loads.
+set families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach flavour {L R SL} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_SS_nldm_*.lib*] {
-    read_liberty $library
+  dict for {family date} $families {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}VT_SS_nldm_${date}.lib*]
   }
 }
 foreach memory {fakeram7_64x256 fakeregfile_128x64 fakeram_32x46} {

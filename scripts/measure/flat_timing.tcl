@@ -8,15 +8,12 @@ set partitions {u_chain0 u_chain1 u_chain2 u_chain3 u_chain4 u_chain5 u_chain6 u
 # One corner a session. The memories have a typical view only, which stands
 # in at both corners, as in the flow.
 set process [dict get {slow SS fast FF} $corner]
+set families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach flavour {L R SL} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}VT_${process}_nldm_*.lib*]
-    if {[llength $found] != 1} {
-      error "no single $family $flavour $process library: $found"
-    }
-    read_liberty [lindex $found 0]
+  dict for {family date} $families {
+    set library [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}VT_${process}_nldm_${date}.lib*]
+    read_liberty $library
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${process}_nldm_220123.lib
 }
 foreach memory {fakeram7_64x256 fakeregfile_128x64 fakeram_32x46} {
   read_liberty $platform/lib/NLDM/$memory.lib
@@ -90,8 +87,8 @@ if {$extracted} {
   set missing {}
   foreach name [split [string trim $names] \n] {
     set name [string trim $name]
-    set port [get_ports -quiet $name]
-    if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} continue
+    set net [get_nets -quiet $name]
+    if {[llength [get_ports -quiet $name]] && (![llength $net] || ![llength [get_pins -quiet -of_objects $net]])} continue
     lappend missing $name
   }
   if {[llength $missing]} {
