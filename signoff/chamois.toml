@@ -2,16 +2,20 @@ include = "signoff/chamois.limits.toml"
 design = "design.json"
 patience = 8
 
+# The flow's build folder under build/, which "make signoff" fills.
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/chamois/results/1_synth.v"
-odb = "build/flow/chamois/results/6_final.odb"
-gds = "build/flow/chamois/results/6_final.gds"
+synth = "build/$flow/chamois/results/1_synth.v"
+odb = "build/$flow/chamois/results/6_final.odb"
+gds = "build/$flow/chamois/results/6_final.gds"
 
 [[macro]]
 name = "chamois_chain"
-lef = "build/flow/chamois_chain/results/chamois_chain.lef"
-gds = "build/flow/chamois_chain/results/6_final.gds"
-lib = { slow = "build/flow/chamois_chain/results/chamois_chain_slow.lib", fast = "build/flow/chamois_chain/results/chamois_chain_fast.lib", typical = "build/flow/chamois_chain/results/chamois_chain_typical.lib" }
+lef = "build/$flow/chamois_chain/results/chamois_chain.lef"
+gds = "build/$flow/chamois_chain/results/6_final.gds"
+lib = { slow = "build/$flow/chamois_chain/results/chamois_chain_slow.lib", fast = "build/$flow/chamois_chain/results/chamois_chain_fast.lib", typical = "build/$flow/chamois_chain/results/chamois_chain_typical.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -81,3 +85,8 @@ input_ns = [0.0, 2.0]
 name = ["cancel_*", "reg_ack", "reg_rdata"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+[[coverage.exclude]]
+module = "chamois_rotation_core"
+text = ["2'b01: begin", "default: begin"]
+reason = "the boundary unit sets phase bit 0 exactly when the quadrant code is 11, because a turn by +90 degrees leaves y = -x > 0 and a turn by -90 degrees leaves y = x < 0, so the first phase step never sees codes 01 with bit 0 set or 11 with bit 0 clear"

@@ -2,10 +2,14 @@ include = "signoff/chamois_chain.limits.toml"
 design = "designs/chamois_chain.json"
 patience = 4
 
+# The flow's build folder under build/, which "make signoff" fills.
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/chamois_chain/results/1_synth.v"
-odb = "build/flow/chamois_chain/results/6_final.odb"
-gds = "build/flow/chamois_chain/results/6_final.gds"
+synth = "build/$flow/chamois_chain/results/1_synth.v"
+odb = "build/$flow/chamois_chain/results/6_final.odb"
+gds = "build/$flow/chamois_chain/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -52,3 +56,8 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
+
+[[coverage.exclude]]
+module = "chamois_rotation_core"
+text = ["2'b01: begin", "default: begin"]
+reason = "the boundary unit sets phase bit 0 exactly when the quadrant code is 11, because a turn by +90 degrees leaves y = -x > 0 and a turn by -90 degrees leaves y = x < 0, so the first phase step never sees codes 01 with bit 0 set or 11 with bit 0 clear"

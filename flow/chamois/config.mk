@@ -68,8 +68,10 @@ export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(CHAMOIS_FLOW)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

@@ -4,7 +4,7 @@
 # and joined to the register tree once it is built (post_cts.tcl).
 set ::chamois_memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[lsearch -exact $::env(MEMORIES) [[$inst getMaster] getName]] < 0} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -22,3 +22,13 @@ utl::report "CHAMOIS tree: [llength $::chamois_memory_clocks] memory clock pins 
 # The platform estimates clock wires at the resistance of M2 and M3. The tree
 # is routed on M5 and above, with about a third of that.
 set_wire_rc -clock -layer M5
+
+# LEGALISATION
+# At the top a tree buffer can land over a partition, which is 82 um wide, so
+# the legaliser after the tree may move a cell up to 60 um.
+if {[info commands chamois_detailed_placement] eq {}} {
+  rename detailed_placement chamois_detailed_placement
+  proc detailed_placement {args} {
+    chamois_detailed_placement -max_displacement {60 60} {*}$args
+  }
+}
