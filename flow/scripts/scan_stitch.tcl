@@ -107,9 +107,8 @@ foreach inst $scan_flops {
 
 set chains {}
 if {$top} {
-  foreach key [dict keys $segments] {
-    lassign $key index tree
-    dict lappend chains $index [dict get $segments $key]
+  dict for {key part} $segments {
+    dict lappend chains [lindex $key 0] $part
   }
   # The largest tree leads, and a lockup latch on each tree's clock
   # follows it.

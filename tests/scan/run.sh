@@ -44,11 +44,12 @@ chain_lengths=$(lengths "$build/chains_chain.txt")
 chain_args=$(echo "$chain_lengths" | awk '{printf "+length%d=%d ", $1, $2}')
 [ "$(echo "$chain_lengths" | wc -l)" = 4 ] || { echo "SCAN FAIL: four partition chains expected"; exit 1; }
 
-# simulate NAME TOP ARGS: build and run one testbench
+# simulate NAME TOP ARGS [OPTIMISATION]: build and run one testbench
 simulate() {
-  local name=$1 bench=$2 netlists=$3 args=$4
+  local name=$1 bench=$2 netlists=$3 args=$4 optimisation=${5:--Os}
   rm -rf "$build/$name"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=$optimisation OPT_SLOW=$optimisation" \
     --top-module "$bench" -Mdir "$build/$name" $models $netlists "tests/scan/$bench.sv" \
     > "$build/$name.build.log" 2>&1 || { tail -30 "$build/$name.build.log"; exit 1; }
   timeout 3600 "$build/$name/V$bench" $args | tee "$build/$name.log"
@@ -60,7 +61,10 @@ status=0
 simulate chain scan_chain_tb "$build/chamois_chain.v" "$chain_args" || status=1
 
 # TOP
-# Every partition is its placed netlist; the copies share the module.
+# Every partition is its placed netlist; the copies share the module. With
+# the scan enable free, none of their logic folds away, and the C++ comes to
+# over a gigabyte, which took 27 minutes to compile at -Os. It is compiled
+# without optimisation.
 if [ -n "$top" ]; then
   env -u SPOIL ODB=$top NETLIST=$build/chamois.v openroad -no_splash -exit tests/scan/write_netlist.tcl \
     > "$build/netlist_top.log" 2>&1 || { tail "$build/netlist_top.log"; exit 1; }
@@ -68,6 +72,6 @@ if [ -n "$top" ]; then
     || { cat "$build/chains_top.txt"; echo "SCAN FAIL: the chain check fails on $top"; exit 1; }
   top_args=$(lengths "$build/chains_top.txt" | awk '{printf "+length%d=%d ", $1, $2}')
   copy_args=$(echo "$chain_lengths" | awk '{for (c = 0; c < 8; c++) printf "+length%d=%d ", 4 * c + $1, $2}')
-  simulate top scan_top_tb "$build/chamois_chain.v $build/chamois.v" "$copy_args $top_args" || status=1
+  simulate top scan_top_tb "$build/chamois_chain.v $build/chamois.v" "$copy_args $top_args" -O0 || status=1
 fi
 exit $status

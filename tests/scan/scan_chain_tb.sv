@@ -3,6 +3,7 @@ module scan_chain_tb;
   import scan_check_pkg::*;
 
   localparam int CHAINS = 4;
+  localparam int MAX_CYCLES = 8192;
   localparam realtime HALF = 2.5ns;
 
   logic             clk = 1'b0;
@@ -41,8 +42,10 @@ module scan_chain_tb;
   );
 
   int expected [CHAINS];
-  bit sent [CHAINS][$];
-  bit seen [CHAINS][$];
+  // The simulator mixed up the members of an array of queues, so the streams
+  // are fixed arrays.
+  bit sent [CHAINS][MAX_CYCLES];
+  bit seen [CHAINS][MAX_CYCLES];
 
   initial begin
     int cycles;
@@ -55,9 +58,11 @@ module scan_chain_tb;
         $fatal(1, "no +length%0d", index);
       cycles = expected[index] + SETTLED > cycles ? expected[index] + SETTLED : cycles;
     end
+    if (cycles >= MAX_CYCLES)
+      $fatal(1, "chains longer than %0d", MAX_CYCLES - SETTLED);
     for (int index = 0; index < CHAINS; index++)
       for (int t = 0; t <= cycles; t++)
-        sent[index].push_back(1'($urandom));
+        sent[index][t] = 1'($urandom);
 
     // SHIFT
     // Inputs change and outputs are read at the falling edge.
@@ -69,7 +74,7 @@ module scan_chain_tb;
       #(HALF);
       clk = 1'b0;
       for (int index = 0; index < CHAINS; index++) begin
-        seen[index].push_back(scan_out[index]);
+        seen[index][t] = scan_out[index];
         scan_in[index] = sent[index][t + 1];
       end
       #(HALF);
@@ -80,7 +85,15 @@ module scan_chain_tb;
     for (int index = 0; index < CHAINS; index++) begin
       bit inverted;
       int length;
-      length = measure(sent[index], seen[index], inverted);
+      bit sent_stream[$];
+      bit seen_stream[$];
+      sent_stream.delete();
+      seen_stream.delete();
+      for (int t = 0; t < cycles; t++) begin
+        sent_stream.push_back(sent[index][t]);
+        seen_stream.push_back(seen[index][t]);
+      end
+      length = measure(sent_stream, seen_stream, inverted);
       failures += judge($sformatf("chamois_chain chain %0d", index), length, inverted, expected[index]);
     end
     $display("%0d shift cycles", cycles);

@@ -3,6 +3,7 @@ module scan_top_tb;
   import scan_check_pkg::*;
 
   localparam int CHAINS = 34;
+  localparam int MAX_CYCLES = 8192;
   localparam realtime CLK_HALF = 0.5086ns;
   localparam realtime REG_CLK_HALF = 4.069ns;
   localparam realtime QUARTER = 1.25ns;
@@ -57,8 +58,10 @@ module scan_top_tb;
   endfunction
 
   int expected [CHAINS];
-  bit sent [CHAINS][$];
-  bit seen [CHAINS][$];
+  // The simulator mixed up the members of an array of queues, so the streams
+  // are fixed arrays.
+  bit sent [CHAINS][MAX_CYCLES];
+  bit seen [CHAINS][MAX_CYCLES];
   int step [4];
 
   // CAPTURE PULSES
@@ -79,7 +82,7 @@ module scan_top_tb;
   task automatic serve(input int clock);
     for (int index = 0; index < CHAINS; index++)
       if (shift_clock(index) == clock) begin
-        seen[index].push_back(scan_out[index]);
+        seen[index][step[clock]] = scan_out[index];
         scan_in[index] = sent[index][step[clock] + 1];
       end
     step[clock]++;
@@ -117,9 +120,11 @@ module scan_top_tb;
         $fatal(1, "no +length%0d", index);
       cycles = expected[index] + SETTLED > cycles ? expected[index] + SETTLED : cycles;
     end
+    if (cycles >= MAX_CYCLES)
+      $fatal(1, "chains longer than %0d", MAX_CYCLES - SETTLED);
     for (int index = 0; index < CHAINS; index++)
       for (int t = 0; t <= cycles; t++)
-        sent[index].push_back(1'($urandom));
+        sent[index][t] = 1'($urandom);
 
     // RESET
     repeat (32) @(posedge clk);
@@ -161,7 +166,15 @@ module scan_top_tb;
     for (int index = 0; index < CHAINS; index++) begin
       bit inverted;
       int length;
-      length = measure(sent[index], seen[index], inverted);
+      bit sent_stream[$];
+      bit seen_stream[$];
+      sent_stream.delete();
+      seen_stream.delete();
+      for (int t = 0; t < cycles; t++) begin
+        sent_stream.push_back(sent[index][t]);
+        seen_stream.push_back(seen[index][t]);
+      end
+      length = measure(sent_stream, seen_stream, inverted);
       failures += judge($sformatf("chamois chain %0d", index), length, inverted, expected[index]);
     end
     for (int partition = 0; partition < 8; partition++) begin
