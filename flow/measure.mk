@@ -13,6 +13,12 @@ MEASURE_FLOW ?= $(MEASURE_ROOT)/build/flow
 MEASURE_CHAIN_ODB ?= $(MEASURE_FLOW)/chamois_chain/results/6_final.odb
 MEASURE_TOP_ODB ?= $(MEASURE_FLOW)/chamois/results/6_final.odb
 MEASURE_EARLY ?= 0
+
+# The simulations take the netlists written from those databases, without
+# fill, decap and taps. The synthesised netlists can stand in for them.
+MEASURE_VIEWS = $(MEASURE_BUILD)/views$(if $(filter 1,$(MEASURE_EARLY)),_early)
+MEASURE_CHAIN_NETLIST ?= $(MEASURE_VIEWS)/chamois_chain.v
+MEASURE_TOP_NETLIST ?= $(MEASURE_VIEWS)/chamois.v
 MEASURE_MODES := func capture shift
 MEASURE_CORNERS := slow fast
 
@@ -21,7 +27,8 @@ MEASURE_CORNERS := slow fast
 	test-measure test-measure-slvt test-measure-utilization test-measure-channels test-measure-timing \
 	test-measure-fourstate test-measure-bist
 
-measure: measure-slvt measure-utilization measure-channels measure-timing measure-fourstate measure-bist
+measure: measure-slvt measure-utilization measure-channels measure-timing measure-fourstate measure-fourstate-gates \
+	measure-bist
 
 # FLOORPLAN FIGURES
 measure-slvt:
@@ -38,13 +45,15 @@ measure-channels:
 # Netlists and parasitics are written from the databases, then each mode and
 # corner is timed in a session of its own. Every session runs before the
 # target fails, so that the log holds the whole table.
-MEASURE_VIEWS := $(MEASURE_BUILD)/views
-measure-views:
+measure-views: $(MEASURE_VIEWS)/chamois_chain.v $(MEASURE_VIEWS)/chamois.v
+
+$(MEASURE_VIEWS)/chamois_chain.v: $(MEASURE_CHAIN_ODB)
 	mkdir -p $(MEASURE_VIEWS)
-	ODB=$(MEASURE_CHAIN_ODB) NETLIST=$(MEASURE_VIEWS)/chamois_chain.v SPEF=$(MEASURE_VIEWS)/chamois_chain.spef \
-	  ESTIMATE=$(MEASURE_EARLY) $(OPENROAD) $(MEASURE_SCRIPTS)/db_views.tcl > $(MEASURE_VIEWS)/chamois_chain.log
-	ODB=$(MEASURE_TOP_ODB) NETLIST=$(MEASURE_VIEWS)/chamois.v SPEF=$(MEASURE_VIEWS)/chamois.spef \
-	  ESTIMATE=$(MEASURE_EARLY) $(OPENROAD) $(MEASURE_SCRIPTS)/db_views.tcl > $(MEASURE_VIEWS)/chamois.log
+	ODB=$< NETLIST=$@ SPEF=$(@:.v=.spef) ESTIMATE=$(MEASURE_EARLY) $(OPENROAD) $(MEASURE_SCRIPTS)/db_views.tcl > $(@:.v=.log)
+
+$(MEASURE_VIEWS)/chamois.v: $(MEASURE_TOP_ODB)
+	mkdir -p $(MEASURE_VIEWS)
+	ODB=$< NETLIST=$@ SPEF=$(@:.v=.spef) ESTIMATE=$(MEASURE_EARLY) $(OPENROAD) $(MEASURE_SCRIPTS)/db_views.tcl > $(@:.v=.log)
 
 # flat_timing NAME, TOP_NETLIST, CHAIN_NETLIST, TOP_SPEF, CHAIN_SPEF: every
 # mode and corner, a log each in build/measure/timing/NAME
@@ -55,7 +64,7 @@ define flat_timing
 	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(strip $(2)) CHAIN_NETLIST=$(strip $(3)) TOP_SPEF=$(strip $(4)) CHAIN_SPEF=$(strip $(5)) \
 	    CLOCK_TREE=$(if $(filter 1,$(MEASURE_EARLY)),0,1) sta -no_splash -exit $(MEASURE_SCRIPTS)/flat_timing.tcl \
 	    > $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -h -E "^(ok  |FAIL|note)" $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log; \
+	  grep -h -E "^(ok  |FAIL|note)" $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log | grep -v "flat timing"; \
 	  tail -n 1 $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log; \
 	done; done; exit $$status
 endef
@@ -99,9 +108,7 @@ measure-fourstate: $(MEASURE_CELLS)
 	$(call fourstate,rtl,$(MEASURE_MACROS) $(MEASURE_CELLS) $(MEASURE_RTL))
 
 # The same bench on the gate-level netlists, while the RTL is refused.
-MEASURE_CHAIN_NETLIST ?= $(MEASURE_FLOW)/chamois_chain/results/6_final.v
-MEASURE_TOP_NETLIST ?= $(MEASURE_FLOW)/chamois/results/6_final.v
-measure-fourstate-gates: $(MEASURE_CELLS)
+measure-fourstate-gates: $(MEASURE_CELLS) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST)
 	$(call fourstate,gates,$(MEASURE_MACROS) $(MEASURE_CELLS) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST))
 
 # GATE-LEVEL BIST
@@ -115,6 +122,10 @@ MEASURE_BIST_TB := $(MEASURE_ROOT)/tests/bist_gates/chamois_bist_gates_tb.sv
 MEASURE_VERILATOR := verilator --binary --timing -j 2 --output-groups 64 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
 	--top-module chamois_bist_gates_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
 
+# A netlist written from a database is flat inside the partition, where the
+# macros are named u_factor0/u_macro and so on.
+MEASURE_BIST_FLAT = $$(grep -q 'u_factor0/u_macro' $(MEASURE_CHAIN_NETLIST) && echo +flat)
+
 $(MEASURE_BIST)/obj/sim: $(MEASURE_CELLS) $(MEASURE_MACROS) $(MEASURE_BIST_TB) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST)
 	mkdir -p $(MEASURE_BIST)
 	/usr/bin/time -f "verilator: %e s, %M kB" $(MEASURE_VERILATOR) --Mdir $(MEASURE_BIST)/obj -o sim \
@@ -123,7 +134,7 @@ $(MEASURE_BIST)/obj/sim: $(MEASURE_CELLS) $(MEASURE_MACROS) $(MEASURE_BIST_TB) $
 	tail -n 1 $(MEASURE_BIST)/build.log
 
 measure-bist: $(MEASURE_BIST)/obj/sim
-	/usr/bin/time -f "simulation: %e s, %M kB" $(MEASURE_BIST)/obj/sim > $(MEASURE_BIST)/run.log 2>&1 || true
+	/usr/bin/time -f "simulation: %e s, %M kB" $(MEASURE_BIST)/obj/sim $(MEASURE_BIST_FLAT) > $(MEASURE_BIST)/run.log 2>&1 || true
 	grep -E "^(BIST|bit|chain)|simulation:" $(MEASURE_BIST)/run.log
 	grep -q "^BIST PASS" $(MEASURE_BIST)/run.log
 
@@ -167,22 +178,25 @@ test-measure-timing: measure-views
 	  sta -no_splash -exit $(MEASURE_SCRIPTS)/flat_timing.tcl > $(MEASURE_SPOILED)/timing.txt 2>&1; then \
 	  echo "flat_timing.tcl passed a cut SPEF"; exit 1; fi
 	grep -E "^FAIL" $(MEASURE_SPOILED)/timing.txt
-	grep -q -E "^FAIL [0-9]+ nets without parasitics" $(MEASURE_SPOILED)/timing.txt
+	grep -q "^FAIL nets without parasitics" $(MEASURE_SPOILED)/timing.txt
 
 # A stuck bit planted before the clean test must fail it, and the summary
 # must name the macro.
 test-measure-bist: $(MEASURE_BIST)/obj/sim
 	mkdir -p $(MEASURE_SPOILED)
-	if $(MEASURE_BIST)/obj/sim +fault_early > $(MEASURE_SPOILED)/bist.txt 2>&1 && grep -q "^BIST PASS" $(MEASURE_SPOILED)/bist.txt; then \
+	if $(MEASURE_BIST)/obj/sim $(MEASURE_BIST_FLAT) +fault_early > $(MEASURE_SPOILED)/bist.txt 2>&1 && grep -q "^BIST PASS" $(MEASURE_SPOILED)/bist.txt; then \
 	  echo "the BIST bench passed with a fault in the clean test"; exit 1; fi
 	grep -E "^BIST FAIL" $(MEASURE_SPOILED)/bist.txt
 	grep -q "^BIST FAIL chain 6 BIST 00003f08, expected 00003f00" $(MEASURE_SPOILED)/bist.txt
 
 # The top's netlist with the core reset cut off its synchroniser, so that the
-# core is never reset: the bench must find unknown outputs.
-test-measure-fourstate: $(MEASURE_CELLS)
+# core is never reset: the bench must find unknown outputs. The synthesised
+# netlist names the synchroniser's input d, a flat one the flop's D.
+test-measure-fourstate: $(MEASURE_CELLS) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_NETLIST)
 	mkdir -p $(MEASURE_SPOILED)
-	sed '/u_core_reset_sync (/,/);/s/\.d(rst_n)/.d(1'"'"'b1)/' $(MEASURE_TOP_NETLIST) > $(MEASURE_SPOILED)/chamois_no_reset.v
+	sed -e '/u_core_reset_sync (/,/);/s/\.d(rst_n)/.d(1'"'"'b1)/' \
+	  -e '/u_core_reset_sync\/meta.*_DFF_P_ /,/);/s/\.D([^)]*)/.D(1'"'"'b1)/' \
+	  $(MEASURE_TOP_NETLIST) > $(MEASURE_SPOILED)/chamois_no_reset.v
 	test $$(diff $(MEASURE_TOP_NETLIST) $(MEASURE_SPOILED)/chamois_no_reset.v | grep -c '^>') -eq 1
 	if $(MAKE) --no-print-directory -f $(MEASURE_MAKEFILE) measure-fourstate-gates \
 	  MEASURE_TOP_NETLIST=$(MEASURE_SPOILED)/chamois_no_reset.v MEASURE_FOURSTATE=$(MEASURE_SPOILED)/fourstate; then \

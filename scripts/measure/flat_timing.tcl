@@ -78,22 +78,42 @@ if {$inside || $other} {
 }
 if {$extracted} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  puts $annotation
-  # Input ports that drive nothing (reg_addr[1:0], scan_in[33:32]) have no
-  # net to annotate.
   if {![regexp {Found (\d+) unannotated drivers.\n(.*?)Found} $annotation -> count names]} {
     error "unparsed parasitic annotation report"
   }
+  # Drivers that load nothing have no parasitics to annotate: unused input
+  # ports (reg_addr[1:0], scan_in[33:32]) and the tree's dummy loads. Five
+  # loaded ones are enough to fail the run.
   set missing {}
+  set unloaded 0
   foreach name [split [string trim $names] \n] {
     set name [string trim $name]
-    set net [get_nets -quiet $name]
-    if {[llength [get_ports -quiet $name]] && (![llength $net] || ![llength [get_pins -quiet -of_objects $net]])} continue
+    if {$name eq ""} continue
+    if {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+      set loads 0
+    } elseif {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set loads -1
+    } else {
+      set net {}
+      set loads 1
+    }
+    if {[llength $net]} {
+      incr loads [llength [get_pins -quiet -of_objects $net]]
+    }
+    if {$loads <= 0} {
+      incr unloaded
+      continue
+    }
     lappend missing $name
+    if {[llength $missing] == 5} break
   }
   if {[llength $missing]} {
-    puts "FAIL [llength $missing] nets without parasitics, such as [lrange $missing 0 4]"
+    puts "FAIL nets without parasitics: $count drivers unannotated, such as [join $missing]"
     incr failures
+  } else {
+    puts "note: $unloaded unannotated drivers load nothing"
   }
 }
 

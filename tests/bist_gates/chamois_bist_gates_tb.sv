@@ -151,7 +151,8 @@ module chamois_bist_gates_tb;
   // RUN
   // The stuck bit goes into a macro given by +fault_chain and +fault_macro
   // (0 history, 1 to 3 factor banks, 4 and 5 weight banks). With +fault_early
-  // it is there from the start, so the clean test must fail.
+  // it is there from the start, so the clean test must fail. +flat names the
+  // macro as a netlist written from a database does (u_factor2/u_macro).
   string macro_names [MACROS] = '{"u_history", "u_factor0", "u_factor1", "u_factor2", "u_weight0", "u_weight1"};
   int fault_chain = 6;
   int fault_macro = 3;
@@ -161,7 +162,8 @@ module chamois_bist_gates_tb;
   bit fault_early = 1'b0;
 
   task automatic plant_fault();
-    chamois_macro_fault::instance_name = $sformatf("u_chain%0d.%s.u_macro", fault_chain, macro_names[fault_macro]);
+    chamois_macro_fault::instance_name = $sformatf("u_chain%0d.%s%s", fault_chain, macro_names[fault_macro],
+                                                   $test$plusargs("flat") ? "/u_macro" : ".u_macro");
     chamois_macro_fault::address = fault_address;
     chamois_macro_fault::bit_index = fault_bit;
     chamois_macro_fault::value = 1'(fault_value);
