@@ -118,3 +118,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - 104,153, 17,100
      - synthesis_rotation_cycles.rst
+   * - 7
+     - bb20c52 (root flag registered), scan inserted, flow of 281d52c
+     - partition
+     - clock tree
+     - -49.0 after the tree (-5.1 after placement repair)
+     - -1,374 (-36.4)
+     - 0
+     - not run
+     - not run
+     - 76,462, 13,100
+     - placement_281d52c.rst
+   * - 7
+     - same, against views of the partition without scan
+     - top
+     - clock tree
+     - -153.2 after the tree (0 after placement repair)
+     - -153.2 (0)
+     - 0
+     - not run
+     - not run
+     - not run
+     - placement_281d52c.rst
