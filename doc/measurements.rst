@@ -212,7 +212,9 @@ shift      slow    -64,254.6        +11.2 / 0       ``scan_enable`` to the SE pi
 shift      fast    -73,983.9        -0.3 / -0.3     as at the slow corner
 =========  ======  ===============  ==============  ========================================
 
-Each session took about two minutes for 604,000 instances. The hold miss at
+The worst setup path lies inside a partition
+(``u_chain0/u_sequencer/boundary/out_diag[14]``, +2.5 ps). Each session
+took about two minutes for 604,000 instances. The hold miss at
 the fast corner is a top input with ideal clocks and no hold repair yet. In
 shift mode the top's ``scan_enable`` still drives the SE pin of every scan
 flop of the top without a buffer, so its estimated delay reaches 54 ns::
@@ -241,12 +243,27 @@ Run                                    Result                                   
 Four-state, RTL, Icarus 13             refused (below)                                   -
 Four-state, synthesised netlists       pass: control outputs known for 400 cycles,       compile 30 s, 6.7 GB;
                                        data outputs known while valid                    run 112 s, 3.8 GB
+Four-state, netlists written from the  fail: ``scan_out[32]`` unknown for 45 cycles      compile 30 s, run 110 s
+databases
 BIST, synthesised netlists, Verilator  pass: 48 macros, then bit 12 of word 45 of        build 504 s, 6.1 GB;
                                        ``u_chain6`` ``u_factor2`` stuck at 0 found       run 16 s
                                        (BIST_ADDR3 reads 45)
 BIST, netlists written from the        pass: 48 macros, then the same bit found in       build 630 s, 6.1 GB;
 databases, Verilator                   ``u_factor2/u_macro``                             run 25 s
 =====================================  ================================================  ==========================
+
+On the netlists written from the databases the top's scan chains are
+stitched, and chain 32 ends on ``u_receive/cancel_data[1]``, a data
+register without reset, through the buffer ``scan_tail_32``. So
+``scan_out[32]`` is unknown from the end of reset until the first sample
+reaches that register::
+
+  FOURSTATE FAIL scan_out = 000000000000000000000000000000000000000X00000000, 0 clk cycles after reset
+  FOURSTATE FAIL 45 unknown samples
+
+Either the chain ends on a register with a reset, or ``scan_out`` is held
+outside scan mode, or the requirement leaves ``scan_out`` free in function
+mode. The bench holds it to the requirement as it stands.
 
 Each BIST pass takes 1,727 ``clk`` cycles. Verilator spent 286 s converting
 the 376 MB of C++ and 191 s compiling it on two jobs, so at about 650,000

@@ -78,9 +78,14 @@ if {$inside || $other} {
 }
 if {$extracted} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found (\d+) unannotated drivers.\n(.*?)Found} $annotation -> count names]} {
+  # The list can hold most of the nets, which a regular expression over the
+  # whole report takes minutes to cut out.
+  set first [string first " unannotated drivers.\n" $annotation]
+  set last [string first "Found " $annotation [expr {$first + 1}]]
+  if {$first < 0 || $last < 0 || ![regexp {Found (\d+)$} [string range $annotation 0 [expr {$first - 1}]] -> count]} {
     error "unparsed parasitic annotation report"
   }
+  set names [string range $annotation [expr {$first + 22}] [expr {$last - 1}]]
   # Drivers that load nothing have no parasitics to annotate: unused input
   # ports (reg_addr[1:0], scan_in[33:32]) and the tree's dummy loads. Five
   # loaded ones are enough to fail the run.
