@@ -15,6 +15,9 @@ export VERILOG_FILES ?= $(RTL_DIR)/chamois_pkg.sv \
 export SYNTH_BLACKBOXES = chamois_chain
 export SDC_FILE = $(CHAMOIS_FLOW)/constraints/chamois_func.sdc
 export CHAMOIS_SDC = $(SDC_FILE)
+# The functional constraints hold scan_enable low for sign-off. The flow
+# leaves it free, so that its net is buffered and shift paths are repaired.
+export CHAMOIS_FREE_SCAN_ENABLE = 1
 
 # Until the partition has its abstract, the top synthesises against a black
 # box. The memories' views let the partition's sources be read, though none of

@@ -15,6 +15,9 @@ export VERILOG_FILES ?= $(RTL_DIR)/chamois_pkg.sv \
 	$(filter-out %/chamois_pkg.sv %/chamois.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FILE = $(CHAMOIS_FLOW)/constraints/chamois_chain_func.sdc
 export CHAMOIS_SDC = $(SDC_FILE)
+# The functional constraints hold scan_enable low for sign-off. The flow
+# leaves it free, so that its net is buffered and shift paths are repaired.
+export CHAMOIS_FREE_SCAN_ENABLE = 1
 
 export MEMORIES = fakeram7_64x256 fakeregfile_128x64 fakeram_32x46
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(ASAP7)/lef/$(memory).lef)

@@ -6,8 +6,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Functional mode: the scan enable is held low, so only the flops' data inputs are timed.
-set_case_analysis 0 [get_ports scan_enable]
+# The flow leaves the scan enable free (CHAMOIS_FREE_SCAN_ENABLE), so that its
+# net is buffered and the shift paths get hold repair.
+if {![info exists ::env(CHAMOIS_FREE_SCAN_ENABLE)]} {
+  # Functional mode: the scan enable is held low, so only the flops' data inputs are timed.
+  set_case_analysis 0 [get_ports scan_enable]
+}
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -44,6 +48,12 @@ set_input_delay {*}$outside -max 250 [get_ports {rst_n adapt_enable adapt_frame 
 set_input_delay {*}$outside -min 0 [get_ports {rst_n adapt_enable adapt_frame adapt_update adapt_flush adapt_swap bist_start}]
 set_output_delay {*}$outside -max 250 [get_ports {adapt_ready adapt_overrun bist_busy bist_pass}]
 set_output_delay {*}$outside -min 0 [get_ports {adapt_ready adapt_overrun bist_busy bist_pass}]
+
+# scan enable, timed in the flow only
+if {[info exists ::env(CHAMOIS_FREE_SCAN_ENABLE)]} {
+  set_input_delay {*}$outside -max 250 [get_ports scan_enable]
+  set_input_delay {*}$outside -min 0 [get_ports scan_enable]
+}
 
 # scan
 set_input_delay {*}$outside -max 250 [get_ports scan_in*]

@@ -7,9 +7,14 @@ set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
 # MODE
-# Functional mode: the scan enable pin is low, so every clock mux passes the
-# core or register clock.
-set_case_analysis 0 [get_ports scan_enable]
+# The flow leaves the scan enable free (CHAMOIS_FREE_SCAN_ENABLE), so that its
+# net is buffered and the shift paths get hold repair. The clock muxes still
+# pass the core clock, because scan mode is held off below.
+if {![info exists ::env(CHAMOIS_FREE_SCAN_ENABLE)]} {
+  # Functional mode: the scan enable pin is low, so every clock mux passes the
+  # core or register clock.
+  set_case_analysis 0 [get_ports scan_enable]
+}
 # Scan mode is off. Its flop and the flop that carries it into the register
 # clock domain have only an inverted output, which is high.
 set_case_analysis 1 [get_pins {u_test_control/scan_mode$*/QN}]
@@ -58,6 +63,12 @@ set_input_delay {*}$register -max 4000 [get_ports {reg_req reg_write reg_addr* r
 set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# scan enable, timed in the flow only
+if {[info exists ::env(CHAMOIS_FREE_SCAN_ENABLE)]} {
+  set_input_delay {*}$core -max 460 [get_ports scan_enable]
+  set_input_delay {*}$core -min 0 [get_ports scan_enable]
+}
 
 # scan, held to the sample budgets outside shift
 set_input_delay {*}$core -max 460 [get_ports scan_in*]
