@@ -23,14 +23,14 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 26,000 cells (sign-off limit 78,000) | 76,472 synthesized cells at ROTATION_CYCLES = 2 (104,153 at 1) | runs 5 and 6, f17b4e1 | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, func | 0 ps | partition -4.2 ps, top +236.5 ps after placement repair, ideal clocks | run 5, b44a27d | open: no tree or routing yet |
-| Hold, fast corner | 0 ps | not measured (no clock tree) | | open |
-| SLVT share per level | 28% | not measured | | open |
-| Partition utilization | 54% | not measured on a routed partition | | open |
-| Top channels | 12 um | 6 um in the floorplan | run 4 | met (floorplan) |
+| Setup, slow corner, func | 0 ps | partition -5.1 ps placed, -49.0 ps after the tree; top 0 ps placed, -153.2 ps (one path) after the tree | run 7, 281d52c | open: not routed yet |
+| Hold, fast corner | 0 ps | 0 ps after the tree at both levels (flow's estimate) | run 7, 281d52c | open: not routed yet |
+| SLVT share per level | 28% | partition 16.6%, top 5.7% before routing | measurement note, 41e90d1 | open: not on a routed database |
+| Partition utilization | 54% | 50.3% of the core before routing | measurement note, 41e90d1 | open: not routed |
+| Top channels | 12 um | 6.048 um between partitions; west column 12.312 um | measurement note, 41e90d1 | miss: the west column |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured | | open |
-| Scan chains | 34, within 10% | not inserted | | open |
-| BIST on 48 macros, final netlist | pass | passes on RTL (bench run bist) | cb6f54d | open on netlists |
+| Scan chains | 34, within 10% | 32 partition chains of 3,301 to 3,302 flops, top chains 1,632 and 1,947 | run 7, 281d52c | miss: the top's chains are half the length (no padding) |
+| BIST on 48 macros, gate level | pass | passes on the synthesized and placed netlists, stuck bit found | measurement note, 41e90d1 | open on final netlists |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -41,9 +41,10 @@ levels. Both levels have been synthesized and placed at the full 983.04 MHz
 clock. The partition synthesizes to 76,472 cells, within the sign-off size
 limit of 78,000 but about three times the requirements' estimate, because a
 complex Givens rotation takes three real CORDIC rotations on 40-bit words and
-each pass in flight keeps a row store. Clock trees, scan
-insertion, routing, GDS and the sign-off checks that need them have not been
-run; `signoff/pending` lists each open item with its figure.
+each pass in flight keeps a row store. Scan is inserted and both
+levels have clock trees (run 7); routing, GDS and the sign-off checks that
+need them have not been completed, and `signoff/pending` lists each open item
+with its figure. The bench's nine runs take about 37 s together.
 
 The locked sign-off limits give the partition a planned size of 52,000 cells
 and the top 24,000, twice the requirements' estimates of about 26,000 and
