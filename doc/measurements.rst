@@ -100,7 +100,8 @@ to the top's own sign-off.
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
-``chamois_fourstate_tb`` holds both resets at about their minimum lengths,
+``chamois_fourstate_tb`` holds both resets a little past their minimum
+lengths (24 ``clk`` and 6 ``reg_clk`` cycles),
 sends two samples during the full clear and reads ID. From the end of the
 resets it checks for 400 ``clk`` cycles that ``cancel_valid``, ``reg_ack``,
 ``scan_out`` and every partition's ``adapt_ready``, ``bist_busy``,
@@ -197,7 +198,8 @@ floorplan's basis.
 Flat timing
 ~~~~~~~~~~~
 
-Placement estimates for both levels, ideal clocks, WNS in ps. Setup is
+Placement estimates for both levels, ideal clocks, WNS and TNS in ps (the
+shift mode's TNS runs to -1.6e8 and -1.8e8 and means little yet). Setup is
 judged at the slow corner and hold at the fast one, but both are printed
 for each.
 
@@ -208,8 +210,8 @@ func       slow    +2.5 / 0         +11.2 / 0
 func       fast    +280.8 / 0       -0.3 / -0.3     ``tx_data[158]`` to ``u_broadcast/tx_pins``
 capture    slow    +2.5 / 0         +11.2 / 0
 capture    fast    +280.8 / 0       -0.3 / -0.3     as in func
-shift      slow    -64,254.6        +11.2 / 0       ``scan_enable`` to the SE pins of the top
-shift      fast    -73,983.9        -0.3 / -0.3     as at the slow corner
+shift      slow    -64,254.6 / -    +11.2 / 0       ``scan_enable`` to the SE pins of the top
+shift      fast    -73,983.9 / -    -0.3 / -0.3     as at the slow corner
 =========  ======  ===============  ==============  ========================================
 
 The worst setup path lies inside a partition
@@ -243,16 +245,16 @@ Run                                    Result                                   
 Four-state, RTL, Icarus 13             refused (below)                                   -
 Four-state, synthesised netlists       pass: control outputs known for 400 cycles,       compile 30 s, 6.7 GB;
                                        data outputs known while valid                    run 112 s, 3.8 GB
-Four-state, netlists written from the  fail: ``scan_out[32]`` unknown for 45 cycles      compile 30 s, run 110 s
-databases
+Four-state, database netlists          fail: ``scan_out[32]`` unknown for 45 cycles      compile 30 s, run 110 s
 BIST, synthesised netlists, Verilator  pass: 48 macros, then bit 12 of word 45 of        build 504 s, 6.1 GB;
                                        ``u_chain6`` ``u_factor2`` stuck at 0 found       run 16 s
                                        (BIST_ADDR3 reads 45)
-BIST, netlists written from the        pass: 48 macros, then the same bit found in       build 630 s, 6.1 GB;
-databases, Verilator                   ``u_factor2/u_macro``                             run 25 s
+BIST, database netlists, Verilator     pass: 48 macros, then the same bit found in       build 630 s, 6.1 GB;
+                                       ``u_factor2/u_macro``                             run 25 s
 =====================================  ================================================  ==========================
 
-On the netlists written from the databases the top's scan chains are
+The database netlists are those that ``db_views.tcl`` wrote from the two
+databases above. In them the top's scan chains are
 stitched, and chain 32 ends on ``u_receive/cancel_data[1]``, a data
 register without reset, through the buffer ``scan_tail_32``. So
 ``scan_out[32]`` is unknown from the end of reset until the first sample
