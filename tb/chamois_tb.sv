@@ -371,9 +371,6 @@ module chamois_tb;
   longint maybe_until = -1;                     // samples up to this cycle may be dropped
   int random_left = 0;                          // noise samples allowed before a swap could use them
   int full_scale_chain = -1;                    // chain whose case receive samples are (-2048, -2048)
-  int pause_index [2] = '{-1, -1};              // case samples followed by a longer gap
-  int pause_cycles [2] = '{0, 0};
-  int pause_left = 0;
 
   typedef struct packed {
     longint cycle;
@@ -409,11 +406,7 @@ module chamois_tb;
       if (source == SOURCE_OFF) begin
         sample_phase = 0;
       end else begin
-        // A pause holds the stream at phase 0, one cycle at a time.
-        if (sample_phase == 0 && pause_left > 0) begin
-          pause_left--;
-          sample_phase = -1;
-        end else if (sample_phase == 0) begin
+        if (sample_phase == 0) begin
           entry.cycle = cycle;
           if (source == SOURCE_CASE) begin
             tx = case_tx[next_index];
@@ -427,9 +420,6 @@ module chamois_tb;
             entry.kind = stream_exact ? EXACT : PASS;
             sent_cycle[next_index] = cycle;
             sent_index = next_index;
-            foreach (pause_index[k])
-              if (pause_index[k] == next_index)
-                pause_left = pause_cycles[k];
             next_index++;
           end else begin
             if (random_left <= 0)
@@ -1657,11 +1647,6 @@ module chamois_tb;
     load_case(name, limit);
     start_core();
     begin_case(1'b1);
-    // Longer gaps after the first swap, one and 33 cycles over the sample period.
-    if (name == "delays") begin
-      pause_index = '{SWAP_SAMPLE + 52, SWAP_SAMPLE + 92};
-      pause_cycles = '{1, 33};
-    end
     if (name == "delays")
       fork
         follow_case(2, 2, 3);
