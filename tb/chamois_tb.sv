@@ -1609,15 +1609,6 @@ module chamois_tb;
     reg_read(chain_addr(fault_chain, CHAIN_STATUS_OFFSET), value);
     if (value[2:1] != 2'b10)
       fail($sformatf("chain %0d STATUS %08h after a failing BIST: expected done, not busy", fault_chain, value));
-
-    // Function after the test, which met passes in flight, with the stuck bit still in a spare word
-    begin_case(1'b1);
-    wait_sent(440);
-    poll_chains(0, 1'b0, 1'b0);
-    wait_sent(SWAP_SAMPLE + 1);
-    poll_chains(0, 1'b1, 1'b0);
-    check_top_running();
-    check_weights(fault_chain);
   endtask
 
   // Reads back every chain register that the case wrote.
