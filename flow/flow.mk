@@ -7,8 +7,9 @@ FLOW_CORES ?= 8
 RTL_SOURCE ?= $(PROJECT_DIR)/rtl
 
 # The platform sets DONT_USE_CELLS itself, so ours must come from the command
-# line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# line. DFFHQx4 has no scan twin. The scan flops (SDFH) stay free, so that
+# the resizer can size them after the swap; the low-clock SDFL are barred.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # orfs LEVEL, TARGETS: one ORFS run on a level, in build/flow/LEVEL
 define orfs

@@ -177,6 +177,9 @@ module chamois_boundary import chamois_pkg::*; (
   logic       forget_load;
   logic       row_load;
   logic       root;
+  logic       root_next;
+
+  assign root_next = row_run & ~row_load & (row_count == 4'(ROW_LAST - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +190,7 @@ module chamois_boundary import chamois_pkg::*; (
     end else begin
       phase_run <= prepare | (phase_run & (phase_count != 4'(PHASE_LAST)));
       row_run <= row_load | (row_run & ~root);
-      root <= row_run & ~row_load & (row_count == 4'(ROW_LAST - 1));
+      root <= root_next;
       out_valid <= root;
     end
   end
@@ -319,11 +322,20 @@ module chamois_boundary import chamois_pkg::*; (
 
   // GAIN
   // The magnitude is taken as the phase engine ends, and the root or, in an
-  // identity row, the forgotten diagonal as the row engine ends.
+  // identity row, the forgotten diagonal as the row engine ends. The gain's
+  // operand and its two flags are registered copies of root ? row_x : phase_x,
+  // ~(root & identity) and root, taken from the next values of those
+  // registers, so that no select reaches the 40-bit input of the gain tree.
   logic        identity;
   logic [39:0] gain_result;
-
-  assign gain_result = gain(root ? row_x : phase_x, ~(root & identity), root);
+  logic [39:0] gain_operand;
+  logic        gain_scale;
+  logic        gain_round;
+  logic [39:0] phase_x_load;
+  logic [39:0] phase_x_d;
+  logic [39:0] row_x_d;
+  logic        identity_d;
+  logic        gain_root_d;
 
   // ROW ENGINE
   // The magnitude is never negative, because the turn leaves x at zero or
@@ -361,6 +373,33 @@ module chamois_boundary import chamois_pkg::*; (
   assign row_shifted_x = 40'($signed(row_linear ? row_divisor : row_y_next) >>> row_count);
   assign row_shifted_y = 40'($signed(row_x_next) >>> row_count);
   assign identity = row_zero_re & row_zero_im;
+
+  // Gain operand and flags (see GAIN).
+  always_comb begin
+    if (linear) begin
+      phase_x_load = x_start;
+    end else begin
+      case (quadrant_start)
+        2'b01: phase_x_load = y_start;
+        2'b11: phase_x_load = x_negated;
+        default: phase_x_load = x_start;
+      endcase
+    end
+  end
+
+  assign phase_x_d = prepare ? phase_x_load : phase_x_next;
+  assign row_x_d = forget_load ? divisor
+                 : (row_load & linear) ? phase_x_next : row_x_next;
+  assign identity_d = row_load ? phase_zero_re & phase_zero_im : identity;
+  assign gain_root_d = rst_n & root_next;
+
+  always_ff @(posedge clk) begin
+    gain_operand <= gain_root_d ? row_x_d : phase_x_d;
+    gain_scale <= ~(gain_root_d & identity_d);
+    gain_round <= gain_root_d;
+  end
+
+  assign gain_result = gain(gain_operand, gain_scale, gain_round);
 
   always_comb begin
     case (forget)
