@@ -371,6 +371,9 @@ module chamois_tb;
   longint maybe_until = -1;                     // samples up to this cycle may be dropped
   int random_left = 0;                          // noise samples allowed before a swap could use them
   int full_scale_chain = -1;                    // chain whose case receive samples are (-2048, -2048)
+  int pause_index [2] = '{-1, -1};              // case samples followed by a longer gap
+  int pause_cycles [2] = '{0, 0};
+  int pause_left = 0;
 
   typedef struct packed {
     longint cycle;
@@ -406,7 +409,11 @@ module chamois_tb;
       if (source == SOURCE_OFF) begin
         sample_phase = 0;
       end else begin
-        if (sample_phase == 0) begin
+        // A pause holds the stream at phase 0, one cycle at a time.
+        if (sample_phase == 0 && pause_left > 0) begin
+          pause_left--;
+          sample_phase = -1;
+        end else if (sample_phase == 0) begin
           entry.cycle = cycle;
           if (source == SOURCE_CASE) begin
             tx = case_tx[next_index];
@@ -420,6 +427,9 @@ module chamois_tb;
             entry.kind = stream_exact ? EXACT : PASS;
             sent_cycle[next_index] = cycle;
             sent_index = next_index;
+            foreach (pause_index[k])
+              if (pause_index[k] == next_index)
+                pause_left = pause_cycles[k];
             next_index++;
           end else begin
             if (random_left <= 0)
@@ -1609,6 +1619,15 @@ module chamois_tb;
     reg_read(chain_addr(fault_chain, CHAIN_STATUS_OFFSET), value);
     if (value[2:1] != 2'b10)
       fail($sformatf("chain %0d STATUS %08h after a failing BIST: expected done, not busy", fault_chain, value));
+
+    // Function after the test, which met passes in flight, with the stuck bit still in a spare word
+    begin_case(1'b1);
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+    wait_sent(SWAP_SAMPLE + 1);
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+    check_weights(fault_chain);
   endtask
 
   // Reads back every chain register that the case wrote.
@@ -1647,6 +1666,11 @@ module chamois_tb;
     load_case(name, limit);
     start_core();
     begin_case(1'b1);
+    // Longer gaps after the first swap, one and 33 cycles over the sample period.
+    if (name == "delays") begin
+      pause_index = '{SWAP_SAMPLE + 52, SWAP_SAMPLE + 92};
+      pause_cycles = '{1, 33};
+    end
     if (name == "delays")
       fork
         follow_case(2, 2, 3);
