@@ -1,10 +1,15 @@
-include = "signoff/chamois.limits.toml"
+include = ["signoff/chamois.limits.toml", "signoff/chamois_bumps.toml", "signoff/workload_$workload.toml"]
+name = "chamois-$workload"
 design = "design.json"
 patience = 8
 
-# The flow's build folder under build/, which "make signoff" fills.
+# The flow's build folder under build/, which "make signoff" fills, the
+# workload for power and IR drop (func or shift), and the partition's run of
+# that workload, whose power each partition counts with.
 [vars]
 flow = "flow"
+workload = "func"
+chain_run = "build/signoff/chamois_chain-$workload"
 
 [files]
 synth = "build/$flow/chamois/results/1_synth.v"
@@ -16,6 +21,7 @@ name = "chamois_chain"
 lef = "build/$flow/chamois_chain/results/chamois_chain.lef"
 gds = "build/$flow/chamois_chain/results/6_final.gds"
 lib = { slow = "build/$flow/chamois_chain/results/chamois_chain_slow.lib", fast = "build/$flow/chamois_chain/results/chamois_chain_fast.lib", typical = "build/$flow/chamois_chain/results/chamois_chain_typical.lib" }
+report = "$chain_run/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,10 +1,13 @@
-include = "signoff/chamois_chain.limits.toml"
+include = ["signoff/chamois_chain.limits.toml", "signoff/workload_$workload.toml"]
+name = "chamois_chain-$workload"
 design = "designs/chamois_chain.json"
 patience = 4
 
-# The flow's build folder under build/, which "make signoff" fills.
+# The flow's build folder under build/, which "make signoff" fills, and the
+# workload for power and IR drop (func or shift).
 [vars]
 flow = "flow"
+workload = "func"
 
 [files]
 synth = "build/$flow/chamois_chain/results/1_synth.v"
