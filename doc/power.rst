@@ -1,0 +1,129 @@
+Power and IR drop
+=================
+
+The block takes its supply only from bumps over the top. The top's M8/M9
+mesh carries it down to an M7 grid, which meets the M6 supply pins of every
+partition, as the flow notes describe (Implementation flow, Power). Sign-off
+measures the static drop at the power of two workloads, at each level on
+its own.
+
+Budgets
+-------
+
+The drop of the two levels adds up, so the budget is split between them:
+
+==========  ====================  =====================================
+Level       Limit of ``ir_drop``  Fed at
+==========  ====================  =====================================
+top         2.0% of the supply    the bump footprints on the M9 straps
+partition   0.4% of the supply    its M6 supply pins
+==========  ====================  =====================================
+
+Both are limits of each level's sign-off configuration.
+
+Sources
+-------
+
+The bumps stand on a 50 um grid from (25.5, 36.5) um, over the whole die.
+VDD takes the sites whose column and row numbers add up to an even number,
+and VSS the others, so the nearest bumps of one rail are 71 um apart. Each
+bump column carries one VDD and one VSS strap on M9, and a 16 um pad covers
+both of them.
+
+We give sign-off each bump as its footprint on its own rail's strap, not as
+a single point. A footprint is ten points on the centre line of the strap,
+one strap width (1.6 um) apart, so that their squares cover the 16 um under
+the pad. A single point per bump would force the whole current of a bump
+through one node of a thin M9 strap and overstate the drop.
+
+pdngen measures the M9 offset from the core edge to the centre of the first
+strap, and it starts each pair with VSS. The VSS strap of a column is
+therefore centred 3.2 um west of the bump and the VDD strap 1.6 um east of
+it. Both lie inside the pad.
+
+``scripts/bumps/bump_sources.py`` writes the points into
+``signoff/chamois_bumps.toml``, which the top's configuration includes. It
+takes the die from the floorplan sizes of the flow (the same procedure that
+the top's floorplan step uses) and the strap width, spacing, pitch, offset
+and net order from the top's grid script. A bump whose pad does not cover
+exactly one strap of its rail stops it. The partition's size is read from
+its abstract, or given on the command line:
+
+.. code-block:: shell
+
+   python3 scripts/bumps/bump_sources.py --partition 81.648 341.01
+
+For the current partition (81.648 x 341.01 um) the die is 709.992 x
+355.05 um, which holds 14 columns by 7 rows of bumps, 49 on each rail and
+490 points on each. The file must be written again whenever the partition
+changes size.
+
+Workloads
+---------
+
+Each configuration has a ``workload`` variable that selects the power
+workload, and the run takes its name from it (``chamois-func``,
+``chamois_chain-shift``):
+
+.. code-block:: shell
+
+   signoff run signoff/chamois.toml -D workload=shift --only power,ir
+
+==========  ======  ===========================================================
+Workload    Mode    Testbench run
+==========  ======  ===========================================================
+``func``    func    ``+test=workload`` with ``reg_clk`` at 8.138 ns: all eight
+                    chains cancel and adapt without a break
+``shift``   shift   ``+test=shift``: the four shift clocks at 5 ns, staggered
+                    by 1.25 ns, with random scan data
+==========  ======  ===========================================================
+
+The workload run normally reads its results with ``reg_clk`` at 2.6 ns.
+Sign-off accepts no clock faster than the mode's own period, so the power
+run asks for 8.138 ns with ``+reg_period_ns``.
+
+The shift run must do the following for its power to stand for a test:
+
+* set scan mode, raise ``scan_enable`` and leave two empty shift cycles,
+  as the tester does;
+* run ``shift_clk[0]`` to ``shift_clk[3]`` at 5 ns, rising at 0, 1.25, 2.5
+  and 3.75 ns, with ``clk`` and ``reg_clk`` free at their own periods;
+* drive every ``scan_in`` with random bits, as the shift simulation does,
+  for at least one length of the longest chain (3,302 cycles), so that
+  every flop holds random data;
+* then print ``FIGURE shift_start_ns``, shift for at least 1,000 more
+  cycles and print ``FIGURE shift_end_ns``, which bound the window that
+  power counts;
+* pass on the RTL too, which has no chains, so ``scan_out`` can't be
+  checked there.
+
+The shift cycles must also outnumber the core cycles before them. Sign-off
+finds each clock's period by a majority over its edges, and the partition's
+``clk`` changes from the core clock to its shift clock during the run.
+
+Memories and partitions
+-----------------------
+
+The memories have no power model, so each instance in a partition counts
+with an estimate:
+
+========================  ==========
+Macro                     Power
+========================  ==========
+``fakeram7_64x256``       2.5 mW
+``fakeregfile_128x64``    1.2 mW
+``fakeram_32x46``         0.5 mW
+========================  ==========
+
+These are 7.1 mW for the six memories of a partition.
+
+At the top, every partition counts with the power of the partition's own
+run of the same workload (``build/signoff/chamois_chain-<workload>``, or
+``-D chain_run=FOLDER``). That run must have read the GDS that the top
+places, which a run limited to power and IR does not. The partition's shift
+run therefore includes ``lvs``:
+
+.. code-block:: shell
+
+   signoff run signoff/chamois_chain.toml -D workload=shift --only power,ir,lvs
+   signoff run signoff/chamois.toml -D workload=shift --only power,ir
