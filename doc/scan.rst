@@ -50,25 +50,54 @@ The stitch splits a chain's flops into two groups of equal count across the
 long side of their region, walks the first group up that side and the second
 back down, and within each group runs a serpentine over bins of one row (0.27
 um, partition) or 1.08 um (top). The head and the tail therefore lie at the
-same end, near the scan pins. In the partition the 13,205 flops are split
-into eight stripes by x, and chain k takes stripes 2k and 2k+1, so the four
-chains differ by one flop at most.
+same end, near the scan pins. In the partition the flops are split into eight
+stripes by x, and chain k takes stripes 2k and 2k+1, so the four chains differ
+by one flop at most. The last flop of every chain is chosen apart from this
+order (see Chain ends).
 
-===========  =======  ======================
-Chain        Flops    Links, sum of x and y
-===========  =======  ======================
-partition 0  3,301    8,692 um
-partition 1  3,301    9,066 um
-partition 2  3,301    9,335 um
-partition 3  3,302    10,319 um
-top 32       1,632    3,071 um
-top 33       1,947    8,387 um
-===========  =======  ======================
+===========  =======  ======================  =========================================
+Chain        Flops    Links, sum of x and y   Last flop
+===========  =======  ======================  =========================================
+partition 0  3,301    8,741 um                ``u_registers/cfg_ack``
+partition 1  3,301    9,094 um                ``u_registers/delta[22]``
+partition 2  3,301    9,332 um                ``u_registers/delta[30]``
+partition 3  3,302    10,403 um               ``u_registers/delta[14]``
+top 32       1,632    3,066 um                ``u_receive/cancel_valid``
+top 33       1,947    8,391 um                ``u_register_port/acknowledged``
+===========  =======  ======================  =========================================
 
 The tie that drives ``scan_out`` in the RTL is removed, and a ``BUFx2`` beside
 the last flop (``scan_tail_k``) drives the port net in its place. The stitch
 can run again on a stitched database: it first removes its lockups and cuts
 every ``SI``, and reuses its tail buffers.
+
+Chain ends
+~~~~~~~~~~
+
+Every chain ends on a flop that the reset sets, so that ``scan_out`` is known
+as soon as the reset ends. Before the order is made, the stitch takes the
+reset flop nearest each chain's ``scan_out`` pin out of the flops, orders the
+rest as above, and appends it. At the top it is taken from the chain's last
+clock tree. A synchroniser's first stage never qualifies.
+
+A flop counts as reset when its D pin is constant while the resets are held.
+The stitch sets ``rst_n`` and ``reg_rst_n`` to 0 by case analysis and lets
+OpenSTA propagate the constants. The registers that take the reset on
+through buffers and inverters alone (the reset synchronisers,
+``strip_rst_n`` and ``group_rst_n``) then get their reset value on their
+output in turn, until no further one is found. Every case analysis is
+removed afterwards, and those of the SDC stay.
+
+Without this, the ends fell on whatever data flop lay nearest the pins. On
+the placed databases of b44a27d the partition's chains 0 to 2 ended on
+``u_history_reader/sample[7]``, ``u_mac/cancel_data[1]`` and
+``u_history_reader/word[63]``, and the top's on ``u_receive/cancel_data[8]``
+and ``u_register_port/u_acknowledge_sync/q``, none of them reset. Chain 0 of
+the partition has no reset flop in its own stripes at all, which is why the
+tail is chosen by distance to the pin rather than by position in the order.
+Run again on those databases, the new stitch keeps every length, and the
+links grow by 0.5% in the partition and stay within 5 um at the top (the
+table above).
 
 Lockups
 ~~~~~~~
@@ -103,9 +132,9 @@ exclusions, but it runs on the free ``reg_clk`` because its output opens the
 ``reg_clk`` capture gate, so it cannot shift. ``u_scan_mode_sync`` is the
 scan-mode bit's copy on ``reg_clk``, which we count as part of the bit.
 
-A chain or a segment before a lockup never ends on a synchroniser's first
-stage (``*_sync/meta``). The stitch swaps such a last flop with the one
-before it. The first register-tree flop of chain 33 is
+A segment before a lockup never ends on a synchroniser's first stage
+(``*_sync/meta``). The stitch swaps such a last flop with the one before it.
+The first register-tree flop of chain 33 is
 ``u_register_port/u_acknowledge_sync/meta``, which starts a segment and is
 allowed.
 
@@ -131,6 +160,9 @@ traces every clock pin back to its mux and shift clock. It fails on:
   without a lockup latch,
 * a lockup that is not a ``DLL`` on the tree of the flop before it,
 * a chain or segment that ends on a synchroniser's first stage,
+* a chain whose last flop the reset does not set, found as in the stitch but
+  with the level's functional constraints loaded, in an OpenSTA session of its
+  own for each level (``ENDS=0`` leaves it out),
 * a flop on no chain that is not a listed exclusion, a listed exclusion on a
   chain or missing, and a chained flop whose ``SE`` does not come from
   ``scan_enable``,
@@ -182,6 +214,7 @@ Target                     Does
 ``scan-check-structure``   both levels, lengths reported only
 ``scan-check-chain``       the partition alone, lengths reported only (CI)
 ``test-scan-check``        the check must fail on a partition with a cut link
+                           and a last flop whose D comes from ``scan_in[0]``
 ``test-scan-check-top``    the check must fail on a top without its lockup
 ``scan-sim``               shift simulation of both levels
 ``scan-sim-chain``         shift simulation of the partition alone
@@ -189,7 +222,9 @@ Target                     Does
 =========================  ===================================================
 
 ``SCAN_STAGE`` (``3_3_place_gp``) names the databases, ``SCAN_BUILD`` the
-flow's build folder.
+flow's build folder. ``tests/scan/run.sh`` writes the netlists from the
+databases unless ``CHAIN_NETLIST`` and ``TOP_NETLIST`` name netlists that the
+flow has written, as ``make signoff`` does with ``6_final.v``.
 
 Results
 -------
@@ -223,6 +258,29 @@ Chain 2 one flop short (simulation)         fails as it must: 3,300 for
                                             3,301, output true
 ==========================================  ============================
 
+The chain ends came later. The new stitch was run again on the same two
+databases, with the slow libraries and the functional constraints loaded as
+in the global placement hook, and both were checked:
+
+=====================================  =====================  ============
+Check                                  Earlier stitch         New stitch
+=====================================  =====================  ============
+Chain structure, both levels           passes                 passes
+Lengths                                3,301 to 3,302,        unchanged
+                                       1,632 and 1,947
+Chain ends                             fails on chains 0, 1,  passes
+                                       2, 32 and 33
+Last flop fed from ``scan_in[0]``      -                      fails as it
+(check)                                                       must
+Stitch time, partition and top         0.5 s, 0.2 s           2.8 s, 3.1 s
+=====================================  =====================  ============
+
+The partition's CI flow from a clean start (3,312 flops a chain in the
+current RTL) then ran the new stitch in its hook. All four chains end on reset
+flops (``u_registers/cfg_ack``, ``u_mac/cancel_valid``,
+``u_sequencer/swap_count[15]`` and ``[14]``), the check passes, and its
+spoiled case fails as it must.
+
 Cell area went from 13,165 um2 before the swap to 14,114 um2 after global
 placement in the partition (13,205 flops at 0.0729 um2 each are 963 um2), as
 the floorplan allowed. Slack at global placement was -108.6 ps in the
@@ -238,3 +296,5 @@ Not checked
 * Capture of functional data: the simulation counts the capture pulses only.
 * The stages after global placement: a buffer that repair puts on a scan net
   is walked through, but we have run the check only on placed databases.
+* The shift simulation on the databases of the new stitch. Its change is
+  confined to one flop per chain, and the chain check follows every link.

@@ -1,6 +1,7 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SCAN_BUILD ?= $(if $(FLOW_BUILD),$(FLOW_BUILD),$(SCAN_ROOT)/build/flow)
 SCAN_STAGE ?= 3_3_place_gp
+SHELL := /bin/bash
 SCAN_CHAIN_ODB ?= $(SCAN_BUILD)/chamois_chain/results/$(SCAN_STAGE).odb
 SCAN_TOP_ODB ?= $(SCAN_BUILD)/chamois/results/$(SCAN_STAGE).odb
 SCAN_REPORTS := $(SCAN_BUILD)/scan
@@ -13,17 +14,19 @@ CHECK_CHAINS := openroad -no_splash -exit $(SCAN_ROOT)/scripts/check_chains.tcl
 # chains miss; the structure alone for CI.
 scan-check:
 	mkdir -p $(SCAN_REPORTS)
-	PARTITION=$(SCAN_CHAIN_ODB) TOP=$(SCAN_TOP_ODB) LIST=$(SCAN_REPORTS)/chain_flops.txt $(CHECK_CHAINS) \
+	set -o pipefail; PARTITION=$(SCAN_CHAIN_ODB) TOP=$(SCAN_TOP_ODB) LIST=$(SCAN_REPORTS)/chain_flops.txt $(CHECK_CHAINS) \
 	  | tee $(SCAN_REPORTS)/check_chains.txt
 
 scan-check-structure:
 	mkdir -p $(SCAN_REPORTS)
-	PARTITION=$(SCAN_CHAIN_ODB) TOP=$(SCAN_TOP_ODB) STRUCTURE=1 $(CHECK_CHAINS) | tee $(SCAN_REPORTS)/check_structure.txt
+	set -o pipefail; PARTITION=$(SCAN_CHAIN_ODB) TOP=$(SCAN_TOP_ODB) STRUCTURE=1 $(CHECK_CHAINS) \
+	  | tee $(SCAN_REPORTS)/check_structure.txt
 
 scan-check-chain:
 	PARTITION=$(SCAN_CHAIN_ODB) STRUCTURE=1 $(CHECK_CHAINS)
 
-# The check must fail on a partition with one scan link cut.
+# The check must fail on a partition with one scan link cut and a chain that
+# ends on a flop without reset.
 test-scan-check:
 	mkdir -p $(SCAN_REPORTS)
 	ODB=$(SCAN_CHAIN_ODB) SPOILED=$(SCAN_REPORTS)/spoiled.odb openroad -no_splash -exit $(SCAN_ROOT)/tests/scan/spoil_chain.tcl
@@ -32,6 +35,7 @@ test-scan-check:
 	cat $(SCAN_REPORTS)/spoiled_check.txt
 	grep -q "^FAIL chamois_chain chain 1 stops after" $(SCAN_REPORTS)/spoiled_check.txt
 	grep -q "^FAIL chamois_chain: .* is on no chain" $(SCAN_REPORTS)/spoiled_check.txt
+	grep -q "^FAIL chamois_chain chain 0 ends on .*, which the reset does not set" $(SCAN_REPORTS)/spoiled_check.txt
 
 # The same at the top, whose column chain loses its lockup latch.
 test-scan-check-top:

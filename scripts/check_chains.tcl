@@ -1,7 +1,8 @@
 # Traces the scan chains of placed levels and holds them to the plan's scan rules.
-# Usage: PARTITION=chain.odb TOP=top.odb [STRUCTURE=1] [LIST=flops.txt] openroad -exit scripts/check_chains.tcl
+# Usage: PARTITION=chain.odb TOP=top.odb [STRUCTURE=1] [ENDS=0] [LIST=flops.txt] openroad -exit scripts/check_chains.tcl
 
-set root [file dirname [file dirname [file normalize [info script]]]]
+set script [file normalize [info script]]
+set root [file dirname [file dirname $script]]
 source $root/flow/scripts/scan_trees.tcl
 
 set failures 0
@@ -13,6 +14,120 @@ proc fail {message} {
 proc pass {message} {
   puts "ok   $message"
 }
+
+# CHAIN ENDS
+# A chain must end on a flop that the reset sets, or its scan_out is unknown
+# after reset. OpenSTA holds one level at a time, so each level is checked in
+# a session of its own (CHAIN_ENDS names its database). The reset ports are
+# held low, the constants are carried through the registers that take the
+# reset through buffers and inverters alone (synchronisers and registered
+# copies), and the last flop's D pin must then be constant. The functional
+# constraints hold scan mode off.
+proc reset_source {inst} {
+  set net [scan_input_net $inst D]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    lassign $driver kind object
+    if {$kind eq "bterm"} {
+      return [$object getName]
+    }
+    set inst [$object getInst]
+    if {![scan_is_repeater $inst]} {
+      return [$inst getName]
+    }
+    set net [scan_input_net $inst A]
+  }
+  return ""
+}
+
+proc constant_at {pin} {
+  set value [sta::pin_sim_logic_value [sta::find_pin $pin]]
+  expr {$value eq "0" || $value eq "1" ? $value : ""}
+}
+
+proc check_ends {path root} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_*.lib*] {
+    if {![string match *SRAM* $library]} {
+      read_liberty $library
+    }
+  }
+  foreach memory {fakeram7_64x256 fakeregfile_128x64 fakeram_32x46} {
+    read_liberty $platform/lib/NLDM/$memory.lib
+  }
+  read_db $path
+  set block [ord::get_db_block]
+  set level [$block getName]
+  set ::env(CHAMOIS_FREE_SCAN_ENABLE) 1
+  read_sdc $root/flow/constraints/${level}_func.sdc
+
+  set ports [lmap port {rst_n reg_rst_n} {expr {[$block findBTerm $port] ne "NULL" ? $port : [continue]}}]
+  set_case_analysis 0 [get_ports $ports]
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[scan_is_flop $inst]} {
+      dict set sources [$inst getName] [reset_source $inst]
+    }
+  }
+  set carriers {}
+  set found 1
+  while {$found} {
+    set found 0
+    dict for {name source} $sources {
+      if {[dict exists $carriers $name] || ($source ni $ports && ![dict exists $carriers $source])} {
+        continue
+      }
+      set value [constant_at $name/D]
+      if {$value ne ""} {
+        sta::set_case_analysis_cmd [sta::find_pin $name/QN] [expr {1 - $value}]
+        dict set carriers $name 1
+        set found 1
+      }
+    }
+  }
+
+  set top [expr {[$block findBTerm {shift_clk[0]}] ne "NULL"}]
+  foreach index [expr {$top ? {32 33} : {0 1 2 3}}] {
+    set walk [scan_walk $block $index]
+    set last [lindex [lsearch -all -inline -index 0 [dict get $walk elements] flop] end 1]
+    if {[dict get $walk error] ne "" || $last eq ""} {
+      continue
+    }
+    set name [$last getName]
+    if {[constant_at $name/D] eq ""} {
+      fail "$level chain $index ends on $name, which the reset does not set"
+    } else {
+      pass "$level chain $index ends on $name, which the reset sets"
+    }
+  }
+  puts "chain ends: $::failures failures"
+}
+
+if {[info exists ::env(CHAIN_ENDS)]} {
+  check_ends $::env(CHAIN_ENDS) $root
+  exit [expr {$failures > 0}]
+}
+
+# Runs check_ends on one database in a new session and passes its verdicts on.
+proc check_ends_session {path} {
+  global script
+  catch {exec env CHAIN_ENDS=$path openroad -no_splash -exit $script 2>@1} output
+  set lines [split $output \n]
+  foreach line $lines {
+    if {[regexp {^FAIL (.*)} $line -> message]} {
+      fail $message
+    } elseif {[string match "ok   *" $line]} {
+      puts $line
+    }
+  }
+  if {[lsearch -glob $lines "chain ends: *"] < 0} {
+    fail "the chain end check of $path did not finish: [join [lrange $lines end-2 end] { / }]"
+  }
+}
+
 
 set structure [expr {[info exists ::env(STRUCTURE)] && $::env(STRUCTURE) eq "1"}]
 set listing ""
@@ -139,6 +254,12 @@ proc check_level {path} {
       puts "     lockup: $lockup"
     }
     lappend lengths $index $length
+  }
+
+  if {![info exists ::env(ENDS)] || $::env(ENDS) ne "0"} {
+    check_ends_session $path
+  } else {
+    puts "note: chain ends not checked (ENDS=0)"
   }
 
   # FLOPS OFF THE CHAINS

@@ -2,6 +2,8 @@
 # Scan shift simulation of the placed netlists.
 # Usage: tests/scan/run.sh BUILD PARTITION_ODB [TOP_ODB]
 # SPOIL=k breaks one link of the partition's chain k in its netlist.
+# CHAIN_NETLIST and TOP_NETLIST name netlists that the flow wrote from the
+# databases, which are then simulated in place of netlists written here.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -13,6 +15,15 @@ mkdir -p "$build"
 for database in "$partition" $top; do
   [ -f "$database" ] || { echo "SCAN FAIL: no database $database"; exit 1; }
 done
+chain_netlist=${CHAIN_NETLIST:-$build/chamois_chain.v}
+top_netlist=${TOP_NETLIST:-$build/chamois.v}
+for netlist in ${CHAIN_NETLIST:-} ${TOP_NETLIST:-}; do
+  [ -f "$netlist" ] || { echo "SCAN FAIL: no netlist $netlist"; exit 1; }
+done
+if [ -n "${SPOIL:-}" ] && [ -n "${CHAIN_NETLIST:-}" ]; then
+  echo "SCAN FAIL: SPOIL needs the netlist written from the database"
+  exit 1
+fi
 
 # CELL MODELS
 # Functions of the typical Liberty views. The reader leaves the clock gates
@@ -31,11 +42,14 @@ models="tb/chamois_macro_fault.sv macros/fakeram7_64x256.v macros/fakeram_32x46.
   $build/cells.v tests/scan/clock_gates.v tests/scan/scan_check_pkg.sv"
 
 # NETLISTS AND LENGTHS
-# The expected lengths come from the chain check of the same database.
-ODB=$partition NETLIST=$build/chamois_chain.v openroad -no_splash -exit tests/scan/write_netlist.tcl \
-  > "$build/netlist_chain.log" 2>&1 || { tail "$build/netlist_chain.log"; exit 1; }
-grep SPOIL "$build/netlist_chain.log" || true
-PARTITION=$partition STRUCTURE=1 openroad -no_splash -exit scripts/check_chains.tcl > "$build/chains_chain.txt" 2>&1 \
+# The expected lengths come from the structure check of the same database.
+# The chain ends are left to the chain check itself.
+if [ -z "${CHAIN_NETLIST:-}" ]; then
+  ODB=$partition NETLIST=$chain_netlist openroad -no_splash -exit tests/scan/write_netlist.tcl \
+    > "$build/netlist_chain.log" 2>&1 || { tail "$build/netlist_chain.log"; exit 1; }
+  grep SPOIL "$build/netlist_chain.log" || true
+fi
+PARTITION=$partition STRUCTURE=1 ENDS=0 openroad -no_splash -exit scripts/check_chains.tcl > "$build/chains_chain.txt" 2>&1 \
   || { cat "$build/chains_chain.txt"; echo "SCAN FAIL: the chain check fails on $partition"; exit 1; }
 lengths() {
   sed -n 's/^ok   [a-z_]* chain \([0-9]*\): .*, \([0-9]*\) flops, .*/\1 \2/p' "$1"
@@ -58,7 +72,7 @@ simulate() {
 
 # PARTITION
 status=0
-simulate chain scan_chain_tb "$build/chamois_chain.v" "$chain_args" || status=1
+simulate chain scan_chain_tb "$chain_netlist" "$chain_args" || status=1
 
 # TOP
 # Every partition is its placed netlist; the copies share the module. With
@@ -66,12 +80,14 @@ simulate chain scan_chain_tb "$build/chamois_chain.v" "$chain_args" || status=1
 # over a gigabyte, which took 27 minutes to compile at -Os. It is compiled
 # without optimisation.
 if [ -n "$top" ]; then
-  env -u SPOIL ODB=$top NETLIST=$build/chamois.v openroad -no_splash -exit tests/scan/write_netlist.tcl \
-    > "$build/netlist_top.log" 2>&1 || { tail "$build/netlist_top.log"; exit 1; }
-  TOP=$top STRUCTURE=1 openroad -no_splash -exit scripts/check_chains.tcl > "$build/chains_top.txt" 2>&1 \
+  if [ -z "${TOP_NETLIST:-}" ]; then
+    env -u SPOIL ODB=$top NETLIST=$top_netlist openroad -no_splash -exit tests/scan/write_netlist.tcl \
+      > "$build/netlist_top.log" 2>&1 || { tail "$build/netlist_top.log"; exit 1; }
+  fi
+  TOP=$top STRUCTURE=1 ENDS=0 openroad -no_splash -exit scripts/check_chains.tcl > "$build/chains_top.txt" 2>&1 \
     || { cat "$build/chains_top.txt"; echo "SCAN FAIL: the chain check fails on $top"; exit 1; }
   top_args=$(lengths "$build/chains_top.txt" | awk '{printf "+length%d=%d ", $1, $2}')
   copy_args=$(echo "$chain_lengths" | awk '{for (c = 0; c < 8; c++) printf "+length%d=%d ", 4 * c + $1, $2}')
-  simulate top scan_top_tb "$build/chamois_chain.v $build/chamois.v" "$copy_args $top_args" -O0 || status=1
+  simulate top scan_top_tb "$chain_netlist $top_netlist" "$copy_args $top_args" -O0 || status=1
 fi
 exit $status

@@ -5,8 +5,9 @@ source $root/flow/scripts/scan_trees.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# At the top the column chain loses its lockup latch, and in a partition
-# chain 1 is cut in the middle.
+# At the top the column chain loses its lockup latch. In a partition chain 1
+# is cut in the middle, and the last flop of chain 0 takes its D from
+# scan_in[0], so that the reset no longer sets it.
 if {[$block findBTerm {shift_clk[0]}] ne "NULL"} {
   set elements [dict get [scan_walk $block 33] elements]
   set position [lsearch -index 0 $elements lockup]
@@ -23,5 +24,9 @@ if {[$block findBTerm {shift_clk[0]}] ne "NULL"} {
   set flop [lindex $elements [expr {[llength $elements] / 2}] 1]
   [$flop findITerm SI] disconnect
   puts "SPOIL chain 1: scan input of [$flop getName] cut"
+  set last [lindex [dict get [scan_walk $block 0] elements] end 1]
+  [$last findITerm D] disconnect
+  [$last findITerm D] connect [[$block findBTerm {scan_in[0]}] getNet]
+  puts "SPOIL chain 0: [$last getName] takes D from scan_in\[0\]"
 }
 write_db $::env(SPOILED)
