@@ -82,7 +82,9 @@ The workload run normally reads its results with ``reg_clk`` at 2.6 ns.
 Sign-off accepts no clock faster than the mode's own period, so the power
 run asks for 8.138 ns with ``+reg_period_ns``.
 
-The shift run must do the following for its power to stand for a test:
+The testbench has neither that plusarg nor the shift run yet, so power and
+IR fail in both variants until it does. The shift run must do the following
+for its power to stand for a test:
 
 * set scan mode, raise ``scan_enable`` and leave two empty shift cycles,
   as the tester does;

@@ -54,7 +54,6 @@ def sources(die_width, die_height, margin, strap):
     core_top = die_height - margin
     width = strap["width"]
 
-    # Straps
     # pdngen measures the offset from the core edge to the centre of the first
     # strap, and leaves out a strap that would cross the core edge.
     first, second = ("VSS", "VDD") if strap["first"] == "GROUND" else ("VDD", "VSS")
