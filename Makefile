@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all signoff signoff-chain signoff-top ci ci-scan ci-measure ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
+.PHONY: all signoff signoff-chain signoff-top signoff-checks ci ci-scan ci-measure ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
 
 all: ci
 
@@ -25,21 +25,125 @@ units:
 # SIGN-OFF
 # Every level from a clean build to GDS, each signed off whole, then the
 # project's own checks on the final databases and netlists. The partition
-# comes first, because the top reads its views and its sign-off run.
+# comes first, because the top reads its views and its sign-off run. No step
+# stops the next: each records its verdict in build/signoff-record, and the
+# table at the end fails unless every row passed.
 SIGNOFF_BUILD := $(CURDIR)/build/flow
+SIGNOFF_RECORD := $(CURDIR)/build/signoff-record
+SIGNOFF_ROWS := flow-chamois_chain signoff-chamois_chain flow-chamois signoff-chamois
+CHECK_ROWS := inputs chains slvt utilization channels timing fourstate bist shift
+.PHONY: $(addprefix signoff-check-,$(CHECK_ROWS))
 
-signoff: signoff-chain signoff-top
+# The final views that the flow writes for each level (final report of ORFS)
+CHAIN_FINAL := $(SIGNOFF_BUILD)/chamois_chain/results
+TOP_FINAL := $(SIGNOFF_BUILD)/chamois/results
+FINAL_INPUTS := $(foreach results,$(CHAIN_FINAL) $(TOP_FINAL),$(foreach view,odb v spef,$(results)/6_final.$(view)))
+FINAL_MEASURE := MEASURE_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb MEASURE_TOP_ODB=$(TOP_FINAL)/6_final.odb \
+	MEASURE_CHAIN_NETLIST=$(CHAIN_FINAL)/6_final.v MEASURE_TOP_NETLIST=$(TOP_FINAL)/6_final.v \
+	MEASURE_CHAIN_SPEF=$(CHAIN_FINAL)/6_final.spef MEASURE_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	MEASURE_EARLY=0 MEASURE_BUILD=$(SIGNOFF_RECORD)/measure
 
+# record ROW, COMMAND: runs COMMAND with its log in ROW.log, and writes PASS
+# or FAIL with the first failing line, or else the last verdict line
+define record
+	@mkdir -p $(SIGNOFF_RECORD)
+	@rm -f $(SIGNOFF_RECORD)/$(1).log $(SIGNOFF_RECORD)/$(1).verdict
+	@echo "$(1): log in $(SIGNOFF_RECORD)/$(1).log"
+	@if { $(strip $(2)); } > $(SIGNOFF_RECORD)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	detail=$$(grep -E "^(FAIL|MISS|[A-Z]+ FAIL|Error|\[ERROR)|\*\*\* " $(SIGNOFF_RECORD)/$(1).log | head -n 1); \
+	[ -n "$$detail" ] || detail=$$(grep -E "PASS|passed|clean" $(SIGNOFF_RECORD)/$(1).log | tail -n 1); \
+	[ -n "$$detail" ] || detail="see $(1).log"; \
+	echo "$$verdict $$detail" | cut -c 1-120 > $(SIGNOFF_RECORD)/$(1).verdict; \
+	echo "$$verdict $(1): $$detail"; \
+	[ $$verdict = PASS ]
+endef
+
+# signoff_run NAME: the sign-off command on one level. Only SIGNOFF PASS
+# passes; OPEN and FAIL are recorded as failures.
+define signoff_run
+	mkdir -p $(SIGNOFF_RECORD)
+	rm -f $(SIGNOFF_RECORD)/signoff-$(1).*
+	$(SIGNOFF) run signoff/$(1).toml 2>&1 | tee $(SIGNOFF_RECORD)/signoff-$(1).log; \
+	line=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_RECORD)/signoff-$(1).log | tail -n 1 | cut -c 1-110); \
+	case "$$line" in \
+	  "SIGNOFF PASS"*) echo "PASS $$line" > $(SIGNOFF_RECORD)/signoff-$(1).verdict ;; \
+	  "") echo "FAIL no verdict, see signoff-$(1).log" > $(SIGNOFF_RECORD)/signoff-$(1).verdict; exit 1 ;; \
+	  *) echo "FAIL $$line" > $(SIGNOFF_RECORD)/signoff-$(1).verdict; exit 1 ;; \
+	esac
+endef
+
+# summary ROWS: the table of recorded verdicts, which fails unless every row
+# passed. A row without a verdict did not run, and fails.
+define summary
+	@echo; printf "%-24s %-7s %s\n" Step Verdict Detail; \
+	status=0; \
+	for row in $(1); do \
+	  if [ -f $(SIGNOFF_RECORD)/$$row.verdict ]; then \
+	    read -r verdict detail < $(SIGNOFF_RECORD)/$$row.verdict; \
+	  else \
+	    verdict=FAIL; detail="did not run"; \
+	  fi; \
+	  printf "%-24s %-7s %s\n" $$row $$verdict "$$detail"; \
+	  [ $$verdict = PASS ] || status=1; \
+	done; \
+	echo "logs in $(SIGNOFF_RECORD)"; \
+	exit $$status
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_RECORD)
+	-$(MAKE) --no-print-directory signoff-chain
+	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory signoff-checks
+	$(call summary,$(SIGNOFF_ROWS) $(CHECK_ROWS))
+
+# The sign-off command runs even when the flow failed, since it reports what
+# is missing.
 signoff-chain:
 	rm -rf $(SIGNOFF_BUILD)/chamois_chain
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-chain repair-chain cts-chain route-chain final-chain FLOW_BUILD=$(SIGNOFF_BUILD)
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-chain CHAIN_ABSTRACT_STAGE=6_final FLOW_BUILD=$(SIGNOFF_BUILD)
-	$(SIGNOFF) run signoff/chamois_chain.toml
+	-$(call record,flow-chamois_chain,\
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-chain repair-chain cts-chain route-chain final-chain FLOW_BUILD=$(SIGNOFF_BUILD) && \
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-chain CHAIN_ABSTRACT_STAGE=6_final FLOW_BUILD=$(SIGNOFF_BUILD))
+	-$(call signoff_run,chamois_chain)
+	$(call summary,flow-chamois_chain signoff-chamois_chain)
 
 signoff-top:
 	rm -rf $(SIGNOFF_BUILD)/chamois
-	$(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top final-top FLOW_BUILD=$(SIGNOFF_BUILD)
-	$(SIGNOFF) run signoff/chamois.toml
+	-$(call record,flow-chamois,\
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top final-top FLOW_BUILD=$(SIGNOFF_BUILD))
+	-$(call signoff_run,chamois)
+	$(call summary,flow-chamois signoff-chamois)
+
+# OWN CHECKS
+# One at a time, the gate-level simulations last: each of their Verilator
+# builds takes about 6 GB. Every check reads the final views above and fails
+# when one is missing. CHECK_ROWS can name a few of them while working.
+signoff-checks:
+	rm -rf $(SIGNOFF_RECORD)/measure $(SIGNOFF_RECORD)/scan
+	-for row in $(CHECK_ROWS); do $(MAKE) --no-print-directory signoff-check-$$row; done
+	$(call summary,$(CHECK_ROWS))
+
+signoff-check-inputs:
+	$(call record,inputs,bash -c 'status=0; for file in $(FINAL_INPUTS); do \
+	  if [ -s $$file ]; then echo "ok   $$file"; else echo "FAIL no $$file"; status=1; fi; done; \
+	  [ $$status = 1 ] || echo "PASS every final view present"; exit $$status')
+
+signoff-check-chains:
+	$(call record,chains,$(MAKE) --no-print-directory -f flow/scan.mk scan-check \
+	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
+
+signoff-check-slvt signoff-check-utilization signoff-check-channels signoff-check-timing: signoff-check-%:
+	$(call record,$*,$(MAKE) --no-print-directory -f flow/measure.mk measure-$* $(FINAL_MEASURE))
+
+signoff-check-fourstate:
+	$(call record,fourstate,$(MAKE) --no-print-directory -f flow/measure.mk measure-fourstate-gates $(FINAL_MEASURE))
+
+signoff-check-bist:
+	$(call record,bist,$(MAKE) --no-print-directory -f flow/measure.mk measure-bist $(FINAL_MEASURE))
+
+signoff-check-shift:
+	$(call record,shift,CHAIN_NETLIST=$(CHAIN_FINAL)/6_final.v TOP_NETLIST=$(TOP_FINAL)/6_final.v \
+	  bash tests/scan/run.sh $(SIGNOFF_RECORD)/scan/sim $(CHAIN_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb)
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and the partition's flow run side by

@@ -33,9 +33,11 @@ Target                          Does
 ==============================  ==============================================================
 
 The inputs default to the final databases of ``build/flow``
-(``MEASURE_CHAIN_ODB``, ``MEASURE_TOP_ODB``), and the simulations take the
-netlists written from them (``MEASURE_CHAIN_NETLIST``,
-``MEASURE_TOP_NETLIST``, which can name the synthesised netlists instead).
+(``MEASURE_CHAIN_ODB``, ``MEASURE_TOP_ODB``), and the simulations and the
+flat timing take the netlists and SPEF written from them
+(``MEASURE_CHAIN_NETLIST``, ``MEASURE_TOP_NETLIST``, ``MEASURE_CHAIN_SPEF``,
+``MEASURE_TOP_SPEF``). These can name the flow's own final views instead, and
+the simulations can take the synthesised netlists.
 Output goes to ``build/measure`` or to ``MEASURE_BUILD``. With
 ``MEASURE_EARLY=1`` the scripts also take a database that is not routed:
 the utilization is then marked as such, the clocks of the flat timing are
@@ -101,14 +103,31 @@ Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``chamois_fourstate_tb`` holds both resets a little past their minimum
-lengths (24 ``clk`` and 6 ``reg_clk`` cycles),
-sends two samples during the full clear and reads ID. From the end of the
-resets it checks for 400 ``clk`` cycles that ``cancel_valid``, ``reg_ack``,
-``scan_out`` and every partition's ``adapt_ready``, ``bist_busy``,
-``cfg_ack`` and ``cancel_valid`` are never X or Z. The data outputs carry no
-reset, so ``cancel_data`` is checked from the first ``cancel_valid`` on and
-``reg_rdata`` while ``reg_ack`` is high. The run passes only if every
-partition is ready at the end and a cancelled sample came out.
+lengths (24 ``clk`` and 6 ``reg_clk`` cycles), sends two samples during the
+full clear and reads ID. From the first ``clk`` cycle after both resets end
+until cycle 400, no control output may be X or Z:
+
+==============  ===========================================================
+Where           Control outputs
+==============  ===========================================================
+top pins        ``cancel_valid``, ``reg_ack``
+each partition  ``cancel_valid``, ``cfg_ack``, ``adapt_ready``,
+                ``adapt_overrun``, ``bist_busy``, ``bist_pass``
+==============  ===========================================================
+
+These are the valid, acknowledge, pulse and status outputs of the interface
+specification. ``bist_pass`` counts only while ``bist_busy`` is low, but
+STATUS reads it at any time, so it must be known as well. The resets are held
+long enough for every control register to be reset before they end, so no
+cycles are allowed for settling (``SETTLE_CYCLES`` is 0). ``scan_out`` is held
+to the same rule, because every chain ends on a flop that the reset sets
+(scan note, Chain ends).
+
+The data outputs carry no reset. ``cancel_data`` is checked from the first
+``cancel_valid`` on and ``reg_rdata`` while ``reg_ack`` is high. The
+partitions' ``cancel_data`` and ``cfg_rdata`` are not checked, and since the
+bench makes no chain register access, ``cfg_ack`` stays low. The run passes
+only if every partition is ready at the end and a cancelled sample came out.
 
 Icarus 13 refuses the RTL (see Results), so the same bench also runs on the
 netlists (``measure-fourstate-gates``). The cells come from their Liberty
@@ -135,6 +154,47 @@ Verilator builds ``chamois_chain`` once for its eight instances. By default
 it groups its C++ into as many files as build jobs, and two files of 190 MB
 each were still compiling after ten minutes at -Os, so we build in 64
 groups at -O0.
+
+In sign-off
+-----------
+
+``make signoff`` builds both levels from a clean start, runs the sign-off
+command on each, and then ``signoff-checks``, which runs our checks one after
+another on the final views of ``build/flow``. No step stops the next. Each
+records PASS or FAIL and its log in ``build/signoff-record``, and the table at
+the end fails unless every row passed. A sign-off run passes only with
+``SIGNOFF PASS``, so OPEN counts as a failure, and the top is signed off
+whatever the partition's verdict. Each row is also a target of its own
+(``signoff-check-timing`` and so on), and ``CHECK_ROWS`` names a few rows for
+``signoff-checks`` while working.
+
+The flow's final report writes ``6_final.v`` without the cells that have no
+function (fill, decap and taps) and ``6_final.spef`` extracted with the
+platform's rules, the same views that ``db_views.tcl`` writes. The checks read
+these and the final databases:
+
+===============  =========================================  ==========================================
+Row              Check                                      Reads, in ``results`` of each level
+===============  =========================================  ==========================================
+``inputs``       every view below exists and is not empty   all six
+``chains``       ``scan-check``, lengths judged             ``6_final.odb`` of both
+``slvt``         ``measure-slvt``                           ``6_final.odb`` of both
+``utilization``  ``measure-utilization``, routed            ``6_final.odb`` of the partition
+``channels``     ``measure-channels``                       ``6_final.odb`` of the top
+``timing``       ``measure-timing``, 3 modes, 2 corners     ``6_final.v``, ``6_final.spef`` of both
+``fourstate``    ``measure-fourstate-gates``                ``6_final.v`` of both
+``bist``         ``measure-bist``                           ``6_final.v`` of both
+``shift``        ``tests/scan/run.sh``, 34 chains and the   ``6_final.v`` of both, lengths from
+                 capture burst                              ``6_final.odb``
+===============  =========================================  ==========================================
+
+A missing view fails the row that reads it, because no rule makes it. The
+sign-off command writes views of its own (``layout/final.v`` and one SPEF a
+corner under ``build/signoff``), which we do not read, since they exist only
+where its run got that far. The flow's SPEF has one RC corner, which the flat
+timing uses at both process corners. The full chain check still misses on
+lengths (scan note, Lengths), so the ``chains`` row fails until the top's
+chains change.
 
 Spoiled inputs
 --------------
@@ -263,9 +323,10 @@ reaches that register::
   FOURSTATE FAIL scan_out = 000000000000000000000000000000000000000X00000000, 0 clk cycles after reset
   FOURSTATE FAIL 45 unknown samples
 
-Either the chain ends on a register with a reset, or ``scan_out`` is held
-outside scan mode, or the requirement leaves ``scan_out`` free in function
-mode. The bench holds it to the requirement as it stands.
+The stitch now ends every chain on a flop that the reset sets, and the chain
+check fails a chain that does not (scan note, Chain ends). The bench has not
+run on netlists of the new stitch yet. These runs also predate
+``adapt_overrun`` and ``bist_pass`` among the checked outputs.
 
 Each BIST pass takes 1,727 ``clk`` cycles. Verilator spent 286 s converting
 the 376 MB of C++ and 191 s compiling it on two jobs, so at about 650,000
@@ -294,7 +355,8 @@ What is left
 
 * None of the figures above is final. Utilization, flat timing with
   extracted SPEF and propagated clocks, and BIST on the final netlists need
-  the routed databases of both levels.
+  the routed databases of both levels, and ``signoff-checks`` has not run on
+  final views yet.
 * The flat timing reads one SPEF for all eight partitions, so it cannot see
   a difference between the instances' parasitics, and it uses the memories'
   typical view at both corners.

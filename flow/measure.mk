@@ -14,11 +14,15 @@ MEASURE_CHAIN_ODB ?= $(MEASURE_FLOW)/chamois_chain/results/6_final.odb
 MEASURE_TOP_ODB ?= $(MEASURE_FLOW)/chamois/results/6_final.odb
 MEASURE_EARLY ?= 0
 
-# The simulations take the netlists written from those databases, without
-# fill, decap and taps. The synthesised netlists can stand in for them.
+# The simulations and the flat timing take netlists and parasitics written
+# from those databases, without fill, decap and taps. The flow's own final
+# views (6_final.v, 6_final.spef) are the same and can be named instead, and
+# the synthesised netlists can stand in for the simulations.
 MEASURE_VIEWS = $(MEASURE_BUILD)/views$(if $(filter 1,$(MEASURE_EARLY)),_early)
 MEASURE_CHAIN_NETLIST ?= $(MEASURE_VIEWS)/chamois_chain.v
 MEASURE_TOP_NETLIST ?= $(MEASURE_VIEWS)/chamois.v
+MEASURE_CHAIN_SPEF ?= $(MEASURE_VIEWS)/chamois_chain.spef
+MEASURE_TOP_SPEF ?= $(MEASURE_VIEWS)/chamois.spef
 MEASURE_MODES := func capture shift
 MEASURE_CORNERS := slow fast
 
@@ -55,6 +59,8 @@ $(MEASURE_VIEWS)/chamois.v: $(MEASURE_TOP_ODB)
 	mkdir -p $(MEASURE_VIEWS)
 	ODB=$< NETLIST=$@ SPEF=$(@:.v=.spef) ESTIMATE=$(MEASURE_EARLY) $(OPENROAD) $(MEASURE_SCRIPTS)/db_views.tcl > $(@:.v=.log)
 
+$(MEASURE_VIEWS)/%.spef: $(MEASURE_VIEWS)/%.v ;
+
 # flat_timing NAME, TOP_NETLIST, CHAIN_NETLIST, TOP_SPEF, CHAIN_SPEF: every
 # mode and corner, a log each in build/measure/timing/NAME
 define flat_timing
@@ -69,9 +75,8 @@ define flat_timing
 	done; done; exit $$status
 endef
 
-measure-timing: measure-views
-	$(call flat_timing,final,$(MEASURE_VIEWS)/chamois.v,$(MEASURE_VIEWS)/chamois_chain.v,\
-	  $(MEASURE_VIEWS)/chamois.spef,$(MEASURE_VIEWS)/chamois_chain.spef)
+measure-timing: $(MEASURE_TOP_NETLIST) $(MEASURE_CHAIN_NETLIST) $(MEASURE_TOP_SPEF) $(MEASURE_CHAIN_SPEF)
+	$(call flat_timing,final,$(MEASURE_TOP_NETLIST),$(MEASURE_CHAIN_NETLIST),$(MEASURE_TOP_SPEF),$(MEASURE_CHAIN_SPEF))
 
 # CELL MODELS
 # Both simulations take the standard cells from their Liberty functions. The

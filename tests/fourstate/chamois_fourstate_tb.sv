@@ -8,6 +8,7 @@ module chamois_fourstate_tb;
   localparam int CORE_RESET_CYCLES = 24;        // at least 16
   localparam int REGISTER_RESET_CYCLES = 6;     // at least 4
   localparam int CHECK_CYCLES = 400;            // past the full clear of 128 cycles
+  localparam int SETTLE_CYCLES = 0;             // control outputs known from the first cycle after reset
 
   // PORTS
   logic clk = 1'b0;
@@ -67,6 +68,12 @@ module chamois_fourstate_tb;
   wire [7:0] chain_cancel_valid = {dut.u_chain7.cancel_valid, dut.u_chain6.cancel_valid, dut.u_chain5.cancel_valid,
                                    dut.u_chain4.cancel_valid, dut.u_chain3.cancel_valid, dut.u_chain2.cancel_valid,
                                    dut.u_chain1.cancel_valid, dut.u_chain0.cancel_valid};
+  wire [7:0] adapt_overrun = {dut.u_chain7.adapt_overrun, dut.u_chain6.adapt_overrun, dut.u_chain5.adapt_overrun,
+                              dut.u_chain4.adapt_overrun, dut.u_chain3.adapt_overrun, dut.u_chain2.adapt_overrun,
+                              dut.u_chain1.adapt_overrun, dut.u_chain0.adapt_overrun};
+  wire [7:0] bist_pass = {dut.u_chain7.bist_pass, dut.u_chain6.bist_pass, dut.u_chain5.bist_pass,
+                          dut.u_chain4.bist_pass, dut.u_chain3.bist_pass, dut.u_chain2.bist_pass,
+                          dut.u_chain1.bist_pass, dut.u_chain0.bist_pass};
 
   // CLOCKS
   always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
@@ -122,9 +129,10 @@ module chamois_fourstate_tb;
   endtask
 
   // CHECK
-  // Control outputs must be known from the end of reset on. cancel_data is
-  // checked from the first cancel_valid, since it holds the last sample, and
-  // reg_rdata while reg_ack is high.
+  // Control outputs must be known from SETTLE_CYCLES after the resets end,
+  // and so must scan_out, because every chain ends on a reset flop.
+  // cancel_data is checked from the first cancel_valid, since it holds the
+  // last sample, and reg_rdata while reg_ack is high.
   initial begin
     fork
       begin
@@ -146,14 +154,17 @@ module chamois_fourstate_tb;
       read_id();
     join_none
     @(negedge clk);
-    for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    for (int cycle = SETTLE_CYCLES; cycle < CHECK_CYCLES; cycle++) begin
       known("cancel_valid", 192'(cancel_valid), 1, cycle);
       known("reg_ack", 192'(reg_ack), 1, cycle);
       known("scan_out", 192'(scan_out), 34, cycle);
-      known("adapt_ready", 192'(adapt_ready), 8, cycle);
-      known("bist_busy", 192'(bist_busy), 8, cycle);
-      known("cfg_ack", 192'(cfg_ack), 8, cycle);
       known("chain cancel_valid", 192'(chain_cancel_valid), 8, cycle);
+      known("cfg_ack", 192'(cfg_ack), 8, cycle);
+      known("adapt_ready", 192'(adapt_ready), 8, cycle);
+      known("adapt_overrun", 192'(adapt_overrun), 8, cycle);
+      known("bist_busy", 192'(bist_busy), 8, cycle);
+      known("bist_pass", 192'(bist_pass), 8, cycle);
       if (sample_seen)
         known("cancel_data", cancel_data, 192, cycle);
       if (reg_ack === 1'b1)
