@@ -83,10 +83,11 @@ clock tree. A synchroniser's first stage never qualifies.
 A flop counts as reset when its D pin is constant while the resets are held.
 The stitch sets ``rst_n`` and ``reg_rst_n`` to 0 by case analysis and lets
 OpenSTA propagate the constants. The registers that take the reset on
-through buffers and inverters alone (the reset synchronisers,
-``strip_rst_n`` and ``group_rst_n``) then get their reset value on their
-output in turn, until no further one is found. Every case analysis is
-removed afterwards, and those of the SDC stay.
+through buffers and inverters alone (the three reset synchronisers,
+``strip_rst_n`` and the copies sent to the partitions) then get their reset
+value on their output in turn, until no further one is found. This finds 246
+reset flops of 3,602 at the top and 418 of 13,205 in the partition. Every
+case analysis is removed afterwards, and those of the SDC stay.
 
 Without this, the ends fell on whatever data flop lay nearest the pins. On
 the placed databases of b44a27d the partition's chains 0 to 2 ended on
