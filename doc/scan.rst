@@ -273,6 +273,8 @@ Chain ends                             fails on chains 0, 1,  passes
                                        2, 32 and 33
 Last flop fed from ``scan_in[0]``      -                      fails as it
 (check)                                                       must
+Partition shift, 3,366 cycles          passes                 passes, 4
+                                                              chains
 Stitch time, partition and top         0.5 s, 0.2 s           2.8 s, 3.1 s
 =====================================  =====================  ============
 
@@ -297,5 +299,5 @@ Not checked
 * Capture of functional data: the simulation counts the capture pulses only.
 * The stages after global placement: a buffer that repair puts on a scan net
   is walked through, but we have run the check only on placed databases.
-* The shift simulation on the databases of the new stitch. Its change is
-  confined to one flop per chain, and the chain check follows every link.
+* The top's shift simulation on the database of the new stitch. Its change
+  is confined to one flop per chain, and the chain check follows every link.
