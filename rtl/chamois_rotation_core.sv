@@ -457,6 +457,22 @@ module chamois_rotation_core import chamois_pkg::*; (
   logic [HELD_DIGITS-1:0] u_digits_re;   // digits ROW_DIGIT and up
   logic [HELD_DIGITS-1:0] u_digits_im;
 
+  // Gain term signs and the last row digit's entry are registered from the
+  // next values of gain_first, the digits and R, so that gain_first, with its
+  // fanout, does not start the gain tree.
+  localparam int GAIN_COUNT = DIGITS - GAIN_DIGIT;
+
+  logic                   gain_first_next;
+  logic [HELD_DIGITS-1:0] u_digits_re_next;
+  logic [HELD_DIGITS-1:0] u_digits_im_next;
+  logic                   u_enable_re_next;
+  logic                   u_enable_im_next;
+  logic [63:0]            u_r_next;
+  logic [GAIN_COUNT-1:0]  gain_subtract_im;
+  logic [31:0]            extra_r;
+  logic                   extra_enable;
+  logic                   extra_subtract;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gain_first <= 1'b0;
@@ -486,6 +502,31 @@ module chamois_rotation_core import chamois_pkg::*; (
     end
   end
 
+  assign gain_first_next = rst_n & second[PHASE_STAGES];
+  assign u_digits_re_next = second[PHASE_STAGES] ? phase_digits_re[PHASE_STAGES][DIGITS-1:ROW_DIGIT]
+                                                 : u_digits_re;
+  assign u_digits_im_next = second[PHASE_STAGES] ? phase_digits_im[PHASE_STAGES][DIGITS-1:ROW_DIGIT]
+                                                 : u_digits_im;
+  assign u_enable_re_next = second[PHASE_STAGES] ? phase_enable_re[PHASE_STAGES] : u_enable_re;
+  assign u_enable_im_next = second[PHASE_STAGES] ? phase_enable_im[PHASE_STAGES] : u_enable_im;
+  assign u_r_next = second[PHASE_STAGES] ? phase_r[PHASE_STAGES] : {u_r[31:0], u_r[63:32]};
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < GAIN_COUNT; n++) begin
+      gain_subtract_im[n] <= (u_digits_im_next[GAIN_DIGIT-ROW_DIGIT+n] ^ gain_first_next)
+                             & u_enable_im_next;
+    end
+    if (gain_first_next) begin
+      extra_r <= u_r_next[31:0];
+      extra_enable <= u_enable_im_next;
+      extra_subtract <= ~u_digits_im_next[LAST_ROW_DIGIT-ROW_DIGIT] & u_enable_im_next;
+    end else begin
+      extra_r <= u_r_next[63:32];
+      extra_enable <= u_enable_re_next;
+      extra_subtract <= u_digits_re_next[LAST_ROW_DIGIT-ROW_DIGIT] & u_enable_re_next;
+    end
+  end
+
   logic [31:0]                     own_r;
   logic [31:0]                     other_r;
   operand_t [EXTRA_TERMS-1:0]      gain_terms;
@@ -503,18 +544,10 @@ module chamois_rotation_core import chamois_pkg::*; (
       gain_terms[2*n] = operand(digit_term(own_r, GAIN_DIGIT + n), u_enable_re, '0, 1'b0,
                                 u_digits_re[GAIN_DIGIT-ROW_DIGIT+n] & u_enable_re);
       gain_terms[2*n+1] = operand(digit_term(other_r, GAIN_DIGIT + n), u_enable_im, '0, 1'b0,
-                                  (u_digits_im[GAIN_DIGIT-ROW_DIGIT+n] ^ gain_first)
-                                  & u_enable_im);
+                                  gain_subtract_im[n]);
     end
-    if (gain_first) begin
-      gain_terms[EXTRA_TERMS-1] = operand(digit_term(other_r, LAST_ROW_DIGIT), u_enable_im,
-                                          '0, 1'b0,
-                                          ~u_digits_im[LAST_ROW_DIGIT-ROW_DIGIT] & u_enable_im);
-    end else begin
-      gain_terms[EXTRA_TERMS-1] = operand(digit_term(own_r, LAST_ROW_DIGIT), u_enable_re,
-                                          '0, 1'b0,
-                                          u_digits_re[LAST_ROW_DIGIT-ROW_DIGIT] & u_enable_re);
-    end
+    gain_terms[EXTRA_TERMS-1] = operand(digit_term(extra_r, LAST_ROW_DIGIT), extra_enable,
+                                        '0, 1'b0, extra_subtract);
   end
 
   assign u_gain = gain(u_value, u_rotate, GAIN_CONSTANT, gain_terms);

@@ -13,6 +13,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+# The views are those of functional mode, with the scan enable held low as
+# sign-off holds it. Left free, it gave the partition's scan_enable pin setup
+# and hold arcs to clk, and the top's tree builder then delayed the top's
+# registers by over 8 ns.
+unset -nocomplain ::env(CHAMOIS_FREE_SCAN_ENABLE)
 read_sdc $::env(CHAMOIS_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell

@@ -7,6 +7,51 @@
 # register branches, stay.
 set block [ord::get_db_block]
 set removed 0
+
+# SCAN-MODE BIT
+# The bit is written from the register port, which is on the gated core tree
+# (about 1.1 ns), and feeds the capture controllers and clock muxes near the
+# root. Its clock is hung halfway along the free-running delay chain that the
+# tree builder made for it, between the two latencies, before the chains at
+# the top of the hierarchy are taken out.
+proc chamois_driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return ""
+  }
+  return $input
+}
+set mode_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_test_control/scan_mode\$* [$inst getName]] ||
+      [string match u_test_control/scan_mode_reg* [$inst getName]]} {
+    lappend mode_flops $inst
+  }
+}
+if {[llength $mode_flops] != 1} {
+  utl::error FLW 901 "CHAMOIS tree: [llength $mode_flops] scan-mode flops found, expected 1"
+}
+set mode_clock [[lindex $mode_flops 0] findITerm CLK]
+set chain_nets {}
+set net [$mode_clock getNet]
+while {[set input [chamois_driver_input $net]] ne ""} {
+  if {[string match delaybuf_* [[$input getInst] getName]]} {
+    lappend chain_nets $net
+  }
+  set net [$input getNet]
+}
+if {[llength $chain_nets] < 2} {
+  utl::error FLW 902 "CHAMOIS tree: no delay chain above the scan-mode bit"
+}
+# chain_nets runs from the bit towards the root.
+set middle [lindex $chain_nets [expr {[llength $chain_nets] / 2}]]
+$mode_clock disconnect
+$mode_clock connect $middle
+utl::report "CHAMOIS tree: scan-mode bit hung on [$middle getName], [expr {[llength $chain_nets] - [llength $chain_nets] / 2}] of [llength $chain_nets] delay buffers above it"
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
     continue
