@@ -61,14 +61,119 @@ proc scan_place_beside {inst neighbour} {
   $inst setPlacementStatus PLACED
 }
 
-# A chain must not end on the first stage of a synchroniser: such a last
-# flop trades places with the one before it.
+# A segment before a lockup must not end on the first stage of a
+# synchroniser: such a last flop trades places with the one before it.
 proc scan_sync_last {insts} {
   set last [expr {[llength $insts] - 1}]
   if {$last > 0 && [scan_is_sync_first [lindex $insts $last]]} {
     set insts [lreplace $insts $last-1 $last [lindex $insts $last] [lindex $insts $last-1]]
   }
   return $insts
+}
+
+# RESET
+# A chain must end on a flop that the reset sets, so that scan_out is known
+# once the reset ends. The reset ports are held low and the constants carried
+# through the registers that pass the reset on through buffers and inverters
+# alone (synchronisers and registered copies). OpenSTA then propagates them
+# through the logic, and a flop with a constant on its D pin is reset. The
+# constants are taken off again afterwards.
+proc scan_reset_source {inst} {
+  set net [scan_input_net $inst D]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    lassign $driver kind object
+    if {$kind eq "bterm"} {
+      return [$object getName]
+    }
+    set source [$object getInst]
+    if {![scan_is_repeater $source]} {
+      return [$source getName]
+    }
+    set net [scan_input_net $source A]
+  }
+  return ""
+}
+
+proc scan_constant {name pin} {
+  set value [sta::pin_sim_logic_value [sta::find_pin $name/$pin]]
+  expr {$value eq "0" || $value eq "1" ? $value : ""}
+}
+
+proc scan_reset_flops {block} {
+  set ports {}
+  foreach name {rst_n reg_rst_n} {
+    if {[$block findBTerm $name] ne "NULL"} {
+      lappend ports $name
+    }
+  }
+  set_case_analysis 0 [get_ports $ports]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[scan_is_flop $inst]} {
+      dict set flops [$inst getName] [scan_reset_source $inst]
+    }
+  }
+
+  set carriers {}
+  set held {}
+  set found 1
+  while {$found} {
+    set found 0
+    dict for {name source} $flops {
+      if {[dict exists $carriers $name] || ($source ni $ports && ![dict exists $carriers $source])} {
+        continue
+      }
+      set value [scan_constant $name D]
+      if {$value eq ""} {
+        continue
+      }
+      dict set carriers $name 1
+      set output [sta::find_pin $name/QN]
+      sta::set_case_analysis_cmd $output [expr {1 - $value}]
+      lappend held $output
+      set found 1
+    }
+  }
+
+  set reset {}
+  foreach name [dict keys $flops] {
+    if {[scan_constant $name D] ne ""} {
+      dict set reset $name 1
+    }
+  }
+  foreach pin $held {
+    sta::unset_case_analysis_cmd $pin
+  }
+  unset_case_analysis [get_ports $ports]
+  return $reset
+}
+
+# Each chain ends on the reset flop nearest its scan_out port, taken out of
+# the location order. A synchroniser's first stage never qualifies.
+proc scan_reset_tail {block index flops reset} {
+  set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tail ""
+  foreach inst $flops {
+    if {![dict exists $reset [$inst getName]] || [scan_is_sync_first $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$tail eq "" || $distance < $nearest} {
+      set tail $inst
+      set nearest $distance
+    }
+  }
+  if {$tail eq ""} {
+    utl::error FLW 936 "no flop that can end chain $index is reset"
+  }
+  return $tail
 }
 
 # UNDO
@@ -105,21 +210,33 @@ foreach inst $scan_flops {
   }
 }
 
+set reset [scan_reset_flops $block]
 set chains {}
 if {$top} {
   dict for {key part} $segments {
     dict lappend chains [lindex $key 0] $part
   }
   # The largest tree leads, and a lockup latch on each tree's clock
-  # follows it.
+  # follows it. The tail comes from the last tree.
   dict for {index parts} $chains {
     set sorted [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
-    dict set chains $index [lmap part $sorted {concat {*}[scan_order $part 2 [expr {4 * $row_height}]]}]
+    set tail [scan_reset_tail $block $index [lindex $sorted end] $reset]
+    lset sorted end [lsearch -all -inline -not -exact [lindex $sorted end] $tail]
+    set ordered [lmap part $sorted {concat {*}[scan_order $part 2 [expr {4 * $row_height}]]}]
+    lset ordered end [concat [lindex $ordered end] [list $tail]]
+    dict set chains $index $ordered
   }
 } else {
-  set groups [scan_order [dict get $segments all] 8 $row_height]
+  set flops [dict get $segments all]
+  set tails {}
   for {set index 0} {$index < 4} {incr index} {
-    dict set chains $index [list [concat [lindex $groups [expr {2 * $index}]] [lindex $groups [expr {2 * $index + 1}]]]]
+    set tail [scan_reset_tail $block $index $flops $reset]
+    set flops [lsearch -all -inline -not -exact $flops $tail]
+    lappend tails $tail
+  }
+  set groups [scan_order $flops 8 $row_height]
+  for {set index 0} {$index < 4} {incr index} {
+    dict set chains $index [list [concat [lindex $groups [expr {2 * $index}]] [lindex $groups [expr {2 * $index + 1}]] [list [lindex $tails $index]]]]
   }
 }
 
@@ -199,5 +316,5 @@ foreach index [lsort -integer [dict keys $chains]] {
   [$buffer findITerm A] connect $net
   scan_place_beside $buffer $last
   set span [format %.0f [expr {double($span) / [$block getDbUnitsPerMicron]}]]
-  puts "CHAMOIS scan: chain $index has $length flops and $span um between them[if {[llength $lockups]} {string cat ", lockup after flop " [join $lockups {, }]}]"
+  puts "CHAMOIS scan: chain $index has $length flops and $span um between them[if {[llength $lockups]} {string cat ", lockup after flop " [join $lockups {, }]}], ends on [$last getName]"
 }
