@@ -72,3 +72,7 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# The route after the global-route repair stops on local congestion that the
+# first route, with its extra iterations, had cleared (run 8). Timing is
+# repaired after the tree and by ECO on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
