@@ -140,3 +140,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - not run
      - placement_281d52c.rst
+   * - 8
+     - 6befa22 (boundary gain operand registered), flow of 6befa22
+     - partition
+     - global route (stopped on congestion after its repair)
+     - -32.2 after the tree (-8.7 after placement repair)
+     - -156.6 (-53.0)
+     - 0
+     - 0 at the first route
+     - not run
+     - 75,903, 13,100
+     - route_6befa22.rst
+   * - 8
+     - same, trials against run 7's views
+     - top
+     - clock tree
+     - 0 after the tree, once the views and scan-port constraints were fixed
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - route_6befa22.rst
