@@ -68,6 +68,9 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
+# Global placement can leave a strip register over a partition, 107 rows from
+# the nearest free row, beyond the legaliser's default reach of 100.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
 
 # CLOCK TREE
