@@ -168,6 +168,7 @@ module chamois_tb;
   // CASE DATA
   string case_name = "";
   int case_samples = 0;
+  int model_samples = 0;                        // case samples that come from the model
   logic [191:0] case_tx [MAX_SAMPLES];
   logic [191:0] case_rx [MAX_SAMPLES];
   logic [191:0] case_cancel [MAX_SAMPLES];
@@ -302,6 +303,7 @@ module chamois_tb;
       fail($sformatf("case %s: %0d samples in samples.hex, %0d in case.cfg", name, n, case_samples));
     if (limit > 0 && limit < case_samples)
       case_samples = limit;
+    model_samples = case_samples;
 
     fd = open_case_file("weights.hex");
     event_count = 0;
@@ -358,6 +360,210 @@ module chamois_tb;
     value = '0;
     return 1'b0;
   endfunction
+
+  // ROUNDING TIES
+  // Case samples appended after the model's, whose replicas the bench computes from the active
+  // weights. Each chain gets four samples whose accumulator lands exactly on a rounding step of
+  // the replica (I or Q, on the step or one below it), so that an error of a single unit in the
+  // accumulator shows in the cancelled sample.
+  localparam longint ACC_MASK = 64'hFF_FFFF_FFFF;
+  localparam longint STEP_MASK = 64'hF_FFFF;
+  localparam longint HALF_STEP = 64'h8_0000;
+
+  longint tie_weight [CHAINS][2*TAPS];
+  int tie_delay [CHAINS][8];
+  int tie_re [MAX_SAMPLES][8];                  // transmit samples of the case as integers
+  int tie_im [MAX_SAMPLES][8];
+  // The loops below run to this variable rather than to a constant. Verilator unrolls loops
+  // with constant bounds, which made the C++ of these functions take over half an hour to compile.
+  int transmitters = 8;
+
+  // Accumulator of chain c at sample n, I or Q, wrapped to 40 bits and sign-extended.
+  function automatic longint accumulator(input int c, input int n, input bit imag);
+    longint sum;
+    longint h_re;
+    longint h_im;
+    longint w_re;
+    longint w_im;
+    int index;
+    sum = 0;
+    for (int t = 0; t < 3 * transmitters; t++) begin
+      index = n - tie_delay[c][t / 3] - t % 3;
+      if (index >= 0) begin
+        h_re = tie_re[index][t / 3];
+        h_im = tie_im[index][t / 3];
+        w_re = tie_weight[c][2*t];
+        w_im = tie_weight[c][2*t+1];
+        sum += imag ? w_re * h_im + w_im * h_re : w_re * h_re - w_im * h_im;
+      end
+    end
+    sum &= ACC_MASK;
+    if (sum[39])
+      sum -= ACC_MASK + 1;
+    return sum;
+  endfunction
+
+  function automatic longint replica_of(input longint acc);
+    return (acc + HALF_STEP) >>> 20;
+  endfunction
+
+  function automatic logic [11:0] saturate12(input longint value);
+    if (value > 2047)
+      return 12'h7FF;
+    if (value < -2048)
+      return 12'h800;
+    return 12'(value);
+  endfunction
+
+  // Inverse of an odd number modulo 2^20
+  function automatic longint odd_inverse(input longint a);
+    longint x;
+    x = a;
+    repeat (5)
+      x = (x * (2 - a * x)) & STEP_MASK;
+    return x;
+  endfunction
+
+  // A sample x of 12 bits with a * x = r modulo 2^20, the smallest in magnitude
+  function automatic bit solve_step(input longint a, input longint r, output longint x);
+    int shift;
+    longint modulus;
+    longint low;
+    a &= STEP_MASK;
+    r &= STEP_MASK;
+    if (a == 0) begin
+      x = 0;
+      return r == 0;
+    end
+    shift = 0;
+    while (!a[shift])
+      shift++;
+    if ((r & ((longint'(1) << shift) - 1)) != 0)
+      return 1'b0;
+    modulus = longint'(1) << (20 - shift);
+    low = ((r >> shift) * odd_inverse(a >> shift)) & (modulus - 1);
+    if (low <= 2047 && (modulus - low > 2048 || low <= modulus - low))
+      x = low;
+    else if (modulus - low <= 2048)
+      x = low - modulus;
+    else
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Sets transmitter p of case sample n so that the accumulator of chain c at sample t ends in
+  // `target` modulo 2^20; the other transmitters of sample n are already set.
+  function automatic bit place_tie(input int c, input int n, input int p, input int t, input bit imag,
+                                   input longint target);
+    longint w_re;
+    longint w_im;
+    longint rest;
+    longint free;
+    longint fixed_part;
+    longint other;
+    tie_re[n][p] = 0;
+    tie_im[n][p] = 0;
+    rest = accumulator(c, t, imag);
+    w_re = tie_weight[c][2*(3*p)];
+    w_im = tie_weight[c][2*(3*p)+1];
+    // I: re*w_re - im*w_im, Q: re*w_im + im*w_re, with the imaginary part tried from zero outwards
+    for (int step = 0; step < 4096; step++) begin
+      other = (step % 2) ? -longint'((step + 1) / 2) : longint'(step / 2);
+      if (other > 2047)
+        continue;
+      fixed_part = imag ? other * w_re : -other * w_im;
+      if (!solve_step(imag ? w_im : w_re, target - rest - fixed_part, free))
+        continue;
+      tie_re[n][p] = int'(free);
+      tie_im[n][p] = int'(other);
+      if (replica_of(accumulator(c, t, 1'b0)) >= -1900 && replica_of(accumulator(c, t, 1'b0)) <= 1900 &&
+          replica_of(accumulator(c, t, 1'b1)) >= -1900 && replica_of(accumulator(c, t, 1'b1)) <= 1900)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void noise_sample(input int n, input int amplitude);
+    for (int p = 0; p < transmitters; p++) begin
+      tie_re[n][p] = int'($urandom_range(2 * amplitude)) - amplitude;
+      tie_im[n][p] = int'($urandom_range(2 * amplitude)) - amplitude;
+    end
+  endfunction
+
+  // Appends the tie samples to the case, with receive samples near the replicas and the
+  // cancelled samples they must give.
+  task automatic append_rounding_ties();
+    int first;
+    int n;
+    int last_target;
+    int nearest;
+    bit placed;
+    longint replica;
+    logic [23:0] rx;
+    logic [23:0] expected;
+
+    first = case_samples;
+    for (int i = 0; i < write_count; i++)
+      if (write_sample[i] >= first - 1)
+        fail("bench: a case write falls among the tie samples");
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int w = 0; w < 2 * TAPS; w++)
+        tie_weight[c][w] = longint'($signed(model_weight(c, first - 1, w)));
+      for (int p = 0; p < transmitters; p++) begin
+        tie_delay[c][p] = p < 4 ? int'(case_delay0[c][8*p +: 6]) : int'(case_delay1[c][8*(p-4) +: 6]);
+        tie_delay[c][p] = tie_delay[c][p] < 2 ? 2 : tie_delay[c][p] > 60 ? 60 : tie_delay[c][p];
+      end
+    end
+    for (int s = 0; s < first; s++)
+      for (int p = 0; p < transmitters; p++) begin
+        tie_re[s][p] = int'($signed(case_tx[s][24*p + 12 +: 12]));
+        tie_im[s][p] = int'($signed(case_tx[s][24*p +: 12]));
+      end
+
+    // tie samples: chain c, I or Q, on the step or one below it
+    n = first;
+    last_target = first;
+    for (int c = 0; c < CHAINS; c++)
+      for (int kind = 0; kind < 4; kind++) begin
+        nearest = 0;
+        for (int p = 1; p < transmitters; p++)
+          if (tie_delay[c][p] < tie_delay[c][nearest])
+            nearest = p;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+          noise_sample(n, 400);
+          placed = place_tie(c, n, nearest, n + tie_delay[c][nearest], kind[0],
+                             HALF_STEP - longint'(kind[1]));
+        end
+        if (!placed)
+          fail($sformatf("bench: no rounding tie found for chain %0d", c));
+        if (n + tie_delay[c][nearest] > last_target)
+          last_target = n + tie_delay[c][nearest];
+        n++;
+      end
+    for (; n <= last_target; n++)
+      noise_sample(n, 400);
+    for (int e = 0; e < event_count; e++)
+      if (event_sample[e] >= first && event_sample[e] < n)
+        fail("bench: a weight event falls among the tie samples");
+    for (int s = first; s < n; s++)
+      for (int p = 0; p < transmitters; p++)
+        case_tx[s][24*p +: 24] = {12'(tie_re[s][p]), 12'(tie_im[s][p])};
+
+    // receive samples a little off the replicas, so that no cancelled sample saturates
+    for (int s = first; s < n; s++)
+      for (int c = 0; c < CHAINS; c++) begin
+        for (int part = 0; part < 2; part++) begin
+          replica = replica_of(accumulator(c, s, part[0]));
+          rx[12*(1-part) +: 12] = saturate12(replica + longint'($urandom_range(32)) - 16);
+          expected[12*(1-part) +: 12] = saturate12(longint'($signed(rx[12*(1-part) +: 12])) - replica);
+        end
+        case_rx[s][24*c +: 24] = rx;
+        case_cancel[s][24*c +: 24] = expected;
+      end
+    case_samples = n;
+    note($sformatf("%0d rounding tie samples after case sample %0d", n - first, first - 1));
+  endtask
 
   // SAMPLE STREAM
   int source = SOURCE_OFF;
@@ -565,7 +771,7 @@ module chamois_tb;
                              entry.index % FRAME_SAMPLES, kind_name(entry.kind), report));
             if (entry.kind == EXACT)
               exact_count++;
-            if (entry.kind == EXACT && entry.index >= SWAP_SAMPLE) begin
+            if (entry.kind == EXACT && entry.index >= SWAP_SAMPLE && entry.index < model_samples) begin
               for (int c = 0; c < CHAINS; c++) begin
                 swapped_rx_power[c] += power_of(entry.rx[24*c +: 24]);
                 swapped_cancel_power[c] += power_of(cancel_data[24*c +: 24]);
@@ -1664,6 +1870,8 @@ module chamois_tb;
     real ratio;
     watchdog_us = 60.0;
     load_case(name, limit);
+    if (name == "idle")
+      append_rounding_ties();
     start_core();
     begin_case(1'b1);
     // Longer gaps after the first swap, one and 33 cycles over the sample period.
