@@ -146,10 +146,15 @@ Weight read against the swap    The read returns the active bank at the cycle
 Weight read during a flush      The flush writes the shadow bank only. The
                                 read returns the active bank.
 Register access during a clear  Accepted. WEIGHT reads return zero once the
-or BIST                         clear has written the word. CONFIG, DELTA and
-                                DELAY writes take effect as for a running
-                                chain; a DELTA write during a clear may or
-                                may not reach that clear.
+or BIST                         clear has written the word. CONFIG and DELTA
+                                writes take effect as for a running chain,
+                                and a DELTA write during a clear may or may
+                                not reach that clear. A DELAY write that
+                                lands before a full clear ends is put in
+                                force at the end of that clear, and the
+                                first frame then runs no factor clear for
+                                it. A DELAY write during a factor clear
+                                takes effect as during a frame.
 DELAY write during a frame      Takes effect at the next frame's sample 0.
 CONFIG write during a pass      Passes in flight keep the old m; the new m is
                                 used from the next pass that starts.

@@ -1055,8 +1055,8 @@ module chamois_tb;
   endtask
 
   // Writes the case configuration, only where it differs from the reset values.
-  // skip_delay0: chains whose DELAY0 the run has already written
-  task automatic configure_case(input logic [7:0] skip_delay0 = '0);
+  // skip_delays: chains whose DELAY0 and DELAY1 the run has already written
+  task automatic configure_case(input logic [7:0] skip_delays = '0);
     if (case_control != 32'hFF)
       reg_write_word(CONTROL_ADDR, case_control & 32'hFF);
     for (int c = 0; c < CHAINS; c++) begin
@@ -1064,9 +1064,9 @@ module chamois_tb;
         reg_write_word(chain_addr(c, CONFIG_OFFSET), case_config[c]);
       if (case_delta[c] != DELTA_DEFAULT)
         reg_write_word(chain_addr(c, DELTA_OFFSET), case_delta[c]);
-      if (case_delay0[c] != DELAY_DEFAULT && !skip_delay0[c])
+      if (case_delay0[c] != DELAY_DEFAULT && !skip_delays[c])
         reg_write_word(chain_addr(c, DELAY0_OFFSET), case_delay0[c]);
-      if (case_delay1[c] != DELAY_DEFAULT)
+      if (case_delay1[c] != DELAY_DEFAULT && !skip_delays[c])
         reg_write_word(chain_addr(c, DELAY1_OFFSET), case_delay1[c]);
     end
   endtask
@@ -1236,14 +1236,14 @@ module chamois_tb;
   endtask
 
   // Configures the case and starts it at frame sample 0.
-  task automatic begin_case(input bit exact, input logic [7:0] skip_delay0 = '0);
+  task automatic begin_case(input bit exact, input logic [7:0] skip_delays = '0);
     logic [31:0] value;
     check_case_startable();
 
     // A DELAY write that lands in a full clear is put in force at its end, without the factor
     // clear of the first frame, so the case is written after the clear.
     wait_idle_core();
-    configure_case(skip_delay0);
+    configure_case(skip_delays);
     wait_idle_core();
     reg_read(FRAME_ADDR, value);
     frame_base = value;
@@ -1541,8 +1541,8 @@ module chamois_tb;
   localparam int MEET_RESTART = 2;              // BIST_START again halfway
 
   longint bist_reference = 0;
-  int bist_delay_chain = 1;                     // DELAY0 written while BIST runs
-  int held_delay_chain = 4;                     // DELAY0 written across rst_n
+  int bist_delay_chain = 1;                     // DELAY0 and DELAY1 written while BIST runs
+  int held_delay_chain = 4;                     // DELAY0 written across rst_n, then DELAY1
 
   // Runs BIST on all chains, met by other accesses or a second BIST_START.
   task automatic run_memory_test(input int meet, input bit expect_pass, output longint duration);
@@ -1573,6 +1573,7 @@ module chamois_tb;
       reg_expect(chain_addr(5, CONFIG_OFFSET), 32'd4, "CONFIG written while BIST runs");
       reg_write_word(chain_addr(5, CONFIG_OFFSET), case_config[5]);
       reg_write_word(chain_addr(bist_delay_chain, DELAY0_OFFSET), case_delay0[bist_delay_chain]);
+      reg_write_word(chain_addr(bist_delay_chain, DELAY1_OFFSET), case_delay1[bist_delay_chain]);
 
       // A weight read waits for the macros; reg_rst_n cuts one, and the next access
       // must still return its own data.
@@ -1905,6 +1906,14 @@ module chamois_tb;
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
   endtask
 
+  // Clear busy bit of the STATUS of chain c
+  task automatic expect_clear_busy(input int c, input bit busy, input string what);
+    logic [31:0] value;
+    reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+    if (value[0] !== busy)
+      fail($sformatf("chain %0d STATUS %08h %s: clear busy expected %0d", c, value, what, busy));
+  endtask
+
   // The config case after a BIST that register accesses meet, then a weight read held by rst_n.
   task automatic run_config();
     logic [31:0] value;
@@ -1912,6 +1921,7 @@ module chamois_tb;
     logic [31:0] old_value;
     int window;
     int word;
+    longint frame_cycle;
     watchdog_us = 100.0;
     load_case("config", FRAME_SAMPLES + 16);
 
@@ -1924,21 +1934,31 @@ module chamois_tb;
       fail("bench: every chain of the config case adapts");
     start_core();
 
-    // Both DELAY0 writes land before a full clear ends, which puts them in force without the
-    // factor clear of the first frame, so their chains keep the default DELTA.
+    // The delays of two chains are written before a full clear ends, which puts them in force
+    // at its end, so the first frame runs no factor clear on them and they keep the default DELTA.
     if (case_delta[held_delay_chain] != DELTA_DEFAULT || case_delta[bist_delay_chain] != DELTA_DEFAULT)
-      fail("bench: a DELAY0 written before the case goes to a chain with its own DELTA");
+      fail("bench: delays written before the case go to a chain with its own DELTA");
 
-    // a DELAY0 write held by rst_n is done after it and sets the delays of the frames that follow
+    // A DELAY0 write held by rst_n is done after it, and DELAY1 is written in the clear that
+    // follows. Both set the delays of the frames that follow.
     access_across_core_reset(1'b1, chain_addr(held_delay_chain, DELAY0_OFFSET), case_delay0[held_delay_chain],
                              8, 60, rdata, window);
     if (window != 2)
       fail("bench: the DELAY0 write was not held by the core reset");
+    reg_write_word(chain_addr(held_delay_chain, DELAY1_OFFSET), case_delay1[held_delay_chain]);
+    expect_clear_busy(held_delay_chain, 1'b1, "after its DELAY writes (bench: they missed the clear after rst_n)");
     wait_idle_core();
 
-    // BIST met by register accesses, a DELAY0 write among them; the stream stops while BIST
-    // runs, and the case then runs against the model from the frame 0 after it
+    // The frame that the first noise sample starts runs no factor clear on that chain.
     start_noise_stream();
+    wait_samples(1);
+    frame_cycle = cycle;
+    expect_clear_busy(held_delay_chain, 1'b0, "at the first frame after the clear in which its delays were written");
+    if (cycle > frame_cycle + 100)
+      fail("bench: STATUS read too late for a factor clear");
+
+    // BIST met by register accesses, DELAY writes among them; the stream stops while BIST
+    // runs, and the case then runs against the model from the frame 0 after it
     fork
       run_memory_test(MEET_ACCESSES, 1'b1, bist_reference);
       begin
@@ -1956,6 +1976,16 @@ module chamois_tb;
     for (int k = 0; k < 4; k++)
       reg_expect(weight_addr(5, 11 * k), 0, "weight after BIST");
     begin_case(1'b1, 8'(1 << held_delay_chain) | 8'(1 << bist_delay_chain));
+
+    // Frame 0 runs a factor clear on the chains whose delays were written after the clear,
+    // and none on the two whose delays were already in force.
+    wait_sent(0);
+    expect_clear_busy(0, 1'b1, "at frame 0 after a delay change");
+    expect_clear_busy(held_delay_chain, 1'b0, "at frame 0 with its delays in force since the clear");
+    expect_clear_busy(bist_delay_chain, 1'b0, "at frame 0 with its delays in force since the clear");
+    expect_clear_busy(2, 1'b1, "at frame 0 after a delay change");
+    note($sformatf("frame 0 factor clears: none on chains %0d and %0d, read up to case sample %0d",
+                   held_delay_chain, bist_delay_chain, reg_last_index));
     follow_case(1, 0);
     for (int c = 0; c < CHAINS; c++)
       if (!case_control[c])
