@@ -30,8 +30,8 @@ CHAIN_RESULTS := $(FLOW_BUILD)/chamois_chain/results
 TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain final-chain congestion-chain abstract-chain early-chain \
-	synth-top floorplan-top place-top repair-top cts-top grt-top route-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
+.PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain eco-chain final-chain congestion-chain abstract-chain early-chain \
+	synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
 	test-check-floorplan
 
 # snapshot LEVEL: copy the RTL that a run reads, keeping the dates of
@@ -74,6 +74,17 @@ route-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 
 final-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 	$(call orfs,chamois_chain,finish)
+
+# eco LEVEL: timing ECO on the routed database. The routed copy is kept once
+# as 5_route_routed.odb, so that the stage can be run again from it.
+define eco
+	test -f $(FLOW_BUILD)/$(1)/results/5_route_routed.odb || \
+	  cp $(FLOW_BUILD)/$(1)/results/5_route.odb $(FLOW_BUILD)/$(1)/results/5_route_routed.odb
+	$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+endef
+
+eco-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
+	$(call eco,chamois_chain)
 
 congestion-chain:
 	$(call orfs,chamois_chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion \
@@ -123,6 +134,9 @@ route-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 
 final-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,finish)
+
+eco-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call eco,chamois)
 
 early-top:
 	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v

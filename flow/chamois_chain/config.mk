@@ -76,3 +76,6 @@ export MAX_ROUTING_LAYER = M6
 # first route, with its extra iterations, had cleared (run 8). Timing is
 # repaired after the tree and by ECO on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The views leave M6 open to the top outside the tiles that the partition's
+# own signal wires touch (M6 takes 0.2% of them at global route).
+export CHAMOIS_OPEN_LAYER = M6

@@ -36,5 +36,32 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # OPEN LAYER
+  # A routed partition carries little but its supply straps on the open
+  # layer, so its whole-layer obstruction there is cut down to the tiles
+  # that its own wires and vias touch. The top can then route across it.
+  if {[string index $stage 0] >= 5 && [env_var_exists_and_non_empty CHAMOIS_OPEN_LAYER]} {
+    set layer $::env(CHAMOIS_OPEN_LAYER)
+    set def $::env(OBJECTS_DIR)/abstract_$stage.def
+    write_def $def
+    set rects [exec python3 $::env(CHAMOIS_FLOW)/scripts/open_layer.py $def $::env(TECH_LEF) $layer 2>@ stderr]
+    set lines [split [read [set file [open $lef]]] "\n"]
+    close $file
+    set index [lsearch -exact $lines "    LAYER $layer ;"]
+    if {$index < 0 || ![string match "*RECT*" [lindex $lines [expr {$index + 1}]]]} {
+      utl::error FLW 903 "no whole-layer obstruction on $layer in $lef"
+    }
+    if {$rects eq ""} {
+      set lines [lreplace $lines $index [expr {$index + 1}]]
+    } else {
+      set lines [lreplace $lines [expr {$index + 1}] [expr {$index + 1}] {*}[split $rects "\n"]]
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $lines "\n"]
+    close $file
+    utl::report "CHAMOIS abstract: $layer obstruction cut to [llength [split $rects "\n"]] rectangles"
+  }
 }

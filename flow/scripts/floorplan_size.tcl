@@ -11,7 +11,7 @@ set ::chamois_row 0.27
 
 # TOP
 set ::chamois_strip 11.88                ;# south strip, core edge to the partition row
-set ::chamois_column 12.0                ;# west column, core edge to the first partition
+set ::chamois_column 11.88               ;# west column, core edge to the first partition
 set ::chamois_channel 6.0                ;# between two partitions
 set ::chamois_step_y 2.16                ;# partition origins, so that their pins meet the top's tracks
 set ::chamois_partitions 8
