@@ -83,6 +83,10 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# As in the partition, the route after the global-route repair can stop on
+# congestion that the first route cleared, so the top is repaired after the
+# tree and by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
 # M8 and M9 carry the supply mesh, and the platform gives them no resistance.
