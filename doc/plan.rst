@@ -348,3 +348,39 @@ Floorplan and power
 
 The floorplan, power grid and the derivation of their sizes are in the
 floorplan section of the flow (flow/README.rst).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition outline is fixed at 81.648 x 341.010 um, with its core 1.08 um
+inside the die on every side (79.488 x 338.850 um, 26,934.5 um2). All eight
+placements use it.
+
+It comes from the routed area of run 9, the first partition routed with the
+frozen RTL. Routed, the partition holds 11,972.5 um2 of standard cells (taps,
+clock tree and repair buffers included, fill and decap left out) and 2,535.0
+um2 of macros. At the target utilization of 54% of the core, with the macros
+counted as cells, they need a core of
+
+  (11,972.5 + 2,535.0) / 0.54 = 26,865.7 um2
+
+The outline keeps the shape rule of the flow notes, a partition four times as
+tall as it is wide plus the strip, so that the block stays about 2:1, on the
+0.432 um column and 0.27 um row grid. The narrowest width that holds the core
+is 81.648 um. The next width down, 81.216 um with its height of 339.12 um,
+leaves a core of 26,639 um2, which is too small. At 81.648 um the rule gives
+340.74 um with the 11.88 um west column, and gave 341.01 um with the earlier
+12.31 um column that run 9 was placed in. We keep 341.01 um, one row more, so
+that the routed views and layout of run 9 stand for the frozen outline. The
+routed partition fills 53.9% of its core.
+
+The flow checks at every floorplan that the synthesized netlist, grown by its
+allowance, still fits the fixed core, and fails otherwise.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9948327. Run 9 met timing at the slow corner
+after the clock tree with that RTL, and the routed partition's last setup
+paths are left to the ECO stage of the flow. Later changes to rtl/ need a new
+review row and a rerun of every level.

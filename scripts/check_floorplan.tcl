@@ -114,6 +114,10 @@ if {$level eq "chamois_chain"} {
     set partition [partition_floorplan [$recorded getValue] [$flops getValue] [dict get $areas blocked]]
     pass [format "synthesised cells %.0f um2 with %d flops, grown by %.1f%%, core of %.0f um2 needed" \
       [$recorded getValue] [$flops getValue] [expr {100 * [dict get $partition growth]}] [dict get $partition core_needed]]
+    if {![dict get $partition fits]} {
+      fail [format "the frozen outline's core of %.0f um2 is smaller than the %.0f um2 that the netlist needs" \
+        [dict get $partition core] [dict get $partition core_needed]]
+    }
   }
   set width [dict get $partition width]
   set height [dict get $partition height]

@@ -47,6 +47,11 @@ sdc = ["flow/constraints/chamois_capture.sdc"]
 name = "shift"
 sdc = ["flow/constraints/chamois_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is the byte address of a 32-bit register, and the interface ignores its bits 1:0"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -38,6 +38,11 @@ sdc = ["flow/constraints/chamois_chain_capture.sdc"]
 name = "shift"
 sdc = ["flow/constraints/chamois_chain_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is the byte offset of a 32-bit register, and the interface ignores its bits 1:0"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

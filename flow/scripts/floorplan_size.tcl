@@ -8,6 +8,9 @@ set ::chamois_scan_flop 0.0729           ;# um2 that a scan flop adds, five site
 set ::chamois_margin 1.08                ;# die edge to core, four rows
 set ::chamois_step_x 0.432               ;# sites of 0.054 um and M5 tracks of 0.048 um
 set ::chamois_row 0.27
+# The outline is frozen with the RTL. Routed, run 9 filled 53.9% of this core
+# with cells and macros, and one site column less would not hold them at 54%.
+set ::chamois_outline {81.648 341.01}
 
 # TOP
 set ::chamois_strip 11.88                ;# south strip, core edge to the partition row
@@ -53,8 +56,13 @@ proc partition_floorplan {cell_area flops blocked_area} {
   set c [expr {-$m * ($offset - $m) - $core}]
   set width [round_up [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}] $chamois_step_x]
   set height [round_up [expr {$slope * $width + $offset}] $chamois_row]
+  set derived [list $width $height]
+  if {[info exists ::chamois_outline]} {
+    lassign $::chamois_outline width height
+  }
+  set frozen_core [expr {($width - $m) * ($height - $m)}]
   return [dict create width $width height $height core_needed $core growth [expr {$grown / $cell_area - 1}] \
-    core [expr {($width - $m) * ($height - $m)}] slope $slope offset $offset]
+    core $frozen_core slope $slope offset $offset derived $derived fits [expr {$frozen_core >= $core}]]
 }
 
 # Standard-cell area, flops, and macro area with keep-outs of halo_x by
