@@ -1604,8 +1604,16 @@ module chamois_tb;
     int w;
     int word;
     bit seen_new;
+    int chain;
+    int first;
+    int span;
     watchdog_us = 100.0;
-    load_case("workload", 2 * FRAME_SAMPLES + 16);
+
+    // A slower reg_clk reads the weights of some chains in frame 2, which the case must then cover.
+    if (reg_period_ns > FAST_REG_PERIOD_NS)
+      load_case("workload", 3 * FRAME_SAMPLES - 32);
+    else
+      load_case("workload", 2 * FRAME_SAMPLES + 16);
     hold_data = 1'b1;
     start_core();
     begin_case(1'b1);
@@ -1653,16 +1661,29 @@ module chamois_tb;
     wait_sent(FRAME_SAMPLES + 8);
     for (int c = 0; c < CHAINS; c++)
       check_meters(c);
-    for (int c = 0; c < CHAINS; c++)
-      check_weights(c);
+
+    // A chain whose reads would run into the poll before the swap is read in frame 2 instead.
+    // At a reg_clk of 8.138 ns that holds for half of them, at 2.6 ns for none.
+    chain = 0;
+    span = 0;
+    while (chain < CHAINS && sent_index + span < FRAME_SAMPLES + 480) begin
+      first = sent_index;
+      check_weights(chain);
+      span = sent_index - first;
+      chain++;
+    end
     wait_sent(FRAME_SAMPLES + 440);
     poll_chains(1, 1'b0, 1'b1);
     wait_sent(FRAME_SAMPLES + SWAP_SAMPLE + 1);
     poll_chains(1, 1'b1, 1'b0);
     check_top_running();
+
+    // FRAME 2
     wait_sent(2 * FRAME_SAMPLES + 8);
     for (int c = 0; c < CHAINS; c++)
       check_meters(c);
+    for (; chain < CHAINS; chain++)
+      check_weights(chain);
     while (source == SOURCE_CASE)
       @(negedge clk);
     poll_chains(2, 1'b0, 1'b1);
@@ -2151,6 +2172,108 @@ module chamois_tb;
     reg_expect(chain_addr(2, CONFIG_OFFSET), CONFIG_DEFAULT, "CONFIG after rst_n");
   endtask
 
+  // SHIFT
+  localparam real SHIFT_PERIOD_NS = 5.0;
+  localparam int FILL_CYCLES = 3600;            // more than the longest chain, 3,319 flops
+  localparam int WINDOW_CYCLES = 1200;
+
+  // scan_in bits of the chains on shift_clk[k]
+  function automatic logic [33:0] shift_bits(input int k);
+    logic [33:0] bits;
+    bits = '0;
+    for (int c = 0; c < CHAINS; c++)
+      if (c % 4 == k)
+        bits[4*c +: 4] = 4'hF;
+    bits[32] = k == 1;
+    bits[33] = k == 3;
+    return bits;
+  endfunction
+
+  // Shift clock k, a quarter period later than k-1. Its chains take a new bit at its falling edge.
+  task automatic shift_clock(input int k, input real first, input int cycles);
+    logic [33:0] bits;
+    bits = shift_bits(k);
+    #(first + k * SHIFT_PERIOD_NS / 4.0 - $realtime);
+    repeat (cycles) begin
+      shift_clk[k] = 1'b1;
+      #(SHIFT_PERIOD_NS / 2.0);
+      shift_clk[k] = 1'b0;
+      scan_in = (scan_in & ~bits) | (34'({$urandom, $urandom}) & bits);
+      #(SHIFT_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  task automatic run_shift();
+    logic [31:0] value;
+    real first;
+    longint cycles_before;
+    longint cycles_after;
+    longint shift_end_cycle;
+    watchdog_us = 60.0;
+    start_core();
+    scan_access(1'b1, TEST_ADDR, 32'h1, value);
+    scan_access(1'b0, TEST_ADDR, '0, value);
+    if (value !== 32'h1)
+      fail($sformatf("TEST reads %08h after scan mode was set", value));
+
+    // Shifted flops drive the outputs with random data until the resets below.
+    check_on = 1'b0;
+    cycles_before = cycle;
+
+    // scan_enable rises in the first of two tester cycles without shift pulses
+    #(SHIFT_PERIOD_NS);
+    scan_enable = 1'b1;
+    scan_in = 34'({$urandom, $urandom});
+    first = $realtime + 2.0 * SHIFT_PERIOD_NS;
+    fork
+      shift_clock(0, first, FILL_CYCLES + WINDOW_CYCLES);
+      shift_clock(1, first, FILL_CYCLES + WINDOW_CYCLES);
+      shift_clock(2, first, FILL_CYCLES + WINDOW_CYCLES);
+      shift_clock(3, first, FILL_CYCLES + WINDOW_CYCLES);
+      begin
+        #(first + FILL_CYCLES * SHIFT_PERIOD_NS - $realtime);
+        $display("FIGURE shift_start_ns %0.3f", $realtime);
+        #(WINDOW_CYCLES * SHIFT_PERIOD_NS);
+        $display("FIGURE shift_end_ns %0.3f", $realtime);
+      end
+    join
+
+    // shift_clk[3] has fallen, so scan_enable falls in an empty cycle again
+    scan_enable = 1'b0;
+    #(2.0 * SHIFT_PERIOD_NS);
+    shift_end_cycle = cycle;
+    note($sformatf("%0d shift cycles on four clocks, window from cycle %0d", FILL_CYCLES + WINDOW_CYCLES,
+                   FILL_CYCLES));
+
+    // Both resets leave scan mode and clear what the shift left in the control state.
+    fork
+      begin
+        @(negedge clk);
+        core_reset_assert();
+        repeat (24) @(negedge clk);
+        core_reset_release();
+      end
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        repeat (6) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    check_on = 1'b1;
+    reg_expect(TEST_ADDR, 0, "TEST after the shift and rst_n");
+    wait_idle_core();
+    reg_expect(ID_ADDR, ID_VALUE, "ID after the shift");
+
+    // Sign-off takes each clock's period from the majority of its cycles, and the partitions'
+    // clk is the core clock outside the shift.
+    cycles_after = cycle - shift_end_cycle;
+    if (FILL_CYCLES + WINDOW_CYCLES <= cycles_before + cycles_after)
+      fail($sformatf("bench: %0d shift cycles against %0d clk cycles before and %0d after them",
+                     FILL_CYCLES + WINDOW_CYCLES, cycles_before, cycles_after));
+    note($sformatf("clk cycles outside the shift: %0d before, %0d after", cycles_before, cycles_after));
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -2187,6 +2310,9 @@ module chamois_tb;
       "workload", "bist", "idle", "delays", "config": reg_period_ns = FAST_REG_PERIOD_NS;
       default: reg_period_ns = REG_PERIOD_NS;
     endcase
+    void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    if (reg_period_ns < 2.0 || reg_period_ns > 50.0)
+      fail($sformatf("reg_clk period %f ns", reg_period_ns));
     reg_timeout_default = int'(400.0 * REG_PERIOD_NS / reg_period_ns);
     reg_timeout = reg_timeout_default;
     note($sformatf("run %s, clk %0.4f ns, reg_clk %0.3f ns from %0.1f ns", test_name, clk_period_ns,
@@ -2203,6 +2329,7 @@ module chamois_tb;
         run_extremes();
       end
       "scan": run_scan();
+      "shift": run_shift();
       default: fail({"unknown test ", test_name});
     endcase
     stop_stream();
