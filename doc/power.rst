@@ -129,3 +129,38 @@ run therefore includes ``lvs``:
 
    signoff run signoff/chamois_chain.toml -D workload=shift --only power,ir,lvs
    signoff run signoff/chamois.toml -D workload=shift --only power,ir
+
+Results
+-------
+
+The first figures come from the routed partition of run 9 (the RTL of
+9948327, built in ``build/flow2``), with the ``func`` workload at the
+typical corner (0.7 V):
+
+.. code-block:: shell
+
+   signoff run signoff/chamois_chain.toml -D flow=flow2 --only power,ir --out build/h3/chain_func
+
+================================  =========================================
+Figure                            Partition, ``func``
+================================  =========================================
+Power                             76.4 mW
+Memories                          31.8 mW
+Clock tree                        12.7 mW
+Drop on VDD                       0.886%, 6.2 mV at ``u_weight0/u_macro``
+Drop on VSS                       0.846%, 5.9 mV at ``u_weight1/u_macro``
+Worst standard cell               0.50%, 3.5 mV on VSS (``clkbuf_leaf_537_clk``)
+Limit                             0.4%, 2.8 mV
+================================  =========================================
+
+The drop fails at both rails. It is largest at the memories on the east
+edge, whose current enters through the M4-M5 vias over their pins, and the
+worst standard cell is over the limit too.
+
+Note that sign-off adds ``macro_mw`` to the power that the memories' own
+Liberty already gives them. That Liberty puts 2.6 to 5.3 mW on each memory
+in this workload (24.7 mW for the six), so the memories count with 31.8 mW
+and not with the 7.1 mW of the estimates.
+
+Not run yet: the top, which has no routed database, and the ``shift``
+workload at both levels, which needs the testbench's shift run.
