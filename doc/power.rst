@@ -139,7 +139,7 @@ typical corner (0.7 V):
 
 .. code-block:: shell
 
-   signoff run signoff/chamois_chain.toml -D flow=flow2 --only power,ir --out build/h3/chain_func
+   signoff run signoff/chamois_chain.toml -D flow=flow2 --only power,ir
 
 ================================  =========================================
 Figure                            Partition, ``func``
