@@ -12,8 +12,19 @@ set block [ord::get_db_block]
 source $::env(CHAMOIS_FLOW)/scripts/report_slack.tcl
 
 # EXTRACTED TIMING
+# Extracted once and read back for each corner: annotated straight from the
+# extractor, the slow corner showed no setup miss where sign-off found 56.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc eco_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_route_$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+eco_parasitics eco_before
 report_chamois_slack eco_before
 
 # REPAIR
@@ -33,6 +44,7 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
@@ -75,6 +87,6 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 detailed_route {*}$arguments
 filler_placement $::env(FILL_CELLS)
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics eco_after
 report_chamois_slack eco_after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
