@@ -9,7 +9,7 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 The design is **not signed off**. See "Status" below.
 
-![The block after placement: eight partitions (dark) above the south strip](runs/chamois_placed.png)
+![The routed partition (run 9)](runs/chamois_chain_routed_9948327.png)
 
 ## Targets and results
 
@@ -22,29 +22,34 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 26,000 cells (sign-off limit 78,000) | 76,472 synthesized cells at ROTATION_CYCLES = 2 (104,153 at 1) | runs 5 and 6, f17b4e1 | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, func | 0 ps | partition -5.1 ps placed, -49.0 ps after the tree; top 0 ps placed, -153.2 ps (one path) after the tree | run 7, 281d52c | open: not routed yet |
-| Hold, fast corner | 0 ps | 0 ps after the tree at both levels (flow's estimate) | run 7, 281d52c | open: not routed yet |
-| SLVT share per level | 28% | partition 16.6%, top 5.7% before routing | measurement note, 41e90d1 | open: not on a routed database |
-| Partition utilization | 54% | 50.3% of the core before routing | measurement note, 41e90d1 | open: not routed |
-| Top channels | 12 um | 6.048 um between partitions; west column 12.312 um | measurement note, 41e90d1 | miss: the west column |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured | | open |
-| Scan chains | 34, within 10% | 32 partition chains of 3,301 to 3,302 flops, top chains 1,632 and 1,947 | run 7, 281d52c | miss: the top's chains are half the length (no padding) |
-| BIST on 48 macros, gate level | pass | passes on the synthesized and placed netlists, stuck bit found | measurement note, 41e90d1 | open on final netlists |
+| Partition size | about 26,000 cells (sign-off limit 78,000) | 76,196 synthesized cells, 80,643 routed | run 9, 9948327 | within the sign-off limit, about three times the estimate |
+| Setup, slow corner, every mode | 0 ps | partition -22.7 ps routed (56 endpoints); top not yet routed | run 9 sign-off, 9948327 | open: ECO stage not completed |
+| Hold, every corner | 0 ps | partition -15.0 ps routed (one endpoint, scan_in[0]) | run 9 sign-off, 9948327 | open: ECO stage not completed |
+| SLVT share per level | 28% | partition 18.5% routed; top 5.1% after its tree | run 9, 9948327; top trial of run 8 | met at the partition |
+| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 9, 9948327 | met, outline frozen |
+| Top channels | 12 um | 6.048 um between partitions; west column 11.88 um by the floorplan | f08fa67 | open: not measured on a routed top |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured: the workload on the routed partition was killed by the memory limit | run 9 sign-off | open |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop | run 9, 9948327 | miss: the top's chains are half the length (no padding) |
+| BIST on 48 macros, gate level | pass | the bench's bist run fails on the partition's netlists from random start states (sign-off gatesim) | run 9 sign-off | open: under analysis |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
 
-The RTL of both levels is complete and passes its self-checking testbench
-bit for bit against the reference model, and the mutation checks at both
-levels. Both levels have been synthesized and placed at the full 983.04 MHz
-clock. The partition synthesizes to 76,472 cells, within the sign-off size
-limit of 78,000 but about three times the requirements' estimate, because a
-complex Givens rotation takes three real CORDIC rotations on 40-bit words and
-each pass in flight keeps a row store. Scan is inserted and both
-levels have clock trees (run 7); routing, GDS and the sign-off checks that
-need them have not been completed, and `signoff/pending` lists each open item
-with its figure. The bench's nine runs take about 37 s together.
+The RTL is frozen at 9948327 (doc/plan.rst, RTL freeze). It passes its
+self-checking testbench bit for bit against the reference model at both
+levels, with line and branch coverage above 99% and mutation checks at both
+levels. The partition outline is fixed at 81.648 x 341.010 um from the routed
+area of run 9 at 54% utilization.
+
+The partition has been taken to GDS and views (run 9) and signed off whole
+once: equivalence, crossings, placement, macros, grid, routing, antenna, DRC,
+LVS, corners, parasitics, SDC, coverage, mutants and bench pass, and the
+verdict was FAIL only on pending rows that no longer failed. Open are setup
+(-22.7 ps) and hold (-15.0 ps), some slew, the gate-level bist run, the
+register check against the RTL, and power and IR. The top is being routed
+against the partition's views with M6 left open over the partitions, which
+removed its global-route overflow. `signoff/pending` lists every open item
+with its figure.
 
 The locked sign-off limits give the partition a planned size of 52,000 cells
 and the top 24,000, twice the requirements' estimates of about 26,000 and
@@ -60,7 +65,7 @@ and the top 24,000, twice the requirements' estimates of about 26,000 and
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make model-check` | the reference model's self-tests and the 1 dB comparison with floating point |
 | `make place-chain`, `make place-top` | the flow through global placement at each level |
-| `make signoff` | rebuilds every level from a clean checkout and runs the sign-off command |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks (doc/measurements.rst), and ends with a table of verdicts |
 
 The project needs the machine's installed tools: the sign-off command
 `signoff` (the project's sign-off; only `SIGNOFF PASS` is signed off),
