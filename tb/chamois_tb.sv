@@ -2230,8 +2230,10 @@ module chamois_tb;
       shift_clock(1, first, FILL_CYCLES + WINDOW_CYCLES);
       shift_clock(2, first, FILL_CYCLES + WINDOW_CYCLES);
       shift_clock(3, first, FILL_CYCLES + WINDOW_CYCLES);
+      // The window starts an eighth of a period before a rise of shift_clk[0], so that it holds
+      // exactly WINDOW_CYCLES rising and falling edges of every shift clock.
       begin
-        #(first + FILL_CYCLES * SHIFT_PERIOD_NS - $realtime);
+        #(first + FILL_CYCLES * SHIFT_PERIOD_NS - SHIFT_PERIOD_NS / 8.0 - $realtime);
         $display("FIGURE shift_start_ns %0.3f", $realtime);
         #(WINDOW_CYCLES * SHIFT_PERIOD_NS);
         $display("FIGURE shift_end_ns %0.3f", $realtime);
