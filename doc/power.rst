@@ -158,7 +158,7 @@ edge, whose current enters through the M4-M5 vias over their pins, and the
 worst standard cell is over the limit too.
 
 Note that sign-off adds ``macro_mw`` to the power that the memories' own
-Liberty already gives them. That Liberty puts 2.6 to 5.3 mW on each memory
+Liberty already gives them. That Liberty puts 2.8 to 5.4 mW on each memory
 in this workload (24.7 mW for the six), so the memories count with 31.8 mW
 and not with the 7.1 mW of the estimates.
 
