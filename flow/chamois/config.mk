@@ -27,7 +27,9 @@ export ADDITIONAL_LEFS = $(wildcard $(CHAIN)/chamois_chain.lef)
 export ADDITIONAL_LIBS = $(wildcard $(CHAIN)/chamois_chain_slow.lib) \
 	$(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
 export ADDITIONAL_GDS = $(wildcard $(CHAIN)/6_final.gds)
-export GDS_ALLOW_EMPTY = fake.* chamois_chain
+# A regular expression: only the memories, which have no layout, may stay
+# empty. The partition's layout must be there.
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 export ASAP7_USE_VT = LVT RVT SLVT
