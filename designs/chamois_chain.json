@@ -69,7 +69,8 @@
       "+test=idle",
       "+test=delays",
       "+test=config",
-      "+test=scan"
+      "+test=scan",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -82,16 +82,14 @@ The workload run normally reads its results with ``reg_clk`` at 2.6 ns.
 Sign-off accepts no clock faster than the mode's own period, so the power
 run asks for 8.138 ns with ``+reg_period_ns``.
 
-The testbench has neither that plusarg nor the shift run yet, so power and
-IR fail in both variants until it does. The shift run must do the following
-for its power to stand for a test:
+The shift run does the following, so that its power stands for a test:
 
 * set scan mode, raise ``scan_enable`` and leave two empty shift cycles,
   as the tester does;
 * run ``shift_clk[0]`` to ``shift_clk[3]`` at 5 ns, rising at 0, 1.25, 2.5
   and 3.75 ns, with ``clk`` and ``reg_clk`` free at their own periods;
 * drive every ``scan_in`` with random bits, as the shift simulation does,
-  for at least one length of the longest chain (3,302 cycles), so that
+  for at least one length of the longest chain (3,319 cycles), so that
   every flop holds random data;
 * then print ``FIGURE shift_start_ns``, shift for at least 1,000 more
   cycles and print ``FIGURE shift_end_ns``, which bound the window that
