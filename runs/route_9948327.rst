@@ -51,7 +51,54 @@ the top ran beside it.
 
 The picture is ``chamois_chain_routed_9948327.png``.
 
+ECO
+---
+
+The ECO stage (``eco-chain``, run on a copy in build/flow3) was stopped twice
+by the kernel's memory limit and crashed the third time. With the parasitics
+read back for each corner it saw sign-off's figures (-22.7 ps setup, 428.6 ps
+of TNS, -8.6 ps hold at FF). Repair resized 35 cells for the 56 setup
+endpoints and added 224 hold buffers (with a 10 ps margin), and 753 nets lost
+their wires. Detailed routing then needed 32.8 GB and stopped in its
+connectivity check with pins that no guide reached, on nets such as
+``net206`` and ``bist_done[0]`` next to ports::
+
+  Error: u_weight0/_000_ 52 pin not visited #guides = 317
+  Error: checkConnectivity break, net net206
+
+The incremental global route of a freshly loaded database does not give
+guides for every touched net. The stage is kept, but it has not yet produced
+a routed database.
+
+Top
+---
+
+The top was built against run 9's final views in build/flow2: placement and
+tree with the flow of f08fa67 (11.88 um west column), no repair at global
+route, detailed route with 4 threads.
+
+=======================================  ==================
+Stage                                    Top
+=======================================  ==================
+Placement repair, WNS / hold             0 / -0.2 ps
+After the tree, setup / hold WNS         0 / 0 ps
+Global route overflow                    0 (M6 7.1%, M2 11.1%)
+Detailed route                           73.5 min, 10.1 GB, 0 violations
+Routed, flow's final report              -58.9 ps setup, -61.5 ps hold
+=======================================  ==================
+
+The chains end on reset flops (32 on ``cancel_valid``, 33 on the register
+port's ``acknowledged``). The flow's final report reads one set of parasitics
+for both corners. Its worst setup path is the core reset synchroniser into
+the enable of the meter's result clock gate, and its worst hold path runs
+from ``scan_in[32]`` to the first flop of chain 32. The GDS merge first
+stopped because ``GDS_ALLOW_EMPTY`` is a regular expression, which the list
+``fake.* chamois_chain`` did not match; it is now ``fake.*``.
+
+The picture is ``chamois_routed_9948327.png``.
+
 Not checked
 -----------
 
-* The ECO's result, and the sign-off run on it.
+* No ECO result and no sign-off run after one.
+* The top's own sign-off figures are in the sign-off section of the runs table.

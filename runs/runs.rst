@@ -162,3 +162,26 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - not run
      - route_6befa22.rst
+   * - 9
+     - 9948327 (frozen RTL), flow of c330eac, views of 4a17be3
+     - partition
+     - GDS, views, whole sign-off run (FAIL on stale pending rows; open: slack, gatesim, rtl, power, IR, slew)
+     - -22.7 routed at sign-off (0 after the tree, -3.9 after placement repair)
+     - -428.6
+     - -15.0 (one endpoint)
+     - 0
+     - clean (sign-off drc, routing)
+     - 76,196, 13,100; 80,643 routed
+     - route_9948327.rst
+   * - 9
+     - same, against run 9's final views, flow of f08fa67
+     - top
+     - GDS, whole sign-off run
+     - 0 after the tree; -58.9 in the flow's final report
+     - -85.4 (flow's final report)
+     - -61.5 (flow's final report)
+     - 0
+     - 0 after detailed route
+     - not recorded
+     - route_9948327.rst
+
