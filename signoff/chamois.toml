@@ -52,6 +52,11 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "reg_addr is the byte address of a 32-bit register, and the interface ignores its bits 1:0"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_33_0"]
+reason = "lockup latch of scan chain 33, where the chain passes from the core clock tree to the register clock tree"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
