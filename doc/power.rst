@@ -160,5 +160,4 @@ Liberty already gives them. That Liberty puts 2.8 to 5.4 mW on each memory
 in this workload (24.7 mW for the six), so the memories count with 31.8 mW
 and not with the 7.1 mW of the estimates.
 
-Not run yet: the top, which has no routed database, and the ``shift``
-workload at both levels, which needs the testbench's shift run.
+Not run yet: the ``shift`` workload of the partition.
