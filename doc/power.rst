@@ -160,4 +160,24 @@ Liberty already gives them. That Liberty puts 2.8 to 5.4 mW on each memory
 in this workload (24.7 mW for the six), so the memories count with 31.8 mW
 and not with the 7.1 mW of the estimates.
 
-Not run yet: the ``shift`` workload of the partition.
+The top of the same run (``-D flow=flow2``), fed at the 490 points of each
+rail and counting every partition with the 76.43 mW of the partition's run:
+
+================================  =========================================
+Figure                            Top, ``func``
+================================  =========================================
+Power                             619.8 mW, 611.4 mW of it in partitions
+Drop on VDD                       2.69%, 18.9 mV at ``u_chain7``
+Drop on VSS                       10.67%, 74.7 mV at
+                                  ``u_test_control/delaybuf_12_clk``
+Limit                             2.0%, 14 mV
+================================  =========================================
+
+The VDD drop is worst at the partitions' own supply pins, at mid-height. On
+VSS, the cells of the south strip and the west column from x = 1 um to
+about 170 um sit 70 mV up (16,714 cells over the limit, against 577 on
+VDD), so the strip's VSS reaches the mesh through far less metal than its
+VDD does, and the grid below the partition row must be looked at before
+the budget means anything there.
+
+Not run yet: the ``shift`` workload of both levels.
