@@ -51,7 +51,7 @@ define record
 	@echo "$(1): log in $(SIGNOFF_RECORD)/$(1).log"
 	@if { $(strip $(2)); } > $(SIGNOFF_RECORD)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	detail=$$(grep -E "^(FAIL|MISS|[A-Z]+ FAIL|Error|\[ERROR)|\*\*\* " $(SIGNOFF_RECORD)/$(1).log | head -n 1); \
-	[ -n "$$detail" ] || detail=$$(grep -E "PASS|passed|clean" $(SIGNOFF_RECORD)/$(1).log | tail -n 1); \
+	[ -n "$$detail" ] || detail=$$(grep -E "PASS|passed|clean" $(SIGNOFF_RECORD)/$(1).log | grep -v "^grep" | tail -n 1); \
 	[ -n "$$detail" ] || detail="see $(1).log"; \
 	echo "$$verdict $$detail" | cut -c 1-120 > $(SIGNOFF_RECORD)/$(1).verdict; \
 	echo "$$verdict $(1): $$detail"; \

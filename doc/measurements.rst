@@ -324,9 +324,13 @@ reaches that register::
   FOURSTATE FAIL 45 unknown samples
 
 The stitch now ends every chain on a flop that the reset sets, and the chain
-check fails a chain that does not (scan note, Chain ends). The bench has not
-run on netlists of the new stitch yet. These runs also predate
-``adapt_overrun`` and ``bist_pass`` among the checked outputs.
+check fails a chain that does not (scan note, Chain ends). The runs above
+also predate ``adapt_overrun`` and ``bist_pass`` among the checked outputs.
+With both, the bench passes on the netlists written from the placed
+databases of b44a27d stitched again by the new stitch, through
+``signoff-check-fourstate`` (6.3 minutes with compilation, 9.6 GB)::
+
+  FOURSTATE PASS control outputs known for 400 clk cycles after reset, data outputs while valid
 
 Each BIST pass takes 1,727 ``clk`` cycles. Verilator spent 286 s converting
 the 376 MB of C++ and 191 s compiling it on two jobs, so at about 650,000
