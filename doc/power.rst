@@ -180,4 +180,17 @@ VDD), so the strip's VSS reaches the mesh through far less metal than its
 VDD does, and the grid below the partition row must be looked at before
 the budget means anything there.
 
-Not run yet: the ``shift`` workload of both levels.
+The partition's ``shift`` workload (``-D workload=shift``) counts 6,000 ns
+of shifting, with ``clk`` at 5 ns as the mode signs it off. It passes:
+
+================================  =========================================
+Figure                            Partition, ``shift``
+================================  =========================================
+Power                             27.2 mW, 12.7 mW of it in memories
+Drop on VDD                       0.317%, 2.2 mV at ``u_weight0/u_macro``
+Drop on VSS                       0.302%, 2.1 mV at ``u_weight1/u_macro``
+Limit                             0.4%, 2.8 mV
+================================  =========================================
+
+Not run yet: the top with the ``shift`` workload, which needs a partition
+run of that workload that has also judged the partition's GDS (``lvs``).
