@@ -275,6 +275,8 @@ Last flop fed from ``scan_in[0]``      -                      fails as it
 (check)                                                       must
 Partition shift, 3,366 cycles          passes                 passes, 4
                                                               chains
+Top shift, 34 chains, capture burst    passes                 passes, 2
+                                                              pulses each
 Stitch time, partition and top         0.5 s, 0.2 s           2.8 s, 3.1 s
 =====================================  =====================  ============
 
@@ -282,7 +284,9 @@ The partition's CI flow from a clean start (3,312 flops a chain in the
 current RTL) then ran the new stitch in its hook. All four chains end on reset
 flops (``u_registers/cfg_ack``, ``u_mac/cancel_valid``,
 ``u_sequencer/swap_count[15]`` and ``[14]``), the check passes, and its
-spoiled case fails as it must.
+spoiled case fails as it must. The top's shift simulation of the new stitch
+ran through ``signoff-check-shift`` with these databases in place of the
+final ones, in 20 minutes at 6.9 GB.
 
 Cell area went from 13,165 um2 before the swap to 14,114 um2 after global
 placement in the partition (13,205 flops at 0.0729 um2 each are 963 um2), as
@@ -299,5 +303,5 @@ Not checked
 * Capture of functional data: the simulation counts the capture pulses only.
 * The stages after global placement: a buffer that repair puts on a scan net
   is walked through, but we have run the check only on placed databases.
-* The top's shift simulation on the database of the new stitch. Its change
-  is confined to one flop per chain, and the chain check follows every link.
+* The new stitch on databases after global placement, other than through
+  the chain check, which walks the buffers that repair adds.
