@@ -303,5 +303,3 @@ Not checked
 * Capture of functional data: the simulation counts the capture pulses only.
 * The stages after global placement: a buffer that repair puts on a scan net
   is walked through, but we have run the check only on placed databases.
-* The new stitch on databases after global placement, other than through
-  the chain check, which walks the buffers that repair adds.
