@@ -23,14 +23,14 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 26,000 cells (sign-off limit 78,000) | 76,196 synthesized cells, 80,643 routed | run 9, 9948327 | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, every mode | 0 ps | partition -22.7 ps routed (56 endpoints); top not yet routed | run 9 sign-off, 9948327 | open: ECO stage not completed |
-| Hold, every corner | 0 ps | partition -15.0 ps routed (one endpoint, scan_in[0]) | run 9 sign-off, 9948327 | open: ECO stage not completed |
+| Setup, slow corner, every mode | 0 ps | partition -22.7 ps routed (56 endpoints); top -58.9 ps (2 endpoints, reset synchroniser to a clock gate enable) | run 9 sign-off, 9948327 | open: the ECO stage has not completed |
+| Hold, every corner | 0 ps | partition -15.0 ps (one endpoint, scan_in[0]); top -46.0 ps at SS (scan_in[32]), -27.3 ps at FF on 190 endpoints | run 9 sign-off, 9948327 | open: the ECO stage has not completed |
 | SLVT share per level | 28% | partition 18.5% routed; top 5.1% after its tree | run 9, 9948327; top trial of run 8 | met at the partition |
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 9, 9948327 | met, outline frozen |
-| Top channels | 12 um | 6.048 um between partitions; west column 11.88 um by the floorplan | f08fa67 | open: not measured on a routed top |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | not measured: the workload on the routed partition was killed by the memory limit | run 9 sign-off | open |
+| Top channels | 12 um | 6.048 um between partitions; west column 11.88 um by the floorplan | run 9 top, f08fa67 | met by the floorplan; own measurement on the routed top not yet run |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.886%, shift 0.317%; top func VSS 9.26%, VDD within 2.0% | run 9 sign-off and power note | miss: the top's VSS in the strip and the partition's func drop |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop | run 9, 9948327 | miss: the top's chains are half the length (no padding) |
-| BIST on 48 macros, gate level | pass | the bench's bist run fails on the partition's netlists from random start states (sign-off gatesim) | run 9 sign-off | open: under analysis |
+| BIST on 48 macros, gate level | pass | the bench's bist run failed on the netlists because its planted fault missed the flattened macro name; with the bench fixed (6223e15) it passes on both partition netlists outside sign-off | run 9 | open until sign-off reruns gatesim |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -46,10 +46,17 @@ once: equivalence, crossings, placement, macros, grid, routing, antenna, DRC,
 LVS, corners, parasitics, SDC, coverage, mutants and bench pass, and the
 verdict was FAIL only on pending rows that no longer failed. Open are setup
 (-22.7 ps) and hold (-15.0 ps), some slew, the gate-level bist run, the
-register check against the RTL, and power and IR. The top is being routed
-against the partition's views with M6 left open over the partitions, which
-removed its global-route overflow. `signoff/pending` lists every open item
-with its figure.
+register check against the RTL, and the IR drop.
+
+The top was routed against the partition's final views and signed off whole
+too (run 9). Its routing, placement, grid, macros, equivalence, the register
+check against the RTL, SDC exceptions, power, coverage, mutants and bench
+pass. Open are setup (-58.9 ps) and hold, port skew, the slew of the clock
+mux selects, the clock-domain crossing list, one LVS short into partition 0
+and the VSS drop in the strip. Routing the top over the partitions on M6,
+which the partition's views leave open outside its own wires, removed the
+top's global-route overflow. `signoff/pending` lists every open item with
+its figure.
 
 The locked sign-off limits give the partition a planned size of 52,000 cells
 and the top 24,000, twice the requirements' estimates of about 26,000 and
