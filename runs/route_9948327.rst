@@ -97,6 +97,22 @@ stopped because ``GDS_ALLOW_EMPTY`` is a regular expression, which the list
 
 The picture is ``chamois_routed_9948327.png``.
 
+Own checks
+----------
+
+``make signoff-checks`` on run 9's final databases and netlists
+(``SIGNOFF_BUILD=build/flow2``):
+
+==============  =======  ===================================================
+Row             Verdict  Detail
+==============  =======  ===================================================
+inputs          PASS     every final view present
+chains          MISS     lengths 1,632 to 3,319, 50.8% apart (limit 10%)
+slvt            PASS     18.5% partition, 5.3% top (limit 28%)
+utilization     PASS     53.9% of the partition's core (target 54%)
+channels        PASS     widest 11.880 um, the west column (limit 12 um)
+==============  =======  ===================================================
+
 Not checked
 -----------
 

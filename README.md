@@ -25,9 +25,9 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Partition size | about 26,000 cells (sign-off limit 78,000) | 76,196 synthesized cells, 80,643 routed | run 9, 9948327 | within the sign-off limit, about three times the estimate |
 | Setup, slow corner, every mode | 0 ps | partition -22.7 ps routed (56 endpoints); top -58.9 ps (2 endpoints, reset synchroniser to a clock gate enable) | run 9 sign-off, 9948327 | open: the ECO stage has not completed |
 | Hold, every corner | 0 ps | partition -15.0 ps (one endpoint, scan_in[0]); top -46.0 ps at SS (scan_in[32]), -27.3 ps at FF on 190 endpoints | run 9 sign-off, 9948327 | open: the ECO stage has not completed |
-| SLVT share per level | 28% | partition 18.5% routed; top 5.1% after its tree | run 9, 9948327; top trial of run 8 | met at the partition |
+| SLVT share per level | 28% | partition 18.5%, top 5.3%, both routed | run 9 own checks, 9948327 | met |
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 9, 9948327 | met, outline frozen |
-| Top channels | 12 um | 6.048 um between partitions; west column 11.88 um by the floorplan | run 9 top, f08fa67 | met by the floorplan; own measurement on the routed top not yet run |
+| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 9 own checks, f08fa67 | met |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.886%, shift 0.317%; top func VSS 9.26%, VDD within 2.0% | run 9 sign-off and power note | miss: the top's VSS in the strip and the partition's func drop |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop | run 9, 9948327 | miss: the top's chains are half the length (no padding) |
 | BIST on 48 macros, gate level | pass | the bench's bist run failed on the netlists because its planted fault missed the flattened macro name; with the bench fixed (6223e15) it passes on both partition netlists outside sign-off | run 9 | open until sign-off reruns gatesim |
