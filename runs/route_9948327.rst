@@ -111,7 +111,11 @@ chains          MISS     lengths 1,632 to 3,319, 50.8% apart (limit 10%)
 slvt            PASS     18.5% partition, 5.3% top (limit 28%)
 utilization     PASS     53.9% of the partition's core (target 54%)
 channels        PASS     widest 11.880 um, the west column (limit 12 um)
+fourstate       PASS     control outputs known for 400 clk cycles after reset
 ==============  =======  ===================================================
+
+The shift simulation, BIST on the netlists and flat timing were not finished
+in this session.
 
 Not checked
 -----------
