@@ -112,13 +112,16 @@ slvt            PASS     18.5% partition, 5.3% top (limit 28%)
 utilization     PASS     53.9% of the partition's core (target 54%)
 channels        PASS     widest 11.880 um, the west column (limit 12 um)
 fourstate       PASS     control outputs known for 400 clk cycles after reset
+shift           PASS     shift through all 34 chains and the two-pulse capture
 ==============  =======  ===================================================
 
-The shift simulation, BIST on the netlists and flat timing were not finished
-in this session.
+BIST on the netlists and flat timing were not run on the final views.
 
 Not checked
 -----------
 
 * No ECO result and no sign-off run after one.
-* The top's own sign-off figures are in the sign-off section of the runs table.
+* The top's whole sign-off run ended SIGNOFF FAIL (5,506 s) on pending rows
+  that no longer failed and on the shift-mode port delays (sdc); its open
+  items are in signoff/pending, with one DRC marker (M6 bend over partition 0)
+  and one LVS short into partition 0.
