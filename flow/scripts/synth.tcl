@@ -13,4 +13,23 @@ proc abc {args} {
   read_rtlil $folder/mapped.il
 }
 
+# The stock coarse synthesis (synth -run :fine) is spelt out here as Yosys
+# gives it, with one change: its memory pass does not widen. memory_share
+# would join the words of a register array into wide ones, whose flip-flops
+# then carry the wide word's index (row_x[1][0] of the RTL became
+# row_x[0][39]), so that the registers no longer bear their RTL names.
+proc synth {args} {
+  if {$args ne {-run :fine}} {
+    yosys synth {*}$args
+    return
+  }
+  yosys synth -run :coarse
+  foreach command {
+    proc check opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce
+    peepopt opt_clean alumacc share opt {memory -nomap -nowiden} opt_clean
+  } {
+    yosys {*}$command
+  }
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
