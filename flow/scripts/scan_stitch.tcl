@@ -248,6 +248,19 @@ foreach index [lsort -integer [dict keys $chains]] {
   set lockups {}
   set parts [dict get $chains $index]
   set count 0
+
+  # HEAD
+  # A buffer beside the first flop takes the port's net, so that the port
+  # meets a buffer before any logic, as at every other input.
+  set first [lindex [scan_sync_last [lindex $parts 0]] 0]
+  set name scan_head_$index
+  if {[$block findInst $name] eq "NULL"} {
+    set head [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_[scan_flavour $first]] $name]
+    [$head findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    [$head findITerm Y] connect $net
+    scan_place_beside $head $first
+  }
   foreach part $parts {
     set part [scan_sync_last $part]
     if {$count > 0} {
