@@ -25,14 +25,20 @@ units:
 # SIGN-OFF
 # Every level from a clean build to GDS, each signed off whole, then the
 # project's own checks on the final databases and netlists. The partition
-# comes first, because the top reads its views and its sign-off run. No step
-# stops the next: each records its verdict in build/signoff-record, and the
-# table at the end fails unless every row passed.
+# comes first, because the top reads its views and its sign-off run. Then the
+# partition's sign-off runs beside the top's flow, and the top's sign-off
+# beside the own checks. No step stops the next: each records its verdict in
+# build/signoff-record, and the table at the end fails unless every row
+# passed. The shift workload is a variant of each configuration, run for
+# power and IR drop only (its other checks are the functional run's).
+# SIGNOFF_ARGS=--record writes the whole runs' figures to runs/signoff.csv.
 SIGNOFF_BUILD := $(CURDIR)/build/flow
 SIGNOFF_RECORD := $(CURDIR)/build/signoff-record
-SIGNOFF_ROWS := flow-chamois_chain signoff-chamois_chain flow-chamois signoff-chamois
+SIGNOFF_ARGS ?=
+comma := ,
+SIGNOFF_ROWS := flow-chamois_chain signoff-chamois_chain shift-chamois_chain flow-chamois signoff-chamois shift-chamois
 CHECK_ROWS := inputs chains slvt utilization channels timing fourstate bist shift
-.PHONY: $(addprefix signoff-check-,$(CHECK_ROWS))
+.PHONY: $(addprefix signoff-check-,$(CHECK_ROWS)) signoff-flow-chain signoff-flow-top signoff-run-chain signoff-run-top signoff-shift-chain signoff-shift-top
 
 # The final views that the flow writes for each level (final report of ORFS)
 CHAIN_FINAL := $(SIGNOFF_BUILD)/chamois_chain/results
@@ -58,17 +64,21 @@ define record
 	[ $$verdict = PASS ]
 endef
 
-# signoff_run NAME: the sign-off command on one level. Only SIGNOFF PASS
-# passes; OPEN and FAIL are recorded as failures.
+# signoff_run ROW, ARGS: the sign-off command with ARGS. For a whole run only
+# SIGNOFF PASS passes, and OPEN and FAIL are recorded as failures; a run with
+# --only passes at SIGNOFF PARTIAL when none of its checks failed or is open.
 define signoff_run
 	mkdir -p $(SIGNOFF_RECORD)
-	rm -f $(SIGNOFF_RECORD)/signoff-$(1).*
-	$(SIGNOFF) run signoff/$(1).toml 2>&1 | tee $(SIGNOFF_RECORD)/signoff-$(1).log; \
-	line=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_RECORD)/signoff-$(1).log | tail -n 1 | cut -c 1-110); \
+	rm -f $(SIGNOFF_RECORD)/$(1).*
+	$(SIGNOFF) run $(2) > $(SIGNOFF_RECORD)/$(1).log 2>&1; \
+	line=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_RECORD)/$(1).log | tail -n 1 | cut -c 1-110); \
+	failed=$$(grep -c -E "^(FAIL|ERROR|OPEN) " $(SIGNOFF_RECORD)/$(1).log); \
 	case "$$line" in \
-	  "SIGNOFF PASS"*) echo "PASS $$line" > $(SIGNOFF_RECORD)/signoff-$(1).verdict ;; \
-	  "") echo "FAIL no verdict, see signoff-$(1).log" > $(SIGNOFF_RECORD)/signoff-$(1).verdict; exit 1 ;; \
-	  *) echo "FAIL $$line" > $(SIGNOFF_RECORD)/signoff-$(1).verdict; exit 1 ;; \
+	  "SIGNOFF PASS"*) echo "PASS $$line" > $(SIGNOFF_RECORD)/$(1).verdict ;; \
+	  "SIGNOFF PARTIAL"*) if [ "$$failed" = 0 ]; then echo "PASS $$line" > $(SIGNOFF_RECORD)/$(1).verdict; \
+	    else echo "FAIL $$line, $$failed checks failed or open" > $(SIGNOFF_RECORD)/$(1).verdict; exit 1; fi ;; \
+	  "") echo "FAIL no verdict, see $(1).log" > $(SIGNOFF_RECORD)/$(1).verdict; exit 1 ;; \
+	  *) echo "FAIL $$line" > $(SIGNOFF_RECORD)/$(1).verdict; exit 1 ;; \
 	esac
 endef
 
@@ -92,27 +102,48 @@ endef
 
 signoff:
 	rm -rf $(SIGNOFF_RECORD)
-	-$(MAKE) --no-print-directory signoff-chain
-	-$(MAKE) --no-print-directory signoff-top
-	-$(MAKE) --no-print-directory signoff-checks
+	-$(MAKE) --no-print-directory -j4 signoff-run-top signoff-shift-top signoff-checks-final
 	$(call summary,$(SIGNOFF_ROWS) $(CHECK_ROWS))
 
-# The sign-off command runs even when the flow failed, since it reports what
-# is missing.
+# One level at a time; the sign-off command runs even when the flow failed,
+# since it reports what is missing.
 signoff-chain:
+	rm -rf $(SIGNOFF_RECORD)
+	-$(MAKE) --no-print-directory -j2 signoff-run-chain signoff-shift-chain
+	$(call summary,flow-chamois_chain signoff-chamois_chain shift-chamois_chain)
+
+signoff-top:
+	rm -rf $(SIGNOFF_RECORD)
+	-$(MAKE) --no-print-directory -j2 signoff-run-top signoff-shift-top SIGNOFF_TOP_ALONE=1
+	$(call summary,flow-chamois signoff-chamois shift-chamois)
+
+# The flow's own makefiles are not safe under -j, so each level's flow is one
+# job. The partition's sign-off (6 cores) runs beside the top's flow (8).
+signoff-flow-chain:
 	rm -rf $(SIGNOFF_BUILD)/chamois_chain
 	-$(call record,flow-chamois_chain,\
 	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-chain repair-chain cts-chain route-chain final-chain FLOW_BUILD=$(SIGNOFF_BUILD) && \
 	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-chain CHAIN_ABSTRACT_STAGE=6_final FLOW_BUILD=$(SIGNOFF_BUILD))
-	-$(call signoff_run,chamois_chain)
-	$(call summary,flow-chamois_chain signoff-chamois_chain)
 
-signoff-top:
+signoff-flow-top: $(if $(SIGNOFF_TOP_ALONE),,signoff-flow-chain)
 	rm -rf $(SIGNOFF_BUILD)/chamois
 	-$(call record,flow-chamois,\
 	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top final-top FLOW_BUILD=$(SIGNOFF_BUILD))
-	-$(call signoff_run,chamois)
-	$(call summary,flow-chamois signoff-chamois)
+
+signoff-run-chain: signoff-flow-chain
+	-$(call signoff_run,signoff-chamois_chain,signoff/chamois_chain.toml -j 6 $(SIGNOFF_ARGS))
+
+signoff-shift-chain: signoff-flow-chain
+	-$(call signoff_run,shift-chamois_chain,signoff/chamois_chain.toml -D workload=shift --only power$(comma)ir -j 2 --out build/signoff/chamois_chain-shift)
+
+signoff-run-top: signoff-flow-top $(if $(SIGNOFF_TOP_ALONE),,signoff-run-chain)
+	-$(call signoff_run,signoff-chamois,signoff/chamois.toml -j 8 $(SIGNOFF_ARGS))
+
+signoff-shift-top: signoff-flow-top $(if $(SIGNOFF_TOP_ALONE),,signoff-shift-chain)
+	-$(call signoff_run,shift-chamois,signoff/chamois.toml -D workload=shift --only power$(comma)ir -j 2 --out build/signoff/chamois-shift)
+
+signoff-checks-final: signoff-flow-top
+	-$(MAKE) --no-print-directory signoff-checks
 
 # OWN CHECKS
 # One at a time, the gate-level simulations last: each of their Verilator

@@ -160,13 +160,31 @@ In sign-off
 
 ``make signoff`` builds both levels from a clean start, runs the sign-off
 command on each, and then ``signoff-checks``, which runs our checks one after
-another on the final views of ``build/flow``. No step stops the next. Each
-records PASS or FAIL and its log in ``build/signoff-record``, and the table at
-the end fails unless every row passed. A sign-off run passes only with
-``SIGNOFF PASS``, so OPEN counts as a failure, and the top is signed off
-whatever the partition's verdict. Each row is also a target of its own
-(``signoff-check-timing`` and so on), and ``CHECK_ROWS`` names a few rows for
-``signoff-checks`` while working.
+another on the final views of ``build/flow``. The partition's flow comes
+first. Its whole sign-off run and its shift-workload run (power and IR drop
+only, ``-D workload=shift``) then go beside the top's flow, and the top's
+whole run, its shift-workload run and our checks go side by side after it.
+No step stops the next. Each records PASS or FAIL and its log in
+``build/signoff-record``, and the table at the end fails unless every row
+passed. A whole run passes only with ``SIGNOFF PASS``, so OPEN counts as a
+failure, and a shift-workload run passes only when none of its checks fails
+or is open. The top is signed off whatever the partition's verdict.
+``signoff-chain`` and ``signoff-top`` rebuild and sign off one level, each
+row of our checks is a target of its own (``signoff-check-timing`` and so
+on), and ``CHECK_ROWS`` names a few rows for ``signoff-checks`` while
+working. ``SIGNOFF_ARGS=--record`` has the whole runs write their figures to
+``runs/signoff.csv``.
+
+===========================  ==========================================
+Row                          Step
+===========================  ==========================================
+``flow-chamois_chain``       partition, synthesis to GDS and views
+``signoff-chamois_chain``    partition, whole sign-off run (6 cores)
+``shift-chamois_chain``      partition, shift workload, power and IR
+``flow-chamois``             top, synthesis to GDS (8 threads)
+``signoff-chamois``          top, whole sign-off run (8 cores)
+``shift-chamois``            top, shift workload, power and IR
+===========================  ==========================================
 
 The flow's final report writes ``6_final.v`` without the cells that have no
 function (fill, decap and taps) and ``6_final.spef`` extracted with the
