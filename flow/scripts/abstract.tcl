@@ -47,21 +47,7 @@ if {$corner eq "slow"} {
     set layer $::env(CHAMOIS_OPEN_LAYER)
     set def $::env(OBJECTS_DIR)/abstract_$stage.def
     write_def $def
-    set rects [exec python3 $::env(CHAMOIS_FLOW)/scripts/open_layer.py $def $::env(TECH_LEF) $layer 2>@ stderr]
-    set lines [split [read [set file [open $lef]]] "\n"]
-    close $file
-    set index [lsearch -exact $lines "    LAYER $layer ;"]
-    if {$index < 0 || ![string match "*RECT*" [lindex $lines [expr {$index + 1}]]]} {
-      utl::error FLW 903 "no whole-layer obstruction on $layer in $lef"
-    }
-    if {$rects eq ""} {
-      set lines [lreplace $lines $index [expr {$index + 1}]]
-    } else {
-      set lines [lreplace $lines [expr {$index + 1}] [expr {$index + 1}] {*}[split $rects "\n"]]
-    }
-    set file [open $lef w]
-    puts -nonewline $file [join $lines "\n"]
-    close $file
-    utl::report "CHAMOIS abstract: $layer obstruction cut to [llength [split $rects "\n"]] rectangles"
+    set summary [exec python3 $::env(CHAMOIS_FLOW)/scripts/open_layer.py $def $::env(TECH_LEF) $layer $lef 2>@ stderr]
+    utl::report "CHAMOIS abstract: $summary"
   }
 }
