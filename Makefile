@@ -37,7 +37,7 @@ SIGNOFF_RECORD := $(CURDIR)/build/signoff-record
 SIGNOFF_ARGS ?=
 comma := ,
 SIGNOFF_ROWS := flow-chamois_chain signoff-chamois_chain shift-chamois_chain flow-chamois signoff-chamois shift-chamois
-CHECK_ROWS := inputs chains slvt utilization channels timing fourstate bist shift
+CHECK_ROWS := inputs openlayer chains slvt utilization channels timing fourstate bist shift
 .PHONY: $(addprefix signoff-check-,$(CHECK_ROWS)) signoff-flow-chain signoff-flow-top signoff-run-chain signoff-run-top signoff-shift-chain signoff-shift-top
 
 # The final views that the flow writes for each level (final report of ORFS)
@@ -158,6 +158,9 @@ signoff-check-inputs:
 	$(call record,inputs,bash -c 'status=0; for file in $(FINAL_INPUTS); do \
 	  if [ -s $$file ]; then echo "ok   $$file"; else echo "FAIL no $$file"; status=1; fi; done; \
 	  [ $$status = 1 ] || echo "PASS every final view present"; exit $$status')
+
+signoff-check-openlayer:
+	$(call record,openlayer,$(MAKE) --no-print-directory -f flow/flow.mk check-open-layer-chain FLOW_BUILD=$(SIGNOFF_BUILD))
 
 signoff-check-chains:
 	$(call record,chains,$(MAKE) --no-print-directory -f flow/scan.mk scan-check \

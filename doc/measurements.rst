@@ -195,6 +195,8 @@ these and the final databases:
 Row              Check                                      Reads, in ``results`` of each level
 ===============  =========================================  ==========================================
 ``inputs``       every view below exists and is not empty   all six
+``openlayer``    ``check-open-layer-chain``, M6 shapes      ``6_final.gds``, ``chamois_chain.lef`` of
+                 under the view's obstruction               the partition
 ``chains``       ``scan-check``, lengths judged             ``6_final.odb`` of both
 ``slvt``         ``measure-slvt``                           ``6_final.odb`` of both
 ``utilization``  ``measure-utilization``, routed            ``6_final.odb`` of the partition

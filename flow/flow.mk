@@ -30,7 +30,7 @@ CHAIN_RESULTS := $(FLOW_BUILD)/chamois_chain/results
 TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain eco-chain final-chain congestion-chain abstract-chain early-chain \
+.PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain eco-chain final-chain congestion-chain abstract-chain check-open-layer-chain early-chain \
 	synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
 	test-check-floorplan
 
@@ -97,6 +97,13 @@ abstract-chain:
 	  $(call orfs,chamois_chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_STAGE=$(CHAIN_ABSTRACT_STAGE)) || exit 1; \
 	done
+
+# Every M6 shape of the partition's GDS lies under the view's M6 obstruction
+# or its pins, with the M6 spacing around it.
+check-open-layer-chain:
+	test -n "$(PYTHON_EXE)"
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/check_open_layer.py $(CHAIN_RESULTS)/6_final.gds $(CHAIN_RESULTS)/chamois_chain.lef \
+	  chamois_chain M6 $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 early-chain:
 	signoff run signoff/chamois_chain.toml --early $(CHAIN_RESULTS)/3_3_place_gp.odb
