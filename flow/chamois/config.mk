@@ -80,7 +80,11 @@ export PRE_CTS_TCL = $(CHAMOIS_FLOW)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/top_post_cts.tcl
+# The routed top lost 59 ps of setup on the reset synchroniser's paths (run
+# 9). A hold margin of 40 ps (for the 27 ps lost at the fast corner) asked
+# for hold buffers on 6,124 endpoints and stopped at the buffer limit.
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -57,6 +57,9 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Routed slews came out 6% above the placed estimate in the boundary unit
+# (338 ps against the 320 ps limit, run 9).
+export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
@@ -66,8 +69,10 @@ export PRE_CTS_TCL = $(CHAMOIS_FLOW)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/post_cts.tcl
+# Routing took 22.7 ps of setup slack from the tree's figure (run 9), so the
+# repair after placement and after the tree keeps 20 ps in hand.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -96,4 +96,16 @@ while {$found} {
 }
 utl::report "CHAMOIS tree: $removed delay buffers removed"
 
+# CLOCK MUX SELECTS
+# The flow's constraints hold scan mode off, so the nets from the scan-mode
+# bit to the clock muxes' selects are constant, and the resizer passes over
+# them (run 9 left 2.68 ns of slew on them). They switch in scan, so they are
+# repaired here with the case analysis lifted; post_cts.tcl reads the
+# constraints again before its own repair.
+unset_case_analysis [get_pins {u_test_control/scan_mode$*/QN}]
+unset_case_analysis [get_pins {u_test_control/u_scan_mode_sync/q$*/QN}]
+estimate_parasitics -placement
+repair_design
+utl::report "CHAMOIS tree: nets of the clock mux selects repaired with scan mode free"
+
 source $::env(CHAMOIS_FLOW)/scripts/post_cts.tcl
