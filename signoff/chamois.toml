@@ -3,6 +3,10 @@ name = "chamois-$workload"
 design = "design.json"
 patience = 8
 
+# The tester drives the four shift clocks as one family, 5.0 ns each and
+# rising a quarter period apart, and the shift constraints time them together.
+related_clocks = [["shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"]]
+
 # The flow's build folder under build/, which "make signoff" fills, the
 # workload for power and IR drop (func or shift), and the partition's run of
 # that workload, whose power each partition counts with.
@@ -56,6 +60,46 @@ reason = "reg_addr is the byte address of a 32-bit register, and the interface i
 what = "latch"
 names = ["scan_lockup_33_0"]
 reason = "lockup latch of scan chain 33, where the chain passes from the core clock tree to the register clock tree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+reason = "request and acknowledge of the register port's four-phase handshake, each held until the other side answers, through a two-flop synchroniser in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_write", "u_register_port.hold_word", "u_register_port.hold_wdata"]
+reason = "the access is held on reg_clk from the rise of the request until its acknowledge, and the core loads it only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+reason = "the read data is loaded on the core clock with the acknowledge and held until the next access, and the register side loads it only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_test_control.u_test_reset_sync.meta", "u_test_control.u_core_reset_sync.meta"]
+reason = "the core reset is asserted asynchronously at the pin and released through two-flop synchronisers, one on the free-running clk for the scan-mode bit and one on the core clock, which is shift_clk3 in shift mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_test_control.u_register_reset_sync.meta"]
+reason = "the register reset is asserted asynchronously at the pin and released through a two-flop synchroniser on the free-running reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.acknowledged"]
+to = ["scan_out[33]"]
+reason = "the reg_clk flop that ends scan chain 33 drives scan_out[33] directly, and the tester strobes the scan outputs only in shift cycles, when the capture burst has stopped reg_clk's flops, so outside shift mode the pin has no receiver on clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_test_control.u_register_reset_sync.q"]
+to = ["u_register_port.request", "u_register_port.acknowledged", "u_register_port.hold_write", "u_register_port.hold_word", "u_register_port.hold_wdata"]
+reason = "the clock mux gives these scan flops shift_clk3 only while the scan enable is high, and then each takes its scan input, so the reset from the free-running reg_clk reaches them only through the functional input that the scan enable deselects"
 
 [[inserted]]
 hold = { scan_enable = 0 }

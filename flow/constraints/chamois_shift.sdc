@@ -62,17 +62,30 @@ set_multicycle_path -hold 1 -from [get_ports scan_enable]
 set strip [at_mean_arrival shift_clk1]
 set core [at_mean_arrival shift_clk3]
 
+# The scan enable is counted from the core group's mean arrival, because it
+# belongs to test control, which shifts with that group on shift_clk3.
+set_input_delay {*}$core -max 2000 [get_ports scan_enable]
+set_input_delay {*}$core -min 0 [get_ports scan_enable]
+
 # scan: chain k of partition c shifts with shift_clk[c mod 4], chain 32 with
 # the strip and chain 33 with the core group
-set_input_delay {*}[at_mean_arrival shift_clk0] -max 2000 [get_ports scan_enable]
-set_input_delay {*}[at_mean_arrival shift_clk0] -min 0 [get_ports scan_enable]
+# No register of the top runs on shift_clk[0] or shift_clk[2], so the ports of
+# those partitions count from the partition's own clock pin, where its
+# Liberty view takes the edge. Counted from the port, they lost the top's
+# insertion delay.
 for {set bit 0} {$bit < 34} {incr bit} {
+  set partition [expr {$bit / 4}]
+  set shift [expr {$partition % 4}]
   if {$bit == 32} {
     set chain $strip
   } elseif {$bit == 33} {
     set chain $core
+  } elseif {$shift == 1} {
+    set chain $strip
+  } elseif {$shift == 3} {
+    set chain $core
   } else {
-    set chain [at_mean_arrival shift_clk[expr {($bit / 4) % 4}]]
+    set chain [list -clock shift_clk$shift -reference_pin [get_pins u_chain$partition/clk]]
   }
   set_input_delay {*}$chain -max 2000 [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$chain -min 0 [get_ports "scan_in\[$bit\]"]
