@@ -28,5 +28,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION GRID
 # A partition brings its own grid up to its M6 pins, which the M7 straps meet.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells chamois_chain -halo {1.08 1.08 1.08 1.08}
+# The south halo is one row short of the rows' keep-out, so that the M5 straps
+# reach the strip's top rail (VSS), which lies on the row cut. With the full
+# 1.08 um they stopped one rail below it.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells chamois_chain -halo {1.08 0.81 1.08 1.08}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
