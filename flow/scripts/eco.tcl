@@ -1,6 +1,26 @@
 # Timing ECO on a routed database. Reads 5_route_routed.odb, the routed copy
 # that the make target keeps, and writes 5_route.odb for the finishing steps.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# EXTRACTION SESSION
+# The extractor reorders the wires of the database it runs on, and the
+# detailed router then finds most routed nets open. The routed copy is
+# therefore extracted in a session of its own, which this script starts on
+# itself with CHAMOIS_ECO_SPEF naming the output.
+set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_SPEF]} {
+  load_design 5_route_routed.odb 5_route.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(CHAMOIS_ECO_SPEF)
+  exit
+}
+set ::env(CHAMOIS_ECO_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) [info script] \
+  > $::env(LOG_DIR)/5_4_eco_extract.log 2>@ stderr
+unset ::env(CHAMOIS_ECO_SPEF)
+
 load_design 5_route_routed.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -11,28 +31,29 @@ set block [ord::get_db_block]
 
 source $::env(CHAMOIS_FLOW)/scripts/report_slack.tcl
 
-# EXTRACTED TIMING
-# Extracted once and read back for each corner: annotated straight from the
-# extractor, the slow corner showed no setup miss where sign-off found 56.
-define_process_corner -ext_model_index 0 X
-proc eco_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_route_$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
+# ROUTER STATE
+# The resizer calls the global router for every net it changes, and the
+# router needs its grid and nets in memory first. A global route on the
+# routed database builds them without routing any net: every net has wires,
+# which count as blockages. With global routing as the parasitic source, a
+# changed net is estimated from its new global route and not from the guides
+# stored by the first route, which do not reach every pin.
+remove_fillers
+global_route
+estimate_parasitics -global_routing
 
-eco_parasitics eco_before
+# EXTRACTED TIMING
+# Read back for each corner: annotated straight from the extractor, the
+# slow corner showed no setup miss where sign-off found 56.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_chamois_slack eco_before
 
 # REPAIR
-# Repair works on the extracted parasitics. Every net whose pins change or
-# move loses its wires and is routed again.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -43,14 +64,23 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [lsort $pins]
 }
 
-remove_fillers
+# The incremental mode records every net that the repair and the placer
+# change, and its end gives those nets new guides.
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
+# TOUCHED NETS
+# Every net whose pins changed, or whose cells moved, flipped or were
+# resized, loses its wires. The detailed router then routes only the nets
+# without wires in its first three iterations, and later ones may move a
+# neighbour to clear a marker.
 set touched 0
+set listing [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -62,7 +92,7 @@ foreach net [$block getNets] {
     lappend pins [$inst getName]/[[$iterm getMTerm] getName]
     set key [$inst getName]
     if {![dict exists $before $key] ||
-        [dict get $before $key] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        [dict get $before $key] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
       set moved 1
     }
   }
@@ -72,21 +102,29 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts $listing $name
     incr touched
   }
 }
+close $listing
 utl::report "CHAMOIS eco: $touched nets to route again"
 
 # ROUTING
-global_route -start_incremental
-global_route -end_incremental
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$arguments
 filler_placement $::env(FILL_CELLS)
-
-eco_parasitics eco_after
-report_chamois_slack eco_after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# ROUTED TIMING
+# Extracted only after the database is written, for the reason above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco_after.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_chamois_slack eco_after
