@@ -76,9 +76,8 @@ global_route -end_incremental
 
 # TOUCHED NETS
 # Every net whose pins changed, or whose cells moved, flipped or were
-# resized, loses its wires. The detailed router then routes only the nets
-# without wires in its first three iterations, and later ones may move a
-# neighbour to clear a marker.
+# resized, loses its wires. The detailed router routes the nets without
+# wires and rewires a few of their neighbours on the way.
 set touched 0
 set listing [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
 foreach net [$block getNets] {
