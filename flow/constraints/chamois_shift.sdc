@@ -85,7 +85,19 @@ for {set bit 0} {$bit < 34} {incr bit} {
   } elseif {$shift == 3} {
     set chain $core
   } else {
-    set chain [list -clock shift_clk$shift -reference_pin [get_pins u_chain$partition/clk]]
+    set reference [get_pins u_chain$partition/clk]
+    # In the flat netlist that pin is hierarchical, which OpenSTA cannot take
+    # as a reference (it crashed), so the partition's first clock buffer
+    # stands in for it.
+    if {[get_property [get_cells u_chain$partition] is_hierarchical]} {
+      foreach pin [get_pins -of_objects [get_nets u_chain$partition/clk]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+          set reference $pin
+          break
+        }
+      }
+    }
+    set chain [list -clock shift_clk$shift -reference_pin $reference]
   }
   set_input_delay {*}$chain -max 2000 [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$chain -min 0 [get_ports "scan_in\[$bit\]"]
