@@ -6,47 +6,47 @@ package chamois_macro_fault;
   int bit_index = 0;            // bit of that word
   bit value = 1'b0;             // level the bit is stuck at
 
-  // The fault sits in `word` of the macro at `path` when the path ends with
-  // instance_name on a hierarchy boundary. A flattened netlist of a partition
-  // names the macro inside it by one escaped identifier with a prefix
-  // (u_chain3.u_u_factor1.u_macro), so the levels of instance_name below any
-  // one of its dots may also follow such a prefix.
+  // The fault sits in `word` of the macro at `path` when the last levels of
+  // the path match those of instance_name. A flattened netlist names a level
+  // with a prefix that ends in an underscore (u_u_chain3 for u_chain3 in the
+  // top's netlist, u_u_factor1 inside a flattened partition), so a level
+  // also matches after such a prefix.
   function automatic bit hits(string path, int word);
+    string path_levels[$];
+    string name_levels[$];
     if (!enable || instance_name.len() == 0 || word != address)
       return 1'b0;
-    if (ends_on_level(path, instance_name))
-      return 1'b1;
-    for (int split = 1; split < instance_name.len() - 1; split++) begin
-      if (instance_name[split] == "." && ends_after_prefix(path, instance_name.substr(0, split - 1),
-                                                             instance_name.substr(split + 1, instance_name.len() - 1)))
-        return 1'b1;
+    split_levels(path, path_levels);
+    split_levels(instance_name, name_levels);
+    if (path_levels.size() < name_levels.size())
+      return 1'b0;
+    for (int level = 1; level <= name_levels.size(); level++) begin
+      if (!same_level(path_levels[path_levels.size() - level], name_levels[name_levels.size() - level]))
+        return 1'b0;
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
-  // Whether `path` ends with `outer`, a level that starts with a prefix ending in
-  // an underscore, and `inner`.
-  function automatic bit ends_after_prefix(string path, string outer, string inner);
+  function automatic void split_levels(string path, ref string levels[$]);
     int start;
-    int level;
-    start = path.len() - inner.len();
-    if (start < 2 || path.substr(start, path.len() - 1) != inner || path[start - 1] != "_")
-      return 1'b0;
-    level = start - 1;
-    while (level >= 0 && path[level] != ".")
-      level--;
-    if (level < 1)
-      return 1'b0;
-    return ends_on_level(path.substr(0, level - 1), outer);
+    start = 0;
+    for (int index = 0; index <= path.len(); index++) begin
+      if (index == path.len() || path[index] == ".") begin
+        levels.push_back(path.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
   endfunction
 
-  // Whether `path` ends with `name` and the name starts a level of it.
-  function automatic bit ends_on_level(string path, string name);
+  // Whether `level` is `name`, or `name` after a prefix ending in an underscore.
+  function automatic bit same_level(string level, string name);
     int start;
-    start = path.len() - name.len();
-    if (start < 0 || path.substr(start, path.len() - 1) != name)
+    if (level == name)
+      return 1'b1;
+    start = level.len() - name.len();
+    if (start < 2 || level.substr(start, level.len() - 1) != name)
       return 1'b0;
-    return start == 0 || path[start - 1] == ".";
+    return level[start - 1] == "_";
   endfunction
 
 endpackage
