@@ -1,0 +1,7 @@
+# LAYER ADJUSTMENT
+# The platform keeps a quarter of every layer for detailed routing. With the
+# views that block every M6 wire of the partitions, the top's first global
+# route (run 10) left 36 gcells one track over, in one column of the strip and
+# three columns of M7 over partition 0's south edge, at 5.5% total usage. A
+# fifth is kept instead.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
