@@ -93,6 +93,11 @@ export MAX_ROUTING_LAYER = M7
 # congestion that the first route cleared, so the top is repaired after the
 # tree and by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Run 10's global route left 36 single-track overflows at 5.5% usage; with a
+# fifth of each layer kept instead of a quarter and more congestion
+# iterations it ends with none.
+export PRE_GLOBAL_ROUTE_TCL = $(CHAMOIS_FLOW)/scripts/top_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # REPORTS
 # M8 and M9 carry the supply mesh, and the platform gives them no resistance.
