@@ -22,11 +22,11 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 26,000 cells (sign-off limit 78,000) | 76,196 synthesized cells, 80,643 routed | run 9, 9948327 | within the sign-off limit, about three times the estimate |
+| Partition size | about 26,000 cells (sign-off limit 78,000) | 75,528 synthesized cells, 77,180 placed at sign-off | run 10, faed41a | within the sign-off limit, about three times the estimate |
 | Setup, slow corner, every mode | 0 ps | partition -22.7 ps routed (56 endpoints); top -58.9 ps (2 endpoints, reset synchroniser to a clock gate enable) | run 9 sign-off, 9948327 | open: the ECO stage has not completed |
 | Hold, every corner | 0 ps | partition -15.0 ps (one endpoint, scan_in[0]); top -46.0 ps at SS (scan_in[32]), -27.3 ps at FF on 190 endpoints | run 9 sign-off, 9948327 | open: the ECO stage has not completed |
-| SLVT share per level | 28% | partition 18.5%, top 5.3%, both routed | run 9 own checks, 9948327 | met |
-| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 9, 9948327 | met, outline frozen |
+| SLVT share per level | 28% | partition 17.5% (run 10), top 5.3% (run 9), both routed | own checks, faed41a and 9948327 | met |
+| Partition utilization | 54% | 54.0% routed (cells and macros over the core) | run 10 own checks, faed41a | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 9 own checks, f08fa67 | met |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.886%, shift 0.317%; top func VSS 9.26%, VDD within 2.0% | run 9 sign-off and power note | miss: the top's VSS in the strip and the partition's func drop |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop | run 9, 9948327 | miss: the top's chains are half the length (no padding) |
