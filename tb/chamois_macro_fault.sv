@@ -12,30 +12,42 @@ package chamois_macro_fault;
   // top's netlist, u_u_factor1 inside a flattened partition), so a level
   // also matches after such a prefix.
   function automatic bit hits(string path, int word);
-    string path_levels[$];
-    string name_levels[$];
+    int levels;
     if (!enable || instance_name.len() == 0 || word != address)
       return 1'b0;
-    split_levels(path, path_levels);
-    split_levels(instance_name, name_levels);
-    if (path_levels.size() < name_levels.size())
+    levels = count_levels(instance_name);
+    if (count_levels(path) < levels)
       return 1'b0;
-    for (int level = 1; level <= name_levels.size(); level++) begin
-      if (!same_level(path_levels[path_levels.size() - level], name_levels[name_levels.size() - level]))
+    for (int level = 1; level <= levels; level++) begin
+      if (!same_level(level_from_end(path, level), level_from_end(instance_name, level)))
         return 1'b0;
     end
     return 1'b1;
   endfunction
 
-  function automatic void split_levels(string path, ref string levels[$]);
-    int start;
-    start = 0;
-    for (int index = 0; index <= path.len(); index++) begin
-      if (index == path.len() || path[index] == ".") begin
-        levels.push_back(path.substr(start, index - 1));
-        start = index + 1;
+  function automatic int count_levels(string path);
+    int count;
+    count = 1;
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] == ".")
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Level `count` of `path`, counted from its end (1 is the last).
+  function automatic string level_from_end(string path, int count);
+    int stop;
+    stop = path.len();
+    for (int index = path.len() - 1; index >= -1; index--) begin
+      if (index < 0 || path[index] == ".") begin
+        count--;
+        if (count == 0)
+          return path.substr(index + 1, stop - 1);
+        stop = index;
       end
     end
+    return "";
   endfunction
 
   // Whether `level` is `name`, or `name` after a prefix ending in an underscore.
