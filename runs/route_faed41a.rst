@@ -103,3 +103,96 @@ the south edge of partition 0 (x = 63.8, 74.1 and 78.1 um), at 5.5% usage:
 2,183 of 24,016 M6 tiles (run 9: 1,568), and the grid change added M6 to M7
 vias over the partitions. The top's sign-off run and the own checks of the
 top then found no layout.
+
+Top, routed again (run 10b)
+---------------------------
+
+The top was taken on from run 10's tree in build/flow10, against run 10's
+partition views, with a fifth of each layer kept for detailed routing
+instead of a quarter (``flow/scripts/top_global_route.tcl``) and 100
+congestion iterations, passed to the flow on the command line and committed
+in the top's configuration afterwards (685d85f). Its whole sign-off run
+(``-D flow=flow10``, partition report of run 10) and the shift-workload run
+followed, with the bench of a833c8e, whose fault injection now finds the
+macro in the top's synthesized netlist.
+
+=======================================  ==================  ==================
+Stage                                    Run 9               Run 10b
+=======================================  ==================  ==================
+After the tree, setup / hold WNS         0 / 0 ps            0 / 0 ps
+Clock mux select nets repaired           none                14 nets, 33 buffers
+Global route overflow                    0                   0 (4.95% usage, 3.1 min)
+Detailed route                           73.5 min, 4 threads 41.9 min, 8 threads
+Router violations                        0                   0
+Peak memory, detailed route              10.1 GB             21.8 GB
+=======================================  ==================  ==================
+
+The whole run ended ``SIGNOFF FAIL chamois-func: 24 passed; failed: ir,
+electrical, record; open: slack, clocks, levels``. Placement, size,
+structure, grid, parasitics, corners, crossings, macros, equivalence, the
+register check against the RTL, constraints, exceptions, SDC, bench, power,
+routing, gatesim, coverage, mutants, LVS and DRC (512 of 2,556 windows, 48
+min) pass. The record check failed because run 10 wrote no layout figures for
+the top and run 10b ran without ``--record``.
+
+Sign-off, against run 9:
+
+========================  ==================================  ==================================
+Item                      Run 9                               Run 10b
+========================  ==================================  ==================================
+Crossings                 81 and 1,488 unlisted               pass
+LVS                       one short into partition 0          pass
+DRC                       one M6.AUX.3 marker over partition  pass
+SDC                       shift port delays outside [0, 2]    pass
+Gatesim                   bist run fails                      pass, 18 of 18
+Setup, SS                 -58.9 ps (2)                        -155.6 ps (6), register port
+Hold, FF                  -27.3 ps (190)                      -77.3 ps (201), meter sums into
+                                                              the register port's scan inputs
+Slew over 320 ps          clock mux selects, 2.68 ns          189 pins at SS, worst 757 ps in
+                                                              the register port
+Clock slew at TT          81 ps (4 pins)                      160 ps (28 pins), register port
+Port skew, func SS        76 ps                               79 ps (limit 50.9)
+Port skew, shift_clk3     553 ps                              361 ps (limit 250)
+IR drop, func             VDD 1.04%, VSS 9.26% (strip)        VDD 2.70%, VSS 2.78% (limit 2%),
+                                                              worst inside partitions 7 and 0
+IR drop, shift            VDD 0.50%, VSS 2.25%                0.55%, pass
+========================  ==================================  ==================================
+
+The strip's VSS rail is fed now: the worst drop moved from the strip into the
+partitions. Run 9's top counted no power inside the partitions, because the
+partition's power workload had been stopped by the memory limit; run 10's
+partition report gives 76.6 mW each, so the top's func drop rose on both
+rails. Most of the register port's 629 cells lie in the west column (median
+x = 10.0 um), but placement put some of them in the channel between
+partitions 0 and 1, such as ``_839_`` at (97.6, 53.2) and the request
+synchroniser at (96.9, 64.8) um. The worst slews (757 ps), the clock slews
+and the setup miss (-155.6 ps, from the request synchroniser) are on those
+long wires. Placement of the top's logic in the channels is the next fix.
+
+Own checks on run 10b
+---------------------
+
+``make signoff-checks`` on build/flow10 (run 10's partition, run 10b's top);
+four-state, shift and BIST ran beside it as single rows in another record
+folder, since the sequential loop was stopped after the timing row to keep
+two gate-level builds apart from the sign-off run.
+
+==============  =======  ===================================================
+Row             Verdict  Detail
+==============  =======  ===================================================
+inputs          PASS     every final view present
+openlayer       PASS     every M6 shape of the partition under its view
+chains          MISS     lengths 1,632 to 3,319, 50.8% apart (limit 10%)
+slvt            PASS     17.5% partition, 6.2% top (limit 28%)
+utilization     PASS     54.0% of the partition's core
+channels        PASS     widest 11.880 um, the west column (limit 12 um)
+timing          FAIL     flat, SPEF per instance: setup -155.6 ps (func and
+                         capture, SS), hold -118.8 ps (FF) and -495.3 ps
+                         (shift, SS); every mode ran, shift no longer crashes
+fourstate       PASS     control outputs known 400 clk cycles after reset
+shift           PASS     shift through all 34 chains, two capture pulses
+bist            see note
+==============  =======  ===================================================
+
+The BIST row's Verilator build started from the bench file of a833c8e, whose
+matching is the same as that of fd04cbe (Icarus needed the second form).

@@ -184,4 +184,36 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 after detailed route
      - not recorded
      - route_9948327.rst
-
+   * - 10
+     - 9948327 (frozen RTL), make signoff from a clean clone of 031a8c8 (flow and sign-off files of faed41a)
+     - partition
+     - GDS, views, whole sign-off run (FAIL: rtl, electrical, a stale clocks row; open: IR in func, slack) and the shift workload (pass)
+     - -20.8 routed at sign-off (-15.2 after the tree, -5.4 after placement repair)
+     - -266.0
+     - +2.5
+     - 0
+     - clean (sign-off drc, routing)
+     - 75,528, 13,000; 77,180 placed
+     - route_faed41a.rst
+   * - 10
+     - same
+     - top
+     - global route (36 overflows); sign-off and own checks found no layout
+     - 0 after the tree
+     - 0
+     - 0
+     - 36
+     - not run
+     - 11,785 without the partitions
+     - route_faed41a.rst
+   * - 10b
+     - same, routed again from run 10's tree with the layer adjustment of 685d85f
+     - top
+     - GDS, whole sign-off run and the shift workload
+     - -155.6 at sign-off (0 after the tree)
+     - -376.4 (flow's final report)
+     - -77.3 at FF (201 endpoints)
+     - 0
+     - see route_faed41a.rst
+     - 11,785 without the partitions
+     - route_faed41a.rst
