@@ -191,8 +191,11 @@ timing          FAIL     flat, SPEF per instance: setup -155.6 ps (func and
                          (shift, SS); every mode ran, shift no longer crashes
 fourstate       PASS     control outputs known 400 clk cycles after reset
 shift           PASS     shift through all 34 chains, two capture pulses
-bist            see note
+bist            none     not finished: its Verilator build of both netlists
+                         was still compiling after 65 minutes, beside the
+                         sign-off run, when this record was written
 ==============  =======  ===================================================
 
-The BIST row's Verilator build started from the bench file of a833c8e, whose
-matching is the same as that of fd04cbe (Icarus needed the second form).
+The BIST row passed on run 9's final netlists (48 macros, then the planted
+stuck bit found), and sign-off's gatesim, whose bist run plants the same
+fault, passes on the netlists of runs 10 and 10b.
