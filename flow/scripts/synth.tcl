@@ -13,21 +13,27 @@ proc abc {args} {
   read_rtlil $folder/mapped.il
 }
 
-# The stock coarse synthesis (synth -run :fine) is spelt out here as Yosys
-# gives it, with one change: its memory pass does not widen. memory_share
-# would join the words of a register array into wide ones, whose flip-flops
-# then carry the wide word's index (row_x[1][0] of the RTL became
-# row_x[0][39]), so that the registers no longer bear their RTL names.
+# Both coarse passes of the stock script (the hierarchical one, synth -run
+# :fine, and the flattening one, synth -flatten -run coarse:fine) are spelt
+# out here as Yosys gives them, with one change: their memory pass does not
+# widen. memory_share would join the words of a register array into wide
+# ones, whose flip-flops then carry the wide word's index (row_x[1][0] of the
+# RTL became row_x[0][39]), so that the registers no longer bear their RTL
+# names. The flattening pass widened them again until both were spelt out.
 proc synth {args} {
-  if {$args ne {-run :fine}} {
+  if {$args eq {-run :fine}} {
+    yosys synth -run :coarse
+    set flatten {}
+  } elseif {[lrange $args 0 2] eq {-flatten -run coarse:fine}} {
+    set flatten flatten
+  } else {
     yosys synth {*}$args
     return
   }
-  yosys synth -run :coarse
-  foreach command {
-    proc check opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce
-    peepopt opt_clean alumacc share opt {memory -nomap -nowiden} opt_clean
-  } {
+  foreach command [list \
+    proc check {*}$flatten opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce \
+    peepopt opt_clean alumacc share opt {memory -nomap -nowiden} opt_clean \
+  ] {
     yosys {*}$command
   }
 }
