@@ -31,8 +31,8 @@ bump column carries one VDD and one VSS strap on M9, and a 16 um pad covers
 both of them.
 
 We give sign-off each bump as its footprint on its own rail's strap, not as
-a single point. A footprint is ten points on the centre line of the strap,
-one strap width (1.6 um) apart, so that their squares cover the 16 um under
+a single point. A footprint is five points on the centre line of the strap,
+one strap width (3.2 um) apart, so that their squares cover the 16 um under
 the pad. A single point per bump would force the whole current of a bump
 through one node of a thin M9 strap and overstate the drop.
 
@@ -53,9 +53,9 @@ its abstract, or given on the command line:
 
    python3 scripts/bumps/bump_sources.py --partition 81.648 341.01
 
-For the current partition (81.648 x 341.01 um) the die is 709.992 x
+For the current partition (81.648 x 341.01 um) the die is 709.56 x
 355.05 um, which holds 14 columns by 7 rows of bumps, 49 on each rail and
-490 points on each. The file must be written again whenever the partition
+245 points on each. The file must be written again whenever the partition
 changes size.
 
 Workloads
