@@ -38,8 +38,13 @@ source $::env(CHAMOIS_FLOW)/scripts/report_slack.tcl
 # which count as blockages. With global routing as the parasitic source, a
 # changed net is estimated from its new global route and not from the guides
 # stored by the first route, which do not reach every pin.
+# The level's own layer adjustments apply, and a congested grid stops
+# nothing here, since the detailed router decides.
 remove_fillers
-global_route
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # EXTRACTED TIMING
@@ -68,11 +73,13 @@ foreach net [$block getNets] {
 # change, and its end gives those nets new guides.
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Routed again, the touched nets lose a few picoseconds against their global
+# routes (run 11a ended at -6.5 ps from a repair to 0 ps), hence the margin.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # TOUCHED NETS
 # Every net whose pins changed, or whose cells moved, flipped or were
