@@ -217,3 +217,80 @@ from global routing; area is the synthesized cell area with the macros.
      - see route_faed41a.rst
      - 11,785 without the partitions
      - route_faed41a.rst
+   * - 11
+     - 9948327 (flow of bc1b0f5), make signoff from a clean checkout
+     - partition
+     - GDS, views, whole sign-off run (OPEN: rtl, ir, slack, electrical, all pending) and the shift workload (pass)
+     - -20.8 at sign-off
+     - -266.0
+     - +2.5
+     - 0
+     - clean (sign-off drc, routing)
+     - 75,528, 13,000
+     - signoff_bc1b0f5.rst
+   * - 11
+     - same
+     - top
+     - GDS, whole sign-off run, shift workload and own checks
+     - -155.6 at sign-off
+     - -376.4 (flow's final report)
+     - -77.3 at FF
+     - 0
+     - see signoff_bc1b0f5.rst
+     - 11,785 without the partitions
+     - signoff_bc1b0f5.rst
+   * - 11a
+     - same, ECO stage on run 10's routed partition
+     - partition
+     - ECO, GDS, views, whole sign-off run
+     - -6.5 at sign-off (1 endpoint)
+     - -6.5
+     - +9.6 at FF
+     - 0
+     - clean (sign-off drc, routing)
+     - 75,528, 13,000
+     - route_c41ad98.rst
+   * - 11b
+     - same, top rows above the strip in the west column only (not adopted)
+     - top
+     - global route (164 overflows in the strip)
+     - 0 after the tree
+     - 0
+     - 0
+     - 164
+     - not run
+     - 11,785 without the partitions
+     - route_c41ad98.rst
+   * - 11c
+     - same, synthesis of e83487c
+     - partition
+     - placement repair; register check on the placed database (pass)
+     - -4.2 after placement repair
+     - -51.6
+     - 0
+     - not run
+     - not run
+     - 75,383, 13,005
+     - route_c41ad98.rst
+   * - 11d
+     - same, synthesis of e83487c and grid of c41ad98
+     - partition
+     - global route
+     - 0 after the tree (-4.5 after placement repair)
+     - 0
+     - 0
+     - 0
+     - not run
+     - 75,383, 13,005
+     - route_c41ad98.rst
+   * - 11e
+     - same, ECO stage on run 10b's routed top
+     - top
+     - ECO repair and detailed route of the touched nets (3 markers after iteration 32, not finished at the record)
+     - repair met setup on the estimate (-155.6 before)
+     - -376.4 before
+     - -77.3 before, 460 hold buffers
+     - 0
+     - see route_c41ad98.rst
+     - 11,785 without the partitions
+     - route_c41ad98.rst

@@ -9,7 +9,7 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 The design is **not signed off**. See "Status" below.
 
-![The routed partition (run 10)](runs/chamois_chain_routed_faed41a.png)
+![The routed partition (runs 10 and 11)](runs/chamois_chain_routed_faed41a.png)
 
 ## Targets and results
 
@@ -22,15 +22,15 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 26,000 cells (sign-off limit 78,000) | 75,528 synthesized cells, 77,180 placed at sign-off | run 10, faed41a | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, every mode | 0 ps | partition -20.8 ps (20 endpoints, run 10); top -155.6 ps (6 endpoints, register port cells placed in a channel, run 10b) | run 10 and 10b sign-off, faed41a and 685d85f | open: the ECO stage has not run on either level |
-| Hold, every corner | 0 ps | partition met (+2.5 ps at FF, run 10); top -77.3 ps at FF on 201 endpoints, shift-mode holds in the register port (run 10b) | run 10 and 10b sign-off | open at the top |
-| SLVT share per level | 28% | partition 17.5% (run 10), top 6.2% (run 10b), both routed | own checks, faed41a and 685d85f | met |
-| Partition utilization | 54% | 54.0% routed (cells and macros over the core) | run 10 own checks, faed41a | met, outline frozen |
-| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 10b own checks, 685d85f | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.887%, shift 0.317% (run 10); top func VDD 2.70% and VSS 2.78% inside partitions 7 and 0, shift 0.55% (run 10b) | run 10 and 10b sign-off | miss in func at both levels; shift met at both |
-| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop and starting at a head buffer | run 10b own checks, 685d85f | miss: the top has 3,579 scan flops for its two chains, so they cannot reach the partition chains' length without padding |
-| BIST on 48 macros, gate level | pass | gatesim passes at both levels (18 of 18 each, runs 10 and 10b); the own check passes on run 9's final netlists | run 10 and 10b sign-off, run 9 own checks | met |
+| Partition size | about 26,000 cells (sign-off limit 78,000) | 75,528 synthesized cells, 77,180 placed at sign-off (runs 10 and 11); 75,383 with the synthesis of e83487c (run 11c) | run 11, bc1b0f5 | within the sign-off limit, about three times the estimate |
+| Setup, slow corner, every mode | 0 ps | partition -20.8 ps on 20 endpoints without the ECO stage (runs 10 and 11), -6.5 ps on 1 endpoint with it (run 11a); top -155.6 ps on 6 endpoints in the register port, whose cells were placed partly in a channel (runs 10b and 11) | run 11 sign-off, bc1b0f5; run 11a, 046eb8a | open: the ECO stage is in the partition's flow from 046eb8a, not yet in a whole run; the top's ECO has not completed |
+| Hold, every corner | 0 ps | partition met (+2.5 ps at FF, run 11; +9.6 ps after the ECO, run 11a); top -77.3 ps at FF on 201 endpoints and shift-mode holds in the register port (run 11) | run 11 and 11a sign-off | open at the top |
+| SLVT share per level | 28% | partition 17.5%, top 6.2%, both routed | run 11 own checks, bc1b0f5 | met |
+| Partition utilization | 54% | 54.0% routed (cells and macros over the core) | run 11 own checks, bc1b0f5 | met, outline frozen |
+| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 11 own checks, bc1b0f5 | met |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.887%, shift 0.317%; top func VDD 2.70% and VSS 2.78% at the centres of partitions 7 and 0, shift 0.55% (run 11); the grids of c41ad98 gave 0.318% and 1.80% on the same layouts in a design study (run 11d) | run 11 sign-off, bc1b0f5; run 11d | miss in func at both levels, not yet signed off with the new grids; shift met at both |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop and starting at a head buffer | run 11 own checks, bc1b0f5 | miss: the top has 3,579 scan flops for its two chains, so they cannot reach the partition chains' length without padding |
+| BIST on 48 macros, gate level | pass | the own check passes on run 11's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 11 own checks and sign-off, bc1b0f5 | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -41,28 +41,47 @@ levels, with line and branch coverage above 99% and mutation checks at both
 levels. The partition outline is fixed at 81.648 x 341.010 um from the routed
 area of run 9 at 54% utilization; run 10 routed it at 54.0%.
 
-`make signoff` has run from a clean checkout (run 10, 2 h 37 min,
-runs/route_faed41a.rst). It rebuilt the partition to GDS and views and
-signed it off whole. Equivalence, crossings, placement, macros, grid,
-routing, DRC, LVS, corners, parasitics, clocks, SDC, power, gatesim,
-coverage, mutants and bench pass there, and both power and IR drop pass in
-the shift workload. Open at the partition are setup (-20.8 ps on 20
-endpoints), 14 pins over the slew limit, the IR drop in the functional
-workload (0.887% against 0.4%) and the register check against the RTL. In
-that run the top's global route ended with 36 overflows, so the top was not
-built. With a fifth of each layer kept for detailed routing (685d85f) the
-top was routed again from run 10's tree (run 10b) and signed off whole. Its
-crossings, SDC, gatesim, routing, power, equivalence and the shift-workload
-IR drop now pass. Open at the top are setup and hold in the register port,
-whose cells were partly placed in a channel between partitions, slews and
-clock slews there, port skew, and the functional IR drop (2.7% against 2%)
-now that the partitions' power is counted. `signoff/pending` lists every
-open item with its figure.
+`make signoff` has rebuilt both levels from a clean checkout to GDS and
+signed each off whole (run 11 at bc1b0f5, runs/signoff_bc1b0f5.rst). The
+partition ended OPEN, with every failure on the pending list: setup (-20.8
+ps on 20 endpoints), 14 pins over the slew limit, the functional IR drop
+(0.887% against 0.4%) and the register check against the RTL. Equivalence,
+crossings, placement, macros, grid, routing, DRC, LVS, corners,
+parasitics, clocks, SDC, power, gatesim, coverage, mutants and bench pass,
+and so do power and IR drop in the shift workload. At the top, crossings,
+SDC, gatesim, routing, power, equivalence, LVS, the register check and the
+shift-workload IR drop pass. Open there are setup and hold in the register
+port, whose cells were partly placed in a channel between partitions,
+slews and clock slews there, port skew, and the functional IR drop (2.70%
+against 2%). The flow is deterministic at a fixed thread count: run 11
+repeated runs 10 and 10b to the picosecond.
 
-Our own checks ran on the final views of runs 10 and 10b: SLVT share,
-utilization, channel widths, the open-M6 check, four-state simulation and
-the shift simulation through all 34 chains pass, flat timing fails as
-sign-off does, and chain lengths stay a listed miss.
+Fixes found beside run 11 are in the flow since then and wait for the next
+whole run (runs/route_c41ad98.rst):
+
+- The ECO stage is now part of the partition's flow. On run 10's routed
+  partition it took setup to -6.5 ps on one endpoint, cleared every slew
+  pin and kept hold (run 11a). It now repairs to a 10 ps margin.
+- Synthesis keeps the register arrays narrow in both coarse passes, so the
+  flops keep their RTL names. The register check passed on the placed
+  partition built with it (run 11c).
+- New grids at both levels: M5 every 1.35 um over the narrow memories and at
+  2.7 um in the partition, an M7 pair over each partition's centre and
+  heavier M8 and M9 at the top. On the layouts of runs 10 and 10b they give
+  0.318% and 1.80% (run 11d), and the partition still routes globally with
+  no overflow.
+- Keeping the top's cells out of the channels moved the congestion into the
+  strip (164 global-route overflows, run 11b), so it was not adopted. The
+  register port's paths are left to the ECO stage at the top, whose first
+  attempts were stopped by the memory limit beside other runs.
+
+`signoff/pending` lists every open item with its figure.
+
+Our own checks ran on run 11's final views: SLVT share, utilization,
+channel widths, the open-M6 check, four-state simulation, the shift
+simulation through all 34 chains and the gate-level BIST of all 48 macros
+pass, flat timing fails as sign-off does, and chain lengths stay a listed
+miss.
 
 The locked sign-off limits give the partition a planned size of 52,000 cells
 and the top 24,000, twice the requirements' estimates of about 26,000 and
