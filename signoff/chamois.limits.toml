@@ -72,3 +72,7 @@ max = 16384
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 251930
