@@ -246,7 +246,22 @@ rows.
   next division waits one loop of about 60 cycles.
 
 Budget at ROTATION_CYCLES = 2: 16 x 600 + 552 = 10,152 of 16,384 rotation-unit
-cycles. The flush is bound by its 24 division loops, about 1,600 cycles. The
+cycles. A pass is 300 rotations and the flush 276 eliminations, so the
+budget scales with the setting:
+
+==================  ==============  ===================  ==========================
+ROTATION_CYCLES     Cycles a pass   Rotation cycles a    Against
+                                    frame
+==================  ==============  ===================  ==========================
+2                   600             10,152               16,384 a frame
+3                   900             15,228               16,384 a frame
+4                   1,200           20,304               1,024 between updates
+==================  ==============  ===================  ==========================
+
+At 3 the frame leaves only 1,156 cycles, and that is before the idle time of
+the loop-bound rows is counted. At 4 one pass no longer fits between two
+updates. Two is the slowest setting that holds the
+schedule. The flush is bound by its 24 division loops, about 1,600 cycles. The
 last update starts at frame sample 293 (cycle 9,376), and sample 508's replica
 is read during sample 507's period, from cycle 16,224, so the flush has about
 6,800 cycles for its 1,100 and the last update's 600.
@@ -348,6 +363,17 @@ Floorplan and power
 
 The floorplan, power grid and the derivation of their sizes are in the
 floorplan section of the flow (flow/README.rst).
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition's planned size is 76,000 cells at ``ROTATION_CYCLES = 2``, and
+its sign-off limit is twice that, 152,000. The first estimate of about 26,000
+cells did not hold the rotation unit at this clock: its core alone maps to
+about 27,000 cells in the slow corner's cells, with the adders and multipliers
+built from gates for speed, and the partition synthesizes to about 76,000
+(the sizing record of the rotation unit in runs/). The frame budget above
+rules out a slower, smaller rotation unit.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 26,000 cells (sign-off limit 78,000) | 75,528 synthesized cells, 77,180 placed at sign-off (runs 10 and 11); 75,383 with the synthesis of e83487c (run 11c) | run 11, bc1b0f5 | within the sign-off limit, about three times the estimate |
+| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,528 synthesized cells, 77,180 placed at sign-off (runs 10 and 11); 75,383 with the synthesis of e83487c (run 11c) | run 11, bc1b0f5 | within the sign-off limit, about three times the estimate |
 | Setup, slow corner, every mode | 0 ps | partition -20.8 ps on 20 endpoints without the ECO stage (runs 10 and 11), -6.5 ps on 1 endpoint with it (run 11a); top -155.6 ps on 6 endpoints in the register port, whose cells were placed partly in a channel (runs 10b and 11) | run 11 sign-off, bc1b0f5; run 11a, 046eb8a | open: the ECO stage is in the partition's flow from 046eb8a, not yet in a whole run; the top's ECO has not completed |
 | Hold, every corner | 0 ps | partition met (+2.5 ps at FF, run 11; +9.6 ps after the ECO, run 11a); top -77.3 ps at FF on 201 endpoints and shift-mode holds in the register port (run 11) | run 11 and 11a sign-off | open at the top |
 | SLVT share per level | 28% | partition 17.5%, top 6.2%, both routed | run 11 own checks, bc1b0f5 | met |
@@ -83,9 +83,12 @@ simulation through all 34 chains and the gate-level BIST of all 48 macros
 pass, flat timing fails as sign-off does, and chain lengths stay a listed
 miss.
 
-The locked sign-off limits give the partition a planned size of 52,000 cells
-and the top 24,000, twice the requirements' estimates of about 26,000 and
-12,000; the bars are applied as locked.
+The partition's planned size is corrected to 76,000 cells at
+ROTATION_CYCLES = 2, with a locked ceiling of 152,000; the specification
+(Partition size) and the run record "Rotation unit at one and two cycles an
+element" give the reason and the frame budgets at three and four cycles that
+rule out a smaller rotation unit. The top's locked figure stays at 24,000 cells against the requirements'
+estimate of about 12,000, and the bars are applied as locked.
 
 ## Using the repository
 
