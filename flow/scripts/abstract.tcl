@@ -23,9 +23,16 @@ rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
 
 # A routed partition is extracted, a placed one estimated.
+# The extractor does not annotate the timer by itself: run 11's views were
+# timed with pin loads alone (clock-to-output 419 ps at SS for 699 with the
+# wires). Its parasitics are therefore written and read back.
 if {[string index $stage 0] >= 5} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  report_parasitic_annotation
 } else {
   estimate_parasitics -placement
 }
