@@ -69,3 +69,8 @@ load_ff = 2
 module = "chamois_rotation_core"
 text = ["2'b01: begin", "default: begin"]
 reason = "the boundary unit sets phase bit 0 exactly when the quadrant code is 11, because a turn by +90 degrees leaves y = -x > 0 and a turn by -90 degrees leaves y = x < 0, so the first phase step never sees codes 01 with bit 0 set or 11 with bit 0 clear"
+
+# The pin-order file for integration, generated from the routed partition
+[[rebuilt]]
+committed = "doc/chamois_chain_pins.csv"
+built = "build/views/chamois_chain/chamois_chain_pins.csv"
