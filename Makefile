@@ -12,6 +12,7 @@ include model/vectors.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/measure.mk
+include flow/views.mk
 
 # FUNCTION
 bench:
@@ -37,7 +38,7 @@ SIGNOFF_RECORD := $(CURDIR)/build/signoff-record
 SIGNOFF_ARGS ?=
 comma := ,
 SIGNOFF_ROWS := flow-chamois_chain signoff-chamois_chain shift-chamois_chain flow-chamois signoff-chamois shift-chamois
-CHECK_ROWS := inputs openlayer chains slvt utilization channels timing fourstate bist shift
+CHECK_ROWS := inputs openlayer chains slvt utilization channels timing views fourstate bist shift
 .PHONY: $(addprefix signoff-check-,$(CHECK_ROWS)) signoff-flow-chain signoff-flow-top signoff-run-chain signoff-run-top signoff-shift-chain signoff-shift-top
 
 # The final views that the flow writes for each level (final report of ORFS)
@@ -125,18 +126,23 @@ signoff-flow-chain:
 	rm -rf $(SIGNOFF_BUILD)/chamois_chain
 	-$(call record,flow-chamois_chain,\
 	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-chain repair-chain cts-chain route-chain eco-chain final-chain FLOW_BUILD=$(SIGNOFF_BUILD) && \
-	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-chain CHAIN_ABSTRACT_STAGE=6_final FLOW_BUILD=$(SIGNOFF_BUILD))
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-chain CHAIN_ABSTRACT_STAGE=6_final FLOW_BUILD=$(SIGNOFF_BUILD) && \
+	  $(MAKE) --no-print-directory -f flow/views.mk views-pins-chain VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL))
 
 signoff-flow-top: $(if $(SIGNOFF_TOP_ALONE),,signoff-flow-chain)
 	rm -rf $(SIGNOFF_BUILD)/chamois
 	-$(call record,flow-chamois,\
-	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top final-top FLOW_BUILD=$(SIGNOFF_BUILD))
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top final-top FLOW_BUILD=$(SIGNOFF_BUILD) && \
+	  $(MAKE) --no-print-directory -f flow/views.mk views-pins-top VIEWS_TOP_RESULTS=$(TOP_FINAL))
 
 signoff-run-chain: signoff-flow-chain
 	-$(call signoff_run,signoff-chamois_chain,signoff/chamois_chain.toml -j 6 $(SIGNOFF_ARGS))
 
+# The partition's shift run also runs lvs, which reads its GDS: the top's
+# shift run takes the partition's power only from a run on that GDS, and
+# without it counted the partitions at 0 mW (run 11).
 signoff-shift-chain: signoff-flow-chain
-	-$(call signoff_run,shift-chamois_chain,signoff/chamois_chain.toml -D workload=shift --only power$(comma)ir -j 2 --out build/signoff/chamois_chain-shift)
+	-$(call signoff_run,shift-chamois_chain,signoff/chamois_chain.toml -D workload=shift --only power$(comma)ir$(comma)lvs -j 2 --out build/signoff/chamois_chain-shift)
 
 signoff-run-top: signoff-flow-top $(if $(SIGNOFF_TOP_ALONE),,signoff-run-chain)
 	-$(call signoff_run,signoff-chamois,signoff/chamois.toml -j 8 $(SIGNOFF_ARGS))
@@ -165,7 +171,9 @@ signoff-check-openlayer:
 	$(call record,openlayer,$(MAKE) --no-print-directory -f flow/flow.mk check-open-layer-chain FLOW_BUILD=$(SIGNOFF_BUILD))
 
 signoff-check-chains:
-	$(call record,chains,$(MAKE) --no-print-directory -f flow/scan.mk scan-check \
+	$(call record,chains,$(MAKE) --no-print-directory -f flow/scan.mk test-scan-check-top \
+	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) && \
+	  $(MAKE) --no-print-directory -f flow/scan.mk scan-check \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
 
 signoff-check-slvt signoff-check-utilization signoff-check-channels signoff-check-timing: signoff-check-%:
@@ -179,7 +187,14 @@ signoff-check-bist:
 
 signoff-check-shift:
 	$(call record,shift,CHAIN_NETLIST=$(CHAIN_FINAL)/6_final.v TOP_NETLIST=$(TOP_FINAL)/6_final.v \
-	  bash tests/scan/run.sh $(SIGNOFF_RECORD)/scan/sim $(CHAIN_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb)
+	  bash tests/scan/run.sh $(SIGNOFF_RECORD)/scan/sim $(CHAIN_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb && \
+	  $(MAKE) --no-print-directory -f flow/scan.mk test-scan-sim-protocol \
+	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
+
+# The hand-off views of both levels, read back against their databases
+signoff-check-views:
+	$(call record,views,$(MAKE) --no-print-directory -f flow/views.mk views check-views test-views \
+	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL))
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and the partition's flow run side by

@@ -166,6 +166,46 @@ proc scan_source_trace {net} {
   return [list none $inversions]
 }
 
+# CROSSINGS
+# Shift clock k rises k quarters of a period into the tester cycle. A chain
+# that changes clock tree needs a lockup latch on the launching tree. Within
+# one shift clock it must be a DLL, which holds the bit while the clock is
+# high. From a later shift clock to an earlier one it must be a DHL, which
+# closes on the bit as the capturing clock rises (a DLL would open at that
+# edge). A flop on a later shift clock behind one on an earlier clock takes
+# the bit launched in the same cycle, and no latch can prevent that.
+proc shift_phase {shift} {
+  if {![regexp {^shift_clk\[(\d)\]$} $shift -> phase]} {
+    return 0
+  }
+  return $phase
+}
+
+proc check_crossing {label from to latch} {
+  set name [[dict get $to inst] getName]
+  set launch [dict get $from shift]
+  set capture [dict get $to shift]
+  if {[dict get $from tree] eq [dict get $to tree]} {
+    if {$latch ne ""} {
+      fail "$label: lockup [$latch getName] stands between two flops of one tree"
+    }
+    return
+  }
+  if {[shift_phase $launch] < [shift_phase $capture]} {
+    fail "$label passes from $launch to $capture at $name, which takes the bit launched in the same tester cycle"
+    return
+  }
+  if {$latch eq ""} {
+    fail "$label crosses from [dict get $from tree] to [dict get $to tree] at $name without a lockup latch"
+    return
+  }
+  set needed [expr {$launch eq $capture ? "DLL" : "DHL"}]
+  set master [[$latch getMaster] getName]
+  if {![string match ${needed}x* $master]} {
+    fail "$label: lockup [$latch getName] from $launch to $capture is a $master, where a $needed is needed"
+  }
+}
+
 # LEVEL
 # Checks one database and returns its chains' lengths as {index length ...}.
 proc check_level {path} {
@@ -199,57 +239,69 @@ proc check_level {path} {
     set length 0
     set lockups {}
     set trees {}
-    set shifts {}
     set previous ""
-    set held ""
+    set latch ""
     set position 0
     foreach element $elements {
       lassign $element kind inst
       set name [$inst getName]
       set clock [scan_clock [$inst findITerm CLK]]
       set tree [dict get $clock tree]
+      set shift [dict get $clock shift]
       incr position
       if {$listing ne ""} {
-        puts $listing "$level $index $position $kind $name [dict get $clock shift] $tree"
+        puts $listing "$level $index $position $kind $name $shift $tree"
       }
       if {$kind eq "lockup"} {
-        if {![string match DLL* [[$inst getMaster] getName]]} {
-          fail "$label: lockup $name is a [[$inst getMaster] getName], which does not hold while its clock is high"
-        }
         if {$previous eq "" || $tree ne [dict get $previous tree]} {
           fail "$label: lockup $name is not clocked by the tree of the flop before it"
         }
         if {$previous ne "" && [scan_is_sync_first [dict get $previous inst]]} {
           fail "$label: a synchroniser's first stage [[dict get $previous inst] getName] launches into lockup $name"
         }
-        lappend lockups "$name after flop $length ($tree)"
-        set held $tree
+        lappend lockups "$name ([[$inst getMaster] getName]) after flop $length ($tree)"
+        set latch $inst
         continue
       }
       incr length
       dict set on_chain $name $index
       dict incr trees $tree
-      dict set shifts [dict get $clock shift] 1
-      if {$previous ne "" && [dict get $previous tree] ne $tree && $held ne [dict get $previous tree]} {
-        fail "$label crosses from [dict get $previous tree] to $tree at $name without a lockup latch"
+      set current [dict create tree $tree shift $shift inst $inst]
+      if {$previous eq ""} {
+        set head $current
+      } else {
+        check_crossing $label $previous $current $latch
       }
-      set previous [dict create tree $tree inst $inst]
-      set held ""
+      set previous $current
+      set latch ""
     }
     if {$previous ne "" && [scan_is_sync_first [dict get $previous inst]]} {
       fail "$label ends on the synchroniser's first stage [[dict get $previous inst] getName]"
     }
-    if {[dict size $shifts] != 1} {
-      fail "$label shifts on [join [dict keys $shifts] {, }]"
+
+    # The scan ports are timed on the port's shift clock.
+    set port_clock [expr {$top ? [dict get {32 shift_clk[1] 33 shift_clk[3]} $index] : "clk"}]
+    set shifts ""
+    if {$previous ne ""} {
+      set shifts [dict get $head shift]
+      if {[dict get $previous shift] ne $shifts} {
+        append shifts " to [dict get $previous shift]"
+      }
+      if {[dict get $previous shift] ne $port_clock} {
+        fail "$label ends on [dict get $previous shift], but scan_out\[$index\] is timed on $port_clock"
+      }
     }
     set parity [expr {[dict get $walk inversions] % 2 ? "inverted" : "true"}]
-    set summary "$label: scan_in\[$index\] to $tail, $length flops, [llength $lockups] lockups, shift clock [join [dict keys $shifts]], output $parity"
+    set summary "$label: scan_in\[$index\] to $tail, $length flops, [llength $lockups] lockups, shift clock $shifts, output $parity"
     if {$::failures == $before} {
       pass $summary
     } else {
       puts "     $summary"
     }
     puts "     trees: [join [lmap {tree count} $trees {string cat $tree " " $count}] {, }]"
+    if {$previous ne ""} {
+      puts "     $label: first flop on [dict get $head shift], last flop on [dict get $previous shift]"
+    }
     foreach lockup $lockups {
       puts "     lockup: $lockup"
     }
@@ -320,9 +372,22 @@ proc check_level {path} {
     puts "     off the chains: $name"
   }
   if {[llength $lengths]} {
-    puts "     [spread [dict values $lengths]] inside $level"
+    set figures [spread [dict values $lengths]]
+    if {!$top} {
+      puts "     $figures inside $level"
+    } elseif {[within [dict values $lengths]]} {
+      pass "$level: chains [join [dict keys $lengths] { and }] within 10%: $figures"
+    } else {
+      fail "$level: chains [join [dict keys $lengths] { and }] not within 10%: $figures"
+    }
   }
   return $lengths
+}
+
+# The plan allows 10% between the longest and the shortest chain.
+proc within {values} {
+  set longest [tcl::mathfunc::max {*}$values]
+  expr {$longest - [tcl::mathfunc::min {*}$values] <= 0.10 * $longest}
 }
 
 proc spread {values} {
@@ -352,19 +417,20 @@ if {$levels == 0} {
 }
 
 # LENGTHS
-# The plan allows 10% between the longest and the shortest chain.
+# Over both levels. A chain as short as the top's can only come within 10%
+# of the partition's with padding.
 if {[dict size $lengths]} {
   set values [dict values $lengths]
   set longest [tcl::mathfunc::max {*}$values]
-  set shortest [tcl::mathfunc::min {*}$values]
   puts "lengths: [join [lmap {index length} [lsort -integer -stride 2 $lengths] {string cat $index ":" $length}]]"
   set figures [spread $values]
-  if {$longest - $shortest <= 0.10 * $longest} {
+  set needed [expr {$longest - $longest / 10}]
+  if {[within $values]} {
     pass "chain lengths within 10%: $figures"
   } elseif {$structure} {
-    puts "MISS chain lengths not within 10%: $figures (not judged in a structure check)"
+    puts "MISS chain lengths not within 10%: $figures, each chain needs $needed flops or more (not judged in a structure check)"
   } else {
-    puts "MISS chain lengths not within 10%: $figures"
+    puts "MISS chain lengths not within 10%: $figures, each chain needs $needed flops or more"
     incr failures
   }
 }

@@ -58,8 +58,8 @@ reason = "reg_addr is the byte address of a 32-bit register, and the interface i
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_33_0"]
-reason = "lockup latch of scan chain 33, where the chain passes from the core clock tree to the register clock tree"
+names = ["scan_lockup_32_0", "scan_lockup_33_0"]
+reason = "lockup latches of the scan chains: on chain 32 where it passes from the core clock tree on shift_clk3 to the strip's on shift_clk1, and on chain 33 where it passes from the core clock tree to the register clock tree"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -150,3 +150,8 @@ output_ns = [0.0, 2.0]
 module = "chamois_rotation_core"
 text = ["2'b01: begin", "default: begin"]
 reason = "the boundary unit sets phase bit 0 exactly when the quadrant code is 11, because a turn by +90 degrees leaves y = -x > 0 and a turn by -90 degrees leaves y = x < 0, so the first phase step never sees codes 01 with bit 0 set or 11 with bit 0 clear"
+
+# The pin-order file for integration, generated from the routed top
+[[rebuilt]]
+committed = "doc/chamois_pins.csv"
+built = "build/views/chamois/chamois_pins.csv"

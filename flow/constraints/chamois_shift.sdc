@@ -67,8 +67,8 @@ set core [at_mean_arrival shift_clk3]
 set_input_delay {*}$core -max 2000 [get_ports scan_enable]
 set_input_delay {*}$core -min 0 [get_ports scan_enable]
 
-# scan: chain k of partition c shifts with shift_clk[c mod 4], chain 32 with
-# the strip and chain 33 with the core group
+# scan: chain k of partition c shifts with shift_clk[c mod 4], chain 32 ends
+# in the strip and chain 33 in the core group
 # No register of the top runs on shift_clk[0] or shift_clk[2], so the ports of
 # those partitions count from the partition's own clock pin, where its
 # Liberty view takes the edge. Counted from the port, they lost the top's
@@ -99,8 +99,11 @@ for {set bit 0} {$bit < 34} {incr bit} {
     }
     set chain [list -clock shift_clk$shift -reference_pin $reference]
   }
-  set_input_delay {*}$chain -max 2000 [get_ports "scan_in\[$bit\]"]
-  set_input_delay {*}$chain -min 0 [get_ports "scan_in\[$bit\]"]
+  # Chain 32 starts with core flops and passes to the strip through its
+  # lockup latch, so its input counts from the core group.
+  set first [expr {$bit == 32 ? $core : $chain}]
+  set_input_delay {*}$first -max 2000 [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$first -min 0 [get_ports "scan_in\[$bit\]"]
   set_output_delay {*}$chain -max 2000 [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$chain -min 0 [get_ports "scan_out\[$bit\]"]
 }

@@ -71,6 +71,32 @@ proc scan_sync_last {insts} {
   return $insts
 }
 
+# Position of a shift clock's rising edge in the tester cycle
+proc scan_phase {shift} {
+  if {![regexp {\[(\d+)\]} $shift -> phase]} {
+    return 0
+  }
+  return $phase
+}
+
+# A segment is {shift tree flops}. The later shift clock leads, then the
+# larger tree.
+proc scan_segment_order {a b} {
+  set phase [expr {[scan_phase [lindex $b 0]] - [scan_phase [lindex $a 0]]}]
+  if {$phase != 0} {
+    return $phase
+  }
+  expr {[llength [lindex $b 2]] - [llength [lindex $a 2]]}
+}
+
+proc scan_length {parts} {
+  set length 0
+  foreach part $parts {
+    incr length [llength [lindex $part 2]]
+  }
+  return $length
+}
+
 # RESET
 # A chain must end on a flop that the reset sets, so that scan_out is known
 # once the reset ends. The reset ports are held low and the constants carried
@@ -193,8 +219,9 @@ foreach inst [$block getInsts] {
 }
 
 # GROUPS
-# A partition has four chains on its clock. The top has one chain for each
-# shift clock, in segments for each clock tree that it crosses.
+# A partition has four chains on its clock. At the top, chain 32 starts with
+# the strip's flops on shift_clk[1] and chain 33 with those of the core and
+# register trees on shift_clk[3], in segments for each clock tree.
 set top [expr {[$block findBTerm {shift_clk[0]}] ne "NULL"}]
 set top_chains {shift_clk[1] 32 shift_clk[3] 33}
 set segments {}
@@ -204,7 +231,7 @@ foreach inst $scan_flops {
   if {!$top} {
     dict lappend segments all $inst
   } elseif {[dict exists $top_chains $shift]} {
-    dict lappend segments [list [dict get $top_chains $shift] [dict get $clock tree]] $inst
+    dict lappend segments [list [dict get $top_chains $shift] $shift [dict get $clock tree]] $inst
   } else {
     utl::error FLW 933 "[$inst getName] shifts on $shift, which clocks no chain of the top"
   }
@@ -214,17 +241,34 @@ set reset [scan_reset_flops $block]
 set chains {}
 if {$top} {
   dict for {key part} $segments {
-    dict lappend chains [lindex $key 0] $part
+    lassign $key index shift tree
+    dict lappend chains $index [list $shift $tree $part]
   }
-  # The largest tree leads, and a lockup latch on each tree's clock
-  # follows it. The tail comes from the last tree.
+  # The tail comes from the last segment.
   dict for {index parts} $chains {
-    set sorted [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
-    set tail [scan_reset_tail $block $index [lindex $sorted end] $reset]
-    lset sorted end [lsearch -all -inline -not -exact [lindex $sorted end] $tail]
-    set ordered [lmap part $sorted {concat {*}[scan_order $part 2 [expr {4 * $row_height}]]}]
-    lset ordered end [concat [lindex $ordered end] [list $tail]]
-    dict set chains $index $ordered
+    set parts [lsort -command scan_segment_order $parts]
+    set tail [scan_reset_tail $block $index [lindex $parts end 2] $reset]
+    lset parts end 2 [lsearch -all -inline -not -exact [lindex $parts end 2] $tail]
+    set parts [lmap part $parts {
+      lreplace $part 2 2 [concat {*}[scan_order [lindex $part 2] 2 [expr {4 * $row_height}]]]
+    }]
+    lset parts end 2 [concat [lindex $parts end 2] [list $tail]]
+    dict set chains $index $parts
+  }
+
+  # BALANCE
+  # shift_clk[1] rises first in the tester cycle. A strip flop behind a
+  # shift_clk[3] flop takes its bit at the next cycle's edge, but a
+  # shift_clk[3] flop behind a strip flop would take the bit launched in the
+  # same cycle. So chain 33 hands the head of its first segment, in location
+  # order, to the head of chain 32.
+  set donor [lindex [dict get $chains 33] 0]
+  lassign $donor shift tree flops
+  set moved [expr {([scan_length [dict get $chains 33]] - [scan_length [dict get $chains 32]]) / 2}]
+  set moved [expr {min($moved, [llength $flops] - 1)}]
+  if {$moved > 0 && [scan_phase $shift] > [scan_phase [lindex [dict get $chains 32] 0 0]]} {
+    dict set chains 33 [lreplace [dict get $chains 33] 0 0 [list $shift $tree [lrange $flops $moved end]]]
+    dict set chains 32 [linsert [dict get $chains 32] 0 [list $shift $tree [lrange $flops 0 $moved-1]]]
   }
 } else {
   set flops [dict get $segments all]
@@ -236,7 +280,8 @@ if {$top} {
   }
   set groups [scan_order $flops 8 $row_height]
   for {set index 0} {$index < 4} {incr index} {
-    dict set chains $index [list [concat [lindex $groups [expr {2 * $index}]] [lindex $groups [expr {2 * $index + 1}]] [list [lindex $tails $index]]]]
+    set chain [concat [lindex $groups [expr {2 * $index}]] [lindex $groups [expr {2 * $index + 1}]] [list [lindex $tails $index]]]
+    dict set chains $index [list [list clk clk $chain]]
   }
 }
 
@@ -252,29 +297,44 @@ foreach index [lsort -integer [dict keys $chains]] {
   # HEAD
   # A buffer beside the first flop takes the port's net, so that the port
   # meets a buffer before any logic, as at every other input.
-  set first [lindex [scan_sync_last [lindex $parts 0]] 0]
+  set first [lindex [scan_sync_last [lindex $parts 0 2]] 0]
   set name scan_head_$index
-  if {[$block findInst $name] eq "NULL"} {
+  set head [$block findInst $name]
+  if {$head eq "NULL"} {
     set head [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_[scan_flavour $first]] $name]
     [$head findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_y]
-    [$head findITerm Y] connect $net
-    scan_place_beside $head $first
+    [$head findITerm Y] connect [odb::dbNet_create $block ${name}_y]
   }
+  set net [[$head findITerm Y] getNet]
+  scan_place_beside $head $first
+
+  # LOCKUPS
+  # A latch on the launching flop's clock net starts each further segment: a
+  # DLL within one shift clock, a DHL from shift_clk[3] to shift_clk[1].
+  # shift_clk[3] falls as shift_clk[1] rises, so a DLL there would open at the
+  # edge at which the strip flop samples it, while the DHL closes on the bit.
   foreach part $parts {
-    set part [scan_sync_last $part]
+    lassign $part shift tree flops
+    set flops [scan_sync_last $flops]
     if {$count > 0} {
       set launch $last
+      if {$shift eq $launch_shift} {
+        set latch DLLx1
+      } elseif {[scan_phase $launch_shift] > [scan_phase $shift]} {
+        set latch DHLx1
+      } else {
+        utl::error FLW 937 "chain $index would pass from $launch_shift to $shift, which rises later in the tester cycle"
+      }
       set name scan_lockup_${index}_[llength $lockups]
-      set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_[scan_flavour $launch]] $name]
+      set lockup [odb::dbInst_create $block [$db findMaster ${latch}_ASAP7_75t_[scan_flavour $launch]] $name]
       scan_place_beside $lockup $launch
       [$lockup findITerm D] connect $net
       [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
       set net [odb::dbNet_create $block ${name}_q]
       [$lockup findITerm Q] connect $net
-      lappend lockups "$length ([$launch getName])"
+      lappend lockups "$length ([$launch getName], $latch)"
     }
-    foreach inst $part {
+    foreach inst $flops {
       if {$length > 0} {
         lassign [$last getLocation] x0 y0
         lassign [$inst getLocation] x1 y1
@@ -290,6 +350,7 @@ foreach index [lsort -integer [dict keys $chains]] {
       set last $inst
       incr length
     }
+    set launch_shift $shift
     incr count
   }
 

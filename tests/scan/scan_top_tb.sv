@@ -58,11 +58,46 @@ module scan_top_tb;
   endfunction
 
   int expected [CHAINS];
+  // Shift clocks of each chain's first and last flop, from the chain check
+  int head [CHAINS];
+  int tail [CHAINS];
   // The simulator mixed up the members of an array of queues, so the streams
   // are fixed arrays.
   bit sent [CHAINS][MAX_CYCLES];
   bit seen [CHAINS][MAX_CYCLES];
-  int step [4];
+  int driven [CHAINS];
+  int received [CHAINS];
+
+  // SCAN ENABLE PROTOCOL
+  // The shift constraints give scan_enable two shift cycles to settle, which
+  // holds only if no shift clock rises in the two tester cycles after it
+  // changes. $realtime is copied to a variable before any arithmetic,
+  // because the simulator rounds it to the time unit inside an expression.
+  realtime enable_changed = -2 * SHIFT_PERIOD;
+  logic enable_level = 1'b0;
+  int protocol_errors = 0;
+
+  // The simulator took @(scan_enable) for combinational logic, so both edges
+  // are named.
+  always @(posedge scan_enable or negedge scan_enable) begin
+    enable_changed = $realtime;
+    enable_level = scan_enable;
+  end
+
+  // A change in the same time step may not have been recorded yet, which
+  // the level shows. The comparison is in whole picoseconds, so that exactly
+  // two cycles pass.
+  for (genvar clock = 0; clock < 4; clock++) begin : g_protocol
+    always @(posedge shift_clk[clock]) begin
+      realtime elapsed;
+      elapsed = $realtime;
+      elapsed = scan_enable !== enable_level ? 0.0 : elapsed - enable_changed;
+      if ($rtoi(elapsed * 1000.0 + 0.5) < $rtoi(2 * SHIFT_PERIOD * 1000.0 + 0.5)) begin
+        protocol_errors++;
+        $display("scan_enable protocol: shift_clk[%0d] rises %0.3f ns after scan_enable changed", clock, elapsed);
+      end
+    end
+  end
 
   // CAPTURE PULSES
   // Rising edges at each partition's clock pin while counting.
@@ -77,15 +112,19 @@ module scan_top_tb;
   always @(posedge dut.u_chain6.clk) if (counting) pulses[6]++;
   always @(posedge dut.u_chain7.clk) if (counting) pulses[7]++;
 
-  // Reads the outputs and drives the next inputs of the chains on one shift
-  // clock, at its falling edge.
+  // At a shift clock's falling edge, reads the outputs of the chains that
+  // end on it and drives the next inputs of those that start on it.
   task automatic serve(input int clock);
-    for (int index = 0; index < CHAINS; index++)
-      if (shift_clock(index) == clock) begin
-        seen[index][step[clock]] = scan_out[index];
-        scan_in[index] = sent[index][step[clock] + 1];
+    for (int index = 0; index < CHAINS; index++) begin
+      if (tail[index] == clock) begin
+        seen[index][received[index]] = scan_out[index];
+        received[index]++;
       end
-    step[clock]++;
+      if (head[index] == clock) begin
+        driven[index]++;
+        scan_in[index] = sent[index][driven[index]];
+      end
+    end
   endtask
 
   // Shift cycles of 5 ns, shift_clk[k] rising at 1.25k ns and high for half
@@ -113,11 +152,19 @@ module scan_top_tb;
   initial begin
     int cycles;
     int failures;
+    int clock;
 
     cycles = 0;
     for (int index = 0; index < CHAINS; index++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", index), expected[index]))
         $fatal(1, "no +length%0d", index);
+      // The simulator clears the argument of a plusarg that is not given.
+      head[index] = shift_clock(index);
+      tail[index] = shift_clock(index);
+      if ($value$plusargs($sformatf("head%0d=%%d", index), clock))
+        head[index] = clock;
+      if ($value$plusargs($sformatf("tail%0d=%%d", index), clock))
+        tail[index] = clock;
       cycles = expected[index] + SETTLED > cycles ? expected[index] + SETTLED : cycles;
     end
     if (cycles >= MAX_CYCLES)
@@ -147,9 +194,10 @@ module scan_top_tb;
 
     // SHIFT
     // Two empty shift cycles stand on each side of every change of
-    // scan_enable.
+    // scan_enable. +late_scan_enable leaves one before the first pulse, which
+    // the protocol check must find.
     scan_enable = 1'b1;
-    #(2 * SHIFT_PERIOD);
+    #(($test$plusargs("late_scan_enable") ? 1 : 2) * SHIFT_PERIOD);
     for (int index = 0; index < CHAINS; index++)
       scan_in[index] = sent[index][0];
     shift(cycles);
@@ -181,6 +229,11 @@ module scan_top_tb;
       $display("u_chain%0d: %0d capture pulses (expected 2)", partition, pulses[partition]);
       failures += int'(pulses[partition] != 2);
     end
+    if (protocol_errors != 0)
+      $display("scan_enable protocol: %0d violations", protocol_errors);
+    else
+      $display("scan_enable protocol: no shift pulse within two cycles of a change");
+    failures += int'(protocol_errors != 0);
     $display("%0d shift cycles", cycles);
     if (failures != 0)
       $display("SCAN FAIL: %0d checks", failures);
