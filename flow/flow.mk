@@ -130,8 +130,11 @@ repair-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,place_repair_timing)
 	LEVEL=chamois ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb $(CHECK_FLOORPLAN)
 
+# Hold is repaired again in shift mode's constraints once the tree is built.
 cts-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,cts)
+	$(call orfs,chamois,run RUN_SCRIPT=$(FLOW_DIR)/scripts/mode_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  CHAMOIS_MODE_SDC=$(FLOW_DIR)/constraints/chamois_shift.sdc)
 
 grt-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,$(TOP_RESULTS)/5_1_grt.odb)

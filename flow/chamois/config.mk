@@ -70,6 +70,9 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
+# The register port and test control stay in the west column, beside their
+# pins (top_column.tcl).
+export CHAMOIS_COLUMN_MODULES = u_register_port u_test_control
 # Global placement can leave a strip register over a partition, 107 rows from
 # the nearest free row, beyond the legaliser's default reach of 100.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
@@ -80,6 +83,10 @@ export PRE_CTS_TCL = $(CHAMOIS_FLOW)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/top_post_cts.tcl
+# Branches balanced after the tree (top_clock_balance.tcl) get delay buffers
+# of about 20 ps at SS.
+export CHAMOIS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CHAMOIS_CLOCK_DELAY_PS = 20
 # The routed top lost 59 ps of setup on the reset synchroniser's paths (run
 # 9). A hold margin of 40 ps (for the 27 ps lost at the fast corner) asked
 # for hold buffers on 6,124 endpoints and stopped at the buffer limit.
