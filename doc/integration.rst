@@ -1,0 +1,485 @@
+Chip integration
+================
+
+The block is delivered as the top level ``chamois``: eight copies of the
+partition ``chamois_chain`` in one row, a south strip and a west column, on a
+die of 709.56 x 355.05 um (Implementation flow, Top floorplan). A chip places
+it whole, puts bumps over it on the grid below and meets its signal pins on
+the west and south edges. A chip that places the partitions itself takes
+``chamois_chain`` (81.648 x 341.010 um, every port on its south edge) and
+must then provide what the top provides (see Partition alone).
+
+Run numbers are those of the table of runs. Figures marked (est.) are
+estimates, because they rest on the memories' typical-only models with their
+estimated power, or on the partition's timing abstract.
+
+
+Power
+-----
+
+Bumps
+~~~~~
+
+The block takes its supply only from bumps over the top. They stand on a
+50 um grid of 14 columns by 7 rows from (25.5, 36.5) um in die coordinates,
+with 16 um pads. VDD takes the sites whose column and row numbers add up to
+an even number and VSS the others, so each rail has 49 bumps and the nearest
+bumps of one rail are 71 um apart (Power and IR drop, Sources).
+
+==============  ==========================  ===============  ===============
+Rows            Centre y (um)               VDD columns      VSS columns
+==============  ==========================  ===============  ===============
+0, 2, 4, 6      36.5, 136.5, 236.5, 336.5   0, 2, ... 12     1, 3, ... 13
+1, 3, 5         86.5, 186.5, 286.5          1, 3, ... 13     0, 2, ... 12
+==============  ==========================  ===============  ===============
+
+Column c is centred at x = 25.5 + 50c um, from 25.5 to 675.5 um. Under each
+column lie one VSS strap on M9, centred 3.2 um west of the bump centre, and
+one VDD strap centred 1.6 um east of it, and the pad covers both.
+
+Sign-off feeds the top at ideal supply through five points on the centre
+line of the bump's own strap, one strap width (3.2 um) apart, which is 245
+points a rail. These points are generated from the partition's size and the
+top's grid, and must be written again whenever the partition changes size.
+
+Grid
+~~~~
+
+The top meets the partitions' M6 supply pins from M7 and feeds everything
+from an M8/M9 mesh (Implementation flow, Power). Offsets count from the core
+edge, which lies 1.08 um inside the die.
+
+=====  =========  ==========  ============  ==========  ===========  ==============================
+Layer  Direction  Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Use
+=====  =========  ==========  ============  ==========  ===========  ==============================
+M6     H          0.288       0.096         5.4         0.513        partition supply pins
+M7     V          0.544       0.576         10.944      8.872        a pair over every partition's
+                                                                     centre
+M8     H          1.5         1.0           5.0         2.0          mesh
+M9     V          3.2         1.6           50.0        21.22        one pair per bump column,
+                                                                     VSS first
+=====  =========  ==========  ============  ==========  ===========  ==============================
+
+Signals use M2 to M7 at the top and M2 to M6 in the partition. M8 and M9
+carry supply only.
+
+Current
+~~~~~~~
+
+Power is measured at the typical corner (0.7 V), so each rail carries the
+power divided by 0.7 V. In the ``func`` workload all eight chains cancel and
+adapt, and the ``shift`` workload shifts random data on the four shift clocks
+(Power and IR drop, Workloads).
+
+==========  =====================  ==========  =========  ======================
+Workload    Part                   Power       Current    Source
+                                   (mW)        a rail
+                                               (mA)
+==========  =====================  ==========  =========  ======================
+func        each partition         76.6        109        run 11 (est.)
+func        the top's own cells    8.5         12         run 11 (est.)
+func        whole block            621.1       887        run 11 (est.)
+shift       each partition         27.2        38.8       run 11 (est.)
+shift       the top's own cells    4.2         6.0        run 11 (est.)
+shift       whole block            221.5       316        sum of the two rows
+                                                          above (est.)
+==========  =====================  ==========  =========  ======================
+
+The block's func current is 18.1 mA a bump on average. The specification's
+drop limit applies at 1.25 times the workload's power, which in func is
+776 mW, or 1.11 A a rail (est.).
+
+The memories have no power model of their own. Each counts with its Liberty
+power plus a fixed estimate (Power and IR drop, Memories and partitions), so
+every figure above is an estimate. The top's own func power is its run's
+total less the eight partitions at 76.59 mW each. In shift, run 11's top
+counted the partitions with 0 mW (total 4.19 mW, of which 0.0 mW in
+macros), so the whole-block shift figure is our sum and not a sign-off
+figure.
+
+IR drop
+~~~~~~~
+
+The drop of the two levels adds up, so the specification splits its budget
+between them. Each level is measured on its own, statically, with ideal
+supplies at its feed points.
+
+===========  =====================  ====================  ==========================  ============================
+Level        Limit, fed at          func, run 11 (est.)   shift, run 11 (est.)        func, new grids, run 11d
+                                                                                      (est.)
+===========  =====================  ====================  ==========================  ============================
+partition    0.4% (2.8 mV), its     0.887% VDD at         0.317% VDD, 0.302% VSS      0.318% VDD, 0.306% VSS
+             M6 supply pins         ``u_weight0``,
+                                    0.846% VSS
+top          2.0% (14 mV), the      2.70% VDD at          0.535% VDD, 0.546% VSS,     1.80% VDD, 1.53% VSS
+             bump footprints        ``u_chain7``, 2.78%   partitions not counted
+                                    VSS at ``u_chain0``
+===========  =====================  ====================  ==========================  ============================
+
+Run 11d rebuilt the grids on the routed layouts of runs 10 and 10b as a
+design study. These grids are in the flow now but have not been signed off
+on a routed layout.
+
+The two limits add up to 2.4% (16.8 mV) at the workload's power. A static
+drop grows in proportion to the current, so this is the specification's 3%
+at 1.25 times that power. That budget ends at the bump footprints, so the
+whole drop above them (bumps, package, board and regulator) must come out of
+the chip's own supply budget, and the block leaves the chip no share of its
+3%. Note that only the static drop is measured. The dynamic drop has not
+been analysed at either level.
+
+
+Clocks
+------
+
+==================  ================================  ===============================
+Clock               Period                            Use
+==================  ================================  ===============================
+``clk``             1.0172 ns (983.04 MHz)            core and partitions,
+                                                      free-running in every mode
+``reg_clk``         8.138 ns (122.88 MHz),            register port, free-running
+                    asynchronous to ``clk``           in every mode
+``shift_clk[3:0]``  5.0 ns, rising at 0, 1.25, 2.5    scan shift only, low at every
+                    and 3.75 ns                       other time
+==================  ================================  ===============================
+
+Inside the top, clock muxes pick the clock of each group. In func they pass
+``clk`` and ``reg_clk``. In capture the two capture controllers pass exactly
+two pulses of each, and in shift each group takes its shift clock (see
+Test). ``clk`` and ``reg_clk`` must keep running in shift mode, because the
+scan-mode bit, the reset synchronisers and the capture controllers run on
+them.
+
+``reg_clk`` has no phase or frequency relation to ``clk``. The register port
+hands its request and acknowledge through two-flop synchronisers and holds
+its data still around them, so the constraints give the crossing data a
+bound of one ``clk`` cycle and no hold check. Timing is signed off with
+``reg_clk`` at 8.138 ns, which is therefore its shortest period.
+
+Latency and skew
+~~~~~~~~~~~~~~~~
+
+Both levels count their port budgets from the mean clock arrival at their
+own registers, not from the clock pin (Implementation flow, Constraints). A
+Liberty view takes the clock at the clock pin, so a chip that times the
+block through it finds these insertion delays inside the arcs. A chip that
+balances its own tree against the block must reach the block's clock pin
+earlier than its own registers by about the mean arrival below.
+
+====================  ================  ========  ========  ========  ==============  =================
+Level, clock          Mode              SS (ps)   TT (ps)   FF (ps)   Port skew, SS   Skew limit (ps)
+                                                                      (ps)
+====================  ================  ========  ========  ========  ==============  =================
+partition, ``clk``    func, capture     306       231       188       16.7            50.9
+partition, ``clk``    shift             306       231       188       25.5            250
+top, ``clk``          func, capture     696       530       436       78.9            50.9
+top, ``reg_clk``      func, capture     237       171       134       58.1            406.9
+top, ``shift_clk1``   shift             827       651       544       52.2            250
+top, ``shift_clk3``   shift             640       491       404       360.8           250
+====================  ================  ========  ========  ========  ==============  =================
+
+Arrivals are run 11's mean delays from the clock pin to the level's own
+registers, and port skew is the widest distance of a port register from
+that mean.
+The limit is 5% of the period. The top's ``clk`` and ``shift_clk3`` skews
+are open items. ``shift_clk0`` and ``shift_clk2`` reach no register of the
+top, so their scan ports count from the clock pins of partitions 0, 2, 4
+and 6.
+
+Both levels assume 30 ps of setup and 8 ps of hold uncertainty on every
+clock. Jitter of the chip's clocks beyond that is not covered.
+
+
+Resets
+------
+
+Both resets are active low, and the chip may assert and release them
+without regard to the clocks. Every register inside takes them synchronously,
+after a two-flop synchroniser in its own domain (specification, Resets), so
+both clocks must run while a reset is low.
+
+===============  =============================  =============================================
+Reset            Minimum low                    Clears
+===============  =============================  =============================================
+``rst_n``        16 ``clk`` cycles              the core domain, every partition, the core side
+                                                of the register port and TEST[0], then starts
+                                                a full clear of every chain
+``reg_rst_n``    4 ``reg_clk`` cycles and       the ``reg_clk`` side of the register port
+                 3 ``clk`` cycles
+===============  =============================  =============================================
+
+At power-up both resets are asserted together with both clocks running, and
+each is released once its minimum has passed, in either order. The bench's
+``reset_min`` run does this from a random start at exactly the minimum
+lengths (Top-level testbench, Runs). The partitions take the core reset four
+``clk`` cycles after the pin, through the synchroniser, the strip's register
+and one register for each pair of partitions.
+
+``rst_n`` alone does the following:
+
+* It puts every register at its reset value (CONTROL enables adaptation on
+  all chains, each chain has m = 6, DELTA 0.125 and every delay 2) and
+  clears TEST[0], so it also ends scan mode.
+* It drops samples that arrive while it is low, passes samples through
+  (``cancel_data`` equal to ``rx_data``) during the full clear of at most
+  128 cycles, and restarts FRAME and the swap counters.
+* It holds a register access that is in flight unacknowledged and completes
+  it after the reset.
+
+The first frame starts with the first sample after every chain has ended its
+clear, and STATUS[0] then reads 1.
+
+``reg_rst_n`` alone finishes an access in flight whole or not at all. It
+masks ``reg_ack`` at once, directly from the pin, and a new access may start
+in the first ``reg_clk`` cycle after the release. The core, the chains, the
+registers and TEST[0] keep their state.
+
+
+Port budgets
+------------
+
+An input delay of 0 to 460 ps lets the chip's launching register and wiring
+take up to 460 ps after the clock edge, as it arrives on average at the
+block's port registers, and lets the input change right at that edge. An
+output delay of 410 ps is what the chip keeps for the path from the pin into
+its capturing register, and the minimum of 0 means that the chip needs no
+hold time after the edge. The constraints assume a ``BUFx4_ASAP7_75t_L`` on
+every input and 4 fF on every output.
+
+=============  ============================  ===========================  ===========================
+Group          Ports                         func, capture (ps)           shift (ps)
+=============  ============================  ===========================  ===========================
+sample in      ``tx_*``, ``rx_*``            0 to 460, ``clk``            0 to 2000, ``shift_clk1``
+sample out     ``cancel_*``                  0 to 410, ``clk``            0 to 2000, ``shift_clk1``
+register in    ``reg_req``, ``reg_write``,   0 to 4000, ``reg_clk``       0 to 2000, ``shift_clk3``
+               ``reg_addr``, ``reg_wdata``
+register out   ``reg_ack``, ``reg_rdata``    0 to 4000, ``reg_clk``       0 to 2000, ``shift_clk3``
+scan in        ``scan_in``                   0 to 460, ``clk``, two       0 to 2000, the chain's
+                                             cycles                       shift clock
+scan out       ``scan_out``                  0 to 410, ``clk``, two       0 to 2000, the chain's
+                                             cycles                       shift clock
+scan enable    ``scan_enable``               held at 0                    0 to 2000, ``shift_clk3``,
+                                                                          two cycles
+resets         ``rst_n``, ``reg_rst_n``      at most 1017.2 to any        as in func
+                                             register, no hold check
+=============  ============================  ===========================  ===========================
+
+Each budget counts from the clock named beside it, and "two cycles" marks a
+multicycle path of two cycles of that clock. ``reg_rst_n`` also reaches
+``reg_ack`` directly, within 8138 ps. The partition's budgets are in
+Partition alone.
+
+
+Test
+----
+
+Scan mode
+~~~~~~~~~
+
+Scan test starts with a write of 1 to TEST[0] (address 0x014) after both
+resets. Once it is set, writes to TEST are ignored and only ``rst_n`` clears
+it, so no pattern can leave scan mode. With TEST[0] set, ``reg_clk`` reaches
+the register port only as capture pulses. The write that sets TEST[0] and
+every later access therefore complete only with capture bursts. The bench
+gives them bursts of ``scan_enable`` high for 2 ``reg_clk`` cycles and then
+low for 13 (Top-level testbench, Runs, ``scan``).
+
+The scan-mode bit and its copy on ``reg_clk``, the two reset synchronisers
+on the free clocks and the two capture controllers stay off the chains (23
+flops in run 11's chain check), because they must keep running during the
+shift. Scan test ends with both resets, which clear TEST[0] and what the
+shift left in the control state.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+The tester changes ``scan_enable`` only in a cycle without shift pulses and
+leaves two empty shift cycles around every change, the first of which holds
+the change. The clock muxes then switch while both their inputs are low. In
+shift, each chain's input is changed and its output read at the falling edge
+of the chain's own shift clock.
+
+===================  =========  ======================================  ===========================
+Shift clock          Rises at   Drives                                  ``scan_in``, ``scan_out``
+                                                                        bits
+===================  =========  ======================================  ===========================
+``shift_clk[0]``     0 ns       partitions 0 and 4                      0 to 3, 16 to 19
+``shift_clk[1]``     1.25 ns    partitions 1 and 5, the top's strip     4 to 7, 20 to 23, 32
+``shift_clk[2]``     2.5 ns     partitions 2 and 6                      8 to 11, 24 to 27
+``shift_clk[3]``     3.75 ns    partitions 3 and 7, the top's column    12 to 15, 28 to 31, 33
+                                and its ``reg_clk`` flops
+===================  =========  ======================================  ===========================
+
+Bit 4c + k is chain k of partition c.
+
+After ``scan_enable`` falls, each capture controller synchronises and counts
+the fall (8 cycles of its clock) and then passes exactly two pulses, of
+``clk`` to the strip, the column and every partition, and of ``reg_clk`` to
+the register port. ``scan_enable`` must stay low until the ``reg_clk``
+pulses have passed, as the bench's bursts do. Run 11's shift simulation of both final
+netlists found two capture pulses at every partition's clock pin.
+
+The scan flops shift through an inverting path, so a chain of odd length
+delivers its input inverted. Lengths from run 11's chain check:
+
+===========================  ==========  =======  ==========
+Chain                        Bits        Flops    Output
+===========================  ==========  =======  ==========
+partition chains 0 to 2      4c to 4c+2  3,318    true
+partition chain 3            4c+3        3,319    inverted
+top strip                    32          1,632    true
+top column                   33          1,947    inverted
+===========================  ==========  =======  ==========
+
+Chain 33 passes from the core tree to the register tree through a lockup
+latch after flop 1,867. Every chain ends on a flop that the reset sets, so
+``scan_out`` is known as soon as the resets end. A full load of the longest
+chain takes 3,319 shift cycles, 16.6 us at 5 ns. The lengths are 50.8%
+apart, against the specification's 10% (Scan, Lengths).
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST tests the six memories of every partition with March C-, on a solid
+and then a checkerboard background. During the test each chain passes its
+receive samples through and does not adapt, and a full clear follows.
+A BIST pass takes 1,727 ``clk`` cycles (Measurements, Results).
+
+=================  ==================  ====================================================
+Register           Address             Bits
+=================  ==================  ====================================================
+CONTROL            0x004               [8] BIST_START: a write of 1 starts BIST in every
+                                       partition, ignored while BIST runs, reads 0
+STATUS             0x008               [2] BIST busy, [3] BIST done, [4] BIST pass, all
+                                       48 memories
+chain STATUS       base + 0x10         [1] BIST busy, [2] BIST done
+chain BIST         base + 0x14         [5:0] fail and [13:8] done per memory (history,
+                                       factor 0 to 2, weight 0 and 1), 0x3F00 when all
+                                       pass
+BIST_ADDR0 to 5    base + 0x18 + 4m    first failing address of memory m
+=================  ==================  ====================================================
+
+The base of chain c is 0x100 * (c + 1). A tester starts BIST, polls STATUS
+until bit 3 is set and reads bit 4. Run 11 passed BIST on the final netlists
+of both levels for all 48 memories, then found the planted stuck bit at
+chain 6, memory 3, word 45.
+
+
+Partition alone
+---------------
+
+A chip that places ``chamois_chain`` itself takes on the following from
+the top:
+
+* The chip drives every input from a register and takes every output into
+  a register. It keeps 250 ps of each ``clk`` cycle and 2.5 ns of each shift
+  cycle for that, and the partition keeps the rest (767 ps in func and
+  capture). Delays count from the mean clock arrival at the partition's
+  registers, 306 ps after its ``clk`` pin at SS in run 11. The constraints
+  assume a ``BUFx2_ASAP7_75t_L`` on every input and 2 fF on every output.
+* ``clk`` comes through a clock mux that passes the core clock, its capture
+  pulses or one shift clock, and switches only while both inputs are low.
+* ``rst_n`` is a synchronous reset on ``clk``, timed like the other inputs.
+* The partition's views are written with ``scan_enable`` held at 0, so they
+  carry no timing for it. The chip must bound its paths into the partition
+  itself, within 2.5 ns in shift.
+* The commands on ``adapt_*`` follow the frame schedule of the top's
+  scheduler (specification, Frames and throughput), and the transmit beats
+  of a sample reach the partition within 12 cycles of its ``rx_valid``
+  (interface specification, Partition ports).
+* Its supply pins are its M6 straps, 64 shapes on each net in run 11, which
+  the chip must join from M7 with a strap pair over the partition's centre,
+  where sign-off draws its current. The partition's limit of 0.4% is
+  measured from those pins.
+* The partition routes signals up to M6, and its abstract obstructs every M6
+  wire between two vias. The chip may route over it on M6 only outside the
+  obstructions, and on M7 and above.
+
+The pins lie on M5 in five groups from west to east: samples, clock,
+control, register and scan (Implementation flow, Pins).
+
+
+Views
+-----
+
+``make signoff`` builds the hand-off views of both levels from their final
+databases in its views row, and ``make views`` builds them again from the
+same databases. Each view is read back against its database by ``make
+check-views``. The views are written to ``build/views/<level>/`` as
+``<level>.gds``, ``<level>.lef``, ``<level>_slow.lib`` (and ``_typical``,
+``_fast``), ``<level>.v`` and ``<level>_physical.v``, ``<level>_slow.spef``
+(and ``_typical``, ``_fast``), ``<level>_func.sdc`` (and ``_capture``,
+``_shift``) and ``<level>_pins.csv``. Netlists, GDS and SPEF are never
+committed. The two pin-order files are also kept under doc/, generated by
+scripts/pin_order.tcl and held to the layout by sign-off.
+
+==========================  =====================  ====================================================
+View                        Written for            Notes
+==========================  =====================  ====================================================
+GDS                         each level             the flow's final layout
+LEF abstract                each level             pins and obstructions
+Liberty                     SS, TT, FF             timing abstract, each corner in a session of its
+                                                   own and from constraints without a driving
+                                                   cell (est.)
+Verilog netlist             with and without       the final netlist
+                            physical cells
+SPEF                        slow, typical, fast    extracted from the final layout
+SDC                         func, capture, shift   the constraints as the tools read them
+Pin order                   each level             every port with its edge, its order from the west
+                                                   or south end, its position and its layer
+==========================  =====================  ====================================================
+
+Note that the memories are the kit's abstract models (``fakeram7_64x256``,
+``fakeregfile_128x64`` and ``fakeram_32x46``). They have a typical Liberty
+view only, which the other corners derate by 10%, and no layout, so the GDS
+holds them as empty cells. Every Liberty view is therefore an estimate, and
+the top's rests on the partition's as well.
+
+
+Open items
+----------
+
+Every item that sign-off still finds open stands on the project's pending
+list, which sign-off reads, with its figure:
+
+=========================  ================================================================  ==============
+Key                        Item                                                              Runs
+=========================  ================================================================  ==============
+``chamois_chain-func:ir``  Partition func drop 0.887% VDD and 0.846% VSS against 0.4%,       10, 11, 11d
+                           worst at the narrow memories. The new grid gave 0.318% and
+                           0.306% in a design study and is not signed off on a routed
+                           layout. The shift workload passes at 0.317%. (est.)
+``chamois_chain:slack``    Partition setup -6.5 ps at SS on 1 endpoint with the ECO stage,   10, 11, 11a
+                           -20.8 ps on 20 endpoints without it. Hold is met (+9.6 ps at
+                           FF). The stage is in ``make signoff`` but has not run there.
+                           (est.)
+``chamois:slack``          Top setup -155.6 ps at SS on 6 endpoints in the register port,    10b, 11, 11e
+                           whose cells lie partly in the channel between partitions 0 and
+                           1. Hold -77.3 ps at FF on 201 endpoints, shift hold -495 ps on
+                           106 endpoints and -230 ps on the ``reg_rdata`` outputs. The
+                           top's ECO has not completed. (est.)
+``chamois:clocks``         Port register skew 79 ps at SS in func and capture (limit         10b, 11
+                           50.9 ps), 361 ps on ``shift_clk3`` (limit 250 ps), clock slew
+                           160 ps at TT on 28 register port pins (limit 60 ps).
+``chamois:levels``         The partition's whole run is OPEN, not PASS.                      11
+``chamois:electrical``     189 pins over the 320 ps slew limit at SS, worst 757 ps on        10b, 11
+                           register port cells in the channel between partitions 0 and 1.
+``chamois-func:ir``        Top func drop 2.70% VDD and 2.78% VSS against 2%, worst at the    10b, 11, 11d
+                           centres of partitions 7 and 0. The new top grid gave 1.80% and
+                           1.53% in a design study and is not signed off on a routed top.
+                           The shift workload passes at 0.55%. (est.)
+=========================  ================================================================  ==============
+
+Also open, outside that list:
+
+* The chain lengths miss the specification's 10% across the two levels. The
+  top's two chains are balanced to 1,789 and 1,790 flops from f02d662, but
+  the partitions' chains hold 3,318 to 3,319 (run 11), and the top would
+  need at least 5,976 scan flops to come within 10% of them.
+* Run 11's top shift run counted the partitions with no power, so its 0.55%
+  leaves out their 217 mW. From f02d662 the partition's shift run reads its
+  GDS, so that the top's shift run counts its power. The top's shift drop
+  with the partitions has not been run.
+* The memories have no layout and no slow or fast model. The chip must
+  bring real memories before the layout can be released, and timing and
+  power must be taken again with their models.
