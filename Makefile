@@ -197,6 +197,7 @@ signoff-check-views:
 	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL))
 
 # CONTINUOUS INTEGRATION
+# Coverage runs from RTL freeze on, beside the mutants.
 # The function checks of both levels and the partition's flow run side by
 # side; the early checks need the flow's results.
 ci:
@@ -206,10 +207,10 @@ ci:
 ci-function: ci-function-top ci-function-chain
 
 ci-function-top:
-	$(SIGNOFF) run signoff/chamois.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/chamois
+	$(SIGNOFF) run signoff/chamois.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/chamois
 
 ci-function-chain:
-	$(SIGNOFF) run signoff/chamois_chain.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/chamois_chain
+	$(SIGNOFF) run signoff/chamois_chain.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/chamois_chain
 
 # The flow's own makefiles are not safe under -j, so they run one job at a time.
 ci-flow-levels:
