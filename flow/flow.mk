@@ -31,7 +31,7 @@ TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 .PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain eco-chain final-chain congestion-chain abstract-chain check-open-layer-chain early-chain \
-	synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top \
+	synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top picture-block \
 	test-check-floorplan
 
 # snapshot LEVEL: copy the RTL that a run reads, keeping the dates of
@@ -184,6 +184,17 @@ picture-chain:
 picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
 	$(call picture,chamois,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_placed$(PICTURE_SUFFIX).png,1.5)
+
+# The whole block: the routed top with every partition's cells drawn in place
+picture-block:
+	mkdir -p $(PROJECT_DIR)/runs
+	ODB=$(CHAIN_RESULTS)/6_final.odb DUMP=$(FLOW_BUILD)/chamois_chain/objects/6_final.placement \
+	  openroad -no_splash -exit $(FLOW_DIR)/scripts/placement_dump.tcl
+	ODB=$(TOP_RESULTS)/6_final.odb DUMP=$(FLOW_BUILD)/chamois/objects/6_final.placement \
+	  openroad -no_splash -exit $(FLOW_DIR)/scripts/placement_dump.tcl
+	python3 $(FLOW_DIR)/scripts/placement_map.py $(FLOW_BUILD)/chamois/objects/6_final.placement \
+	  $(PROJECT_DIR)/runs/chamois_block$(PICTURE_SUFFIX).png 1.5 $(FLOW_BUILD)/chamois_chain/objects/6_final.placement \
+	  | tee $(PROJECT_DIR)/runs/chamois_block$(PICTURE_SUFFIX).txt
 
 # The floorplan check must fail on a partition with a mirrored memory, a pin
 # off the south edge and a die that does not follow its netlist.

@@ -7,10 +7,11 @@ set out [open $::env(DUMP) w]
 set die [$block getDieArea]
 puts $out "die [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]"
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![$inst isPlaced] || [string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-  puts $out "$kind [$inst getName] [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]"
+  puts $out "$kind [$inst getName] [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}] [$inst getOrient]"
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

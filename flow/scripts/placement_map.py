@@ -28,7 +28,10 @@ def write_png(path, width, height, pixels):
 
 def main():
     dump, image, scale = sys.argv[1], sys.argv[2], float(sys.argv[3])
-    records = [line.split() for line in open(dump)]
+    records = [line.split()[:6] for line in open(dump)]
+    # A partition's own dump, if given, is drawn inside every copy of it.
+    inner = [line.split()[:6] for line in open(sys.argv[4])][1:] if len(sys.argv) > 4 else []
+    orients = {line.split()[1]: line.split()[6] for line in open(dump) if line.startswith("macro ") and len(line.split()) > 6}
     width_um, height_um = float(records[0][1]), float(records[0][2])
     width, height = int(width_um * scale) + 1, int(height_um * scale) + 1
     pixels = bytearray(BACKGROUND * (width * height))
@@ -68,6 +71,39 @@ def main():
             fill(*box, modules[module])
         elif kind == "macro":
             fill(*box, MACRO)
+    shades = {}
+    inner_counts = {}
+    for inner_kind, inner_name, *inner_box in inner:
+        if inner_kind == "cell":
+            inner_counts[first(inner_name)] = inner_counts.get(first(inner_name), 0) + 1
+    inner_large = {module for module, count in inner_counts.items() if count > sum(inner_counts.values()) / 2}
+
+    def inner_module_of(name):
+        parts = name.split("/")
+        if first(name) in inner_large and len(parts) > 2:
+            return "/".join(parts[:2])
+        return first(name) if "/" in name else "(partition)"
+
+    for kind, name, *box in records[1:]:
+        if kind != "macro" or not inner:
+            continue
+        x0, y0, x1, y1 = [float(value) for value in box]
+        mirrored = orients.get(name) in ("MY", "R180")
+        for inner_kind, inner_name, *inner_box in inner:
+            if inner_kind not in ("cell", "macro"):
+                continue
+            a0, b0, a1, b1 = [float(value) for value in inner_box]
+            if mirrored:
+                a0, a1 = (x1 - x0) - a1, (x1 - x0) - a0
+            if inner_kind == "macro":
+                colour = (90, 90, 90)
+            else:
+                module = inner_module_of(inner_name)
+                if module not in shades:
+                    base = PALETTE[(len(shades) + 9) % len(PALETTE)]
+                    shades[module] = tuple(96 + value * 5 // 8 for value in base)
+                colour = shades[module]
+            fill(x0 + a0, y0 + b0, x0 + a1, y0 + b1, colour)
     for kind, name, *box in records[1:]:
         if kind == "pin":
             x0, y0, x1, y1 = [float(value) for value in box]
@@ -75,6 +111,8 @@ def main():
     write_png(image, width, height, pixels)
     for module, colour in sorted(modules.items()):
         print(f"{module:28} #{colour[0]:02x}{colour[1]:02x}{colour[2]:02x}")
+    for module, colour in sorted(shades.items()):
+        print(f"partition {module:18} #{colour[0]:02x}{colour[1]:02x}{colour[2]:02x}")
 
 
 if __name__ == "__main__":
