@@ -112,12 +112,26 @@ def extremes_case(rng):
     }
 
 
+# Transmitters correlated at 0.99 drive factor entries past 1.0 within frame 0,
+# where the forgetting of an entry carries into its integer bits.
+def correlated_case(rng):
+    delays = [random_delays(rng) for _ in range(chain_model.CHAINS)]
+    return {
+        "title": "eight channels, transmitters correlated at 0.99, default m and DELTA",
+        "samples": 640,
+        "transmit": {"correlation": 0.99},
+        "chains": [chain_settings(d) for d in delays],
+        "channels": [[(0, d)] for d in delays],
+    }
+
+
 CASES = [
     ("workload", 101, workload_case),
     ("idle", 102, idle_case),
     ("delays", 103, delays_case),
     ("config", 104, config_case),
     ("extremes", 105, extremes_case),
+    ("correlated", 106, correlated_case),
 ]
 
 

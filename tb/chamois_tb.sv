@@ -1814,7 +1814,10 @@ module chamois_tb;
     logic [31:0] value;
     longint duration;
     watchdog_us = 40.0;
-    load_case("workload");
+
+    // Correlated transmitters take factor entries past 1.0 before the first swap, so that their
+    // forgetting carries into the integer bits.
+    load_case("correlated");
     start_core();
     start_noise_stream();
     run_memory_test(MEET_NONE, 1'b1, bist_reference);
