@@ -51,6 +51,22 @@ proc scan_order {insts groups pitch} {
   return $ordered
 }
 
+# The flops of one clock tree in location order, one clock net after the
+# other. Interleaved, the chain passed between gated branches of the tree at
+# almost every flop, and about 1,000 of the 1,674 endpoints that needed hold
+# buffers after the tree were scan inputs (run 12b).
+proc scan_order_by_clock {insts pitch} {
+  set nets {}
+  foreach inst $insts {
+    dict lappend nets [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  foreach name [lsort [dict keys $nets]] {
+    lappend order {*}[concat {*}[scan_order [dict get $nets $name] 2 $pitch]]
+  }
+  return $order
+}
+
 proc scan_flavour {inst} {
   regsub {.*_ASAP7_75t_} [[$inst getMaster] getName] {}
 }
@@ -250,7 +266,7 @@ if {$top} {
     set tail [scan_reset_tail $block $index [lindex $parts end 2] $reset]
     lset parts end 2 [lsearch -all -inline -not -exact [lindex $parts end 2] $tail]
     set parts [lmap part $parts {
-      lreplace $part 2 2 [concat {*}[scan_order [lindex $part 2] 2 [expr {4 * $row_height}]]]
+      lreplace $part 2 2 [scan_order_by_clock [lindex $part 2] [expr {4 * $row_height}]]
     }]
     lset parts end 2 [concat [lindex $parts end 2] [list $tail]]
     dict set chains $index $parts
