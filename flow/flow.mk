@@ -77,10 +77,22 @@ final-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 
 # eco LEVEL: timing ECO on the routed database. The routed copy is kept once
 # as 5_route_routed.odb, so that the stage can be run again from it.
+# The detailed route then runs in sessions of its own, each of which may hand
+# the next a database with a blocked pin's nets stripped (eco_route.tcl).
 define eco
 	test -f $(FLOW_BUILD)/$(1)/results/5_route_routed.odb || \
 	  cp $(FLOW_BUILD)/$(1)/results/5_route.odb $(FLOW_BUILD)/$(1)/results/5_route_routed.odb
 	$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	rm -f $(FLOW_BUILD)/$(1)/results/5_route_eco_retry*.odb
+	input=5_route_eco_placed.odb; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
+	    CHAMOIS_ECO_INPUT=$$input) || exit 1; \
+	  test -f $(FLOW_BUILD)/$(1)/results/5_route_eco_retry.odb || exit 0; \
+	  mv $(FLOW_BUILD)/$(1)/results/5_route_eco_retry.odb $(FLOW_BUILD)/$(1)/results/5_route_eco_retry$$attempt.odb; \
+	  input=5_route_eco_retry$$attempt.odb; \
+	done; \
+	echo "detailed route of the ECO still blocked after 8 sessions"; exit 1
 endef
 
 eco-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv

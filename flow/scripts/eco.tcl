@@ -115,46 +115,6 @@ foreach net [$block getNets] {
 close $listing
 utl::report "CHAMOIS eco: $touched nets to route again"
 
-# ROUTING
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The router can stop on a pin of an untouched net that has lost its access
-# point beside a moved cell (DRT-1231, run 12). That instance's nets lose
-# their wires too, and the route starts again.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {[catch {detailed_route {*}$arguments} message]} {incr attempt} {
-  set pins {}
-  if {[file exists $log_file]} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log_file]]
-  }
-  set pin [lindex $pins end]
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-  }
-  if {$attempt > 8 || $pin eq "" || $inst eq "NULL"} {
-    error "CHAMOIS eco: detailed route failed ($message)"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::report "CHAMOIS eco: [$inst getName] has a pin without access, its nets are routed again (attempt $attempt)"
-}
-filler_placement $::env(FILL_CELLS)
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# ROUTED TIMING
-# Extracted only after the database is written, for the reason above.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco_after.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_chamois_slack eco_after
+# The detailed route runs in a session of its own (eco_route.tcl), after this
+# one has ended, so that the two never hold the database together.
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco_placed.odb
