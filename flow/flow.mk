@@ -197,12 +197,13 @@ picture-top:
 	mkdir -p $(PROJECT_DIR)/runs
 	$(call picture,chamois,3_6_place_repair_timing,$(PROJECT_DIR)/runs/chamois_placed$(PICTURE_SUFFIX).png,1.5)
 
-# The whole block: the routed top with every partition's cells drawn in place
+# The whole block: the top with every partition's cells drawn in place
+BLOCK_PICTURE_STAGE ?= 6_final
 picture-block:
 	mkdir -p $(PROJECT_DIR)/runs
 	ODB=$(CHAIN_RESULTS)/6_final.odb DUMP=$(FLOW_BUILD)/chamois_chain/objects/6_final.placement \
 	  openroad -no_splash -exit $(FLOW_DIR)/scripts/placement_dump.tcl
-	ODB=$(TOP_RESULTS)/6_final.odb DUMP=$(FLOW_BUILD)/chamois/objects/6_final.placement \
+	ODB=$(TOP_RESULTS)/$(BLOCK_PICTURE_STAGE).odb DUMP=$(FLOW_BUILD)/chamois/objects/6_final.placement \
 	  openroad -no_splash -exit $(FLOW_DIR)/scripts/placement_dump.tcl
 	python3 $(FLOW_DIR)/scripts/placement_map.py $(FLOW_BUILD)/chamois/objects/6_final.placement \
 	  $(PROJECT_DIR)/runs/chamois_block$(PICTURE_SUFFIX).png 1.5 $(FLOW_BUILD)/chamois_chain/objects/6_final.placement \

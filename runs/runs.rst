@@ -286,7 +286,7 @@ from global routing; area is the synthesized cell area with the macros.
    * - 11e
      - same, ECO stage on run 10b's routed top
      - top
-     - ECO repair and detailed route of the touched nets (3 markers after iteration 32, not finished at the record)
+     - ECO repair and detailed route of the touched nets (3 markers after iteration 32; ended by the session's stop, never finished)
      - repair met setup on the estimate (-155.6 before)
      - -376.4 before
      - -77.3 before, 460 hold buffers
@@ -294,3 +294,37 @@ from global routing; area is the synthesized cell area with the macros.
      - see route_c41ad98.rst
      - 11,785 without the partitions
      - route_c41ad98.rst
+
+   * - 12
+     - frozen RTL, 5573c36 (make signoff-flow-chain in a clean clone), ECO route again in a fresh session (1e8cfd6)
+     - partition
+     - sign-off, FAIL on clock slew alone (72.1 ps on 7 pins against 60); setup, hold, slew, IR (0.318%), register check, DRC, LVS, routing pass
+     - +6.0 at sign-off (-6.1 before the ECO)
+     - 0 at sign-off (-7.2 before the ECO)
+     - +7.2 at sign-off (-3.5 before the ECO)
+     - 0
+     - 0 at sign-off (ECO route: DRT-1231, then 187 markers in the same session, 0 in a fresh one)
+     - 75,383, 13,005
+     - signoff_56db19b.rst
+   * - 12a
+     - same, top at 44ad2a1 on run 11's partition views
+     - top
+     - global route
+     - 0.0 (after the tree)
+     - 0
+     - +9.9 shift, +1.2 func (after the shift repair, placement parasitics)
+     - 0
+     - not run
+     - see top_clocks_44ad2a1.rst
+     - top_clocks_44ad2a1.rst
+   * - 12b
+     - same, top at 726059c and 56db19b on run 12's partition views before the ECO
+     - top
+     - global route
+     - 0.0 (after the tree)
+     - 0
+     - +8.9 func, +9.5 shift (placement parasitics, before the stitch by clock net)
+     - 153 after ten iterations keeping a fifth of each layer (12 keeping a tenth), 0 with a tenth after the full route
+     - not run
+     - see signoff_56db19b.rst
+     - signoff_56db19b.rst

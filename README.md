@@ -9,7 +9,7 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 The design is **not signed off**. See "Status" below.
 
-![The routed partition (runs 10 and 11)](runs/chamois_chain_routed_faed41a.png)
+![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 12: the top after its clock tree at 56db19b, the partitions final)](runs/chamois_block_56db19b.png)
 
 ## Targets and results
 
@@ -22,14 +22,14 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,528 synthesized cells, 77,180 placed at sign-off (runs 10 and 11); 75,383 with the synthesis of e83487c (run 11c) | run 11, bc1b0f5 | within the sign-off limit, about three times the estimate |
-| Setup, slow corner, every mode | 0 ps | partition -20.8 ps on 20 endpoints without the ECO stage (runs 10 and 11), -6.5 ps on 1 endpoint with it (run 11a); top -155.6 ps on 6 endpoints in the register port, whose cells were placed partly in a channel (runs 10b and 11) | run 11 sign-off, bc1b0f5; run 11a, 046eb8a | open: the ECO stage is in the partition's flow from 046eb8a, not yet in a whole run; the top's ECO has not completed |
-| Hold, every corner | 0 ps | partition met (+2.5 ps at FF, run 11; +9.6 ps after the ECO, run 11a); top -77.3 ps at FF on 201 endpoints and shift-mode holds in the register port (run 11) | run 11 and 11a sign-off | open at the top |
+| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 77,076 placed, 67,949 logic cells at sign-off | run 12 sign-off, 5573c36 | within the sign-off limit |
+| Setup, slow corner, every mode | 0 ps | partition +6.0 ps at SS with the ECO stage (run 12, every mode); top not yet signed off on its new build (run 11: -155.6 ps in the register port) | run 12 sign-off, 5573c36 and 1e8cfd6 | met in the partition; open at the top |
+| Hold, every corner | 0 ps | partition +7.2 ps at FF (run 12); top after the tree +10.0 ps in shift mode after the second hold repair and met in func at placement (run 12), -77.3 ps at FF and -495 ps in shift routed in run 11 | run 12, 56db19b | met in the partition; open at the top until its sign-off |
 | SLVT share per level | 28% | partition 17.5%, top 6.2%, both routed | run 11 own checks, bc1b0f5 | met |
 | Partition utilization | 54% | 54.0% routed (cells and macros over the core) | run 11 own checks, bc1b0f5 | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 11 own checks, bc1b0f5 | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.887%, shift 0.317%; top func VDD 2.70% and VSS 2.78% at the centres of partitions 7 and 0, shift 0.55% (run 11); the grids of c41ad98 gave 0.318% and 1.80% on the same layouts in a design study (run 11d) | run 11 sign-off, bc1b0f5; run 11d | miss in func at both levels, not yet signed off with the new grids; shift met at both |
-| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops, top chains 1,632 and 1,947, each ending on a reset flop and starting at a head buffer | run 11 own checks, bc1b0f5 | miss: the top has 3,579 scan flops for its two chains, so they cannot reach the partition chains' length without padding |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116% (run 12, grid of c41ad98); top func 2.70% and 2.78% in run 11, 1.80% in the design study of the new grid (run 11d) | run 12 sign-off; run 11d | met in the partition; open at the top |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops (run 11); the top's two chains balanced to 1,789 and 1,790 with a lockup latch where chain 32 passes from shift_clk[3] to shift_clk[1] (runs 12a and 12) | run 12 flow, f02d662 | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
 | BIST on 48 macros, gate level | pass | the own check passes on run 11's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 11 own checks and sign-off, bc1b0f5 | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
@@ -41,41 +41,42 @@ levels, with line and branch coverage above 99% and mutation checks at both
 levels. The partition outline is fixed at 81.648 x 341.010 um from the routed
 area of run 9 at 54% utilization; run 10 routed it at 54.0%.
 
-`make signoff` has rebuilt both levels from a clean checkout to GDS and
-signed each off whole (run 11 at bc1b0f5, runs/signoff_bc1b0f5.rst). The
-partition ended OPEN, with every failure on the pending list: setup (-20.8
-ps on 20 endpoints), 14 pins over the slew limit, the functional IR drop
-(0.887% against 0.4%) and the register check against the RTL. Equivalence,
-crossings, placement, macros, grid, routing, DRC, LVS, corners,
-parasitics, clocks, SDC, power, gatesim, coverage, mutants and bench pass,
-and so do power and IR drop in the shift workload. At the top, crossings,
-SDC, gatesim, routing, power, equivalence, LVS, the register check and the
-shift-workload IR drop pass. Open there are setup and hold in the register
-port, whose cells were partly placed in a channel between partitions,
-slews and clock slews there, port skew, and the functional IR drop (2.70%
-against 2%). The flow is deterministic at a fixed thread count: run 11
-repeated runs 10 and 10b to the picosecond.
+`make signoff` last rebuilt both levels from a clean checkout in run 11
+(bc1b0f5, runs/signoff_bc1b0f5.rst). Since then the partition has been built
+again with its ECO stage, the narrow synthesis and the new grids, and signed
+off whole (run 12, runs/signoff_56db19b.rst). It ends `SIGNOFF FAIL` on one
+row: the clock slew of 7 of its 13,273 clock pins is 72.1 ps at TT against
+60, on a leaf that also carries a memory's clock pins. Setup (+6.0 ps),
+hold (+7.2 ps), slew, capacitance, the register check against the RTL, IR
+drop (0.318%), DRC, LVS, routing, crossings, power, gatesim, coverage and
+mutants pass there.
 
-Fixes found beside run 11 are in the flow since then and wait for the next
-whole run (runs/route_c41ad98.rst):
+The top was rebuilt at 56db19b on the partition's new views, with the
+register port and test control kept in the west column, the shift clocks
+entering every clock mux in step with the functional clocks, the register
+tree delayed to the core tree in shift mode, the strip's port registers
+brought within 20 ps of each other, a second hold repair in shift mode's
+constraints, and the scan chains balanced to 1,789 and 1,790 flops. Its
+detailed route was running when this status was written; its sign-off and
+the own checks on it have not run. The top's open rows in the pending list
+still carry run 11's figures.
 
-- The ECO stage is now part of the partition's flow. On run 10's routed
-  partition it took setup to -6.5 ps on one endpoint, cleared every slew
-  pin and kept hold (run 11a). It now repairs to a 10 ps margin.
-- Synthesis keeps the register arrays narrow in both coarse passes, so the
-  flops keep their RTL names. The register check passed on the placed
-  partition built with it (run 11c).
-- New grids at both levels: M5 every 1.35 um over the narrow memories and at
-  2.7 um in the partition, an M7 pair over each partition's centre and
-  heavier M8 and M9 at the top. On the layouts of runs 10 and 10b they give
-  0.318% and 1.80% (run 11d), and the partition still routes globally with
-  no overflow.
-- Keeping the top's cells out of the channels moved the congestion into the
-  strip (164 global-route overflows, run 11b), so it was not adopted. The
-  register port's paths are left to the ECO stage at the top, whose first
-  attempts were stopped by the memory limit beside other runs.
+Fixes found on the way:
 
-`signoff/pending` lists every open item with its figure.
+- The partition's timing views had been written without their wires, so
+  the top was timed against clock-to-output and hold values up to 280 ps
+  too optimistic (9e1a843).
+- The top's shift run had counted the partitions at 0 mW; the partition's
+  shift run now reads its GDS, so that the top finds its power (f02d662).
+- The ECO's detailed route can stop on a pin without access; it now runs in
+  fresh sessions (1e8cfd6).
+- The full clear after a BIST run that meets passes in flight ended about
+  1,390 cycles after the BIST in a probe of the bist run, where the
+  specification gives 128 cycles or less for a full clear. The bench does
+  not check that bound; it stays an open question of the specification.
+
+`signoff/pending` lists every open item with its figure. Release 1.0, with
+its hand-off views (make views), waits for `SIGNOFF PASS` at both levels.
 
 Our own checks ran on run 11's final views: SLVT share, utilization,
 channel widths, the open-M6 check, four-state simulation, the shift
