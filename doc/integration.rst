@@ -445,14 +445,10 @@ list, which sign-off reads, with its figure:
 =========================  ================================================================  ==============
 Key                        Item                                                              Runs
 =========================  ================================================================  ==============
-``chamois_chain-func:ir``  Partition func drop 0.887% VDD and 0.846% VSS against 0.4%,       10, 11, 11d
-                           worst at the narrow memories. The new grid gave 0.318% and
-                           0.306% in a design study and is not signed off on a routed
-                           layout. The shift workload passes at 0.317%. (est.)
-``chamois_chain:slack``    Partition setup -6.5 ps at SS on 1 endpoint with the ECO stage,   10, 11, 11a
-                           -20.8 ps on 20 endpoints without it. Hold is met (+9.6 ps at
-                           FF). The stage is in ``make signoff`` but has not run there.
-                           (est.)
+``chamois_chain:clocks``   Partition clock slew 72.1 ps at TT on 7 of 13,273 clock pins     12
+                           (limit 60 ps), on a leaf that also carries factor bank 2's
+                           clock pins. Setup, hold, slew and IR drop (0.318%) pass in
+                           the same run.
 ``chamois:slack``          Top setup -155.6 ps at SS on 6 endpoints in the register port,    10b, 11, 11e
                            whose cells lie partly in the channel between partitions 0 and
                            1. Hold -77.3 ps at FF on 201 endpoints, shift hold -495 ps on
@@ -461,7 +457,7 @@ Key                        Item                                                 
 ``chamois:clocks``         Port register skew 79 ps at SS in func and capture (limit         10b, 11
                            50.9 ps), 361 ps on ``shift_clk3`` (limit 250 ps), clock slew
                            160 ps at TT on 28 register port pins (limit 60 ps).
-``chamois:levels``         The partition's whole run is OPEN, not PASS.                      11
+``chamois:levels``         The partition's whole run ends FAIL on its clock slew, not PASS.  12
 ``chamois:electrical``     189 pins over the 320 ps slew limit at SS, worst 757 ps on        10b, 11
                            register port cells in the channel between partitions 0 and 1.
 ``chamois-func:ir``        Top func drop 2.70% VDD and 2.78% VSS against 2%, worst at the    10b, 11, 11d
