@@ -445,7 +445,7 @@ list, which sign-off reads, with its figure:
 =========================  ================================================================  ==============
 Key                        Item                                                              Runs
 =========================  ================================================================  ==============
-``chamois_chain:clocks``   Partition clock slew 72.1 ps at TT on 7 of 13,273 clock pins     12
+``chamois_chain:clocks``   Partition clock slew 72.1 ps at TT on 7 of 13,273 clock pins      12
                            (limit 60 ps), on a leaf that also carries factor bank 2's
                            clock pins. Setup, hold, slew and IR drop (0.318%) pass in
                            the same run.
