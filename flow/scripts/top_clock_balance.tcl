@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
   set clock [$inst findITerm clk]
   set box [$clock getBBox]
   set buffer [odb::dbInst_create $block $pin_master [$inst getName]_clock_pin]
-  set net [odb::dbNet_create $block [$inst getName]_clock_pin]
+  set net [odb::dbNet_create $block [$inst getName]_clock_pin_net]
   $net setSigType CLOCK
   set y [[$inst getBBox] yMin]
   foreach keep_out $keep_outs {
