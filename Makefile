@@ -172,7 +172,8 @@ signoff-check-openlayer:
 
 signoff-check-chains:
 	$(call record,chains,$(MAKE) --no-print-directory -f flow/scan.mk test-scan-check-top \
-	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) && \
+	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) \
+	  > $(SIGNOFF_RECORD)/chains_negative.log 2>&1 && echo "negative test passed, see chains_negative.log" && \
 	  $(MAKE) --no-print-directory -f flow/scan.mk scan-check \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
 
@@ -189,12 +190,18 @@ signoff-check-shift:
 	$(call record,shift,CHAIN_NETLIST=$(CHAIN_FINAL)/6_final.v TOP_NETLIST=$(TOP_FINAL)/6_final.v \
 	  bash tests/scan/run.sh $(SIGNOFF_RECORD)/scan/sim $(CHAIN_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb && \
 	  $(MAKE) --no-print-directory -f flow/scan.mk test-scan-sim-protocol \
-	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
+	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) \
+	  > $(SIGNOFF_RECORD)/shift_negative.log 2>&1 && echo "negative test passed, see shift_negative.log")
 
-# The hand-off views of both levels, read back against their databases
+# The hand-off views of both levels, read back against their databases. The
+# negative tests of each row write logs of their own, since their expected
+# failures would otherwise stand as the row's first failing line.
 signoff-check-views:
-	$(call record,views,$(MAKE) --no-print-directory -f flow/views.mk views check-views test-views \
-	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL))
+	$(call record,views,$(MAKE) --no-print-directory -f flow/views.mk views check-views \
+	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL) && \
+	  $(MAKE) --no-print-directory -f flow/views.mk test-views \
+	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL) > $(SIGNOFF_RECORD)/views_negative.log 2>&1 && \
+	  echo "negative tests passed, see views_negative.log")
 
 # CONTINUOUS INTEGRATION
 # Coverage runs from RTL freeze on, beside the mutants.
