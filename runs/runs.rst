@@ -328,3 +328,14 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - see signoff_56db19b.rst
      - signoff_56db19b.rst
+   * - 12c
+     - same, the routed top of 56db19b finished on its own (partition views from before the route repair)
+     - top
+     - sign-off without a top ECO: setup, hold, port skew, clock slew, slew pins open; IR met (1.69%); macros and one LVS short from the stale views
+     - -34.6
+     - see the record
+     - -26.0 at FF, -74.7 in shift
+     - 0
+     - 0 routing markers; 1 LVS short over partition 4
+     - 11,785 without the partitions
+     - signoff_56db19b.rst

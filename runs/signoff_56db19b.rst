@@ -110,15 +110,65 @@ views from before its ECO):
   derates leave up to 193 ps of hold in shift mode at the register port's
   crossings, which the second hold repair takes up.
 
-The first detailed-route iteration of the top had 12,124 markers against
-8,573 in run 11, and 9 markers were left in the guide-tile iterations at
-13:27. The top's final views, its sign-off and the own checks had not run
-when this record was written.
+The top's detailed route took 1 h 24 min (12 minutes of it held while the
+partition's route repair ran, 12.5 GB), from 12,124 markers in the first
+iteration (8,573 in run 11) to none. Its finishing stage then began the whole
+top flow again from synthesis, because the partition's views had been written
+again after the route repair and are prerequisites of every stage. That
+rebuild was stopped. The routed top was copied to a folder of its own
+(run 12c) and finished there with ``do-finish do-gds``, so it stands on the
+partition's views from before the route repair.
+
+Run 12c's sign-off first stopped in the Verilog reader: the buffer in front
+of each partition's clock pin and its output net had the same name
+(``u_chain0_clock_pin``). The nets were renamed in the final database, the
+netlist, DEF and SPEF written again, and the flow names the net apart from
+75fdfa6. The top's pin-order file differed from the committed one: the IO
+placer put chain 2's slices 12.3 um further west inside their region, so the
+file was written again from run 12c.
+
+Top sign-off (run 12c)
+----------------------
+
+``signoff run signoff/chamois.toml -D flow=flowB -j 8 --record`` on run
+12c, without a top ECO, beside the own checks. Against run 11:
+
+==========================  ==========================  ==========================
+Figure                      Run 11                      Run 12c
+==========================  ==========================  ==========================
+Setup at SS, func           -155.6 ps (6 endpoints)     -34.6 ps (3)
+Setup at SS, capture        -155.6 ps                   -19.1 ps (2)
+Hold at FF, func            -77.3 ps (201)              -26.0 ps (73)
+Hold, shift                 -495 ps (106)               -74.7 ps (63)
+Port skew at SS, func       79 ps (126 of 581)          69.6 ps (176 of 582)
+Port skew, shift            361 ps                      passes
+Clock slew at TT            160 ps (28 pins)            166.7 ps (12 pins)
+Slew pins at SS             189, worst 757 ps           195, worst 719 ps
+IR drop, func               2.70% VDD, 2.78% VSS        1.69% VDD, 1.59% VSS
+IR drop, shift              0.55% (partitions at 0 mW)  0.77% VDD, 0.92% VSS
+==========================  ==========================  ==========================
+
+The shift run now counts the partitions (222.3 mW against 4.19 mW), and the
+functional drop meets its 2% with the grid of c41ad98. The worst setup path
+is the register write into the scan-mode bit, the worst holds are the
+register port's synchroniser and the scan input of partition 0. The slew
+pins are the register port's scan-enable pins: the scan-enable tree is built
+at the floorplan, before the column move, and its buffers stayed where the
+register port's cells had been. The clock slew is on leaves of the strip
+whose delay buffers the legaliser moved. The top's ECO (run 12d) was started
+on a copy of run 12c to take the remaining setup and hold misses.
+
+Two failures belong to run 12c alone, because its top was built on the
+partition's views from before the partition's route repair: ``macros``
+finds the partition's M6 obstruction changed, and ``lvs`` one short, a top
+net (``net3141``) over partition 4 where the repair added M6 wires. The
+``rebuilt`` row failed on the pin-order file, which was written again from
+run 12c afterwards.
 
 Not checked
 -----------
 
-- The top was built on the partition's views from before the partition's
+- Run 12c's top was built on the partition's views from before the partition's
   route repair. Those views differ only in the M6 obstruction of one area of
   the partition (x 27 to 44 um, y 80 to 86 um), where the repair added M6
   wires. A top wire there would meet them.

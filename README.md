@@ -23,12 +23,12 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 77,076 placed, 67,949 logic cells at sign-off | run 12 sign-off, 5573c36 | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +6.0 ps at SS with the ECO stage (run 12, every mode); top not yet signed off on its new build (run 11: -155.6 ps in the register port) | run 12 sign-off, 5573c36 and 1e8cfd6 | met in the partition; open at the top |
-| Hold, every corner | 0 ps | partition +7.2 ps at FF (run 12); top after the tree +10.0 ps in shift mode after the second hold repair and met in func at placement (run 12), -77.3 ps at FF and -495 ps in shift routed in run 11 | run 12, 56db19b | met in the partition; open at the top until its sign-off |
+| Setup, slow corner, every mode | 0 ps | partition +6.0 ps at SS with the ECO stage (run 12, every mode); top -34.6 ps on 3 endpoints without a top ECO (run 12c; run 11: -155.6 ps) | run 12 and 12c sign-off, 56db19b | met in the partition; open at the top |
+| Hold, every corner | 0 ps | partition +7.2 ps at FF (run 12); top -26.0 ps at FF on 73 endpoints and -74.7 ps in shift mode on 63 (run 12c; run 11: -77.3 and -495 ps) | run 12 and 12c sign-off, 56db19b | met in the partition; open at the top |
 | SLVT share per level | 28% | partition 17.5%, top 6.2%, both routed | run 11 own checks, bc1b0f5 | met |
 | Partition utilization | 54% | 54.0% routed (cells and macros over the core) | run 11 own checks, bc1b0f5 | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 11 own checks, bc1b0f5 | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116% (run 12, grid of c41ad98); top func 2.70% and 2.78% in run 11, 1.80% in the design study of the new grid (run 11d) | run 12 sign-off; run 11d | met in the partition; open at the top |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116% (run 12, grid of c41ad98); top func 1.69% VDD and 1.59% VSS, shift 0.77% and 0.92% with the partitions' power counted (run 12c) | run 12 and 12c sign-off | met at both levels |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops (run 11); the top's two chains balanced to 1,789 and 1,790 with a lockup latch where chain 32 passes from shift_clk[3] to shift_clk[1] (runs 12a and 12) | run 12 flow, f02d662 | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
 | BIST on 48 macros, gate level | pass | the own check passes on run 11's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 11 own checks and sign-off, bc1b0f5 | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
@@ -57,9 +57,13 @@ entering every clock mux in step with the functional clocks, the register
 tree delayed to the core tree in shift mode, the strip's port registers
 brought within 20 ps of each other, a second hold repair in shift mode's
 constraints, and the scan chains balanced to 1,789 and 1,790 flops. Its
-detailed route was running when this status was written; its sign-off and
-the own checks on it have not run. The top's open rows in the pending list
-still carry run 11's figures.
+routed top (run 12c) was signed off without a top ECO: setup -34.6 ps, hold
+-26.0 ps at FF and -74.7 ps in shift mode (run 11: -155.6, -77.3 and -495
+ps), the functional IR drop now met (1.69%), and port skew, clock slew and
+the scan-enable tree's slews still open. Run 12c stands on the partition's
+views from before the partition's route repair, so its macro and LVS rows
+also fail on the changed M6 obstruction; a whole `make signoff` at main
+builds the two levels in order and has not run since run 11.
 
 Fixes found on the way:
 
