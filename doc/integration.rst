@@ -446,24 +446,20 @@ list, which sign-off reads, with its figure:
 Key                        Item                                                              Runs
 =========================  ================================================================  ==============
 ``chamois_chain:clocks``   Partition clock slew 72.1 ps at TT on 7 of 13,273 clock pins      12
-                           (limit 60 ps), on a leaf that also carries factor bank 2's
-                           clock pins. Setup, hold, slew and IR drop (0.318%) pass in
-                           the same run.
-``chamois:slack``          Top setup -155.6 ps at SS on 6 endpoints in the register port,    10b, 11, 11e
-                           whose cells lie partly in the channel between partitions 0 and
-                           1. Hold -77.3 ps at FF on 201 endpoints, shift hold -495 ps on
-                           106 endpoints and -230 ps on the ``reg_rdata`` outputs. The
-                           top's ECO has not completed. (est.)
-``chamois:clocks``         Port register skew 79 ps at SS in func and capture (limit         10b, 11
-                           50.9 ps), 361 ps on ``shift_clk3`` (limit 250 ps), clock slew
-                           160 ps at TT on 28 register port pins (limit 60 ps).
+                           (limit 60 ps), on a leaf that also carries factor bank 2's clock
+                           pins. Setup, hold, slew and IR drop (0.318%) pass in the same
+                           run.
+``chamois:slack``          Top setup -34.6 ps at SS on 3 endpoints (register write into the  12c
+                           scan-mode bit), hold -26.0 ps at FF on 73 endpoints and -74.7 ps
+                           in shift mode on 63, without a top ECO.
+``chamois:clocks``         Port register skew 69.6 ps at SS in func and capture (limit 50.9  12c
+                           ps), clock slew 166.7 ps at TT on 12 pins of the broadcast's bus
+                           flops (limit 60 ps).
 ``chamois:levels``         The partition's whole run ends FAIL on its clock slew, not PASS.  12
-``chamois:electrical``     189 pins over the 320 ps slew limit at SS, worst 757 ps on        10b, 11
-                           register port cells in the channel between partitions 0 and 1.
-``chamois-func:ir``        Top func drop 2.70% VDD and 2.78% VSS against 2%, worst at the    10b, 11, 11d
-                           centres of partitions 7 and 0. The new top grid gave 1.80% and
-                           1.53% in a design study and is not signed off on a routed top.
-                           The shift workload passes at 0.55%. (est.)
+``chamois:electrical``     195 pins over the 320 ps slew limit at SS, worst 719 ps on the    12c
+                           register port's scan-enable pins.
+``chains``                 Chain lengths across the levels: 3,318 to 3,319 flops in the      11, 12
+                           partitions, 1,789 and 1,790 at the top.
 =========================  ================================================================  ==============
 
 Also open, outside that list:
@@ -472,10 +468,9 @@ Also open, outside that list:
   top's two chains are balanced to 1,789 and 1,790 flops from f02d662, but
   the partitions' chains hold 3,318 to 3,319 (run 11), and the top would
   need at least 5,976 scan flops to come within 10% of them.
-* Run 11's top shift run counted the partitions with no power, so its 0.55%
-  leaves out their 217 mW. From f02d662 the partition's shift run reads its
-  GDS, so that the top's shift run counts its power. The top's shift drop
-  with the partitions has not been run.
+* Run 11's top shift run counted the partitions with no power. From f02d662
+  the partition's shift run reads its GDS, and the top's shift run counts
+  their power: 222.3 mW and 0.92% (run 12c).
 * The memories have no layout and no slow or fast model. The chip must
   bring real memories before the layout can be released, and timing and
   power must be taken again with their models.
