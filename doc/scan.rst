@@ -83,8 +83,12 @@ back down, and within each group runs a serpentine over bins of one row (0.27
 um, partition) or 1.08 um (top). The head and the tail therefore lie at the
 same end, near the scan pins. In the partition the flops are split into eight
 stripes by x, and chain k takes stripes 2k and 2k+1, so the four chains differ
-by one flop at most. The last flop of every chain is chosen apart from this
-order (see Chain ends).
+by one flop at most. At the top, each clock tree's flops are taken one clock
+net at a time (a gated branch, or the tree's own net), each net's flops in
+this order, so that a chain passes between branches of a tree only where one
+net ends. Interleaved, about 1,000 scan inputs needed hold buffers after the
+tree (run 12b). The last flop of every chain is chosen apart from this order
+(see Chain ends).
 
 ===========  =======  ======================  =========================================
 Chain        Flops    Links, sum of x and y   Last flop
