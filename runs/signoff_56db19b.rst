@@ -165,6 +165,16 @@ net (``net3141``) over partition 4 where the repair added M6 wires. The
 ``rebuilt`` row failed on the pin-order file, which was written again from
 run 12c afterwards.
 
+The own flat-timing check on run 12c's netlists (both levels, SPEF for each
+instance) failed setup by 127.2 ps at SS, from the top's
+``u_receive/chain_rst_n[0]`` into partition 0's boundary unit
+(``gain_operand``), where the top's own view of the partition reads -19.1 ps.
+The partition's reset input reaches thousands of flops inside it, and its
+timing view does not carry that path's length. Flat hold was -26.0 ps at FF,
+as the top's own figure. SLVT share (6.1%), utilization (53.9%), channels,
+the open-M6 check and the final views' presence passed; the chain check
+failed on the known length miss only (the top's two chains within 0.1%).
+
 Not checked
 -----------
 
