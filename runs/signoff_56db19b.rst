@@ -131,7 +131,14 @@ Top sign-off (run 12c)
 ----------------------
 
 ``signoff run signoff/chamois.toml -D flow=flowB -j 8 --record`` on run
-12c, without a top ECO, beside the own checks. Against run 11:
+12c, without a top ECO, beside the own checks, ended::
+
+  SIGNOFF FAIL chamois-func (not signed off): 22 passed; failed: macros, ir, lvs, rebuilt; open: slack, clocks, electrical, levels
+
+DRC, routing, crossings, equivalence, the register check, power, gatesim,
+coverage and mutants passed. The ir row failed only because its pending row
+was still listed while the drop met its limit; the row is gone from the
+list. Against run 11:
 
 ==========================  ==========================  ==========================
 Figure                      Run 11                      Run 12c
@@ -172,8 +179,11 @@ instance) failed setup by 127.2 ps at SS, from the top's
 The partition's reset input reaches thousands of flops inside it, and its
 timing view does not carry that path's length. Flat hold was -26.0 ps at FF,
 as the top's own figure. SLVT share (6.1%), utilization (53.9%), channels,
-the open-M6 check and the final views' presence passed; the chain check
-failed on the known length miss only (the top's two chains within 0.1%).
+the open-M6 check, the final views' presence, the four-state simulation and
+the views row (every view built, read back and failing on its spoiled copy)
+passed; the chain check failed on the known length miss only (the top's two
+chains within 0.1%). The BIST and shift simulations had not ended when this
+record was written.
 
 Not checked
 -----------
