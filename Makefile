@@ -119,13 +119,14 @@ signoff-top:
 	$(call summary,flow-chamois signoff-chamois shift-chamois)
 
 # The flow's own makefiles are not safe under -j, so each level's flow is one
-# job. The partition's sign-off (6 cores) runs beside the top's flow (8). The
-# partition's ECO stage, like its detailed route, needs about 32 GB, so it
-# runs before anything else starts.
+# job. The partition's flow runs alone on 12 threads: its ECO stage, like its
+# detailed route, needs about 32 GB, so nothing else starts before it ends.
+# The partition's sign-off (6 cores) then runs beside the top's flow (8).
+SIGNOFF_CHAIN_CORES := 12
 signoff-flow-chain:
 	rm -rf $(SIGNOFF_BUILD)/chamois_chain
 	-$(call record,flow-chamois_chain,\
-	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-chain repair-chain cts-chain route-chain eco-chain final-chain FLOW_BUILD=$(SIGNOFF_BUILD) && \
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-chain repair-chain cts-chain route-chain eco-chain final-chain FLOW_BUILD=$(SIGNOFF_BUILD) FLOW_CORES=$(SIGNOFF_CHAIN_CORES) && \
 	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk abstract-chain CHAIN_ABSTRACT_STAGE=6_final FLOW_BUILD=$(SIGNOFF_BUILD) && \
 	  $(MAKE) --no-print-directory -f flow/views.mk views-pins-chain VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL))
 

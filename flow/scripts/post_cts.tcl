@@ -1,35 +1,61 @@
 # MEMORY CLOCKS
-# Each memory clock pin joins the leaf of the register tree nearest to it, so
-# that the memories are clocked with the flops around them.
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
+# Each memory clock pin gets a leaf buffer of its own beside the pin, driven
+# from the net that feeds the register leaf nearest to it, so that the memory
+# is clocked at the level of the flops around it. Joined straight to that
+# leaf, the memory's pins and the wire to them loaded the leaf's flops: run
+# 12 had 72.1 ps of clock slew at TT on the flops of a leaf that also
+# carried factor bank 2's two clock pins 13 um away (limit 60 ps).
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set leaves {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[string match clknet_leaf_* [$net getName]]} {
     set driver [[$net getFirstOutput] getInst]
-    lappend leaves [list $net {*}[$driver getLocation]]
+    lappend leaves [list $net $driver {*}[$driver getLocation]]
   }
 }
 foreach entry $::chamois_memory_clocks {
   lassign $entry iterm root
+  set memory [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   set best_distance {}
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net driver leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq {} || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq {}} {
-    utl::error FLW 901 "no leaf of the $root tree for [[$iterm getInst] getName]"
+    utl::error FLW 901 "no leaf of the $root tree for [$memory getName]"
   }
-  $iterm connect $best
-  utl::report [format "CHAMOIS tree: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $micron}]]
+  set feed [[$best findITerm A] getNet]
+  # The buffer stands just outside the memory's edge nearest to the pin;
+  # the legaliser below moves it to the nearest free site.
+  set outline [$memory getBBox]
+  set gap [expr {$micron}]
+  set sides [list \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap - [$leaf_master getWidth]}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y] \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap - [$leaf_master getHeight]}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] side_distance buffer_x buffer_y
+  set name "[$memory getName]_[[$iterm getMTerm] getName]_clock_leaf"
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  utl::report [format "CHAMOIS tree: %s/%s on a leaf buffer of its own fed from %s (%s), the register leaf nearest to it %.1f um away" \
+    [$memory getName] [[$iterm getMTerm] getName] [$feed getName] [$best getName] [expr {double($best_distance) / $micron}]]
 }
 
 # REPAIR
