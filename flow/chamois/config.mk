@@ -92,14 +92,25 @@ export CHAMOIS_CLOCK_DELAY_PS = 20
 # for hold buffers on 6,124 endpoints and stopped at the buffer limit.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
+# As in the partition, slews and loads are repaired with a margin: the
+# routed top had 195 pins over the 320 ps slew limit and one at 24.4 fF
+# against 23.04 (run 12c), where the placed estimate had repaired them to
+# the limit itself.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# As in the partition, the route after the global-route repair can stop on
-# congestion that the first route cleared, so the top is repaired after the
-# tree and by ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The top is repaired again on its global route's wires. The placed
+# estimate had repaired the long nets between the strip and the west column
+# (the register bus's read data into the port, 87 um from an INVx1) to the
+# limit, and the global route found them at up to 561 ps. The repair there
+# left one pin 9.6 ps over the limit, met setup, and routed again with no
+# overflow at 4.5% usage (run 13c, a trial on run 12's partition views).
+# The partition still skips it: its incremental route once stopped
+# on congestion that the first route had cleared.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Run 10's global route left 36 single-track overflows at 5.5% usage; with a
 # fifth of each layer kept instead of a quarter and more congestion
 # iterations it ends with none.
