@@ -339,3 +339,47 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 routing markers; 1 LVS short over partition 4
      - 11,785 without the partitions
      - signoff_56db19b.rst
+   * - 13a
+     - 9948327, memory clocks of be08e4b, on run 12's placed partition
+     - partition
+     - clock tree (trial)
+     - 0.0 (after the tree)
+     - 0
+     - 0.0
+     - not run
+     - not run
+     - see trials_49d023d.rst
+     - trials_49d023d.rst
+   * - 13b
+     - 9948327, top at 49d023d (column buffers, 10% slew and load margins) on run 12's partition views
+     - top
+     - global route (trial)
+     - -7.9 (global route parasitics)
+     - -7.9
+     - 0.0 (after the tree)
+     - 0
+     - not run
+     - see trials_49d023d.rst
+     - trials_49d023d.rst
+   * - 13c
+     - same, with the repair on the global route
+     - top
+     - global route with repair (trial)
+     - 0.0
+     - 0
+     - repaired (962 hold buffers)
+     - 0
+     - not run
+     - see trials_49d023d.rst
+     - trials_49d023d.rst
+   * - 13d
+     - same, sink clusters of 20 within 40 um (not kept)
+     - top
+     - clock tree (trial)
+     - 0.0 (after the tree)
+     - 0
+     - 0.0
+     - not run
+     - not run
+     - see trials_49d023d.rst
+     - trials_49d023d.rst
