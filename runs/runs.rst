@@ -383,3 +383,14 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - see trials_49d023d.rst
      - trials_49d023d.rst
+   * - 13e
+     - same as 13c, with wide leaves cut after the tree
+     - top
+     - global route with repair (trial)
+     - 0.0
+     - 0
+     - repaired (180 hold buffers)
+     - 0
+     - not run
+     - see trials_49d023d.rst
+     - trials_49d023d.rst

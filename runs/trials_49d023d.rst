@@ -95,3 +95,29 @@ might do better (CTS-0205), and the leaves came out wider: 32 over 60 um,
 widest 219.8 um (``clknet_leaf_13_strip_clk``, 21 sinks). The setting is
 not kept. The wide leaves lie along the 11.88 um strip; splitting such a
 leaf by position after the tree is the next attempt, not yet written.
+
+Run 13e: wide leaves cut after the tree (top)
+----------------------------------------------
+
+Change (``leaf_split.tcl``, sourced by ``top_post_cts.tcl`` before the
+clock balance): a leaf whose sinks spread over more than
+``CHAMOIS_LEAF_SPAN_UM`` (40 um) is cut along its longer side into runs of
+about that length; the leaf buffer moves to the middle of the first run and
+each other run gets a ``BUFx12`` of its own, fed from the same net.
+
+First on run 13b's finished tree (4_cts.odb), with placement parasitics at
+SS: 54 leaves were cut and 63 buffers added, and the clock pins over 60 ps
+went from 13 (worst 112.7 ps at ``u_receive/spine_enable[1][0]``) to 1.
+Then inside the flow, the tree step and the global route of run 13c again,
+3 threads::
+
+  CHAMOIS tree: 577 strip port registers on 84 leaves, leaf spread 48.6 ps before and 19.9 ps after 88 delay buffers
+  CHAMOIS cts: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+
+After the tree 1 clock pin stays over 60 ps at SS (placement parasitics):
+``u_broadcast/bus_data[3][0]`` at 97.5 ps, which the tree builder hung on a
+leaf 240 um away through two of its own wire-repair buffers, a net that
+the cut does not look at. At global route the flow counted 2 slew pins over
+320 ps (worst 325.5 ps), setup met, 180 hold buffers, no overflow. The
+clock slew limit is judged at TT on the routed layout, which these trials
+do not reach.

@@ -108,5 +108,7 @@ estimate_parasitics -placement
 repair_design
 utl::report "CHAMOIS tree: nets of the clock mux selects repaired with scan mode free"
 
+source $::env(CHAMOIS_FLOW)/scripts/leaf_split.tcl
+chamois_split_leaves $::env(CHAMOIS_LEAF_SPAN_UM)
 source $::env(CHAMOIS_FLOW)/scripts/top_clock_balance.tcl
 source $::env(CHAMOIS_FLOW)/scripts/post_cts.tcl
