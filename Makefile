@@ -39,7 +39,7 @@ SIGNOFF_ARGS ?=
 comma := ,
 SIGNOFF_ROWS := flow-chamois_chain signoff-chamois_chain shift-chamois_chain flow-chamois signoff-chamois shift-chamois
 CHECK_ROWS := inputs openlayer chains slvt utilization channels timing views fourstate bist shift
-.PHONY: $(addprefix signoff-check-,$(CHECK_ROWS)) signoff-flow-chain signoff-flow-top signoff-run-chain signoff-run-top signoff-shift-chain signoff-shift-top
+.PHONY: $(addprefix signoff-check-,$(CHECK_ROWS)) signoff-release signoff-flow-chain signoff-flow-top signoff-run-chain signoff-run-top signoff-shift-chain signoff-shift-top
 
 # The final views that the flow writes for each level (final report of ORFS)
 CHAIN_FINAL := $(SIGNOFF_BUILD)/chamois_chain/results
@@ -51,13 +51,16 @@ FINAL_MEASURE := MEASURE_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb MEASURE_TOP_ODB=$(
 	MEASURE_EARLY=0 MEASURE_BUILD=$(SIGNOFF_RECORD)/measure
 
 # record ROW, COMMAND: runs COMMAND with its log in ROW.log, and writes PASS
-# or FAIL with the first failing line, or else the last verdict line
+# or FAIL with the first failing line; a passing row gives its last verdict
+# line, since a flow that recovers from an error (the ECO's route restarts,
+# run 13) still logs it
 define record
 	@mkdir -p $(SIGNOFF_RECORD)
 	@rm -f $(SIGNOFF_RECORD)/$(1).log $(SIGNOFF_RECORD)/$(1).verdict
 	@echo "$(1): log in $(SIGNOFF_RECORD)/$(1).log"
 	@if { $(strip $(2)); } > $(SIGNOFF_RECORD)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	detail=$$(grep -E "^(FAIL|MISS|[A-Z]+ FAIL|Error|\[ERROR)|\*\*\* " $(SIGNOFF_RECORD)/$(1).log | head -n 1); \
+	detail=""; \
+	[ $$verdict = PASS ] || detail=$$(grep -E "^(FAIL|MISS|[A-Z]+ FAIL|Error|\[ERROR)|\*\*\* " $(SIGNOFF_RECORD)/$(1).log | head -n 1); \
 	[ -n "$$detail" ] || detail=$$(grep -E "PASS|passed|clean" $(SIGNOFF_RECORD)/$(1).log | grep -v "^grep" | tail -n 1); \
 	[ -n "$$detail" ] || detail="see $(1).log"; \
 	echo "$$verdict $$detail" | cut -c 1-120 > $(SIGNOFF_RECORD)/$(1).verdict; \
@@ -105,6 +108,17 @@ signoff:
 	rm -rf $(SIGNOFF_RECORD)
 	-$(MAKE) --no-print-directory -j4 signoff-run-top signoff-shift-top signoff-checks-final
 	$(call summary,$(SIGNOFF_ROWS) $(CHECK_ROWS))
+
+# RELEASE
+# The release bars, on the databases that make signoff built and after its
+# figures have been recorded (SIGNOFF_ARGS=--record): the sign-off command
+# refuses --record and --release in one run, since a release compares its
+# figures with the record (run 13). Each level writes to a folder of its own,
+# so that the whole runs' reports stay.
+signoff-release:
+	-$(call signoff_run,release-chamois_chain,signoff/chamois_chain.toml --release -j 6 --out build/signoff/chamois_chain-release)
+	-$(call signoff_run,release-chamois,signoff/chamois.toml --release -j 8 --out build/signoff/chamois-release)
+	$(call summary,release-chamois_chain release-chamois)
 
 # One level at a time; the sign-off command runs even when the flow failed,
 # since it reports what is missing.
