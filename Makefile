@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all signoff signoff-chain signoff-top signoff-checks ci ci-scan ci-measure ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
+.PHONY: all signoff signoff-chain signoff-top signoff-checks ci ci-make ci-scan ci-measure ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
 
 all: ci
 
@@ -188,7 +188,7 @@ signoff-check-openlayer:
 signoff-check-chains:
 	$(call record,chains,$(MAKE) --no-print-directory -f flow/scan.mk test-scan-check-top \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) \
-	  > $(SIGNOFF_RECORD)/chains_negative.log 2>&1 && echo "negative test passed, see chains_negative.log" && \
+	  > $(SIGNOFF_RECORD)/chains_negative.log 2>&1 && echo "negative test passed (chains_negative.log)" && \
 	  $(MAKE) --no-print-directory -f flow/scan.mk scan-check \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
 
@@ -206,7 +206,7 @@ signoff-check-shift:
 	  bash tests/scan/run.sh $(SIGNOFF_RECORD)/scan/sim $(CHAIN_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb && \
 	  $(MAKE) --no-print-directory -f flow/scan.mk test-scan-sim-protocol \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) \
-	  > $(SIGNOFF_RECORD)/shift_negative.log 2>&1 && echo "negative test passed, see shift_negative.log")
+	  > $(SIGNOFF_RECORD)/shift_negative.log 2>&1 && echo "negative test passed (shift_negative.log)")
 
 # The hand-off views of both levels, read back against their databases. The
 # negative tests of each row write logs of their own, since their expected
@@ -216,7 +216,7 @@ signoff-check-views:
 	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL) && \
 	  $(MAKE) --no-print-directory -f flow/views.mk test-views \
 	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL) > $(SIGNOFF_RECORD)/views_negative.log 2>&1 && \
-	  echo "negative tests passed, see views_negative.log")
+	  echo "negative tests passed (views_negative.log)")
 
 # CONTINUOUS INTEGRATION
 # Coverage runs from RTL freeze on, beside the mutants.
@@ -224,7 +224,7 @@ signoff-check-views:
 # side; the early checks need the flow's results.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-top ci-function-chain ci-flow-levels
-	$(MAKE) --no-print-directory ci-early ci-floorplan ci-scan ci-measure
+	$(MAKE) --no-print-directory ci-early ci-floorplan ci-scan ci-measure ci-make
 
 ci-function: ci-function-top ci-function-chain
 
@@ -254,6 +254,16 @@ ci-scan:
 ci-measure:
 	$(MAKE) --no-print-directory test-measure-slvt test-measure-utilization \
 	  MEASURE_CHAIN_ODB=$(CURDIR)/build/flow/ci/chamois_chain/results/3_3_place_gp.odb MEASURE_BUILD=$(CURDIR)/build/ci/measure
+
+# The rows of make signoff pass their commands whole, and the check fails on
+# a copy with a comma put into a row's command.
+ci-make:
+	python3 tests/make/record_calls.py Makefile
+	mkdir -p $(CI_OUT)
+	sed 's/PASS every final view present/PASS every final view, present/' Makefile > $(CI_OUT)/Makefile.spoiled
+	if python3 tests/make/record_calls.py $(CI_OUT)/Makefile.spoiled > $(CI_OUT)/record_calls_spoiled.txt; then \
+	  echo "record_calls.py passed the spoiled makefile"; exit 1; fi
+	grep -q "record,inputs,...) has 3 arguments" $(CI_OUT)/record_calls_spoiled.txt
 
 clean-ci:
 	rm -rf $(CI_OUT)
