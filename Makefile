@@ -201,10 +201,13 @@ signoff-check-fourstate:
 signoff-check-bist:
 	$(call record,bist,$(MAKE) --no-print-directory -f flow/measure.mk measure-bist $(FINAL_MEASURE))
 
+# The negative run takes the top's final netlist as the positive run does:
+# written again from the final database it holds the fill and decap cells,
+# which the simulation has no model of (run 13).
 signoff-check-shift:
 	$(call record,shift,CHAIN_NETLIST=$(CHAIN_FINAL)/6_final.v TOP_NETLIST=$(TOP_FINAL)/6_final.v \
 	  bash tests/scan/run.sh $(SIGNOFF_RECORD)/scan/sim $(CHAIN_FINAL)/6_final.odb $(TOP_FINAL)/6_final.odb && \
-	  $(MAKE) --no-print-directory -f flow/scan.mk test-scan-sim-protocol \
+	  TOP_NETLIST=$(TOP_FINAL)/6_final.v $(MAKE) --no-print-directory -f flow/scan.mk test-scan-sim-protocol \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD) \
 	  > $(SIGNOFF_RECORD)/shift_negative.log 2>&1 && echo "negative test passed (shift_negative.log)")
 
