@@ -76,26 +76,24 @@ Workload    Part                   Power       Current    Source
                                    (mW)        a rail
                                                (mA)
 ==========  =====================  ==========  =========  ======================
-func        each partition         76.6        109        run 11 (est.)
-func        the top's own cells    8.5         12         run 11 (est.)
-func        whole block            621.1       887        run 11 (est.)
-shift       each partition         27.2        38.8       run 11 (est.)
-shift       the top's own cells    4.2         6.0        run 11 (est.)
-shift       whole block            221.5       316        sum of the two rows
-                                                          above (est.)
+func        each partition         76.7        110        run 13 (est.)
+func        the top's own cells    8.8         13         run 13 (est.)
+func        whole block            622.6       889        run 13 (est.)
+shift       each partition         27.2        38.9       run 13 (est.)
+shift       the top's own cells    4.4         6.3        run 13 (est.)
+shift       whole block            222.2       317        run 13 (est.)
 ==========  =====================  ==========  =========  ======================
 
-The block's func current is 18.1 mA a bump on average. The specification's
+The block's func current is 18.2 mA a bump on average. The specification's
 drop limit applies at 1.25 times the workload's power, which in func is
-776 mW, or 1.11 A a rail (est.).
+778 mW, or 1.11 A a rail (est.).
 
 The memories have no power model of their own. Each counts with its Liberty
 power plus a fixed estimate (Power and IR drop, Memories and partitions), so
-every figure above is an estimate. The top's own func power is its run's
-total less the eight partitions at 76.59 mW each. In shift, run 11's top
-counted the partitions with 0 mW (total 4.19 mW, of which 0.0 mW in
-macros), so the whole-block shift figure is our sum and not a sign-off
-figure.
+every figure above is an estimate. The top's own power in each workload is
+its run's total less the eight partitions at their own run's figure (76.72
+and 27.22 mW); the top's runs count the partitions from their own power
+runs on their GDS.
 
 IR drop
 ~~~~~~~
@@ -104,21 +102,18 @@ The drop of the two levels adds up, so the specification splits its budget
 between them. Each level is measured on its own, statically, with ideal
 supplies at its feed points.
 
-===========  =====================  ====================  ==========================  ============================
-Level        Limit, fed at          func, run 11 (est.)   shift, run 11 (est.)        func, new grids, run 11d
-                                                                                      (est.)
-===========  =====================  ====================  ==========================  ============================
-partition    0.4% (2.8 mV), its     0.887% VDD at         0.317% VDD, 0.302% VSS      0.318% VDD, 0.306% VSS
-             M6 supply pins         ``u_weight0``,
-                                    0.846% VSS
-top          2.0% (14 mV), the      2.70% VDD at          0.535% VDD, 0.546% VSS,     1.80% VDD, 1.53% VSS
-             bump footprints        ``u_chain7``, 2.78%   partitions not counted
-                                    VSS at ``u_chain0``
-===========  =====================  ====================  ==========================  ============================
+===========  =====================  ==========================  ==========================
+Level        Limit, fed at          func, run 13 (est.)         shift, run 13 (est.)
+===========  =====================  ==========================  ==========================
+partition    0.4% (2.8 mV), its     0.318% VDD at               0.116% VDD and VSS at
+             M6 supply pins         ``u_weight0``, 0.306% VSS   ``u_history``
+                                    at ``u_weight1``
+top          2.0% (14 mV), the      1.632% VDD and 1.574% VSS   0.757% VDD, 0.943% VSS,
+             bump footprints        in the strip at x = 154 um  partitions counted
+===========  =====================  ==========================  ==========================
 
-Run 11d rebuilt the grids on the routed layouts of runs 10 and 10b as a
-design study. These grids are in the flow now but have not been signed off
-on a routed layout.
+Both levels run on the grids of c41ad98, signed off on routed layouts since
+run 12.
 
 The two limits add up to 2.4% (16.8 mV) at the workload's power. A static
 drop grows in proportion to the current, so this is the specification's 3%
@@ -170,19 +165,19 @@ earlier than its own registers by about the mean arrival below.
 Level, clock          Mode              SS (ps)   TT (ps)   FF (ps)   Port skew, SS   Skew limit (ps)
                                                                       (ps)
 ====================  ================  ========  ========  ========  ==============  =================
-partition, ``clk``    func, capture     306       231       188       16.7            50.9
-partition, ``clk``    shift             306       231       188       25.5            250
-top, ``clk``          func, capture     696       530       436       78.9            50.9
-top, ``reg_clk``      func, capture     237       171       134       58.1            406.9
-top, ``shift_clk1``   shift             827       651       544       52.2            250
-top, ``shift_clk3``   shift             640       491       404       360.8           250
+partition, ``clk``    func, capture     305       230       187       13.8            50.9
+partition, ``clk``    shift             305       230       187       15.4            250
+top, ``clk``          func, capture     858       657       543       70.9            50.9
+top, ``reg_clk``      func, capture     222       155       117       22.4            406.9
+top, ``shift_clk1``   shift             940       729       603       120.9           250
+top, ``shift_clk3``   shift             999       757       614       127.9           250
 ====================  ================  ========  ========  ========  ==============  =================
 
-Arrivals are run 11's mean delays from the clock pin to the level's own
+Arrivals are run 13's mean delays from the clock pin to the level's own
 registers, and port skew is the widest distance of a port register from
 that mean.
-The limit is 5% of the period. The top's ``clk`` and ``shift_clk3`` skews
-are open items. ``shift_clk0`` and ``shift_clk2`` reach no register of the
+The limit is 5% of the period. The top's ``clk`` skew is an open item.
+``shift_clk0`` and ``shift_clk2`` reach no register of the
 top, so their scan ports count from the clock pins of partitions 0, 2, 4
 and 6.
 
@@ -445,32 +440,37 @@ list, which sign-off reads, with its figure:
 =========================  ================================================================  ==============
 Key                        Item                                                              Runs
 =========================  ================================================================  ==============
-``chamois_chain:clocks``   Partition clock slew 72.1 ps at TT on 7 of 13,273 clock pins      12
-                           (limit 60 ps), on a leaf that also carries factor bank 2's clock
-                           pins. Setup, hold, slew and IR drop (0.318%) pass in the same
-                           run.
-``chamois:slack``          Top setup -34.6 ps at SS on 3 endpoints (register write into the  12c
-                           scan-mode bit), hold -26.0 ps at FF on 73 endpoints and -74.7 ps
-                           in shift mode on 63, without a top ECO.
-``chamois:clocks``         Port register skew 69.6 ps at SS in func and capture (limit 50.9  12c
-                           ps), clock slew 166.7 ps at TT on 12 pins of the broadcast's bus
-                           flops (limit 60 ps).
-``chamois:levels``         The partition's whole run ends FAIL on its clock slew, not PASS.  12
-``chamois:electrical``     195 pins over the 320 ps slew limit at SS, worst 719 ps on the    12c
-                           register port's scan-enable pins.
-``chains``                 Chain lengths across the levels: 3,318 to 3,319 flops in the      11, 12
+``chamois:slack``          Top hold -43.9 ps at FF on 128 endpoints (register port read      13
+                           data into its write-data scan inputs), -2.7 ps at SS on 1, and
+                           -48.8 ps in shift mode at FF on 122 (scan_enable into the
+                           register port), without a top ECO. Setup is met.
+``chamois:clocks``         Port register skew 70.9 ps at SS in func and capture (limit 50.9  13
+                           ps), clock slew 160.7 ps at TT on 15 pins of long strip leaves
+                           (limit 60 ps).
+``chamois:electrical``     217 pins over the 320 ps slew limit at SS, worst 642.6 ps on the  13
+                           register bus's read data into the west column.
+``timing``                 Flat timing of both netlists: setup -107.9 ps at SS on the top's  13
+                           reset into partition 0, which the sign-off, timed by the
+                           partition's Liberty view, gives as met; hold as sign-off.
+``chains``                 Chain lengths across the levels: 3,318 to 3,319 flops in the      13
                            partitions, 1,789 and 1,790 at the top.
 =========================  ================================================================  ==============
+
+The partition has no open item: it is signed off in run 13, also under the
+release bars.
 
 Also open, outside that list:
 
 * The chain lengths miss the specification's 10% across the two levels. The
   top's two chains are balanced to 1,789 and 1,790 flops from f02d662, but
-  the partitions' chains hold 3,318 to 3,319 (run 11), and the top would
+  the partitions' chains hold 3,318 to 3,319 (run 13), and the top would
   need at least 5,976 scan flops to come within 10% of them.
 * Run 11's top shift run counted the partitions with no power. From f02d662
   the partition's shift run reads its GDS, and the top's shift run counts
-  their power: 222.3 mW and 0.92% (run 12c).
+  their power: 222.2 mW and 0.943% (run 13).
+* Release 1.0 is not declared: run 13, meant as the release run, needed
+  its whole sign-off runs and three own-check rows run by hand (runs/,
+  "Run 13").
 * The memories have no layout and no slow or fast model. The chip must
   bring real memories before the layout can be released, and timing and
   power must be taken again with their models.

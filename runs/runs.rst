@@ -394,3 +394,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - see trials_49d023d.rst
      - trials_49d023d.rst
+   * - 13
+     - 9948327, make signoff at be08e4b (meant as release 1.0)
+     - partition
+     - sign-off: SIGNOFF PASS, also under the release bars
+     - +4.8
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0 markers; DRC, LVS pass
+     - 75,377 synthesized, 76,797 placed
+     - signoff_be08e4b.rst
+   * - 13
+     - same
+     - top
+     - sign-off: SIGNOFF OPEN (slack, clocks, electrical); own flat timing fails
+     - 0 (met, every mode)
+     - 0
+     - -43.9 at FF, -48.8 in shift
+     - 0
+     - 0 markers; DRC, LVS pass
+     - 11,908 without the partitions
+     - signoff_be08e4b.rst

@@ -7,9 +7,11 @@ transmitter, and adapts the taps by QR-decomposition RLS computed in CORDIC
 units. The design is one hardened partition, `chamois_chain`, placed eight
 times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
-The design is **not signed off**. See "Status" below.
+The partition `chamois_chain` is signed off (`SIGNOFF PASS`, also under
+the release bars, run 13 at be08e4b). The top `chamois` is **not signed
+off**: its hold, clock and slew items are open. See "Status" below.
 
-![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 12: the top after its clock tree at 56db19b, the partitions final)](runs/chamois_block_56db19b.png)
+![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 13 at be08e4b, final databases)](runs/chamois_block_be08e4b.png)
 
 ## Targets and results
 
@@ -17,20 +19,22 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 
 | Target (requirements) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sample interval | 32 cycles | 32 | bench workload, cb6f54d | met (RTL) |
-| Update interval | 1,024 cycles | 1,024 | bench workload, cb6f54d | met (RTL) |
-| Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d | met (RTL) |
-| Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d | met (RTL) |
+| Sample interval | 32 cycles | 32 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
+| Update interval | 1,024 cycles | 1,024 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
+| Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
+| Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 77,076 placed, 67,949 logic cells at sign-off | run 12 sign-off, 5573c36 | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +6.0 ps at SS with the ECO stage (run 12, every mode); top -34.6 ps on 3 endpoints without a top ECO (run 12c; run 11: -155.6 ps) | run 12 and 12c sign-off, 56db19b | met in the partition; open at the top |
-| Hold, every corner | 0 ps | partition +7.2 ps at FF (run 12); top -26.0 ps at FF on 73 endpoints and -74.7 ps in shift mode on 63 (run 12c; run 11: -77.3 and -495 ps) | run 12 and 12c sign-off, 56db19b | met in the partition; open at the top |
-| SLVT share per level | 28% | partition 17.5%, top 6.2%, both routed | run 11 own checks, bc1b0f5 | met |
-| Partition utilization | 54% | 54.0% routed (cells and macros over the core) | run 11 own checks, bc1b0f5 | met, outline frozen |
-| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured on the routed top | run 11 own checks, bc1b0f5 | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116% (run 12, grid of c41ad98); top func 1.69% VDD and 1.59% VSS, shift 0.77% and 0.92% with the partitions' power counted (run 12c) | run 12 and 12c sign-off | met at both levels |
-| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops (run 11); the top's two chains balanced to 1,789 and 1,790 with a lockup latch where chain 32 passes from shift_clk[3] to shift_clk[1] (runs 12a and 12) | run 12 flow, f02d662 | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
-| BIST on 48 macros, gate level | pass | the own check passes on run 11's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 11 own checks and sign-off, bc1b0f5 | met |
+| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | run 13 sign-off, be08e4b | within the sign-off limit |
+| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, but the own flat timing of both netlists finds -107.9 ps at SS on the top's reset into partition 0 | run 13, be08e4b | met in the partition; flat timing open at the top |
+| Hold, every corner | 0 ps | partition +9.8 ps at FF; top -43.9 ps at FF on 128 endpoints, -2.7 ps at SS on 1, and -48.8 ps in shift mode at FF on 122 | run 13, be08e4b | met in the partition; open at the top |
+| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 70.9 ps at SS, clock slew 160.7 ps on 15 pins | run 13, be08e4b | met in the partition; open at the top |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 217 pins over 320 ps at SS (worst 642.6 ps), loads pass | run 13, be08e4b | met in the partition; open at the top |
+| SLVT share per level | 28% | partition 18.5%, top 6.2% | run 13 own checks, be08e4b | met |
+| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 13 own checks, be08e4b | met, outline frozen |
+| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 13 own checks, be08e4b | met |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116%; top func 1.632% VDD and 1.574% VSS, shift 0.757% VDD and 0.943% VSS with the partitions' power counted | run 13 sign-off, be08e4b | met at both levels |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 13 own checks, be08e4b | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
+| BIST on 48 macros, gate level | pass | gatesim passes at both levels (18 of 18 each, run 13); the own BIST check on run 13's final netlists had not finished when this table was written (it passed on run 11's) | run 13 sign-off, be08e4b; run 11 own checks, bc1b0f5 | met in sign-off; own check of run 13 not finished |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -38,55 +42,56 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 The RTL is frozen at 9948327 (doc/plan.rst, RTL freeze). It passes its
 self-checking testbench bit for bit against the reference model at both
 levels, with line and branch coverage above 99% and mutation checks at both
-levels. The partition outline is fixed at 81.648 x 341.010 um from the routed
-area of run 9 at 54% utilization; run 10 routed it at 54.0%.
+levels. The partition outline is fixed at 81.648 x 341.010 um.
 
-`make signoff` last rebuilt both levels from a clean checkout in run 11
-(bc1b0f5, runs/signoff_bc1b0f5.rst). Since then the partition has been built
-again with its ECO stage, the narrow synthesis and the new grids, and signed
-off whole (run 12, runs/signoff_56db19b.rst). It ends `SIGNOFF FAIL` on one
-row: the clock slew of 7 of its 13,273 clock pins is 72.1 ps at TT against
-60, on a leaf that also carries a memory's clock pins. Setup (+6.0 ps),
-hold (+7.2 ps), slew, capacitance, the register check against the RTL, IR
-drop (0.318%), DRC, LVS, routing, crossings, power, gatesim, coverage and
-mutants pass there.
+Run 13 (runs/signoff_be08e4b.rst) is `make signoff` at be08e4b from a clean
+checkout, meant as release 1.0. It rebuilt both levels to GDS and views and
+ran the own checks. Two faults kept it from standing as the release, and
+release 1.0 is not declared:
 
-The top was rebuilt at 56db19b on the partition's new views, with the
-register port and test control kept in the west column, the shift clocks
-entering every clock mux in step with the functional clocks, the register
-tree delayed to the core tree in shift mode, the strip's port registers
-brought within 20 ps of each other, a second hold repair in shift mode's
-constraints, and the scan chains balanced to 1,789 and 1,790 flops. Its
-routed top (run 12c) was signed off without a top ECO: setup -34.6 ps, hold
--26.0 ps at FF and -74.7 ps in shift mode (run 11: -155.6, -77.3 and -495
-ps), the functional IR drop now met (1.69%), and port skew, clock slew and
-the scan-enable tree's slews still open. Run 12c stands on the partition's
-views from before the partition's route repair, so its macro and LVS rows
-also fail on the changed M6 obstruction; a whole `make signoff` at main
-builds the two levels in order and has not run since run 11.
+- It was started with `SIGNOFF_ARGS="--record --release"`, which the
+  sign-off command refuses in one run. Both whole sign-off runs were then
+  run by hand with `--record` on its databases, and the release bars after
+  them. `make signoff-release` (f6831ce) now runs the bars that way.
+- Its chains, views and shift rows lost their commands at a comma inside
+  them and ended on a quoting error without running (fixed in 5dbac52,
+  with a check in CI). They were run by hand on its databases with the
+  fixed commands: views and their negative tests pass, the shift
+  simulation passes and, with the top's final netlist given to it
+  (94a8ca7), so does its negative run; the chain lengths stay a listed
+  miss.
 
-Fixes found on the way:
+`chamois_chain`: `SIGNOFF PASS` with 29 checks passed, and `SIGNOFF PASS`
+under the release bars (30 passed, its figures compared with the record).
+Its clock slew, the one row that failed in run 12, is 18.4 ps at TT now that
+each memory clock pin has a leaf buffer of its own (be08e4b).
 
-- The partition's timing views had been written without their wires, so
-  the top was timed against clock-to-output and hold values up to 280 ps
-  too optimistic (9e1a843).
-- The top's shift run had counted the partitions at 0 mW; the partition's
-  shift run now reads its GDS, so that the top finds its power (f02d662).
-- The ECO's detailed route can stop on a pin without access; it now runs in
-  fresh sessions (1e8cfd6).
+`chamois`: `SIGNOFF OPEN` with 27 checks passed (among them DRC, LVS,
+routing, crossings, IR drop, power, gatesim, coverage, mutants and the
+partition's level) and slack, clocks and electrical open. Open, each on the pending list with its figure:
+hold at FF and in shift mode, port register skew and clock slew, and 217
+slew pins. The own flat timing of both netlists fails setup by 107.9 ps on
+the top's reset into partition 0, which the top's sign-off, timed by the
+partition's Liberty view, gives as met; that disagreement is open too.
+
+Fixes for the top found beside run 13 and proven at global route only
+(runs/trials_49d023d.rst, runs 13b to 13e): the placer's buffers follow the
+west column, slews and loads are repaired with a 10% margin and again on
+the global route's wires (slew pins at global route 160 to 1), and leaves
+longer than 40 um are cut after the tree (clock pins over 60 ps 13 to 1
+with placement parasitics). They are on main and have not been routed or
+signed off.
+
+Also open outside sign-off:
+
 - The full clear after a BIST run that meets passes in flight ended about
   1,390 cycles after the BIST in a probe of the bist run, where the
   specification gives 128 cycles or less for a full clear. The bench does
   not check that bound; it stays an open question of the specification.
+- The memories are the kit's abstract models, with no layout and a typical
+  Liberty view only (doc/integration.rst).
 
-`signoff/pending` lists every open item with its figure. Release 1.0, with
-its hand-off views (make views), waits for `SIGNOFF PASS` at both levels.
-
-Our own checks ran on run 11's final views: SLVT share, utilization,
-channel widths, the open-M6 check, four-state simulation, the shift
-simulation through all 34 chains and the gate-level BIST of all 48 macros
-pass, flat timing fails as sign-off does, and chain lengths stay a listed
-miss.
+`signoff/pending` lists every open item with its figure.
 
 The partition's planned size is corrected to 76,000 cells at
 ROTATION_CYCLES = 2, with a locked ceiling of 152,000; the specification
@@ -105,7 +110,8 @@ estimate of about 12,000, and the bars are applied as locked.
 | `make vectors` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make model-check` | the reference model's self-tests and the 1 dB comparison with floating point |
 | `make place-chain`, `make place-top` | the flow through global placement at each level |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks (doc/measurements.rst), and ends with a table of verdicts |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on each and then the project's own checks (doc/measurements.rst), and ends with a table of verdicts; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
+| `make signoff-release` | the sign-off command's release bars at both levels on the databases that `make signoff` built, after a recorded run |
 | `make views` | writes the hand-off views of both levels from their final databases into `build/views/<level>/` (also part of `make signoff`); `make check-views` reads them back against the databases |
 
 The project needs the machine's installed tools: the sign-off command
