@@ -68,9 +68,9 @@ each memory clock pin has a leaf buffer of its own (be08e4b).
 
 `chamois`: `SIGNOFF OPEN` with 27 checks passed (among them DRC, LVS,
 routing, crossings, IR drop, power, gatesim, coverage, mutants and the
-partition's level) and slack, clocks and electrical open. Open, each on the pending list with its figure:
-hold at FF and in shift mode, port register skew and clock slew, and 217
-slew pins. The own flat timing of both netlists fails setup by 107.9 ps on
+partition's level) and slack, clocks and electrical open, each on the
+pending list with its figure: hold at FF and in shift mode, port register
+skew and clock slew, and 217 slew pins. Setup is met in every mode. The own flat timing of both netlists fails setup by 107.9 ps on
 the top's reset into partition 0, which the top's sign-off, timed by the
 partition's Liberty view, gives as met; that disagreement is open too.
 
@@ -97,8 +97,9 @@ The partition's planned size is corrected to 76,000 cells at
 ROTATION_CYCLES = 2, with a locked ceiling of 152,000; the specification
 (Partition size) and the run record "Rotation unit at one and two cycles an
 element" give the reason and the frame budgets at three and four cycles that
-rule out a smaller rotation unit. The top's locked figure stays at 24,000 cells against the requirements'
-estimate of about 12,000, and the bars are applied as locked.
+rule out a smaller rotation unit. The top's locked figure stays at 24,000
+cells against the requirements' estimate of about 12,000, and the bars are
+applied as locked.
 
 ## Using the repository
 
