@@ -208,8 +208,11 @@ run, 29 min::
   SIGNOFF PASS chamois_chain-func: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The top's release run (``signoff run signoff/chamois.toml --release -j 8``)
-had not finished when this record was written; with slack, clocks and
-electrical open it cannot pass the release bars.
+was killed by the kernel for want of memory after 6 minutes (19:56), beside
+the own BIST check's Verilator build (6.9 GB) and a CI trial; it was started
+again alone beside the build at 20:18 and had not finished when this record
+was written. With slack, clocks and electrical open it cannot pass the
+release bars.
 
 Release 1.0 is not declared on this run: its whole sign-off runs and three
 own-check rows had to be run by hand. The next ``make signoff``, with the
