@@ -195,7 +195,12 @@ The top's reset register for chain 0 is clocked 191 ps after the partition's
 flop, its ``INVx1`` drives the partition's rst_n pin in 170 ps, and the
 partition's hold repair put a 128 ps buffer on its rst_n input. The top's
 sign-off, timed by the partition's Liberty view, meets setup on the same
-path, so the view is optimistic here by more than 100 ps. Hold is -43.9 ps at
+path, so the view is optimistic here by more than 100 ps. The partition's
+slow view gives rst_n a pin capacitance of 0.80 fF and scalar setup values
+(295.7 ps rising, 250.5 ps falling), so neither the wire and hold buffer
+behind the pin nor the slow edge that they make at the pin shows in the
+view; why the partition's hold repair put 128 ps on its reset input has not
+been read yet. Hold is -43.9 ps at
 FF on the paths that the sign-off also finds, and -2.7 ps at SS.
 
 Release bars
