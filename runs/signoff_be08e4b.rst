@@ -139,7 +139,8 @@ clock slew is on strip leaves up to about 120 um long (run 13e).
 Own checks
 ----------
 
-Make signoff's own rows on run 13's databases:
+Make signoff's own rows on run 13's databases (its Verilator build for the
+BIST check took 2,744 s and 7.0 GB):
 
 =============  =======  =================================================================
 Row            Verdict  Detail
@@ -154,7 +155,7 @@ fourstate      PASS     control outputs known for 400 cycles after reset
 chains         (fault)  ended on a quoting error in make signoff; by hand: MISS
 views          (fault)  ended on a quoting error in make signoff; by hand: PASS
 shift          (fault)  ended on a quoting error in make signoff; by hand: PASS
-bist           -        not finished when this record was written
+bist           PASS     all 48 macros, then the planted stuck bit found (chain 6, macro 3, word 45)
 =============  =======  =================================================================
 
 The chains, views and shift rows of be08e4b lost their commands at a comma
@@ -202,6 +203,35 @@ behind the pin nor the slow edge that they make at the pin shows in the
 view; why the partition's hold repair put 128 ps on its reset input has not
 been read yet. Hold is -43.9 ps at
 FF on the paths that the sign-off also finds, and -2.7 ps at SS.
+
+Make signoff's table
+--------------------
+
+make signoff ended at 20:45, 5 h 3 min after it started, with this table
+(its signoff-chamois row shows the verdict of the run by hand, which wrote
+to the same file; before it, that row held the refusal)::
+
+  flow-chamois_chain       PASS    [ERROR DRT-1231] Pin u_sequencer/slot\[0\].pass/row_store/queue\[13\]\[11\]$_DFF_P_/D does not have access point
+  signoff-chamois_chain    PASS    SIGNOFF PASS chamois_chain-func: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  shift-chamois_chain      PASS    SIGNOFF PARTIAL chamois_chain-shift (not signed off): 3 passed
+  flow-chamois             PASS    check_floorplan: chamois passed
+  signoff-chamois          FAIL    SIGNOFF OPEN chamois-func (not signed off): 27 passed; open: slack, clocks, electrical
+  shift-chamois            PASS    SIGNOFF PARTIAL chamois-shift (not signed off): 2 passed
+  inputs                   PASS    PASS every final view present
+  openlayer                PASS    PASS
+  chains                   FAIL    did not run
+  slvt                     PASS    PASS SLVT share of chamois: 6.2% of 3232.4 um2 standard-cell area (limit 28%), 4.5% of 39945 cells
+  utilization              PASS    PASS utilization of chamois_chain: 53.9% (cells and macros over the core), target 54%, -0.1 points (tolerance 2)
+  channels                 PASS    PASS channels of chamois: widest 11.880 um (u_chain0 west), limit 12.0 um, 25 gaps measured
+  timing                   FAIL    FAIL setup func    slow WNS    -107.9 ps  TNS     -3988.3 ps
+  views                    FAIL    did not run
+  fourstate                PASS    FOURSTATE PASS control outputs known for 400 clk cycles after reset, data outputs while valid
+  bist                     PASS    BIST PASS all 48 macros, then the stuck bit found in chain 6 macro 3 word 45
+  shift                    FAIL    did not run
+
+The flow row's detail is the first error line of a flow that recovered from
+it (the ECO route's restart); from f6831ce a passing row shows its last
+verdict line instead.
 
 Release bars
 ------------

@@ -34,7 +34,7 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 13 own checks, be08e4b | met |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116%; top func 1.632% VDD and 1.574% VSS, shift 0.757% VDD and 0.943% VSS with the partitions' power counted | run 13 sign-off, be08e4b | met at both levels |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 13 own checks, be08e4b | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
-| BIST on 48 macros, gate level | pass | gatesim passes at both levels (18 of 18 each, run 13); the own BIST check on run 13's final netlists had not finished when this table was written (it passed on run 11's) | run 13 sign-off, be08e4b; run 11 own checks, bc1b0f5 | met in sign-off; own check of run 13 not finished |
+| BIST on 48 macros, gate level | pass | the own check passes on run 13's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 13 own checks and sign-off, be08e4b | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
