@@ -245,9 +245,15 @@ run, 29 min::
 The top's release run (``signoff run signoff/chamois.toml --release -j 8``)
 was killed by the kernel for want of memory after 6 minutes (19:56), beside
 the own BIST check's Verilator build (6.9 GB) and a CI trial; it was started
-again alone beside the build at 20:18 and had not finished when this record
-was written. With slack, clocks and electrical open it cannot pass the
-release bars.
+again alone beside the build at 20:18 and ended::
+
+  FAIL  electrical   10 of 19 items passed, 394 s
+  FAIL  slack        36 of 45 items passed, 394 s
+  FAIL  clocks       17 of 24 items passed, 466 s
+  SIGNOFF FAIL chamois-func (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, faults
+
+Its open items fail under the release bars, as expected; every other check
+passed again.
 
 Release 1.0 is not declared on this run: its whole sign-off runs and three
 own-check rows had to be run by hand. The next ``make signoff``, with the

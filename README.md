@@ -66,7 +66,9 @@ under the release bars (30 passed, its figures compared with the record).
 Its clock slew, the one row that failed in run 12, is 18.4 ps at TT now that
 each memory clock pin has a leaf buffer of its own (be08e4b).
 
-`chamois`: `SIGNOFF OPEN` with 27 checks passed (among them DRC, LVS,
+`chamois`: `SIGNOFF OPEN` with 27 checks passed, and `SIGNOFF FAIL` under
+the release bars (28 passed, its record compared; slack, clocks and
+electrical fail there as open items must) (among them DRC, LVS,
 routing, crossings, IR drop, power, gatesim, coverage, mutants and the
 partition's level) and slack, clocks and electrical open, each on the
 pending list with its figure: hold at FF and in shift mode, port register
