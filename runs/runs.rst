@@ -416,3 +416,58 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 markers; DRC, LVS pass
      - 11,908 without the partitions
      - signoff_be08e4b.rst
+   * - 14a
+     - 9948327, top at 58c2f35 on run 13's partition views
+     - top
+     - global route (trial)
+     - 0.0 (global route parasitics)
+     - 0
+     - -3.9 func, -27.2 shift (global route parasitics)
+     - 0
+     - not run
+     - see trials_58c2f35.rst
+     - trials_58c2f35.rst
+   * - 14b
+     - same, hold in shift mode again on a second global route
+     - top
+     - global route (trial), not kept
+     - 0.0
+     - 0
+     - -18.2 func, -10.6 shift
+     - 0
+     - not run
+     - see trials_58c2f35.rst
+     - trials_58c2f35.rst
+   * - 14c
+     - same, both modes in one timing session
+     - top
+     - stopped reading the shift constraints (trial), not kept
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - see trials_58c2f35.rst
+     - trials_58c2f35.rst
+   * - 14d
+     - same, leaves cut through wire buffers on every tree
+     - top
+     - global route (trial), kept
+     - 0.0
+     - 0
+     - -8.9 func, -73.0 shift
+     - 0
+     - not run
+     - see trials_58c2f35.rst
+     - trials_58c2f35.rst
+   * - 14e
+     - same, on the strip tree only
+     - top
+     - global route (trial)
+     - -0.5 (global route parasitics)
+     - not read
+     - +2.3 func, -55.4 shift
+     - 0
+     - not run
+     - see trials_58c2f35.rst
+     - trials_58c2f35.rst

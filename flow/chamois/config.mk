@@ -89,8 +89,10 @@ export CHAMOIS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CHAMOIS_CLOCK_DELAY_PS = 20
 # Leaves whose sinks spread further are cut into runs of about this length
 # after the tree (leaf_split.tcl; run 13e: 13 clock pins over 60 ps at SS
-# to 1 with placement parasitics).
+# to 1 with placement parasitics), on every tree whose leaves match the
+# pattern (run 14d: no clock pin over 60 ps at SS at global route).
 export CHAMOIS_LEAF_SPAN_UM = 40
+export CHAMOIS_LEAF_SPLIT = clknet_leaf_*
 # The routed top lost 59 ps of setup on the reset synchroniser's paths (run
 # 9). A hold margin of 40 ps (for the 27 ps lost at the fast corner) asked
 # for hold buffers on 6,124 endpoints and stopped at the buffer limit.

@@ -9,14 +9,57 @@
 # from the same net, in its middle. Every part stays one buffer below the
 # same branch, so the leaves keep their level; the legaliser places the new
 # buffers afterwards.
-proc chamois_split_leaves {span_um} {
+#
+# The tree builder's own repair of long clock wires puts wire buffers
+# (wire*, max_length*) below a leaf buffer, and the sinks behind them
+# escaped the cut: in run 14a, clknet_leaf_15_strip_clk reached flops from x = 184.7 to
+# 627.7 um through two such buffers, and the five behind the first had 195
+# ps of clock slew at SS on the global route's wires. The cut therefore
+# takes the leaf's sinks through those buffers, which it removes, and it
+# groups the sinks by position, so that no run spans more than the limit
+# (the runs of equal count left clknet_leaf_3_strip_clk over 67.5 um). The
+# branch nets that feed the new leaf buffers are then repaired for length.
+#
+# Only the leaves whose names match the pattern are cut (the top's
+# configuration, CHAMOIS_LEAF_SPLIT). On the global route's parasitics at
+# SS, cutting every tree left no clock pin over 60 ps (run 14d; the strip
+# tree alone, run 14e: 10 pins up to 82.8 ps on the core register tree),
+# but moved the core register tree's leaves away from their branches: the
+# register port's leaf came 142.7 ps behind a buffer of the length repair,
+# and shift mode, where the register and core trees share shift_clk[3],
+# missed hold by up to 73 ps (run 14e: 55.4 ps, run 14a without the new cut:
+# 27.2 ps). Clock slew has no later repair; shift-mode hold is left to a
+# repair on the routed database.
+
+proc chamois_leaf_sinks {net removed_name} {
+  upvar 1 $removed_name removed
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {([string match wire* [$inst getName]] || [string match max_length* [$inst getName]]) && $output ne "NULL" && [$output getNet] ne "NULL" &&
+        [string match BUF* [[$inst getMaster] getName]]} {
+      lappend removed $inst
+      lappend sinks {*}[chamois_leaf_sinks [$output getNet] removed]
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc chamois_split_leaves {span_um pattern} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set limit [expr {$span_um * $micron}]
   set split 0
   set added 0
+  set unbuffered 0
   foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} {
+    if {![string match $pattern [$net getName]]} {
       continue
     }
     set output [$net getFirstOutput]
@@ -28,11 +71,9 @@ proc chamois_split_leaves {span_um} {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       continue
     }
+    set removed {}
     set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
+    foreach iterm [chamois_leaf_sinks $net removed] {
       set box [[$iterm getInst] getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
@@ -44,20 +85,38 @@ proc chamois_split_leaves {span_um} {
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {max($dx, $dy)}]
-    if {$span <= $limit} {
+    if {$span <= $limit && [llength $removed] == 0} {
       continue
+    }
+    # The wire buffers go, and their sinks hang on the leaf net again.
+    foreach inst $removed {
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr unbuffered
     }
     set index [expr {$dx >= $dy ? 1 : 2}]
     set sinks [lsort -integer -index $index $sinks]
-    set parts [expr {int(ceil(double($span) / $limit))}]
-    set parts [expr {min($parts, [llength $sinks])}]
-    set per [expr {double([llength $sinks]) / $parts}]
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+      if {[llength $group] > 0 && [lindex $sink $index] - [lindex $group 0 $index] > $limit} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    set parts [llength $groups]
     set master [$driver getMaster]
     for {set part 0} {$part < $parts} {incr part} {
-      set group [lrange $sinks [expr {int(round($part * $per))}] [expr {int(round(($part + 1) * $per)) - 1}]]
-      if {[llength $group] == 0} {
-        continue
-      }
+      set group [lindex $groups $part]
       set gx [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / double([llength $group]))}]
       set gy [expr {round(([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]) / double([llength $group]))}]
       set x [expr {$gx - [$master getWidth] / 2}]
@@ -84,5 +143,7 @@ proc chamois_split_leaves {span_um} {
     incr split
     utl::report [format "CHAMOIS tree: %s over %.1f um cut into %d parts" [$net getName] [expr {double($span) / $micron}] $parts]
   }
-  utl::report "CHAMOIS tree: $split leaves wider than $span_um um cut, $added leaf buffers added"
+  utl::report "CHAMOIS tree: $split leaves wider than $span_um um cut, $added leaf buffers added, $unbuffered wire buffers below leaves removed"
+  estimate_parasitics -placement
+  repair_clock_nets
 }

@@ -109,6 +109,6 @@ repair_design
 utl::report "CHAMOIS tree: nets of the clock mux selects repaired with scan mode free"
 
 source $::env(CHAMOIS_FLOW)/scripts/leaf_split.tcl
-chamois_split_leaves $::env(CHAMOIS_LEAF_SPAN_UM)
+chamois_split_leaves $::env(CHAMOIS_LEAF_SPAN_UM) $::env(CHAMOIS_LEAF_SPLIT)
 source $::env(CHAMOIS_FLOW)/scripts/top_clock_balance.tcl
 source $::env(CHAMOIS_FLOW)/scripts/post_cts.tcl
