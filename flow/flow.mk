@@ -82,12 +82,12 @@ final-chain: $(FLOW_BUILD)/chamois_chain/rtl/chamois_pkg.sv
 define eco
 	test -f $(FLOW_BUILD)/$(1)/results/5_route_routed.odb || \
 	  cp $(FLOW_BUILD)/$(1)/results/5_route.odb $(FLOW_BUILD)/$(1)/results/5_route_routed.odb
-	$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(3) $(2))
 	rm -f $(FLOW_BUILD)/$(1)/results/5_route_eco_retry*.odb
 	input=5_route_eco_placed.odb; \
 	for attempt in 1 2 3 4 5 6 7 8; do \
-	  $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
-	    CHAMOIS_ECO_INPUT=$$input) || exit 1; \
+	  $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$(3)_$$attempt \
+	    CHAMOIS_ECO_INPUT=$$input $(2)) || exit 1; \
 	  test -f $(FLOW_BUILD)/$(1)/results/5_route_eco_retry.odb || exit 0; \
 	  mv $(FLOW_BUILD)/$(1)/results/5_route_eco_retry.odb $(FLOW_BUILD)/$(1)/results/5_route_eco_retry$$attempt.odb; \
 	  input=5_route_eco_retry$$attempt.odb; \
@@ -157,8 +157,13 @@ route-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 final-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,finish)
 
+# The top's ECO repairs in functional mode, then in shift mode on the
+# functional pass's result (eco.tcl, MODES).
 eco-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call eco,chamois)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco_func.odb
+	cp $(FLOW_DIR)/constraints/chamois_shift.sdc $(TOP_RESULTS)/5_route_shift.sdc
+	$(call eco,chamois,CHAMOIS_ECO_FROM=5_route_eco_func.odb CHAMOIS_ECO_SDC=5_route_shift.sdc CHAMOIS_ECO_TAG=shift,_shift)
 
 early-top:
 	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v

@@ -1,15 +1,35 @@
 # Timing ECO on a routed database. Reads 5_route_routed.odb, the routed copy
 # that the make target keeps, and writes 5_route.odb for the finishing steps.
+#
+# MODES
+# The functional pass reads the flow's own constraints (5_route.sdc). A
+# further pass may read another mode's constraints, copied into the results
+# folder (CHAMOIS_ECO_SDC), from the database that the pass before it wrote
+# (CHAMOIS_ECO_FROM); its files carry CHAMOIS_ECO_TAG in their names. The
+# top runs a shift-mode pass after the functional one: shift-mode hold moved
+# by tens of picoseconds between trials that changed only the tree (runs 14a,
+# 14d and 14e), so it is repaired last, on the routed wires.
 source $::env(SCRIPTS_DIR)/load.tcl
+proc chamois_eco_env {name default} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_from [chamois_eco_env CHAMOIS_ECO_FROM 5_route_routed.odb]
+set eco_sdc [chamois_eco_env CHAMOIS_ECO_SDC 5_route.sdc]
+set eco_tag [chamois_eco_env CHAMOIS_ECO_TAG ""]
+set eco_suffix [expr {$eco_tag eq "" ? "" : "_$eco_tag"}]
+set ::clock_tree_built 1
 
 # EXTRACTION SESSION
 # The extractor reorders the wires of the database it runs on, and the
 # detailed router then finds most routed nets open. The routed copy is
 # therefore extracted in a session of its own, which this script starts on
 # itself with CHAMOIS_ECO_SPEF naming the output.
-set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
+set spef $::env(RESULTS_DIR)/5_route_eco_before$eco_suffix.spef
 if {[env_var_exists_and_non_empty CHAMOIS_ECO_SPEF]} {
-  load_design 5_route_routed.odb 5_route.sdc
+  load_design $eco_from $eco_sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -18,10 +38,10 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SPEF]} {
 }
 set ::env(CHAMOIS_ECO_SPEF) $spef
 exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) [info script] \
-  > $::env(LOG_DIR)/5_4_eco_extract.log 2>@ stderr
+  > $::env(LOG_DIR)/5_4_eco_extract$eco_suffix.log 2>@ stderr
 unset ::env(CHAMOIS_ECO_SPEF)
 
-load_design 5_route_routed.odb 5_route.sdc
+load_design $eco_from $eco_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -53,7 +73,7 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_chamois_slack eco_before
+report_chamois_slack eco_before$eco_suffix
 
 # REPAIR
 set before {}
@@ -86,7 +106,7 @@ global_route -end_incremental -allow_congestion
 # resized, loses its wires. The detailed router routes the nets without
 # wires and rewires a few of their neighbours on the way.
 set touched 0
-set listing [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
+set listing [open $::env(REPORTS_DIR)/5_eco_nets$eco_suffix.txt w]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -113,7 +133,7 @@ foreach net [$block getNets] {
   }
 }
 close $listing
-utl::report "CHAMOIS eco: $touched nets to route again"
+utl::report "CHAMOIS eco$eco_suffix: $touched nets to route again"
 
 # The detailed route runs in a session of its own (eco_route.tcl), after this
 # one has ended, so that the two never hold the database together.

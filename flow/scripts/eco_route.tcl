@@ -3,7 +3,17 @@
 # session ran 60 iterations without work and left 187 markers (run 12's
 # partition), so each attempt runs in a fresh session.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CHAMOIS_ECO_INPUT) 5_route.sdc
+# The pass's own constraints (eco.tcl, MODES), for its report at the end.
+set eco_sdc 5_route.sdc
+set eco_suffix ""
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_SDC]} {
+  set eco_sdc $::env(CHAMOIS_ECO_SDC)
+}
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_TAG]} {
+  set eco_suffix _$::env(CHAMOIS_ECO_TAG)
+}
+set ::clock_tree_built 1
+load_design $::env(CHAMOIS_ECO_INPUT) $eco_sdc
 set block [ord::get_db_block]
 remove_fillers
 
@@ -45,10 +55,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 # reorders its wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco_after.spef
+set spef $::env(RESULTS_DIR)/5_route_eco_after$eco_suffix.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 source $::env(CHAMOIS_FLOW)/scripts/report_slack.tcl
-report_chamois_slack eco_after
+report_chamois_slack eco_after$eco_suffix
