@@ -213,11 +213,13 @@ signoff-check-shift:
 
 # The hand-off views of both levels, read back against their databases. The
 # negative tests of each row write logs of their own, since their expected
-# failures would otherwise stand as the row's first failing line.
+# failures would otherwise stand as the row's first failing line. The views
+# are written before they are read: under make signoff's -j4 the read-back
+# started beside the writing and found no view (run 14), hence -j1.
 signoff-check-views:
-	$(call record,views,$(MAKE) --no-print-directory -f flow/views.mk views check-views \
+	$(call record,views,$(MAKE) --no-print-directory -j1 -f flow/views.mk views check-views \
 	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL) && \
-	  $(MAKE) --no-print-directory -f flow/views.mk test-views \
+	  $(MAKE) --no-print-directory -j1 -f flow/views.mk test-views \
 	  VIEWS_CHAIN_RESULTS=$(CHAIN_FINAL) VIEWS_TOP_RESULTS=$(TOP_FINAL) > $(SIGNOFF_RECORD)/views_negative.log 2>&1 && \
 	  echo "negative tests passed (views_negative.log)")
 
