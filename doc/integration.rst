@@ -440,37 +440,37 @@ list, which sign-off reads, with its figure:
 =========================  ================================================================  ==============
 Key                        Item                                                              Runs
 =========================  ================================================================  ==============
-``chamois:slack``          Top hold -43.9 ps at FF on 128 endpoints (register port read      13
-                           data into its write-data scan inputs), -2.7 ps at SS on 1, and
-                           -48.8 ps in shift mode at FF on 122 (scan_enable into the
-                           register port), without a top ECO. Setup is met.
-``chamois:clocks``         Port register skew 70.9 ps at SS in func and capture (limit 50.9  13
-                           ps), clock slew 160.7 ps at TT on 15 pins of long strip leaves
-                           (limit 60 ps).
-``chamois:electrical``     217 pins over the 320 ps slew limit at SS, worst 642.6 ps on the  13
-                           register bus's read data into the west column.
-``timing``                 Flat timing of both netlists: setup -107.9 ps at SS on the top's  13
+``chamois:slack``          Top hold -10.7 ps at FF on 48 endpoints (transmit data into the   14
+                           strip's input registers), -6.8 ps at SS on 1, and in shift mode
+                           -26.4 ps at FF on 24 and -65.3 ps at SS on 3 (the top's scan
+                           inputs into partition 0), without a top ECO. Setup is met.
+``chamois:clocks``         Port register skew 98.1 ps at SS in func and capture (limit 50.9  14
+                           ps), clock slew 127.5 ps at TT on 7 strip flops behind a wire
+                           buffer of the tree builder (limit 60 ps).
+``chamois:electrical``     43 pins over the 320 ps slew limit at SS, worst 494.3 ps on the   14
+                           register port's scan-enable pins.
+``timing``                 Flat timing of both netlists: setup -44.9 ps at SS on the top's   14
                            reset into partition 0, which the sign-off, timed by the
-                           partition's Liberty view, gives as met; hold as sign-off.
-``chains``                 Chain lengths across the levels: 3,318 to 3,319 flops in the      13
+                           partition's Liberty view, gives as met; hold -11.9 ps at FF.
+``chains``                 Chain lengths across the levels: 3,318 to 3,319 flops in the      13, 14
                            partitions, 1,789 and 1,790 at the top.
 =========================  ================================================================  ==============
 
-The partition has no open item: it is signed off in run 13, also under the
-release bars.
+The partition has no open item: it is signed off in runs 13 and 14, also
+under the release bars.
 
 Also open, outside that list:
 
 * The chain lengths miss the specification's 10% across the two levels. The
   top's two chains are balanced to 1,789 and 1,790 flops from f02d662, but
-  the partitions' chains hold 3,318 to 3,319 (run 13), and the top would
+  the partitions' chains hold 3,318 to 3,319 (runs 13 and 14), and the top would
   need at least 5,976 scan flops to come within 10% of them.
 * Run 11's top shift run counted the partitions with no power. From f02d662
   the partition's shift run reads its GDS, and the top's shift run counts
   their power: 222.2 mW and 0.943% (run 13).
-* Release 1.0 is not declared: run 13, meant as the release run, needed
-  its whole sign-off runs and three own-check rows run by hand (runs/,
-  "Run 13").
+* Release 1.0 is not yet stated: run 14 at 58c2f35 is its make signoff
+  run, and its top-level release bars and its BIST and shift rows had not
+  ended when it was recorded (runs/, "Run 14").
 * The memories have no layout and no slow or fast model. The chip must
   bring real memories before the layout can be released, and timing and
   power must be taken again with their models.

@@ -471,3 +471,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - see trials_58c2f35.rst
      - trials_58c2f35.rst
+   * - 14
+     - 9948327 (release run, 58c2f35)
+     - partition
+     - sign-off: SIGNOFF PASS (29), release bars SIGNOFF PASS (30)
+     - +4.8
+     - 0
+     - +9.8
+     - 0
+     - 0 markers; DRC, LVS pass
+     - 75,377 synthesized, 76,797 placed
+     - signoff_58c2f35.rst
+   * - 14
+     - same
+     - top
+     - sign-off: SIGNOFF OPEN (slack, clocks, electrical); own flat timing fails
+     - 0 (met, every mode)
+     - 0
+     - -10.7 at FF, -65.3 in shift at SS
+     - 0
+     - 0 markers; DRC, LVS pass
+     - 11,908 without the partitions, 20,477 placed
+     - signoff_58c2f35.rst

@@ -8,10 +8,10 @@ units. The design is one hardened partition, `chamois_chain`, placed eight
 times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 The partition `chamois_chain` is signed off (`SIGNOFF PASS`, also under
-the release bars, run 13 at be08e4b). The top `chamois` is **not signed
+the release bars, runs 13 and 14). The top `chamois` is **not signed
 off**: its hold, clock and slew items are open. See "Status" below.
 
-![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 13 at be08e4b, final databases)](runs/chamois_block_be08e4b.png)
+![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 14 at 58c2f35, final databases)](runs/chamois_block_58c2f35.png)
 
 ## Targets and results
 
@@ -24,15 +24,15 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | run 13 sign-off, be08e4b | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, but the own flat timing of both netlists finds -107.9 ps at SS on the top's reset into partition 0 | run 13, be08e4b | met in the partition; flat timing open at the top |
-| Hold, every corner | 0 ps | partition +9.8 ps at FF; top -43.9 ps at FF on 128 endpoints, -2.7 ps at SS on 1, and -48.8 ps in shift mode at FF on 122 | run 13, be08e4b | met in the partition; open at the top |
-| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 70.9 ps at SS, clock slew 160.7 ps on 15 pins | run 13, be08e4b | met in the partition; open at the top |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 217 pins over 320 ps at SS (worst 642.6 ps), loads pass | run 13, be08e4b | met in the partition; open at the top |
-| SLVT share per level | 28% | partition 18.5%, top 6.2% | run 13 own checks, be08e4b | met |
-| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 13 own checks, be08e4b | met, outline frozen |
-| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 13 own checks, be08e4b | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116%; top func 1.632% VDD and 1.574% VSS, shift 0.757% VDD and 0.943% VSS with the partitions' power counted | run 13 sign-off, be08e4b | met at both levels |
+| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | runs 13 and 14 sign-off, be08e4b and 58c2f35 | within the sign-off limit |
+| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, but the own flat timing of both netlists finds -44.9 ps at SS on the top's reset into partition 0 | run 14, 58c2f35 | met in the partition; flat timing open at the top |
+| Hold, every corner | 0 ps | partition +9.8 ps at FF; top -10.7 ps at FF on 48 endpoints, -6.8 ps at SS on 1, and in shift mode -26.4 ps at FF on 24 and -65.3 ps at SS on 3 | run 14, 58c2f35 | met in the partition; open at the top |
+| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 98.1 ps at SS, clock slew 127.5 ps on 7 pins | run 14, 58c2f35 | met in the partition; open at the top |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 43 pins over 320 ps at SS (worst 494.3 ps), loads pass | run 14, 58c2f35 | met in the partition; open at the top |
+| SLVT share per level | 28% | partition 18.5%, top 5.9% | run 14 own checks, 58c2f35 | met |
+| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 14 own checks, 58c2f35 | met, outline frozen |
+| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 14 own checks, 58c2f35 | met |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116%; top func 1.936% VDD and 1.789% VSS, shift 0.770% VDD and 0.929% VSS with the partitions' power counted | run 14 sign-off, 58c2f35 | met at both levels |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 13 own checks, be08e4b | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
 | BIST on 48 macros, gate level | pass | the own check passes on run 13's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 13 own checks and sign-off, be08e4b | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
@@ -44,45 +44,38 @@ self-checking testbench bit for bit against the reference model at both
 levels, with line and branch coverage above 99% and mutation checks at both
 levels. The partition outline is fixed at 81.648 x 341.010 um.
 
-Run 13 (runs/signoff_be08e4b.rst) is `make signoff` at be08e4b from a clean
-checkout, meant as release 1.0. It rebuilt both levels to GDS and views and
-ran the own checks. Two faults kept it from standing as the release, and
-release 1.0 is not declared:
-
-- It was started with `SIGNOFF_ARGS="--record --release"`, which the
-  sign-off command refuses in one run. Both whole sign-off runs were then
-  run by hand with `--record` on its databases, and the release bars after
-  them. `make signoff-release` (f6831ce) now runs the bars that way.
-- Its chains, views and shift rows lost their commands at a comma inside
-  them and ended on a quoting error without running (fixed in 5dbac52,
-  with a check in CI). They were run by hand on its databases with the
-  fixed commands: views and their negative tests pass, the shift
-  simulation passes and, with the top's final netlist given to it
-  (94a8ca7), so does its negative run; the chain lengths stay a listed
-  miss.
+Run 14 (runs/signoff_58c2f35.rst) is `make signoff SIGNOFF_ARGS=--record`
+at 58c2f35 from a clean checkout, the release run for 1.0. It rebuilt both
+levels to GDS and views, signed each off whole and ran the own checks. At
+the time of its record its top-level release bars and its BIST and shift
+rows were still running, so release 1.0 is not yet stated; the record names
+what is left to record.
 
 `chamois_chain`: `SIGNOFF PASS` with 29 checks passed, and `SIGNOFF PASS`
 under the release bars (30 passed, its figures compared with the record).
-Its clock slew, the one row that failed in run 12, is 18.4 ps at TT now that
-each memory clock pin has a leaf buffer of its own (be08e4b).
+Its figures repeat run 13's to the picosecond.
 
-`chamois`: `SIGNOFF OPEN` with 27 checks passed, and `SIGNOFF FAIL` under
-the release bars (28 passed, its record compared; slack, clocks and
-electrical fail there as open items must) (among them DRC, LVS,
+`chamois`: `SIGNOFF OPEN` with 27 checks passed (among them DRC, LVS,
 routing, crossings, IR drop, power, gatesim, coverage, mutants and the
-partition's level) and slack, clocks and electrical open, each on the
-pending list with its figure: hold at FF and in shift mode, port register
-skew and clock slew, and 217 slew pins. Setup is met in every mode. The own flat timing of both netlists fails setup by 107.9 ps on
-the top's reset into partition 0, which the top's sign-off, timed by the
-partition's Liberty view, gives as met; that disagreement is open too.
+partition's level); slack, clocks and electrical are open, each on the
+pending list with its figure. Setup is met in every mode. Against run 13:
+hold at FF -43.9 to -10.7 ps, slew pins 217 to 43, clock slew 160.7 to
+127.5 ps; port register skew rose from 70.9 to 98.1 ps, and shift-mode hold
+is now on partition 0's scan inputs (-65.3 ps at SS). The own flat timing
+of both netlists fails setup by 44.9 ps (run 13: 107.9 ps) on the top's
+reset into partition 0: the slow edge that the top gives the partition's
+rst_n pin slows the partition's hold buffer behind it, and neither level's
+timing sees it (runs/trials_58c2f35.rst).
 
-Fixes for the top found beside run 13 and proven at global route only
-(runs/trials_49d023d.rst, runs 13b to 13e): the placer's buffers follow the
-west column, slews and loads are repaired with a 10% margin and again on
-the global route's wires (slew pins at global route 160 to 1), and leaves
-longer than 40 um are cut after the tree (clock pins over 60 ps 13 to 1
-with placement parasitics). They are on main and have not been routed or
-signed off.
+The views row of run 14 read the views back while they were being written
+(its sub-make inherited make signoff's -j4); 55913ae runs it with -j1.
+
+Found beside run 14 and judged at global route only
+(runs/trials_58c2f35.rst, runs 14a to 14e): the leaf cut now takes in the
+tree builder's wire buffers below a leaf and groups flops by position (no
+clock pin over 60 ps at SS, against 8 up to 195 ps); it is on main after
+the release commit. The top's ECO stage has a shift-mode pass after the
+functional one (b4538ed), not yet run end to end.
 
 Also open outside sign-off:
 
