@@ -131,7 +131,7 @@ Own checks
 ----------
 
 Make signoff's own rows on run 14's databases, as far as they had run
-when this record was written (03:00):
+when this record was written (02:43):
 
 =============  =======  =================================================================
 Row            Verdict  Detail
@@ -145,7 +145,7 @@ channels       PASS     widest 11.880 um (limit 12.0 um), 25 gaps
 timing         FAIL     flat setup -44.9 ps at SS (TNS -550.3 ps), hold -11.9 ps at FF
 views          (fault)  read back while the views were being written (below)
 fourstate      PASS     control outputs known for 400 cycles after reset
-bist           running  its Verilator build had started at 02:47
+bist           running  its Verilator build had started at 02:39
 shift          waiting  after bist
 =============  =======  =================================================================
 
