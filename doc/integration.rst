@@ -469,8 +469,8 @@ Also open, outside that list:
   the partition's shift run reads its GDS, and the top's shift run counts
   their power: 222.2 mW and 0.943% (run 13).
 * Release 1.0 is not yet stated: run 14 at 58c2f35 is its make signoff
-  run, and its top-level release bars and its BIST and shift rows had not
-  ended when it was recorded (runs/, "Run 14").
+  run; its top-level release bars and its BIST and shift rows are still to
+  run to their end on its databases (runs/, "Run 14").
 * The memories have no layout and no slow or fast model. The chip must
   bring real memories before the layout can be released, and timing and
   power must be taken again with their models.

@@ -143,10 +143,10 @@ slvt           PASS     partition 18.5%, top 5.9% (limit 28%)
 utilization    PASS     53.9% (target 54%)
 channels       PASS     widest 11.880 um (limit 12.0 um), 25 gaps
 timing         FAIL     flat setup -44.9 ps at SS (TNS -550.3 ps), hold -11.9 ps at FF
-views          (fault)  read back while the views were being written (below)
+views          (fault)  read back while the views were being written; by hand: PASS
 fourstate      PASS     control outputs known for 400 cycles after reset
-bist           running  its Verilator build had started at 02:39
-shift          waiting  after bist
+bist           stopped  its Verilator build, started at 02:39, stopped at 02:56
+shift          not run  make signoff stopped at 02:56, before this row
 =============  =======  =================================================================
 
 The views row ran its read-back beside the writing of the views, because
@@ -157,8 +157,21 @@ the row's sub-make inherited make signoff's -j4, and found no view::
 The views themselves were all written (02:26 to 02:36). 55913ae gives the
 row's sub-makes -j1; the row was run again by hand with that Makefile on
 run 14's databases (``make -f <55913ae's Makefile> signoff-check-views
-SIGNOFF_RECORD=build/signoff-record-hand``), started at 02:46; it was still writing
-the views when this record was written.
+SIGNOFF_RECORD=build/signoff-record-hand``), 02:46 to 02:55: PASS. Every
+view of both levels was written and read back (pin order against the
+interface document, LEF against the routed DEF, Liberty against the
+netlist, SPEF against the netlist), and the negative tests passed::
+
+  PASS pin order chamois: 735 ports against doc/interface.rst (south in order, west in order)
+  PASS lef chamois: 737 pins, shapes on M1 848778, ... against the obstruction and pins
+  PASS liberty chamois: 735 ports and 2 supplies in 3 views, 1195 arcs each
+  PASS spef chamois: 21272 nets in 3 files (1 distinct), 21272 nets that join two pins in the netlist
+
+Make signoff, its BIST row's Verilator build and the top's release bars
+were stopped at 02:56, so that a CI trial of main could run alone on the
+machine before the session's landing: a first trial beside them had run
+short of memory. The BIST and shift rows are to run again on run 14's
+databases.
 
 Flat timing of both netlists with each instance's SPEF fails setup at SS by
 44.9 ps (run 13: 107.9 ps) on the same path::
@@ -180,9 +193,9 @@ at the pin (runs/trials_58c2f35.rst) is in neither level's timing.
 Make signoff's table
 --------------------
 
-Make signoff had not ended when this record was written: its BIST and
-shift rows were still to run, and its table is not printed yet. The rows
-that had ended are in the table above and in the sections before it.
+Make signoff was stopped at 02:56 (above), before its BIST and shift rows
+and its table. The rows that had ended are in the table above and in the
+sections before it.
 
 Release
 -------
@@ -190,8 +203,10 @@ Release
 The partition's release bars passed (above). The top's
 (``signoff run signoff/chamois.toml --release -j 8 --out
 build/signoff/chamois-release``) started at 02:41, after its recorded run,
-and was still running when this record was written; its three open items
-cannot pass under the release bars.
+and was stopped at 02:56 with 25 checks reported: electrical, slack and
+clocks failed, as open items must under the release bars, and 22 passed;
+DRC, LVS, mutants, levels and the record comparison had not reported.
 
 Release 1.0 is not stated on this record: the top's release bars and the
-BIST and shift rows of this run are to be recorded first.
+BIST and shift rows of this run are to be run again on its databases and
+recorded first.

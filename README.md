@@ -46,10 +46,11 @@ levels. The partition outline is fixed at 81.648 x 341.010 um.
 
 Run 14 (runs/signoff_58c2f35.rst) is `make signoff SIGNOFF_ARGS=--record`
 at 58c2f35 from a clean checkout, the release run for 1.0. It rebuilt both
-levels to GDS and views, signed each off whole and ran the own checks. At
-the time of its record its top-level release bars and its BIST and shift
-rows were still running, so release 1.0 is not yet stated; the record names
-what is left to record.
+levels to GDS and views, signed each off whole and ran most of the own
+checks. Its top-level release bars (with slack, clocks and electrical
+failing as open items must, 22 checks passed) and its BIST row were stopped
+before they ended, and its shift row did not run, so release 1.0 is not
+yet stated; the record names what is left to run on its databases.
 
 `chamois_chain`: `SIGNOFF PASS` with 29 checks passed, and `SIGNOFF PASS`
 under the release bars (30 passed, its figures compared with the record).
@@ -68,7 +69,8 @@ rst_n pin slows the partition's hold buffer behind it, and neither level's
 timing sees it (runs/trials_58c2f35.rst).
 
 The views row of run 14 read the views back while they were being written
-(its sub-make inherited make signoff's -j4); 55913ae runs it with -j1.
+(its sub-make inherited make signoff's -j4); 55913ae runs it with -j1, and
+run by hand that way on run 14's databases it passed, negative tests too.
 
 Found beside run 14 and judged at global route only
 (runs/trials_58c2f35.rst, runs 14a to 14e): the leaf cut now takes in the
