@@ -468,9 +468,16 @@ Also open, outside that list:
 * Run 11's top shift run counted the partitions with no power. From f02d662
   the partition's shift run reads its GDS, and the top's shift run counts
   their power: 222.2 mW and 0.943% (run 13).
-* Release 1.0 is not yet stated: run 14 at 58c2f35 is its make signoff
-  run; its top-level release bars and its BIST and shift rows are still to
-  run to their end on its databases (runs/, "Run 14").
+* Release 1.0 is 58c2f35 (run 14, runs/, "Run 14"). Under the release
+  bars the partition passes and the top fails on the three open items
+  above (``chamois:slack``, ``chamois:clocks``, ``chamois:electrical``);
+  the views of release 1.0 are those of run 14's final databases.
+* The top drove the partitions' data inputs with edges of up to 1.26 ns
+  at SS in run 14 (154 ps at the median), which the partition's release
+  1.0 views neither limit nor time. From the commit after the release the
+  views carry a 160 ps max_transition on every data input and take their
+  setup arcs at that edge (flow notes, "Partition input edges"); a chip
+  that integrates the partition must hold its inputs to that edge.
 * The memories have no layout and no slow or fast model. The chip must
   bring real memories before the layout can be released, and timing and
   power must be taken again with their models.

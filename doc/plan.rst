@@ -410,3 +410,18 @@ The RTL is frozen at commit 9948327. Run 9 met timing at the slow corner
 after the clock tree with that RTL, and the routed partition's last setup
 paths are left to the ECO stage of the flow. Later changes to rtl/ need a new
 review row and a rerun of every level.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 58c2f35. Its make signoff run is run 14
+(runs/signoff_58c2f35.rst), from a clean checkout: both levels rebuilt from
+the frozen RTL to GDS and hand-off views, signed off whole, and the own
+checks run on the final databases. Under the sign-off command's release bars
+``chamois_chain`` passes (SIGNOFF PASS) and ``chamois`` fails on its three
+open items: hold at FF and in shift mode, port register skew and clock
+slew, and 43 slew pins. The own checks pass but for the chain lengths
+across the levels and the flat timing of both netlists, both listed with
+their figures. The release therefore hands chip integration a signed-off
+partition and a top that is not signed off; doc/integration.rst lists the
+open items.

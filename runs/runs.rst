@@ -408,7 +408,7 @@ from global routing; area is the synthesized cell area with the macros.
    * - 13
      - same
      - top
-     - sign-off: SIGNOFF OPEN (slack, clocks, electrical); own flat timing fails
+     - sign-off: SIGNOFF OPEN (slack, clocks, electrical), release bars SIGNOFF FAIL (28 passed; the same three); own flat timing fails; release 1.0
      - 0 (met, every mode)
      - 0
      - -43.9 at FF, -48.8 in shift
@@ -485,7 +485,7 @@ from global routing; area is the synthesized cell area with the macros.
    * - 14
      - same
      - top
-     - sign-off: SIGNOFF OPEN (slack, clocks, electrical); own flat timing fails
+     - sign-off: SIGNOFF OPEN (slack, clocks, electrical), release bars SIGNOFF FAIL (28 passed; the same three); own flat timing fails; release 1.0
      - 0 (met, every mode)
      - 0
      - -10.7 at FF, -65.3 in shift at SS

@@ -130,8 +130,11 @@ strip. The shift-workload run passed (SIGNOFF PARTIAL, power and IR).
 Own checks
 ----------
 
-Make signoff's own rows on run 14's databases, as far as they had run
-when this record was written (02:43):
+Make signoff's own rows on run 14's databases. The rows up to fourstate
+ran inside make signoff; the BIST and shift rows ran after it had been
+stopped (below), by ``make -j2 signoff-check-bist signoff-check-shift`` in
+the same clone at 58c2f35, on the same databases, 03:32 to 04:46 on
+2026-12-26:
 
 =============  =======  =================================================================
 Row            Verdict  Detail
@@ -145,8 +148,10 @@ channels       PASS     widest 11.880 um (limit 12.0 um), 25 gaps
 timing         FAIL     flat setup -44.9 ps at SS (TNS -550.3 ps), hold -11.9 ps at FF
 views          (fault)  read back while the views were being written; by hand: PASS
 fourstate      PASS     control outputs known for 400 cycles after reset
-bist           stopped  its Verilator build, started at 02:39, stopped at 02:56
-shift          not run  make signoff stopped at 02:56, before this row
+bist           PASS     BIST PASS on all 48 macros, then the stuck bit found in chain 6
+                        macro 3 word 45 (run again after the stop, see above)
+shift          PASS     34 chains shifted through (3,383 shift cycles), scan_enable
+                        protocol met; negative test passed (run again after the stop)
 =============  =======  =================================================================
 
 The views row ran its read-back beside the writing of the views, because
@@ -170,8 +175,28 @@ netlist, SPEF against the netlist), and the negative tests passed::
 Make signoff, its BIST row's Verilator build and the top's release bars
 were stopped at 02:56, so that a CI trial of main could run alone on the
 machine before the session's landing: a first trial beside them had run
-short of memory. The BIST and shift rows are to run again on run 14's
-databases.
+short of memory. The BIST and shift rows then ran again on run 14's
+databases with the rows' own commands (above). The BIST row's Verilator
+build of both final netlists took 4,433.6 s and 6.97 GB, its simulation
+27.9 s::
+
+  BIST ended 1727 clk cycles after BIST_START, STATUS 00000018
+  bit 12 of word 45 stuck at 0 in u_chain6.u_factor2/u_macro
+  BIST ended 1727 clk cycles after BIST_START, STATUS 00000008
+  chain 6 macro 3 fails first at word 45
+  BIST PASS all 48 macros, then the stuck bit found in chain 6 macro 3 word 45
+
+The shift row simulated both final netlists through all 34 chains::
+
+  chamois_chain chain 3: length 3319 (expected 3319), output inverted (expected inverted)
+  3383 shift cycles
+  SCAN PASS
+  u_chain7: 2 capture pulses (expected 2)
+  scan_enable protocol: no shift pulse within two cycles of a change
+  SCAN PASS
+
+and its negative run, with a shift pulse 5 ns after a change of
+scan_enable, failed as it must (``SCAN FAIL: 1 checks``).
 
 Flat timing of both netlists with each instance's SPEF fails setup at SS by
 44.9 ps (run 13: 107.9 ps) on the same path::
@@ -194,19 +219,33 @@ Make signoff's table
 --------------------
 
 Make signoff was stopped at 02:56 (above), before its BIST and shift rows
-and its table. The rows that had ended are in the table above and in the
-sections before it.
+and its table, so it printed no table of its own. The rows are in the
+table above: every row passes but for chains (the listed miss), timing
+(flat setup and hold, listed) and the top's sign-off row (SIGNOFF OPEN on
+its three listed items); views passed by hand with 55913ae's Makefile, and
+bist and shift passed when run again with their own commands.
 
 Release
 -------
 
-The partition's release bars passed (above). The top's
-(``signoff run signoff/chamois.toml --release -j 8 --out
-build/signoff/chamois-release``) started at 02:41, after its recorded run,
-and was stopped at 02:56 with 25 checks reported: electrical, slack and
-clocks failed, as open items must under the release bars, and 22 passed;
-DRC, LVS, mutants, levels and the record comparison had not reported.
+The partition's release bars passed (above). The top's (``signoff run
+signoff/chamois.toml --release -j 8 --out build/signoff/chamois-release``)
+first started at 02:41 and was stopped at 02:56 with 25 checks reported. It
+ran again whole on run 14's databases, 03:32 to 04:50 on 2026-12-26 (DRC
+4,666 s)::
 
-Release 1.0 is not stated on this record: the top's release bars and the
-BIST and shift rows of this run are to be run again on its databases and
-recorded first.
+  PASS  drc          3 of 3 items passed, 4666 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF FAIL chamois-func (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, faults
+
+The three failures are the top's listed open items (hold at FF and in
+shift mode, port register skew and clock slew, 43 slew pins), which the
+release bars do not take as pending. Every other check passed, the record
+comparison among them (22 figures).
+
+Release 1.0 is stated at 58c2f35 on this run: ``chamois_chain`` is signed
+off (SIGNOFF PASS, and PASS under the release bars); ``chamois`` is not
+(SIGNOFF OPEN; SIGNOFF FAIL under the release bars on its three open
+items). The own checks pass but for chains and flat timing, both listed.

@@ -33,8 +33,8 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 14 own checks, 58c2f35 | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 14 own checks, 58c2f35 | met |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116%; top func 1.936% VDD and 1.789% VSS, shift 0.770% VDD and 0.929% VSS with the partitions' power counted | run 14 sign-off, 58c2f35 | met at both levels |
-| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 13 own checks, be08e4b | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
-| BIST on 48 macros, gate level | pass | the own check passes on run 13's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 13 own checks and sign-off, be08e4b | met |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 14 own checks, 58c2f35 | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
+| BIST on 48 macros, gate level | pass | the own check passes on run 14's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 14 own checks and sign-off, 58c2f35 | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -44,13 +44,17 @@ self-checking testbench bit for bit against the reference model at both
 levels, with line and branch coverage above 99% and mutation checks at both
 levels. The partition outline is fixed at 81.648 x 341.010 um.
 
-Run 14 (runs/signoff_58c2f35.rst) is `make signoff SIGNOFF_ARGS=--record`
-at 58c2f35 from a clean checkout, the release run for 1.0. It rebuilt both
-levels to GDS and views, signed each off whole and ran most of the own
-checks. Its top-level release bars (with slack, clocks and electrical
-failing as open items must, 22 checks passed) and its BIST row were stopped
-before they ended, and its shift row did not run, so release 1.0 is not
-yet stated; the record names what is left to run on its databases.
+**Release 1.0 is 58c2f35**, on run 14 (runs/signoff_58c2f35.rst): `make
+signoff SIGNOFF_ARGS=--record` at 58c2f35 from a clean checkout. It rebuilt
+both levels to GDS and views, signed each off whole and ran the own checks;
+its BIST and shift rows, stopped with make signoff for a CI trial, ran
+again on its databases with their own commands and passed, and its views
+row passed by hand with the -j1 fix below. Under the release bars
+(`signoff run signoff/NAME.toml --release`) the partition gives `SIGNOFF
+PASS` (30 passed) and the top `SIGNOFF FAIL` with 28 passed: slack, clocks
+and electrical fail, its three listed open items, which the release bars do
+not take as pending. So release 1.0 hands off a signed-off partition and a
+top that is not signed off.
 
 `chamois_chain`: `SIGNOFF PASS` with 29 checks passed, and `SIGNOFF PASS`
 under the release bars (30 passed, its figures compared with the record).
