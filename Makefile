@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
-.PHONY: all signoff signoff-chain signoff-top signoff-checks ci ci-make ci-scan ci-measure ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
+.PHONY: all signoff signoff-chain signoff-top signoff-checks ci ci-make ci-views-edges ci-scan ci-measure ci-function ci-function-top ci-function-chain ci-flow-levels ci-early ci-floorplan bench units clean-ci
 
 all: ci
 
@@ -229,7 +229,7 @@ signoff-check-views:
 # side; the early checks need the flow's results.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-top ci-function-chain ci-flow-levels
-	$(MAKE) --no-print-directory ci-early ci-floorplan ci-scan ci-measure ci-make
+	$(MAKE) --no-print-directory ci-early ci-floorplan ci-scan ci-measure ci-make ci-views-edges
 
 ci-function: ci-function-top ci-function-chain
 
@@ -269,6 +269,23 @@ ci-make:
 	if python3 tests/make/record_calls.py $(CI_OUT)/Makefile.spoiled > $(CI_OUT)/record_calls_spoiled.txt; then \
 	  echo "record_calls.py passed the spoiled makefile"; exit 1; fi
 	grep -q "record,inputs,...) has 3 arguments" $(CI_OUT)/record_calls_spoiled.txt
+
+# The partition views' input limits (view_edges.py) on a small view: three
+# data input bits limited, the clock left alone; a view that already holds a
+# limit, and one timed in nanoseconds, must fail.
+ci-views-edges:
+	mkdir -p $(CI_OUT)/edges
+	cp tests/views/edges.lib $(CI_OUT)/edges/edges.lib
+	python3 flow/scripts/view_edges.py $(CI_OUT)/edges/edges.lib 160 clk | tee $(CI_OUT)/edges/edges.txt
+	grep -q "^3 data input pins limited to 160 ps, 1 clock pins left alone" $(CI_OUT)/edges/edges.txt
+	test "$$(grep -c 'max_transition : 160.0000;' $(CI_OUT)/edges/edges.lib)" = 3
+	if python3 flow/scripts/view_edges.py $(CI_OUT)/edges/edges.lib 160 clk 2> $(CI_OUT)/edges/again.txt; then \
+	  echo "view_edges.py limited a view twice"; exit 1; fi
+	grep -q "already holds a max_transition" $(CI_OUT)/edges/again.txt
+	sed 's/"1ps"/"1ns"/' tests/views/edges.lib > $(CI_OUT)/edges/ns.lib
+	if python3 flow/scripts/view_edges.py $(CI_OUT)/edges/ns.lib 160 clk 2> $(CI_OUT)/edges/ns.txt; then \
+	  echo "view_edges.py took a view in nanoseconds"; exit 1; fi
+	grep -q "time unit is not 1ps" $(CI_OUT)/edges/ns.txt
 
 clean-ci:
 	rm -rf $(CI_OUT)

@@ -474,10 +474,11 @@ Also open, outside that list:
   the views of release 1.0 are those of run 14's final databases.
 * The top drove the partitions' data inputs with edges of up to 1.26 ns
   at SS in run 14 (154 ps at the median), which the partition's release
-  1.0 views neither limit nor time. From the commit after the release the
-  views carry a 160 ps max_transition on every data input and take their
-  setup arcs at that edge (flow notes, "Partition input edges"); a chip
-  that integrates the partition must hold its inputs to that edge.
+  1.0 views neither limit nor time: their constraint arcs are taken at a
+  sharp input edge, and they carry no max_transition. A chip that uses the
+  partition's views alone must keep its input edges sharp or time the
+  partition flat. An input edge budget for the views is written and
+  switched off (flow notes, "Partition input edges").
 * The memories have no layout and no slow or fast model. The chip must
   bring real memories before the layout can be released, and timing and
   power must be taken again with their models.

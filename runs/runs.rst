@@ -493,3 +493,91 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 markers; DRC, LVS pass
      - 11,908 without the partitions, 20,477 placed
      - signoff_58c2f35.rst
+   * - 15a
+     - 9a4f408 tree, core leaves delayed one by one
+     - top
+     - global route (trial), not kept
+     - 0.0
+     - not read
+     - -16.3 func
+     - 0
+     - not run
+     - 991 delay buffers; port skew 26.4 ps
+     - trials_9a4f408.rst
+   * - 15b
+     - same, whole core branches delayed
+     - top
+     - global route (trial), not kept
+     - -11.1 func, -93.4 shift
+     - not read
+     - -13.7 func, -69.4 shift
+     - 0
+     - not run
+     - 122 delay buffers; port skew 28.1 ps
+     - trials_9a4f408.rst
+   * - 15c
+     - same, partition views with a 160 ps input edge
+     - top
+     - global route (trial), not kept
+     - 0.0 func, -272.9 shift
+     - not read
+     - -20.9 func, -10.2 shift
+     - 0
+     - not run
+     - port skew 104.8 ps
+     - trials_9a4f408.rst
+   * - 15d
+     - same, second balance on a first global route, scan-enable tree in the placement repair
+     - top
+     - global route stopped on EST-0104 (trial)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - see trials_9a4f408.rst
+     - trials_9a4f408.rst
+   * - 15e
+     - same, estimate reset after the balance
+     - top
+     - global route repair stopped after 20 min (trial)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - see trials_9a4f408.rst
+     - trials_9a4f408.rst
+   * - 15f
+     - second balance in the tree step, clock nets on M4 to M7
+     - top
+     - global route (trial), not kept
+     - -39.5 func, -284.0 shift
+     - not read
+     - -8.2 func, -7.3 shift
+     - 0
+     - not run
+     - port skew 93.1 ps
+     - trials_9a4f408.rst
+   * - 15g
+     - same on M2 to M7, scan-enable tree before the clock tree
+     - top
+     - global route (trial), not kept
+     - -10.7 func, met shift
+     - not read
+     - -70.8 func, -63.7 shift
+     - 0
+     - not run
+     - port skew 64.4 ps
+     - trials_9a4f408.rst
+   * - 15h
+     - scan-enable tree and the views' edge budget, no core balance
+     - top
+     - global route (trial), not kept
+     - -546.3 func, met shift
+     - not read
+     - -141.2 func, -125.2 shift
+     - 0
+     - not run
+     - port skew 315.5 ps; west column cells out of the column
+     - trials_9a4f408.rst

@@ -77,6 +77,15 @@ export CHAMOIS_COLUMN_MODULES = u_register_port u_test_control
 # the nearest free row, beyond the legaliser's default reach of 100.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
+# A tree for the scan enable in place of the placed repair's chain, before
+# the clock tree (scan_enable_tree.tcl, pre_cts.tcl), is switched off: set
+# CHAMOIS_SE_PORT = scan_enable to run it. It met shift-mode setup at global
+# route in run 15g, but run 15h, with it and without the core tree's
+# balance, came out with the west column's cells spread over the die and
+# slews of up to 2.1 ns, not yet read to its cause (runs/trials_9a4f408.rst).
+export CHAMOIS_SE_GROUP = 24
+export CHAMOIS_SE_SPAN_UM = 40
+export CHAMOIS_SE_BUFFER = BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(CHAMOIS_FLOW)/scripts/pre_cts.tcl
@@ -87,6 +96,16 @@ export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/top_post_cts.tcl
 # of about 20 ps at SS.
 export CHAMOIS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CHAMOIS_CLOCK_DELAY_PS = 20
+# The core tree's balance against the strip's port registers
+# (core_balance.tcl) is off: set CHAMOIS_CORE_BALANCE to run it on the
+# placed estimate, and CHAMOIS_CORE_BALANCE_ROUTE and _CLOCK_ROUTE (M2-M7,
+# the layers of the flow's global route) to run it again on a global route
+# of the tree. Runs 15a to 15g (runs/trials_9a4f408.rst) brought port skew
+# to 26 to 28 ps at global route in two trials, but to 93 and 105 ps in two
+# others, and up to 844 hold endpoints to the global route's repair.
+# The registers that launch into the partitions' configuration pins keep
+# their clock when it runs.
+export CHAMOIS_CORE_HELD = u_register_bus/forward_*
 # Leaves whose sinks spread further are cut into runs of about this length
 # after the tree (leaf_split.tcl; run 13e: 13 clock pins over 60 ps at SS
 # to 1 with placement parasitics), on every tree whose leaves match the
@@ -122,6 +141,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # iterations it ends with none.
 export PRE_GLOBAL_ROUTE_TCL = $(CHAMOIS_FLOW)/scripts/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# ECO
+# The ECO legalises only the cells that it adds or changes (eco.tcl).
+export CHAMOIS_ECO_INCREMENTAL = 1
 
 # REPORTS
 # M8 and M9 carry the supply mesh, and the platform gives them no resistance.

@@ -84,3 +84,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The views leave M6 open to the top outside the tiles that the partition's
 # own signal wires touch (M6 takes 0.2% of them at global route).
 export CHAMOIS_OPEN_LAYER = M6
+# An input edge budget for the views (view_edges.tcl) is switched off: set
+# CHAMOIS_VIEW_INPUT_SLEW_PS = 160 to take every data input's setup arcs at
+# a 160 ps edge, half the slew limit, and carry it as the inputs'
+# max_transition for the top. Runs 15c to 15h read it at the top's global
+# route only, beside other changes (runs/trials_9a4f408.rst).

@@ -40,8 +40,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+source $::env(CHAMOIS_FLOW)/scripts/view_edges.tcl
+chamois_view_edges_before
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+chamois_view_edges_after $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef

@@ -97,7 +97,18 @@ repair_design -verbose
 # routes (run 11a ended at -6.5 ps from a repair to 0 ps), hence the margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+# The top legalises only the new and changed cells (CHAMOIS_ECO_INCREMENTAL):
+# a whole legalisation on run 14's routed top moved cells all over it by up
+# to 7 um (2,495 um in all), and 3,972 nets lost their wires for 98 new
+# buffers and 4 resized cells; their detailed route still had 12,120
+# markers after its first pass, 45 minutes at 4 threads. The partition
+# keeps the whole legalisation with which its ECO was proven (runs 11a to
+# 14).
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_INCREMENTAL]} {
+  detailed_placement -incremental
+} else {
+  detailed_placement
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 

@@ -32,3 +32,20 @@ if {[info commands chamois_detailed_placement] eq {}} {
     chamois_detailed_placement -max_displacement {60 60} {*}$args
   }
 }
+
+# SCAN ENABLE TREE
+# The top's scan enable is given a tree in place of the chain that the
+# placed repair built (scan_enable_tree.tcl); the buffers are legalised and
+# the nets repaired. It runs here because the tree step reads the detailed
+# placement (3_place.odb is its copy), not the repair after it.
+if {[env_var_exists_and_non_empty CHAMOIS_SE_PORT]} {
+  source $::env(CHAMOIS_FLOW)/scripts/scan_enable_tree.tcl
+  chamois_scan_enable_tree $::env(CHAMOIS_SE_PORT)
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  global_connect
+  detailed_placement
+  check_placement
+}

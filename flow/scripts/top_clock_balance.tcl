@@ -1,99 +1,10 @@
 # Delay buffers in front of clock pins, to balance branches that the tree
-# builder cannot see as one tree: the register tree against the core tree in
-# shift mode, and the leaves of the strip's port registers.
+# builder cannot see as one tree: the leaves of the strip's port registers,
+# the register tree against the core tree in shift mode, and, when it is
+# switched on, the core tree against the strip's port registers.
 set block [ord::get_db_block]
-set ::chamois_delay_master [[ord::get_db] findMaster $::env(CHAMOIS_CLOCK_DELAY_CELL)]
+source $::env(CHAMOIS_FLOW)/scripts/clock_helpers.tcl
 
-proc chamois_sta_pin {iterm} {
-  get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc chamois_arrival {iterm} {
-  get_property [chamois_sta_pin $iterm] arrival_max_rise
-}
-
-# Flop clock pins below an output pin, through buffers and clock gates
-proc chamois_clock_sinks {output} {
-  set sinks {}
-  set nets [list [$output getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match BUF* $cell] && $pin eq "A"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $cell] && $pin eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {$pin eq "CLK" && ![[$inst getMaster] isBlock]} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
-proc chamois_mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [chamois_arrival $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# One delay buffer between an input pin and its net
-proc chamois_insert_delay {iterm prefix} {
-  set block [ord::get_db_block]
-  set index [llength [$block getInsts]]
-  while {[$block findInst ${prefix}_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block $::chamois_delay_master ${prefix}_$index]
-  set net [odb::dbNet_create $block ${prefix}_net_$index]
-  $net setSigType CLOCK
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm Y] connect $net
-  return $buffer
-}
-
-# Flops on the port nets, through buffers and inverters
-proc chamois_port_registers {ports} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach name $ports {
-    set net [[$block findBTerm $name] getNet]
-    set forward [expr {[[$block findBTerm $name] getIoType] eq "INPUT"}]
-    set nets [list $net]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set iterms [expr {$forward ? [$net getITerms] : [list [$net getFirstOutput]]}]
-      foreach iterm $iterms {
-        if {$iterm eq "NULL" || ($forward && ![$iterm isInputSignal])} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match BUF* $cell] || [string match INV* $cell]} {
-          lappend nets [[$inst findITerm [expr {$forward ? "Y" : "A"}]] getNet]
-        } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
-          lappend registers [$inst findITerm CLK]
-        }
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
 
 # PARTITION CLOCK PINS
 # Each partition's clock comes from its own mux through a single-sink net that
@@ -208,7 +119,10 @@ utl::report "CHAMOIS tree: $entry_added delay buffers on shift inputs"
 # reg_rdata at 0.28 ns against a mean of 0.64 ns, and hold misses of up to
 # 495 ps from the register port into its synchronisers). Buffers on the
 # register mux's shift input delay that tree in shift mode only, until the
-# mean arrivals of the two trees meet.
+# mean arrivals of the two trees meet. With the core tree delayed to the
+# strip, 40 buffers left it 75.6 ps short (run 15a), hence up to 64. The
+# core tree's balance below, when switched on, comes after this, so the
+# register tree is then short in shift mode by what it adds.
 set core_sinks [chamois_clock_sinks [$core_mux findITerm Y]]
 set register_sinks [chamois_clock_sinks [$register_mux findITerm Y]]
 set added 0
@@ -221,7 +135,7 @@ while 1 {
   if {$added == 0} {
     set start [expr {$core - $register}]
   }
-  if {$core - $register < $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0 || $added >= 40} {
+  if {$core - $register < $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0 || $added >= 64} {
     break
   }
   chamois_insert_delay [$register_mux findITerm A2] shift_delay
@@ -281,3 +195,11 @@ for {set round 0} {$round < 12} {incr round} {
 }
 utl::report [format "CHAMOIS tree: %d strip port registers on %d leaves, leaf spread %.1f ps before and %.1f ps after %d delay buffers" \
   $port_registers [dict size $leaves] $spread_before [expr {$latest - $earliest}] $balance_added]
+
+# CORE TREE
+# With CHAMOIS_CORE_BALANCE set, the core tree is delayed towards the
+# strip's port registers here, on the placed estimate (core_balance.tcl).
+source $::env(CHAMOIS_FLOW)/scripts/core_balance.tcl
+if {[env_var_exists_and_non_empty CHAMOIS_CORE_BALANCE]} {
+  chamois_balance_core placement 0
+}

@@ -111,4 +111,22 @@ utl::report "CHAMOIS tree: nets of the clock mux selects repaired with scan mode
 source $::env(CHAMOIS_FLOW)/scripts/leaf_split.tcl
 chamois_split_leaves $::env(CHAMOIS_LEAF_SPAN_UM) $::env(CHAMOIS_LEAF_SPLIT)
 source $::env(CHAMOIS_FLOW)/scripts/top_clock_balance.tcl
+
+# CORE TREE ON A GLOBAL ROUTE
+# The core tree's balance against the strip's port registers is taken again
+# on the parasitics of a global route of the tree as built, since the
+# placed estimate had put the strip 46 ps too late in one trial and 76 ps
+# too early in another (core_balance.tcl). The delay buffers that it puts
+# in or takes out are legalised, and the repair that follows works on the
+# placed estimate as before.
+if {[env_var_exists_and_non_empty CHAMOIS_CORE_BALANCE_ROUTE]} {
+  set_routing_layers -signal $::env(CHAMOIS_CORE_BALANCE_ROUTE) -clock $::env(CHAMOIS_CORE_BALANCE_CLOCK_ROUTE)
+  set_global_routing_layer_adjustment $::env(CHAMOIS_CORE_BALANCE_ROUTE) 0.10
+  pin_access
+  global_route -allow_congestion
+  chamois_balance_core global_routing 1
+  estimate_parasitics -placement
+  detailed_placement
+  check_placement
+}
 source $::env(CHAMOIS_FLOW)/scripts/post_cts.tcl

@@ -53,4 +53,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
+# A partition's data inputs at the edge of its budget (view_edges.tcl).
+source $::env(CHAMOIS_FLOW)/scripts/view_edges.tcl
+chamois_view_edges_before
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+chamois_view_edges_after $out/${design}_$corner.lib

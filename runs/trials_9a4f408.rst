@@ -1,0 +1,161 @@
+Runs 15a to 15g: the top's port skew, scan enable and partition edges
+=====================================================================
+
+Trials on the top after release 1.0, on main at 9a4f408 with the changes
+named in each, read at global route. Each ran the top's tree step and
+global route (``make -f flow/flow.mk cts-top grt-top``, 3 or 4 threads)
+from a placement of the top, and was read in an OpenSTA session on the
+global route's database with its parasitics (estimates, not the sign-off's
+extracted figures). The port register skew is computed as sign-off
+defines it (the registers at ports against the mean arrival of all the
+clock's sinks, at SS in func), with run 14's lists of sinks and port
+registers. None was routed in detail or signed off. Run 14's own global
+route, read the same way, gives 80.5 ps of port skew (272 of 582 over)
+where its routed sign-off gave 98.1 ps (355 over).
+
+The cause read on run 14's routed top
+-------------------------------------
+
+The sign-off's mean is over all 3,512 sinks of ``clk``. The strip hangs on
+one tree (1,632 sinks, mean 0.898 ns at SS), the core (meter, scheduler,
+register bus, test control; 1,869 sinks, mean 0.804 ns) on another; the
+meter's 1,057 flops arrive at 0.78 ns. The strip's port registers (0.881 to
+0.944 ns) sat 36 to 98 ps after the mean of 0.845 ns. The trees' muxes are
+fed through the tree builder's delay chains, the strip's two buffers longer
+than the core's. A uniform delay of the whole core tree by 90 ps would have
+left 51.8 ps (one register over), since the core's own spread is 123 ps.
+
+Run 15a: the core tree's leaves delayed, one by one
+----------------------------------------------------
+
+Every leaf of the core tree whose flops arrived more than half a buffer
+before the middle of the strip's port registers got delay buffers at its
+input, on the placed estimate, after the strip's own balance::
+
+  CHAMOIS tree: 141 core leaves (0 sinks skipped), mean 1417.5 ps before and 1544.0 ps after 991 delay buffers
+
+(A first form skipped the 1,492 sinks whose leaf nets also carry the tree
+builder's dummy loads, inverters with no output net; they count for nothing
+now.) At global route: port skew 26.4 ps, none over; hold at FF -16.3 ps
+(run 14's global route: -3.9 ps), setup met. The register tree's delay in
+shift mode stopped at its cap of 40 buffers, 75.6 ps short; the cap is 64
+now. Not kept: 991 buffers.
+
+Run 15b: whole branches delayed
+-------------------------------
+
+The same target, with buffers at the input of the highest branch under
+which every group of flops is early (``core_balance.tcl``)::
+
+  CHAMOIS tree: core tree mean 1417.5 ps before and 1541.1 ps after 122 delay buffers in 16 rounds
+
+At global route: port skew 28.1 ps, none over (strip 998.9 ps, core 1045.2
+ps). But functional setup missed by 11.1 ps on the register bus's address
+into partition 1's configuration pin, and shift mode missed setup by 66.9
+ps on the same kind of path into partition 0 and by 93.4 ps on the strip's
+scan-enable pins, and hold by 69.4 ps on 148 endpoints (the partitions'
+read data into the register bus). The scan-enable path, read in full, runs
+through 55 buffers in series, 5.04 ns from the port to the strip's east
+end; its input delay is taken from the core tree's mean arrival, which the
+delay moved. Changes from here: the register bus's registers that launch
+into the partitions keep their clock (``CHAMOIS_CORE_HELD``), and the scan
+enable gets a tree (``scan_enable_tree.tcl``).
+
+Run 15c: the partition views with an input edge budget
+------------------------------------------------------
+
+New partition views (``view_edges.tcl``): setup arcs taken at a 160 ps input
+edge, hold arcs at a sharp edge, ``max_transition : 160`` on the 109 data
+input pins; written from run 14's final partition (``make -f flow/flow.mk
+abstract-chain``). Partition 0's reset, slow view: setup 295.7 to 336.0 ps
+(rise), hold 178.1 ps as before (a first form took the hold arcs at 160 ps
+too and lowered them to 137.8 ps, which a sharper edge would not meet; not
+kept). The top from synthesis to global route on these views, with the
+branch delay of 15b (no held registers, no scan-enable tree): one partition
+pin left over 160 ps at global route (``u_chain7/cfg_addr[2]``, 278 ps).
+The branch delay balanced the trees on the placed estimate (core 1476.7
+ps, port registers 1469.3 to 1489.8 ps), but at global route the core came
+out 76 ps before the strip, and port skew read 104.8 ps (427 over).
+
+Runs 15d to 15f: the balance taken again on a global route
+-----------------------------------------------------------
+
+15d ran the balance a second time before the flow's global route, on a
+first global route in the same session, with the scan-enable tree and the
+held registers. The flow's repair after the global route then stopped::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
+15e estimated on the placement again after the balance; the repair ran,
+but its hold repair crawled (about 10 iterations in 5 minutes, WNS -90.8 ps
+on ``u_scheduler/frame_count[30]`` unchanged) and was stopped after 20
+minutes. 15d and 15e also showed the balance taking one buffer a round for
+24 rounds: branches with no flops below them (dummy loads only) took a
+buffer every round. They are left alone now, and a round puts in as many
+buffers as a branch's least early group can take (converged in 3 rounds,
+64 buffers).
+
+15f moved the second balance into the tree step, on a global route of the
+built tree before the step's own repair (``top_post_cts.tcl``), with the
+clock nets on M4 to M7::
+
+  CHAMOIS tree (global_routing): core tree mean 1538.0 ps before and 1537.4 ps after, 42 delay buffers put in and 8 taken out in 3 rounds
+
+At the flow's global route the core still came out 48 ps before the strip
+(port skew 93.1 ps, 92 over): the flow's global route puts clock nets on the
+signal layers, M2 to M7, where this route had kept them on M4 and above.
+The scan-enable chain was still there (shift setup -284 ps on the strip's
+SE pins): the tree step reads ``3_place.odb``, the platform's copy of the
+detailed placement, not the repair step's database, where the scan-enable
+tree had been put (``post_place_repair.tcl``). The repair step's database
+is read by nothing after it; the scan-enable tree now runs before the clock
+tree (``pre_cts.tcl``).
+
+Run 15g: the same on the flow's layers, with the scan-enable tree
+------------------------------------------------------------------
+
+15f with the tree step's global route on M2 to M7 for clock nets too, and
+the scan-enable tree before the clock tree::
+
+  CHAMOIS scan enable: 3582 sinks of net259, 98 buffers taken out, 341 put in a tree
+  CHAMOIS tree (placement): core tree mean 1513.9 ps before and 1550.3 ps after, 49 delay buffers put in and 0 taken out in 6 rounds
+  CHAMOIS tree (global_routing): core tree mean 1645.0 ps before and 1646.1 ps after, 28 delay buffers put in and 4 taken out in 4 rounds; strip port registers 1621.0 to 1667.7 ps
+  [INFO RSZ-0046] Found 844 endpoints with hold violations.
+
+The flow's global route has no overflow (4.66%). Read on it:
+
+==============================  =====================  ======================
+At global route                 Run 14 (58c2f35)       Run 15g
+==============================  =====================  ======================
+Port register skew, SS          80.5 ps (272 over)     64.4 ps (66 over)
+Core and strip trees, mean      922.9 / 1000.4 ps      1020.1 / 1053.5 ps
+Hold, func, FF                  -3.9 ps (3)            -70.8 ps (31)
+Setup, func, SS                 met                    -10.7 ps
+Hold, shift, FF                 -27.2 ps (5, run 14a)  -63.7 ps (91)
+Setup, shift, SS                met                    met
+==============================  =====================  ======================
+
+The scan-enable tree took the strip's SE pins from 5.04 ns behind the port
+to within the shift budget (shift-mode setup met, where 15b and 15f missed
+by 93 and 284 ps). The core tree still came out 33 ps before the strip at
+the flow's global route, where the tree step's own route had it balanced,
+and the delayed core left partition 0's read data into the register bus
+70.8 ps short of hold at FF, which the global route's repair did not mend.
+Not kept: the core tree's balance is in the flow but switched off
+(``CHAMOIS_CORE_BALANCE``), and port skew stays open.
+
+Run 15h: the scan-enable tree and the partition views, without the balance
+--------------------------------------------------------------------------
+
+15g's placement and views, with the core tree's balance switched off. The
+tree step's repair inserted 6,018 hold buffers and the shift-mode repair
+892 (run 14: 5,083 and 843); the global route had no overflow (4.66%) but
+its step took 25 min 25 s (run 14: 8 min). Read at global route: setup
+-546.3 ps and hold -141.2 ps in func, hold -125.2 ps in shift, port skew
+315.5 ps on the strip's reset synchroniser, and slews of up to 2.1 ns: the
+west column's cells had come out of the column (the core capture's clock
+gate at x = 185 um with its tie cell at x = 12 um, hold buffers of the
+register port at x = 73 um). 15g, from the same placement with the balance
+on, had none of this. The cause has not been read. Not kept: the
+scan-enable tree and the views' edge budget are in the flow but switched
+off (``CHAMOIS_SE_PORT``, ``CHAMOIS_VIEW_INPUT_SLEW_PS``).

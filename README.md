@@ -76,12 +76,31 @@ The views row of run 14 read the views back while they were being written
 (its sub-make inherited make signoff's -j4); 55913ae runs it with -j1, and
 run by hand that way on run 14's databases it passed, negative tests too.
 
-Found beside run 14 and judged at global route only
-(runs/trials_58c2f35.rst, runs 14a to 14e): the leaf cut now takes in the
-tree builder's wire buffers below a leaf and groups flops by position (no
-clock pin over 60 ps at SS, against 8 up to 195 ps); it is on main after
-the release commit. The top's ECO stage has a shift-mode pass after the
-functional one (b4538ed), not yet run end to end.
+On main after the release commit, judged at global route only, none yet
+through a whole make signoff:
+
+- The leaf cut takes in the tree builder's wire buffers below a leaf and
+  groups flops by position (runs 14a to 14e, runs/trials_58c2f35.rst: no
+  clock pin over 60 ps at SS, against 8 up to 195 ps).
+- The top's ECO legalises only the cells that it adds or changes (1,133
+  nets to route again on run 14's top, against 3,972), and has a
+  shift-mode pass after the functional one. It is not yet part of make
+  signoff (runs/trials_9a4f408.rst, "ECO on run 14's top").
+
+In the flow but switched off, each with its trial record
+(runs/trials_9a4f408.rst, runs 15a to 15h):
+
+- A tree for the top's scan enable in place of the placed repair's chain
+  of 55 buffers (about 5 ns to the strip's east end). Shift-mode setup on
+  the strip's SE pins was met with it at global route (run 15g); run 15h
+  came out broken in ways not yet read to their cause.
+- An input edge budget for the partition's views (160 ps tried): run 14's
+  top drove the partitions' inputs with edges of up to 1.26 ns, which
+  neither level's timing saw, and which gave the flat-timing miss on the
+  partitions' reset (flow/README.rst, "Partition input edges").
+- A balance of the core tree against the strip's port registers, for the
+  port register skew: 26 to 28 ps at global route in two trials, 64 to 105
+  ps in others, with hold misses moved onto the partitions' read data.
 
 Also open outside sign-off:
 
