@@ -581,3 +581,14 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - port skew 315.5 ps; west column cells out of the column
      - trials_9a4f408.rst
+   * - 14f
+     - 9948327 (run 14's routed top), top ECO, incremental legalisation
+     - top
+     - ECO functional pass routed (trial)
+     - -24.8 (1 endpoint)
+     - -24.8
+     - 0.0 func
+     - not read
+     - 0 markers at the 33rd pass
+     - 1,133 nets routed again
+     - trials_9a4f408.rst

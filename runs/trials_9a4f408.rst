@@ -159,3 +159,41 @@ register port at x = 73 um). 15g, from the same placement with the balance
 on, had none of this. The cause has not been read. Not kept: the
 scan-enable tree and the views' edge budget are in the flow but switched
 off (``CHAMOIS_SE_PORT``, ``CHAMOIS_VIEW_INPUT_SLEW_PS``).
+
+ECO on run 14's top
+-------------------
+
+``make -f flow/flow.mk eco-top`` (functional pass first) on a copy of run
+14's routed top. Its functional pass read the extracted top before repair::
+
+  CHAMOIS eco_before: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -12.3 ps
+  [INFO RSZ-0039] Resized 4 instances.
+  [INFO RSZ-0038] Inserted 7 buffers in 22 nets.
+  [INFO RSZ-0032] Inserted 91 hold buffers.
+
+With the whole legalisation after the repair, 3,972 nets lost their wires
+(2,495 um of displacement over the top, up to 7 um); the detailed route had
+12,120 markers after its first pass, 45 minutes at 4 threads, and was
+stopped (a first attempt had been stopped by a memory watchdog beside the
+release runs). With ``detailed_placement -incremental``::
+
+  CHAMOIS eco: 1133 nets to route again
+
+and its detailed route at 10 threads, markers after each pass: 4,492,
+1,845, 1,706, 1,240, 1,059, 948, 881, 855, 769, 645, 473, 291, 192, 183,
+183, 163, 133, 361, 35, 21, 20, 20, 8, 4, 4, 4, 4, then 4 until the 32nd
+pass and 0 at the 33rd (05:30 to 07:40, 10.9 GB in use at its 25th pass).
+The route's own timing read on the extracted result::
+
+  CHAMOIS eco_after: slow setup WNS -24.8 ps TNS -24.8 ps, fast hold WNS 0.0 ps
+
+Hold at FF is met (run 14's sign-off: -10.7 ps on 48). Setup misses on one
+endpoint, ``rx_data[1]`` into ``u_receive/rx_pins[1]``: the path runs
+through 12 hold buffers (about 450 ps) after its 460 ps input delay, which
+is taken from the mean arrival of the strip's flops, while the port
+register's clock arrives 37.9 ps earlier. Run 14's sign-off met setup on
+it; the ECO's repair, whose hold pass follows its setup pass, left it
+24.8 ps short. The port registers' clock against
+the mean arrival is the cause here as in the port skew. The shift-mode
+pass had started when this record was written. eco-top is not part of make
+signoff: its functional pass alone took 2 h 18 min at 10 threads.

@@ -84,8 +84,11 @@ through a whole make signoff:
   clock pin over 60 ps at SS, against 8 up to 195 ps).
 - The top's ECO legalises only the cells that it adds or changes (1,133
   nets to route again on run 14's top, against 3,972), and has a
-  shift-mode pass after the functional one. It is not yet part of make
-  signoff (runs/trials_9a4f408.rst, "ECO on run 14's top").
+  shift-mode pass after the functional one. On run 14's routed top its
+  functional pass routed to 0 markers and met hold at FF, but left setup
+  24.8 ps short on one receive-data input; it took 2 h 18 min at 10
+  threads, so it is not yet part of make signoff (runs/trials_9a4f408.rst,
+  "ECO on run 14's top").
 
 In the flow but switched off, each with its trial record
 (runs/trials_9a4f408.rst, runs 15a to 15h):
