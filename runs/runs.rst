@@ -579,7 +579,7 @@ from global routing; area is the synthesized cell area with the macros.
      - -141.2 func, -125.2 shift
      - 0
      - not run
-     - port skew 315.5 ps; west column cells out of the column
+     - port skew 315.5 ps; worst setup behind a 1,140 ps edge
      - trials_9a4f408.rst
    * - 14f
      - 9948327 (run 14's routed top), top ECO, incremental legalisation

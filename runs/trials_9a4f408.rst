@@ -151,12 +151,17 @@ Run 15h: the scan-enable tree and the partition views, without the balance
 tree step's repair inserted 6,018 hold buffers and the shift-mode repair
 892 (run 14: 5,083 and 843); the global route had no overflow (4.66%) but
 its step took 25 min 25 s (run 14: 8 min). Read at global route: setup
--546.3 ps and hold -141.2 ps in func, hold -125.2 ps in shift, port skew
-315.5 ps on the strip's reset synchroniser, and slews of up to 2.1 ns: the
-west column's cells had come out of the column (the core capture's clock
-gate at x = 185 um with its tie cell at x = 12 um, hold buffers of the
-register port at x = 73 um). 15g, from the same placement with the balance
-on, had none of this. The cause has not been read. Not kept: the
+-546.3 ps and hold -141.2 ps in func, hold -125.2 ps in shift, and port
+skew 315.5 ps on the strip's reset synchroniser (its clock at 1,269 ps).
+The worst setup path runs from the register port's word select into the
+register bus's read data through a ``NOR2x1`` that takes 647.5 ps behind a
+1,140 ps edge, on a net (``net5266``) driven by the same ``BUFx12f`` at the
+same place as in 15g, where it was no failure; the global route of that net
+and the step's long incremental route are the place to read next. (The
+long tie net of the core capture's clock gate, 173 um from its tie cell,
+stands in run 14 and 15g as well, and is not among run 14's sign-off
+slew pins.) The
+cause has not been read. Not kept: the
 scan-enable tree and the views' edge budget are in the flow but switched
 off (``CHAMOIS_SE_PORT``, ``CHAMOIS_VIEW_INPUT_SLEW_PS``).
 

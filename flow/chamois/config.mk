@@ -81,8 +81,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_re
 # the clock tree (scan_enable_tree.tcl, pre_cts.tcl), is switched off: set
 # CHAMOIS_SE_PORT = scan_enable to run it. It met shift-mode setup at global
 # route in run 15g, but run 15h, with it and without the core tree's
-# balance, came out with the west column's cells spread over the die and
-# slews of up to 2.1 ns, not yet read to its cause (runs/trials_9a4f408.rst).
+# balance, missed setup by 546 ps at global route, for a cause not yet read
+# (runs/trials_9a4f408.rst).
 export CHAMOIS_SE_GROUP = 24
 export CHAMOIS_SE_SPAN_UM = 40
 export CHAMOIS_SE_BUFFER = BUFx4_ASAP7_75t_R

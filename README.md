@@ -95,8 +95,9 @@ In the flow but switched off, each with its trial record
 
 - A tree for the top's scan enable in place of the placed repair's chain
   of 55 buffers (about 5 ns to the strip's east end). Shift-mode setup on
-  the strip's SE pins was met with it at global route (run 15g); run 15h
-  came out broken in ways not yet read to their cause.
+  the strip's SE pins was met with it at global route (run 15g); run 15h,
+  with it and without the core tree's balance, missed setup by 546 ps for
+  a cause not yet read.
 - An input edge budget for the partition's views (160 ps tried): run 14's
   top drove the partitions' inputs with edges of up to 1.26 ns, which
   neither level's timing saw, and which gave the flat-timing miss on the
