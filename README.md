@@ -76,8 +76,7 @@ The views row of run 14 read the views back while they were being written
 (its sub-make inherited make signoff's -j4); 55913ae runs it with -j1, and
 run by hand that way on run 14's databases it passed, negative tests too.
 
-On main after the release commit, judged at global route only, none yet
-through a whole make signoff:
+On main after the release commit, none yet through a whole make signoff:
 
 - The leaf cut takes in the tree builder's wire buffers below a leaf and
   groups flops by position (runs 14a to 14e, runs/trials_58c2f35.rst: no
