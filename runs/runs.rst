@@ -584,7 +584,7 @@ from global routing; area is the synthesized cell area with the macros.
    * - 14f
      - 9948327 (run 14's routed top), top ECO, incremental legalisation
      - top
-     - ECO functional pass routed (trial)
+     - ECO functional pass routed, shift pass stopped on RSZ-0074 (trial)
      - -24.8 (1 endpoint)
      - -24.8
      - 0.0 func

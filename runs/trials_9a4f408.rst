@@ -199,6 +199,20 @@ is taken from the mean arrival of the strip's flops, while the port
 register's clock arrives 37.9 ps earlier. Run 14's sign-off met setup on
 it; the ECO's repair, whose hold pass follows its setup pass, left it
 24.8 ps short. The port registers' clock against
-the mean arrival is the cause here as in the port skew. The shift-mode
-pass had started when this record was written. eco-top is not part of make
-signoff: its functional pass alone took 2 h 18 min at 10 threads.
+the mean arrival is the cause here as in the port skew.
+
+The shift-mode pass (b4538ed) then read the functional pass's routed
+database in shift mode's constraints::
+
+  CHAMOIS eco_before_shift: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -25.8 ps
+
+and stopped in its first repair, on the global route that the pass builds
+over the routed wires::
+
+  [WARNING EST-0026] Missing route to pin hold7526/Y in net net7525.
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_receive/rx_pins\[92\]$_DFF_P_/QN' and net 'u_receive/_0865_' at grid (292125, 3135): found route to 1 pins, expected 2
+
+So the ECO's second pass does not yet run on a database that an ECO has
+routed, and eco-top ends in error after its functional pass. eco-top is
+not part of make signoff: its functional pass alone took 2 h 18 min at 10
+threads, and its shift pass fails.

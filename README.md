@@ -86,8 +86,9 @@ On main after the release commit, none yet through a whole make signoff:
   shift-mode pass after the functional one. On run 14's routed top its
   functional pass routed to 0 markers and met hold at FF, but left setup
   24.8 ps short on one receive-data input; it took 2 h 18 min at 10
-  threads, so it is not yet part of make signoff (runs/trials_9a4f408.rst,
-  "ECO on run 14's top").
+  threads, and its shift-mode pass then stopped on the global route of the
+  routed database (RSZ-0074), so it is not yet part of make signoff
+  (runs/trials_9a4f408.rst, "ECO on run 14's top").
 
 In the flow but switched off, each with its trial record
 (runs/trials_9a4f408.rst, runs 15a to 15h):
