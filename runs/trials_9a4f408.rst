@@ -216,3 +216,20 @@ So the ECO's second pass does not yet run on a database that an ECO has
 routed, and eco-top ends in error after its functional pass. eco-top is
 not part of make signoff: its functional pass alone took 2 h 18 min at 10
 threads, and its shift pass fails.
+
+A clue for the next trial
+-------------------------
+
+Run 14's database after the tree step (``4_cts.odb``), read in a session of
+its own with the step's written constraints (``4_cts.sdc``) on the placed
+estimate, and balanced there by ``chamois_balance_core`` (not written
+back)::
+
+  CHAMOIS tree (placement): core tree mean 969.0 ps before and 1030.7 ps after, 129 delay buffers put in and 0 taken out in 7 rounds; strip port registers 991.6 to 1062.3 ps
+
+Read this way, the core tree is 58 ps before the middle of the port
+registers on the placed estimate too, as at the flow's global route,
+whereas inside the tree step (``top_post_cts.tcl``, where the clock mux
+selects' case analysis is lifted for their repair) the same estimate had
+found the trees balanced (runs 15c to 15g). The balance belongs after the
+step has read its constraints again, and that is the next trial.

@@ -45,13 +45,13 @@ proc chamois_branch_output {inst} {
   return [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
 }
 
-# The smallest and the largest lead on a net (target minus a group's mean
-# arrival) of the flops on it and of every branch below it; each branch's
-# are kept in ::chamois_lead and ::chamois_late. Dummy loads of the tree
-# builder drive nothing and count for nothing. Held registers count as on
-# time.
-proc chamois_net_lead {net target} {
-  set lead Inf
+# The smallest and the largest earliness on a net (target minus a group's
+# mean arrival) of the flops on it and of every branch below it; each
+# branch's are kept in ::chamois_early and ::chamois_late. Dummy loads of
+# the tree builder drive nothing and count for nothing. Held registers count
+# as on time.
+proc chamois_net_earliness {net target} {
+  set early Inf
   set late -Inf
   set flops {}
   foreach iterm [$net getITerms] {
@@ -65,10 +65,10 @@ proc chamois_net_lead {net target} {
       if {$below eq "NULL"} {
         continue
       }
-      lassign [chamois_net_lead $below $target] branch branch_late
-      set ::chamois_lead([$inst getName]) $branch
+      lassign [chamois_net_earliness $below $target] branch branch_late
+      set ::chamois_early([$inst getName]) $branch
       set ::chamois_late([$inst getName]) $branch_late
-      set lead [expr {min($lead, $branch)}]
+      set early [expr {min($early, $branch)}]
       set late [expr {max($late, $branch_late)}]
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
       lappend flops $iterm
@@ -76,22 +76,23 @@ proc chamois_net_lead {net target} {
   }
   if {[llength $flops]} {
     set group [expr {$target - [chamois_mean_arrival $flops]}]
-    set lead [expr {min($lead, $group)}]
+    set early [expr {min($early, $group)}]
     set late [expr {max($late, $group)}]
   }
   foreach flop $flops {
     foreach pattern $::env(CHAMOIS_CORE_HELD) {
       if {[string match $pattern [[$flop getInst] getName]]} {
-        set lead [expr {min($lead, 0.0)}]
+        set early [expr {min($early, 0.0)}]
         set late [expr {max($late, 0.0)}]
       }
     }
   }
-  return [list $lead $late]
+  return [list $early $late]
 }
 
-# Delay buffers at every highest branch below the net whose lead is over
-# half a buffer, as many as its smallest lead holds; returns the count.
+# Delay buffers at every highest branch below the net whose earliness is
+# over half a buffer, as many as its smallest earliness holds; returns the
+# count.
 proc chamois_delay_branches {net} {
   set inserted 0
   foreach iterm [$net getITerms] {
@@ -100,17 +101,17 @@ proc chamois_delay_branches {net} {
     }
     set inst [$iterm getInst]
     set input [chamois_branch_input $inst]
-    if {$input eq "" || $input ne $iterm || ![info exists ::chamois_lead([$inst getName])]} {
+    if {$input eq "" || $input ne $iterm || ![info exists ::chamois_early([$inst getName])]} {
       continue
     }
-    set lead $::chamois_lead([$inst getName])
+    set early $::chamois_early([$inst getName])
     # A branch with no flops below it (dummy loads only) is left alone.
-    if {$lead == Inf} {
+    if {$early == Inf} {
       continue
     }
-    if {$lead > $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0} {
+    if {$early > $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0} {
       # As many buffers as the branch's least early group can take
-      set count [expr {int(($lead + $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0) / $::env(CHAMOIS_CLOCK_DELAY_PS))}]
+      set count [expr {int(($early + $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0) / $::env(CHAMOIS_CLOCK_DELAY_PS))}]
       for {set n 0} {$n < $count} {incr n} {
         chamois_insert_delay $iterm core_delay
       }
@@ -183,10 +184,10 @@ proc chamois_balance_core {parasitics removal} {
       set core_before [chamois_mean_arrival $core_sinks]
       set mean_before [chamois_mean_arrival $both]
     }
-    array unset ::chamois_lead
+    array unset ::chamois_early
     array unset ::chamois_late
     set root [[$core_mux findITerm Y] getNet]
-    chamois_net_lead $root $target
+    chamois_net_earliness $root $target
     set inserted [chamois_delay_branches $root]
     set taken 0
     if {$removal} {

@@ -3,7 +3,7 @@
 # the register tree against the core tree in shift mode, and, when it is
 # switched on, the core tree against the strip's port registers.
 set block [ord::get_db_block]
-source $::env(CHAMOIS_FLOW)/scripts/clock_helpers.tcl
+source $::env(CHAMOIS_FLOW)/scripts/clock_tools.tcl
 
 
 # PARTITION CLOCK PINS

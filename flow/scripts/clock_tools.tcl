@@ -1,5 +1,5 @@
-# Clock tree helpers for the top's balancing after the tree
-# (top_clock_balance.tcl) and after the first global route
+# Clock tree procedures for the top's balancing after the tree
+# (top_clock_balance.tcl) and for the core tree's balance
 # (core_balance.tcl): arrivals, sinks below a pin, delay buffers.
 set ::chamois_delay_master [[ord::get_db] findMaster $::env(CHAMOIS_CLOCK_DELAY_CELL)]
 
