@@ -233,3 +233,23 @@ whereas inside the tree step (``top_post_cts.tcl``, where the clock mux
 selects' case analysis is lifted for their repair) the same estimate had
 found the trees balanced (runs 15c to 15g). The balance belongs after the
 step has read its constraints again, and that is the next trial.
+
+Run 15i: the balance after the constraints are read again
+----------------------------------------------------------
+
+Run 14's placement and views, with the core tree's balance moved into
+``post_cts.tcl``, after the step has read its constraints again and before
+its repair (``CHAMOIS_CORE_BALANCE`` set in the trial's copy of the
+configuration)::
+
+  CHAMOIS tree (placement): core tree mean 850.1 ps before and 924.7 ps after, 170 delay buffers put in and 0 taken out in 3 rounds; strip port registers 931.8 to 952.1 ps, mean of both trees' sinks 888.8 ps before and 928.6 ps after
+  [INFO RSZ-0046] Found 1475 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 5484 hold buffers.
+
+Read this way the core tree was 92 ps before the strip's port registers,
+as in run 14's routed sign-off (94 ps). The tree step's repair then put in
+5,484 hold buffers (run 14: 5,083) and the shift-mode repair 957 (843). At
+the global route the flow's repair found 392 hold endpoints and was still
+working on them, at -144 ps on the register port's read data, when this
+record was written; its result is not read. The balance's call stays in
+``post_cts.tcl``, switched off.

@@ -98,7 +98,8 @@ export CHAMOIS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CHAMOIS_CLOCK_DELAY_PS = 20
 # The core tree's balance against the strip's port registers
 # (core_balance.tcl) is off: set CHAMOIS_CORE_BALANCE to run it on the
-# placed estimate, and CHAMOIS_CORE_BALANCE_ROUTE and _CLOCK_ROUTE (M2-M7,
+# placed estimate before the tree step's repair (post_cts.tcl), and
+# CHAMOIS_CORE_BALANCE_ROUTE and _CLOCK_ROUTE (M2-M7,
 # the layers of the flow's global route) to run it again on a global route
 # of the tree. Runs 15a to 15g (runs/trials_9a4f408.rst) brought port skew
 # to 26 to 28 ps at global route in two trials, but to 93 and 105 ps in two

@@ -64,6 +64,15 @@ foreach entry $::chamois_memory_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(CHAMOIS_SDC)
 estimate_parasitics -placement
+# The top's core tree against the strip's port registers (core_balance.tcl,
+# sourced by top_clock_balance.tcl), when switched on: with the constraints
+# read again, as the repair sees them. Inside the top's tree step, with the
+# clock mux selects' case analysis lifted, the same estimate had found the
+# trees balanced where they were 58 ps apart (runs/trials_9a4f408.rst).
+if {[env_var_exists_and_non_empty CHAMOIS_CORE_BALANCE]} {
+  chamois_balance_core placement 0
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -198,8 +198,6 @@ utl::report [format "CHAMOIS tree: %d strip port registers on %d leaves, leaf sp
 
 # CORE TREE
 # With CHAMOIS_CORE_BALANCE set, the core tree is delayed towards the
-# strip's port registers here, on the placed estimate (core_balance.tcl).
+# strip's port registers in post_cts.tcl, once the constraints have been
+# read again (core_balance.tcl).
 source $::env(CHAMOIS_FLOW)/scripts/core_balance.tcl
-if {[env_var_exists_and_non_empty CHAMOIS_CORE_BALANCE]} {
-  chamois_balance_core placement 0
-}
