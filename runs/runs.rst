@@ -592,3 +592,14 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 markers at the 33rd pass
      - 1,133 nets routed again
      - trials_9a4f408.rst
+   * - 15i
+     - core balance after the constraints are read again (post_cts.tcl)
+     - top
+     - global route repair still running at the landing (trial)
+     - not read
+     - not read
+     - -144 at global route repair (in progress)
+     - not read
+     - not run
+     - 170 delay buffers; core 92 ps early before the balance
+     - trials_9a4f408.rst
