@@ -158,12 +158,14 @@ final-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,finish)
 
 # The top's ECO repairs in functional mode, then in shift mode on the
-# functional pass's result (eco.tcl, MODES).
+# functional pass's result (eco.tcl, MODES). The shift pass estimates the
+# nets that it changes on their placement: on the functional pass's routed
+# database, the global route's estimate stopped on RSZ-0074.
 eco-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call eco,chamois)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco_func.odb
 	cp $(FLOW_DIR)/constraints/chamois_shift.sdc $(TOP_RESULTS)/5_route_shift.sdc
-	$(call eco,chamois,CHAMOIS_ECO_FROM=5_route_eco_func.odb CHAMOIS_ECO_SDC=5_route_shift.sdc CHAMOIS_ECO_TAG=shift,_shift)
+	$(call eco,chamois,CHAMOIS_ECO_FROM=5_route_eco_func.odb CHAMOIS_ECO_SDC=5_route_shift.sdc CHAMOIS_ECO_TAG=shift CHAMOIS_ECO_PARASITICS=placement,_shift)
 
 early-top:
 	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v

@@ -204,3 +204,51 @@ proc chamois_balance_core {parasitics removal} {
     $parasitics $core_before [chamois_mean_arrival $core_sinks] $added $removed $rounds \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean_before [chamois_mean_arrival $both]]
 }
+
+# ENTRY BALANCE
+# The whole core tree delayed at one place: delay buffers on the core
+# mux's functional input, so that the core's sinks keep their skew among
+# themselves and shift mode, which enters the mux on its other input, keeps
+# its own balance. Trial 15i (the branch balance above, with the register
+# bus's launching registers held) left the register bus's leaves 200 ps
+# ahead of the register port's delayed leaf at the fast corner, and its
+# global route's hold repair started at -177 ps on the register port's read
+# data. Buffers go in while the mean of both trees' sinks is more than half
+# of what one buffer moves it below the middle of the strip's port
+# registers; returns the count.
+proc chamois_balance_core_entry {parasitics} {
+  set block [ord::get_db_block]
+  set core_mux [$block findInst u_test_control/u_core_clock_mux/u_mux]
+  set strip_mux [$block findInst u_test_control/u_strip_clock_mux/u_mux]
+  set entry [$core_mux findITerm B2]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match tx_* [$bterm getName]] || [string match rx_* [$bterm getName]] || [string match cancel_* [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set port_clocks [chamois_port_registers $ports]
+  set core_sinks [chamois_clock_sinks [$core_mux findITerm Y]]
+  set both [concat $core_sinks [chamois_clock_sinks [$strip_mux findITerm Y]]]
+  set share [expr {double([llength $core_sinks]) / [llength $both]}]
+  set added 0
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -$parasitics
+    set arrivals [lmap clock $port_clocks {chamois_arrival $clock}]
+    set target [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+    set mean [chamois_mean_arrival $both]
+    if {$round == 0} {
+      set core_before [chamois_mean_arrival $core_sinks]
+      set mean_before $mean
+    }
+    if {$target - $mean <= $share * $::env(CHAMOIS_CLOCK_DELAY_PS) / 2.0} {
+      break
+    }
+    chamois_insert_delay $entry core_delay
+    incr added
+  }
+  utl::report [format "CHAMOIS tree (%s): %d delay buffers on the core mux's functional input; core tree mean %.1f ps before and %.1f ps after (%d of %d sinks); strip port registers %.1f to %.1f ps, mean of both trees' sinks %.1f ps before and %.1f ps after" \
+    $parasitics $added $core_before [chamois_mean_arrival $core_sinks] [llength $core_sinks] [llength $both] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean_before $mean]
+  return $added
+}

@@ -65,7 +65,13 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 global_route -allow_congestion
-estimate_parasitics -global_routing
+# CHAMOIS_ECO_PARASITICS names the estimate for the nets that the repair
+# changes: global_routing (the default) or placement. On a database that an
+# ECO has already routed, the global route built over its wires did not
+# reach the pins of some of the first pass's hold buffers, and the shift
+# pass stopped in its first repair (RSZ-0074, runs/trials_9a4f408.rst).
+set eco_parasitics [chamois_eco_env CHAMOIS_ECO_PARASITICS global_routing]
+estimate_parasitics -$eco_parasitics
 
 # EXTRACTED TIMING
 # Read back for each corner: annotated straight from the extractor, the

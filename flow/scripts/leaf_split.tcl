@@ -145,5 +145,18 @@ proc chamois_split_leaves {span_um pattern} {
   }
   utl::report "CHAMOIS tree: $split leaves wider than $span_um um cut, $added leaf buffers added, $unbuffered wire buffers below leaves removed"
   estimate_parasitics -placement
-  repair_clock_nets
+  # CHAMOIS_CLOCK_WIRE_UM, when set, bounds every clock wire's length. The
+  # core tree's branch buffers can sit 90 um east of the west column and
+  # feed its leaves over one net: in trial 16c clknet_3_2_1_core_clk_regs ran
+  # from (97.5, 94.0) um to seven column leaves and one at x = 184.8 um, and
+  # the column leaf at its far end took 175 ps at FF for its input edge, so
+  # that the register port's read data missed hold by 58 ps against the
+  # register bus before any repair, and the global route's hold repair
+  # crawled on the full column. Bounded at 80 um (34 buffers on 26 nets) or
+  # 120 um (15 on 14), that leaf took 19 to 22 ps and the path met hold.
+  if {[env_var_exists_and_non_empty CHAMOIS_CLOCK_WIRE_UM]} {
+    repair_clock_nets -max_wire_length $::env(CHAMOIS_CLOCK_WIRE_UM)
+  } else {
+    repair_clock_nets
+  }
 }

@@ -69,8 +69,14 @@ estimate_parasitics -placement
 # read again, as the repair sees them. Inside the top's tree step, with the
 # clock mux selects' case analysis lifted, the same estimate had found the
 # trees balanced where they were 58 ps apart (runs/trials_9a4f408.rst).
+# CHAMOIS_CORE_BALANCE = entry delays the whole core tree on its mux's
+# functional input; any other value, by branches.
 if {[env_var_exists_and_non_empty CHAMOIS_CORE_BALANCE]} {
-  chamois_balance_core placement 0
+  if {$::env(CHAMOIS_CORE_BALANCE) eq "entry"} {
+    chamois_balance_core_entry placement
+  } else {
+    chamois_balance_core placement 0
+  }
   estimate_parasitics -placement
 }
 repair_timing_helper
