@@ -151,7 +151,13 @@ cts-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 grt-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,$(TOP_RESULTS)/5_1_grt.odb)
 
+# With CHAMOIS_GRT_SHIFT_HOLD set, hold is repaired again in shift mode's
+# constraints on the global route (grt_mode_hold.tcl) before the detailed
+# route. It is off: in trial 16e its repair crawled (flow/README.rst).
 route-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	$(call orfs,chamois,$(TOP_RESULTS)/5_1_grt.odb)
+	$(if $(CHAMOIS_GRT_SHIFT_HOLD),$(call orfs,chamois,run RUN_SCRIPT=$(FLOW_DIR)/scripts/grt_mode_hold.tcl RUN_LOG_NAME_STEM=5_1b_grt_shift_hold \
+	  CHAMOIS_MODE_SDC=$(FLOW_DIR)/constraints/chamois_shift.sdc))
 	$(call orfs,chamois,route)
 
 final-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv

@@ -595,11 +595,44 @@ from global routing; area is the synthesized cell area with the macros.
    * - 15i
      - core balance after the constraints are read again (post_cts.tcl)
      - top
-     - global route repair still running at the landing (trial)
+     - global route repair crawled, ended by the session's stop (trial)
      - not read
      - not read
-     - -144 at global route repair (in progress)
+     - -177 at the start of the global route's hold repair
      - not read
      - not run
-     - 170 delay buffers; core 92 ps early before the balance
-     - trials_9a4f408.rst
+     - 170 delay buffers; register bus leaves 200 ps ahead of the register port's at FF
+     - trials_9a4f408.rst, trials_0a41bb1.rst
+   * - 16a
+     - core tree delayed on its mux's functional input (entry balance)
+     - top
+     - global route hold repair crawled, stopped (trial)
+     - not read
+     - not read
+     - -102.2 at the start of the repair (register port scan input)
+     - not read
+     - not run
+     - 5 delay buffers; column leaves 126 ps behind their input edge at FF
+     - trials_0a41bb1.rst
+   * - 16b
+     - entry balance and scan-enable tree
+     - top
+     - routed and signed off for timing only (trial)
+     - met
+     - 0
+     - -12.3 func FF (9), -79.0 shift SS (48)
+     - 0
+     - 0 markers
+     - port skew 40.7 ps, clock slew 30.5 ps (clocks pass); 40 slew pins, worst 386.6 ps
+     - trials_0a41bb1.rst
+   * - 16c
+     - scan-enable tree, no balance
+     - top
+     - global route hold repair crawled, stopped (trial)
+     - not read
+     - not read
+     - -68.1 at the start of the repair (register port read data)
+     - not read
+     - not run
+     - column leaf 175 ps behind its input edge at FF; clock wire bound tried on its database
+     - trials_0a41bb1.rst

@@ -78,11 +78,13 @@ export CHAMOIS_COLUMN_MODULES = u_register_port u_test_control
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_place_repair.tcl
 # A tree for the scan enable in place of the placed repair's chain, before
-# the clock tree (scan_enable_tree.tcl, pre_cts.tcl), is switched off: set
-# CHAMOIS_SE_PORT = scan_enable to run it. It met shift-mode setup at global
-# route in run 15g, but run 15h, with it and without the core tree's
-# balance, missed setup by 546 ps at global route, for a cause not yet read
-# (runs/trials_9a4f408.rst).
+# the clock tree (scan_enable_tree.tcl, pre_cts.tcl). Routed with the core
+# tree's entry balance in trial 16b (runs/trials_0a41bb1.rst), the register
+# port's scan-enable pins left the slew list (run 14: 494.3 ps) and shift
+# mode met setup. Run 15h, with it and the partition views' edge budget but
+# without any balance, had missed setup by 546 ps at global route, for a
+# cause not read (runs/trials_9a4f408.rst).
+export CHAMOIS_SE_PORT = scan_enable
 export CHAMOIS_SE_GROUP = 24
 export CHAMOIS_SE_SPAN_UM = 40
 export CHAMOIS_SE_BUFFER = BUFx4_ASAP7_75t_R
@@ -96,16 +98,17 @@ export POST_CTS_TCL = $(CHAMOIS_FLOW)/scripts/top_post_cts.tcl
 # of about 20 ps at SS.
 export CHAMOIS_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CHAMOIS_CLOCK_DELAY_PS = 20
-# The core tree's balance against the strip's port registers
-# (core_balance.tcl) is off: set CHAMOIS_CORE_BALANCE to run it on the
-# placed estimate before the tree step's repair (post_cts.tcl), and
-# CHAMOIS_CORE_BALANCE_ROUTE and _CLOCK_ROUTE (M2-M7,
-# the layers of the flow's global route) to run it again on a global route
-# of the tree. Runs 15a to 15g (runs/trials_9a4f408.rst) brought port skew
-# to 26 to 28 ps at global route in two trials, but to 93 and 105 ps in two
-# others, and up to 844 hold endpoints to the global route's repair.
-# The registers that launch into the partitions' configuration pins keep
-# their clock when it runs.
+# The core tree is delayed as a whole on its mux's functional input towards
+# the strip's port registers (core_balance.tcl, post_cts.tcl), on the placed
+# estimate once the constraints are read again: trial 16b, routed, 4
+# buffers, port skew 40.7 ps at SS against 50.9 (run 14: 98.1 ps), clock
+# slew 30.5 ps at TT (runs/trials_0a41bb1.rst). Any other value delays it by
+# branches, with the registers below held at their clock; with
+# CHAMOIS_CORE_BALANCE_ROUTE and _CLOCK_ROUTE (M2-M7, the layers of the
+# flow's global route) it runs again on a global route of the tree. Runs 15a
+# to 15i (runs/trials_9a4f408.rst) left 26 to 105 ps of port skew at global
+# route, and 15i a hold repair that crawled in the west column.
+export CHAMOIS_CORE_BALANCE = entry
 export CHAMOIS_CORE_HELD = u_register_bus/forward_*
 # Leaves whose sinks spread further are cut into runs of about this length
 # after the tree (leaf_split.tcl; run 13e: 13 clock pins over 60 ps at SS
@@ -113,6 +116,13 @@ export CHAMOIS_CORE_HELD = u_register_bus/forward_*
 # pattern (run 14d: no clock pin over 60 ps at SS at global route).
 export CHAMOIS_LEAF_SPAN_UM = 40
 export CHAMOIS_LEAF_SPLIT = clknet_leaf_*
+# The length repair after the cut bounds every clock wire at 80 um: the
+# tree builder's own bound left the west column's leaves on a branch net
+# from 90 um east, 175 ps behind their input edge at FF (trial 16c), and
+# the global route's hold repair crawled through the full column (trials
+# 16a and 16c). The flow's clock wire is 51 ohm and 0.145 fF a micron,
+# about 24 ps of its own Elmore delay at 80 um (flow/README.rst).
+export CHAMOIS_CLOCK_WIRE_UM = 80
 # The routed top lost 59 ps of setup on the reset synchroniser's paths (run
 # 9). A hold margin of 40 ps (for the 27 ps lost at the fast corner) asked
 # for hold buffers on 6,124 endpoints and stopped at the buffer limit.

@@ -1,0 +1,126 @@
+Trials 16a to 16e: the core tree's entry balance, the scan enable tree and the clock wires
+==========================================================================================
+
+Trials on the top after release 1.0, on main at dc50919 and 0a41bb1 with
+the settings named in each. Each built the top from synthesis through the
+detailed route and its finishing step, in a clone of its own
+(``make -f flow/flow.mk synth-top cts-top route-top final-top``, 5 or 6
+threads) against run 14's partition views, unless it is said to have been
+stopped. The routed ones were signed off for timing alone, with the
+project's sign-off command on the clone's databases
+(``signoff run signoff/chamois.toml --only slack,clocks,electrical``);
+no other check was run on them.
+
+Trial 15i, read at this session's start
+---------------------------------------
+
+Trial 15i (the branch balance after the constraints are read again) had
+stopped with the last session. Its tree-step database, read on the placed
+estimate at the fast corner, shows why its global route's hold repair
+crawled: the register bus's leaves, which hold the registers that launch
+into the partitions' configuration pins, kept their clock, while the
+register port's leaf was delayed behind a ``core_delay`` buffer and a
+repair buffer::
+
+  u_register_bus/access_rdata[22]$_DFFE_PP_/CLK   581.5 ps
+  u_register_port/read_data[22]$_DFFE_PP_/CLK     781.5 ps
+  clkbuf_leaf_14_core_clk_regs/Y                  120.4 ps (delay)
+  slack                                           -28.1 ps (VIOLATED)
+
+and the global route started its hold repair at -177 ps on the port's read
+data, with a full legalisation after every few buffers in the west column.
+
+Trial 16a: the core tree delayed as a whole
+--------------------------------------------
+
+``CHAMOIS_CORE_BALANCE = entry``: delay buffers on the core mux's
+functional input, so that the core's sinks keep their skew among
+themselves and shift mode keeps its own balance::
+
+  CHAMOIS tree (placement): 5 delay buffers on the core mux's functional input; core tree mean 850.1 ps before and 941.9 ps after (1869 of 3501 sinks); strip port registers 931.7 to 952.1 ps, mean of both trees' sinks 888.8 ps before and 937.7 ps after
+
+Its global route's hold repair started at -102.2 ps on the register port's
+scan input (``access_word[3]/SI``) and had not passed its tenth iteration
+after 20 minutes, with a full legalisation between buffers; it was
+stopped. On its tree-step database the two register-port leaves of that
+path differ by 131 ps at FF, each behind a leaf buffer of 126 to 128 ps fed
+through a length-repair buffer 88 um east of the column.
+
+Trial 16b: the entry balance and the scan enable tree
+------------------------------------------------------
+
+``CHAMOIS_CORE_BALANCE = entry`` and ``CHAMOIS_SE_PORT = scan_enable``::
+
+  CHAMOIS scan enable: 3582 sinks of net259, 100 buffers taken out, 344 put in a tree
+  CHAMOIS tree: 44 leaves wider than 40 um cut, 51 leaf buffers added, 3 wire buffers below leaves removed
+  CHAMOIS tree (placement): 4 delay buffers on the core mux's functional input; core tree mean 873.7 ps before and 947.0 ps after (1869 of 3501 sinks); strip port registers 935.7 to 956.5 ps, mean of both trees' sinks 904.7 ps before and 943.7 ps after
+
+The global route's hold repair started at -41.2 ps and ended with 607
+buffers in 149 s; global route 7 min, detailed route 1 h 14 min at 6
+threads, 0 markers. Timing sign-off on the routed top::
+
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 40 pins over; worst u_broadcast/_1259_/Y 0.3866 ns (at most 0.32)
+  OPEN  slack        40 of 45 items passed
+        fail hold/func/FF: -0.012322 ns, u_register_bus/adapt_enable[3]$_SDFFE_PN1P_/QN to u_receive/spine_enable[0][3]$_DFF_P_/D; 9 of 8000 endpoints miss
+        fail hold/shift/SS: -0.079017 ns, scan_in[1] to u_chain0/scan_in[1]; 48 of 11594 endpoints miss
+        fail hold/shift/TT: -0.067129 ns; 2 of 11594 endpoints miss
+        fail hold/shift/FF: -0.057562 ns; 12 of 11594 endpoints miss
+  clocks: every item passes
+        port_skew/func/SS/clk: 0.04069 ns (at most 0.05086), u_test_control/strip_rst_n$_DFF_P_/CLK at 0.9345, mean 0.8938; 0 of 582 port registers over
+        slew/func/TT: 30.484 ps (at most 60); 0 of 3604 pins over
+
+Setup is met in every mode and corner. Against run 14 (routed, no ECO):
+port skew 98.1 -> 40.7 ps, clock slew 127.5 -> 30.5 ps, slew pins 43 ->
+40 (worst 494.3 -> 386.6 ps; the register port's scan-enable pins are no
+longer among them), functional hold at FF -10.7 ps on 48 -> -12.3 ps on 9,
+shift-mode hold -65.3 -> -79.0 ps at SS.
+
+The slew pins are small gates of the broadcast unit and the register bus
+driving long wires. The global route's estimate had put them well inside
+the 10% margin of its repair: read on the global route at SS,
+``u_broadcast/_1259_/Y`` at 253.5 ps (routed 386.6), ``u_register_bus/_1306_/Y``
+at 205.3 ps (routed 368.9), ``place3041/A`` at 186.8 ps (routed 344.9). A
+larger margin at the global route would have to be about 45% to cover
+them; the ECO's repair on the extracted wires is the place for them.
+
+The shift-mode misses are the scan inputs into the partitions
+(``scan_in[1]`` into ``u_chain0/scan_in[1]``): the partition's view asks
+for 178.8 ps of hold at the pin at SS, and the top's path (input buffer,
+one placement buffer, 39.7 fF of wire) gives 165 ps behind an input delay
+taken at the partition clock pin's early arrival (417.2 ps) against a
+late capture arrival of 474.8 ps. The tree step's shift-mode repair
+(``mode_hold.tcl``, placed estimate) had met shift-mode hold (+8.9 ps
+worst) and left no buffer on that path.
+
+Run 14g: the ECO's shift-mode pass on run 14's top, estimated on placement
+--------------------------------------------------------------------------
+
+The shift-mode pass of ``eco-top`` on the functional pass's routed result
+of run 14f (which had stopped there on ``RSZ-0074``), with the nets that it
+changes estimated on their placement (``CHAMOIS_ECO_PARASITICS =
+placement``, 2 threads for the repair, 4 for the route)::
+
+  CHAMOIS eco_before_shift: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -25.8 ps
+  [INFO RSZ-0046] Found 85 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -64.537 | -180.025 | u_chain0/scan_in[0]
+  [INFO RSZ-0032] Inserted 20 hold buffers.
+  CHAMOIS eco_shift: 186 nets to route again
+
+The repair ran through. Its detailed route took 1 h 58 min at 4 threads
+in one session (09:08 to 11:10): 2,747 markers after the first pass and
+888 after the second, each of these two passes about 32 minutes and 2 h 8
+min of processor time, as much as the first pass of the top's whole
+detailed route (trial 16b: 2 h 9 min), then 0 at the 21st pass. So the
+router takes up the whole top again in its first two passes, however few
+nets the ECO touched, and a pass of the ECO costs about a whole detailed
+route. Read on its own extraction::
+
+  CHAMOIS eco_after_shift: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -21.2 ps
+
+with, at the fast corner, ``u_chain0/scan_in[3]`` at -21.2 ps,
+``u_chain0/scan_in[1]`` at -6.3 ps and ``u_scheduler/frame_next[18]/SI`` at
+-7.9 ps. The placed estimate of the new buffers' nets (about 200 um from
+the west column to partition 0's scan inputs) was short by up to 31 ps
+against the repair's 10 ps margin. The pass now runs end to end on a
+routed ECO database, but does not close shift-mode hold.
