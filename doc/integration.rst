@@ -434,8 +434,9 @@ the top's rests on the partition's as well.
 Open items
 ----------
 
-Every item that sign-off still finds open stands on the project's pending
-list, which sign-off reads, with its figure:
+Every item that sign-off found open in release 1.0 (run 14) is below with
+its figure; the project's pending list, which sign-off reads, holds those
+still open on main:
 
 =========================  ================================================================  ==============
 Key                        Item                                                              Runs
@@ -446,7 +447,10 @@ Key                        Item                                                 
                            inputs into partition 0), without a top ECO. Setup is met.
 ``chamois:clocks``         Port register skew 98.1 ps at SS in func and capture (limit 50.9  14
                            ps), clock slew 127.5 ps at TT on 7 strip flops behind a wire
-                           buffer of the tree builder (limit 60 ps).
+                           buffer of the tree builder (limit 60 ps). Off the pending list
+                           on main from 14cc221: two routed trials of the top (16b, 16d),
+                           timed alone, pass the clocks check (port skew 41.3 ps, clock
+                           slew 28.4 ps in 16d); no whole make signoff has confirmed it.
 ``chamois:electrical``     43 pins over the 320 ps slew limit at SS, worst 494.3 ps on the   14
                            register port's scan-enable pins.
 ``timing``                 Flat timing of both netlists: setup -44.9 ps at SS on the top's   14

@@ -636,3 +636,47 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - column leaf 175 ps behind its input edge at FF; clock wire bound tried on its database
      - trials_0a41bb1.rst
+   * - 14g
+     - 9948327 (run 14f's routed top), ECO shift-mode pass estimated on placement
+     - top
+     - ECO shift pass routed (trial)
+     - 0.0
+     - 0.0
+     - -21.2 shift FF (u_chain0/scan_in[3])
+     - not read
+     - 0 markers at the 21st pass
+     - 186 nets routed again, 1 h 58 min at 4 threads
+     - trials_0a41bb1.rst
+   * - 16d
+     - 14cc221 settings: entry balance, scan-enable tree, clock wires to 80 um
+     - top
+     - routed and signed off for timing only (trial)
+     - met
+     - 0
+     - -8.7 func FF (9), -80.7 shift SS (42)
+     - 0
+     - 0 markers at the 27th pass
+     - port skew 41.3 ps, clock slew 28.4 ps (clocks pass); 31 slew pins, worst 394.4 ps
+     - trials_0a41bb1.rst
+   * - 16e
+     - 16d's settings and the shift-mode hold repair on the global route
+     - top
+     - global route's shift-mode repair crawled, stopped (trial)
+     - not read
+     - not read
+     - -74.7 shift at the start of the repair
+     - not read
+     - not run
+     - repair switched off (CHAMOIS_GRT_SHIFT_HOLD)
+     - trials_0a41bb1.rst
+   * - 16f
+     - 16d's settings on partition views with the 160 ps input-edge budget
+     - top
+     - global route stopped on DPL-0036 (trial)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 38 slew nets at the partitions' inputs, 48 buffers, one not legalised
+     - trials_0a41bb1.rst

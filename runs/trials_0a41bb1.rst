@@ -124,3 +124,98 @@ with, at the fast corner, ``u_chain0/scan_in[3]`` at -21.2 ps,
 the west column to partition 0's scan inputs) was short by up to 31 ps
 against the repair's 10 ps margin. The pass now runs end to end on a
 routed ECO database, but does not close shift-mode hold.
+
+Trial 16d: trial 16b's settings and the clock wire bound (main's settings)
+---------------------------------------------------------------------------
+
+``CHAMOIS_CORE_BALANCE = entry``, ``CHAMOIS_SE_PORT = scan_enable`` and
+``CHAMOIS_CLOCK_WIRE_UM = 80``, the top's configuration from 14cc221::
+
+  CHAMOIS tree: 44 leaves wider than 40 um cut, 51 leaf buffers added, 3 wire buffers below leaves removed
+  [INFO RSZ-0047] Found 24 long wires.
+  [INFO RSZ-0048] Inserted 39 buffers in 24 nets.
+  CHAMOIS tree (placement): 4 delay buffers on the core mux's functional input; core tree mean 909.5 ps before and 982.7 ps after (1869 of 3501 sinks); strip port registers 974.0 to 994.5 ps, mean of both trees' sinks 940.7 ps before and 979.8 ps after
+  [INFO RSZ-0032] Inserted 5186 hold buffers.            (tree step)
+  [INFO RSZ-0032] Inserted 622 hold buffers.             (shift mode, mode_hold.tcl)
+  [INFO RSZ-0032] Inserted 372 hold buffers.             (global route, from -30.3 ps on 228 endpoints)
+
+Tree step 3 min 52 s, global route 6 min 34 s, detailed route 2 h 4 min at
+5 threads (12.4 GB; 1 marker from its 20th to its 26th pass, 0 at the
+27th). Timing sign-off on the routed top::
+
+  OPEN  slack        40 of 45 items passed
+        fail hold/func/FF: -0.008746 ns, u_receive/rx_delayed[188]$_DFF_P_/QN to u_receive/chain_rx_data[191]$_DFFE_PP_/SI; 9 of 8000 endpoints miss
+        fail hold/shift/SS: -0.08065 ns, scan_in[3] to u_chain0/scan_in[3]; 42 of 11594 endpoints miss
+        fail hold/shift/TT: -0.06882 ns; 3 of 11594 endpoints miss
+        fail hold/shift/FF: -0.058297 ns; 11 of 11594 endpoints miss
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 31 pins over; worst u_register_bus/_1321_/Y 0.3944 ns (at most 0.32)
+  clocks: every item passes
+        port_skew/func/SS/clk: 0.04133 ns (at most 0.05086), u_test_control/strip_rst_n$_DFF_P_/CLK at 0.9746, mean 0.9333; 0 of 582 port registers over
+        port_skew/func/TT/clk: 0.0365 ns; port_skew/func/FF/clk: 0.03424 ns
+        slew/func/TT: 28.44 ps (at most 60); 0 of 3604 pins over
+
+Setup is met in every mode and corner. The picture of the routed block is
+runs/chamois_block_16d.png (trial 16b's, runs/chamois_block_16b.png).
+
+The two routed trials agree: with the core tree delayed on its entry, the
+clocks check passes (port skew 40.7 and 41.3 ps at SS, clock slew 30.5 and
+28.4 ps), and what is left open at the top is hold on a few functional
+endpoints (-12.3 and -8.7 ps at FF, 9 each), shift-mode hold on the scan
+inputs into the partitions (-79.0 and -80.7 ps at SS) and 40 and 31 slew
+pins (386.6 and 394.4 ps), for which the repair on the extracted wires
+(eco-top) is the stage in the flow, as yet outside make signoff.
+
+Trial 16e: a shift-mode hold repair on the global route
+--------------------------------------------------------
+
+Trial 16d's settings, and ``grt_mode_hold.tcl`` after the flow's global
+route: hold repaired again in shift mode's constraints on the global
+route's parasitics, before the detailed route. Run first on a copy of
+trial 16d's global route, it met 81 endpoints with 101 buffers in under a
+minute::
+
+  worst slack min -25.91
+  [INFO RSZ-0046] Found 81 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 101 hold buffers.
+  worst slack min 9.02
+
+In trial 16e's own flow it started at -74.7 ps on ``u_chain0/scan_in[2]``,
+whose input buffers stand in the west column, logged a legalisation of the
+whole top (20,486 cells) after its first iteration and made no progress in
+10 minutes; the trial was stopped. A form that estimated only the changed
+nets on their placement, over the global route's parasitics of the rest,
+could not be built in the session: the global route's estimate cannot be
+written out to be read back under another estimate::
+
+  [INFO RCX-0134] Can't execute write_spef command. There's no extraction data.
+
+The repair stays in the flow switched off (``CHAMOIS_GRT_SHIFT_HOLD``).
+
+Trial 16f: the partition views' input-edge budget, with trial 16d's settings
+-----------------------------------------------------------------------------
+
+The partition's views written again from run 14's routed partition with
+``CHAMOIS_VIEW_INPUT_SLEW_PS = 160`` (``make -f flow/flow.mk
+abstract-chain``)::
+
+  CHAMOIS view: 107 data inputs taken at a 160 ps edge for setup
+  CHAMOIS view: 109 data input pins limited to 160 ps, 1 clock pins left alone
+
+and the top built on them with trial 16d's settings. The tree step put 7
+buffers on the core mux's input (strip port registers 1,001.4 to 1,021.8
+ps on the placed estimate, against 974.0 to 994.5 ps in trial 16d). The
+global route's repair of slews found 38 nets over, put 48 buffers on them,
+and the legalisation after it could not place one of them::
+
+  [INFO RSZ-0034] Found 38 slew violations.
+  [INFO RSZ-0038] Inserted 48 buffers in 38 nets.
+  [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+  [INFO DPL-0035]  u_register_bus/wire12870
+  [ERROR DPL-0036] Detailed placement failed.
+
+The flow stopped there (the platform's global route step legalises with
+the default reach of 100 rows, not the flow's 200). The edge budget, the
+cure for the flat-timing miss on the partitions' reset, therefore still
+has no routed trial; the buffer's place was not read, since the step
+wrote no database on failure.

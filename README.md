@@ -26,9 +26,9 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | runs 13 and 14 sign-off, be08e4b and 58c2f35 | within the sign-off limit |
 | Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, but the own flat timing of both netlists finds -44.9 ps at SS on the top's reset into partition 0 | run 14, 58c2f35 | met in the partition; flat timing open at the top |
-| Hold, every corner | 0 ps | partition +9.8 ps at FF; top -10.7 ps at FF on 48 endpoints, -6.8 ps at SS on 1, and in shift mode -26.4 ps at FF on 24 and -65.3 ps at SS on 3 | run 14, 58c2f35 | met in the partition; open at the top |
-| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 98.1 ps at SS, clock slew 127.5 ps on 7 pins | run 14, 58c2f35 | met in the partition; open at the top |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 43 pins over 320 ps at SS (worst 494.3 ps), loads pass | run 14, 58c2f35 | met in the partition; open at the top |
+| Hold, every corner | 0 ps | partition +9.8 ps at FF; top -10.7 ps at FF on 48 endpoints, -6.8 ps at SS on 1, and in shift mode -26.4 ps at FF on 24 and -65.3 ps at SS on 3; top on main's settings -8.7 ps at FF on 9, shift -80.7 ps at SS on 42 | run 14, 58c2f35; trial 16d, 14cc221 | met in the partition; open at the top |
+| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 98.1 ps at SS, clock slew 127.5 ps on 7 pins; top on main's settings 41.3 ps and 28.4 ps | run 14, 58c2f35; trial 16d (routed top timed alone), 14cc221 | met in the partition; top met in trial 16d, not yet in a whole run |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 43 pins over 320 ps at SS (worst 494.3 ps), loads pass; top on main's settings 31 pins (worst 394.4 ps) | run 14, 58c2f35; trial 16d, 14cc221 | met in the partition; open at the top |
 | SLVT share per level | 28% | partition 18.5%, top 5.9% | run 14 own checks, 58c2f35 | met |
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 14 own checks, 58c2f35 | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 14 own checks, 58c2f35 | met |
@@ -76,35 +76,47 @@ The views row of run 14 read the views back while they were being written
 (its sub-make inherited make signoff's -j4); 55913ae runs it with -j1, and
 run by hand that way on run 14's databases it passed, negative tests too.
 
-On main after the release commit, none yet through a whole make signoff:
+On main after the release commit, none yet through a whole make signoff
+(the top's trials were routed in clones against run 14's partition views
+and timed alone with `signoff run ... --only slack,clocks,electrical`;
+runs/trials_0a41bb1.rst, runs/trials_9a4f408.rst, runs/trials_58c2f35.rst):
 
-- The leaf cut takes in the tree builder's wire buffers below a leaf and
-  groups flops by position (runs 14a to 14e, runs/trials_58c2f35.rst: no
-  clock pin over 60 ps at SS, against 8 up to 195 ps).
-- The top's ECO legalises only the cells that it adds or changes (1,133
-  nets to route again on run 14's top, against 3,972), and has a
-  shift-mode pass after the functional one. On run 14's routed top its
-  functional pass routed to 0 markers and met hold at FF, but left setup
-  24.8 ps short on one receive-data input; it took 2 h 18 min at 10
-  threads, and its shift-mode pass then stopped on the global route of the
-  routed database (RSZ-0074), so it is not yet part of make signoff
-  (runs/trials_9a4f408.rst, "ECO on run 14's top").
+- The top's tree: the core tree is delayed as a whole on its mux's
+  functional input towards the strip's port registers, the scan enable
+  reaches its 3,582 flops through a tree of 344 buffers in place of a
+  chain, leaves are cut through the tree builder's wire buffers, and no
+  clock wire runs over 80 um. Trial 16d, routed with these settings (those
+  of main from 14cc221): the clocks check passes (port register skew 98.1
+  -> 41.3 ps at SS against 50.9, clock slew 127.5 -> 28.4 ps at TT
+  against 60) and setup is met in every mode. Still open there: hold -8.7
+  ps at FF on 9 functional endpoints and -80.7 ps at SS on 42 shift-mode
+  endpoints (the top's scan inputs into partition 0), and 31 slew pins
+  (worst 394.4 ps), on long top nets whose extracted slew runs up to 1.5
+  times the global route's estimate. The clocks row is off the pending
+  list; the next whole run must confirm it.
+- The top's ECO (eco-top) legalises only the cells that it adds or
+  changes, and its shift-mode pass now runs on the functional pass's
+  routed database, with its changed nets estimated on placement. On run
+  14's top the functional pass met hold at FF but left setup 24.8 ps short
+  on one receive-data input (run 14f), and the shift pass left -21.2 ps on
+  partition 0's scan inputs (run 14g). Each pass's detailed route takes
+  up the whole top again in its first two passes (about 2 h of processor
+  time each, as much as the top's own route), so eco-top, two such routes,
+  is not yet part of make signoff.
 
-In the flow but switched off, each with its trial record
-(runs/trials_9a4f408.rst, runs 15a to 15h):
+In the flow but switched off, each with its trial record:
 
-- A tree for the top's scan enable in place of the placed repair's chain
-  of 55 buffers (about 5 ns to the strip's east end). Shift-mode setup on
-  the strip's SE pins was met with it at global route (run 15g); run 15h,
-  with it and without the core tree's balance, missed setup by 546 ps for
-  a cause not yet read.
-- An input edge budget for the partition's views (160 ps tried): run 14's
-  top drove the partitions' inputs with edges of up to 1.26 ns, which
-  neither level's timing saw, and which gave the flat-timing miss on the
-  partitions' reset (flow/README.rst, "Partition input edges").
-- A balance of the core tree against the strip's port registers, for the
-  port register skew: 26 to 28 ps at global route in two trials, 64 to 105
-  ps in others, with hold misses moved onto the partitions' read data.
+- An input edge budget for the partition's views (160 ps): run 14's top
+  drove the partitions' inputs with edges of up to 1.26 ns, which neither
+  level's timing saw, and which gave the flat-timing miss on the
+  partitions' reset (flow/README.rst, "Partition input edges"). In trial
+  16f the top's global route buffered 38 nets into the partitions' pins
+  and could not legalise one of the buffers (DPL-0036), so it has no
+  routed trial yet.
+- The core tree's earlier balance by branches (runs 15a to 15i).
+- A shift-mode hold repair on the global route (`grt_mode_hold.tcl`,
+  `CHAMOIS_GRT_SHIFT_HOLD`): in trial 16e it crawled on the scan inputs'
+  buffers in the full west column.
 
 Also open outside sign-off:
 
