@@ -166,6 +166,31 @@ inputs into the partitions (-79.0 and -80.7 ps at SS) and 40 and 31 slew
 pins (386.6 and 394.4 ps), for which the repair on the extracted wires
 (eco-top) is the stage in the flow, as yet outside make signoff.
 
+Why the tree step's shift-mode repair passes the scan inputs
+------------------------------------------------------------
+
+Trial 16d's tree-step database (after ``mode_hold.tcl``), read as that
+step reads it (shift constraints, placed estimate, clock wires on M5), at
+SS::
+
+    0.6  401.1 ^ u_chain0/clk (chamois_chain)
+    0.0  401.1 v input external delay
+    6.0  407.1 v scan_in[3] (in)
+  172.3  656.6 v u_chain0/scan_in[3] (chamois_chain)
+  165.4  629.3   library hold time
+          27.4   slack (MET)
+
+The placed estimate gives the last wire, about 200 um from the west column
+to partition 0's pin, 172.3 ps, with the platform's average signal wire
+(32 ohm a micron); routed, the wire runs mostly on M6 (12 ohm a micron) and
+the whole data path takes about 165 ps (trial 16b: 75.1 ps on the last
+wire). So the placed estimate is pessimistic for the long nets' delay, which
+hides their hold misses, and the tree step's shift-mode repair leaves them.
+(The order of the estimate and the constraints in that session changes
+nothing here: read either way, the same 27.4 ps.) The global route's
+estimate sees them (trial 16e: -74.7 ps), which is why the repair there was
+tried; its crawl in the west column is the obstacle left.
+
 Trial 16e: a shift-mode hold repair on the global route
 --------------------------------------------------------
 
@@ -191,6 +216,13 @@ written out to be read back under another estimate::
   [INFO RCX-0134] Can't execute write_spef command. There's no extraction data.
 
 The repair stays in the flow switched off (``CHAMOIS_GRT_SHIFT_HOLD``).
+
+Why the repair legalises the whole top there is not read. The column is
+not full by area: on trial 16d's global route the cells that lie wholly in
+its 11.88 um cover 284.7 um2 of its 4,192 um2 (6.8%; 4,275 cells, mostly
+the tap and well cells, the register port's 122.6 um2 and the scan chain
+tails' 75.2 um2). Whether its rows are cut by the power grid or by the
+keep-outs beside the partitions is the next thing to read.
 
 Trial 16f: the partition views' input-edge budget, with trial 16d's settings
 -----------------------------------------------------------------------------

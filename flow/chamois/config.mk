@@ -119,7 +119,7 @@ export CHAMOIS_LEAF_SPLIT = clknet_leaf_*
 # The length repair after the cut bounds every clock wire at 80 um: the
 # tree builder's own bound left the west column's leaves on a branch net
 # from 90 um east, 175 ps behind their input edge at FF (trial 16c), and
-# the global route's hold repair crawled through the full column (trials
+# the global route's hold repair crawled on the column's endpoints (trials
 # 16a and 16c). The flow's clock wire is 51 ohm and 0.145 fF a micron,
 # about 24 ps of its own Elmore delay at 80 um (flow/README.rst).
 export CHAMOIS_CLOCK_WIRE_UM = 80

@@ -14,7 +14,7 @@
 # written with the database, which the detailed route reads.
 #
 # Switched off: in trial 16e the repair started at -74.7 ps on
-# u_chain0/scan_in[2], whose input buffers stand in the full west column,
+# u_chain0/scan_in[2], whose input buffers stand in the west column,
 # logged legalisations of the whole top (about 20,500 cells) between its
 # iterations and made no progress in 10 minutes; on trial 16d's global
 # route it met 81 endpoints with 101 buffers in under a minute

@@ -152,7 +152,7 @@ proc chamois_split_leaves {span_um pattern} {
   # the column leaf at its far end took 175 ps at FF for its input edge, so
   # that the register port's read data missed hold by 58 ps against the
   # register bus before any repair, and the global route's hold repair
-  # crawled on the full column. Bounded at 80 um (34 buffers on 26 nets) or
+  # crawled on the column's endpoints. Bounded at 80 um (34 buffers on 26 nets) or
   # 120 um (15 on 14), that leaf took 19 to 22 ps and the path met hold.
   if {[env_var_exists_and_non_empty CHAMOIS_CLOCK_WIRE_UM]} {
     repair_clock_nets -max_wire_length $::env(CHAMOIS_CLOCK_WIRE_UM)

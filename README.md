@@ -116,7 +116,7 @@ In the flow but switched off, each with its trial record:
 - The core tree's earlier balance by branches (runs 15a to 15i).
 - A shift-mode hold repair on the global route (`grt_mode_hold.tcl`,
   `CHAMOIS_GRT_SHIFT_HOLD`): in trial 16e it crawled on the scan inputs'
-  buffers in the full west column.
+  buffers in the west column (cause not read).
 
 Also open outside sign-off:
 
