@@ -219,9 +219,8 @@ The repair stays in the flow switched off (``CHAMOIS_GRT_SHIFT_HOLD``).
 
 Why the repair legalises the whole top there is not read. The column is
 not full by area: on trial 16d's global route the cells that lie wholly in
-its 11.88 um cover 284.7 um2 of its 4,192 um2 (6.8%; 4,275 cells, mostly
-the tap and well cells, the register port's 122.6 um2 and the scan chain
-tails' 75.2 um2). Whether its rows are cut by the power grid or by the
+its 11.88 um cover 284.7 um2 of its 4,192 um2 (6.8%; 4,275 cells, 2,574 of
+them tap cells; the register port's cells take 122.6 um2). Whether its rows are cut by the power grid or by the
 keep-outs beside the partitions is the next thing to read.
 
 Trial 16f: the partition views' input-edge budget, with trial 16d's settings
