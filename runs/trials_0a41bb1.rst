@@ -191,6 +191,56 @@ nothing here: read either way, the same 27.4 ps.) The global route's
 estimate sees them (trial 16e: -74.7 ps), which is why the repair there was
 tried; its crawl in the west column is the obstacle left.
 
+Trial 16b's ECO: the functional pass on the routed top
+------------------------------------------------------
+
+The functional pass of the ECO (``eco.tcl`` and ``eco_route.tcl``, as
+``eco-top`` runs them, at 4 threads) on trial 16b's routed top, then the
+finishing step and the timing sign-off::
+
+  CHAMOIS eco_before: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -12.3 ps
+  [INFO RSZ-0034] Found 32 slew violations.
+  [INFO RSZ-0038] Inserted 10 buffers in 29 nets.
+  [INFO RSZ-0046] Found 151 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 203 hold buffers.
+  CHAMOIS eco: 654 nets to route again
+  CHAMOIS eco_after: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+
+Repair 11:13 to 11:15, detailed route 11:15 to 12:49 (1,977 markers after
+its first pass, 0 at its 11th). Timing sign-off on the result::
+
+  OPEN  slack        42 of 45 items passed
+        fail hold/shift/SS: -0.078913 ns, scan_in[1] to u_chain0/scan_in[1]; 48 of 11594 endpoints miss
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 25 pins over; worst u_register_bus/_1318_/Y 0.3674 ns (at most 0.32)
+  clocks: every item passes
+
+Functional hold at every corner is met (before: -12.3 ps at FF on 9); the
+shift-mode misses are as before, for the shift pass was not run; slew pins
+40 -> 25. The 25 pins keep their slews to the picosecond
+(``u_register_bus/_1318_/Y`` 367.4 ps before and after), and the flow's
+own extraction of the result gives each of them the same slew as the
+sign-off. The repair's ``repair_design`` reported 32 slew violations and
+buffers on 29 nets, yet left these pins as they were; why was not read
+(whether it judged them on the global route's estimate, which it builds
+before the extraction is read in, or could not place a buffer on nets
+that run over the partitions).
+
+The finishing step then stopped on the power grid's connectivity::
+
+  [WARNING PSM-0039] Unconnected instance u_meter/hold10691/VDD at location (32.805um, 9.720um).
+  [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The incremental legalisation had left 11 of the new hold buffers in the
+resizer's R0 on rows that run mirrored (MX), so their supply pins missed
+their rails; the routed copy before the ECO has no such cell. From this
+commit ``eco.tcl`` turns every cell whose orientation is not its row's to
+the row's after the incremental legalisation. Applied to the ECO's
+database, it turned the 11 cells and left none mismatched, with
+``check_placement`` clean; no ECO has yet been routed with it. (The
+timing sign-off above read the database with the 11 cells as placed; their
+timing does not depend on the orientation.)
+
 Trial 16e: a shift-mode hold repair on the global route
 --------------------------------------------------------
 

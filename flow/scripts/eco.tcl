@@ -112,6 +112,35 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # 14).
 if {[env_var_exists_and_non_empty CHAMOIS_ECO_INCREMENTAL]} {
   detailed_placement -incremental
+  # The incremental legalisation left new cells in the resizer's R0 on rows
+  # that run mirrored (MX): on trial 16b's top, 11 of the functional pass's
+  # 213 new buffers, whose supply pins then missed their rails, and the
+  # finishing step's grid check stopped on them (PSM-0069). Each cell
+  # whose orientation is not its row's, mirrored or not, takes the row's,
+  # at the same place.
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
+  set turned 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $row_orient [$box yMin]]} {
+      continue
+    }
+    set wanted [dict get $row_orient [$box yMin]]
+    if {([$inst getOrient] in {MX R180}) != ($wanted in {MX R180})} {
+      set x [$box xMin]
+      set y [$box yMin]
+      $inst setOrient $wanted
+      $inst setLocation $x $y
+      incr turned
+    }
+  }
+  utl::report "CHAMOIS eco$eco_suffix: $turned cells turned to their rows' orientation"
 } else {
   detailed_placement
 }
