@@ -680,3 +680,14 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - 38 slew nets at the partitions' inputs, 48 buffers, one not legalised
      - trials_0a41bb1.rst
+   * - 16b-eco
+     - trial 16b's routed top, ECO functional pass (incremental legalisation)
+     - top
+     - ECO functional pass routed, finishing step stopped on PSM-0069 (trial)
+     - met
+     - 0
+     - met func; -78.9 shift SS (48)
+     - not read
+     - 0 markers at the 11th pass
+     - 654 nets routed again; 25 slew pins, worst 367.4 ps; 11 new cells off their rows' orientation
+     - trials_0a41bb1.rst

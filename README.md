@@ -102,7 +102,12 @@ runs/trials_0a41bb1.rst, runs/trials_9a4f408.rst, runs/trials_58c2f35.rst):
   partition 0's scan inputs (run 14g). Each pass's detailed route takes
   up the whole top again in its first two passes (about 2 h of processor
   time each, as much as the top's own route), so eco-top, two such routes,
-  is not yet part of make signoff.
+  is not yet part of make signoff. On trial 16b's routed top the
+  functional pass met functional hold at every corner and took the slew
+  pins from 40 to 25 (worst 367.4 ps), but left 11 of its new buffers out
+  of their rows' orientation, so the finishing step stopped on the power
+  grid check; eco.tcl now turns them (checked on that database, not yet
+  routed).
 
 In the flow but switched off, each with its trial record:
 
