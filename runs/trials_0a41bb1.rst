@@ -300,3 +300,19 @@ the default reach of 100 rows, not the flow's 200). The edge budget, the
 cure for the flat-timing miss on the partitions' reset, therefore still
 has no routed trial; the buffer's place was not read, since the step
 wrote no database on failure.
+
+Both modes in one session: a probe for a single ECO pass
+---------------------------------------------------------
+
+An ECO that repairs functional and shift-mode timing in one pass would
+need one detailed route instead of two. The installed timer has modes and
+scenes (``read_sdc -mode``, ``define_scene``, ``set_mode``). A session on
+trial 16b's ECO result read the functional constraints, then the shift
+constraints into a mode of their own, and stopped there::
+
+  Error: chamois_shift.sdc, 109 scan_in[0] already has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+after which the functional scenes held no constraint. The port budgets
+that both modes set on the same scan inputs, each against its own clock
+arrival, do not yet go into two modes of one session; nothing further was
+tried.
