@@ -135,8 +135,13 @@ signoff-top:
 # The flow's own makefiles are not safe under -j, so each level's flow is one
 # job. The partition's flow runs alone on 12 threads: its ECO stage, like its
 # detailed route, needs about 32 GB, so nothing else starts before it ends.
-# The partition's sign-off (6 cores) then runs beside the top's flow (8).
+# The partition's sign-off (6 cores) and shift run (2) then run beside the
+# top's flow, which takes 12 threads: its two detailed routes (the flow's and
+# the ECO's, each a whole route of the top) run on past the partition's
+# sign-off, which ends within the first half hour of the top's flow (run 17),
+# and about 12 GB of the top's route fits beside it.
 SIGNOFF_CHAIN_CORES := 12
+SIGNOFF_TOP_CORES := 12
 signoff-flow-chain:
 	rm -rf $(SIGNOFF_BUILD)/chamois_chain
 	-$(call record,flow-chamois_chain,\
@@ -147,7 +152,7 @@ signoff-flow-chain:
 signoff-flow-top: $(if $(SIGNOFF_TOP_ALONE),,signoff-flow-chain)
 	rm -rf $(SIGNOFF_BUILD)/chamois
 	-$(call record,flow-chamois,\
-	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top final-top FLOW_BUILD=$(SIGNOFF_BUILD) && \
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top eco-top final-top FLOW_BUILD=$(SIGNOFF_BUILD) FLOW_CORES=$(SIGNOFF_TOP_CORES) && \
 	  $(MAKE) --no-print-directory -f flow/views.mk views-pins-top VIEWS_TOP_RESULTS=$(TOP_FINAL))
 
 signoff-run-chain: signoff-flow-chain

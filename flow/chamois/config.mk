@@ -156,6 +156,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # ECO
 # The ECO legalises only the cells that it adds or changes (eco.tcl).
 export CHAMOIS_ECO_INCREMENTAL = 1
+# Drivers of the pins over 90% of the slew limit are sized up on the wires
+# as they are (slew_size.tcl), in both passes. On run 17's routed top with
+# sign-off's extraction (35 pins over the limit at SS, worst 393.9 ps) it
+# resized 66 cells in three rounds and left no pin over the limit and two
+# over 288 ps, with the worst setup and hold slack unchanged
+# (runs/trials_dbf9744.rst).
+export CHAMOIS_ECO_SLEW_SIZE = 90
 # Its slew repair can aim below the limit (CHAMOIS_ECO_SLEW_MARGIN, eco.tcl);
 # it is not set: with 35% on trial 16b's top (trial 17c) the routed result
 # had 75 slew pins over the limit (worst 847.8 ps at the core capture gate's

@@ -178,6 +178,12 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_MARGIN]} {
   lappend design_margins -slew_margin $::env(CHAMOIS_ECO_SLEW_MARGIN)
 }
 repair_design -verbose {*}$design_margins
+# CHAMOIS_ECO_SLEW_SIZE (percent of the limit) sizes up the drivers of the
+# pins still over it on the wires as they are (slew_size.tcl).
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
+  source $::env(CHAMOIS_FLOW)/scripts/slew_size.tcl
+  chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 $eco_suffix
+}
 # Routed again, the touched nets lose a few picoseconds against their global
 # routes (run 11a ended at -6.5 ps from a repair to 0 ps), hence the margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose

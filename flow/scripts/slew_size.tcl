@@ -1,0 +1,209 @@
+# Slew repair by driver sizing, on the wires as they are (eco.tcl).
+#
+# The resizer's design repair finds slew violations on the extraction but
+# sizes its fixes on its own estimate of each net, which puts the long top
+# nets below the limit, so it leaves them as they are (trial 17b: the shift
+# pass found 21 and changed none). Run 17's top had 35 pins over the 320 ps
+# limit at SS, most of them at the output of an INVx1, INVx2 or BUFx2 that
+# drives a long net into the strip, the west column or a partition. Here the
+# timer's slews stand as found, on the annotated wires: every pin over the
+# target (the limit times CHAMOIS_ECO_SLEW_SIZE percent) has the cell that
+# drives its net replaced by the next larger cell of the same family,
+# threshold voltage and pins, one step at a time, until no pin is over the target or
+# no driver can grow. The wires keep their extraction: a larger driver
+# changes only its own pin shapes, and its input pin's load on the net
+# before it, which the next round reads.
+#
+# A driver that is a port, a partition or a memory, that is the largest of
+# its kind already, or whose larger cell makes the slews on its own nets no
+# better, is listed and left. The pins of the partitions and the top's ports
+# carry no slew limit in the views, and are not counted here.
+#
+# chamois_slew_size PERCENT ROUNDS TAG: returns the number of cells resized.
+
+# The pins over their limit, as the timer's report lists them, with the
+# limit of the last. Pins of a partition or a memory and the top's ports
+# have no limit of their own in the views: a limit set on the design for the
+# target would list them too, and they are left out.
+proc chamois_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  set limit ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line] || [string match "---*" $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin pin_limit slew slack]} {
+      set object [get_pins -quiet $pin]
+      if {$object eq ""} {
+        continue
+      }
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $object]] getMaster] isBlock]} {
+        continue
+      }
+      dict set pins $pin $slew
+      set limit $pin_limit
+      continue
+    }
+    utl::error FLW 931 "CHAMOIS slew size: line of the slew report not read: $line"
+  }
+  return [list $pins $limit]
+}
+
+# The cell of the next larger drive strength in the same family (the name
+# before its drive strength), with the same threshold voltage and pins, or
+# "". The cells that the flow may not use (DONT_USE_CELLS) are left out.
+proc chamois_slew_drive {drive} {
+  # x2 is 2, xp5 0.5, x1p5 1.5; the f (fast) variant counts as its number
+  set value [string map {p .} [string trimright $drive f]]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return $value
+}
+
+proc chamois_slew_next_cell {lib_cell} {
+  set pattern {^([A-Z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$}
+  set name [get_name $lib_cell]
+  if {![regexp $pattern $name -> family drive vt]} {
+    return ""
+  }
+  set strength [chamois_slew_drive $drive]
+  set ports [lsort [lmap port [get_lib_pins -of_objects $lib_cell] {get_name $port}]]
+  set best ""
+  set best_strength 0
+  set best_area 0
+  foreach other [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    set other_name [get_name $other]
+    if {![regexp $pattern $other_name -> other_family other_drive]} {
+      continue
+    }
+    if {$other_family ne $family} {
+      continue
+    }
+    set barred 0
+    foreach barred_pattern $::env(DONT_USE_CELLS) {
+      if {[string match $barred_pattern $other_name]} {
+        set barred 1
+      }
+    }
+    if {$barred} {
+      continue
+    }
+    if {[lsort [lmap port [get_lib_pins -of_objects $other] {get_name $port}]] ne $ports} {
+      continue
+    }
+    set other_strength [chamois_slew_drive $other_drive]
+    set other_area [get_property $other area]
+    if {$other_strength <= $strength} {
+      continue
+    }
+    if {$best eq "" || $other_strength < $best_strength ||
+        ($other_strength == $best_strength && $other_area < $best_area)} {
+      set best $other_name
+      set best_strength $other_strength
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+# The worst slew on the signal nets of an instance, in and out.
+proc chamois_slew_local {inst} {
+  set worst 0
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      set slew [get_property $other slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc chamois_slew_size {percent rounds tag} {
+  lassign [chamois_slew_violators] pins limit
+  utl::report "CHAMOIS slew size$tag: [dict size $pins] pins over the limit before"
+  if {![dict size $pins]} {
+    return 0
+  }
+  set target [expr {$limit * $percent / 100.0}]
+  set_max_transition $target [current_design]
+  set resized 0
+  set left {}
+  set stuck {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [chamois_slew_violators] pins unused
+    if {![dict size $pins]} {
+      break
+    }
+    set drivers {}
+    dict for {name slew} $pins {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+          dict set left $name "driven by a port"
+          continue
+        }
+      }
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] $name
+    }
+    set changed 0
+    dict for {inst_name pin_name} $drivers {
+      if {[dict exists $stuck $inst_name]} {
+        continue
+      }
+      set inst [get_cells $inst_name]
+      set lib_cell [get_lib_cells -of_objects $inst]
+      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+        dict set left $pin_name "driven by the block $inst_name"
+        continue
+      }
+      set next [chamois_slew_next_cell $lib_cell]
+      if {$next eq ""} {
+        dict set left $pin_name "[get_name $lib_cell] $inst_name is the largest of its kind"
+        continue
+      }
+      # A larger cell loads the net before it: the change stands only if the
+      # worst slew on the cell's own nets, in and out, falls.
+      set before [chamois_slew_local $inst]
+      replace_cell $inst $next
+      set after [chamois_slew_local $inst]
+      if {$after >= $before} {
+        replace_cell $inst [get_name $lib_cell]
+        dict set left $pin_name "[get_name $lib_cell] $inst_name: $next gave [format %.1f $after] against [format %.1f $before]"
+        dict set stuck $inst_name 1
+        continue
+      }
+      utl::report "CHAMOIS slew size$tag: round $round, $inst_name [get_name $lib_cell] to $next for $pin_name, worst slew on its nets [format %.1f $before] to [format %.1f $after]"
+      incr changed
+      incr resized
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  lassign [chamois_slew_violators] pins unused
+  # No design limit was set before: a limit far above every library's stands
+  # for none, so that the partitions' pins and the ports stay unchecked.
+  set_max_transition [expr {$limit * 1000.0}] [current_design]
+  utl::report "CHAMOIS slew size$tag: $resized cells resized, [dict size $pins] pins over [format %.4g $target] after"
+  dict for {name slew} $pins {
+    set reason [expr {[dict exists $left $name] ? [dict get $left $name] : "still over after $rounds rounds"}]
+    utl::report "CHAMOIS slew size$tag: left $name at $slew: $reason"
+  }
+  return $resized
+}
