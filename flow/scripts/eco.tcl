@@ -179,10 +179,12 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_MARGIN]} {
 }
 repair_design -verbose {*}$design_margins
 # CHAMOIS_ECO_SLEW_SIZE (percent of the limit) sizes up the drivers of the
-# pins still over it on the wires as they are (slew_size.tcl).
+# pins still over it on the wires as they are (slew_size.tcl), and those of
+# the input pins that CHAMOIS_ECO_SLEW_PINS names (pattern and target pairs)
+# over their own target.
 if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
   source $::env(CHAMOIS_FLOW)/scripts/slew_size.tcl
-  chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 $eco_suffix
+  chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 $eco_suffix [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}]
 }
 # Routed again, the touched nets lose a few picoseconds against their global
 # routes (run 11a ended at -6.5 ps from a repair to 0 ps), hence the margin.

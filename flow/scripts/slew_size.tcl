@@ -129,19 +129,46 @@ proc chamois_slew_local {inst} {
   return $worst
 }
 
-proc chamois_slew_size {percent rounds tag} {
+# Input pins with a target of their own (RULES, pairs of a pin pattern and
+# a slew in the timer's units) that are over it, with their slews. Clock
+# pins keep their tree's own limit.
+proc chamois_slew_rule_pins {rules} {
+  set pins {}
+  foreach {pattern target} $rules {
+    set matched [get_pins -quiet $pattern -filter "direction==input"]
+    if {![llength $matched]} {
+      utl::error FLW 932 "CHAMOIS slew size: no input pin matches $pattern"
+    }
+    foreach pin $matched {
+      if {[llength [get_property $pin clocks]]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $target} {
+        dict set pins [get_full_name $pin] $slew
+      }
+    }
+  }
+  return $pins
+}
+
+proc chamois_slew_size {percent rounds tag {rules {}}} {
   lassign [chamois_slew_violators] pins limit
-  utl::report "CHAMOIS slew size$tag: [dict size $pins] pins over the limit before"
-  if {![dict size $pins]} {
+  set ruled [chamois_slew_rule_pins $rules]
+  utl::report "CHAMOIS slew size$tag: [dict size $pins] pins over the limit and [dict size $ruled] over their own target before"
+  if {![dict size $pins] && ![dict size $ruled]} {
     return 0
   }
-  set target [expr {$limit * $percent / 100.0}]
-  set_max_transition $target [current_design]
+  if {$limit ne ""} {
+    set target [expr {$limit * $percent / 100.0}]
+    set_max_transition $target [current_design]
+  }
   set resized 0
   set left {}
   set stuck {}
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [chamois_slew_violators] pins unused
+    set pins [dict merge $pins [chamois_slew_rule_pins $rules]]
     if {![dict size $pins]} {
       break
     }
@@ -197,10 +224,13 @@ proc chamois_slew_size {percent rounds tag} {
     }
   }
   lassign [chamois_slew_violators] pins unused
+  set pins [dict merge $pins [chamois_slew_rule_pins $rules]]
   # No design limit was set before: a limit far above every library's stands
   # for none, so that the partitions' pins and the ports stay unchecked.
-  set_max_transition [expr {$limit * 1000.0}] [current_design]
-  utl::report "CHAMOIS slew size$tag: $resized cells resized, [dict size $pins] pins over [format %.4g $target] after"
+  if {$limit ne ""} {
+    set_max_transition [expr {$limit * 1000.0}] [current_design]
+  }
+  utl::report "CHAMOIS slew size$tag: $resized cells resized, [dict size $pins] pins over their target after"
   dict for {name slew} $pins {
     set reason [expr {[dict exists $left $name] ? [dict get $left $name] : "still over after $rounds rounds"}]
     utl::report "CHAMOIS slew size$tag: left $name at $slew: $reason"

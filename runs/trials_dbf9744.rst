@@ -1,0 +1,141 @@
+Slew repair by driver sizing, and trial 17d
+==========================================
+
+Work beside run 18 (``make signoff`` at ef93a7a), on run 17's routed top
+(85bf8d1, /var/cache/rel3 clone) and its sign-off extraction.
+
+Why the ECO left the slew pins
+------------------------------
+
+Run 17's top, signed off for timing alone, had 35 pins over the 320 ps slew
+limit at SS, the same in every mode::
+
+  u_register_bus/_1321_/Y                 0.320000    0.393862   -0.073862 (VIOLATED)
+  u_register_bus/forward_request[0][6]$_SDFF_PN0_/D    0.320000    0.391805   -0.071805 (VIOLATED)
+  u_receive/group_enable[3][0]$_DFF_P_/D    0.320000    0.385429   -0.065429 (VIOLATED)
+  u_receive/_4818_/Y                      0.320000    0.380423   -0.060423 (VIOLATED)
+  u_broadcast/_1190_/Y                    0.320000    0.377964   -0.057964 (VIOLATED)
+
+Most of them are the outputs of small inverters and buffers (``INVx1``,
+``INVx2``, ``BUFx2``) that drive long nets from the strip into the west
+column or into a partition's pins. The slew at a driver's own output is
+set by its drive and the whole load of the net, so a larger cell of the
+same family lowers it with the wires unchanged. ``repair_design`` in the
+ECO finds these pins on the extraction, but sizes and buffers on its own
+estimate of each net, which puts them under the limit; in trial 17b's
+shift pass it found 21 and changed none (runs/trials_85bf8d1.rst), and a
+margin on its target (trial 17c) made it buffer 178 nets, after which the
+routed top was worse.
+
+The sizing step
+---------------
+
+``slew_size.tcl`` takes the pins over the target (90% of the limit) from
+the timer's own report on the annotated wires, and moves the driver of
+each one drive strength up within its family, threshold voltage and pins,
+for up to 8 rounds. A step stands only if the worst slew on the cell's own
+nets, in and out, falls. The partitions' pins and the top's ports have no
+slew limit in the views and are left out. A first version set the target
+as a limit on the design and read the report back. The design limit also
+gave the partitions' input pins a limit that they do not have, and the
+step then chased the scan inputs of partitions 1 and 2, whose edges were
+already up to 1.26 ns, until they were the largest buffers of their kind;
+that version was not kept.
+
+Run on run 17's final database with sign-off's SS and FF extraction
+(``6_final.odb``, slow and fast corners)::
+
+  CHAMOIS slew size: 35 pins over the limit before
+  CHAMOIS slew size: 66 cells resized, 2 pins over 288 after
+  CHAMOIS slew size: left u_register_bus/_1631_/B2 at 312.3170: still over after 8 rounds
+  CHAMOIS slew size: left u_register_bus/_1632_/B2 at 302.4911: driven by the block u_chain7
+  worst slack min -7.20
+  worst slack max 0.00
+
+63 cells were resized in the first round, 2 in the second and 1 in the
+third. No pin stayed over the 320 ps limit, and the worst hold (-7.2 ps at
+FF, run 17's own figure) and setup slack did not move. The two pins left
+over the target (both under the limit) are on read-data nets that
+partition 7 drives (``cfg_rdata[225]`` and ``[226]``), which the top cannot
+size. The step gives its reason for one pin of each driver only, so the
+first of the two lines says "still over" for the second of them.
+
+The step runs in both ECO passes of the top (``CHAMOIS_ECO_SLEW_SIZE =
+90``) after ``repair_design`` and before the setup and hold repairs, and
+make signoff now runs eco-top between the top's route and its finishing
+step (ef93a7a).
+
+Trial 17d: eco-top at ef93a7a on run 17's routed top
+----------------------------------------------------
+
+eco-top of ef93a7a (constraints read after the parasitics, the shift pass
+on the fastest wire, the sizing step, no slew margin) on a copy of run 17's
+routed top and partition views, 4 threads, beside run 18. The functional
+pass::
+
+  CHAMOIS eco_before: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -7.2 ps
+  [INFO RSZ-0034] Found 29 slew violations.
+  [INFO RSZ-0039] Resized 6 instances.
+  [INFO RSZ-0038] Inserted 9 buffers in 24 nets.
+  CHAMOIS slew size: 17 pins over the limit before
+  CHAMOIS slew size: 54 cells resized, 2 pins over 288 after
+  [INFO RSZ-0046] Found 151 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 154 hold buffers.
+  CHAMOIS eco: 486 nets to route again
+
+and the shift pass, on the functional pass's placed database::
+
+  CHAMOIS eco_shift: 493 nets without wires estimated on top of the extraction
+  CHAMOIS eco_before_shift: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -57.8 ps
+  CHAMOIS slew size_shift: 0 pins over the limit before
+  [INFO RSZ-0046] Found 106 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 172 hold buffers.
+  CHAMOIS eco_shift: 331 nets to route again
+
+Flat timing: the partitions' input edges
+----------------------------------------
+
+Run 17's own flat timing (both netlists, each instance's SPEF) missed
+setup at SS in func and capture by 36.0 ps (TNS -419.1 ps), on the top's
+reset into partition 0's boundary registers through the hold buffer that
+the partition puts behind its rst_n pin. The views take every input at
+the edge of the BUFx2 that drove it when the partition was closed, and the
+top drives rst_n through an inverter across the strip. The edges at the
+partitions' rst_n pins on run 17's final database (ORFS's extraction)::
+
+  u_chain0/rst_n 220.1 ps   INVx2 u_receive/_4848_ (with u_chain1, 201.7)
+  u_chain2/rst_n 329.8 ps   INVx1 u_receive/_4849_ (with u_chain3, 343.7)
+  u_chain4/rst_n 163.5 ps   INVx1 u_receive/_4899_ (with u_chain5, 165.3)
+  u_chain6/rst_n 283.3 ps   INVx1 u_receive/_2623_ (with u_chain7, 289.7)
+
+The sizing step takes pins with a target of their own
+(``CHAMOIS_ECO_SLEW_PINS``, pattern and target). Its result was written as
+a netlist and timed flat at SS in func with the same extraction (the
+drivers' wires are unchanged, so the SPEF still holds):
+
+=====================================  =========  ===========  ============
+Sizing on run 17's final database      Resized    rst_n edges  Flat setup,
+                                                               SS, func
+=====================================  =========  ===========  ============
+None (run 17)                          0          164 to 344   -36.0 ps
+                                                               (TNS -419.1)
+rst_n pins at 60 ps                    88         54 to 116    -14.4 ps
+                                                               (TNS -77.0)
+Every partition input at 100 ps        575        54 to 107    met
+=====================================  =========  ===========  ============
+
+Both rows include the 90% slew step. With the reset pins alone, the worst
+path moved to receive data into partition 0, through the same kind of hold
+buffer behind an INVx1::
+
+  100.2 1232.6 ^ u_receive/_2953_/Y (INVx1_ASAP7_75t_R)
+   72.5 1305.1 ^ u_chain0/hold14154/Y (BUFx2_ASAP7_75t_R)
+  -14.4   slack (VIOLATED)
+
+With every data input of the partitions at 100 ps, 704 pins were over the
+target before and 329 after (where a larger driver gave no better edge, or
+the driver was the largest of its kind), and flat setup at SS in func was
+met. Hold at FF in func stayed at -7.2 ps, the top's own miss that the
+ECO's hold repair takes. The other modes and capture were not timed flat
+on this netlist. The top's configuration now sets the 100 ps target on
+every partition input (``u_chain*/* 100``); trial 17e routes it.

@@ -120,14 +120,21 @@ runs/trials_0a41bb1.rst, runs/trials_9a4f408.rst, runs/trials_58c2f35.rst):
   constraints are read after the parasitics, and the shift pass estimates
   on the fastest wire); with those and a 35% slew margin (trial 17c),
   shift-mode hold at SS was met but slew and load got worse (75 pins,
-  worst 847.8 ps), and the margin is not set. eco-top is not part of make
-  signoff, which it would lengthen by about 1.5 h. Earlier, on run 14's
+  worst 847.8 ps), and the margin is not set. Since ef93a7a, make signoff
+  runs eco-top between the top's route and its finishing step, and the
+  top's flow runs on 12 threads. Earlier, on run 14's
   top the functional pass met hold at FF but left setup 24.8 ps short on
   one receive-data input (run 14f), and on trial 16b's routed top it met
   functional hold at every corner and took the slew pins from 40 to 25
   (worst 367.4 ps); the repair finds the remaining slew pins but changes
   none of them. eco.tcl turns new cells to their rows' orientation, which
   the finishing step's grid check needs (PSM-0069 on trial 16b).
+- The top's ECO sizes up the drivers of the pins still over 90% of the
+  slew limit on the extracted wires (`slew_size.tcl`), since the
+  resizer's own repair sizes on its estimate and left them. On run 17's
+  routed top with sign-off's extraction it resized 66 cells and left no
+  pin over the limit (35 before, worst 393.9 ps), with setup and hold
+  unchanged; trial 17d routes it (runs/trials_dbf9744.rst).
 
 In the flow but switched off, each with its trial record:
 
