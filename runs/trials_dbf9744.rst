@@ -139,3 +139,42 @@ met. Hold at FF in func stayed at -7.2 ps, the top's own miss that the
 ECO's hold repair takes. The other modes and capture were not timed flat
 on this netlist. The top's configuration now sets the 100 ps target on
 every partition input (``u_chain*/* 100``); trial 17e routes it.
+
+The trial's first finishing step started to rebuild the top from its tree:
+the results copied from run 17 kept their dates (``cp -a``), which were
+older than the trial clone's sources, so ORFS's make took every stage from
+``4_1_cts.odb`` on as out of date. It was stopped in the global route, the
+tree step's files were copied again from run 17, and every copied file was
+given run 17's order, newer than the sources, with the ECO's files after
+them; ``make -n --debug=b`` then listed only the finishing steps. The ECO's
+``5_route.odb`` had not been touched.
+
+Trial 17e: the input edges routed
+---------------------------------
+
+Trial 17d's routed result (below) left one slew pin, a shift-pass hold
+buffer into a partition's scan input. eco.tcl therefore sizes again after
+the hold repair: the nets of the pass's new cells are estimated on the
+platform's average wire for the sizing step and on the pass's own wire for
+a second hold repair, which runs when the step resized anything.
+
+The first start of trial 17e, with every partition input at 100 ps, stopped
+in the functional pass's legalisation::
+
+  CHAMOIS slew size: 17 pins over the limit and 704 over their own target before
+  CHAMOIS slew size: 1926 cells resized, 326 pins over their target after
+  [INFO RSZ-0032] Inserted 151 hold buffers.
+  CHAMOIS eco: 314 nets of new cells, sized on the average wire
+  CHAMOIS slew size_hold: 0 pins over the limit and 324 over their own target before
+  CHAMOIS slew size_hold: 80 cells resized, 299 pins over their target after
+  [INFO DPL-0034] Detailed placement failed on the following 20 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+The 20 cells are the top's drivers of the partitions' scan inputs
+(``place3540`` to ``place3605``), which the step had taken up to BUFx16f
+and BUFx24 while the edges at those pins stayed near a nanosecond on their
+long nets. The scan inputs and the scan enable are left out of the target
+now: they are timed on the shift clock, and a slow edge there adds delay to
+paths that the flat timing of run 17 did not find short of setup. The
+trial started again with the functional inputs alone (``rst_n``, ``rx_*``,
+``cfg_*``, ``txb_*``, ``adapt_*``, ``bist_start``).

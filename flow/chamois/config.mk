@@ -171,8 +171,12 @@ export CHAMOIS_ECO_SLEW_SIZE = 90
 # partition 0 (an INVx2, 220 ps at the pin). On run 17's databases the step
 # resized 575 cells and flat setup at SS in func was met; with the reset
 # pins alone it was -14.4 ps, on receive data into partition 0
-# (runs/trials_dbf9744.rst).
-export CHAMOIS_ECO_SLEW_PINS = u_chain*/* 100
+# (runs/trials_dbf9744.rst). The scan inputs and the scan enable are left
+# out: sized with the rest (trial 17e), their drivers grew to BUFx16f and
+# BUFx24 on nets whose edges stayed near a nanosecond, and 20 of them could
+# not be legalised (DPL-0036).
+export CHAMOIS_ECO_SLEW_PINS = u_chain*/rst_n 100 u_chain*/rx_* 100 u_chain*/cfg_* 100 \
+	u_chain*/txb_* 100 u_chain*/adapt_* 100 u_chain*/bist_start 100
 # Its slew repair can aim below the limit (CHAMOIS_ECO_SLEW_MARGIN, eco.tcl);
 # it is not set: with 35% on trial 16b's top (trial 17c) the routed result
 # had 75 slew pins over the limit (worst 847.8 ps at the core capture gate's

@@ -190,6 +190,51 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
 # routes (run 11a ended at -6.5 ps from a repair to 0 ps), hence the margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# HOLD BUFFER SLEWS
+# The hold repair's buffers are BUFx2s, and on a pass that counts on the
+# fastest wire their long nets look sharp: in trial 17d a shift-pass hold
+# buffer into a partition's scan input ended at 333.6 ps routed, the one
+# slew pin left. The new cells' nets are therefore estimated again on the
+# platform's average wire for the sizing step, and on the pass's own wire
+# for a second hold repair, which takes back what the larger cells gave up.
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
+  set new_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set new_nets [$net getName] 1
+      }
+    }
+  }
+  proc chamois_eco_estimate {names} {
+    foreach name $names {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        utl::error FLW 924 "CHAMOIS eco: net $name not found by the timer"
+      }
+      est::estimate_parasitic_net $net
+    }
+  }
+  set hold_wire [chamois_eco_env CHAMOIS_ECO_HOLD_WIRE ""]
+  if {$hold_wire ne ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    chamois_eco_estimate [dict keys $new_nets]
+  }
+  utl::report "CHAMOIS eco$eco_suffix: [dict size $new_nets] nets of new cells, sized on the average wire"
+  set hold_sized [chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 ${eco_suffix}_hold [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}]]
+  if {$hold_wire ne ""} {
+    chamois_fastest_wire
+    chamois_eco_estimate [dict keys $new_nets]
+  }
+  if {$hold_sized} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+}
 # The top legalises only the new and changed cells (CHAMOIS_ECO_INCREMENTAL):
 # a whole legalisation on run 14's routed top moved cells all over it by up
 # to 7 um (2,495 um in all), and 3,972 nets lost their wires for 98 new
