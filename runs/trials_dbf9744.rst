@@ -92,6 +92,48 @@ and the shift pass, on the functional pass's placed database::
   [INFO RSZ-0032] Inserted 172 hold buffers.
   CHAMOIS eco_shift: 331 nets to route again
 
+The route (one session, 4 threads) took 1 h 27 min and ended with no
+marker, and the ECO's after report in func read setup 0.0 ps and hold 0.0
+ps. Signed off for timing alone (``signoff run signoff/chamois.toml --only
+slack,clocks,electrical -j 4``)::
+
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 1 pins over; worst hold10510/Y 0.3336 ns (at most 0.32)
+  FAIL  slack        45 of 46 items passed
+        fail pending/*: nothing fails under the pending row chamois:slack: remove the row
+  PASS  clocks       24 of 24 items passed
+
+Every setup and hold item passed, in every mode at every corner; the one
+failing item is the pending row for slack, which the command asks to take
+off the list.
+
+=============================  ==================  ==================
+Top, routed and extracted      Run 17 (no ECO)     Trial 17d
+=============================  ==================  ==================
+Setup, every mode              met                 met
+Hold at FF, func               -7.2 ps (4)         +9.6 ps
+Hold at SS, shift              -80.2 ps (43)       +5.4 ps
+Hold at FF, shift              met                 +5.9 ps
+Slew pins over 320 ps, SS      35 (393.9 ps)       1 (333.6 ps)
+Port register skew, SS, clk    passed              47.2 ps (50.9)
+Clock slew, TT                 passed              28.2 ps (60)
+=============================  ==================  ==================
+
+The slew pin left is ``hold10510``, a BUFx2 that the shift pass put into
+the scan input of partition 2 (``scan_in[9]`` to ``u_chain2/scan_in[1]``
+is also the worst shift-mode hold path). The shift pass estimates its new
+nets on the fastest wire, on which the buffer's long output net looked
+sharp, and its own sizing step ran before the hold repair.
+
+The trial's first finishing step started to rebuild the top from its tree:
+the results copied from run 17 kept their dates (``cp -a``), which were
+older than the trial clone's sources, so ORFS's make took every stage from
+``4_1_cts.odb`` on as out of date. It was stopped in the global route, the
+tree step's files were copied again from run 17, and every copied file was
+given run 17's order, newer than the sources, with the ECO's files after
+them; ``make -n --debug=b`` then listed only the finishing steps. The ECO's
+``5_route.odb`` had not been touched.
+
 Flat timing: the partitions' input edges
 ----------------------------------------
 
@@ -137,22 +179,14 @@ target before and 329 after (where a larger driver gave no better edge, or
 the driver was the largest of its kind), and flat setup at SS in func was
 met. Hold at FF in func stayed at -7.2 ps, the top's own miss that the
 ECO's hold repair takes. The other modes and capture were not timed flat
-on this netlist. The top's configuration now sets the 100 ps target on
-every partition input (``u_chain*/* 100``); trial 17e routes it.
+on this netlist. The top's configuration sets the 100 ps target on the
+partitions' functional inputs; trial 17e routes it.
 
-The trial's first finishing step started to rebuild the top from its tree:
-the results copied from run 17 kept their dates (``cp -a``), which were
-older than the trial clone's sources, so ORFS's make took every stage from
-``4_1_cts.odb`` on as out of date. It was stopped in the global route, the
-tree step's files were copied again from run 17, and every copied file was
-given run 17's order, newer than the sources, with the ECO's files after
-them; ``make -n --debug=b`` then listed only the finishing steps. The ECO's
-``5_route.odb`` had not been touched.
 
 Trial 17e: the input edges routed
 ---------------------------------
 
-Trial 17d's routed result (below) left one slew pin, a shift-pass hold
+Trial 17d's routed result (above) left one slew pin, a shift-pass hold
 buffer into a partition's scan input. eco.tcl therefore sizes again after
 the hold repair: the nets of the pass's new cells are estimated on the
 platform's average wire for the sizing step and on the pass's own wire for
