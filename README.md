@@ -25,10 +25,10 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | runs 13 and 14 sign-off, be08e4b and 58c2f35 | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, but the own flat timing of both netlists finds -44.9 ps at SS on the top's reset into partition 0 | run 14, 58c2f35 | met in the partition; flat timing open at the top |
-| Hold, every corner | 0 ps | partition +9.8 ps at FF; top -10.7 ps at FF on 48 endpoints, -6.8 ps at SS on 1, and in shift mode -26.4 ps at FF on 24 and -65.3 ps at SS on 3; top on main's settings -8.7 ps at FF on 9, shift -80.7 ps at SS on 42 | run 14, 58c2f35; trial 16d, 14cc221 | met in the partition; open at the top |
+| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, with the ECO too (trial 17d); the own flat timing of both netlists finds -36.0 ps at SS on the top's reset into partition 0 (run 14: -44.9 ps), met at SS in func on run 17's databases once the ECO drives the partitions' inputs to 100 ps edges (probe, runs/trials_dbf9744.rst) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; flat timing open at the top |
+| Hold, every corner | 0 ps | partition +9.8 ps at FF; top without the ECO -7.2 ps at FF on 4, shift -80.2 ps at SS on 43 (run 17); top with the ECO met in every mode, worst +5.4 ps at SS in shift (trial 17d, routed, timed alone) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; met at the top in trial 17d, its whole run not yet recorded |
 | Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 98.1 ps at SS, clock slew 127.5 ps on 7 pins; top on main's settings 41.3 ps and 28.4 ps (trial 16d), clock items pass in run 17 | run 14, 58c2f35; trial 16d, 14cc221; run 17 (top timed alone), 85bf8d1 | met in the partition; top met in run 17's flow, its whole sign-off not yet run |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 43 pins over 320 ps at SS (worst 494.3 ps), loads pass; top on main's settings 31 pins (worst 394.4 ps) | run 14, 58c2f35; trial 16d, 14cc221 | met in the partition; open at the top |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top without the ECO 35 pins over 320 ps at SS (worst 393.9 ps), loads pass; with the ECO 1 pin (333.6 ps, a shift-mode hold buffer) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; open at the top |
 | SLVT share per level | 28% | partition 18.5%, top 5.9% | run 14 own checks, 58c2f35 | met |
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 14 own checks, 58c2f35 | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 14 own checks, 58c2f35 | met |
@@ -88,6 +88,14 @@ check that reported before the hand-off passed (clocks, LVS, IR drop,
 routing, gatesim and the rest) but slack and electrical, open on their
 pending rows; its DRC decks and some own checks were still running. The
 own flat timing gives -36.0 ps of setup at SS (run 14: -44.9 ps).
+
+Run 18 (`make signoff SIGNOFF_ARGS=--record` at ef93a7a, the first whole
+run with the top's ECO) started at 19:39 UTC on 2026-12-26 and was still
+running at this hand-off; its record follows with the next commit that
+reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
+and met setup and hold in every mode with the clock items passing; one
+slew pin was left (runs/trials_dbf9744.rst). The slack row is off the
+pending list on those figures; the next whole run must confirm it.
 
 On main after the release commit, none yet through a whole make signoff
 (the top's trials were routed in clones against run 14's partition views
