@@ -735,3 +735,25 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 markers
      - 75 slew pins, worst 847.8 ps; 3 load pins; port skew 52.2 ps; slew margin taken out
      - trials_85bf8d1.rst
+   * - 17d
+     - ef93a7a eco-top (constraints after parasitics, shift pass on the fastest wire, driver sizing at 90% of the slew limit, one route) on run 17's top
+     - top
+     - routed, finished and signed off for timing only (trial)
+     - met
+     - 0
+     - met in every mode (worst +5.4 SS shift)
+     - not read
+     - 0 markers
+     - 1 slew pin (333.6 ps, a shift-pass hold buffer); clocks pass (port skew 47.2 ps)
+     - trials_dbf9744.rst
+   * - 17e (first start)
+     - 505b4ee eco-top with every partition input sized to 100 ps, on run 17's top
+     - top
+     - ECO functional pass, stopped in legalisation (DPL-0036 on 20 scan-input drivers)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1,926 cells resized; scan pins then left out of the target
+     - trials_dbf9744.rst
