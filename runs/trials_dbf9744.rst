@@ -212,3 +212,95 @@ now: they are timed on the shift clock, and a slow edge there adds delay to
 paths that the flat timing of run 17 did not find short of setup. The
 trial started again with the functional inputs alone (``rst_n``, ``rx_*``,
 ``cfg_*``, ``txb_*``, ``adapt_*``, ``bist_start``).
+
+Started again at 22:01 with the functional inputs alone, the functional
+pass legalised and the shift pass followed::
+
+  CHAMOIS slew size: 17 pins over the limit and 667 over their own target before
+  CHAMOIS slew size: 1737 cells resized, 289 pins over their target after
+  [INFO RSZ-0032] Inserted 151 hold buffers.
+  CHAMOIS slew size_hold: 80 cells resized (functional pass, after the hold repair)
+  CHAMOIS eco: 1644 nets to route again
+  CHAMOIS slew size_shift: 10 cells resized
+  [INFO RSZ-0032] Inserted 61 hold buffers.
+  CHAMOIS slew size_shift_hold: 114 cells resized, 22 pins over their target after
+  [INFO RSZ-0046] Found 14 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 16 hold buffers.
+  CHAMOIS eco_shift: 583 nets to route again
+
+Routed in one session with no marker (4 threads, 1 h 31 min), finished,
+and signed off for timing alone::
+
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 4 pins over; worst hold10618/Y 0.3934 ns (at most 0.32), u_register_bus/_1806_/A2 0.3772 ns (at most 0.32)
+  FAIL  slack        45 of 46 items passed
+        fail pending/*: nothing fails under the pending row chamois:slack: remove the row
+  PASS  clocks       24 of 24 items passed
+
+=============================  ==================  ==================
+Top, routed and extracted      Trial 17d           Trial 17e
+=============================  ==================  ==================
+Cells resized by the ECO       54 + 0              1,737 + 80 + 10 + 114
+Nets routed again              486 + 331           1,644 + 583
+Hold, worst (SS shift)         +5.4 ps             +5.4 ps
+Hold at FF, func               +9.6 ps             +7.5 ps
+Slew pins over 320 ps, SS      1 (333.6 ps)        4 (393.4 ps)
+Port register skew, SS, clk    47.2 ps             48.1 ps (50.9)
+Clock slew, TT                 28.2 ps             28.0 ps
+=============================  ==================  ==================
+
+Setup and hold are met in every mode again. The worst slew pin is again a
+BUFx2 hold buffer into ``u_chain2/scan_in[1]`` (``hold10618``, from the
+shift pass's last hold repair, which ran after the sizing step and was not
+sized). Most of the shift pass's 114 resized cells were its own hold
+buffers on partition 7's configuration inputs, which the 100 ps target
+took from BUFx2 up to BUFx16f; the further hold repair then added 16
+buffers. The other three pins are on the register bus's read data from the
+partitions (``u_register_bus/_1804_/Y`` and the two pins that it drives).
+eco.tcl now alternates the sizing step and the hold repair up to three
+times, until the sizing changes nothing; that version has no routed trial.
+
+Flat timing of trial 17e's final netlists (both netlists, each instance's
+SPEF, ``scripts/measure/flat_timing.tcl``), func at both corners::
+
+  FAIL setup func    slow WNS     -43.7 ps  TNS      -691.4 ps
+  FAIL hold  func    fast WNS      -3.7 ps  TNS        -3.7 ps
+
+  99.1 1119.3 v u_receive/chain_rst_n[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+  35.7 1155.0 ^ u_receive/_4848_/Y (INVx11_ASAP7_75t_R)
+ 137.8 1292.8 ^ u_chain0/hold15825/Y (BUFx2_ASAP7_75t_R)
+ -43.7   slack (VIOLATED)
+
+The reset driver is now an INVx11 (35.7 ps), but the partition's hold
+buffer behind rst_n takes 137.8 ps, more than in run 17 (127 ps): routed
+again, the edge at the pin is no sharper than before, whereas the probe
+above had kept the old extraction of the net. Driving the partitions'
+inputs harder is therefore not a fix that survives the route, and the top's
+configuration no longer sets the input targets. With the view edge budget
+(trial 16f, legalisation failure) and the repair on the global route's
+wires (runs 13 and 14, -107.9 to -44.9 ps), this is the third attempt at
+the flat-timing miss; it stays listed with run 17's -36.0 ps. Capture and
+shift mode were still being timed at the hand-off.
+
+Why the hold buffer's slew survives
+-----------------------------------
+
+``hold10618`` sits at (98.1, 70.5) um, in the channel between partitions 0
+and 1, halfway along the scan input's path from its repeater in the west
+column (``wire2742``, BUFx16f at x = 6.4 um) to partition 2's pin at about
+x = 263.7 um near the south edge, about 220 um of Manhattan distance that
+the route can only take through the channels and the strip. The average
+wire of the sizing step's estimate does not see that detour, and the
+buffer stayed a BUFx2.
+
+The alternating version of the sizing and the hold repair was run on trial
+17e's functional pass as a shift pass alone (repair only, no route)::
+
+  CHAMOIS slew size_shift_hold1: 114 cells resized, 22 pins over their target after
+  [INFO RSZ-0032] Inserted 16 hold buffers.
+  CHAMOIS slew size_shift_hold2: 2 cells resized, 14 pins over their target after
+  CHAMOIS slew size_shift_hold3: 1 cells resized, 14 pins over their target after
+  [INFO RSZ-0046] Found 1 endpoints with hold violations.
+
+It ends within its three rounds, but none of its rounds sized the buffer
+into ``u_chain2/scan_in[1]``, for the reason above.

@@ -163,20 +163,12 @@ export CHAMOIS_ECO_INCREMENTAL = 1
 # over 288 ps, with the worst setup and hold slack unchanged
 # (runs/trials_dbf9744.rst).
 export CHAMOIS_ECO_SLEW_SIZE = 90
-# The partitions' input pins are driven to an edge of 100 ps or less where a
-# larger driver gives it. Their views take each input at the edge of the
-# BUFx2 that drove them when they were closed, and the top's slower edges
-# slowed the hold buffers behind the pins, unseen by either level's timing:
-# flat timing of run 17 missed setup by 36.0 ps at SS on the reset into
-# partition 0 (an INVx2, 220 ps at the pin). On run 17's databases the step
-# resized 575 cells and flat setup at SS in func was met; with the reset
-# pins alone it was -14.4 ps, on receive data into partition 0
-# (runs/trials_dbf9744.rst). The scan inputs and the scan enable are left
-# out: sized with the rest (trial 17e), their drivers grew to BUFx16f and
-# BUFx24 on nets whose edges stayed near a nanosecond, and 20 of them could
-# not be legalised (DPL-0036).
-export CHAMOIS_ECO_SLEW_PINS = u_chain*/rst_n 100 u_chain*/rx_* 100 u_chain*/cfg_* 100 \
-	u_chain*/txb_* 100 u_chain*/adapt_* 100 u_chain*/bist_start 100
+# The step can also drive named input pins to a target of their own
+# (CHAMOIS_ECO_SLEW_PINS). It is not set: sizing the top's drivers of the
+# partitions' functional inputs to 100 ps met flat setup on run 17's
+# extraction, but routed (trial 17e) the flat timing missed by 43.7 ps at SS
+# on the same reset path (run 17: 36.0 ps), with 1,737 more cells resized
+# and three more slew pins (runs/trials_dbf9744.rst).
 # Its slew repair can aim below the limit (CHAMOIS_ECO_SLEW_MARGIN, eco.tcl);
 # it is not set: with 35% on trial 16b's top (trial 17c) the routed result
 # had 75 slew pins over the limit (worst 847.8 ps at the core capture gate's

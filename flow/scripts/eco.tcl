@@ -195,22 +195,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # The hold repair's buffers are BUFx2s, and on a pass that counts on the
 # fastest wire their long nets look sharp: in trial 17d a shift-pass hold
 # buffer into a partition's scan input ended at 333.6 ps routed, the one
-# slew pin left. The new cells' nets are therefore estimated again on the
-# platform's average wire for the sizing step, and on the pass's own wire
-# for a second hold repair, which takes back what the larger cells gave up.
+# slew pin left. The nets of the pass's new cells are therefore estimated
+# again on the platform's average wire for the sizing step, and on the
+# pass's own wire for a further hold repair, which takes back what the
+# larger cells gave up and may add buffers of its own; the two alternate up
+# to three times, until the sizing changes nothing. In trial 17e, with one
+# sizing and one further repair, the last repair's buffers were left at
+# BUFx2 and one of them ended at 393.4 ps routed.
 if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
-  set new_nets {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set new_nets [$net getName] 1
-      }
-    }
-  }
   proc chamois_eco_estimate {names} {
     foreach name $names {
       set net [get_nets -quiet $name]
@@ -221,17 +213,32 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
     }
   }
   set hold_wire [chamois_eco_env CHAMOIS_ECO_HOLD_WIRE ""]
-  if {$hold_wire ne ""} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    chamois_eco_estimate [dict keys $new_nets]
-  }
-  utl::report "CHAMOIS eco$eco_suffix: [dict size $new_nets] nets of new cells, sized on the average wire"
-  set hold_sized [chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 ${eco_suffix}_hold [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}]]
-  if {$hold_wire ne ""} {
-    chamois_fastest_wire
-    chamois_eco_estimate [dict keys $new_nets]
-  }
-  if {$hold_sized} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set new_nets {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set new_nets [$net getName] 1
+        }
+      }
+    }
+    if {$hold_wire ne ""} {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+      chamois_eco_estimate [dict keys $new_nets]
+    }
+    utl::report "CHAMOIS eco$eco_suffix: round $round, [dict size $new_nets] nets of new cells, sized on the average wire"
+    set hold_sized [chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 ${eco_suffix}_hold$round [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}]]
+    if {$hold_wire ne ""} {
+      chamois_fastest_wire
+      chamois_eco_estimate [dict keys $new_nets]
+    }
+    if {!$hold_sized} {
+      break
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 }
