@@ -757,3 +757,14 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - 1,926 cells resized; scan pins then left out of the target
      - trials_dbf9744.rst
+   * - 17e
+     - 505b4ee eco-top with the partitions' functional inputs sized to 100 ps and one sizing after the hold repair, on run 17's top
+     - top
+     - routed, finished, signed off for timing and flat-timed in func (trial)
+     - met (flat -43.7 at SS, TNS -691.4)
+     - 0
+     - met in every mode (worst +5.4 SS shift); flat -3.7 at FF
+     - not read
+     - 0 markers
+     - 4 slew pins (393.4 ps); 1,941 cells resized; input targets taken out
+     - trials_dbf9744.rst

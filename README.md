@@ -25,7 +25,7 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | runs 13 and 14 sign-off, be08e4b and 58c2f35 | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, with the ECO too (trial 17d); the own flat timing of both netlists finds -36.0 ps at SS on the top's reset into partition 0 (run 14: -44.9 ps), met at SS in func on run 17's databases once the ECO drives the partitions' inputs to 100 ps edges (probe, runs/trials_dbf9744.rst) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; flat timing open at the top |
+| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, with the ECO too (trials 17d and 17e); the own flat timing of both netlists finds -36.0 ps at SS on the top's reset into partition 0 (run 14: -44.9 ps); driving the partitions' inputs harder in the ECO met it on the old extraction but gave -43.7 ps routed (trial 17e), the third attempt | run 17, 85bf8d1; trials 17d and 17e, ef93a7a and 505b4ee | met in the partition; flat timing open at the top (listed) |
 | Hold, every corner | 0 ps | partition +9.8 ps at FF; top without the ECO -7.2 ps at FF on 4, shift -80.2 ps at SS on 43 (run 17); top with the ECO met in every mode, worst +5.4 ps at SS in shift (trial 17d, routed, timed alone) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; met at the top in trial 17d, its whole run not yet recorded |
 | Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 98.1 ps at SS, clock slew 127.5 ps on 7 pins; top on main's settings 41.3 ps and 28.4 ps (trial 16d), clock items pass in run 17 | run 14, 58c2f35; trial 16d, 14cc221; run 17 (top timed alone), 85bf8d1 | met in the partition; top met in run 17's flow, its whole sign-off not yet run |
 | Slew 320 ps, load 23.04 fF | every pin | partition: none over; top without the ECO 35 pins over 320 ps at SS (worst 393.9 ps), loads pass; with the ECO 1 pin (333.6 ps, a shift-mode hold buffer) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; open at the top |
@@ -94,7 +94,10 @@ run with the top's ECO) started at 19:39 UTC on 2026-12-26 and was still
 running at this hand-off; its record follows with the next commit that
 reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
 and met setup and hold in every mode with the clock items passing; one
-slew pin was left (runs/trials_dbf9744.rst). The slack row is off the
+slew pin was left. Trial 17e, with the partitions' inputs also driven to
+100 ps edges, met setup and hold again but left 4 slew pins and made the
+flat timing worse (-43.7 ps), and that setting was taken out
+(runs/trials_dbf9744.rst). The slack row is off the
 pending list on those figures; the next whole run must confirm it.
 
 On main after the release commit, none yet through a whole make signoff
@@ -142,7 +145,13 @@ runs/trials_0a41bb1.rst, runs/trials_9a4f408.rst, runs/trials_58c2f35.rst):
   resizer's own repair sizes on its estimate and left them. On run 17's
   routed top with sign-off's extraction it resized 66 cells and left no
   pin over the limit (35 before, worst 393.9 ps), with setup and hold
-  unchanged; trial 17d routes it (runs/trials_dbf9744.rst).
+  unchanged. Routed (trial 17d), one pin was left, a shift-pass hold
+  buffer of 333.6 ps that sits mid-channel on a long scan input; the ECO
+  now alternates the sizing and the hold repair (no routed trial yet),
+  though that buffer's estimate does not show the route's detour
+  (runs/trials_dbf9744.rst). The step can also drive named input pins to
+  targets of their own; for the partitions' inputs at 100 ps it met flat
+  setup on the old extraction but not routed (trial 17e), and is not set.
 
 In the flow but switched off, each with its trial record:
 
