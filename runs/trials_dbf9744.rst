@@ -279,8 +279,17 @@ inputs harder is therefore not a fix that survives the route, and the top's
 configuration no longer sets the input targets. With the view edge budget
 (trial 16f, legalisation failure) and the repair on the global route's
 wires (runs 13 and 14, -107.9 to -44.9 ps), this is the third attempt at
-the flat-timing miss; it stays listed with run 17's -36.0 ps. Capture and
-shift mode were still being timed at the hand-off.
+the flat-timing miss; it stays listed with run 17's -36.0 ps. The other
+sessions of the same netlists::
+
+  FAIL setup capture slow WNS     -43.7 ps  TNS      -691.4 ps
+  FAIL hold  capture fast WNS      -3.7 ps  TNS        -3.7 ps
+  ok   setup shift   slow WNS       0.0 ps  TNS         0.0 ps
+  ok   hold  shift   slow WNS       8.1 ps  TNS         0.0 ps
+
+The shift-mode session at FF ended after reading its netlists, with no
+line of result, at a time when the machine was short of memory; it was
+not run again, so shift mode at FF has no flat figure.
 
 Why the hold buffer's slew survives
 -----------------------------------
