@@ -287,9 +287,10 @@ sessions of the same netlists::
   ok   setup shift   slow WNS       0.0 ps  TNS         0.0 ps
   ok   hold  shift   slow WNS       8.1 ps  TNS         0.0 ps
 
-The shift-mode session at FF ended after reading its netlists, with no
-line of result, at a time when the machine was short of memory; it was
-not run again, so shift mode at FF has no flat figure.
+The kernel's out-of-memory killer stopped the shift-mode session at FF
+after it had read its netlists (``Killed process ... (sta)``, 10.5 GB,
+beside run 18's route and a CI trial); it was not run again, so shift mode
+at FF has no flat figure on these netlists.
 
 Why the hold buffer's slew survives
 -----------------------------------
