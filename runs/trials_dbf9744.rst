@@ -314,3 +314,29 @@ The alternating version of the sizing and the hold repair was run on trial
 
 It ends within its three rounds, but none of its rounds sized the buffer
 into ``u_chain2/scan_in[1]``, for the reason above.
+
+Three more repair-only runs of that shift pass followed (no route):
+
+- On the slowest routing layer's wire (46.2 ohm and 0.189 fF a micron,
+  ``chamois_fastest_wire slowest``) in place of the average, the first
+  round still resized one cell. Two faults of the step showed: it took its
+  target from the pins already over the limit, so a pass with none over it
+  had no 90% target at all, and the timer kept the old delays of nets that
+  were estimated again. The step now takes the limit from the timer
+  (``sta::max_slew_check_limit``), and eco.tcl renews the delays after each
+  such estimate (``sta::delays_invalid``).
+- With both fixed, the first round resized 156 cells, and the rounds
+  ended with 1 pin over the limit::
+
+    CHAMOIS slew size_shift_hold1: 1 pins over the limit and 52 over their own target before
+    CHAMOIS slew size_shift_hold1: 156 cells resized, 28 pins over their target after
+    CHAMOIS slew size_shift_hold1: left hold10618/A at 352.5003: BUFx24_ASAP7_75t_R wire2742 is the largest of its kind
+
+  The pin left is the buffer's input: on this wire the 92 um from the
+  scan input's repeater in the west column to the buffer is too long for
+  any driver, and the buffer itself stayed a BUFx2. The path needs another
+  buffer, or the hold buffer nearer the partition's pin, not a larger
+  cell.
+
+The alternation therefore stays in eco.tcl behind ``CHAMOIS_ECO_HOLD_SIZE``,
+which the top does not set, and the next whole run takes trial 17d's ECO.

@@ -196,13 +196,19 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # fastest wire their long nets look sharp: in trial 17d a shift-pass hold
 # buffer into a partition's scan input ended at 333.6 ps routed, the one
 # slew pin left. The nets of the pass's new cells are therefore estimated
-# again on the platform's average wire for the sizing step, and on the
-# pass's own wire for a further hold repair, which takes back what the
+# again on the slowest of the routing layers for the sizing step, and on
+# the pass's own wire for a further hold repair, which takes back what the
 # larger cells gave up and may add buffers of its own; the two alternate up
-# to three times, until the sizing changes nothing. In trial 17e, with one
-# sizing and one further repair, the last repair's buffers were left at
-# BUFx2 and one of them ended at 393.4 ps routed.
-if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
+# to three times, until the sizing changes nothing. In trial 17e, sized
+# once on the platform's average wire, a buffer of the last repair stayed a
+# BUFx2 and ended at 393.4 ps routed: it sits mid-channel on a 220 um path
+# whose detour around the partitions the average wire does not cover.
+# It runs with CHAMOIS_ECO_HOLD_SIZE set, which the top does not set: on the
+# slowest wire (and with the timer's delays renewed after the estimate) the
+# step grew the scan input's west-column repeater to a BUFx24 and still
+# found the buffer's input over the limit, a net that no driver size
+# mends; that version has no routed trial (runs/trials_dbf9744.rst).
+if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE] && [env_var_exists_and_non_empty CHAMOIS_ECO_HOLD_SIZE]} {
   proc chamois_eco_estimate {names} {
     foreach name $names {
       set net [get_nets -quiet $name]
@@ -211,6 +217,8 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
       }
       est::estimate_parasitic_net $net
     }
+    # A net estimated again this way keeps its old delays in the timer
+    sta::delays_invalid
   }
   set hold_wire [chamois_eco_env CHAMOIS_ECO_HOLD_WIRE ""]
   for {set round 1} {$round <= 3} {incr round} {
@@ -227,10 +235,10 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE]} {
       }
     }
     if {$hold_wire ne ""} {
-      source $::env(PLATFORM_DIR)/setRC.tcl
+      chamois_fastest_wire slowest
       chamois_eco_estimate [dict keys $new_nets]
     }
-    utl::report "CHAMOIS eco$eco_suffix: round $round, [dict size $new_nets] nets of new cells, sized on the average wire"
+    utl::report "CHAMOIS eco$eco_suffix: round $round, [dict size $new_nets] nets of new cells, sized on the slowest wire"
     set hold_sized [chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 ${eco_suffix}_hold$round [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}]]
     if {$hold_wire ne ""} {
       chamois_fastest_wire

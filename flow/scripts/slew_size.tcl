@@ -153,16 +153,18 @@ proc chamois_slew_rule_pins {rules} {
 }
 
 proc chamois_slew_size {percent rounds tag {rules {}}} {
-  lassign [chamois_slew_violators] pins limit
+  lassign [chamois_slew_violators] pins unused
   set ruled [chamois_slew_rule_pins $rules]
   utl::report "CHAMOIS slew size$tag: [dict size $pins] pins over the limit and [dict size $ruled] over their own target before"
-  if {![dict size $pins] && ![dict size $ruled]} {
-    return 0
+  # The limit of the most critical pin, which the libraries give every
+  # standard cell's pins alike. Taken from the violators alone, a pass with
+  # none over the limit had no target (trial 17e's shift pass).
+  set limit [sta::max_slew_check_limit]
+  if {$limit <= 0} {
+    utl::error FLW 933 "CHAMOIS slew size: no slew limit found"
   }
-  if {$limit ne ""} {
-    set target [expr {$limit * $percent / 100.0}]
-    set_max_transition $target [current_design]
-  }
+  set target [expr {$limit * $percent / 100.0}]
+  set_max_transition $target [current_design]
   set resized 0
   set left {}
   set stuck {}
@@ -227,9 +229,7 @@ proc chamois_slew_size {percent rounds tag {rules {}}} {
   set pins [dict merge $pins [chamois_slew_rule_pins $rules]]
   # No design limit was set before: a limit far above every library's stands
   # for none, so that the partitions' pins and the ports stay unchecked.
-  if {$limit ne ""} {
-    set_max_transition [expr {$limit * 1000.0}] [current_design]
-  }
+  set_max_transition [expr {$limit * 1000.0}] [current_design]
   utl::report "CHAMOIS slew size$tag: $resized cells resized, [dict size $pins] pins over their target after"
   dict for {name slew} $pins {
     set reason [expr {[dict exists $left $name] ? [dict get $left $name] : "still over after $rounds rounds"}]
