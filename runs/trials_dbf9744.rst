@@ -332,9 +332,9 @@ Three more repair-only runs of that shift pass followed (no route):
     CHAMOIS slew size_shift_hold1: 156 cells resized, 28 pins over their target after
     CHAMOIS slew size_shift_hold1: left hold10618/A at 352.5003: BUFx24_ASAP7_75t_R wire2742 is the largest of its kind
 
-  The pin left is the buffer's input: on this wire the 92 um from the
-  scan input's repeater in the west column to the buffer is too long for
-  any driver, and the buffer itself stayed a BUFx2. The path needs another
+  The pin left is the buffer's input: on this wire the 149 um (Manhattan) from
+  the scan input's repeater in the west column to the buffer is too long
+  for any driver, and the buffer itself stayed a BUFx2. The path needs another
   buffer, or the hold buffer nearer the partition's pin, not a larger
   cell.
 

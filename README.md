@@ -148,10 +148,10 @@ runs/trials_0a41bb1.rst, runs/trials_9a4f408.rst, runs/trials_58c2f35.rst):
   routed top with sign-off's extraction it resized 66 cells and left no
   pin over the limit (35 before, worst 393.9 ps), with setup and hold
   unchanged. Routed (trial 17d), one pin was left, a shift-pass hold
-  buffer of 333.6 ps that sits mid-channel on a long scan input; the ECO
-  now alternates the sizing and the hold repair (no routed trial yet),
-  though that buffer's estimate does not show the route's detour
-  (runs/trials_dbf9744.rst). The step can also drive named input pins to
+  buffer of 333.6 ps that sits mid-channel on a long scan input. Sizing
+  after the hold repair (an option, off) does not mend it: the net into
+  that buffer is beyond any driver, and the path needs another buffer or
+  the hold buffer nearer the partition's pin (runs/trials_dbf9744.rst). The step can also drive named input pins to
   targets of their own; for the partitions' inputs at 100 ps it met flat
   setup on the old extraction but not routed (trial 17e), and is not set.
 
