@@ -93,8 +93,10 @@ Run 18 (`make signoff SIGNOFF_ARGS=--record` at ef93a7a, the first whole
 run with the top's ECO) started at 19:39 UTC on 2026-12-26 and was still
 running at this hand-off: the partition signed off again (`SIGNOFF PASS`,
 29 passed), the top's detailed route took 1 h 17 min on 12 threads with no
-long tail, and its ECO was routing. Its record follows with the next
-commit that reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
+long tail, and its flow with the ECO ended at 00:47 (ECO route with no
+marker, the ECO's own after report met in func); the top's sign-off and
+the own checks were running. Its record follows with the next commit that
+reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
 and met setup and hold in every mode with the clock items passing; one
 slew pin was left. Trial 17e, with the partitions' inputs also driven to
 100 ps edges, met setup and hold again but left 4 slew pins and made the
