@@ -239,7 +239,7 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE] && [env_var_exists_and_
       chamois_eco_estimate [dict keys $new_nets]
     }
     utl::report "CHAMOIS eco$eco_suffix: round $round, [dict size $new_nets] nets of new cells, sized on the slowest wire"
-    set hold_sized [chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 ${eco_suffix}_hold$round [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}]]
+    set hold_sized [chamois_slew_size $::env(CHAMOIS_ECO_SLEW_SIZE) 8 ${eco_suffix}_hold$round [chamois_eco_env CHAMOIS_ECO_SLEW_PINS {}] 1]
     if {$hold_wire ne ""} {
       chamois_fastest_wire
       chamois_eco_estimate [dict keys $new_nets]

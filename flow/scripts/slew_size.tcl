@@ -152,10 +152,15 @@ proc chamois_slew_rule_pins {rules} {
   return $pins
 }
 
-proc chamois_slew_size {percent rounds tag {rules {}}} {
+proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
   lassign [chamois_slew_violators] pins unused
   set ruled [chamois_slew_rule_pins $rules]
   utl::report "CHAMOIS slew size$tag: [dict size $pins] pins over the limit and [dict size $ruled] over their own target before"
+  # Unless ALWAYS, a pass with no pin over the limit changes nothing, as in
+  # run 18, whose top met every slew item with it.
+  if {!$always && ![dict size $pins] && ![dict size $ruled]} {
+    return 0
+  }
   # The limit of the most critical pin, which the libraries give every
   # standard cell's pins alike. Taken from the violators alone, a pass with
   # none over the limit had no target (trial 17e's shift pass).

@@ -95,8 +95,11 @@ running at this hand-off: the partition signed off again (`SIGNOFF PASS`,
 29 passed), the top's detailed route took 1 h 17 min on 12 threads with no
 long tail, and its flow with the ECO ended at 00:47 (ECO route with no
 marker, the ECO's own after report met in func); the top's sign-off and
-the own checks were running. Its record follows with the next commit that
-reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
+the own checks were running. By 01:18 the top's sign-off had passed every
+timing, clock and electrical item (slack and electrical failed only on
+their pending rows, under which nothing failed any more, so both rows are
+off the list) with DRC, LVS, IR drop and the rest still to report. Its
+record follows with the next commit that reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
 and met setup and hold in every mode with the clock items passing; one
 slew pin was left. Trial 17e, with the partitions' inputs also driven to
 100 ps edges, met setup and hold again but left 4 slew pins and made the
