@@ -165,7 +165,7 @@ signoff-shift-chain: signoff-flow-chain
 	-$(call signoff_run,shift-chamois_chain,signoff/chamois_chain.toml -D workload=shift --only power$(comma)ir$(comma)lvs -j 2 --out build/signoff/chamois_chain-shift)
 
 signoff-run-top: signoff-flow-top $(if $(SIGNOFF_TOP_ALONE),,signoff-run-chain)
-	-$(call signoff_run,signoff-chamois,signoff/chamois.toml -j 8 $(SIGNOFF_ARGS))
+	-$(call signoff_run,signoff-chamois,signoff/chamois.toml -j 10 $(SIGNOFF_ARGS))
 
 signoff-shift-top: signoff-flow-top $(if $(SIGNOFF_TOP_ALONE),,signoff-shift-chain)
 	-$(call signoff_run,shift-chamois,signoff/chamois.toml -D workload=shift --only power$(comma)ir -j 2 --out build/signoff/chamois-shift)
@@ -174,13 +174,22 @@ signoff-checks-final: signoff-flow-top
 	-$(MAKE) --no-print-directory signoff-checks
 
 # OWN CHECKS
-# One at a time, the gate-level simulations last: each of their Verilator
-# builds takes about 6 GB. Every check reads the final views above and fails
+# Three lanes side by side, each one check at a time: the gate-level
+# simulations (each of their Verilator builds takes about 7 GB), the flat
+# timing (three sessions at once, each about 5 GB), and the layout checks and
+# views. Run one after another they took longer than the top's sign-off
+# beside them (run 18). Every check reads the final views above and fails
 # when one is missing. CHECK_ROWS can name a few of them while working.
+CHECK_LANE_sims := fourstate bist shift
+CHECK_LANE_timing := timing
+CHECK_LANE_layout := inputs openlayer chains slvt utilization channels views
 signoff-checks:
 	rm -rf $(SIGNOFF_RECORD)/measure $(SIGNOFF_RECORD)/scan
-	-for row in $(CHECK_ROWS); do $(MAKE) --no-print-directory signoff-check-$$row; done
+	-$(MAKE) --no-print-directory -j3 signoff-lane-sims signoff-lane-timing signoff-lane-layout
 	$(call summary,$(CHECK_ROWS))
+
+signoff-lane-%:
+	-for row in $(filter $(CHECK_LANE_$*),$(CHECK_ROWS)); do $(MAKE) --no-print-directory signoff-check-$$row; done
 
 signoff-check-inputs:
 	$(call record,inputs,bash -c 'status=0; for file in $(FINAL_INPUTS); do \
@@ -197,8 +206,11 @@ signoff-check-chains:
 	  $(MAKE) --no-print-directory -f flow/scan.mk scan-check \
 	  SCAN_CHAIN_ODB=$(CHAIN_FINAL)/6_final.odb SCAN_TOP_ODB=$(TOP_FINAL)/6_final.odb SCAN_BUILD=$(SIGNOFF_RECORD))
 
-signoff-check-slvt signoff-check-utilization signoff-check-channels signoff-check-timing: signoff-check-%:
+signoff-check-slvt signoff-check-utilization signoff-check-channels: signoff-check-%:
 	$(call record,$*,$(MAKE) --no-print-directory -f flow/measure.mk measure-$* $(FINAL_MEASURE))
+
+signoff-check-timing:
+	$(call record,timing,$(MAKE) --no-print-directory -f flow/measure.mk measure-timing $(FINAL_MEASURE) MEASURE_TIMING_JOBS=3)
 
 signoff-check-fourstate:
 	$(call record,fourstate,$(MAKE) --no-print-directory -f flow/measure.mk measure-fourstate-gates $(FINAL_MEASURE))

@@ -62,16 +62,23 @@ $(MEASURE_VIEWS)/chamois.v: $(MEASURE_TOP_ODB)
 $(MEASURE_VIEWS)/%.spef: $(MEASURE_VIEWS)/%.v ;
 
 # flat_timing NAME, TOP_NETLIST, CHAIN_NETLIST, TOP_SPEF, CHAIN_SPEF: every
-# mode and corner, a log each in build/measure/timing/NAME
+# mode and corner, a log each in build/measure/timing/NAME, MEASURE_TIMING_JOBS
+# sessions at a time; the logs are printed in order once all have ended, and a
+# session that fails or writes no log fails the target
+MEASURE_TIMING_JOBS ?= 1
 define flat_timing
 	mkdir -p $(MEASURE_BUILD)/timing/$(1)
+	rm -f $(MEASURE_BUILD)/timing/$(1)/*.log
 	status=0; \
+	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do echo "$$mode $$corner"; done; done | \
+	  xargs -P $(MEASURE_TIMING_JOBS) -L 1 sh -c 'MODE=$$0 CORNER=$$1 TOP_NETLIST=$(strip $(2)) CHAIN_NETLIST=$(strip $(3)) \
+	    TOP_SPEF=$(strip $(4)) CHAIN_SPEF=$(strip $(5)) CLOCK_TREE=$(if $(filter 1,$(MEASURE_EARLY)),0,1) \
+	    sta -no_splash -exit $(MEASURE_SCRIPTS)/flat_timing.tcl > $(MEASURE_BUILD)/timing/$(1)/$${0}_$${1}.log 2>&1' || status=1; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(strip $(2)) CHAIN_NETLIST=$(strip $(3)) TOP_SPEF=$(strip $(4)) CHAIN_SPEF=$(strip $(5)) \
-	    CLOCK_TREE=$(if $(filter 1,$(MEASURE_EARLY)),0,1) sta -no_splash -exit $(MEASURE_SCRIPTS)/flat_timing.tcl \
-	    > $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -h -E "^(ok  |FAIL|note)" $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log | grep -v "flat timing"; \
-	  tail -n 1 $(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log; \
+	  log=$(MEASURE_BUILD)/timing/$(1)/$${mode}_$${corner}.log; \
+	  if [ ! -s $$log ]; then echo "FAIL flat timing $$mode $$corner: no log"; status=1; continue; fi; \
+	  grep -h -E "^(ok  |FAIL|note)" $$log | grep -v "flat timing"; \
+	  tail -n 1 $$log; \
 	done; done; exit $$status
 endef
 

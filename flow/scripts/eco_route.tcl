@@ -23,27 +23,39 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 
 # PIN ACCESS
-# The router can stop on a pin of an untouched net beside a moved cell. That
-# instance's nets lose their wires, and the make target starts the next
-# session on the database written here.
+# The router can stop on a pin of an untouched net beside a moved cell. The
+# instances of every pin that the session names lose their nets' wires, and
+# the make target starts the next session on the database written here. Runs
+# 13 to 18 stripped only the last pin named, and each stopped once more on a
+# pin that the first stop had already named, which cost a session of about
+# 17 minutes.
 if {[catch {detailed_route {*}$arguments} message]} {
   set log [exec cat $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  set pin [lindex $pins end]
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-  }
-  if {$pin eq "" || $inst eq "NULL"} {
-    error "CHAMOIS eco: detailed route failed ($message)"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set insts {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "CHAMOIS eco: detailed route failed on $pin, an instance that the database does not hold ($message)"
+    }
+    if {$inst ni $insts} {
+      lappend insts $inst
     }
   }
-  utl::report "CHAMOIS eco: [$inst getName] has a pin without access, its nets are routed again"
+  if {$insts eq {}} {
+    error "CHAMOIS eco: detailed route failed ($message)"
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::report "CHAMOIS eco: [$inst getName] has a pin without access, its nets are routed again"
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_route_eco_retry.odb
   exit
 }
