@@ -175,10 +175,11 @@ signoff-checks-final: signoff-flow-top
 
 # OWN CHECKS
 # Three lanes side by side, each one check at a time: the gate-level
-# simulations (each of their Verilator builds takes about 7 GB), the flat
-# timing (three sessions at once, each about 5 GB), and the layout checks and
-# views. Run one after another they took longer than the top's sign-off
-# beside them (run 18). Every check reads the final views above and fails
+# simulations (the four-state run took 9.7 GB on run 18's netlists, the BIST
+# build about 7 GB), the flat timing (a session at a time, about 8 minutes and
+# 10.4 GB each on run 18's), and the layout checks and views (the views 12
+# minutes, 2.8 GB). Run one after another they took longer than the top's
+# sign-off beside them (run 18). Every check reads the final views above and fails
 # when one is missing. CHECK_ROWS can name a few of them while working.
 CHECK_LANE_sims := fourstate bist shift
 CHECK_LANE_timing := timing
@@ -210,7 +211,7 @@ signoff-check-slvt signoff-check-utilization signoff-check-channels: signoff-che
 	$(call record,$*,$(MAKE) --no-print-directory -f flow/measure.mk measure-$* $(FINAL_MEASURE))
 
 signoff-check-timing:
-	$(call record,timing,$(MAKE) --no-print-directory -f flow/measure.mk measure-timing $(FINAL_MEASURE) MEASURE_TIMING_JOBS=3)
+	$(call record,timing,$(MAKE) --no-print-directory -f flow/measure.mk measure-timing $(FINAL_MEASURE) MEASURE_TIMING_JOBS=1)
 
 signoff-check-fourstate:
 	$(call record,fourstate,$(MAKE) --no-print-directory -f flow/measure.mk measure-fourstate-gates $(FINAL_MEASURE))
