@@ -768,3 +768,14 @@ from global routing; area is the synthesized cell area with the macros.
      - 0 markers
      - 4 slew pins (393.4 ps); 1,941 cells resized; input targets taken out
      - trials_dbf9744.rst
+   * - 18
+     - ef93a7a, make signoff SIGNOFF_ARGS=--record (cut short by the session's end)
+     - partition and top
+     - partition signed off (SIGNOFF PASS, 29 passed); top flow with the ECO finished; top sign-off to LVS (DRC decks stopped)
+     - partition +4.8; top met (flat -33.3 at SS, TNS -353.8)
+     - 0
+     - partition +9.8; top met in every mode (worst +0.06 shift SS); flat -3.0 at FF (1)
+     - 0
+     - partition 3 of 3 passed; top stopped at 187 of 512 windows
+     - every top slack, clock and electrical item passes; ECO route one session, 0 markers; views, fourstate pass after the stop
+     - signoff_ef93a7a.rst

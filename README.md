@@ -25,15 +25,15 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | runs 13 and 14 sign-off, be08e4b and 58c2f35 | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in sign-off, with the ECO too (trials 17d and 17e); the own flat timing of both netlists finds -36.0 ps at SS on the top's reset into partition 0 (run 14: -44.9 ps); driving the partitions' inputs harder in the ECO met it on the old extraction but gave -43.7 ps routed (trial 17e), the third attempt | run 17, 85bf8d1; trials 17d and 17e, ef93a7a and 505b4ee | met in the partition; flat timing open at the top (listed) |
-| Hold, every corner | 0 ps | partition +9.8 ps at FF; top without the ECO -7.2 ps at FF on 4, shift -80.2 ps at SS on 43 (run 17); top with the ECO met in every mode, worst +5.4 ps at SS in shift (trial 17d, routed, timed alone) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; met at the top in trial 17d, its whole run not yet recorded |
-| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top port skew 98.1 ps at SS, clock slew 127.5 ps on 7 pins; top on main's settings 41.3 ps and 28.4 ps (trial 16d), clock items pass in run 17 | run 14, 58c2f35; trial 16d, 14cc221; run 17 (top timed alone), 85bf8d1 | met in the partition; top met in run 17's flow, its whole sign-off not yet run |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top without the ECO 35 pins over 320 ps at SS (worst 393.9 ps), loads pass; with the ECO 1 pin (333.6 ps, a shift-mode hold buffer) | run 14, 58c2f35; run 17, 85bf8d1; trial 17d, ef93a7a | met in the partition; open at the top |
-| SLVT share per level | 28% | partition 18.5%, top 5.9% | run 14 own checks, 58c2f35 | met |
-| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 14 own checks, 58c2f35 | met, outline frozen |
-| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 14 own checks, 58c2f35 | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.318% VDD and 0.306% VSS, shift 0.116%; top func 1.936% VDD and 1.789% VSS, shift 0.770% VDD and 0.929% VSS with the partitions' power counted | run 14 sign-off, 58c2f35 | met at both levels |
-| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 14 own checks, 58c2f35 | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
+| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in its whole sign-off with the ECO (run 18); the own flat timing of both netlists finds -33.3 ps at SS in func and capture on the top's reset into partition 0 (run 17: -36.0 ps, run 14: -44.9 ps); three attempts (the repair on the global route's wires, the view edge budget, the ECO's input sizing) have not met it | run 18, ef93a7a | met in each level's sign-off; flat timing open (listed) |
+| Hold, every corner | 0 ps | partition +9.8 ps at FF; top with the ECO met in every mode and corner (worst +0.06 ps at SS in shift, +9.7 ps at FF in func); flat timing -3.0 ps at FF in func and capture (one partition output into the register bus) and -21.8 ps at FF in shift (the register port's read data, counted from a reference flop that moves when the partitions' flops join the shift clock's mean) | run 18, ef93a7a | met in each level's sign-off; flat timing open (listed) |
+| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top: the clocks check passes 24 of 24 items in its whole sign-off with the ECO | run 14, 58c2f35 (partition figures); run 18, ef93a7a | met at both levels |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top with the ECO: none over (19 of 19 electrical items; 18 pins over before the ECO's sizing) | run 18, ef93a7a | met at both levels |
+| SLVT share per level | 28% | partition 18.5%, top 6.1% | run 18 own checks, ef93a7a | met |
+| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 18 own checks, ef93a7a | met, outline frozen |
+| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 18 own checks, ef93a7a | met |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.32% VDD and 0.31% VSS, shift 0.12%; top func 1.77% VDD and 1.64% VSS, shift 0.77% VDD and 0.93% VSS with the partitions' power counted | run 18 sign-off, ef93a7a | met at both levels |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 18 own checks, ef93a7a | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
 | BIST on 48 macros, gate level | pass | the own check passes on run 14's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 14 own checks and sign-off, 58c2f35 | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
@@ -76,36 +76,31 @@ The views row of run 14 read the views back while they were being written
 (its sub-make inherited make signoff's -j4); 55913ae runs it with -j1, and
 run by hand that way on run 14's databases it passed, negative tests too.
 
-Run 17 (`make signoff SIGNOFF_ARGS=--record` at 85bf8d1, the first whole
-run on the top's new clock settings) was cut short by the end of its
-session, after the partition's sign-off and the top's flow: the partition
-signed off again (`SIGNOFF PASS`, 29 passed, run 14's figures), and the
-top, signed off for timing alone, passes its clock items (24 of 24) with
-setup met; its hold (-7.2 ps at FF on 4 functional endpoints, -80.2 ps at
-SS on 43 shift-mode ones) and 35 slew pins (worst 393.9 ps) stay open for
-the ECO (runs/signoff_85bf8d1.rst). In the top's whole sign-off every
-check that reported before the hand-off passed (clocks, LVS, IR drop,
-routing, gatesim and the rest) but slack and electrical, open on their
-pending rows; its DRC decks and some own checks were still running. The
-own flat timing gives -36.0 ps of setup at SS (run 14: -44.9 ps).
-
 Run 18 (`make signoff SIGNOFF_ARGS=--record` at ef93a7a, the first whole
-run with the top's ECO) started at 19:39 UTC on 2026-12-26 and was still
-running at this hand-off: the partition signed off again (`SIGNOFF PASS`,
-29 passed), the top's detailed route took 1 h 17 min on 12 threads with no
-long tail, and its flow with the ECO ended at 00:47 (ECO route with no
-marker, the ECO's own after report met in func); the top's sign-off and
-the own checks were running. By 01:18 the top's sign-off had passed every
-timing, clock and electrical item (slack and electrical failed only on
-their pending rows, under which nothing failed any more, so both rows are
-off the list) with DRC, LVS, IR drop and the rest still to report. Its
-record follows with the next commit that reads it. Beside it, trial 17d routed the ECO of ef93a7a on run 17's top
-and met setup and hold in every mode with the clock items passing; one
-slew pin was left. Trial 17e, with the partitions' inputs also driven to
-100 ps edges, met setup and hold again but left 4 slew pins and made the
-flat timing worse (-43.7 ps), and that setting was taken out
-(runs/trials_dbf9744.rst). The slack row is off the
-pending list on those figures; the next whole run must confirm it.
+run with the top's ECO; runs/signoff_ef93a7a.rst) was ended by the stop of
+its session during the top's DRC decks. The partition signed off again
+(`SIGNOFF PASS`, 29 passed). At the top, every slack, clock and
+electrical item passed in the whole sign-off: setup met in every mode and
+corner, hold met (worst +0.06 ps at SS in shift, +9.7 ps at FF), clocks 24
+of 24, no slew or load pin over its limit, IR drop 1.77% VDD and 1.64%
+VSS in func. Slack and electrical still failed, only because their pending
+rows had nothing left under them; both rows are off the list (887abbb,
+b7d353a). LVS, routing, IR drop, gatesim, mutants and the other checks that
+reported passed; 187 of the 512 DRC windows had reported at the stop, so
+the top's DRC on a layout with the ECO is not yet judged. Of the own
+checks, views, fourstate and shift passed (the last three run after the
+stop with their own commands), and flat timing failed as listed (setup
+-33.3 ps at SS, hold -3.0 ps at FF in func and capture, -21.8 ps at FF in
+shift). The BIST row's result is below.
+
+Run 18's make signoff would not have fitted a session: 5 h 8 min to the
+end of the top's flow, then the own checks one after another behind the
+top's sign-off. Since a58806c the own checks run in three lanes beside the
+top's sign-off, which takes 10 cores for its DRC windows, and the ECO's
+route strips every blocked pin's nets in its first session (runs 13 to 18
+lost a 17-minute session to a second stop). Run 19 is make signoff at
+a58806c, started at 01:56 UTC on 2026-12-27; its record follows with the
+commit that reads it.
 
 On main after the release commit, none yet through a whole make signoff
 (the top's trials were routed in clones against run 14's partition views
