@@ -175,12 +175,13 @@ signoff-checks-final: signoff-flow-top
 
 # OWN CHECKS
 # Three lanes side by side, each one check at a time: the gate-level
-# simulations (the four-state run took 9.7 GB on run 18's netlists, the BIST
-# build about 7 GB), the flat timing (a session at a time, about 8 minutes and
-# 10.4 GB each on run 18's), and the layout checks and views (the views 12
-# minutes, 2.8 GB). Run one after another they took longer than the top's
-# sign-off beside them (run 18). Every check reads the final views above and fails
-# when one is missing. CHECK_ROWS can name a few of them while working.
+# simulations (on run 18's netlists the four-state run took 235 s and
+# 9.7 GB, the BIST build 470 s and 11.5 GB, the shift row 1,334 s and
+# 7.0 GB), the flat timing (a session at a time, about 480 s and 10.4 GB
+# each), and the layout checks and views (the views 736 s and 2.8 GB). Run
+# one after another they took longer than the top's sign-off beside them
+# (run 18). Every check reads the final views above and fails when one is
+# missing. CHECK_ROWS can name a few of them while working.
 CHECK_LANE_sims := fourstate bist shift
 CHECK_LANE_timing := timing
 CHECK_LANE_layout := inputs openlayer chains slvt utilization channels views

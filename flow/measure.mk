@@ -131,8 +131,13 @@ MEASURE_BIST_TB := $(MEASURE_ROOT)/tests/bist_gates/chamois_bist_gates_tb.sv
 # Verilator groups its C++ into as many files as build jobs by default, and
 # two files of 190 MB each had not compiled after ten minutes at -Os. At -O0
 # in 64 groups the build takes minutes, and the run stays within a minute.
+# On the final netlists, whose clock trees and hold buffers the placed ones
+# lack, Verilator's data-flow graph optimisation held the build in its
+# conversion for over an hour (4,433.6 s on run 14's netlists); without it
+# (-fno-dfg) run 18's netlists built in 469.7 s and 11.5 GB, and the run gave
+# the same lines, cycle counts and status words.
 MEASURE_VERILATOR := verilator --binary --timing -j 2 --output-groups 64 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-	--top-module chamois_bist_gates_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
+	-fno-dfg --top-module chamois_bist_gates_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
 
 # A netlist written from a database is flat inside the partition, where the
 # macros are named u_factor0/u_macro and so on.
