@@ -153,14 +153,19 @@ The model is Verilator on both netlists with the same cell models as above.
 Verilator builds ``chamois_chain`` once for its eight instances. By default
 it groups its C++ into as many files as build jobs, and two files of 190 MB
 each were still compiling after ten minutes at -Os, so we build in 64
-groups at -O0.
+groups at -O0. On the final netlists Verilator's data-flow graph
+optimisation held the build in its conversion for over an hour (4,433.6 s
+on run 14's netlists); the build leaves it out (``-fno-dfg``), and on run
+18's netlists took 469.7 s and 11.5 GB, with the same BIST result.
 
 In sign-off
 -----------
 
 ``make signoff`` builds both levels from a clean start, runs the sign-off
-command on each, and then ``signoff-checks``, which runs our checks one after
-another on the final views of ``build/flow``. The partition's flow comes
+command on each, and then ``signoff-checks``, which runs our checks on the
+final views of ``build/flow`` in three lanes side by side, each one check at
+a time: the gate-level simulations (fourstate, bist, shift), the flat timing
+(one session at a time), and the layout checks with the views. The partition's flow comes
 first. Its whole sign-off run and its shift-workload run (power and IR drop
 only, ``-D workload=shift``) then go beside the top's flow, and the top's
 whole run, its shift-workload run and our checks go side by side after it.
@@ -181,8 +186,8 @@ Row                          Step
 ``flow-chamois_chain``       partition, synthesis to GDS and views
 ``signoff-chamois_chain``    partition, whole sign-off run (6 cores)
 ``shift-chamois_chain``      partition, shift workload, power and IR
-``flow-chamois``             top, synthesis to GDS (8 threads)
-``signoff-chamois``          top, whole sign-off run (8 cores)
+``flow-chamois``             top, synthesis to GDS (12 threads)
+``signoff-chamois``          top, whole sign-off run (10 cores)
 ``shift-chamois``            top, shift workload, power and IR
 ===========================  ==========================================
 

@@ -142,8 +142,22 @@ fourstate      PASS     control outputs known for 400 clk cycles after reset, da
                         outputs while valid (235 s, 9.7 GB)
 shift          PASS     all 34 chains through both final netlists (3,383 shift cycles),
                         the negative run failing as it must
-bist           running  its Verilator build had not ended at this commit
+bist           see      the row's own build had not ended after an hour (below)
+               below
 =============  =======  ==============================================================
+
+The BIST row's Verilator build, as committed at ef93a7a, had not left
+Verilator's conversion after more than an hour (run 14's took 4,433.6 s
+in all). Built the same way but without Verilator's data-flow graph
+optimisation (``-fno-dfg``, in the row since 1bab9c9), run 18's netlists
+built in 469.7 s (conversion 333.7 s, C++ 107.3 s) and 11.5 GB, and the
+simulation gave run 14's lines in 6.4 s::
+
+  BIST ended 1727 clk cycles after BIST_START, STATUS 00000018
+  bit 12 of word 45 stuck at 0 in u_chain6.u_factor2/u_macro
+  BIST ended 1727 clk cycles after BIST_START, STATUS 00000008
+  chain 6 macro 3 fails first at word 45
+  BIST PASS all 48 macros, then the stuck bit found in chain 6 macro 3 word 45
 
 and the three flat-timing sessions that the stop ended, one at a time with
 the commands of the timing row (``sta -no_splash -exit
@@ -204,5 +218,6 @@ whole run fits in a session, dba6651 and a58806c run the own checks in
 three lanes beside the top's sign-off (the simulations, the flat timing
 one session at a time, and the layout checks with the views), give the
 top's sign-off 10 cores for its DRC windows, and strip every blocked
-pin's nets in the ECO's first route session. Run 19 is make signoff at
-a58806c.
+pin's nets in the ECO's first route session; 1bab9c9 builds the BIST
+bench without Verilator's data-flow graph optimisation. Run 19 is make
+signoff at 1bab9c9.

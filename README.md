@@ -91,7 +91,9 @@ the top's DRC on a layout with the ECO is not yet judged. Of the own
 checks, views, fourstate and shift passed (the last three run after the
 stop with their own commands), and flat timing failed as listed (setup
 -33.3 ps at SS, hold -3.0 ps at FF in func and capture, -21.8 ps at FF in
-shift). The BIST row's result is below.
+shift). The BIST row's build, as committed then, had not left Verilator's
+conversion after an hour; without Verilator's data-flow graph optimisation
+(1bab9c9) it built in 470 s and passed with run 14's lines.
 
 Run 18's make signoff would not have fitted a session: 5 h 8 min to the
 end of the top's flow, then the own checks one after another behind the
@@ -99,7 +101,7 @@ top's sign-off. Since a58806c the own checks run in three lanes beside the
 top's sign-off, which takes 10 cores for its DRC windows, and the ECO's
 route strips every blocked pin's nets in its first session (runs 13 to 18
 lost a 17-minute session to a second stop). Run 19 is make signoff at
-a58806c, started at 01:56 UTC on 2026-12-27; its record follows with the
+1bab9c9, started at 02:37 UTC on 2026-12-27; its record follows with the
 commit that reads it.
 
 On main after the release commit, none yet through a whole make signoff
