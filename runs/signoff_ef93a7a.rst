@@ -165,10 +165,11 @@ scripts/measure/flat_timing.tcl`` with MODE and CORNER set)::
 
   FAIL flat timing capture fast: setup WNS 0.0 TNS 0.0, hold WNS -3.0 TNS -3.0 ps
   PASS flat timing shift slow: setup WNS 0.0 TNS 0.0, hold WNS 7.3 TNS 0.0 ps
+  FAIL flat timing shift fast: setup WNS 0.0 TNS 0.0, hold WNS -21.8 TNS -492.0 ps
 
-Each session took about 480 s and 10.4 GB. The session at FF in shift was
-stopped after 5 minutes when the machine ran short of memory beside a CI
-trial and the run 19 flow; it has no figure.
+Each session took about 480 s and 10.4 GB. The first start of the session
+at FF in shift was stopped after 5 minutes when the machine ran short of
+memory beside a CI trial; it ran again alone.
 
 Flat timing
 -----------
@@ -195,8 +196,30 @@ after the partition's launch clock (497.0 ps)::
      26.7  601.4 v u_register_bus/_2137_/Y (AND4x1_ASAP7_75t_SL)
      -3.0   slack (VIOLATED)
 
-Both lie across the partition boundary, where each level's own sign-off,
-timed with the other's views, passes. They stay in the pending row for
+The hold miss in shift at FF (-21.8 ps, TNS -492.0 ps) lies in the top
+alone, on the register port's read data::
+
+  Startpoint: u_register_port/reg_rdata[14]$_DFFE_PP_ (clocked by shift_clk3)
+  Endpoint: reg_rdata[14] (output port clocked by shift_clk3)
+   493.4 4243.4   clock network delay (propagated)
+    17.3 4300.3 ^ output689/Y (BUFx2_ASAP7_75t_L)
+   566.2 4316.2   clock network delay (propagated)
+         4324.2 ^ u_register_bus/pending[6]$_SDFF_PN0_/CLK
+   -21.8   slack (VIOLATED)
+
+The shift constraints count the register port's outputs from the flop
+nearest the mean clock arrival of shift_clk3 (``at_mean_arrival``). Over
+the top's own flops that is ``u_scheduler/frame_count[8]`` (the top's
+sign-off); in the flat netlist the flops of partitions 3 and 7, which
+shift on shift_clk3 too, join the mean, and the reference moves to
+``u_register_bus/pending[6]``, 72.8 ps later at FF than the launching
+flop. A probe session, the flat-timing script with the outputs' budget
+set again from ``u_scheduler/frame_count[8]``, met hold at FF in shift
+(+4.7 ps, setup met; 464 s, 10.5 GB). The miss is the reference's move,
+not a path; the own check is left as it is, and the row stays failed.
+
+The setup and functional hold misses lie across the partition boundary,
+where each level's own sign-off, timed with the other's views, passes. They stay in the pending row for
 flat timing, with the three attempts that it names.
 
 Picture
