@@ -142,16 +142,16 @@ fourstate      PASS     control outputs known for 400 clk cycles after reset, da
                         outputs while valid (235 s, 9.7 GB)
 shift          PASS     all 34 chains through both final netlists (3,383 shift cycles),
                         the negative run failing as it must
-bist           see      the row's own build had not ended after an hour (below)
-               below
+bist           PASS     all 48 macros, then the planted stuck bit found in chain 6,
+                        macro 3, word 45 (3,529.5 s, 7.0 GB)
 =============  =======  ==============================================================
 
-The BIST row's Verilator build, as committed at ef93a7a, had not left
-Verilator's conversion after more than an hour (run 14's took 4,433.6 s
-in all). Built the same way but without Verilator's data-flow graph
-optimisation (``-fno-dfg``, in the row since 1bab9c9), run 18's netlists
-built in 469.7 s (conversion 333.7 s, C++ 107.3 s) and 11.5 GB, and the
-simulation gave run 14's lines in 6.4 s::
+The BIST row's Verilator build, as committed at ef93a7a, took 3,490.4 s,
+3,269.9 s of it in Verilator's conversion (run 14's: 4,433.6 s). Built the
+same way but without Verilator's data-flow graph optimisation
+(``-fno-dfg``, in the row since 1bab9c9), run 18's netlists built in
+469.7 s (conversion 333.7 s, C++ 107.3 s) and 11.5 GB, and the simulation
+gave the same lines in 6.4 s::
 
   BIST ended 1727 clk cycles after BIST_START, STATUS 00000018
   bit 12 of word 45 stuck at 0 in u_chain6.u_factor2/u_macro

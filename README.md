@@ -34,7 +34,7 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 18 own checks, ef93a7a | met |
 | Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.32% VDD and 0.31% VSS, shift 0.12%; top func 1.77% VDD and 1.64% VSS, shift 0.77% VDD and 0.93% VSS with the partitions' power counted | run 18 sign-off, ef93a7a | met at both levels |
 | Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 18 own checks, ef93a7a | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
-| BIST on 48 macros, gate level | pass | the own check passes on run 14's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 14 own checks and sign-off, 58c2f35 | met |
+| BIST on 48 macros, gate level | pass | the own check passes on run 18's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 18 own checks and sign-off, ef93a7a | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -91,9 +91,9 @@ the top's DRC on a layout with the ECO is not yet judged. Of the own
 checks, views, fourstate and shift passed (all three run after the stop
 with their own commands), and flat timing failed as listed (setup
 -33.3 ps at SS, hold -3.0 ps at FF in func and capture, -21.8 ps at FF in
-shift). The BIST row's build, as committed then, had not left Verilator's
-conversion after an hour; without Verilator's data-flow graph optimisation
-(1bab9c9) it built in 470 s and passed with run 14's lines.
+shift). The BIST row passed too; its Verilator build took 3,490 s, and
+without Verilator's data-flow graph optimisation (1bab9c9) 470 s, with the
+same result.
 
 Run 18's make signoff would not have fitted a session: 5 h 8 min to the
 end of the top's flow, then the own checks one after another behind the
