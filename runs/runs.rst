@@ -776,6 +776,6 @@ from global routing; area is the synthesized cell area with the macros.
      - 0
      - partition +9.8; top met in every mode (worst +0.06 shift SS); flat -3.0 at FF (1)
      - 0
-     - partition 3 of 3 passed; top stopped at 187 of 512 windows
+     - partition 3 of 3 passed; top stopped at 187 of 512 windows, then 3 of 3 passed alone (--only drc)
      - every top slack, clock and electrical item passes; ECO route one session, 0 markers; views, fourstate pass after the stop
      - signoff_ef93a7a.rst

@@ -105,8 +105,17 @@ timing reports: setup met in every mode and corner; hold +23.2 ps at SS,
 
 The DRC decks had written 187 of their 512 windows' reports by 01:22
 (about 11 a minute on 8 cores beside the own checks), and the session's
-stop ended them. The top's DRC has therefore not been judged on a layout
-with the ECO.
+stop ended them. They ran again alone on run 18's final top, beside run
+19's partition flow (``signoff run signoff/chamois.toml --only drc -j 3
+--out build/signoff/r18-drc``, 02:49 to 05:10 on 2026-12-27)::
+
+  PASS  drc          3 of 3 items passed, 8480 s
+        note: the deck ran on 512 of the die's 2556 windows; --seed draws others
+        note: 490832 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So the top's layout with the ECO passes the DRC decks on the windows that
+the command draws; the run with --only is no sign-off, and the verdict of
+the whole run stays with the next make signoff.
 
 The top's shift-workload run (power and IR drop) ended SIGNOFF PARTIAL
 with 2 passed (222.36 mW with the partitions' shift power counted).

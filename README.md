@@ -86,8 +86,9 @@ of 24, no slew or load pin over its limit, IR drop 1.77% VDD and 1.64%
 VSS in func. Slack and electrical still failed, only because their pending
 rows had nothing left under them; both rows are off the list (887abbb,
 b7d353a). LVS, routing, IR drop, gatesim, mutants and the other checks that
-reported passed; 187 of the 512 DRC windows had reported at the stop, so
-the top's DRC on a layout with the ECO is not yet judged. Of the own
+reported passed; 187 of the 512 DRC windows had reported at the stop, and
+the decks, run again alone on its final top with `--only drc`, passed (3
+of 3 items). Of the own
 checks, views, fourstate and shift passed (all three run after the stop
 with their own commands), and flat timing failed as listed (setup
 -33.3 ps at SS, hold -3.0 ps at FF in func and capture, -21.8 ps at FF in
