@@ -1,7 +1,12 @@
 include = ["signoff/chamois_chain.limits.toml", "signoff/workload_$workload.toml"]
 name = "chamois_chain-$workload"
 design = "designs/chamois_chain.json"
-patience = 4
+# Every tool's time-out is doubled (4 up to run 19). In run 19, beside the
+# top's flow and a DRC run on three cores, the RTL comparison took 2,650 s,
+# fell back to the optimised RTL and failed on 1,028 unmatched registers;
+# alone on the same netlist it passed in 152 s, as it passed in run 18. Its
+# tools' time-outs are the only part of it that load can change.
+patience = 8
 
 # The flow's build folder under build/, which "make signoff" fills, and the
 # workload for power and IR drop (func or shift).
