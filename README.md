@@ -102,8 +102,16 @@ top's sign-off. Since a58806c the own checks run in three lanes beside the
 top's sign-off, which takes 10 cores for its DRC windows, and the ECO's
 route strips every blocked pin's nets in its first session (runs 13 to 18
 lost a 17-minute session to a second stop). Run 19 is make signoff at
-1bab9c9, started at 02:37 UTC on 2026-12-27; its record follows with the
-commit that reads it.
+1bab9c9, started at 02:37 UTC on 2026-12-27. Its partition flow took
+2 h 13 min (the ECO's route in two sessions, ending with the ECO met). The
+partition's sign-off failed one check, the RTL comparison: beside the
+top's flow and a DRC run on three cores it took 2,650 s, fell back to the
+optimised RTL and found 1,028 unmatched registers, where alone on the same
+netlist it passes in 152 s (and passed in run 18 on an identical netlist).
+So run 19 is not the closure run; 160a732 doubles the partition's
+time-outs (patience 8). Its top flow, sign-off and own checks were
+running at this hand-off; their record follows with the commit that
+reads them.
 
 The changes on main since the release commit, with the trials that decided
 them (routed in clones against run 14's partition views and timed alone
