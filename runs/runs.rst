@@ -779,3 +779,14 @@ from global routing; area is the synthesized cell area with the macros.
      - partition 3 of 3 passed; top stopped at 187 of 512 windows, then 3 of 3 passed alone (--only drc)
      - every top slack, clock and electrical item passes; ECO route one session, 0 markers; views, fourstate pass after the stop
      - signoff_ef93a7a.rst
+   * - 19
+     - 1bab9c9, make signoff SIGNOFF_ARGS=--record (partial record: the top still running at the landing)
+     - partition (top running)
+     - partition flow in 2 h 13 min; partition sign-off SIGNOFF FAIL on the RTL comparison alone (passes alone in 152 s)
+     - partition +4.8
+     - 0
+     - partition +9.8
+     - 0
+     - partition 3 of 3 passed
+     - ECO route in two sessions; partition netlists equal to run 18's; patience 8 for the partition since 160a732
+     - signoff_1bab9c9.rst
