@@ -71,3 +71,28 @@ beside it was this session's own and added three cores of load; the next
 whole run has nothing beside make signoff.
 
 The shift-workload run ended SIGNOFF PARTIAL with 3 passed (27.2 mW).
+
+Top flow (to the landing)
+-------------------------
+
+The top's flow started at 04:50 on 12 threads. To its global route it
+repeats run 18 (622 shift-mode hold buffers after the tree, 243 more and
+43 slew buffers at the global route). The detailed route took 1 h 9 min
+(7 h 33 min of CPU, 15.0 GB at its peak; run 18: 1 h 17 min). The ECO,
+with main's sizing step (its target from the timer's limit) and delays
+renewed after each re-estimate::
+
+  CHAMOIS eco_before: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -7.4 ps
+  CHAMOIS slew size: 18 pins over the limit and 0 over their own target before
+  CHAMOIS slew size: 55 cells resized, 3 pins over their target after
+  [INFO RSZ-0032] Inserted 187 hold buffers.
+  CHAMOIS eco: 595 nets to route again
+  CHAMOIS eco_before_shift: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -54.4 ps
+  [INFO RSZ-0032] Inserted 183 hold buffers.
+  CHAMOIS eco_shift: 340 nets to route again
+
+The ECO's first route session stopped at 06:57 on one pin without access
+(``u_register_bus/return_overrun[0][3]$_SDFF_PN0_/SE``, DRT-1231), the
+first such stop at the top; the second session had started at 06:57 and
+was running at the landing. The top's sign-off and the own checks follow
+the flow.
