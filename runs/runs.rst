@@ -780,13 +780,13 @@ from global routing; area is the synthesized cell area with the macros.
      - every top slack, clock and electrical item passes; ECO route one session, 0 markers; views, fourstate pass after the stop
      - signoff_ef93a7a.rst
    * - 19
-     - 1bab9c9, make signoff SIGNOFF_ARGS=--record (partial record: the top still running at the landing)
-     - partition (top running)
+     - 1bab9c9, make signoff SIGNOFF_ARGS=--record (stopped by the session's end in the top's ECO route)
+     - partition (top to its ECO route)
      - partition flow in 2 h 13 min; partition sign-off SIGNOFF FAIL on the RTL comparison alone (passes alone in 152 s)
      - partition +4.8
      - 0
      - partition +9.8
      - 0
      - partition 3 of 3 passed
-     - ECO route in two sessions; partition netlists equal to run 18's; patience 8 for the partition since 160a732
+     - partition ECO route in two sessions, netlists equal to run 18's; top ECO route stopped once on DRT-1231, second session stopped by the session's end; patience 8 for the partition since 160a732
      - signoff_1bab9c9.rst

@@ -1,5 +1,5 @@
-Run 19: make signoff at 1bab9c9 (partial record)
-=================================================
+Run 19: make signoff at 1bab9c9 (stopped)
+=========================================
 
 Run 19 is ``make signoff SIGNOFF_ARGS=--record`` at 1bab9c9 in a fresh
 clone under /var/cache with the lock beside it, started at 02:37 UTC on
@@ -10,8 +10,8 @@ optimisation (runs/signoff_ef93a7a.rst, Run time). Two earlier starts of
 the same run, at dba6651 and a58806c, were stopped within their first 45
 minutes for the changes that 1bab9c9 holds.
 
-This record holds what had ended when the session landed its work; the
-top's flow, its sign-off and the own checks were still running.
+The session's stop ended the run at 07:27 during the top's ECO route, so
+the top's sign-off and the own checks did not start.
 
 Partition flow
 --------------
@@ -72,8 +72,8 @@ whole run has nothing beside make signoff.
 
 The shift-workload run ended SIGNOFF PARTIAL with 3 passed (27.2 mW).
 
-Top flow (to the landing)
--------------------------
+Top flow (to the stop)
+----------------------
 
 The top's flow started at 04:50 on 12 threads. To its global route it
 repeats run 18 (622 shift-mode hold buffers after the tree, 243 more and
@@ -93,6 +93,16 @@ renewed after each re-estimate::
 
 The ECO's first route session stopped at 06:57 on one pin without access
 (``u_register_bus/return_overrun[0][3]$_SDFF_PN0_/SE``, DRT-1231), the
-first such stop at the top; the second session had started at 06:57 and
-was running at the landing. The top's sign-off and the own checks follow
-the flow.
+first such stop at the top; its instance's nets were stripped and the
+second session started at 06:57. The session's stop ended it at 07:27, in
+its fourth guides-tiles iteration, the last lines of its log::
+
+  [INFO DRT-0195] Start 4th guides tiles iteration.
+      Completing 70% with 44 violations.
+      elapsed time = 00:01:40, memory = 9150.32 (MB).
+  make[2]: *** [flow/flow.mk:187: eco-top] Killed
+
+Run 18's ECO route took one session of 33 minutes; run 19's took 37
+minutes to its first stop and at least 30 in its second. Run 20 at
+4ed594b, which differs from 1bab9c9 in the partition's patience and in
+records, repeats the run from a fresh clone.

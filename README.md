@@ -109,9 +109,11 @@ top's flow and a DRC run on three cores it took 2,650 s, fell back to the
 optimised RTL and found 1,028 unmatched registers, where alone on the same
 netlist it passes in 152 s (and passed in run 18 on an identical netlist).
 So run 19 is not the closure run; 160a732 doubles the partition's
-time-outs (patience 8). Its top flow, sign-off and own checks were
-running at this hand-off; their record follows with the commit that
-reads them.
+time-outs (patience 8). The session's stop ended run 19 in the top's ECO
+route (its first session stopped on one pin without access, whose nets
+the retry stripped; the second was 30 minutes in), before the top's
+sign-off (runs/signoff_1bab9c9.rst). Run 20 repeats make signoff at
+4ed594b from a fresh clone.
 
 The changes on main since the release commit, with the trials that decided
 them (routed in clones against run 14's partition views and timed alone
