@@ -790,3 +790,14 @@ from global routing; area is the synthesized cell area with the macros.
      - partition 3 of 3 passed
      - partition ECO route in two sessions, netlists equal to run 18's; top ECO route stopped once on DRT-1231, second session stopped by the session's end; patience 8 for the partition since 160a732
      - signoff_1bab9c9.rst
+   * - 20
+     - 4ed594b, make signoff SIGNOFF_ARGS=--record (whole, 5 h 19 min)
+     - partition and top
+     - partition SIGNOFF PASS (29 passed); top SIGNOFF FAIL, 29 passed, electrical failed (8 slew pins on one net, 322.6 ps against 320)
+     - partition +4.8; top met (flat -38.4 at SS, TNS -447.0)
+     - 0
+     - partition +9.8; top +5.7 (shift SS); flat -2.1 at FF (func), -26.6 (shift)
+     - 0
+     - partition 3 of 3 passed; top 3 of 3 passed
+     - the top's detailed route differs from run 19's at the same thread count; the ECO's route of a resized driver's net put its far sinks 43 ps slower; own checks pass but chains and flat timing (listed)
+     - signoff_4ed594b.rst

@@ -8,8 +8,11 @@ units. The design is one hardened partition, `chamois_chain`, placed eight
 times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 The partition `chamois_chain` is signed off (`SIGNOFF PASS`, also under
-the release bars, runs 13 and 14). The top `chamois` is **not signed
-off**: its hold, clock and slew items are open. See "Status" below.
+the release bars, runs 13 and 14, and again in the whole runs 18 and 20).
+The top `chamois` is **not signed off**: in run 20, the last whole `make
+signoff`, it failed one check, electrical, on eight slew pins of one net
+(322.6 ps against 320 ps); every slack, clock, DRC, LVS and IR item
+passed. See "Status" below.
 
 ![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 14 at 58c2f35, final databases)](runs/chamois_block_58c2f35.png)
 
@@ -25,16 +28,16 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
 | Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 75,377 synthesized cells, 76,797 placed, 67,949 logic cells at sign-off | runs 13 and 14 sign-off, be08e4b and 58c2f35 | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in its whole sign-off with the ECO (run 18); the own flat timing of both netlists finds -33.3 ps at SS in func and capture on the top's reset into partition 0 (run 17: -36.0 ps, run 14: -44.9 ps); three attempts (the repair on the global route's wires, the view edge budget, the ECO's input sizing) have not met it | run 18, ef93a7a | met in each level's sign-off; flat timing open (listed) |
-| Hold, every corner | 0 ps | partition +9.8 ps at FF; top with the ECO met in every mode and corner (worst +0.06 ps at SS in shift, +9.7 ps at FF in func); flat timing -3.0 ps at FF in func and capture (one partition output into the register bus) and -21.8 ps at FF in shift (the register port's read data, counted from a reference flop that moves when the partitions' flops join the shift clock's mean) | run 18, ef93a7a | met in each level's sign-off; flat timing open (listed) |
-| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top: the clocks check passes 24 of 24 items in its whole sign-off with the ECO | run 14, 58c2f35 (partition figures); run 18, ef93a7a | met at both levels |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top with the ECO: none over (19 of 19 electrical items; 18 pins over before the ECO's sizing) | run 18, ef93a7a | met at both levels |
-| SLVT share per level | 28% | partition 18.5%, top 6.1% | run 18 own checks, ef93a7a | met |
-| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 18 own checks, ef93a7a | met, outline frozen |
-| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 18 own checks, ef93a7a | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.32% VDD and 0.31% VSS, shift 0.12%; top func 1.77% VDD and 1.64% VSS, shift 0.77% VDD and 0.93% VSS with the partitions' power counted | run 18 sign-off, ef93a7a | met at both levels |
-| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | run 18 own checks, ef93a7a | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
-| BIST on 48 macros, gate level | pass | the own check passes on run 18's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | run 18 own checks and sign-off, ef93a7a | met |
+| Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in its whole sign-off with the ECO (runs 18 and 20); the own flat timing of both netlists finds -38.4 ps at SS in func and capture on the top's reset into partition 0 (run 18: -33.3 ps, the best; run 17: -36.0 ps, run 14: -44.9 ps); three attempts (the repair on the global route's wires, the view edge budget, the ECO's input sizing) have not met it | run 20, 4ed594b | met in each level's sign-off; flat timing open (listed) |
+| Hold, every corner | 0 ps | partition +9.8 ps at FF; top with the ECO met in every mode and corner (worst +5.7 ps at SS in shift, +7.0 ps at FF in func); flat timing -2.1 ps at FF in func and capture (one partition output into the register bus) and -26.6 ps at FF in shift (the register port's read data, counted from a reference flop that moves when the partitions' flops join the shift clock's mean) | run 20, 4ed594b | met in each level's sign-off; flat timing open (listed) |
+| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top: the clocks check passes 24 of 24 items in its whole sign-off with the ECO | run 14, 58c2f35 (partition figures); runs 18 and 20, ef93a7a and 4ed594b | met at both levels |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 8 pins over at SS in every mode, worst 322.6 ps, all sinks of one net (u_meter/_2493_, 31 meter cells along the south strip), whose driver the ECO sized up and whose route the ECO's route made 43 ps slower at the far sinks; run 18: none over; load within its limit at both levels | run 20, 4ed594b | **open at the top** (run 20): the next work |
+| SLVT share per level | 28% | partition 18.5%, top 6.1% | run 20 own checks, 4ed594b | met |
+| Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 20 own checks, 4ed594b | met, outline frozen |
+| Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 20 own checks, 4ed594b | met |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition func 0.32% VDD and 0.31% VSS, shift 0.12%; top func 1.77% VDD and 1.64% VSS, shift 0.77% VDD and 0.93% VSS with the partitions' power counted (run 18); run 20: the same worst figures, top 1.77% in func and 0.93% in shift, partition 0.12% in shift | runs 18 and 20 sign-off, ef93a7a and 4ed594b | met at both levels |
+| Scan chains | 34, within 10% | 32 partition chains of 3,318 to 3,319 flops; the top's two chains 1,789 and 1,790, with lockup latches; shift simulation through all 34 chains passes (3,383 shift cycles) | runs 18 and 20 own checks, ef93a7a and 4ed594b | miss across the levels: the top would need at least 5,976 scan flops against its 3,579, which only padding would give |
+| BIST on 48 macros, gate level | pass | the own check passes on run 18's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each) | runs 18 and 20 own checks and sign-off, ef93a7a and 4ed594b | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
@@ -112,8 +115,30 @@ So run 19 is not the closure run; 160a732 doubles the partition's
 time-outs (patience 8). The session's stop ended run 19 in the top's ECO
 route (its first session stopped on one pin without access, whose nets
 the retry stripped; the second was 30 minutes in), before the top's
-sign-off (runs/signoff_1bab9c9.rst). Run 20 repeats make signoff at
-4ed594b from a fresh clone.
+sign-off (runs/signoff_1bab9c9.rst).
+
+Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b from a fresh
+clone, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min. The partition:
+`SIGNOFF PASS` (29 passed), its netlists those of runs 18 and 19 to the
+byte. The top: `SIGNOFF FAIL` with 29 passed and electrical failed. Setup
+is met in every mode and corner, hold too (worst +5.7 ps at SS in shift,
++7.0 ps at FF in func), clocks 24 of 24, DRC 3 of 3 (its first whole run
+inside make signoff since the ECO), LVS, IR drop 1.77% in func. The
+failure is eight slew pins at SS, worst 322.6 ps against 320 ps, all sinks
+of one 31-sink net along the south strip (u_meter/_2493_). Before the ECO
+they were at 319.1 ps; the ECO's sizing step took the driver from INVx4 to
+INVx8, which on the wires as they were gave 279.7 ps, and the ECO's route
+of the resized net (every net of a resized cell is routed again) made its
+far sinks 43 ps slower, 322.6 ps. The top's detailed route differs from run
+to run at the same thread count (its first guide count differs by one from
+run 19's), and run 18's route left no such pin. Of the own checks, all pass
+but the two listed misses: chains and flat timing (-38.4 ps at SS, -2.1 ps
+at FF in func, -26.6 ps at FF in shift; run 18's -33.3 ps stays the best).
+The next work is the slew step: a net whose far sinks sit behind kilohms
+of wire gains little from a larger driver (INVx13 on the routed wires:
+309.4 ps) and is exposed to its own re-route, so such a net wants a buffer
+near its far sinks, or the step's margin for the nets that it sends back
+to the router, then a whole make signoff.
 
 The changes on main since the release commit, with the trials that decided
 them (routed in clones against run 14's partition views and timed alone
