@@ -19,7 +19,21 @@
 # better, is listed and left. The pins of the partitions and the top's ports
 # carry no slew limit in the views, and are not counted here.
 #
-# chamois_slew_size PERCENT ROUNDS TAG: returns the number of cells resized.
+# WIRE-DOMINATED NETS
+# A net whose far sinks sit behind kilohms of wire gains little from a
+# larger driver, and the ECO routes every net of a resized cell again, which
+# can leave those sinks slower than before. In run 20 (runs/signoff_4ed594b.rst)
+# the step took the driver of a 31-sink net along the south strip from INVx4
+# to INVx8, 319.1 to 279.7 ps at the far sinks on the old wires, and the new
+# route put them at 322.6 ps. So where the worst sink of a net is more than a
+# quarter of the target above the driver's own output, the sinks above the
+# midpoint of the two move to a BUFx4 of the driver's threshold voltage at
+# their centroid, and the driver is left as it is. On run 20's routed top
+# this split that net and one other, and no slew pin was left after the
+# ECO's route (runs/trials_slew_split.rst).
+#
+# chamois_slew_size PERCENT ROUNDS TAG: returns the number of cells resized
+# and nets split.
 
 # The pins over their limit, as the timer's report lists them, with the
 # limit of the last. Pins of a partition or a memory and the top's ports
@@ -152,6 +166,72 @@ proc chamois_slew_rule_pins {rules} {
   return $pins
 }
 
+proc chamois_slew_sink_pins {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction==input"]
+}
+
+proc chamois_slew_worst_sink {net} {
+  set worst 0
+  foreach sink [chamois_slew_sink_pins $net] {
+    set slew [get_property $sink slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc chamois_slew_wire_dominated {driver net target} {
+  set driver_slew [get_property $driver slew_max]
+  return [expr {[chamois_slew_worst_sink $net] - $driver_slew > $target / 4.0}]
+}
+
+# Moves the far sinks of NET to a new buffer at their centroid; returns 1
+# if it did. A net with fewer than two far sinks, or with no near one, is
+# left to the sizing.
+proc chamois_slew_split {driver net target name} {
+  set driver_slew [get_property $driver slew_max]
+  set worst [chamois_slew_worst_sink $net]
+  set midpoint [expr {($driver_slew + $worst) / 2.0}]
+  set sinks [chamois_slew_sink_pins $net]
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $sink slew_max] > $midpoint} {
+      lappend far $sink
+      lassign [$inst getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+  }
+  if {[llength $far] < 2 || [llength $far] == [llength $sinks]} {
+    return 0
+  }
+  set driver_cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} $driver_cell -> vt]} {
+    return 0
+  }
+  set buffer_cell BUFx4_ASAP7_75t_$vt
+  if {[get_lib_cells -quiet */$buffer_cell] eq ""} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {$x / [llength $far] / $dbu}]
+  set y [expr {$y / [llength $far] / $dbu}]
+  set net_name [get_full_name $net]
+  # Named here: left to the resizer, the new instance's name crashed
+  # OpenROAD (signal 11 in makeNewInstName) on the first trial.
+  insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  utl::report "CHAMOIS slew split: $net_name, [llength $far] of [llength $sinks] sinks to $buffer_cell $name at [format {%.2f %.2f} $x $y], worst [format %.1f $worst], driver [format %.1f $driver_slew], target [format %.1f $target]"
+  return 1
+}
+
 proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
   lassign [chamois_slew_violators] pins unused
   set ruled [chamois_slew_rule_pins $rules]
@@ -171,6 +251,8 @@ proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
   set target [expr {$limit * $percent / 100.0}]
   set_max_transition $target [current_design]
   set resized 0
+  set split 0
+  set split_nets {}
   set left {}
   set stuck {}
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -180,6 +262,7 @@ proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
       break
     }
     set drivers {}
+    set changed 0
     dict for {name slew} $pins {
       set pin [get_pins $name]
       if {[get_property $pin direction] eq "output"} {
@@ -191,11 +274,24 @@ proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
           dict set left $name "driven by a port"
           continue
         }
+        # each net is split once, and its driver then sized if still needed
+        set net_name [get_full_name $net]
+        if {[dict exists $split_nets $net_name]} {
+          if {[dict get $split_nets $net_name] == $round} {
+            continue
+          }
+        } elseif {[chamois_slew_wire_dominated $driver $net $target]} {
+          dict set split_nets $net_name $round
+          if {[chamois_slew_split $driver $net $target chamois_slew_split${tag}_$split]} {
+            incr split
+            incr changed
+            continue
+          }
+        }
       }
       set inst [get_cells -of_objects $driver]
       dict set drivers [get_full_name $inst] $name
     }
-    set changed 0
     dict for {inst_name pin_name} $drivers {
       if {[dict exists $stuck $inst_name]} {
         continue
@@ -235,10 +331,10 @@ proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
   # No design limit was set before: a limit far above every library's stands
   # for none, so that the partitions' pins and the ports stay unchecked.
   set_max_transition [expr {$limit * 1000.0}] [current_design]
-  utl::report "CHAMOIS slew size$tag: $resized cells resized, [dict size $pins] pins over their target after"
+  utl::report "CHAMOIS slew size$tag: $resized cells resized, $split nets split, [dict size $pins] pins over their target after"
   dict for {name slew} $pins {
     set reason [expr {[dict exists $left $name] ? [dict get $left $name] : "still over after $rounds rounds"}]
     utl::report "CHAMOIS slew size$tag: left $name at $slew: $reason"
   }
-  return $resized
+  return [expr {$resized + $split}]
 }
