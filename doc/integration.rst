@@ -159,27 +159,27 @@ own registers, not from the clock pin (Implementation flow, Constraints). A
 Liberty view takes the clock at the clock pin, so a chip that times the
 block through it finds these insertion delays inside the arcs. A chip that
 balances its own tree against the block must reach the block's clock pin
-earlier than its own registers by about the mean arrival below.
+earlier than its own registers by about that mean arrival.
 
-====================  ================  ========  ========  ========  ==============  =================
-Level, clock          Mode              SS (ps)   TT (ps)   FF (ps)   Port skew, SS   Skew limit (ps)
-                                                                      (ps)
-====================  ================  ========  ========  ========  ==============  =================
-partition, ``clk``    func, capture     305       230       187       13.8            50.9
-partition, ``clk``    shift             305       230       187       15.4            250
-top, ``clk``          func, capture     858       657       543       70.9            50.9
-top, ``reg_clk``      func, capture     222       155       117       22.4            406.9
-top, ``shift_clk1``   shift             940       729       603       120.9           250
-top, ``shift_clk3``   shift             999       757       614       127.9           250
-====================  ================  ========  ========  ========  ==============  =================
+Port skew is the widest distance of a port register from the mean arrival of
+its clock, and its limit is 5% of the period:
 
-Arrivals are run 13's mean delays from the clock pin to the level's own
-registers, and port skew is the widest distance of a port register from
-that mean.
-The limit is 5% of the period. The top's ``clk`` skew is an open item.
-``shift_clk0`` and ``shift_clk2`` reach no register of the
-top, so their scan ports count from the clock pins of partitions 0, 2, 4
-and 6.
+====================  ================  =================
+Level, clock          Mode              Skew limit (ps)
+====================  ================  =================
+partition, ``clk``    func, capture     50.9
+partition, ``clk``    shift             250
+top, ``clk``          func, capture     50.9
+top, ``reg_clk``      func, capture     406.9
+top, ``shift_clk1``   shift             250
+top, ``shift_clk3``   shift             250
+====================  ================  =================
+
+Run 20, the last whole ``make signoff``, passed every clock item at both
+levels (15 of 15 in the partition, 24 of 24 at the top), these port skews and
+the clock slew limit of 60 ps at TT among them. ``shift_clk0`` and
+``shift_clk2`` reach no register of the top, so their scan ports count from
+the clock pins of partitions 0, 2, 4 and 6.
 
 Both levels assume 30 ps of setup and 8 ps of hold uncertainty on every
 clock. Jitter of the chip's clocks beyond that is not covered.
@@ -450,7 +450,7 @@ Key                        Item                                                 
                            buffer of the tree builder (limit 60 ps). Off the pending list
                            on main from 14cc221: two routed trials of the top (16b, 16d),
                            timed alone, pass the clocks check (port skew 41.3 ps, clock
-                           slew 28.4 ps in 16d); no whole make signoff has confirmed it.
+                           slew 28.4 ps in 16d), and so do the whole runs 18 and 20.
 ``chamois:electrical``     43 pins over the 320 ps slew limit at SS, worst 494.3 ps on the   14
                            register port's scan-enable pins.
 ``timing``                 Flat timing of both netlists: setup -44.9 ps at SS on the top's   14
