@@ -249,10 +249,10 @@ sample out     ``cancel_*``                  0 to 410, ``clk``            0 to 2
 register in    ``reg_req``, ``reg_write``,   0 to 4000, ``reg_clk``       0 to 2000, ``shift_clk3``
                ``reg_addr``, ``reg_wdata``
 register out   ``reg_ack``, ``reg_rdata``    0 to 4000, ``reg_clk``       0 to 2000, ``shift_clk3``
-scan in        ``scan_in``                   0 to 460, ``clk``, two       0 to 2000, the chain's
-                                             cycles                       shift clock
-scan out       ``scan_out``                  0 to 410, ``clk``, two       0 to 2000, the chain's
-                                             cycles                       shift clock
+scan in        ``scan_in``                   0 to 460, ``clk``, two       0 to 2000, the shift clock
+                                             cycles                       of the chain's first flop
+scan out       ``scan_out``                  0 to 410, ``clk``, two       0 to 2000, the shift clock
+                                             cycles                       of the chain's last flop
 scan enable    ``scan_enable``               held at 0                    0 to 2000, ``shift_clk3``,
                                                                           two cycles
 resets         ``rst_n``, ``reg_rst_n``      at most 1017.2 to any        as in func
@@ -291,18 +291,22 @@ Shift and capture
 The tester changes ``scan_enable`` only in a cycle without shift pulses and
 leaves two empty shift cycles around every change, the first of which holds
 the change. The clock muxes then switch while both their inputs are low. In
-shift, each chain's input is changed and its output read at the falling edge
-of the chain's own shift clock.
+shift, each chain's input is changed at the falling edge of the shift clock
+of its first flop, and its output is read at the falling edge of the shift
+clock of its last flop. These are one clock for every chain but chain 32, so
+``scan_in[32]`` is driven at the fall of ``shift_clk[3]`` and ``scan_out[32]``
+is read at the fall of ``shift_clk[1]``.
 
 ===================  =========  ======================================  ===========================
 Shift clock          Rises at   Drives                                  ``scan_in``, ``scan_out``
                                                                         bits
 ===================  =========  ======================================  ===========================
 ``shift_clk[0]``     0 ns       partitions 0 and 4                      0 to 3, 16 to 19
-``shift_clk[1]``     1.25 ns    partitions 1 and 5, the top's strip     4 to 7, 20 to 23, 32
+``shift_clk[1]``     1.25 ns    partitions 1 and 5, the top's strip     4 to 7, 20 to 23,
+                                tree                                    ``scan_out[32]``
 ``shift_clk[2]``     2.5 ns     partitions 2 and 6                      8 to 11, 24 to 27
-``shift_clk[3]``     3.75 ns    partitions 3 and 7, the top's column    12 to 15, 28 to 31, 33
-                                and its ``reg_clk`` flops
+``shift_clk[3]``     3.75 ns    partitions 3 and 7, the top's core and  12 to 15, 28 to 31, 33,
+                                register trees                          ``scan_in[32]``
 ===================  =========  ======================================  ===========================
 
 Bit 4c + k is chain k of partition c.
@@ -315,22 +319,26 @@ pulses have passed, as the bench's bursts do. Run 11's shift simulation of both 
 netlists found two capture pulses at every partition's clock pin.
 
 The scan flops shift through an inverting path, so a chain of odd length
-delivers its input inverted. Lengths from run 11's chain check:
+delivers its input inverted. The chains, as the chain check reports them in
+runs 13, 14, 18 and 20:
 
-===========================  ==========  =======  ==========
-Chain                        Bits        Flops    Output
-===========================  ==========  =======  ==========
-partition chains 0 to 2      4c to 4c+2  3,318    true
-partition chain 3            4c+3        3,319    inverted
-top strip                    32          1,632    true
-top column                   33          1,947    inverted
-===========================  ==========  =======  ==========
+=======================  ==========  ======================  ================  =======  ========  ================================
+Chain                    Bits        Input clock             Output clock      Flops    Output    Lockup
+=======================  ==========  ======================  ================  =======  ========  ================================
+partition chains 0 to 2  4c to 4c+2  ``shift_clk[c mod 4]``  the same          3,318    true      none
+partition chain 3        4c+3        ``shift_clk[c mod 4]``  the same          3,319    inverted  none
+top chain 32             32          ``shift_clk[3]``        ``shift_clk[1]``  1,789    inverted  ``DHLx1`` after flop 157, core
+                                                                                                  tree to strip tree
+top chain 33             33          ``shift_clk[3]``        ``shift_clk[3]``  1,790    true      ``DLLx1`` after flop 1,710, core
+                                                                                                  tree to register tree
+=======================  ==========  ======================  ================  =======  ========  ================================
 
-Chain 33 passes from the core tree to the register tree through a lockup
-latch after flop 1,867. Every chain ends on a flop that the reset sets, so
-``scan_out`` is known as soon as the resets end. A full load of the longest
-chain takes 3,319 shift cycles, 16.6 us at 5 ns. The lengths are 50.8%
-apart, against the specification's 10% (Scan, Lengths).
+The ``DHLx1`` of chain 32 is transparent while ``shift_clk[3]`` is high and
+the ``DLLx1`` of chain 33 while it is low (Scan, Lockups). Every chain ends
+on a flop that the reset sets, so ``scan_out`` is known as soon as the resets
+end. A full load of the longest chain takes 3,319 shift cycles, 16.6 us at
+5 ns. The lengths are 46.1% apart, against the specification's 10% (Scan,
+Lengths).
 
 Memory BIST
 ~~~~~~~~~~~
