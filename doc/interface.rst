@@ -72,9 +72,13 @@ The register port is a four-phase handshake in the ``reg_clk`` domain.
    with it.
 3. The host lowers ``reg_req``; the block then lowers ``reg_ack``.
 
-A new request may start once ``reg_ack`` is low. An access takes about 12
-``reg_clk`` cycles. Reads of unmapped addresses return zero, and writes to them
-are ignored. Writes to read-only fields are ignored.
+A new request may start once ``reg_ack`` is low. With ``reg_clk`` at 8.138 ns
+or slower, ``reg_ack`` rises within 7 ``reg_clk`` cycles of ``reg_req``. A
+WEIGHT read, which can wait up to 32 ``clk`` cycles for the weight macro, is
+acknowledged within 11, and one during BIST waits for the end of BIST. Reads
+of unmapped addresses return zero, and writes to them are ignored. Bits outside
+the fields read as zero, and writes to them are ignored. Writes to read-only
+fields are ignored.
 
 
 Registers
@@ -86,24 +90,27 @@ Addresses ``0x000`` to ``0x0FF`` are the top's. Chain ``c`` has
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ==============  ====  ==============================================
-Address  Name            Type  Fields
-=======  ==============  ====  ==============================================
-0x000    ID              RO    0x4348_4D53
-0x004    CONTROL         RW    [7:0] adapt enable per chain (reset 0xFF);
-                               [8] BIST_START (write 1 starts, reads 0)
-0x008    STATUS          RO    [0] running, [1] full clear busy (any chain),
-                               [2] BIST busy, [3] BIST done,
-                               [4] BIST pass (all 48 macros)
-0x00C    FRAME           RO    frames started since reset, 32 bits
-0x010    OVERRUN         RW1C  [7:0] sticky overrun flag per chain; writing 1
-                               also clears the chain's STATUS[3]
-0x014    TEST            RW    [0] scan mode (see Scan mode)
-0x040    RX_POWER0..7    RO    at 0x040 + 8c: sum of ``I^2 + Q^2`` of
-                               chain c's receive samples over the last
-                               complete frame, saturating at 2^32 - 1
-0x044    CANCEL_POWER0..7 RO   at 0x044 + 8c: the same for cancelled samples
-=======  ==============  ====  ==============================================
+=======  ================  ====  ==============================================
+Address  Name              Type  Fields
+=======  ================  ====  ==============================================
+0x000    ID                RO    0x4348_4D53
+0x004    CONTROL           RW    [7:0] adapt enable per chain (reset 0xFF);
+                                 [8] BIST_START (write 1 starts, reads 0)
+0x008    STATUS            RO    [0] running (0 from a core reset or
+                                 BIST_START until the first frame starts),
+                                 [1] full clear busy (any chain),
+                                 [2] BIST busy, [3] BIST done (cleared by
+                                 BIST_START), [4] BIST pass (all 48 macros)
+0x00C    FRAME             RO    frames started since reset, 32 bits
+0x010    OVERRUN           RW1C  [7:0] sticky overrun flag per chain, cleared
+                                 only by writing 1 to its bit. The chain's
+                                 STATUS[3] reads the same flag.
+0x014    TEST              RW    [0] scan mode (see Scan mode)
+0x040    RX_POWER0..7      RO    at 0x040 + 8c: sum of ``I^2 + Q^2`` of
+                                 chain c's receive samples over the last
+                                 complete frame, saturating at 2^32 - 1
+0x044    CANCEL_POWER0..7  RO    at 0x044 + 8c: the same for cancelled samples
+=======  ================  ====  ==============================================
 
 Chain registers
 ~~~~~~~~~~~~~~~
@@ -115,18 +122,21 @@ Offset   Name            Type  Fields
 =======  ==============  ====  ==============================================
 0x00     CONFIG          RW    [3:0] forgetting exponent m, read as written,
                                used clamped to 3..8 (reset 6)
-0x04     DELTA           RW    initial diagonal, entry format (reset 0.125)
+0x04     DELTA           RW    initial diagonal, entry format, not
+                               negative, so bit 31 must be 0 (reset 0.125)
 0x08     DELAY0          RW    [5:0] D_0, [13:8] D_1, [21:16] D_2,
                                [29:24] D_3, read as written, used clamped
                                to 2..60 (reset 2)
 0x0C     DELAY1          RW    D_4 to D_7 alike
 0x10     STATUS          RO    [0] clear busy, [1] BIST busy, [2] BIST done,
-                               [3] overrun (sticky, cleared through the
-                               top's OVERRUN), [15:8] updates in the last
+                               [3] overrun (the chain's bit of the top's
+                               OVERRUN), [15:8] updates in the last
                                complete frame, [31:16] swaps since reset
 0x14     BIST            RO    [5:0] fail per macro (history, factor 0-2,
-                               weight 0-1), [13:8] done per macro
-0x18     BIST_ADDR0..5   RO    at 0x18 + 4m: first failing address of macro m
+                               weight 0-1), [13:8] done per macro, 0 from
+                               a core reset until the first BIST
+0x18     BIST_ADDR0..5   RO    at 0x18 + 4m: first failing address of macro
+                               m, 0 unless macro m failed in the last BIST
 0x40     WEIGHT_I0..23   RO    at 0x40 + 8t: active weight t, I, sign-extended
 0x44     WEIGHT_Q0..23   RO    at 0x44 + 8t: active weight t, Q, sign-extended
 =======  ==============  ====  ==============================================
@@ -146,22 +156,32 @@ Weight read against the swap    The read returns the active bank at the cycle
 Weight read during a flush      The flush writes the shadow bank only. The
                                 read returns the active bank.
 Register access during a clear  Accepted. WEIGHT reads return zero once the
-or BIST                         clear has written the word. CONFIG and DELTA
-                                writes take effect as for a running chain,
-                                and a DELTA write during a clear may or may
-                                not reach that clear. A DELAY write that
-                                lands before a full clear ends is put in
-                                force at the end of that clear, and the
-                                first frame then runs no factor clear for
-                                it. A DELAY write during a factor clear
+or BIST                         clear has written the word. A WEIGHT read
+                                held by BIST may return the memory test's
+                                last pattern if the clear has not yet
+                                written the word. CONFIG and DELTA writes
+                                take effect as for a running chain, and a
+                                DELTA write during a clear may reach none,
+                                some or all of its diagonal entries. A DELAY
+                                write that lands before a full clear ends is
+                                put in force at the end of that clear, and
+                                the first frame then runs no factor clear
+                                for it. A DELAY write during a factor clear
                                 takes effect as during a frame.
 DELAY write during a frame      Takes effect at the next frame's sample 0.
 CONFIG write during a pass      Passes in flight keep the old m; the new m is
                                 used from the next pass that starts.
 BIST_START while BIST runs      Ignored.
 Core reset during an access     The access is held and done after the reset.
-Register reset during an        The access is done whole or not at all.
-access
+                                An access that the core finished before the
+                                reset reached it can still be acknowledged
+                                up to 4 ``reg_clk`` cycles after the fall of
+                                ``rst_n``, and a write among them is then
+                                undone by the reset.
+Register reset during an        The access is done whole or not at all. A
+access                          write is done within 64 ``clk`` cycles of the
+                                fall of ``reg_rst_n`` (``reg_clk`` at 8.138
+                                ns).
 ==============================  ==============================================
 
 Scan mode
