@@ -209,9 +209,12 @@ after update 15           flush into the shadow weights
 
 * An update pass captures the 24 regressor values that the replica of that
   sample used, and that sample's receive value as ``d``.
-* The swap exchanges active and shadow weights if the flush has ended;
-  otherwise the old weights stay and the chain's sticky overrun flag is set.
-* A chain with adaptation disabled (CONTROL) runs no pass and no swap.
+* The swap exchanges active and shadow weights if the most recent flush has
+  ended since the last swap, core reset or BIST. Otherwise the old weights
+  stay and the chain's sticky overrun flag is set. A flush that ended before a
+  factor clear still counts, and the swap then takes the zeroed shadow bank.
+* A chain with adaptation disabled (CONTROL) runs no update, flush or swap.
+  The factor clear of a delay change runs whatever the enable.
 * A delay written to DELAY0 or DELAY1 takes effect at sample 0 of the next
   frame. If the clamped delays differ from those in use, the chain runs a
   factor clear at that sample and the frame's updates follow it. The frame
@@ -354,8 +357,10 @@ Built-In Self-Test*, section 2. The test runs twice, with a solid background
 and each macro records pass or fail and its first failing address. BIST is
 started for all partitions by the BIST_START bit of CONTROL. Normal traffic is
 suspended in a chain while its BIST runs: the cancelled output equals the
-receive input and no adaptation runs. A full clear follows the test, and the
-first frame starts after it.
+receive input and no adaptation runs. The partitions start BIST up to three
+``clk`` cycles apart, so a sample that arrives as BIST starts may be cancelled
+in some chains and passed through in others. A full clear follows the test,
+and the first frame starts after it.
 
 
 Floorplan and power
