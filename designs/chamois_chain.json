@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2328",
       "+test=bist",
       "+test=idle",
       "+test=delays",

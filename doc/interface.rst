@@ -72,10 +72,9 @@ The register port is a four-phase handshake in the ``reg_clk`` domain.
    with it.
 3. The host lowers ``reg_req``; the block then lowers ``reg_ack``.
 
-A new request may start once ``reg_ack`` is low. With ``reg_clk`` at 8.138 ns
-or slower, ``reg_ack`` rises within 7 ``reg_clk`` cycles of ``reg_req``. A
-WEIGHT read, which can wait up to 32 ``clk`` cycles for the weight macro, is
-acknowledged within 11, and one during BIST waits for the end of BIST. Reads
+A new request may start once ``reg_ack`` is low. An access is acknowledged
+within 16 ``reg_clk`` cycles of ``reg_req`` at 8.138 ns. A WEIGHT read can
+take up to 32 ``clk`` cycles more, and one during BIST waits for its end. Reads
 of unmapped addresses return zero, and writes to them are ignored. Bits outside
 the fields read as zero, and writes to them are ignored. Writes to read-only
 fields are ignored.

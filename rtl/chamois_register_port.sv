@@ -35,6 +35,7 @@ module chamois_register_port (
 
   // core side
   logic        request_sync;
+  logic        register_running;        // reg_rst_n pin, synchronised to clk
   logic        busy;
   logic        abandoned;
   logic        acknowledge;             // to the register side, synchronised there
@@ -97,7 +98,20 @@ module chamois_register_port (
     .q   (request_sync)
   );
 
-  assign take = request_sync && !busy && !acknowledge;
+  // The register side's request and hold registers are undefined until its
+  // own reset has acted, three reg_clk edges after the pin, which at
+  // power-up can be after the core's reset has ended. So the core takes no
+  // request while it sees the pin low. The pin's minimum length lets the
+  // cleared request pass its synchroniser before the core sees the pin high.
+  // The core reset leaves this alone, so an access held through a core
+  // reset is still taken after it.
+  chamois_sync u_register_reset_sync (
+    .clk (clk),
+    .d   (reg_rst_pin_n),
+    .q   (register_running)
+  );
+
+  assign take = register_running && request_sync && !busy && !acknowledge;
 
   // An access whose request falls before it is done was abandoned by a
   // register-side reset. It still completes, but is not acknowledged.

@@ -85,8 +85,8 @@ reason = "the core reset is asserted asynchronously at the pin and released thro
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_test_control.u_register_reset_sync.meta"]
-reason = "the register reset is asserted asynchronously at the pin and released through a two-flop synchroniser on the free-running reg_clk"
+to = ["u_test_control.u_register_reset_sync.meta", "u_register_port.u_register_reset_sync.meta"]
+reason = "the register reset is asserted asynchronously at the pin and released through a two-flop synchroniser on the free-running reg_clk, and a second synchroniser on the core clock keeps the register port's core side from taking a request while the pin is low"
 
 [[crossing]]
 scheme = "other"

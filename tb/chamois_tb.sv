@@ -1769,6 +1769,25 @@ module chamois_tb;
       end
   endtask
 
+  // Every writable register at its reset value, and no BIST run since the reset
+  task automatic check_reset_values(input string what);
+    logic [31:0] status;
+    reg_expect(CONTROL_ADDR, 32'h0000_00FF, what);
+    reg_expect(OVERRUN_ADDR, 32'h0, what);
+    reg_expect(TEST_ADDR, 32'h0, what);
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_expect(chain_addr(c, CONFIG_OFFSET), CONFIG_DEFAULT, what);
+      reg_expect(chain_addr(c, DELTA_OFFSET), DELTA_DEFAULT, what);
+      reg_expect(chain_addr(c, DELAY0_OFFSET), DELAY_DEFAULT, what);
+      reg_expect(chain_addr(c, DELAY1_OFFSET), DELAY_DEFAULT, what);
+    end
+    reg_read(STATUS_ADDR, status);
+    if (status[4:2] != 3'b000)
+      fail($sformatf("%s: STATUS %08h shows a BIST", what, status));
+  endtask
+
+  // The run's plusargs may ask Verilator for a random start of every register, so that
+  // the power-up finds the register port's hold registers and request in any state.
   task automatic run_reset_min();
     logic [31:0] value;
     int length;
@@ -1776,6 +1795,7 @@ module chamois_tb;
     watchdog_us = 60.0;
     power_up(16, 4);
     reg_expect(ID_ADDR, ID_VALUE, "ID read in the first reg_clk cycle after both resets at minimum length");
+    check_reset_values("after power-up");
     start_noise_stream();
     wait_idle_core();
     for (int c = 0; c < CHAINS; c++)
