@@ -125,6 +125,20 @@ def correlated_case(rng):
     }
 
 
+# Delays of 7 to 12 put taps with D_p + k from 9 to 14 into update 0 at frame
+# sample 8, so its regressor reaches back before frame sample 0, where the
+# history holds zeros.
+def short_delays_case(rng):
+    delays = [rng.integers(7, 13, chain_model.TRANSMITTERS).tolist() for _ in range(chain_model.CHAINS)]
+    return {
+        "title": "delays 7 to 12 on every chain, default m and DELTA",
+        "samples": chain_model.FRAME_SAMPLES + 16,
+        "transmit": {},
+        "chains": [chain_settings(d) for d in delays],
+        "channels": [[(0, d)] for d in delays],
+    }
+
+
 CASES = [
     ("workload", 101, workload_case),
     ("idle", 102, idle_case),
@@ -132,6 +146,7 @@ CASES = [
     ("config", 104, config_case),
     ("extremes", 105, extremes_case),
     ("correlated", 106, correlated_case),
+    ("short_delays", 107, short_delays_case),
 ]
 
 
