@@ -78,6 +78,7 @@
       "+test=idle",
       "+test=delays",
       "+test=config",
+      "+test=clear_samples",
       "+test=scan",
       "+test=shift"
     ]

@@ -69,6 +69,7 @@
       "+test=idle",
       "+test=delays",
       "+test=config",
+      "+test=clear_samples",
       "+test=scan",
       "+test=shift"
     ]

@@ -2100,6 +2100,101 @@ module chamois_tb;
     reg_expect(OVERRUN_ADDR, 0, "OVERRUN");
   endtask
 
+  // SAMPLES ACROSS A CLEAR
+  localparam int PROBE_EARLY = 16;              // cycles after rst_n: inside the full clear
+  localparam int PROBE_LATE = 400;              // cycles after rst_n: long after it
+
+  // Starts noise samples at the next falling clk edge and returns its cycle. The stream is
+  // switched on between edges, so that the driver sends on that edge whatever order the two
+  // processes run in.
+  task automatic start_noise_now(output longint first);
+    @(posedge clk);
+    random_left = 480;
+    sample_phase = 0;
+    source = SOURCE_RANDOM;
+    @(negedge clk);
+    first = cycle;
+  endtask
+
+  // A core reset, then one noise sample `offset` cycles after its end. FRAME tells whether that
+  // sample started the first frame.
+  task automatic clear_probe(input int offset, output bit started);
+    logic [31:0] value;
+    longint sent;
+    core_reset_pulse(16);
+    repeat (offset - 1) @(negedge clk);
+    start_noise_now(sent);
+    if (sent != core_rise_cycle + offset)
+      fail("bench: probe sample off its cycle");
+    @(negedge clk);
+    stop_stream();
+    reg_read(FRAME_ADDR, value);
+    if (value > 1)
+      fail($sformatf("FRAME reads %0d after one sample", value));
+    started = value == 1;
+  endtask
+
+  // Noise samples run through a core reset and its full clear, the last one at the latest cycle
+  // after rst_n that starts no frame, found by probes. Samples that arrive during the clear or
+  // before frame sample 0 are not frame samples, so the case then runs against the model from
+  // its sample 0, with delays of 7 to 12 whose first update reads taps before frame sample 0.
+  // The weights of that update show in every cancelled sample from the swap on.
+  task automatic run_clear_samples();
+    bit started;
+    int early;
+    int late;
+    int middle;
+    longint first;
+    longint release_cycle;
+    longint last_cycle;
+    watchdog_us = 40.0;
+    load_case("short_delays");
+    start_core();
+
+    // latest sample offset after rst_n that starts no frame
+    clear_probe(PROBE_LATE, started);
+    if (!started)
+      fail($sformatf("no frame started by a sample %0d cycles after rst_n", PROBE_LATE));
+    clear_probe(PROBE_EARLY, started);
+    if (started)
+      fail($sformatf("a sample %0d cycles after rst_n started a frame during the full clear", PROBE_EARLY));
+    early = PROBE_EARLY;
+    late = PROBE_LATE;
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      clear_probe(middle, started);
+      if (started)
+        late = middle;
+      else
+        early = middle;
+    end
+    note($sformatf("the first frame starts with a sample %0d cycles after rst_n, not %0d", late, early));
+
+    // Samples every 32 cycles through the reset, the last one `early` cycles after it.
+    start_noise_now(first);
+    release_cycle = first + SAMPLE_CYCLES * ((early + 16 + 3 * SAMPLE_CYCLES) / SAMPLE_CYCLES) - early;
+    last_cycle = release_cycle + early;
+    while (cycle < release_cycle - 16)
+      @(negedge clk);
+    core_reset_assert();
+    repeat (16) @(negedge clk);
+    core_reset_release();
+    while (cycle <= last_cycle)
+      @(negedge clk);
+    stop_stream();
+    reg_expect(FRAME_ADDR, 0, $sformatf("FRAME after a sample %0d cycles after rst_n", early));
+
+    // The case from frame sample 0 past the swap
+    begin_case(1'b1);
+    wait_sent(440);
+    poll_chains(0, 1'b0, 1'b0);
+    wait_sent(SWAP_SAMPLE + 1);
+    poll_chains(0, 1'b1, 1'b0);
+    check_top_running();
+    while (source == SOURCE_CASE)
+      @(negedge clk);
+  endtask
+
   // Accesses once scan mode is set, with capture bursts when the register port has no clock.
   int bursts = 0;
 
@@ -2325,6 +2420,7 @@ module chamois_tb;
       "idle": reg_offset_ns = 1.9;
       "delays": reg_offset_ns = 5.3;
       "config": reg_offset_ns = 2.6;
+      "clear_samples": reg_offset_ns = 4.9;
       "scan": reg_offset_ns = 3.1;
       default: reg_offset_ns = 1.3;
     endcase
@@ -2332,7 +2428,7 @@ module chamois_tb;
     // The runs that read many results over the register port run it faster. The port is
     // asynchronous, and the other runs keep its own period.
     case (test_name)
-      "workload", "bist", "idle", "delays", "config": reg_period_ns = FAST_REG_PERIOD_NS;
+      "workload", "bist", "idle", "delays", "config", "clear_samples": reg_period_ns = FAST_REG_PERIOD_NS;
       default: reg_period_ns = REG_PERIOD_NS;
     endcase
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
@@ -2353,6 +2449,7 @@ module chamois_tb;
         run_config();
         run_extremes();
       end
+      "clear_samples": run_clear_samples();
       "scan": run_scan();
       "shift": run_shift();
       default: fail({"unknown test ", test_name});
