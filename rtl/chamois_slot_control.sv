@@ -75,6 +75,7 @@ module chamois_slot_control
   logic [4:0] weight_count;
 
   logic       accept;
+  logic       awaiting_frame;   // from a full clear to frame sample 0
   logic       delays_changed;
   logic       frame_clear;
 
@@ -101,8 +102,19 @@ module chamois_slot_control
 
   // ACCEPTANCE
   // Samples that arrive during a full clear or BIST pass through unchanged.
+  // After the clear they pass through until the one that carries adapt_frame,
+  // because the top sees adapt_ready some cycles late and a sample taken in
+  // that gap would enter the history ahead of frame sample 0.
   assign adapt_ready = !full_clear && !bist_running;
-  assign accept = rx_valid && adapt_ready;
+  assign accept = rx_valid && adapt_ready && (adapt_frame || !awaiting_frame);
+
+  always_ff @(posedge clk) begin
+    if (full_clear)
+      awaiting_frame <= 1'b1;
+    else if (accept)
+      awaiting_frame <= 1'b0;
+  end
+
   assign slot_start = accept;
   assign kill = bist_running;
   assign desired_load = accept && update_pending;

@@ -96,9 +96,11 @@ module tb_chain;
 
   // REFERENCE
   // The reference follows the chain's own observable events: acceptance by
-  // adapt_ready, weights written by the sequencer port, and the active bank.
+  // adapt_ready from the first adapt_frame after a full clear, weights written
+  // by the sequencer port, and the active bank.
   logic [23:0] history [0:4095][8];
   int          accepted = 0;          // samples written since the last full clear
+  bit          framed = 1'b0;         // frame sample 0 taken since the last full clear
   int          delay_fields [8];      // as written to DELAY0/1
   int          ref_delays [8];        // in force
   logic [45:0] mirror [2][24];
@@ -329,6 +331,7 @@ module tb_chain;
     if (adapt_ready && !ready_seen) begin
       clear_cycles.push_back(cycle - reset_release);
       accepted = 0;
+      framed = 1'b0;
       zero_mirror();
       latch_delays(changed);
       replica_valid_next = 1'b0;
@@ -404,9 +407,10 @@ module tb_chain;
                          sext(32'(dut.u_mac.acc_imag[39:20]), 20), replica_cur[0], replica_cur[1]));
       end
       replica_valid_next = 1'b0;
-      slot_accepted = adapt_ready;
+      slot_accepted = adapt_ready && (adapt_frame || framed);
       slot_clean = 1'b1;
-      if (adapt_ready) begin
+      if (slot_accepted) begin
+        framed = 1'b1;
         for (int p = 0; p < 8; p++)
           history[accepted % 4096][p] = cur_tx[p];
         accepted++;
