@@ -255,6 +255,7 @@ module chamois_chain
   chamois_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .bist_running       (bist_running),
     .forget             (forget),
     .delta              (delta),
     .factor_clear       (factor_clear),

@@ -2,6 +2,7 @@
 module chamois_sequencer import chamois_pkg::*; (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              bist_running,
   input  logic [3:0]                        forget,
   input  logic [ENTRY_BITS-1:0]             delta,
   input  logic                              factor_clear,
@@ -125,11 +126,21 @@ module chamois_sequencer import chamois_pkg::*; (
   logic [FACTOR_BITS-1:0] rotation_out_r;
   logic [FACTOR_BITS-1:0] rotation_out_x;
 
+  // BIST owns the factor banks, so it ends every pass, the flush and a factor
+  // clear. The CORDIC units keep rst_n and drain while it runs, and their
+  // landings are dropped. The pass reset is registered to keep its gate off
+  // the paths of the reset port, and follows rst_n one cycle later.
+  logic pass_rst_n;
+
+  always_ff @(posedge clk) begin
+    pass_rst_n <= rst_n && !bist_running;
+  end
+
   // PASS SLOTS
   for (genvar s = 0; s < SLOTS; s++) begin : slot
     chamois_pass_slot pass (
       .clk                    (clk),
-      .rst_n                  (rst_n),
+      .rst_n                  (pass_rst_n),
       .start                  (slot_start[s]),
       .start_flush            (start_flush),
       .start_forget           (start_forget),
@@ -214,7 +225,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   // The flush keeps the m of its request while it waits for a slot.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       flush_active <= 1'b0;
       flush_waiting <= 1'b0;
       flush_done <= 1'b0;
@@ -265,7 +276,7 @@ module chamois_sequencer import chamois_pkg::*; (
   assign last_update_ending = update_done && update_done_slot == last_update_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       last_update_valid <= 1'b0;
     end else if (update_accept) begin
       last_update_valid <= 1'b1;
@@ -285,7 +296,7 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
         pred_valid[s] <= 1'b0;
       end
@@ -309,7 +320,7 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       for (int a = 0; a < SLOTS; a++) begin
         for (int b = 0; b < SLOTS; b++) begin
           older[a][b] <= a < b;
@@ -354,7 +365,7 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       boundary_flag <= '0;
       rotation_flag <= '0;
     end else begin
@@ -408,7 +419,7 @@ module chamois_sequencer import chamois_pkg::*; (
   assign grant = boundary_grant | rotation_grant;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       boundary_issued <= '0;
       rotation_issued <= '0;
       rotation_wait <= 2'd0;
@@ -433,7 +444,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   // STAGE 1: ADDRESS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       s1_boundary <= 1'b0;
       s1_rotation <= 1'b0;
     end else begin
@@ -488,7 +499,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   // STAGE 2: BANK READ
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       s2_boundary <= 1'b0;
       s2_rotation <= 1'b0;
     end else begin
@@ -515,7 +526,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   // STAGE 3: OPERANDS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       s3_boundary <= 1'b0;
       s3_rotation <= 1'b0;
     end else begin
@@ -714,7 +725,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   chamois_factor_clear clear (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (pass_rst_n),
     .request  (factor_clear),
     .hold     (slot_busy != '0 || slot_diagonal_pending != '0),
     .busy     (clear_busy),
@@ -728,7 +739,7 @@ module chamois_sequencer import chamois_pkg::*; (
   // The clear waits for the passes and their diagonals, so it never meets
   // another write.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       fb_wen <= '0;
     end else if (clear_write) begin
       fb_wen <= '1;
@@ -775,7 +786,7 @@ module chamois_sequencer import chamois_pkg::*; (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       wt_wen <= 1'b0;
     end else begin
       wt_wen <= weight_write;
@@ -790,6 +801,7 @@ module chamois_sequencer import chamois_pkg::*; (
 
   // SWAP AND COUNTS
   logic [7:0] update_count;
+  logic       frame_counted;          // a frame has started since reset or BIST
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -805,15 +817,25 @@ module chamois_sequencer import chamois_pkg::*; (
     end
   end
 
+  // The count of a frame that BIST cut short is dropped, and the last
+  // complete frame's count stays.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pass_rst_n) begin
       update_count <= 8'd0;
-      updates_last_frame <= 8'd0;
+      frame_counted <= 1'b0;
     end else if (frame_start) begin
       update_count <= {7'd0, update_done};
-      updates_last_frame <= update_count;
+      frame_counted <= 1'b1;
     end else if (update_done && update_count != 8'hff) begin
       update_count <= update_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      updates_last_frame <= 8'd0;
+    end else if (frame_start && frame_counted) begin
+      updates_last_frame <= update_count;
     end
   end
 

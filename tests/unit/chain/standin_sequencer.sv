@@ -2,6 +2,7 @@
 module chamois_sequencer import chamois_pkg::*; (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              bist_running,
   input  logic [3:0]                        forget,
   input  logic [ENTRY_BITS-1:0]             delta,
   input  logic                              factor_clear,

@@ -7,6 +7,7 @@ module tb_sequencer;
   always #0.5 clk = !clk;
 
   logic                      rst_n;
+  logic                      bist_running = 1'b0;
   logic [3:0]                forget;
   logic [31:0]               delta;
   logic                      factor_clear;
