@@ -803,6 +803,8 @@ module chamois_tb;
   int reg_first_index = 0;                      // case samples around the last access
   int reg_last_index = 0;
   real reg_ack_time = 0.0;
+  longint reg_request_cycle = 0;                // clk cycles of the last access's request and acknowledge
+  longint reg_ack_cycle = 0;
   real reg_end_time = -1.0;                     // reg_clk falling edge on which the last access ended
   int reg_count = 0;
 
@@ -828,6 +830,7 @@ module chamois_tb;
     reg_addr = addr;
     reg_wdata = write ? wdata : $urandom;
     reg_first_index = sent_index;
+    reg_request_cycle = cycle;
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -838,6 +841,7 @@ module chamois_tb;
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
     reg_ack_time = $realtime;
+    reg_ack_cycle = cycle;
     reg_last_index = sent_index;
     reg_cycles = waited;
     if (addr[11:8] != 0 && addr[7:0] >= WEIGHT_OFFSET) begin
@@ -1541,6 +1545,10 @@ module chamois_tb;
   localparam int MEET_RESTART = 2;              // BIST_START again halfway
 
   longint bist_reference = 0;
+  longint bist_request_cycle = 0;               // request of the BIST_START write
+  longint bist_busy_cycle = 0;                  // request of the last STATUS read with BIST busy
+  longint bist_end_cycle = 0;                   // acknowledge of the first STATUS read without it
+  logic [31:0] bist_end_status;
   int bist_delay_chain = 1;                     // DELAY0 and DELAY1 written while BIST runs
   int held_delay_chain = 4;                     // DELAY0 written across rst_n, then DELAY1
 
@@ -1553,9 +1561,11 @@ module chamois_tb;
     int polls;
     reg_write_word(CONTROL_ADDR, 32'h100 | (case_control & 32'hFF));
     start = cycle;
+    bist_request_cycle = reg_request_cycle;
     reg_read(STATUS_ADDR, status);
     if (status[2] !== 1'b1)
       fail($sformatf("STATUS %08h after BIST_START: BIST not busy", status));
+    bist_busy_cycle = reg_request_cycle;
     if (meet == MEET_RESTART) begin
       while (cycle < start + bist_reference / 2)
         @(negedge clk);
@@ -1584,10 +1594,14 @@ module chamois_tb;
     polls = 0;
     do begin
       reg_read(STATUS_ADDR, status);
+      if (status[2] === 1'b1)
+        bist_busy_cycle = reg_request_cycle;
       polls++;
       if (polls > 2000)
         fail("BIST never ended");
     end while (status[2] === 1'b1);
+    bist_end_cycle = reg_ack_cycle;
+    bist_end_status = status;
     duration = cycle - start;
     if (status[3] !== 1'b1 || status[4] !== expect_pass)
       fail($sformatf("STATUS %08h after BIST, expected done and pass %0d", status, expect_pass));
@@ -1595,6 +1609,35 @@ module chamois_tb;
       note($sformatf("BIST with a second BIST_START ended %0d cycles after the first", duration));
     else
       note($sformatf("BIST ended %0d cycles after BIST_START", duration));
+  endtask
+
+  // Polls the full clear after the BIST that run_memory_test has just seen end. The polls on
+  // either side bound both falls, and the clear must end within 128 cycles of BIST busy.
+  task automatic check_clear_after_bist(input string what);
+    logic [31:0] status;
+    longint clear_busy_cycle;
+    longint shortest;
+    longint longest;
+    int polls;
+    status = bist_end_status;
+    clear_busy_cycle = bist_end_cycle;
+    polls = 0;
+    while (status[1] === 1'b1) begin
+      reg_read(STATUS_ADDR, status);
+      if (status[1] === 1'b1)
+        clear_busy_cycle = reg_request_cycle;
+      polls++;
+      if (polls > 200)
+        fail($sformatf("STATUS %08h: full clear after %s never ended", status, what));
+    end
+    shortest = clear_busy_cycle - bist_end_cycle;
+    longest = reg_ack_cycle - bist_busy_cycle;
+    note($sformatf("%s: BIST busy fell %0d to %0d cycles after the BIST_START request, the full clear %0d to %0d cycles after that",
+                   what, bist_busy_cycle - bist_request_cycle, bist_end_cycle - bist_request_cycle,
+                   shortest < 0 ? 0 : shortest, longest));
+    if (shortest > CLEAR_SAMPLES * SAMPLE_CYCLES)
+      fail_later($sformatf("full clear after %s still busy %0d cycles after BIST busy fell (STATUS read at cycle %0d)",
+                           what, shortest, clear_busy_cycle));
   endtask
 
   // RUNS
@@ -1827,6 +1870,7 @@ module chamois_tb;
   int fault_macro = 2;                          // factor bank 1
   int fault_address = 117;                      // spare word
   int bist_point = 296;                         // case sample of BIST_START, after update 15
+  int skip_chain = 2;                           // skips updates 13 to 15 and the flush after BIST
   int clear_chains [2] = '{0, 5};               // factor clear in the extremes case
   localparam int EXTREMES_SAMPLES = 600;
 
@@ -1841,6 +1885,7 @@ module chamois_tb;
     start_core();
     start_noise_stream();
     run_memory_test(MEET_NONE, 1'b1, bist_reference);
+    check_clear_after_bist("BIST alone");
     stop_stream();
 
     // BIST started while updates 13 to 15 and the flush are in flight, and BIST_START again
@@ -1854,7 +1899,10 @@ module chamois_tb;
     chamois_macro_fault::value = 1'b1;
     chamois_macro_fault::enable = 1'b1;
     fork
-      run_memory_test(MEET_RESTART, 1'b0, duration);
+      begin
+        run_memory_test(MEET_RESTART, 1'b0, duration);
+        check_clear_after_bist("BIST against passes in flight");
+      end
       begin
         wait_samples(8);
         stop_stream();
@@ -1871,14 +1919,42 @@ module chamois_tb;
     if (value[2:1] != 2'b10)
       fail($sformatf("chain %0d STATUS %08h after a failing BIST: expected done, not busy", fault_chain, value));
 
-    // Function after the test, which met passes in flight, with the stuck bit still in a spare word
+    // Function after the test, which met passes in flight, with the stuck bit still in a spare word.
+    // No frame has completed since reset, so every chain counts no updates. One chain skips
+    // updates 13 to 15 and the flush, and adapts again for the swap. No flush has ended on it
+    // since the clear, so its swap keeps the zero weights and sets its overrun flag.
+    for (int s = SWAP_SAMPLE; s < case_samples; s++)
+      case_cancel[s][24*skip_chain +: 24] = case_rx[s][24*skip_chain +: 24];
     begin_case(1'b1);
+    wait_sent(16);
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      if (value[15:8] != 0)
+        fail_later($sformatf("chain %0d STATUS %08h in the first frame after BIST: %0d updates in the last complete frame, expected 0",
+                             c, value, value[15:8]));
+    end
+    wait_sent(FIRST_UPDATE_SAMPLE + 12 * UPDATE_SPACING + 4);
+    reg_write_word(CONTROL_ADDR, case_control & ~(32'h1 << skip_chain) & 32'hFF);
+    if (reg_last_index >= FIRST_UPDATE_SAMPLE + 13 * UPDATE_SPACING - 1)
+      fail("bench: CONTROL write acknowledged after the command of update 13");
+    wait_sent(300);
+    reg_write_word(CONTROL_ADDR, case_control & 32'hFF);
     wait_sent(440);
     poll_chains(0, 1'b0, 1'b0);
     wait_sent(SWAP_SAMPLE + 1);
-    poll_chains(0, 1'b1, 1'b0);
+    for (int c = 0; c < CHAINS; c++) begin
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      if (value[31:16] != swaps_seen[c] + (c == skip_chain ? 0 : 1) || value[3] !== (c == skip_chain)
+          || value[1:0] != 0)
+        fail($sformatf("chain %0d STATUS %08h after the first swap since BIST, expected %0d swaps and overrun %0d",
+                       c, value, swaps_seen[c] + (c == skip_chain ? 0 : 1), c == skip_chain));
+    end
+    reg_expect(OVERRUN_ADDR, 32'h1 << skip_chain, "OVERRUN after a swap without a flush since BIST");
     check_top_running();
     check_weights(fault_chain);
+    for (int w = 0; w < 2 * TAPS; w += 4)
+      reg_expect(weight_addr(skip_chain, w), 0, $sformatf("chain %0d weight word %0d after a swap without a flush",
+                                                         skip_chain, w));
   endtask
 
   // Reads back every chain register that the case wrote.

@@ -218,10 +218,6 @@ In the flow but switched off, each with its trial record:
 
 Also open outside sign-off:
 
-- The full clear after a BIST run that meets passes in flight ended about
-  1,390 cycles after the BIST in a probe of the bist run, where the
-  specification gives 128 cycles or less for a full clear. The bench does
-  not check that bound; it stays an open question of the specification.
 - The memories are the kit's abstract models, with no layout and a typical
   Liberty view only (doc/integration.rst).
 
