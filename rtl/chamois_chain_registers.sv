@@ -104,7 +104,10 @@ module chamois_chain_registers
 
   // OVERRUN FLAG
   // The top clears it through its OVERRUN register, which arrives here as a
-  // write of 1 to STATUS bit 3. A new overrun in the same cycle wins.
+  // write of 1 to STATUS bit 3. A new overrun in the same cycle wins. The top
+  // copies the flag from the overrun pulse and from the acknowledge of that
+  // write, so the flag must change a cycle after the pulse and with the
+  // acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n)
       overrun_flag <= 1'b0;

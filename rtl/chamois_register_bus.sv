@@ -64,20 +64,24 @@ module chamois_register_bus
   // A chain clears its own overrun flag on a write of 1 to STATUS bit 3.
   localparam logic [7:0] CHAIN_STATUS_OFFSET = 8'h10;
   localparam logic [31:0] CHAIN_OVERRUN_CLEAR = 32'h0000_0008;
+  localparam logic [5:0] CHAIN_STATUS_WORD = 6'(CHAIN_STATUS_OFFSET >> 2);
 
   logic [3:0]        region;
   logic [5:0]        top_word;
   logic              top_access;
   logic              overrun_write;
+  logic              status_write;      // host write to a chain's STATUS
   logic [CHAINS-1:0] chain_mask;
   logic              start;             // access_valid a cycle later
   logic              start_top_write;
   logic              start_overrun;
+  logic              start_status_write;
   logic [CHAINS-1:0] start_mask;
   logic              top_write;
   logic [CHAINS-1:0] pending;
   logic [31:0]       top_read;
   logic              chains_clearing;
+  logic [CHAINS-1:0] overrun_late;
 
   // partition bus, one node under each pair of partitions
   logic [CHAINS-1:0] forward_request [GROUPS];
@@ -101,6 +105,7 @@ module chamois_register_bus
   assign top_word = access_word[5:0];
   assign top_access = region == 4'd0;
   assign overrun_write = top_access && access_write && top_word == OVERRUN_WORD;
+  assign status_write = !top_access && access_write && top_word == CHAIN_STATUS_WORD;
 
   // Chains that take part in the access: the addressed chain, or those whose
   // overrun flag an OVERRUN write clears.
@@ -115,6 +120,7 @@ module chamois_register_bus
       start <= access_valid;
     start_top_write <= top_access && access_write;
     start_overrun <= overrun_write;
+    start_status_write <= status_write;
     start_mask <= chain_mask;
   end
 
@@ -147,11 +153,9 @@ module chamois_register_bus
       adapt_enable <= '1;
       bist_write <= 1'b0;
       test_write <= 1'b0;
-      overrun_clear <= '0;
     end else begin
       bist_write <= top_write && top_word == CONTROL_WORD && access_wdata[BIST_START_BIT];
       test_write <= top_write && top_word == TEST_WORD;
-      overrun_clear <= top_write && top_word == OVERRUN_WORD ? access_wdata[CHAINS-1:0] : '0;
       if (top_write && top_word == CONTROL_WORD)
         adapt_enable <= access_wdata[CHAINS-1:0];
     end
@@ -195,7 +199,11 @@ module chamois_register_bus
         end
         forward_write[g] <= access_write;
         forward_address[g] <= start_overrun ? CHAIN_STATUS_OFFSET : {top_word, 2'b00};
-        forward_wdata[g] <= start_overrun ? CHAIN_OVERRUN_CLEAR : access_wdata;
+        // Chain STATUS is read-only, so a host write to it goes out with zero data
+        // and leaves the overrun flag alone.
+        forward_wdata[g] <= start_overrun ? CHAIN_OVERRUN_CLEAR
+                          : start_status_write ? '0
+                          : access_wdata;
       end
     end else begin : g_link
       always_ff @(posedge clk) begin
@@ -286,6 +294,22 @@ module chamois_register_bus
   assign chains_clearing = return_clearing[0];
   assign chains_bist_busy = return_bist_busy[0];
   assign chains_bist_pass = return_bist_pass[0];
-  assign chains_overrun = return_overrun[0];
+
+  // OVERRUN ORDER
+  // The top's OVERRUN copies each chain's flag at a fixed delay, so that both show a set
+  // and a clear that meet in the same order. The chain's flag is set a cycle after its
+  // pulse and cleared in the cycle of its acknowledge, and the pulse wins a tie. The
+  // pulse therefore takes two registers here and the acknowledge of the clear one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_late <= '0;
+      chains_overrun <= '0;
+      overrun_clear <= '0;
+    end else begin
+      overrun_late <= return_overrun[0];
+      chains_overrun <= overrun_late;
+      overrun_clear <= start_overrun ? pending & return_ack[0] : '0;
+    end
+  end
 
 endmodule
