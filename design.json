@@ -79,6 +79,7 @@
       "+test=delays",
       "+test=config",
       "+test=clear_samples",
+      "+test=overrun",
       "+test=scan",
       "+test=shift"
     ]

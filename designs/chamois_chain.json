@@ -70,6 +70,7 @@
       "+test=delays",
       "+test=config",
       "+test=clear_samples",
+      "+test=overrun",
       "+test=scan",
       "+test=shift"
     ]

@@ -2269,6 +2269,75 @@ module chamois_tb;
     check_top_running();
     while (source == SOURCE_CASE)
       @(negedge clk);
+  // OVERRUN
+  // Chains 6 and 7 adapt on noise with adaptation off from frame sample 250 to 320, so that their
+  // swap at sample 508 finds no flush and sets their overrun flags, and their weights stay zero.
+  // The other chains do not adapt, and every sample passes through.
+  localparam logic [31:0] OVERRUN_CONTROL = 32'hC0;
+  localparam int OVERRUN_CHAIN = 6;             // cleared against its own swap
+  localparam int KEPT_CHAIN = 7;                // left set
+  int overrun_offset = 60;                      // clk cycles from the rx_valid of frame sample 505
+  int stream_base = 0;                          // samples sent before frame sample 0
+
+  task automatic wait_frame_sample(input int n);
+    while (samples_sent < stream_base + n + 1)
+      @(negedge clk);
+  endtask
+
+  // OVERRUN bit c against STATUS[3] of chain c. A mismatch leaves the later checks meaningful.
+  task automatic expect_overrun_views(input int c, input bit expected, input bit either, input string what);
+    logic [31:0] top;
+    logic [31:0] status;
+    string outcome;
+    outcome = either ? "set or both clear" : expected ? "set" : "clear";
+    reg_read(OVERRUN_ADDR, top);
+    reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), status);
+    if (top[c] !== status[3] || (!either && top[c] !== expected))
+      fail_later($sformatf("%s: OVERRUN reads %08h and chain %0d STATUS %08h at %0d ns, expected both %s", what,
+                           top, c, status, longint'($realtime), outcome));
+  endtask
+
+  task automatic run_overrun();
+    logic [31:0] value;
+    longint start;
+    watchdog_us = 40.0;
+    start_core();
+    reg_write_word(CONTROL_ADDR, OVERRUN_CONTROL);
+    stream_base = samples_sent;
+    start_noise_stream();
+    random_left = FRAME_SAMPLES + 64;
+    wait_frame_sample(250);
+    reg_write_word(CONTROL_ADDR, 32'h0);
+    wait_frame_sample(320);
+    reg_write_word(CONTROL_ADDR, OVERRUN_CONTROL);
+
+    // The clear of chain 6 reaches the core within a few cycles of its overrun, and the flag
+    // then reads the same in both places, whichever came first.
+    wait_frame_sample(SWAP_SAMPLE - 3);
+    start = cycle;
+    while (cycle < start + overrun_offset)
+      @(negedge clk);
+    reg_write_word(OVERRUN_ADDR, 32'(1 << OVERRUN_CHAIN));
+    start = cycle;
+    while (cycle < start + 300)
+      @(negedge clk);
+    expect_overrun_views(OVERRUN_CHAIN, 1'b0, 1'b1,
+                         $sformatf("OVERRUN write %0d cycles after frame sample 505", overrun_offset));
+    expect_overrun_views(KEPT_CHAIN, 1'b1, 1'b0, "overrun of the chain not written");
+    reg_read(OVERRUN_ADDR, value);
+    note($sformatf("OVERRUN write %0d cycles after frame sample 505: OVERRUN reads %02h", overrun_offset,
+                   value[7:0]));
+
+    // Chain STATUS is read-only, so neither write changes the flag.
+    wait_frame_sample(FRAME_SAMPLES + 40);
+    reg_write_word(chain_addr(KEPT_CHAIN, CHAIN_STATUS_OFFSET), 32'h0000_0008);
+    reg_write_word(chain_addr(OVERRUN_CHAIN, CHAIN_STATUS_OFFSET), 32'hFFFF_FFFF);
+    expect_overrun_views(KEPT_CHAIN, 1'b1, 1'b0, "after a write of 1 to chain STATUS[3]");
+    expect_overrun_views(OVERRUN_CHAIN, value[OVERRUN_CHAIN], 1'b0, "after a write of ones to chain STATUS");
+
+    reg_write_word(OVERRUN_ADDR, OVERRUN_CONTROL);
+    expect_overrun_views(OVERRUN_CHAIN, 1'b0, 1'b0, "after OVERRUN cleared");
+    expect_overrun_views(KEPT_CHAIN, 1'b0, 1'b0, "after OVERRUN cleared");
   endtask
 
   // Accesses once scan mode is set, with capture bursts when the register port has no clock.
@@ -2498,13 +2567,15 @@ module chamois_tb;
       "config": reg_offset_ns = 2.6;
       "clear_samples": reg_offset_ns = 4.9;
       "scan": reg_offset_ns = 3.1;
+      "overrun": reg_offset_ns = 0.7;
       default: reg_offset_ns = 1.3;
     endcase
 
-    // The runs that read many results over the register port run it faster. The port is
-    // asynchronous, and the other runs keep its own period.
+    // The runs that read many results over the register port run it faster, and so does the run
+    // that times a write against a swap. The port is asynchronous, and the other runs keep its own period.
     case (test_name)
-      "workload", "bist", "idle", "delays", "config", "clear_samples": reg_period_ns = FAST_REG_PERIOD_NS;
+      "workload", "bist", "idle", "delays", "config", "clear_samples", "overrun":
+        reg_period_ns = FAST_REG_PERIOD_NS;
       default: reg_period_ns = REG_PERIOD_NS;
     endcase
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
@@ -2528,6 +2599,7 @@ module chamois_tb;
       "clear_samples": run_clear_samples();
       "scan": run_scan();
       "shift": run_shift();
+      "overrun": run_overrun();
       default: fail({"unknown test ", test_name});
     endcase
     stop_stream();
