@@ -186,10 +186,14 @@ proc chamois_slew_wire_dominated {driver net target} {
   return [expr {[chamois_slew_worst_sink $net] - $driver_slew > $target / 4.0}]
 }
 
-# Moves the far sinks of NET to a new buffer at their centroid; returns 1
-# if it did. A net with fewer than two far sinks, or with no near one, is
-# left to the sizing.
+# Moves the far sinks of NET to a new buffer at their centroid; returns the
+# new net, or "" if it left NET alone. A clock net, or one with fewer than
+# two far sinks or no near one, is left to the sizing. The new net is not
+# split again.
 proc chamois_slew_split {driver net target name} {
+  if {[llength [get_property $driver clocks]]} {
+    return ""
+  }
   set driver_slew [get_property $driver slew_max]
   set worst [chamois_slew_worst_sink $net]
   set midpoint [expr {($driver_slew + $worst) / 2.0}]
@@ -210,15 +214,15 @@ proc chamois_slew_split {driver net target name} {
     }
   }
   if {[llength $far] < 2 || [llength $far] == [llength $sinks]} {
-    return 0
+    return ""
   }
   set driver_cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]
   if {![regexp {_ASAP7_75t_([A-Z]+)$} $driver_cell -> vt]} {
-    return 0
+    return ""
   }
   set buffer_cell BUFx4_ASAP7_75t_$vt
   if {[get_lib_cells -quiet */$buffer_cell] eq ""} {
-    return 0
+    return ""
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {$x / [llength $far] / $dbu}]
@@ -228,8 +232,12 @@ proc chamois_slew_split {driver net target name} {
   # OpenROAD (signal 11 in makeNewInstName) on the first trial.
   insert_buffer -buffer_cell $buffer_cell -load_pins $far -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  utl::report "CHAMOIS slew split: $net_name, [llength $far] of [llength $sinks] sinks to $buffer_cell $name at [format {%.2f %.2f} $x $y], worst [format %.1f $worst], driver [format %.1f $driver_slew], target [format %.1f $target]"
-  return 1
+  # the resizer numbers both names
+  set new_net [get_nets -of_objects [lindex $far 0]]
+  set buffer [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]
+  set new_net [get_full_name $new_net]
+  utl::report "CHAMOIS slew split: $net_name, [llength $far] of [llength $sinks] sinks to $buffer_cell [get_full_name $buffer] at [format {%.2f %.2f} $x $y] on $new_net, worst [format %.1f $worst], driver [format %.1f $driver_slew], target [format %.1f $target]"
+  return $new_net
 }
 
 proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
@@ -282,7 +290,9 @@ proc chamois_slew_size {percent rounds tag {rules {}} {always 0}} {
           }
         } elseif {[chamois_slew_wire_dominated $driver $net $target]} {
           dict set split_nets $net_name $round
-          if {[chamois_slew_split $driver $net $target chamois_slew_split${tag}_$split]} {
+          set new_net [chamois_slew_split $driver $net $target chamois_slew_split${tag}_$split]
+          if {$new_net ne ""} {
+            dict set split_nets $new_net $round
             incr split
             incr changed
             continue
