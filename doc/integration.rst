@@ -346,7 +346,11 @@ Memory BIST
 BIST tests the six memories of every partition with March C-, on a solid
 and then a checkerboard background. During the test each chain passes its
 receive samples through and does not adapt, and a full clear follows.
-A BIST pass takes 1,727 ``clk`` cycles (Measurements, Results).
+From the cycle in which the core performs the write of BIST_START, STATUS[2]
+stays set for 1,549 ``clk`` cycles, and the full clear after it ends within
+128 more. The gate-level BIST check reads both ended 1,727 ``clk`` cycles after
+its write of BIST_START was acknowledged, its polls included (Measurements,
+Results).
 
 =================  ==================  ====================================================
 Register           Address             Bits

@@ -357,7 +357,8 @@ databases of b44a27d stitched again by the new stitch, through
 
   FOURSTATE PASS control outputs known for 400 clk cycles after reset, data outputs while valid
 
-Each BIST pass takes 1,727 ``clk`` cycles. Verilator spent 286 s converting
+The bench reads STATUS[2:1] clear 1,727 ``clk`` cycles after its write of
+BIST_START was acknowledged, its polls included. Verilator spent 286 s converting
 the 376 MB of C++ and 191 s compiling it on two jobs, so at about 650,000
 cells it is the practical simulator for this bench.
 

@@ -2269,6 +2269,8 @@ module chamois_tb;
     check_top_running();
     while (source == SOURCE_CASE)
       @(negedge clk);
+  endtask
+
   // OVERRUN
   // Chains 6 and 7 adapt on noise with adaptation off from frame sample 250 to 320, so that their
   // swap at sample 508 finds no flush and sets their overrun flags, and their weights stay zero.
