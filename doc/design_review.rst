@@ -203,3 +203,73 @@ Changes after the first implementation
        floating point (0.24 to 0.35 dB on the check channels); the datapath
        rebuilt for area.
      - Model check; partition synthesis count in runs/.
+
+Changes after the RTL freeze
+----------------------------
+
+Five faults found by simulations of the top at its pins, against the
+specification and the interface specification. All five are mended in one
+change of the RTL, which is then laid out again at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - At power-up the register side's request and hold registers are
+       undefined until its synchronised reset acts, three ``reg_clk`` edges
+       after the pin, and the core side can leave its own reset first and
+       perform whatever access they hold (a write to CONFIG, TEST or
+       CONTROL that the host never made).
+     - serious
+     - The core side takes no request while a two-flop synchroniser of the
+       ``reg_rst_n`` pin on the core clock shows it low. The pin's minimum
+       length lets the cleared request pass its synchroniser first.
+     - ``reset_min`` run from a random start of every register: every
+       writable register at its reset value after the power-up.
+   * - 22
+     - Passes in flight when BIST starts run on through it and read the
+       factor memories that BIST owns. The full clear after BIST waits for
+       them (about 1,300 cycles against 128), and the flush's late weight
+       writes set the flush flag, so a later swap takes weights computed
+       from BIST data.
+     - serious
+     - BIST resets the pass slots, the flush state, the factor clear and the
+       write enables of the sequencer. The full clear ends 112 cycles after
+       a chain's BIST.
+     - ``bist`` run: the clear within 128 cycles of STATUS[2] falling, and a
+       swap after BIST that finds no flush keeps zero weights and sets the
+       overrun flag.
+   * - 23
+     - The top's OVERRUN and the chain's STATUS[3] are two copies of one
+       flag, set and cleared a few cycles apart, so a set and a clear that
+       meet leave them disagreeing. A host write to chain STATUS clears the
+       chain's copy.
+     - status
+     - The top's copy follows the chain's flag at a fixed delay from the
+       chain's pulse and from its acknowledge of the forwarded clear. Host
+       writes to chain STATUS are forwarded with zero data.
+     - ``overrun`` run: a clear written against the set, and writes to
+       chain STATUS.
+   * - 24
+     - After a clear, a chain takes into its history a sample that arrives
+       before the one that carries ``adapt_frame``, and update 0 uses it
+       where the specification gives zero.
+     - serious
+     - After a full clear a chain takes no sample into its history before
+       the one that carries ``adapt_frame``.
+     - ``clear_samples`` run: a sample in that gap, then the
+       ``short_delays`` case against the model.
+   * - 25
+     - The update count of a frame that BIST cuts short is copied into
+       STATUS[15:8] at the next frame start.
+     - status
+     - BIST clears the count, and a frame start copies it only when a frame
+       has started since the reset or BIST.
+     - ``bist`` run: every chain STATUS counts no updates in the first frame
+       after BIST.
