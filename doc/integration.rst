@@ -446,6 +446,11 @@ the top's rests on the partition's as well.
 Open items
 ----------
 
+The RTL has changed since release 1.0 to mend five faults (design review,
+rows 21 to 25), and no layout of the current RTL is signed off yet. The views
+of release 1.0 are those of the previous RTL, and a chip must not take them
+with the current RTL's behaviour in mind.
+
 Every item that sign-off found open in release 1.0 (run 14) is below with
 its figure; the project's pending list, which sign-off reads, holds those
 still open on main:

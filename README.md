@@ -7,18 +7,21 @@ transmitter, and adapts the taps by QR-decomposition RLS computed in CORDIC
 units. The design is one hardened partition, `chamois_chain`, placed eight
 times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
-The partition `chamois_chain` is signed off (`SIGNOFF PASS`, also under
-the release bars, runs 13 and 14, and again in the whole runs 18 and 20).
-The top `chamois` is **not signed off**: in run 20, the last whole `make
-signoff`, it failed one check, electrical, on eight slew pins of one net
-(322.6 ps against 320 ps); every slack, clock, DRC, LVS and IR item
-passed. See "Status" below.
+**No layout of the current RTL is signed off.** The RTL was changed after
+its freeze to mend five faults (design review, rows 21 to 25), and both
+levels are being laid out again from it (run 21). On the previous RTL, in
+run 20, the last whole `make signoff`, the partition `chamois_chain` gave
+`SIGNOFF PASS` and the top `chamois` failed one check, electrical, on eight
+slew pins of one net (322.6 ps against 320 ps). See "Status" below.
 
 ![The whole block: the west column (register port purple, test control cyan), the south strip, and the cells of the eight partitions coloured by unit (run 14 at 58c2f35, final databases)](runs/chamois_block_58c2f35.png)
 
 ## Targets and results
 
-Figures name the run that gave them (runs/runs.rst) and the commit.
+Figures name the run that gave them (runs/runs.rst) and the commit. The
+layout figures are those of run 20 (4ed594b) and earlier runs, on the RTL
+before rows 21 to 25 of the design review; a whole run of the current RTL
+replaces them once it is recorded.
 
 | Target (requirements) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -31,7 +34,7 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 | Setup, slow corner, every mode | 0 ps | partition +4.8 ps at SS; top met at every corner and mode in its whole sign-off with the ECO (runs 18 and 20); the own flat timing of both netlists finds -38.4 ps at SS in func and capture on the top's reset into partition 0 (run 18: -33.3 ps, the best; run 17: -36.0 ps, run 14: -44.9 ps); three attempts (the repair on the global route's wires, the view edge budget, the ECO's input sizing) have not met it | run 20, 4ed594b | met in each level's sign-off; flat timing open (listed) |
 | Hold, every corner | 0 ps | partition +9.8 ps at FF; top with the ECO met in every mode and corner (worst +5.7 ps at SS in shift, +7.0 ps at FF in func); flat timing -2.1 ps at FF in func and capture (one partition output into the register bus) and -26.6 ps at FF in shift (the register port's read data, counted from a reference flop that moves when the partitions' flops join the shift clock's mean) | run 20, 4ed594b | met in each level's sign-off; flat timing open (listed) |
 | Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition 13.8 ps and 18.4 ps; top: the clocks check passes 24 of 24 items in its whole sign-off with the ECO | run 14, 58c2f35 (partition figures); runs 18 and 20, ef93a7a and 4ed594b | met at both levels |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 8 pins over at SS in every mode, worst 322.6 ps, all sinks of one net (u_meter/_2493_, 31 meter cells along the south strip), whose driver the ECO sized up and whose route the ECO's route made 43 ps slower at the far sinks; run 18: none over; load within its limit at both levels | run 20, 4ed594b | **open at the top** (run 20): the next work |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over; top: 8 pins over at SS in every mode, worst 322.6 ps, all far sinks of one net (u_meter/_2493_, 31 meter cells along the south strip), whose driver the ECO sized up and whose route the ECO's route made 43 ps slower; the ECO now splits such nets at their far sinks, and on run 20's routed top that left none over (worst 315.2 ps, trial 20a); load within its limit at both levels | run 20, 4ed594b; trial 20a | **open at the top** until a whole run confirms the split |
 | SLVT share per level | 28% | partition 18.5%, top 6.1% | run 20 own checks, 4ed594b | met |
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 20 own checks, 4ed594b | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 20 own checks, 4ed594b | met |
@@ -42,103 +45,54 @@ Figures name the run that gave them (runs/runs.rst) and the commit.
 
 ## Status
 
-The RTL is frozen at 9948327 (doc/plan.rst, RTL freeze). It passes its
-self-checking testbench bit for bit against the reference model at both
-levels, with line and branch coverage above 99% and mutation checks at both
-levels. The partition outline is fixed at 81.648 x 341.010 um.
+The RTL stands at e5526a6 (specification, RTL freeze). After the freeze at
+9948327 it was changed once, to mend five faults that simulations of the
+top at its pins had shown (design review, rows 21 to 25):
 
-**Release 1.0 is 58c2f35**, on run 14 (runs/signoff_58c2f35.rst): `make
-signoff SIGNOFF_ARGS=--record` at 58c2f35 from a clean checkout. It rebuilt
-both levels to GDS and views, signed each off whole and ran the own checks;
-its BIST and shift rows, stopped with make signoff for a CI trial, ran
-again on its databases with their own commands and passed, and its views
-row passed by hand with the -j1 fix below. Under the release bars
-(`signoff run signoff/NAME.toml --release`) the partition gives `SIGNOFF
-PASS` (30 passed) and the top `SIGNOFF FAIL` with 28 passed: slack, clocks
-and electrical fail, its three listed open items, which the release bars do
-not take as pending. So release 1.0 hands off a signed-off partition and a
-top that is not signed off.
+- At power-up the core side of the register port could perform an access
+  that the host never made, from the register side's undefined hold
+  registers. It now takes no request while it sees `reg_rst_n` low.
+- BIST now ends the passes in flight, the flush and a factor clear. The
+  full clear after it ends within 128 cycles (112 in the bench, about
+  1,300 before), and a later swap never takes weights computed from BIST
+  data.
+- The top's OVERRUN and each chain's STATUS[3] show one flag in one order,
+  and writes to chain STATUS leave it alone.
+- After a full clear a chain takes no sample into its history before frame
+  sample 0.
+- STATUS[15:8] counts only frames that completed, across BIST.
 
-`chamois_chain`: `SIGNOFF PASS` with 29 checks passed, and `SIGNOFF PASS`
-under the release bars (30 passed, its figures compared with the record).
-Its figures repeat run 13's to the picosecond.
+Each fault has a bench test that fails on the previous RTL and passes on
+the current one, in the `reset_min`, `bist`, `overrun` and `clear_samples`
+runs (tb/README.rst). The eleven runs of the self-checking testbench pass
+bit for bit against the reference model. The partition outline is fixed
+at 81.648 x 341.010 um.
 
-`chamois`: `SIGNOFF OPEN` with 27 checks passed (among them DRC, LVS,
-routing, crossings, IR drop, power, gatesim, coverage, mutants and the
-partition's level); slack, clocks and electrical are open, each on the
-pending list with its figure. Setup is met in every mode. Against run 13:
-hold at FF -43.9 to -10.7 ps, slew pins 217 to 43, clock slew 160.7 to
-127.5 ps; port register skew rose from 70.9 to 98.1 ps, and shift-mode hold
-is now on partition 0's scan inputs (-65.3 ps at SS). The own flat timing
-of both netlists fails setup by 44.9 ps (run 13: 107.9 ps) on the top's
-reset into partition 0: the slow edge that the top gives the partition's
-rst_n pin slows the partition's hold buffer behind it, and neither level's
-timing sees it (runs/trials_58c2f35.rst).
+Run 21 is `make signoff SIGNOFF_ARGS=--record` at e5526a6 from a fresh
+clone, the first layout of the current RTL at both levels. It started at
+01:32 UTC on 2026-12-28 and had not ended when this was written; its
+record will be runs/signoff_e5526a6.rst.
 
-The views row of run 14 read the views back while they were being written
-(its sub-make inherited make signoff's -j4); 55913ae runs it with -j1, and
-run by hand that way on run 14's databases it passed, negative tests too.
+Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
+RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min. The partition gave
+`SIGNOFF PASS` (29 passed). The top gave `SIGNOFF FAIL` with 29 passed:
+setup and hold met in every mode and corner (worst hold +5.7 ps at SS in
+shift), clocks 24 of 24, DRC 3 of 3, LVS and IR drop 1.77% in func, and
+electrical failed on eight slew pins at SS, worst 322.6 ps against 320 ps,
+all far sinks of one 31-sink net along the south strip whose driver the
+ECO had sized up and whose route the ECO then made slower. The ECO's slew
+step now splits such a wire-dominated net at its far sinks instead of
+sizing its driver. On run 20's routed top this left no slew pin over the
+limit after the ECO's route (worst 315.2 ps) with slack and clocks passing
+(trial 20a, runs/trials_slew_split.rst); run 21 is its first whole run.
+Of the own checks, all pass but the two listed misses, chains and flat
+timing (-38.4 ps at SS; run 18's -33.3 ps is the best).
 
-Run 18 (`make signoff SIGNOFF_ARGS=--record` at ef93a7a, the first whole
-run with the top's ECO; runs/signoff_ef93a7a.rst) was ended by the stop of
-its session during the top's DRC decks. The partition signed off again
-(`SIGNOFF PASS`, 29 passed). At the top, every slack, clock and
-electrical item passed in the whole sign-off: setup met in every mode and
-corner, hold met (worst +0.06 ps at SS in shift, +9.7 ps at FF), clocks 24
-of 24, no slew or load pin over its limit, IR drop 1.77% VDD and 1.64%
-VSS in func. Slack and electrical still failed, only because their pending
-rows had nothing left under them; both rows are off the list (887abbb,
-b7d353a). LVS, routing, IR drop, gatesim, mutants and the other checks that
-reported passed; 187 of the 512 DRC windows had reported at the stop, and
-the decks, run again alone on its final top with `--only drc`, passed (3
-of 3 items). Of the own
-checks, views, fourstate and shift passed (all three run after the stop
-with their own commands), and flat timing failed as listed (setup
--33.3 ps at SS, hold -3.0 ps at FF in func and capture, -21.8 ps at FF in
-shift). The BIST row passed too; its Verilator build took 3,490 s, and
-without Verilator's data-flow graph optimisation (1bab9c9) 470 s, with the
-same result.
-
-Run 18's make signoff would not have fitted a session: 5 h 8 min to the
-end of the top's flow, then the own checks one after another behind the
-top's sign-off. Since a58806c the own checks run in three lanes beside the
-top's sign-off, which takes 10 cores for its DRC windows, and the ECO's
-route strips every blocked pin's nets in its first session (runs 13 to 18
-lost a 17-minute session to a second stop). Run 19 is make signoff at
-1bab9c9, started at 02:37 UTC on 2026-12-27. Its partition flow took
-2 h 13 min (the ECO's route in two sessions, ending with the ECO met). The
-partition's sign-off failed one check, the RTL comparison: beside the
-top's flow and a DRC run on three cores it took 2,650 s, fell back to the
-optimised RTL and found 1,028 unmatched registers, where alone on the same
-netlist it passes in 152 s (and passed in run 18 on an identical netlist).
-So run 19 is not the closure run; 160a732 doubles the partition's
-time-outs (patience 8). The session's stop ended run 19 in the top's ECO
-route (its first session stopped on one pin without access, whose nets
-the retry stripped; the second was 30 minutes in), before the top's
-sign-off (runs/signoff_1bab9c9.rst).
-
-Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b from a fresh
-clone, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min. The partition:
-`SIGNOFF PASS` (29 passed), its netlists those of runs 18 and 19 to the
-byte. The top: `SIGNOFF FAIL` with 29 passed and electrical failed. Setup
-is met in every mode and corner, hold too (worst +5.7 ps at SS in shift,
-+7.0 ps at FF in func), clocks 24 of 24, DRC 3 of 3 (its first whole run
-inside make signoff since the ECO), LVS, IR drop 1.77% in func. The
-failure is eight slew pins at SS, worst 322.6 ps against 320 ps, all sinks
-of one 31-sink net along the south strip (u_meter/_2493_). Before the ECO
-they were at 319.1 ps; the ECO's sizing step took the driver from INVx4 to
-INVx8, which on the wires as they were gave 279.7 ps, and the ECO's route
-of the resized net (every net of a resized cell is routed again) made its
-far sinks 43 ps slower, 322.6 ps. The top's detailed route differs from run
-to run at the same thread count (its first guide count differs by one from
-run 19's), and run 18's route left no such pin. Of the own checks, all pass
-but the two listed misses: chains and flat timing (-38.4 ps at SS, -2.1 ps
-at FF in func, -26.6 ps at FF in shift; run 18's -33.3 ps stays the best).
-The next work is the slew step: a net whose far sinks sit behind kilohms
-of wire gains little from a larger driver (INVx13 on the routed wires:
-309.4 ps) and is exposed to its own re-route, so such a net wants a buffer
-near its far sinks, or the step's margin for the nets that it sends back
-to the router, then a whole make signoff.
+**Release 1.0 is 58c2f35**, on run 14 (runs/signoff_58c2f35.rst), from
+the frozen RTL. Under the release bars the partition gives `SIGNOFF PASS`
+and the top `SIGNOFF FAIL` on its then open items (slack, clocks and
+electrical), so release 1.0 hands off a signed-off partition and a top that
+is not signed off.
 
 The changes on main since the release commit, with the trials that decided
 them (routed in clones against run 14's partition views and timed alone
