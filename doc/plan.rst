@@ -329,9 +329,9 @@ Modes
   synchronised and counted (8 cycles of each clock).
 * ``shift``: scan mode 1, ``scan_enable`` 1. Each partition's clock is its
   shift clock. Partitions ``k`` and ``k+4`` share ``shift_clk[k]``. The
-  top's strip group (sample path, broadcast, meters and scheduler) shifts on
-  ``shift_clk[1]``, and its column group (register bus and test control),
-  with the ``reg_clk`` flops, on ``shift_clk[3]``.
+  top's strip group (sample path and broadcast) shifts on ``shift_clk[1]``,
+  and its core group (meters, scheduler, register bus and test control), with
+  the ``reg_clk`` flops, on ``shift_clk[3]``.
 
 Scan mode is bit 0 of the TEST register. It is clocked by the free-running
 ``clk`` and reset only by ``rst_n`` through a synchroniser of its own. While it

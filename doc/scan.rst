@@ -68,11 +68,10 @@ without racing one of the two edges. The core flops therefore lead chain 32
 and the strip follows, and the stitch stops with an error on any chain that
 would pass to a later shift clock.
 
-Because chain 32 now starts on ``shift_clk[3]``, ``scan_in[32]`` must be
-valid when ``shift_clk[3]`` rises, 2.5 ns after ``shift_clk[1]``. The shift
-constraints still count it from the strip (``shift_clk[1]``) with up to 2.0
-ns of input delay, which leaves 0.5 ns for the port's wiring. The output
-``scan_out[32]`` comes from a strip flop as before.
+Because chain 32 starts on ``shift_clk[3]``, ``scan_in[32]`` must be
+valid when ``shift_clk[3]`` rises, and the shift constraints count its input
+delay from the core group (``shift_clk[3]``). The output ``scan_out[32]``
+comes from a strip flop and counts from ``shift_clk[1]``.
 
 Order
 ~~~~~
