@@ -801,3 +801,25 @@ from global routing; area is the synthesized cell area with the macros.
      - partition 3 of 3 passed; top 3 of 3 passed
      - the top's detailed route differs from run 19's at the same thread count; the ECO's route of a resized driver's net put its far sinks 43 ps slower; own checks pass but chains and flat timing (listed)
      - signoff_4ed594b.rst
+   * - 21
+     - e5526a6, make signoff SIGNOFF_ARGS=--record (stopped in the partition's ECO route when the machine was replaced)
+     - partition
+     - partition flow to its ECO route; logs and databases lost with the machine
+     - partition global place -27.7 (TNS -296.2), after placement repair -2.7 (TNS -6.6), before the ECO -23.5 (TNS -306.4), as read from the flow's log while it ran
+     - see WNS
+     - partition -4.9 at global place
+     - not read
+     - not reached
+     - 13,276 scan flops in 4 chains of 3,319; CTS met; 576 nets sent to the ECO's route; the first layout of the RTL after design review rows 21 to 25
+     - none (this row)
+   * - 22
+     - 91479ed, make signoff SIGNOFF_ARGS=--record (started 03:19 UTC 2026-12-28)
+     - partition and top
+     - running when this row was written
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - the first whole run of the RTL after design review rows 21 to 25 and of the ECO's slew split
+     - signoff_91479ed.rst (once recorded)

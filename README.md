@@ -9,7 +9,7 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 **No layout of the current RTL is signed off.** The RTL was changed after
 its freeze to mend five faults (design review, rows 21 to 25), and both
-levels are being laid out again from it (run 21). On the previous RTL, in
+levels are being laid out again from it (run 22). On the previous RTL, in
 run 20, the last whole `make signoff`, the partition `chamois_chain` gave
 `SIGNOFF PASS` and the top `chamois` failed one check, electrical, on eight
 slew pins of one net (322.6 ps against 320 ps). See "Status" below.
@@ -68,10 +68,13 @@ runs (tb/README.rst). The eleven runs of the self-checking testbench pass
 bit for bit against the reference model. The partition outline is fixed
 at 81.648 x 341.010 um.
 
-Run 21 is `make signoff SIGNOFF_ARGS=--record` at e5526a6 from a fresh
-clone, the first layout of the current RTL at both levels. It started at
-01:32 UTC on 2026-12-28 and had not ended when this was written; its
-record will be runs/signoff_e5526a6.rst.
+Run 21, `make signoff SIGNOFF_ARGS=--record` at e5526a6 from a fresh
+clone, was stopped in the partition's ECO route when the machine was
+replaced, and its logs and databases went with it (runs/runs.rst, row 21).
+Run 22 is the same at 91479ed, which adds only records and the pending
+list without the top slew row. It started at 03:19 UTC on 2026-12-28 and
+had not ended when this was written; its record will be
+runs/signoff_91479ed.rst.
 
 Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
 RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min. The partition gave
@@ -84,7 +87,7 @@ ECO had sized up and whose route the ECO then made slower. The ECO's slew
 step now splits such a wire-dominated net at its far sinks instead of
 sizing its driver. On run 20's routed top this left no slew pin over the
 limit after the ECO's route (worst 315.2 ps) with slack and clocks passing
-(trial 20a, runs/trials_slew_split.rst); run 21 is its first whole run.
+(trial 20a, runs/trials_slew_split.rst); run 22 is its first whole run.
 Of the own checks, all pass but the two listed misses, chains and flat
 timing (-38.4 ps at SS; run 18's -33.3 ps is the best).
 
