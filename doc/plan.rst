@@ -292,14 +292,14 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-===============  ===========  ================================  ============
-Clock            Port         Period                            Modes
-===============  ===========  ================================  ============
-``clk``          clk          1.0172 ns (983.04 MHz)            func, capture
-``reg_clk``      reg_clk      8.138 ns (122.88 MHz), async      func, capture
-``shift_clk0-3`` shift_clk    5.0 ns, rising at 0, 1.25, 2.5,   shift
-                              3.75 ns
-===============  ===========  ================================  ============
+================  ===========  ================================  ============
+Clock             Port         Period                            Modes
+================  ===========  ================================  ============
+``clk``           clk          1.0172 ns (983.04 MHz)            func, capture
+``reg_clk``       reg_clk      8.138 ns (122.88 MHz), async      func, capture
+``shift_clk0-3``  shift_clk    5.0 ns, rising at 0, 1.25, 2.5,   shift
+                               3.75 ns
+================  ===========  ================================  ============
 
 Resets
 ~~~~~~

@@ -15,36 +15,36 @@ times the first estimate. The CORDIC adders (``chamois_sum4``,
 ``chamois_cordic_pair``, ``chamois_vector_pair``) and the three row stores
 make up two thirds of it.
 
-=========================  ======  ========  ==========
-Module                     Copies  Cells     Area (um2)
-=========================  ======  ========  ==========
-``chamois_sum4``           106     62,328    8,035
-``chamois_cordic_pair``    48      40,992    4,916
-``chamois_row_store``      3       27,792    3,540
-``chamois_vector_pair``    17      14,364    1,586
-``chamois_boundary``       1       7,813     1,280
-``chamois_gain``           5       7,415     884
-``chamois_mac``            1       6,908     834
-``chamois_pass_slot``      3       6,457     729
-``chamois_rotation``       1       6,255     898
-``chamois_rotation_row``   1       4,960     771
-``chamois_turn_pair``      3       3,240     397
-``chamois_sequencer``      1       3,071     346
-``chamois_regressor``      1       2,623     333
-``chamois_cordic_step``    2       2,104     246
-``chamois_history``        1       2,038     262
-``chamois_mbist``          6       1,989     226
-``chamois_entry_round``    3       1,566     181
-``chamois_forget``         3       1,469     158
-``chamois_chain_registers`` 1      1,002     115
-``chamois_factor_ram``     3       729       890
-``chamois_history_ram``    1       709       1,580
-``chamois_slot_control``   1       645       78
-``chamois_diagonal``       5       331       33
-``chamois_weight_ram``     2       328       152
-``chamois_factor_clear``   1       99        13
-``chamois_bist``           1       41        4
-=========================  ======  ========  ==========
+============================  ======  ========  ==========
+Module                        Copies  Cells     Area (um2)
+============================  ======  ========  ==========
+``chamois_sum4``              106     62,328    8,035
+``chamois_cordic_pair``       48      40,992    4,916
+``chamois_row_store``         3       27,792    3,540
+``chamois_vector_pair``       17      14,364    1,586
+``chamois_boundary``          1       7,813     1,280
+``chamois_gain``              5       7,415     884
+``chamois_mac``               1       6,908     834
+``chamois_pass_slot``         3       6,457     729
+``chamois_rotation``          1       6,255     898
+``chamois_rotation_row``      1       4,960     771
+``chamois_turn_pair``         3       3,240     397
+``chamois_sequencer``         1       3,071     346
+``chamois_regressor``         1       2,623     333
+``chamois_cordic_step``       2       2,104     246
+``chamois_history``           1       2,038     262
+``chamois_mbist``             6       1,989     226
+``chamois_entry_round``       3       1,566     181
+``chamois_forget``            3       1,469     158
+``chamois_chain_registers``   1       1,002     115
+``chamois_factor_ram``        3       729       890
+``chamois_history_ram``       1       709       1,580
+``chamois_slot_control``      1       645       78
+``chamois_diagonal``          5       331       33
+``chamois_weight_ram``        2       328       152
+``chamois_factor_clear``      1       99        13
+``chamois_bist``              1       41        4
+============================  ======  ========  ==========
 
 Cells are counted in each module without its submodules, and the memory
 wrappers' area includes their macros. ``ABC_AREA = 1`` gave 314,598 cells and

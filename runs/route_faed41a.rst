@@ -116,16 +116,16 @@ in the top's configuration afterwards (685d85f). Its whole sign-off run
 followed, with the bench of a833c8e, whose fault injection now finds the
 macro in the top's synthesized netlist.
 
-=======================================  ==================  ==================
-Stage                                    Run 9               Run 10b
-=======================================  ==================  ==================
-After the tree, setup / hold WNS         0 / 0 ps            0 / 0 ps
-Clock mux select nets repaired           none                14 nets, 33 buffers
-Global route overflow                    0                   0 (4.95% usage, 3.1 min)
-Detailed route                           73.5 min, 4 threads 41.9 min, 8 threads
-Router violations                        0                   0
-Peak memory, detailed route              10.1 GB             21.8 GB
-=======================================  ==================  ==================
+=======================================  ===================  ==================
+Stage                                    Run 9                Run 10b
+=======================================  ===================  ==================
+After the tree, setup / hold WNS         0 / 0 ps             0 / 0 ps
+Clock mux select nets repaired           none                 14 nets, 33 buffers
+Global route overflow                    0                    0 (4.95% usage, 3.1 min)
+Detailed route                           73.5 min, 4 threads  41.9 min, 8 threads
+Router violations                        0                    0
+Peak memory, detailed route              10.1 GB              21.8 GB
+=======================================  ===================  ==================
 
 The whole run ended ``SIGNOFF FAIL chamois-func: 24 passed; failed: ir,
 electrical, record; open: slack, clocks, levels``. Placement, size,
