@@ -175,11 +175,15 @@ top, ``shift_clk1``   shift             250
 top, ``shift_clk3``   shift             250
 ====================  ================  =================
 
-Run 20, the last whole ``make signoff``, passed every clock item at both
-levels (15 of 15 in the partition, 24 of 24 at the top), these port skews and
-the clock slew limit of 60 ps at TT among them. ``shift_clk0`` and
-``shift_clk2`` reach no register of the top, so their scan ports count from
-the clock pins of partitions 0, 2, 4 and 6.
+Run 22 at the partition (sign-off report) gives the mean ``clk`` arrival
+at its registers as 308.7 ps at SS, 233.5 ps at TT and 190.5 ps at FF, a
+port skew of 16.2 ps, a clock skew at its registers of 28.9 ps and a
+clock slew of 23.1 ps, and passed 15 of 15 clock items. At the top, run 20, on the RTL
+before the design review's rows 21 to 25, passed every clock item (24 of
+24), these port skews and the clock slew limit of 60 ps at TT among them;
+the top's figures for the current RTL come with its first whole sign-off.
+``shift_clk0`` and ``shift_clk2`` reach no register of the top, so their
+scan ports count from the clock pins of partitions 0, 2, 4 and 6.
 
 Both levels assume 30 ps of setup and 8 ps of hold uncertainty on every
 clock. Jitter of the chip's clocks beyond that is not covered.
@@ -319,25 +323,27 @@ pulses have passed, as the bench's bursts do. Run 11's shift simulation of both 
 netlists found two capture pulses at every partition's clock pin.
 
 The scan flops shift through an inverting path, so a chain of odd length
-delivers its input inverted. The chains, as the chain check reports them in
-runs 13, 14, 18 and 20:
+delivers its input inverted. The chains of the current RTL, as run 22's
+scan insertion reports them (flow logs of both levels; the polarity follows
+from the length). The chain check and the shift simulation on the final
+databases of both levels have not yet run on them; in runs 13 to 20, on the
+previous RTL, they confirmed every length and polarity given then:
 
-=======================  ==========  ======================  ================  =======  ========  ================================
-Chain                    Bits        Input clock             Output clock      Flops    Output    Lockup
-=======================  ==========  ======================  ================  =======  ========  ================================
-partition chains 0 to 2  4c to 4c+2  ``shift_clk[c mod 4]``  the same          3,318    true      none
-partition chain 3        4c+3        ``shift_clk[c mod 4]``  the same          3,319    inverted  none
-top chain 32             32          ``shift_clk[3]``        ``shift_clk[1]``  1,789    inverted  ``DHLx1`` after flop 157, core
-                                                                                                  tree to strip tree
-top chain 33             33          ``shift_clk[3]``        ``shift_clk[3]``  1,790    true      ``DLLx1`` after flop 1,710, core
-                                                                                                  tree to register tree
-=======================  ==========  ======================  ================  =======  ========  ================================
+=====================  ==========  ======================  ================  =======  ========  ================================
+Chain                  Bits        Input clock             Output clock      Flops    Output    Lockup
+=====================  ==========  ======================  ================  =======  ========  ================================
+partition chains 0-3   4c to 4c+3  ``shift_clk[c mod 4]``  the same          3,319    inverted  none
+top chain 32           32          ``shift_clk[3]``        ``shift_clk[1]``  1,799    inverted  ``DHLx1`` after flop 167, core
+                                                                                                tree to strip tree
+top chain 33           33          ``shift_clk[3]``        ``shift_clk[3]``  1,799    inverted  ``DLLx1`` after flop 1,719, core
+                                                                                                tree to register tree
+=====================  ==========  ======================  ================  =======  ========  ================================
 
 The ``DHLx1`` of chain 32 is transparent while ``shift_clk[3]`` is high and
 the ``DLLx1`` of chain 33 while it is low (Scan, Lockups). Every chain ends
 on a flop that the reset sets, so ``scan_out`` is known as soon as the resets
 end. A full load of the longest chain takes 3,319 shift cycles, 16.6 us at
-5 ns. The lengths are 46.1% apart, against the specification's 10% (Scan,
+5 ns. The lengths are 45.8% apart, against the specification's 10% (Scan,
 Lengths).
 
 Memory BIST
@@ -482,10 +488,10 @@ under the release bars.
 
 Also open, outside that list:
 
-* The chain lengths miss the specification's 10% across the two levels. The
-  top's two chains are balanced to 1,789 and 1,790 flops from f02d662, but
-  the partitions' chains hold 3,318 to 3,319 (runs 13 and 14), and the top would
-  need at least 5,976 scan flops to come within 10% of them.
+* The chain lengths miss the specification's 10% across the two levels. In
+  run 22 the partitions' chains hold 3,319 flops each and the top's two
+  1,799 each (45.8% apart), and the top would need at least 5,976 scan
+  flops, against its 3,598, to come within 10% of them.
 * Run 11's top shift run counted the partitions with no power. From f02d662
   the partition's shift run reads its GDS, and the top's shift run counts
   their power: 222.2 mW and 0.943% (run 13).
