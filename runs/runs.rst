@@ -813,13 +813,13 @@ from global routing; area is the synthesized cell area with the macros.
      - 13,276 scan flops in 4 chains of 3,319; CTS met; 576 nets sent to the ECO's route; the first layout of the RTL after design review rows 21 to 25
      - none (this row)
    * - 22
-     - 91479ed, make signoff SIGNOFF_ARGS=--record (started 03:19 UTC 2026-12-28)
-     - partition and top
-     - running when this row was written
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - the first whole run of the RTL after design review rows 21 to 25 and of the ECO's slew split
-     - signoff_91479ed.rst (once recorded)
+     - 91479ed, make signoff SIGNOFF_ARGS=--record (stopped in the top's detailed route by the session's end); partition sign-off again at 31bac3c
+     - partition (top to its detailed route)
+     - partition flow in 2 h 48 min; partition sign-off SIGNOFF FAIL on rebuilt (pin-order files of the previous layout) and rtl; at 31bac3c, with the top's route stopped, 28 passed and rtl failed again (passes alone, --only rtl, in 196 s)
+     - partition +11.4
+     - 0
+     - partition +8.5
+     - 0
+     - partition 3 of 3 passed
+     - the first layout of the RTL after design review rows 21 to 25; partition ECO route one session; top chains 1,799 and 1,799 at scan insertion; this machine ran the partition's flow 1.25 times as long as run 20's
+     - signoff_91479ed.rst

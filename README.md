@@ -7,10 +7,11 @@ transmitter, and adapts the taps by QR-decomposition RLS computed in CORDIC
 units. The design is one hardened partition, `chamois_chain`, placed eight
 times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
-**The top of the current RTL is not yet laid out or signed off.** The RTL
-was changed after its freeze to mend five faults (design review, rows 21
-to 25). In run 22 the partition `chamois_chain` of the current RTL gave
-`SIGNOFF PASS`; the top's flow of that run was stopped in its detailed
+**No layout of the current RTL is signed off.** The RTL was changed after
+its freeze to mend five faults (design review, rows 21 to 25). In run 22
+the partition `chamois_chain` of the current RTL passed 28 of the sign-off
+command's 29 checks; its RTL comparison fails inside the whole sign-off
+and passes alone. The top's flow of that run was stopped in its detailed
 route. On the previous RTL, in run 20, the last whole `make signoff`, the
 top `chamois` failed one check, electrical, on eight slew pins of one net
 (322.6 ps against 320 ps), which the ECO's slew step now handles. See
@@ -64,14 +65,21 @@ against run 20's 33 on the same settings), and its ECO met setup and
 hold. Its sign-off inside make signoff failed two checks: `rebuilt`,
 because the pin-order files in doc/ were those of the previous layout (the
 placer moves the pins within their regions when the logic changes), and
-`rtl`, whose comparison ran out of time beside the top's flow, as in run
+`rtl`, whose comparison with the RTL as written did not end, as in run
 19. With the pin-order files regenerated (31bac3c), the same command on the
-same databases, run again with the top's detailed route paused, gave
-`SIGNOFF PASS` @@CHAIN_PASSED@@: setup +11.4 ps at SS, hold +8.5 ps at FF,
-port skew 16.2 ps, IR drop 0.32% (0.12% in shift, 27.1 mW). The top's flow
-of run 22 was stopped in its detailed route by the end of the session, so
+same databases, run again with the top's detailed route stopped, passed 28
+checks and failed `rtl` in the same way (its comparison with the RTL as
+written did not end, and the fall-back to the optimised RTL left 1,028
+regressor registers unmatched), while `signoff run ... --only rtl` on the
+same netlist passed alone in 196 s. So the partition of the current RTL
+is not signed off; every other check passed: setup +11.4 ps at SS, hold
++8.5 ps at FF, port skew 16.2 ps, IR drop 0.32% (0.12% in shift,
+27.1 mW). The top's flow of run 22 was stopped in its detailed route, so
 the top's sign-off and the own checks have not run on the current RTL.
-The top's scan insertion gave chains of 1,799 and 1,799 flops.
+The top's scan insertion gave chains of 1,799 and 1,799 flops. At this
+machine's times a whole make signoff is longer than a working session, so
+the next top layout reads run 22's partition (`make signoff-top`, then
+`make signoff-checks`).
 
 Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
 RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min: the partition
