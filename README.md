@@ -129,11 +129,13 @@ In the flow but switched off, each with its trial record:
   trial (flow/README.rst, "Partition input edges"; runs/trials_0a41bb1.rst).
 - The core tree's balance by branches (runs 15a to 15i,
   runs/trials_9a4f408.rst and runs/trials_0a41bb1.rst).
-- A shift-mode hold repair on the global route (`CHAMOIS_GRT_SHIFT_HOLD`)
-  and the shift-mode repair after the tree on the fastest wire
-  (`CHAMOIS_HOLD_WIRE`): each moved functional hold or the register
-  port's hold by 25 to 80 ps of clock estimate before the route (trials
-  16e and 17a, runs/trials_0a41bb1.rst and runs/trials_85bf8d1.rst).
+- A shift-mode hold repair on the global route (`CHAMOIS_GRT_SHIFT_HOLD`):
+  in trial 16e it crawled on the scan inputs' buffers, and in trial 17a
+  it ran in 3 minutes but moved functional hold by 25 ps of clock
+  estimate. The shift-mode repair after the tree on the fastest wire
+  (`CHAMOIS_HOLD_WIRE`) moved the register port's hold by up to 80 ps of
+  clock estimate before the route (trial 17a; runs/trials_0a41bb1.rst and
+  runs/trials_85bf8d1.rst).
 - Slew targets of their own for named input pins
   (`CHAMOIS_ECO_SLEW_PINS`): for the partitions' inputs at 100 ps the flat
   timing got worse once routed (trial 17e, runs/trials_dbf9744.rst), and a
@@ -145,6 +147,14 @@ Also open outside sign-off:
   Liberty view only (doc/integration.rst).
 
 `signoff/pending` lists every open item with its figure.
+
+The partition's planned size is corrected to 76,000 cells at
+ROTATION_CYCLES = 2, with a locked ceiling of 152,000; the specification
+(Partition size) and the run record "Rotation unit at one and two cycles an
+element" give the reason and the frame budgets at three and four cycles that
+rule out a smaller rotation unit. The top's locked figure stays at 24,000
+cells against the requirements' estimate of about 12,000, and the bars are
+applied as locked.
 
 ## Using the repository
 
