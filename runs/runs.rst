@@ -813,7 +813,7 @@ from global routing; area is the synthesized cell area with the macros.
      - 13,276 scan flops in 4 chains of 3,319; CTS met; 576 nets sent to the ECO's route; the first layout of the RTL after design review rows 21 to 25
      - none (this row)
    * - 22
-     - 91479ed, make signoff SIGNOFF_ARGS=--record (stopped in the top's detailed route by the session's end); partition sign-off again at 31bac3c
+     - 91479ed, make signoff SIGNOFF_ARGS=--record (ended in the top's detailed route, too late in the session for the top); partition sign-off again at 31bac3c
      - partition (top to its detailed route)
      - partition flow in 2 h 48 min; partition sign-off SIGNOFF FAIL on rebuilt (pin-order files of the previous layout) and rtl; at 31bac3c, with the top's route stopped, 28 passed and rtl failed again (passes alone, --only rtl, in 196 s)
      - partition +11.4

@@ -142,9 +142,12 @@ The top's flow started at 06:07 on 12 threads. Scan insertion::
 
 The global route ended at 06:41, and the detailed route's first iteration
 at 07:11 with 13,434 violations. Its process was stopped at 07:16 for the
-partition's second sign-off and not resumed before the end of the
-session, which ends the run: the top's detailed route, its ECO, its
-finishing step, its sign-off and the own checks did not run.
+partition's second sign-off. Once that sign-off had ended, too late in the
+session for the top's route, ECO, finishing step and sign-off (about
+3.5 h on this machine), the whole run was ended at 08:23: the top's
+detailed route, its ECO, its finishing step, its sign-off and the own
+checks did not run. The partition's databases of run 22 stay in the
+clone's build folder for the next layout of the top.
 
 Time on this machine
 --------------------
@@ -154,4 +157,6 @@ same settings and thread count (detailed route 57 min against 33), and
 its sign-off 62 min against 42. At these times a whole make signoff takes
 longer than a session, so the next layout of the top reads run 22's
 partition: the top's flow and sign-off alone (``make signoff-top``), then
-the own checks (``make signoff-checks``).
+the own checks (``make signoff-checks``). The partition's sign-off is to be
+run again whole with patience 16 (signoff/chamois_chain.toml), which
+doubles the RTL comparison's time-outs.

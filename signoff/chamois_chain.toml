@@ -1,12 +1,16 @@
 include = ["signoff/chamois_chain.limits.toml", "signoff/workload_$workload.toml"]
 name = "chamois_chain-$workload"
 design = "designs/chamois_chain.json"
-# Every tool's time-out is doubled (4 up to run 19). In run 19, beside the
-# top's flow and a DRC run on three cores, the RTL comparison took 2,650 s,
-# fell back to the optimised RTL and failed on 1,028 unmatched registers;
-# alone on the same netlist it passed in 152 s, as it passed in run 18. Its
-# tools' time-outs are the only part of it that load can change.
-patience = 8
+# Every tool's time-out is multiplied by 16 (4 up to run 19, 8 in
+# runs 20 to 22). In run 19, beside the top's flow and a DRC run on three
+# cores, the RTL comparison took 2,650 s, fell back to the optimised RTL and
+# failed on 1,028 unmatched registers; alone on the same netlist it passed
+# in 152 s, as it passed in run 18. In run 22 it failed in the same way at 8
+# inside the whole sign-off, once beside the top's flow (3,749 s) and once
+# with nothing else running (3,400 s), and passed alone in 196 s
+# (runs/signoff_91479ed.rst). Its tools' time-outs are the only part of it
+# that this setting changes.
+patience = 16
 
 # The flow's build folder under build/, which "make signoff" fills, and the
 # workload for power and IR drop (func or shift).

@@ -79,7 +79,8 @@ the top's sign-off and the own checks have not run on the current RTL.
 The top's scan insertion gave chains of 1,799 and 1,799 flops. At this
 machine's times a whole make signoff is longer than a working session, so
 the next top layout reads run 22's partition (`make signoff-top`, then
-`make signoff-checks`).
+`make signoff-checks`), and the partition's sign-off runs again whole
+with its time-outs doubled (patience 16).
 
 Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
 RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min: the partition
