@@ -100,21 +100,23 @@ FAIL` on its then open items (slack, clocks and electrical), so release
 1.0 hands off a signed-off partition and a top that is not signed off.
 
 The flow (flow/README.rst) has these parts beyond the installed flow's
-own steps at the top, each decided by a routed trial (runs/trials_*.rst)
-and taken through whole runs since run 18:
+own steps at the top, each decided by a routed trial (runs/trials_*.rst).
+All but the slew split have been through whole runs since run 18; no
+whole run has yet reached the top's ECO with the split.
 
 - The top's clock tree: the core tree delayed as a whole on its mux's
   functional input towards the strip's port registers, the scan enable
   through a tree of buffers, leaves cut through the tree builder's wire
   buffers, and no clock wire over 80 um (trial 16d,
   runs/trials_0a41bb1.rst).
-- The top's ECO stage (`eco-top`) on the routed database, with sign-off's
-  extraction: a functional pass (slew step, setup and hold repair) and a
+- The top's ECO stage (`eco-top`) on the routed and extracted database: a
+  functional pass (slew step, setup and hold repair) and a
   shift-mode pass for hold that reads the functional pass's database, then
   one detailed route of the changed nets, which the installed router takes
   as a route of the whole top (trials 16b, 17b and 17c,
-  runs/trials_0a41bb1.rst and runs/trials_85bf8d1.rst). Only the cells that it adds or changes are
-  legalised, and new cells take their rows' orientation.
+  runs/trials_0a41bb1.rst and runs/trials_85bf8d1.rst). Only the cells
+  that it adds or changes are legalised, and new cells take their rows'
+  orientation.
 - The ECO's slew step: the driver of a pin over 90% of the slew limit on
   the extracted wires is sized up one step at a time (trial 17d,
   runs/trials_dbf9744.rst), and a wire-dominated net, whose worst sink is
