@@ -120,7 +120,13 @@ the whole run it was 64.6 KB before the fall-back. So the comparison
 passes on run 22's partition when it runs alone, and fails inside the
 whole sign-off even with nothing else on the machine; in run 19 it failed
 in the same way beside the top's flow, and in run 20 it passed inside the
-whole run (2,040 s). The cause inside the command is not known. Every
+whole run (2,040 s). The cause inside the command is not known. Two probes on the same netlist
+(patience 8, beside a CI run in a clean clone) narrow it: with ``--only
+equiv,rtl`` the comparison passed in 266 s, and with fifteen checks
+(``--only rtl,equiv,crossings,lvs,parasitics,slack,electrical,corners,
+structure,placement,size,grid,design,macros,routing``) in 614 s. So it
+fails only beside the checks left out there: bench, coverage, gatesim,
+mutants, drc, power, ir, exceptions, constrained, clocks and sdc. Every
 other check of the partition passed at 31bac3c: setup +11.4 ps at SS,
 hold +8.5 ps at FF (report.json ``setup_slack_ns`` 0.011446,
 ``hold_slack_ns`` 0.008461), port skew 16.2 ps, clock skew 28.9 ps, clock
