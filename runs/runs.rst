@@ -823,3 +823,14 @@ from global routing; area is the synthesized cell area with the macros.
      - partition 3 of 3 passed
      - the first layout of the RTL after design review rows 21 to 25; partition ECO route one session; top chains 1,799 and 1,799 at scan insertion; this machine ran the partition's flow 1.25 times as long as run 20's
      - signoff_91479ed.rst
+   * - 23
+     - 7e4f776, partition sign-off on run 22's databases (patience 16) beside make signoff-top
+     - partition sign-off; top to its detailed route
+     - partition sign-off SIGNOFF FAIL on rtl alone (28 passed; the command builds a larger proof problem with a smaller budget when the simulation checks share its run; passes alone in 196 s; listed as a tool row); top detailed route still repairing after 3.5 h
+     - partition +11.4
+     - 0
+     - partition +8.5
+     - top 0 at global route
+     - partition 3 of 3 passed; top 151 violations after 17 iterations
+     - figures equal to run 22's; top flow to its global route equal to run 22's (same chains and pins), its detailed route not
+     - signoff_7e4f776.rst

@@ -8,8 +8,12 @@ design = "designs/chamois_chain.json"
 # in 152 s, as it passed in run 18. In run 22 it failed in the same way at 8
 # inside the whole sign-off, once beside the top's flow (3,749 s) and once
 # with nothing else running (3,400 s), and passed alone in 196 s
-# (runs/signoff_91479ed.rst). Its tools' time-outs are the only part of it
-# that this setting changes.
+# (runs/signoff_91479ed.rst). At 16, in run 23, it failed the same way
+# (4,558 s) and passed alone in 196 s (runs/signoff_7e4f776.rst); it is
+# listed in signoff/pending as the command's own behaviour. The whole
+# sign-off's time, 5,162 s in run 23, is set by its mutation run, not by
+# this setting. Its tools' time-outs are the only part of it that this
+# setting changes.
 patience = 16
 
 # The flow's build folder under build/, which "make signoff" fills, and the

@@ -1,0 +1,95 @@
+Run 23: the partition's sign-off and the top's flow at 7e4f776
+==============================================================
+
+Run 23 is two commands in run 22's clone under /var/cache, taken to
+7e4f776 (the commits after 91479ed change documents, records, the
+pin-order files and the partition's patience only), started at 11:01 UTC
+on 2026-12-28:
+
+- ``signoff run signoff/chamois_chain.toml -j 4 --record`` on run 22's
+  partition databases, with patience 16;
+- ``make signoff-top SIGNOFF_ARGS=--record``: the top's flow (12 threads)
+  on run 22's partition views, then its sign-off and shift-workload run.
+
+The two ran side by side. A clean clone's CI did not run beside them.
+
+Partition sign-off
+------------------
+
+From 11:01 to 12:27 (5,162 s)::
+
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 196 s
+  PASS  lvs          7 of 7 items passed, 387 s
+  PASS  slack        54 of 54 items passed, 2148 s
+  PASS  bench        14 of 14 items passed, 3065 s
+  PASS  clocks       15 of 15 items passed, 3529 s
+  PASS  gatesim      22 of 22 items passed, 4440 s
+  FAIL  rtl          5 of 6 items passed, 4558 s
+        fail registers: 1028 of 13418 registers' next states differ from the RTL: u_regressor.regressor[0], ...
+  PASS  drc          3 of 3 items passed, 4745 s
+  PASS  mutants      2 of 2 items passed, 5162 s
+  SIGNOFF FAIL chamois_chain-func (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+
+The 18 figures that ``--record`` wrote equal run 22's (runs/signoff.csv
+unchanged): setup +11.4 ps at SS, hold +8.5 ps at FF, 76.5 mW, 68,721
+logic cells. With the pin-order files of 31bac3c, ``rebuilt`` passed.
+
+The RTL comparison failed as in run 22, now with its time-outs doubled.
+Its working folder shows where: the proof problem that it handed to ABC
+held 64.8 KB with a budget of 100 conflicts (its command line,
+``&fraig -x -C 100; &sat -a -z -C 100``); that step did not end within its
+time-out (read of the written RTL at 11:03, fall-back to the optimised RTL
+from 11:52), and the fall-back left the regressor's 1,028 registers
+unmatched and 172 registers of the RTL without a partner.
+
+Every run in which the comparison passed on this netlist (runs 22 and 23,
+``--only rtl``, ``--only equiv,rtl`` and the fifteen-check probe) handed
+ABC a problem of 40.2 KB with a budget of 3,000 conflicts
+(``&fraig -x -C 3000``). A probe from 15:00 with
+``--only rtl,bench,coverage,gatesim,mutants -j 4`` set up the 64.8 KB
+problem with the budget of 100 again within two minutes of its start.
+So the command builds a different problem for the same netlist and RTL
+when the simulation checks share its run; what it builds then does not
+end. This is the sign-off command's behaviour, not the design's, and it is
+listed in signoff/pending as ``chamois_chain-func:rtl`` with a reason
+that starts with ``tool:``. Its stand-in, on the same netlist, from 14:56::
+
+  signoff run signoff/chamois_chain.toml --only rtl -j 1 --out build/signoff/chain-rtl-stand
+  PASS  rtl          6 of 6 items passed, 196 s
+  SIGNOFF PARTIAL chamois_chain-func (not signed off): 1 passed; ...
+
+With that row, the whole sign-off of the partition ends ``SIGNOFF OPEN``
+at best, never ``SIGNOFF PASS``; and an ``--only rtl`` run fails on the
+row, since nothing fails under it there.
+
+Top flow
+--------
+
+The top's flow started at 11:01 on 12 threads. To its detailed route it
+repeats run 22: the same scan insertion (3,598 flops, 23 off the chains;
+chains 32 and 33 of 1,799 flops, lockup latches after flops 167 and
+1,719), the same stage figures::
+
+  CHAMOIS global_place: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -42.1 ps
+  CHAMOIS place_repair: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+
+and the same pin positions (scripts/pin_order.tcl on this run's
+3_2_place_iop.odb gives doc/chamois_pins.csv of 31bac3c to the byte). The
+global route ended at 11:34 with no overflow (20,816 nets, 339,075 um).
+
+The detailed route started at 11:34. Its first guide count differs from
+run 22's (``M2 guide region query size`` 55,585), and so do its
+violation counts: 12,951 after the first iteration (run 22: 13,434),
+then 4,355, 3,768, 1,843, 1,543 and down to 151 after the seventeenth
+iteration at 15:04. The first two iterations took 25 min each with the
+12 threads busy (4 h 8 min and 4 h 32 min of CPU); from the fourth on,
+each took 6 to 12 min at one to two and a half threads' worth of CPU,
+and from the twelfth at about one: in each iteration one worker spends
+about 5 min on one region while the rest of the die takes a minute, so
+the remaining violations lie in a few dense regions. After the fifteenth
+iteration, 177 violations on M2 to V4: 90 end-of-line keep-outs, 34
+shorts, 23 metal spacings, 20 end-of-line and 10 cut spacings. Run 20's
+top route, on the previous RTL, took 1 h 5 min; the top's RTL changes of
+rows 21 to 25 are in the register port, the scheduler and the register
+bus, and the west column holds 724 cells as it did in runs 14 to 20.

@@ -8,11 +8,13 @@ units. The design is one hardened partition, `chamois_chain`, placed eight
 times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 
 **No layout of the current RTL is signed off.** The RTL was changed after
-its freeze to mend five faults (design review, rows 21 to 25). In run 22
-the partition `chamois_chain` of the current RTL passed 28 of the sign-off
-command's 29 checks; its RTL comparison fails inside the whole sign-off
-and passes alone. The top's flow of that run was stopped in its detailed
-route. On the previous RTL, in run 20, the last whole `make signoff`, the
+its freeze to mend five faults (design review, rows 21 to 25). In runs
+22 and 23 the partition `chamois_chain` of the current RTL passed 28 of the
+sign-off command's 29 checks; its RTL comparison fails inside the whole
+sign-off and passes alone, because the command then builds a different
+proof problem for the same netlist (a pending row starting `tool:`, with
+the comparison alone as its stand-in). The top's flows of both runs ended
+in their detailed routes, before the top's sign-off. On the previous RTL, in run 20, the last whole `make signoff`, the
 top `chamois` failed one check, electrical, on eight slew pins of one net
 (322.6 ps against 320 ps), which the ECO's slew step now handles. See
 "Status" below.
@@ -81,6 +83,24 @@ machine's times a whole make signoff is longer than a working session, so
 the next top layout reads run 22's partition (`make signoff-top`, then
 `make signoff-checks`), and the partition's sign-off runs again whole
 with its time-outs doubled (patience 16).
+
+Run 23 (runs/signoff_7e4f776.rst) did both at 7e4f776 on run 22's
+partition. The partition's sign-off at patience 16 passed 28 checks,
+`rebuilt` among them, and failed `rtl` as before (4,558 s); the figures
+equal run 22's. The check's working folder shows why: whenever the
+simulation checks share its run, the command hands ABC a 64.8 KB problem
+with a budget of 100 conflicts, which does not end, where alone it hands
+it a 40.2 KB problem with 3,000 conflicts and passes (196 s again in run
+23). This is the sign-off command's behaviour on one netlist and one RTL,
+so `chamois_chain-func:rtl` stands in signoff/pending with a reason that
+starts `tool:`, and `signoff run signoff/chamois_chain.toml --only rtl` on
+the same netlist stands in for it. The partition's best verdict is
+therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. The top's flow of run 23
+repeated run 22 to its global route (same chains, same pins, no
+overflow); its detailed route was still repairing its last violations
+after more than three hours (151 after seventeen iterations, one worker
+at a time from the fourth; run 20's took 1 h 5 min), so the top's ECO,
+sign-off and the own checks have not run on the current RTL.
 
 Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
 RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min: the partition
