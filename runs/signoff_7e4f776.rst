@@ -91,5 +91,5 @@ the remaining violations lie in a few dense regions. After the fifteenth
 iteration, 177 violations on M2 to V4: 90 end-of-line keep-outs, 34
 shorts, 23 metal spacings, 20 end-of-line and 10 cut spacings. Run 20's
 top route, on the previous RTL, took 1 h 5 min; the top's RTL changes of
-rows 21 to 25 are in the register port, the scheduler and the register
+rows 21 to 25 are in the register port and the register
 bus, and the west column holds 724 cells as it did in runs 14 to 20.
