@@ -826,7 +826,7 @@ from global routing; area is the synthesized cell area with the macros.
    * - 23
      - 7e4f776, partition sign-off on run 22's databases (patience 16) beside make signoff-top
      - partition sign-off; top to its detailed route
-     - partition sign-off SIGNOFF FAIL on rtl alone (28 passed; the command builds a larger proof problem with a smaller budget when the simulation checks share its run; passes alone in 196 s; listed as a tool row); top detailed route still repairing after 3.5 h
+     - partition sign-off SIGNOFF FAIL on rtl alone (28 passed; the check passes alone in 196 s and beside the simulation checks in 1,340 s, and does not end inside the whole sign-off; listed as a tool row); top detailed route still repairing after 3.5 h
      - partition +11.4
      - 0
      - partition +8.5

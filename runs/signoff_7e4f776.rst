@@ -35,33 +35,46 @@ The 18 figures that ``--record`` wrote equal run 22's (runs/signoff.csv
 unchanged): setup +11.4 ps at SS, hold +8.5 ps at FF, 76.5 mW, 68,721
 logic cells. With the pin-order files of 31bac3c, ``rebuilt`` passed.
 
-The RTL comparison failed as in run 22, now with its time-outs doubled.
-Its working folder shows where: the proof problem that it handed to ABC
-held 64.8 KB with a budget of 100 conflicts (its command line,
-``&fraig -x -C 100; &sat -a -z -C 100``); that step did not end within its
-time-out (read of the written RTL at 11:03, fall-back to the optimised RTL
-from 11:52), and the fall-back left the regressor's 1,028 registers
-unmatched and 172 registers of the RTL without a partner.
+The RTL comparison failed as in run 22, now with its time-outs doubled:
+the read of the written RTL ended at 11:03, the step that followed did not
+end before the fall-back to the optimised RTL at 11:52, and the fall-back
+left the regressor's 1,028 registers unmatched and 172 registers of the RTL
+without a partner.
 
-Every run in which the comparison passed on this netlist (runs 22 and 23,
-``--only rtl``, ``--only equiv,rtl`` and the fifteen-check probe) handed
-ABC a problem of 40.2 KB with a budget of 3,000 conflicts
-(``&fraig -x -C 3000``). A probe from 15:00 with
-``--only rtl,bench,coverage,gatesim,mutants -j 4`` set up the 64.8 KB
-problem with the budget of 100 again within two minutes of its start.
-So the command builds a different problem for the same netlist and RTL
-when the simulation checks share its run; what it builds then does not
-end. This is the sign-off command's behaviour, not the design's, and it is
-listed in signoff/pending as ``chamois_chain-func:rtl`` with a reason
-that starts with ``tool:``. Its stand-in, on the same netlist, from 14:56::
+Two runs of the same check on the same netlist after it, each with its own
+``--out``:
 
-  signoff run signoff/chamois_chain.toml --only rtl -j 1 --out build/signoff/chain-rtl-stand
-  PASS  rtl          6 of 6 items passed, 196 s
-  SIGNOFF PARTIAL chamois_chain-func (not signed off): 1 passed; ...
+- alone, from 14:56, the stand-in::
 
-With that row, the whole sign-off of the partition ends ``SIGNOFF OPEN``
-at best, never ``SIGNOFF PASS``; and an ``--only rtl`` run fails on the
-row, since nothing fails under it there.
+    signoff run signoff/chamois_chain.toml --only rtl -j 1 --out build/signoff/chain-rtl-stand
+    PASS  rtl          6 of 6 items passed, 196 s
+
+  From the end of the RTL read to the end of ABC took 110 s; the last
+  problem handed to ABC held 40.2 KB with a budget of 3,000 conflicts
+  (``&fraig -x -C 3000``).
+- beside the simulation checks, from 15:00, with the top's detailed route
+  (one to two threads) and a clean clone's CI run on the machine::
+
+    signoff run signoff/chamois_chain.toml --only rtl,bench,coverage,gatesim,mutants -j 4 --out build/signoff/chain-probe-sim
+    PASS  bench        14 of 14 items passed, 764 s
+    PASS  coverage     5 of 5 items passed, 995 s
+    PASS  rtl          6 of 6 items passed, 1340 s
+
+  Here ABC was first handed a problem of 64.8 KB with a budget of 100
+  conflicts (``&fraig -x -C 100``), from 15:03 to 15:21, then the same
+  40.2 KB problem as alone, which it ended in a minute.
+
+So the check's verdict on one netlist and one RTL depends on what runs
+beside it: its time runs from 196 s alone to 1,340 s beside four other
+checks, and inside the whole sign-off past the time-out that patience 16
+gives it. Run 20, on the previous RTL, passed it inside its whole sign-off
+(2,040 s). The cause inside the command is not known. It is listed in
+signoff/pending as ``chamois_chain-func:rtl`` with a reason that starts
+with ``tool:``, and the check alone on the same netlist stands in for it.
+With that row the partition's whole sign-off ends ``SIGNOFF OPEN`` at
+best, never ``SIGNOFF PASS``, and an ``--only rtl`` run fails on the row,
+since nothing fails under it there. A whole sign-off with fewer checks
+side by side (``-j 2``, nothing else on the machine) has not been tried.
 
 Top flow
 --------

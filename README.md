@@ -11,9 +11,9 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 its freeze to mend five faults (design review, rows 21 to 25). In runs
 22 and 23 the partition `chamois_chain` of the current RTL passed 28 of the
 sign-off command's 29 checks; its RTL comparison fails inside the whole
-sign-off and passes alone, because the command then builds a different
-proof problem for the same netlist (a pending row starting `tool:`, with
-the comparison alone as its stand-in). The top's flows of both runs ended
+sign-off and passes alone: the command's verdict on one netlist depends
+on what runs beside it (a pending row starting `tool:`, with the
+comparison alone as its stand-in). The top's flows of both runs ended
 in their detailed routes, before the top's sign-off. On the previous RTL, in run 20, the last whole `make signoff`, the
 top `chamois` failed one check, electrical, on eight slew pins of one net
 (322.6 ps against 320 ps), which the ECO's slew step now handles. See
@@ -87,12 +87,10 @@ with its time-outs doubled (patience 16).
 Run 23 (runs/signoff_7e4f776.rst) did both at 7e4f776 on run 22's
 partition. The partition's sign-off at patience 16 passed 28 checks,
 `rebuilt` among them, and failed `rtl` as before (4,558 s); the figures
-equal run 22's. The check's working folder shows why: whenever the
-simulation checks share its run, the command hands ABC a 64.8 KB problem
-with a budget of 100 conflicts, which does not end, where alone it hands
-it a 40.2 KB problem with 3,000 conflicts and passes (196 s again in run
-23). This is the sign-off command's behaviour on one netlist and one RTL,
-so `chamois_chain-func:rtl` stands in signoff/pending with a reason that
+equal run 22's. On the same netlist the check passed alone in 196 s and
+beside the four simulation checks in 1,340 s, and inside the whole
+sign-off it did not end within its time-out. This is the sign-off
+command's behaviour on one netlist and one RTL, cause not known, so `chamois_chain-func:rtl` stands in signoff/pending with a reason that
 starts `tool:`, and `signoff run signoff/chamois_chain.toml --only rtl` on
 the same netlist stands in for it. The partition's best verdict is
 therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. The top's flow of run 23
