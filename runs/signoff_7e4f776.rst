@@ -95,7 +95,9 @@ The detailed route started at 11:34. Its first guide count differs from
 run 22's (``M2 guide region query size`` 55,585), and so do its
 violation counts: 12,951 after the first iteration (run 22: 13,434),
 then 4,355, 3,768, 1,843, 1,543 and down to 151 after the seventeenth
-iteration at 15:04. The first two iterations took 25 min each with the
+iteration at 15:04, up to 674 after the eighteenth (the router's rip-up
+changes there) and 272 after the nineteenth (23 min). The first two
+iterations took 25 min each with the
 12 threads busy (4 h 8 min and 4 h 32 min of CPU); from the fourth on,
 each took 6 to 12 min at one to two and a half threads' worth of CPU,
 and from the twelfth at about one: in each iteration one worker spends
@@ -106,3 +108,46 @@ shorts, 23 metal spacings, 20 end-of-line and 10 cut spacings. Run 20's
 top route, on the previous RTL, took 1 h 5 min; the top's RTL changes of
 rows 21 to 25 are in the register port and the register
 bus, and the west column holds 724 cells as it did in runs 14 to 20.
+
+Where the route stalls
+----------------------
+
+The router's reports every fifth iteration (reports/5_route_drc.rpt-N.rpt
+in the top's build folder) put the violations in one patch: after the
+fifth iteration 1,464 of 1,466 lie in the south strip between x = 75 and
+120 um, below y = 20 um; after the tenth all 666, after the fifteenth all
+177 (x 80.0 to 115.2 um, y 1.7 to 8.7 um). Their nets are the strip's:
+u_receive (113 of the markers), u_meter (73) and u_broadcast (17).
+
+The strip is 12.96 um high under the partitions (their origin is at y =
+12.96 um). Summed standard-cell area of the global-routed database
+(5_1_grt.odb) per 20 um of the strip::
+
+  x   0-  20 cells   524 area   92.2
+  x  60-  80 cells  1036 area  153.8
+  x  80- 100 cells  1211 area  164.9
+  x 100- 120 cells  1373 area  166.4
+  x 120- 140 cells   924 area  139.0
+  x 200- 220 cells   206 area   29.5
+  x 320- 340 cells   107 area   15.3
+  x 640- 660 cells    70 area    4.2
+
+So the patch is where the strip is fullest, about 165 of its 259 um2 per
+20 um (64%, before the rows lost to the partitions' halos), and where the
+72 pins of slice 1 (``tx_data[47:24]``, ``rx_data[47:24]``,
+``cancel_data[47:24]``, x 109.6 to 116.4 um) and the 72 of slice 0 (x
+79.5 to 86.3 um) enter on M5 at one track's pitch. These pin positions
+are the same as run 20's (doc/chamois_pins.csv at 0b7a64c and 31bac3c).
+The strip's east half (x 360 to 720 um) holds 731 um2 of cells, its west
+half 1,703 um2. The placed picture, runs/chamois_placed_7e4f776.png (key in
+runs/chamois_placed_7e4f776.txt), shows the meter (orange) and the
+receive unit (blue) crowded in the strip's west quarter.
+
+This patch is the next work at the top: the strip's cells at x 60 to 140
+um spread at the placement (a lower density limit for the strip, or the
+meter's cells drawn east towards the partitions that they serve), judged
+on the global route and the first detailed-route iterations before a whole
+run. The run was ended by the session's stop in the top's detailed route;
+its ECO, finishing step and sign-off, and the own checks, did not run on
+the current RTL.
+

@@ -96,9 +96,14 @@ the same netlist stands in for it. The partition's best verdict is
 therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. The top's flow of run 23
 repeated run 22 to its global route (same chains, same pins, no
 overflow); its detailed route was still repairing its last violations
-after more than three hours (151 after seventeen iterations, one worker
-at a time from the fourth; run 20's took 1 h 5 min), so the top's ECO,
-sign-off and the own checks have not run on the current RTL.
+after more than four hours (272 violations after nineteen iterations;
+run 20's took 1 h 5 min), so the top's ECO, sign-off and the own checks
+have not run on the current RTL. The router's reports put every
+violation in one patch of the south strip (x 75 to 120 um), where the
+strip's cells are densest (64% of its area per 20 um, against a total in
+the east half less than half the west's) and two slices' 144 data pins
+enter; spreading the strip's cells there is the next work at the top
+(runs/signoff_7e4f776.rst).
 
 Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
 RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min: the partition
