@@ -834,3 +834,14 @@ from global routing; area is the synthesized cell area with the macros.
      - partition 3 of 3 passed; top 151 violations after 17 iterations
      - figures equal to run 22's; top flow to its global route equal to run 22's (same chains and pins), its detailed route not
      - signoff_7e4f776.rst
+   * - 23a
+     - 7e4f776, the top placed again with PLACE_DENSITY=0.45 (setting 0.60), to its clock tree
+     - top
+     - clock tree
+     - 0
+     - 0
+     - 0 (-43.6 at global place)
+     - not routed
+     - not routed
+     - fullest 20 um of the south strip 136.6 um2 (53%) against run 23's 165.6 (64%); 216 of 735 pins moved within their regions
+     - signoff_7e4f776.rst

@@ -143,11 +143,51 @@ half 1,703 um2. The placed picture, runs/chamois_placed_7e4f776.png (key in
 runs/chamois_placed_7e4f776.txt), shows the meter (orange) and the
 receive unit (blue) crowded in the strip's west quarter.
 
+Trial 23a: a lower placement density at the top
+------------------------------------------------
+
+To see whether the strip's cells spread when the placer may spread them,
+the top's synthesis and floorplan of run 23 were copied to a build folder
+of their own and placed again with ``FLOW_ARGS='PLACE_DENSITY=0.45'``
+(the top's setting is 0.60), then repaired and given their clock tree
+(``make -f flow/flow.mk place-top repair-top cts-top``, 4 and 8 threads,
+15:38 to 16:05). Stage figures::
+
+  CHAMOIS global_place: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -43.6 ps
+  CHAMOIS place_repair: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -0.1 ps
+  [INFO RSZ-0032] Inserted 4916 hold buffers.
+  CHAMOIS cts: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+  [INFO RSZ-0032] Inserted 851 hold buffers.
+
+(run 23: -42.1 ps, 0.0 ps, 5,046 and 787 hold buffers, CTS met). The
+strip's cell area per 20 um on the clock-tree database (4_cts.odb), run
+23 against the trial::
+
+  x   0-  20   91.6  126.1
+  x  40-  60  142.1  127.5
+  x  60-  80  152.2  136.6
+  x  80- 100  163.9  106.2
+  x 100- 120  165.6  118.8
+  x 120- 140  138.6  128.6
+  x 180- 200   52.8   96.8
+
+The fullest 20 um of the strip falls from 165.6 um2 (64%) to 136.6 um2
+(53%), and the patch where the route stalls from 164 to 166 um2 to 106 to
+119 um2, with timing met at each stage as before. 216 of the 735
+pins took other places within their regions (scripts/pin_order.tcl on the
+trial's 3_2_place_iop.odb against doc/chamois_pins.csv; the pin placement
+follows the first global placement), so the pin-order file would change
+with it. The trial was not
+routed; it stops at the clock tree, and 0.45 is not a derived figure, only
+the first value tried.
+
 This patch is the next work at the top: the strip's cells at x 60 to 140
-um spread at the placement (a lower density limit for the strip, or the
-meter's cells drawn east towards the partitions that they serve), judged
-on the global route and the first detailed-route iterations before a whole
-run. The run was ended by the session's stop in the top's detailed route;
+um spread at the placement (a lower density limit, as in trial 23a, or
+the meter's cells drawn east towards the partitions that they serve),
+judged on the global route and on the markers that the first
+detailed-route iterations leave in the patch (reports/5_route_drc.rpt-5.rpt)
+before a whole run. Trial 23a's clock-tree database stays in
+/var/cache/rel8/t23 for its route, which this session had no time for. The run was ended by the session's stop in the top's detailed route;
 its ECO, finishing step and sign-off, and the own checks, did not run on
 the current RTL.
 
