@@ -11,7 +11,8 @@ on 2026-12-28:
 - ``make signoff-top SIGNOFF_ARGS=--record``: the top's flow (12 threads)
   on run 22's partition views, then its sign-off and shift-workload run.
 
-The two ran side by side. A clean clone's CI did not run beside them.
+The two ran side by side. Clean clones' CI runs (three, from 15:05) ran
+beside the top's detailed route only.
 
 Partition sign-off
 ------------------
@@ -36,8 +37,9 @@ unchanged): setup +11.4 ps at SS, hold +8.5 ps at FF, 76.5 mW, 68,721
 logic cells. With the pin-order files of 31bac3c, ``rebuilt`` passed.
 
 The RTL comparison failed as in run 22, now with its time-outs doubled:
-the read of the written RTL ended at 11:03, the step that followed did not
-end before the fall-back to the optimised RTL at 11:52, and the fall-back
+the read of the written RTL ran from 11:03:05 to 11:03:45 (its folder's
+times), the step that followed did not end before the fall-back to the
+optimised RTL, whose read started at 11:55:44, and the fall-back
 left the regressor's 1,028 registers unmatched and 172 registers of the RTL
 without a partner.
 
@@ -91,12 +93,12 @@ and the same pin positions (scripts/pin_order.tcl on this run's
 3_2_place_iop.odb gives doc/chamois_pins.csv of 31bac3c to the byte). The
 global route ended at 11:34 with no overflow (20,816 nets, 339,075 um).
 
-The detailed route started at 11:34. Its first guide count differs from
-run 22's (``M2 guide region query size`` 55,585), and so do its
-violation counts: 12,951 after the first iteration (run 22: 13,434),
+The detailed route started at 11:34 (``M2 guide region query size``
+55,585). Its violation counts differ from run 22's from the first
+iteration: 12,951 after it (run 22: 13,434),
 then 4,355, 3,768, 1,843, 1,543 and down to 151 after the seventeenth
-iteration at 15:04, up to 674 after the eighteenth (the router's rip-up
-changes there) and 272 after the nineteenth (23 min). The first two
+iteration at 15:04, up to 674 after the eighteenth, 272 after the nineteenth (23 min), then
+126 and 122 after the twentieth and twenty-first at 16:07. The first two
 iterations took 25 min each with the
 12 threads busy (4 h 8 min and 4 h 32 min of CPU); from the fourth on,
 each took 6 to 12 min at one to two and a half threads' worth of CPU,
