@@ -96,7 +96,7 @@ the same netlist stands in for it. The partition's best verdict is
 therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`. The top's flow of run 23
 repeated run 22 to its global route (same chains, same pins, no
 overflow); its detailed route was still repairing its last violations
-after more than four hours (272 violations after nineteen iterations;
+after more than four and a half hours (122 violations after twenty-one iterations at 16:07;
 run 20's took 1 h 5 min), so the top's ECO, sign-off and the own checks
 have not run on the current RTL. The router's reports put every
 violation in one patch of the south strip (x 75 to 120 um), where the
