@@ -80,6 +80,7 @@
       "+test=config",
       "+test=clear_samples",
       "+test=overrun",
+      "+test=frame_end",
       "+test=scan",
       "+test=shift"
     ]

@@ -207,9 +207,9 @@ Changes after the first implementation
 Changes after the RTL freeze
 ----------------------------
 
-Five faults found by simulations of the top at its pins, against the
-specification and the interface specification. All five are mended in one
-change of the RTL, which is then laid out again at both levels.
+Six faults found by simulations of the top at its pins, against the
+specification and the interface specification. All six are mended in the
+RTL before its new layout, which is then laid out again at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,22 @@ change of the RTL, which is then laid out again at both levels.
      - The update count of a frame that BIST cuts short is copied into
        STATUS[15:8] at the next frame start.
      - status
-     - BIST clears the count, and a frame start copies it only when a frame
-       has started since the reset or BIST.
+     - BIST clears the count and the mark of a running frame, so the count
+       of the cut frame is never taken (row 26).
      - ``bist`` run: every chain STATUS counts no updates in the first frame
        after BIST.
+   * - 26
+     - A frame is complete once its sample 511 is taken, but its update
+       count reaches STATUS[15:8] only when the next frame starts. A pause of
+       the samples after sample 511 delays it, and a BIST before the next
+       frame's sample 0 drops it, so the chain goes on showing the frame
+       before.
+     - status
+     - The count is taken at the frame edge after the sample that carries
+       ``adapt_frame`` in a running frame, which is the frame's sample 511.
+       After a reset or BIST the first frame edge starts frame 0 and takes
+       no count.
+     - ``frame_end`` run: every chain STATUS and both meters 100 cycles
+       after frame sample 511 with no later sample, after a BIST requested
+       20 cycles after frame sample 511, and at frame sample 40 of the
+       first frame after that BIST.

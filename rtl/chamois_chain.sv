@@ -70,7 +70,7 @@ module chamois_chain
   // sequencer
   logic         factor_clear;
   logic         factor_clear_busy;
-  logic         frame_start;
+  logic         frame_edge;
   logic         update_start;
   logic         flush_start;
   logic         swap;
@@ -169,7 +169,7 @@ module chamois_chain
     .factor_clear_busy     (factor_clear_busy),
     .active_bank           (active_bank),
     .factor_clear          (factor_clear),
-    .frame_start           (frame_start),
+    .frame_edge            (frame_edge),
     .update_start          (update_start),
     .flush_start           (flush_start),
     .swap                  (swap),
@@ -265,7 +265,7 @@ module chamois_chain
     .desired            (desired),
     .flush_start        (flush_start),
     .swap               (swap),
-    .frame_start        (frame_start),
+    .frame_edge         (frame_edge),
     .active_bank        (active_bank),
     .overrun            (adapt_overrun),
     .updates_last_frame (updates_last_frame),

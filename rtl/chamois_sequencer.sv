@@ -12,7 +12,7 @@ module chamois_sequencer import chamois_pkg::*; (
   input  logic [23:0]                       desired,
   input  logic                              flush_start,
   input  logic                              swap,
-  input  logic                              frame_start,
+  input  logic                              frame_edge,
   output logic                              active_bank,
   output logic                              overrun,
   output logic [7:0]                        updates_last_frame,
@@ -800,8 +800,9 @@ module chamois_sequencer import chamois_pkg::*; (
   end
 
   // SWAP AND COUNTS
-  logic [7:0] update_count;
-  logic       frame_counted;          // a frame has started since reset or BIST
+  logic [7:0] update_count;           // updates ended in the running frame
+  logic [7:0] update_total;           // the same with an update ending now
+  logic       frame_running;          // a frame has started since reset or BIST
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -817,25 +818,30 @@ module chamois_sequencer import chamois_pkg::*; (
     end
   end
 
-  // The count of a frame that BIST cut short is dropped, and the last
-  // complete frame's count stays.
+  // A frame is complete at the frame edge that ends it, after its sample 511,
+  // and its count is taken there. After a reset or BIST the first frame edge
+  // starts frame 0 and takes no count, so the count of a frame that BIST cut
+  // short is dropped and the last complete frame's count stays.
+  assign update_total = (update_done && update_count != 8'hff) ? update_count + 8'd1
+                                                               : update_count;
+
   always_ff @(posedge clk) begin
     if (!pass_rst_n) begin
       update_count <= 8'd0;
-      frame_counted <= 1'b0;
-    end else if (frame_start) begin
-      update_count <= {7'd0, update_done};
-      frame_counted <= 1'b1;
-    end else if (update_done && update_count != 8'hff) begin
-      update_count <= update_count + 8'd1;
+      frame_running <= 1'b0;
+    end else if (frame_edge) begin
+      update_count <= 8'd0;
+      frame_running <= 1'b1;
+    end else begin
+      update_count <= update_total;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       updates_last_frame <= 8'd0;
-    end else if (frame_start && frame_counted) begin
-      updates_last_frame <= update_count;
+    end else if (frame_edge && frame_running) begin
+      updates_last_frame <= update_total;
     end
   end
 

@@ -24,7 +24,7 @@ module chamois_slot_control
   input  logic        factor_clear_busy,
   input  logic        active_bank,
   output logic        factor_clear,
-  output logic        frame_start,
+  output logic        frame_edge,
   output logic        update_start,
   output logic        flush_start,
   output logic        swap,
@@ -83,7 +83,6 @@ module chamois_slot_control
   logic [4:0] slot_cycle;
   logic       replica_ok;
   logic       replica_done;
-  logic       frame_pending;
   logic       update_pending;
   logic       flush_pending;
   logic       flush_go;
@@ -236,15 +235,15 @@ module chamois_slot_control
 
   // ADAPTATION COMMANDS
   // A command refers to the sample after the one it arrives with. Swap acts
-  // at once, because the replica of that sample is read in this slot.
+  // at once, because the replica of that sample is read in this slot. The
+  // frame edge follows each taken sample that carries adapt_frame: the last
+  // sample of a running frame, or frame sample 0 after a full clear.
   always_ff @(posedge clk) begin
     if (!rst_n || kill) begin
-      frame_pending <= 1'b0;
       update_pending <= 1'b0;
       flush_pending <= 1'b0;
       capture <= 1'b0;
     end else if (rx_valid) begin
-      frame_pending <= adapt_frame;
       update_pending <= accept && adapt_enable && adapt_update;
       flush_pending <= accept && adapt_enable && adapt_flush;
       capture <= accept && adapt_enable && adapt_update;
@@ -253,13 +252,13 @@ module chamois_slot_control
 
   always_ff @(posedge clk) begin
     if (!rst_n || kill) begin
-      frame_start <= 1'b0;
+      frame_edge <= 1'b0;
       update_start <= 1'b0;
       flush_go <= 1'b0;
       flush_start <= 1'b0;
       swap <= 1'b0;
     end else begin
-      frame_start <= accept && frame_pending;
+      frame_edge <= accept && adapt_frame;
       update_start <= accept && update_pending;
       flush_go <= accept && flush_pending;
       flush_start <= flush_go;

@@ -580,6 +580,8 @@ module chamois_tb;
   int pause_index [2] = '{-1, -1};              // case samples followed by a longer gap
   int pause_cycles [2] = '{0, 0};
   int pause_left = 0;
+  bit tx_quiet = 1'b0;                          // noise samples with silent transmitters
+  longint noise_power [CHAINS];                 // receive power of the noise samples since the last clear of it
 
   typedef struct packed {
     longint cycle;
@@ -641,8 +643,11 @@ module chamois_tb;
             if (random_left <= 0)
               fail("bench: noise samples would reach a swap");
             random_left--;
-            tx = noise_bus();
+            tx = tx_quiet ? '0 : noise_bus();
             rx = noise_bus();
+            for (int c = 0; c < CHAINS; c++)
+              noise_power[c] += longint'($signed(rx[24*c+12 +: 12])) ** 2
+                                + longint'($signed(rx[24*c +: 12])) ** 2;
             entry.index = -1;
             entry.kind = PASS;
             entry.expected = rx;
@@ -2342,6 +2347,105 @@ module chamois_tb;
     expect_overrun_views(KEPT_CHAIN, 1'b0, 1'b0, "after OVERRUN cleared");
   endtask
 
+  // A frame is complete once its sample 511 is taken, and chain STATUS[15:8] then holds its
+  // updates, whether or not the next frame has started and through a BIST before it. The
+  // transmitters are silent, so the weights stay zero and every cancelled sample equals its
+  // receive sample, and the meters are checked against the sums of the receive samples.
+  localparam logic [11:0] RX_POWER_ADDR = 12'h040;
+  int count_bist_offset = 20;                   // clk cycles from the rx_valid of frame sample 511
+  longint frame_power [CHAINS];                 // receive power of the last frame that count_frame sent
+
+  // One frame of noise from frame sample 0 to 511, with chain `skip` not adapting from frame
+  // sample 70 to 200 (updates 4 to 10); the stream then stops. Returns the cycle of sample 511.
+  task automatic count_frame(input int skip, output longint last_cycle);
+    stream_base = samples_sent;
+    for (int c = 0; c < CHAINS; c++)
+      noise_power[c] = 0;
+    start_noise_stream();
+    random_left = FRAME_SAMPLES;
+    wait_frame_sample(70);
+    reg_write_word(CONTROL_ADDR, 32'hFF & ~(32'h1 << skip));
+    if (samples_sent - stream_base > FIRST_UPDATE_SAMPLE + 4 * UPDATE_SPACING - 1)
+      fail("bench: CONTROL write acknowledged after the command of update 4");
+    wait_frame_sample(200);
+    reg_write_word(CONTROL_ADDR, 32'hFF);
+    if (samples_sent - stream_base > FIRST_UPDATE_SAMPLE + 11 * UPDATE_SPACING - 1)
+      fail("bench: CONTROL write acknowledged after the command of update 11");
+    wait_frame_sample(FRAME_SAMPLES - 1);
+    last_cycle = cycle;
+    source = SOURCE_OFF;
+    frame_power = noise_power;
+  endtask
+
+  // Every chain STATUS: `swaps` swaps, 16 updates in the last complete frame (9 on chain `skip`),
+  // BIST done as given, not busy, no overrun. The meters hold the sums of that frame.
+  task automatic expect_counts(input int skip, input int swaps, input bit bist_done, input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint sum;
+    for (int c = 0; c < CHAINS; c++) begin
+      expected = {16'(swaps), 8'(c == skip ? UPDATES - 7 : UPDATES), 5'd0, bist_done, 2'b00};
+      reg_read(chain_addr(c, CHAIN_STATUS_OFFSET), value);
+      if (value !== expected)
+        fail_later($sformatf("%s: chain %0d STATUS %08h at %0d ns, expected %08h (%0d updates in the last complete frame)",
+                             what, c, value, longint'($realtime), expected, expected[15:8]));
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      sum = frame_power[c] > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : frame_power[c];
+      for (int k = 0; k < 2; k++) begin
+        reg_read(RX_POWER_ADDR + 12'(8 * c + 4 * k), value);
+        if (value !== sum[31:0])
+          fail_later($sformatf("%s: chain %0d %s reads %08h, expected %08h from the frame's receive samples", what,
+                               c, meter_name(k), value, sum[31:0]));
+      end
+    end
+  endtask
+
+  task automatic run_frame_end();
+    logic [31:0] status;
+    longint last_cycle;
+    int polls;
+    watchdog_us = 60.0;
+    void'($value$plusargs("bist_offset=%d", count_bist_offset));
+    tx_quiet = 1'b1;
+    start_core();
+
+    // a. Frame 0 from power-up, chain 5 skipping updates 4 to 10, no sample after it.
+    count_frame(5, last_cycle);
+    while (cycle < last_cycle + 100)
+      @(negedge clk);
+    expect_counts(5, 1, 1'b0, "100 cycles after frame sample 511 of frame 0");
+
+    // b. Frame 1, chain 2 skipping, then BIST requested soon after its sample 511.
+    count_frame(2, last_cycle);
+    if (cycle > last_cycle + count_bist_offset)
+      fail("bench: BIST_START later than its offset");
+    while (cycle < last_cycle + count_bist_offset)
+      @(negedge clk);
+    reg_write_word(CONTROL_ADDR, 32'h1FF);
+    note($sformatf("BIST_START requested %0d cycles after frame sample 511", reg_request_cycle - last_cycle));
+    polls = 0;
+    do begin
+      reg_read(STATUS_ADDR, status);
+      polls++;
+      if (polls > 2000)
+        fail("BIST never ended");
+    end while (status[3] !== 1'b1);
+    last_cycle = cycle;
+    while (cycle < last_cycle + 300)
+      @(negedge clk);
+    expect_counts(2, 2, 1'b1, "after a BIST requested after frame sample 511 of frame 1");
+
+    // The counts stay until a frame after BIST has completed.
+    wait_idle_core();
+    stream_base = samples_sent;
+    start_noise_stream();
+    random_left = FRAME_SAMPLES;
+    wait_frame_sample(40);
+    source = SOURCE_OFF;
+    expect_counts(2, 2, 1'b1, "at frame sample 40 of the first frame after BIST");
+  endtask
+
   // Accesses once scan mode is set, with capture bursts when the register port has no clock.
   int bursts = 0;
 
@@ -2570,13 +2674,14 @@ module chamois_tb;
       "clear_samples": reg_offset_ns = 4.9;
       "scan": reg_offset_ns = 3.1;
       "overrun": reg_offset_ns = 0.7;
+      "frame_end": reg_offset_ns = 3.4;
       default: reg_offset_ns = 1.3;
     endcase
 
     // The runs that read many results over the register port run it faster, and so does the run
     // that times a write against a swap. The port is asynchronous, and the other runs keep its own period.
     case (test_name)
-      "workload", "bist", "idle", "delays", "config", "clear_samples", "overrun":
+      "workload", "bist", "idle", "delays", "config", "clear_samples", "overrun", "frame_end":
         reg_period_ns = FAST_REG_PERIOD_NS;
       default: reg_period_ns = REG_PERIOD_NS;
     endcase
@@ -2602,6 +2707,7 @@ module chamois_tb;
       "scan": run_scan();
       "shift": run_shift();
       "overrun": run_overrun();
+      "frame_end": run_frame_end();
       default: fail({"unknown test ", test_name});
     endcase
     stop_stream();

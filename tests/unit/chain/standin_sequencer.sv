@@ -12,7 +12,7 @@ module chamois_sequencer import chamois_pkg::*; (
   input  logic [23:0]                       desired,
   input  logic                              flush_start,
   input  logic                              swap,
-  input  logic                              frame_start,
+  input  logic                              frame_edge,
   output logic                              active_bank,
   output logic                              overrun,
   output logic [7:0]                        updates_last_frame,
@@ -101,7 +101,7 @@ module chamois_sequencer import chamois_pkg::*; (
           overrun <= 1'b1;
         end
       end
-      if (frame_start) begin
+      if (frame_edge) begin
         updates_last_frame <= 8'(updates);
         updates <= update_start ? 1 : 0;
       end else if (update_start) begin

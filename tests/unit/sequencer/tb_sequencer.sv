@@ -17,7 +17,7 @@ module tb_sequencer;
   logic [23:0]               desired;
   logic                      flush_start;
   logic                      swap;
-  logic                      frame_start;
+  logic                      frame_edge;
   logic                      active_bank;
   logic                      overrun;
   logic [7:0]                updates_last_frame;
@@ -212,9 +212,9 @@ module tb_sequencer;
     for (int f = 0; f < frames; f++) begin
       @(posedge clk);
       frame_begin = cycle;
-      frame_start <= 1'b1;
+      frame_edge <= 1'b1;
       @(posedge clk);
-      frame_start <= 1'b0;
+      frame_edge <= 1'b0;
       if (f >= 2 && updates_last_frame != 8'(UPDATES_PER_FRAME)) begin
         $display("ERROR frame %0d: %0d updates in the last frame", f, updates_last_frame);
         errors++;
@@ -276,7 +276,7 @@ module tb_sequencer;
           updates_since_flush = 0;
         end
         4, 5: swap <= 1'b1;
-        6: frame_start <= 1'b1;
+        6: frame_edge <= 1'b1;
         default: begin
           update_start <= 1'b1;
           updates_since_flush++;
@@ -287,7 +287,7 @@ module tb_sequencer;
       flush_start <= 1'b0;
       update_start <= 1'b0;
       swap <= 1'b0;
-      frame_start <= 1'b0;
+      frame_edge <= 1'b0;
     end
   endtask
 
@@ -313,7 +313,7 @@ module tb_sequencer;
     update_start = 1'b0;
     flush_start = 1'b0;
     swap = 1'b0;
-    frame_start = 1'b0;
+    frame_edge = 1'b0;
     regressor = '0;
     desired = '0;
     tick(20);
