@@ -175,11 +175,12 @@ top, ``shift_clk1``   shift             250
 top, ``shift_clk3``   shift             250
 ====================  ================  =================
 
-Run 22 at the partition (sign-off report) gives the mean ``clk`` arrival
+Run 22 at the partition (sign-off report, on the RTL before the design
+review's row 26) gives the mean ``clk`` arrival
 at its registers as 308.7 ps at SS, 233.5 ps at TT and 190.5 ps at FF, a
 port skew of 16.2 ps, a clock skew at its registers of 28.9 ps and a
 clock slew of 23.1 ps, and passed 15 of 15 clock items. At the top, run 20, on the RTL
-before the design review's rows 21 to 25, passed every clock item (24 of
+before the design review's rows 21 to 26, passed every clock item (24 of
 24), these port skews and the clock slew limit of 60 ps at TT among them;
 the top's figures for the current RTL come with its first whole sign-off.
 ``shift_clk0`` and ``shift_clk2`` reach no register of the top, so their
@@ -452,8 +453,8 @@ the top's rests on the partition's as well.
 Open items
 ----------
 
-The RTL has changed since release 1.0 to mend five faults (design review,
-rows 21 to 25), and no layout of the current RTL is signed off yet. The views
+The RTL has changed since release 1.0 to mend six faults (design review,
+rows 21 to 26), and no layout of the current RTL is signed off yet. The views
 of release 1.0 are those of the previous RTL, and a chip must not take them
 with the current RTL's behaviour in mind.
 

@@ -414,9 +414,9 @@ RTL freeze
 The RTL was frozen at commit 9948327. Run 9 met timing at the slow corner
 after the clock tree with that RTL, and the routed partition's last setup
 paths are left to the ECO stage of the flow. Later changes to rtl/ need a new
-review row and a rerun of every level. Rows 21 to 25 of the design review
-changed the RTL after the freeze, and it now stands at commit e5526a6, from
-which run 21 lays out both levels again.
+review row and a rerun of every level. Rows 21 to 26 of the design review
+changed the RTL after the freeze, and it now stands at commit ad88832, from
+which run 24 lays out both levels again.
 
 Release 1.0
 ~~~~~~~~~~~
