@@ -837,11 +837,11 @@ from global routing; area is the synthesized cell area with the macros.
    * - 23a
      - 7e4f776, the top placed again with PLACE_DENSITY=0.45 (setting 0.60), to its clock tree
      - top
-     - clock tree
+     - clock tree; global route; detailed route stopped in its first iteration
      - 0
      - 0
      - 0 (-43.6 at global place)
-     - not routed
-     - not routed
-     - fullest 20 um of the south strip 136.6 um2 (53%) against run 23's 165.6 (64%); 216 of 735 pins moved within their regions
+     - 0
+     - 5,469 at 70% of the first iteration (run 23: 9,078)
+     - fullest 20 um of the south strip 136.6 um2 (53%) against run 23's 165.6 (64%); 216 of 735 pins moved within their regions; 327,189 um of global route
      - signoff_7e4f776.rst

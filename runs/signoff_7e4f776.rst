@@ -179,17 +179,35 @@ The fullest 20 um of the strip falls from 165.6 um2 (64%) to 136.6 um2
 pins took other places within their regions (scripts/pin_order.tcl on the
 trial's 3_2_place_iop.odb against doc/chamois_pins.csv; the pin placement
 follows the first global placement), so the pin-order file would change
-with it. The trial was not
-routed; it stops at the clock tree, and 0.45 is not a derived figure, only
-the first value tried.
+with it. 0.45 is not a derived figure, only the first value tried.
+
+The trial's route ran in the next session, on 8 threads (``make -f
+flow/flow.mk route-top`` with the same ``FLOW_ARGS``, 19:39 to 20:13 on
+2026-12-28). The global route ended with no overflow, 20,958 nets and
+327,189 um of wire (run 23: 20,816 nets, 339,075 um). Its detailed route
+was stopped in its first iteration to leave the cores to run 24's
+partition flow, and its log went with the stop; the counts below were
+read from it while it ran. Violations at each tenth of the first
+iteration, run 23 (12 threads) against the trial::
+
+  10%   2,726      -
+  20%   4,059  2,450
+  30%   4,258  2,644
+  40%   6,875  4,009
+  50%   7,352  4,266
+  60%   8,642  5,003
+  70%   9,078  5,469
+
+Run 23's first iteration ended at 12,951. The trial's counts are about
+0.6 of run 23's at each point; whether its later iterations converge was
+not seen.
 
 This patch is the next work at the top: the strip's cells at x 60 to 140
 um spread at the placement (a lower density limit, as in trial 23a, or
 the meter's cells drawn east towards the partitions that they serve),
 judged on the global route and on the markers that the first
 detailed-route iterations leave in the patch (reports/5_route_drc.rpt-5.rpt)
-before a whole run. Trial 23a's clock-tree database stays in
-/var/cache/rel8/t23 for its route, which this session had no time for. The run was ended by the session's stop in the top's detailed route;
+before a whole run. The run was ended by the session's stop in the top's detailed route;
 its ECO, finishing step and sign-off, and the own checks, did not run on
 the current RTL.
 

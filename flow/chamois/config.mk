@@ -67,7 +67,13 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The south strip under the partitions is 12.96 um high. At a density of
+# 0.60 its cells filled 64% of its area where slices 0 and 1 enter (x 75 to
+# 120 um), and run 23's detailed route stalled there for hours. At 0.45 the
+# fullest 20 um of the strip held 53% at the clock tree with timing met, and
+# the first iteration of the detailed route about 0.6 of run 23's
+# violations at each tenth of it (trial 23a, runs/signoff_7e4f776.rst).
+export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(CHAMOIS_FLOW)/scripts/post_global_place.tcl
 # The register port and test control stay in the west column, beside their

@@ -109,7 +109,9 @@ the east half less than half the west's) and two slices' 144 data pins
 enter; spreading the strip's cells there is the next work at the top
 (runs/signoff_7e4f776.rst). In trial 23a, placed with a density of 0.45
 instead of 0.60, the fullest 20 um of the strip fell from 64% to 53% at
-the clock tree with timing met; it has not been routed.
+the clock tree with timing met; its global route had no overflow, and its
+detailed route, stopped in its first iteration, held about 0.6 of run
+23's violations at each tenth of it. The top's flow now places at 0.45.
 
 Run 20 (`make signoff SIGNOFF_ARGS=--record` at 4ed594b, on the previous
 RTL, runs/signoff_4ed594b.rst) ran whole in 5 h 19 min: the partition
