@@ -267,8 +267,14 @@ ci-early:
 	$(SIGNOFF) run signoff/chamois_chain.toml --early build/flow/ci/chamois_chain/results/3_3_place_gp.odb --out $(CI_OUT)/chamois_chain.early
 	$(SIGNOFF) run signoff/chamois.toml --early build/flow/ci/chamois/results/1_synth.v --out $(CI_OUT)/chamois.early
 
+# The partition netlist's fit in the frozen outline is listed as open, and
+# without that row the check must fail on it.
 ci-floorplan:
 	LEVEL=chamois_chain ODB=build/flow/ci/chamois_chain/results/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+	mkdir -p $(CI_OUT)
+	if PENDING=/dev/null LEVEL=chamois_chain ODB=build/flow/ci/chamois_chain/results/3_3_place_gp.odb $(CHECK_FLOORPLAN) \
+	  > $(CI_OUT)/floorplan_unlisted.txt; then echo "check_floorplan passed an unlisted fit"; exit 1; fi
+	grep -q "^FAIL the frozen outline's core" $(CI_OUT)/floorplan_unlisted.txt
 
 # The partition's chains on the placed database, and the check on a cut chain.
 ci-scan:

@@ -406,7 +406,9 @@ that the routed views and layout of run 9 stand for the frozen outline. The
 routed partition fills 53.9% of its core.
 
 The flow checks at every floorplan that the synthesized netlist, grown by its
-allowance, still fits the fixed core, and fails otherwise.
+allowance, still fits the fixed core, and fails otherwise. The netlist of the
+current RTL exceeds that allowance by 53 um2 of core (0.2%), which the
+pending list holds open (flow/README.rst, Partition floorplan).
 
 RTL freeze
 ~~~~~~~~~~

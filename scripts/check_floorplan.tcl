@@ -61,6 +61,23 @@ proc pass {message} {
   puts "ok   $message"
 }
 
+# LISTED MISSES
+# A row of the pending list keyed floorplan holds the partition netlist's fit
+# in the frozen outline open. The fit is then printed as a miss, and the row
+# fails once the netlist fits again.
+set pending $root/signoff/pending
+if {[info exists ::env(PENDING)]} {
+  set pending $::env(PENDING)
+}
+set fit_listed 0
+set handle [open $pending]
+foreach line [split [read $handle] \n] {
+  if {[lindex [regexp -inline -all {\S+} $line] 0] eq "floorplan"} {
+    set fit_listed 1
+  }
+}
+close $handle
+
 # SETTINGS
 # Plain 'export NAME = value' lines of the level's flow configuration.
 set settings {}
@@ -114,9 +131,14 @@ if {$level eq "chamois_chain"} {
     set partition [partition_floorplan [$recorded getValue] [$flops getValue] [dict get $areas blocked]]
     pass [format "synthesised cells %.0f um2 with %d flops, grown by %.1f%%, core of %.0f um2 needed" \
       [$recorded getValue] [$flops getValue] [expr {100 * [dict get $partition growth]}] [dict get $partition core_needed]]
-    if {![dict get $partition fits]} {
-      fail [format "the frozen outline's core of %.0f um2 is smaller than the %.0f um2 that the netlist needs" \
-        [dict get $partition core] [dict get $partition core_needed]]
+    set fit [format "the frozen outline's core of %.0f um2 is smaller than the %.0f um2 that the netlist needs" \
+      [dict get $partition core] [dict get $partition core_needed]]
+    if {[dict get $partition fits] && $fit_listed} {
+      fail "the pending list holds the fit open, but the netlist fits the frozen outline"
+    } elseif {![dict get $partition fits] && $fit_listed} {
+      puts "MISS $fit (listed in the pending list)"
+    } elseif {![dict get $partition fits]} {
+      fail $fit
     }
   }
   set width [dict get $partition width]

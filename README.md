@@ -177,6 +177,12 @@ In the flow but switched off, each with its trial record:
 
 Also open outside sign-off:
 
+- The partition netlist of the current RTL needs a core of 26,988 um2 by
+  the floorplan check's allowance, 0.2% more than the frozen outline's
+  26,935 um2 (run 22's needed 26,933); the rotation core, with its RTL
+  unchanged, synthesized 30 um2 larger. The pending list holds it open,
+  and the routed utilization is judged by the own utilization check
+  (flow/README.rst).
 - The memories are the kit's abstract models, with no layout and a typical
   Liberty view only (doc/integration.rst).
 
