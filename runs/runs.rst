@@ -845,3 +845,14 @@ from global routing; area is the synthesized cell area with the macros.
      - 5,469 at 70% of the first iteration (run 23: 9,078)
      - fullest 20 um of the south strip 136.6 um2 (53%) against run 23's 165.6 (64%); 216 of 735 pins moved within their regions; 327,189 um of global route
      - signoff_7e4f776.rst
+   * - 24
+     - ad88832 (design review row 26), make signoff-flow-chain; partition sign-off at 7ce4079; top flow from 23:31
+     - partition (top to its detailed route)
+     - partition flow in 3 h 06 min; partition sign-off SIGNOFF OPEN, 27 passed, rtl open on its tool row; top detailed route running at the session's end
+     - partition +10.1
+     - 0
+     - partition +6.1
+     - top 0 at global route
+     - partition 3 of 3 passed; top 7,133 at 70% of the first iteration
+     - 76,437 synthesized cells; utilization 53.97%; top chains 1,799 and 1,799; placement density 0.45 at the top
+     - signoff_7ce4079.rst

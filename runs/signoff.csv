@@ -25,15 +25,15 @@ chamois_chain-func,bench_sample_interval_cycles,32
 chamois_chain-func,bench_shift_end_ns,26034.1
 chamois_chain-func,bench_shift_start_ns,20034.1
 chamois_chain-func,bench_update_interval_cycles,1024
-chamois_chain-func,cell_area_um2,11850.9
+chamois_chain-func,cell_area_um2,11885.5
 chamois_chain-func,core_area_um2,26934.5
 chamois_chain-func,die_area_um2,27842.8
 chamois_chain-func,excepted_endpoints,0
 chamois_chain-func,exceptions,2
-chamois_chain-func,hold_slack_ns,0.008461
+chamois_chain-func,hold_slack_ns,0.00608
 chamois_chain-func,period_ns,1.0172
-chamois_chain-func,power_mw,76.5152
-chamois_chain-func,setup_slack_ns,0.011446
-chamois_chain-func,synth_cells,76152
-chamois_chain-func,timed_endpoints,94960
-chamois_chain-func,wire_length_um,453356
+chamois_chain-func,power_mw,76.6363
+chamois_chain-func,setup_slack_ns,0.010098
+chamois_chain-func,synth_cells,76437
+chamois_chain-func,timed_endpoints,94953
+chamois_chain-func,wire_length_um,453636

@@ -1,0 +1,101 @@
+Run 24: the partition of the RTL at ad88832
+===========================================
+
+Run 24 lays out the RTL at ad88832, which adds the design review's row 26
+(the update count taken when a frame completes) to rows 21 to 25, in a
+fresh clone under /var/cache. The partition's flow ran as
+``make signoff-flow-chain`` from ad88832 (started 20:02 UTC on
+2026-12-28); the clone was taken to f9dcad0 during its placement (top
+density, floorplan check, documents; nothing that the partition's flow
+reads) and to 7ce4079, which holds the regenerated pin-order file, before
+the sign-off. Beside the flow ran two CI runs of clean clones (20:02 to
+20:24 and 20:35 to 20:58), trial 23a's route until 20:13 and the top's
+synthesis from 20:59.
+
+Partition flow
+--------------
+
+The flow ran on 12 threads from 20:02 to 23:08 (3 h 06 min; run 22: 2 h
+48 min). Synthesis gave 76,443 cells (run 22: 76,158) and 10,661 um2 of
+standard cells, of which the rotation core is 30 um2 more with its RTL
+unchanged; the floorplan check's allowance then needs a core of 26,988 um2
+against the frozen 26,935 um2, listed in signoff/pending (flow/README.rst).
+Scan insertion put 13,275 flops on four chains of 3,318 to 3,319. The
+stage figures::
+
+  CHAMOIS global_place: slow setup WNS -14.9 ps TNS -191.7 ps, fast hold WNS -6.4 ps
+  CHAMOIS place_repair: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+  [INFO RSZ-0032] Inserted 1943 hold buffers.
+  CHAMOIS cts: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+  CHAMOIS eco_before: slow setup WNS -8.8 ps TNS -19.5 ps, fast hold WNS -3.5 ps
+  [INFO RSZ-0051] Resized 31 instances: 3 up, 0 up match, 0 down, 28 VT
+  [INFO RSZ-0032] Inserted 232 hold buffers.
+  CHAMOIS eco: 667 nets to route again
+  CHAMOIS eco_after: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+
+The detailed route took 64 min (3,824 s, 28.6 GB at its peak; run 22: 57
+min), 25,059 violations after its first iteration and none at its end. The
+ECO's route needed two sessions: the first found a scan-enable pin of one
+row-store flop without access, and the stage routed that pin's nets again
+from its retry database; the second ended with no violation.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/chamois_chain.toml -j 6 --record`` at 7ce4079, 23:31
+to 00:38, beside the shift-workload run (``-D workload=shift --only
+power,ir,lvs -j 2``) and the top's flow on 8 threads::
+
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 452 s
+  PASS  slack        54 of 54 items passed, 1328 s
+  PASS  bench        15 of 15 items passed, 2480 s
+  PASS  clocks       15 of 15 items passed, 2534 s
+  PASS  gatesim      24 of 24 items passed, 3212 s
+  PASS  drc          3 of 3 items passed, 3265 s
+  OPEN  rtl          5 of 6 items passed, 3314 s
+        fail registers: 1028 of 13417 registers' next states differ from the RTL: u_regressor.regressor[0], ...
+  PASS  mutants      2 of 2 items passed, 3616 s
+  SIGNOFF OPEN chamois_chain-func (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, levels, faults, record
+
+The RTL comparison failed inside the whole run as in runs 22 and 23, and
+stands open on the pending list's tool row. The stand-in, the comparison
+alone (``--only rtl``), was not run on this netlist in this session. The
+shift run ended ``SIGNOFF PARTIAL`` with lvs, power and ir passed.
+
+=============================  ===============  ===============
+Figure                         Run 22 (91479ed) Run 24 (7ce4079)
+=============================  ===============  ===============
+Synthesized cells              76,152           76,437
+Setup slack, SS                +11.4 ps         +10.1 ps
+Hold slack, FF                 +8.5 ps          +6.1 ps
+Port skew                      16.2 ps          21.0 ps
+Clock slew                     23.1 ps          40.8 ps
+Utilization (sign-off)         53.9%            54.0% (53.97)
+Power, func                    76.5 mW          76.6 mW
+IR drop, func and shift        0.32%, 0.12%     0.32%, 0.12%
+=============================  ===============  ===============
+
+The bench passed its twelve runs at this level, ``frame_end`` among them,
+and gatesim all 24 (12 runs on the synthesized and the final netlist).
+
+Top flow
+--------
+
+From 23:31 the top's flow ran in the same clone on 8 threads
+(``make -f flow/flow.mk repair-top cts-top route-top``, placement density
+0.45) on run 24's partition views::
+
+  CHAMOIS scan: chain 32 has 1799 flops ..., lockup after flop 167
+  CHAMOIS scan: chain 33 has 1799 flops ..., lockup after flop 1719
+  CHAMOIS global_place: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -37.7 ps
+  CHAMOIS place_repair: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS -0.1 ps
+  [INFO RSZ-0032] Inserted 6376 hold buffers.
+  CHAMOIS cts: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
+
+The global route ended at 00:05 with no overflow (22,274 nets, 339,917
+um). The detailed route's first iteration held 7,133 violations at 70%
+(trial 23a: 5,469, run 23: 9,078 at that point). It was still running when
+the session ended, so the top's ECO, finishing step and sign-off, and the
+own checks, have not run on this RTL. The top's pin-order file was not
+regenerated.

@@ -10,7 +10,11 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 **No layout of the current RTL is signed off.** The RTL was changed after
 its freeze to mend six faults (design review, rows 21 to 26); the last of
 them, row 26 (ad88832), came after runs 22 and 23, which laid out the RTL
-with rows 21 to 25 only. In those runs the partition `chamois_chain`
+with rows 21 to 25 only. Run 24 laid out the partition of the current
+RTL: its sign-off ends `SIGNOFF OPEN`, 27 checks passed and the RTL
+comparison open on its tool row, as in runs 22 and 23, and the top's
+detailed route was still running when the session ended. In runs 22 and
+23 the partition `chamois_chain`
 passed 28 of the sign-off command's 29 checks; its RTL comparison fails
 inside the whole sign-off and passes alone: the command's verdict on one
 netlist depends on what runs beside it (a pending row starting `tool:`,
@@ -30,7 +34,10 @@ partition's layout figures are run 22's, on the RTL with rows 21 to 25 of
 the design review and without row 26, whose change is in the sequencer's
 update count and the slot control's frame edge. The top's are those of
 run 20 (4ed594b) and earlier runs, on the RTL before rows 21 to 26, until a
-whole run of the current RTL at the top is recorded.
+whole run of the current RTL at the top is recorded. Run 24's partition
+figures on the current RTL (runs/signoff_7ce4079.rst) are close to run 22's:
+setup +10.1 ps at SS, hold +6.1 ps at FF, port skew 21.0 ps, clock slew
+40.8 ps, utilization 53.97%, IR drop 0.32% (0.12% in shift).
 
 | Target (requirements) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -87,6 +94,19 @@ machine's times a whole make signoff is longer than a working session, so
 run 23 laid out the top on run 22's partition (`make signoff-top`) and ran
 the partition's sign-off again whole with its time-outs doubled
 (patience 16).
+
+Run 24 (runs/signoff_7ce4079.rst) is the first layout of the current RTL
+(ad88832). The partition's flow ran whole in 3 h 06 min, its ECO met setup
+and hold, and its sign-off at 7ce4079, with the pin-order file
+regenerated, passed 27 checks with `rtl` open on the tool row
+(`SIGNOFF OPEN`). The comparison alone was not run on this netlist. The
+top's flow on run 24's partition, placed at a density of 0.45, reached its
+global route with no overflow and timing met at the clock tree, and its
+detailed route was running when the session ended (7,133 violations at
+70% of its first iteration, against 9,078 in run 23), so the top's ECO,
+sign-off and the own checks have not run on the current RTL. The next
+work is the top's route, ECO, finishing step and sign-off from run 24's
+databases, then the own checks.
 
 Run 23 (runs/signoff_7e4f776.rst) did both at 7e4f776 on run 22's
 partition. The partition's sign-off at patience 16 passed 28 checks,
