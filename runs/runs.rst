@@ -853,6 +853,6 @@ from global routing; area is the synthesized cell area with the macros.
      - 0
      - partition +6.1
      - top 0 at global route
-     - partition 3 of 3 passed; top 7,133 at 70% of the first iteration
+     - partition 3 of 3 passed; top 10,749 after the first iteration
      - 76,437 synthesized cells; utilization 53.97%; top chains 1,799 and 1,799; placement density 0.45 at the top
      - signoff_7ce4079.rst

@@ -60,7 +60,9 @@ power,ir,lvs -j 2``) and the top's flow on 8 threads::
 
 The RTL comparison failed inside the whole run as in runs 22 and 23, and
 stands open on the pending list's tool row. The stand-in, the comparison
-alone (``--only rtl``), was not run on this netlist in this session. The
+alone (``--only rtl --out build/signoff/chain-rtl-stand``, 00:39 to 00:43,
+beside a CI run and the top's route), passed in 238 s, with the note that
+nothing fails under the pending row in that run. The
 shift run ended ``SIGNOFF PARTIAL`` with lvs, power and ir passed.
 
 =============================  ===============  ===============
@@ -94,8 +96,9 @@ From 23:31 the top's flow ran in the same clone on 8 threads
   CHAMOIS cts: slow setup WNS 0.0 ps TNS 0.0 ps, fast hold WNS 0.0 ps
 
 The global route ended at 00:05 with no overflow (22,274 nets, 339,917
-um). The detailed route's first iteration held 7,133 violations at 70%
-(trial 23a: 5,469, run 23: 9,078 at that point). It was still running when
+um). The detailed route's first iteration ended with 10,749 violations
+(run 23: 12,951; at 70% of it 7,133 against trial 23a's 5,469 and run
+23's 9,078). It was still running when
 the session ended, so the top's ECO, finishing step and sign-off, and the
 own checks, have not run on this RTL. The top's pin-order file was not
 regenerated.

@@ -99,11 +99,12 @@ Run 24 (runs/signoff_7ce4079.rst) is the first layout of the current RTL
 (ad88832). The partition's flow ran whole in 3 h 06 min, its ECO met setup
 and hold, and its sign-off at 7ce4079, with the pin-order file
 regenerated, passed 27 checks with `rtl` open on the tool row
-(`SIGNOFF OPEN`). The comparison alone was not run on this netlist. The
+(`SIGNOFF OPEN`). The comparison alone (`--only rtl`) passed on the same
+netlist in 238 s. The
 top's flow on run 24's partition, placed at a density of 0.45, reached its
 global route with no overflow and timing met at the clock tree, and its
-detailed route was running when the session ended (7,133 violations at
-70% of its first iteration, against 9,078 in run 23), so the top's ECO,
+detailed route was running when the session ended (10,749 violations
+after its first iteration, against 12,951 in run 23), so the top's ECO,
 sign-off and the own checks have not run on the current RTL. The next
 work is the top's route, ECO, finishing step and sign-off from run 24's
 databases, then the own checks.
