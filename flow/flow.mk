@@ -153,10 +153,15 @@ repair-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	LEVEL=chamois ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb $(CHECK_FLOORPLAN)
 
 # Hold is repaired again in shift mode's constraints once the tree is built.
+# With CHAMOIS_STRIP_PAD_SITES set, the south strip's cells are then spaced
+# apart (strip_spread.tcl). It is off: in trial 24b the global route's
+# repair on the spaced strip did not end (runs/signoff_7ce4079.rst).
 cts-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,cts)
 	$(call orfs,chamois,run RUN_SCRIPT=$(FLOW_DIR)/scripts/mode_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  CHAMOIS_MODE_SDC=$(FLOW_DIR)/constraints/chamois_shift.sdc)
+	$(if $(CHAMOIS_STRIP_PAD_SITES),$(call orfs,chamois,run RUN_SCRIPT=$(FLOW_DIR)/scripts/strip_spread.tcl RUN_LOG_NAME_STEM=4_3_strip_spread \
+	  CHAMOIS_STRIP_PAD_SITES=$(CHAMOIS_STRIP_PAD_SITES)))
 
 grt-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,$(TOP_RESULTS)/5_1_grt.odb)

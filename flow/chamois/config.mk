@@ -162,6 +162,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # ECO
 # The ECO legalises only the cells that it adds or changes (eco.tcl).
 export CHAMOIS_ECO_INCREMENTAL = 1
+# The cells beside the markers that the detailed route leaves move this many
+# sites west in the ECO, and their nets are routed again (eco.tcl).
+export CHAMOIS_ECO_MARKER_SHIFT_SITES = 4
 # Drivers of the pins over 90% of the slew limit are sized up on the wires
 # as they are (slew_size.tcl), in both passes. On run 17's routed top with
 # sign-off's extraction (35 pins over the limit at SS, worst 393.9 ps) it

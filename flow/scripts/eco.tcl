@@ -250,6 +250,113 @@ if {[env_var_exists_and_non_empty CHAMOIS_ECO_SLEW_SIZE] && [env_var_exists_and_
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
 }
+# ROUTE MARKERS
+# With CHAMOIS_ECO_MARKER_SHIFT_SITES set, the functional pass reads the
+# markers that the detailed route left (its last report,
+# 5_route_drc.rpt), moves each cell that a marker names, or else the cell
+# of a named net nearest to the marker, by that many sites to the west,
+# and takes the wires of every net that a marker names, so that the ECO's
+# route lays the spot out again around the moved cell. Run 24's top route
+# held the same 5 markers in the south strip from its 16th iteration on
+# (runs/signoff_7ce4079.rst): the router changes wires, never cells.
+set marker_nets {}
+if {$eco_suffix eq "" && [chamois_eco_env CHAMOIS_ECO_MARKER_SHIFT_SITES ""] ne ""} {
+  set shift_sites $::env(CHAMOIS_ECO_MARKER_SHIFT_SITES)
+  if {![string is integer -strict $shift_sites] || $shift_sites < 1} {
+    utl::error FLW 925 "CHAMOIS eco: CHAMOIS_ECO_MARKER_SHIFT_SITES is '$shift_sites', not a whole number of sites"
+  }
+  set marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $marker_report]} {
+    utl::error FLW 926 "CHAMOIS eco: no report of the detailed route's markers, $marker_report"
+  }
+  set dbu [$block getDefUnits]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set markers {}
+  set sources {}
+  set report_file [open $marker_report r]
+  while {[gets $report_file line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
+      set sources $list
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list [expr {($x0 + $x1) / 2.0 * $dbu}] [expr {($y0 + $y1) / 2.0 * $dbu}] $sources]
+      set sources {}
+    } elseif {[regexp {^\s*violation type:} $line]} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 927 "CHAMOIS eco: unread line in $marker_report: $line"
+    }
+  }
+  close $report_file
+  set marker_cells {}
+  foreach marker $markers {
+    lassign $marker mx my sources
+    set named {}
+    set nets {}
+    foreach source $sources {
+      set raw [string range $source [expr {[string first : $source] + 1}] end]
+      set name [string map {\\ {}} $raw]
+      if {[string match inst:* $source]} {
+        set inst [$block findInst $raw]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst $name]
+        }
+        if {$inst eq "NULL"} {
+          utl::error FLW 928 "CHAMOIS eco: marker cell $name not in the database"
+        }
+        lappend named $inst
+      } elseif {[string match net:* $source]} {
+        set net [$block findNet $raw]
+        if {$net eq "NULL"} {
+          set net [$block findNet $name]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 929 "CHAMOIS eco: marker net $name not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+          dict set marker_nets [$net getName] 1
+        }
+      }
+    }
+    if {$named eq {}} {
+      set nearest ""
+      set best ""
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          set box [$inst getBBox]
+          set dx [expr {max([$box xMin] - $mx, $mx - [$box xMax], 0)}]
+          set dy [expr {max([$box yMin] - $my, $my - [$box yMax], 0)}]
+          set distance [expr {hypot($dx, $dy)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $inst
+          }
+        }
+      }
+      if {$nearest ne ""} {
+        lappend named $nearest
+      }
+    }
+    foreach inst $named {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      dict set marker_cells [$inst getName] $inst
+    }
+  }
+  foreach name [dict keys $marker_cells] {
+    set inst [dict get $marker_cells $name]
+    set location [$inst getLocation]
+    $inst setLocation [expr {[lindex $location 0] - $shift_sites * $site_width}] [lindex $location 1]
+    utl::report "CHAMOIS eco: marker cell $name moved $shift_sites sites west"
+  }
+  utl::report "CHAMOIS eco: [llength $markers] route markers, [dict size $marker_cells] cells moved, [dict size $marker_nets] nets named"
+}
+
 # The top legalises only the new and changed cells (CHAMOIS_ECO_INCREMENTAL):
 # a whole legalisation on run 14's routed top moved cells all over it by up
 # to 7 um (2,495 um in all), and 3,972 nets lost their wires for 98 new
@@ -316,7 +423,7 @@ foreach net [$block getNets] {
     }
   }
   set name [$net getName]
-  if {$moved || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+  if {$moved || [dict exists $marker_nets $name] || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
