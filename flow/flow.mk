@@ -169,11 +169,19 @@ grt-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 # With CHAMOIS_GRT_SHIFT_HOLD set, hold is repaired again in shift mode's
 # constraints on the global route (grt_mode_hold.tcl) before the detailed
 # route. It is off: in trial 16e its repair crawled (flow/README.rst).
+#
+# The top's detailed route stops after TOP_ROUTE_ITERATIONS iterations and
+# leaves the markers it still holds to the ECO, which moves the cells beside
+# them (eco.tcl, CHAMOIS_ECO_MARKER_SHIFT_SITES). Run 24's route held the
+# same 5 markers from its 16th iteration to its 40th, which alone ran 26
+# minutes; it was stopped there (runs/signoff_7ce4079.rst). The ECO's own
+# route is not limited.
+TOP_ROUTE_ITERATIONS ?= 20
 route-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,$(TOP_RESULTS)/5_1_grt.odb)
 	$(if $(CHAMOIS_GRT_SHIFT_HOLD),$(call orfs,chamois,run RUN_SCRIPT=$(FLOW_DIR)/scripts/grt_mode_hold.tcl RUN_LOG_NAME_STEM=5_1b_grt_shift_hold \
 	  CHAMOIS_MODE_SDC=$(FLOW_DIR)/constraints/chamois_shift.sdc))
-	$(call orfs,chamois,route)
+	$(call orfs,chamois,route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS))
 
 final-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call orfs,chamois,finish)

@@ -98,7 +98,79 @@ From 23:31 the top's flow ran in the same clone on 8 threads
 The global route ended at 00:05 with no overflow (22,274 nets, 339,917
 um). The detailed route's first iteration ended with 10,749 violations
 (run 23: 12,951; at 70% of it 7,133 against trial 23a's 5,469 and run
-23's 9,078). It was still running when
-the session ended, so the top's ECO, finishing step and sign-off, and the
-own checks, have not run on this RTL. The top's pin-order file was not
-regenerated.
+23's 9,078). It was still running when that session ended, which stopped
+it.
+
+Top detailed route
+------------------
+
+The next session started the same make targets again from the global
+route's database (``make -f flow/flow.mk route-top eco-top final-top``,
+12 threads; make found the databases up to ``5_1_grt.odb`` current and
+ran the detailed route only), at 04:28. Violations after each
+iteration::
+
+  0: 10,749   1: 2,190   2: 1,696   3: 434   4: 219   5: 137   6: 120
+  7: 111      8: 111     9: 104    10: 35   11: 34   12: 34   13: 9
+  14 to 15: 9            16 on: 5
+
+The first iteration repeated the stopped session's count exactly. After
+the fifth, 137 markers lay in two patches of the south strip, 102 at x
+105 to 115 um and 22 at x 460 to 465 um, all below y = 8 um; after the
+tenth, all 35 at x 105 to 115 um. From the sixteenth iteration on, the
+same 5 markers stayed: a metal spacing on M3 between a signal net and VDD
+at (109.6, 4.6) um, and four end-of-line markers on M2 between the flop
+``u_scheduler/frame_next[11]`` and the wire of
+``u_scheduler/frame_low_next[10]`` at (109.5, 6.9) um. Iterations 17
+to 39 took one to two minutes each; the 40th had run 26 minutes, with the
+same 5 markers, when the route was stopped at 07:03 (the router's limit is
+64 iterations). Its database was not written.
+
+The detailed route was started again at 06:53 from the same global route
+(a copy of the folder) on 8 threads with a limit of 20 iterations
+(``TOP_ROUTE_ITERATIONS``, flow.mk), which leaves its markers to the ECO
+below; its first iteration's counts at each tenth equal the stopped
+route's (1,549 and 2,934 at 10% and 20%).
+
+The patch is under slice 1's pins (x 109.6 to 116.4 um). On the global
+route's database the 20 x 10 um box at x 100 to 120 um, y 0 to 10 um holds
+1,037 cells, 60% of its area: 488 hold buffers, 133 scan flops, 112
+inverters, 68 buffers and 47 input buffers. The 20 um boxes at x 60 to
+100 and 120 to 160 um hold 54% and 43%. The hold buffers are the input
+paths' (the tree step's repair, 6,376 buffers over the top).
+
+Trial 24b: space between the strip's cells
+------------------------------------------
+
+To see whether the strip routes without markers when its cells do not
+abut, the tree database was copied to a folder of its own and
+``flow/scripts/strip_spread.tcl`` gave each of the strip's 18,079 movable
+cells one site of space on each side and legalised them again (10,318
+moved, at most 10.9 um, median 0.76 um); the global route then ran on
+8 threads::
+
+  CHAMOIS strip before: x  100- 120 cells  1169 area  136.4
+  CHAMOIS strip after: x  100- 120 cells  1168 area  136.4
+  [INFO GRT-0018] Total wirelength: 363681 um
+  Total         11252332        558190            4.96%             0 /  0 /  0
+
+No overflow, with 7.0% more wire than run 24's global route (339,917
+um). Its repair after the global route (``repair_design``), which took 34
+s on run 24's database, then printed nothing after its 16,000th net for
+25 minutes, and the trial was stopped at 06:31 with the main route at 5
+markers. The step stays in the flow switched off (``CHAMOIS_STRIP_PAD_SITES``
+on the make command line, flow.mk); the repair's stall on the spaced
+strip was not diagnosed.
+
+Markers left to the ECO
+-----------------------
+
+The router moves wires, never cells, so the ECO's functional pass now
+reads the route's last report (``reports/5_route_drc.rpt``) and moves each
+cell that a marker names, or else the nearest cell of a net that it names,
+four sites west (``CHAMOIS_ECO_MARKER_SHIFT_SITES``, eco.tcl); the nets
+that the markers name lose their wires, and the ECO's route lays them out
+again. A report line that the step does not read stops the ECO: its
+reading loop, run alone in tclsh on the report after the 35th iteration,
+read the 5 markers and their sources, and with one line added it stopped
+on that line.

@@ -46,17 +46,17 @@ setup +10.1 ps at SS, hold +6.1 ps at FF, port skew 21.0 ps, clock slew
 | Weight flush interval | 16,384 cycles | 16,384 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Receive to cancelled latency | 10 cycles | 5 | bench workload, cb6f54d; sign-off bench, run 13 | met (RTL) |
 | Residual against floating point | within 1 dB | 0.24 to 0.35 dB over five channels | model check, fadee38 | met (model) |
-| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 76,152 synthesized cells, 76,512 placed, 68,721 logic cells at sign-off | run 22 sign-off, 91479ed | within the sign-off limit |
-| Setup, slow corner, every mode | 0 ps | partition +11.4 ps at SS (run 22, RTL before row 26); on the previous RTL the top met at every corner and mode in its whole sign-off with the ECO (runs 18 and 20); the own flat timing of both netlists finds -38.4 ps at SS in func and capture on the top's reset into partition 0 (run 18: -33.3 ps, the best; run 17: -36.0 ps, run 14: -44.9 ps); three attempts (the repair on the global route's wires, the view edge budget, the ECO's input sizing) have not met it | runs 22 and 20, 91479ed and 4ed594b | partition met; top met on the previous RTL; flat timing open (listed) |
-| Hold, every corner | 0 ps | partition +8.5 ps at FF (run 22, RTL before row 26); on the previous RTL the top with the ECO met in every mode and corner (worst +5.7 ps at SS in shift, +7.0 ps at FF in func); flat timing -2.1 ps at FF in func and capture (one partition output into the register bus) and -26.6 ps at FF in shift (the register port's read data, counted from a reference flop that moves when the partitions' flops join the shift clock's mean) | runs 22 and 20, 91479ed and 4ed594b | partition met; top met on the previous RTL; flat timing open (listed) |
-| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition port skew 16.2 ps and clock slew 23.1 ps, 15 of 15 clock items (run 22, RTL before row 26); top: the clocks check passes 24 of 24 items in its whole sign-off with the ECO on the previous RTL | run 22, 91479ed (partition); runs 18 and 20, ef93a7a and 4ed594b (top) | partition met; top met on the previous RTL |
-| Slew 320 ps, load 23.04 fF | every pin | partition: none over (run 22, RTL before row 26); top, on the previous RTL: 8 pins over at SS in every mode, worst 322.6 ps, all far sinks of one net (u_meter/_2493_, 31 meter cells along the south strip), whose driver the ECO sized up and whose route the ECO's route made 43 ps slower; the ECO now splits such nets at their far sinks, and on run 20's routed top that left none over (worst 315.2 ps, trial 20a); load within its limit at both levels | run 22, 91479ed (partition); run 20, 4ed594b, and trial 20a (top) | partition met; **open at the top** until a whole run confirms the split |
+| Partition size | about 76,000 cells at ROTATION_CYCLES = 2 (sign-off limit 152,000), corrected from the first estimate of 26,000 because the rotation unit alone maps to about 27,000 cells at this clock | 76,437 synthesized cells, 76,854 placed, 69,001 logic cells at sign-off | run 24 sign-off, 7ce4079 | within the sign-off limit |
+| Setup, slow corner, every mode | 0 ps | partition +10.1 ps at SS (run 24); on the previous RTL the top met at every corner and mode in its whole sign-off with the ECO (runs 18 and 20); the own flat timing of both netlists finds -38.4 ps at SS in func and capture on the top's reset into partition 0 (run 18: -33.3 ps, the best; run 17: -36.0 ps, run 14: -44.9 ps); three attempts (the repair on the global route's wires, the view edge budget, the ECO's input sizing) have not met it | runs 24 and 20, 7ce4079 and 4ed594b | partition met; top met on the previous RTL; flat timing open (listed) |
+| Hold, every corner | 0 ps | partition +6.1 ps at FF (run 24); on the previous RTL the top with the ECO met in every mode and corner (worst +5.7 ps at SS in shift, +7.0 ps at FF in func); flat timing -2.1 ps at FF in func and capture (one partition output into the register bus) and -26.6 ps at FF in shift (the register port's read data, counted from a reference flop that moves when the partitions' flops join the shift clock's mean) | runs 22 and 20, 91479ed and 4ed594b | partition met; top met on the previous RTL; flat timing open (listed) |
+| Clock skew and slew | port skew 50.9 ps (5% of the period), clock slew 60 ps at TT | partition port skew 21.0 ps and clock slew 40.8 ps, 15 of 15 clock items (run 24); top: the clocks check passes 24 of 24 items in its whole sign-off with the ECO on the previous RTL | run 24, 7ce4079 (partition); runs 18 and 20, ef93a7a and 4ed594b (top) | partition met; top met on the previous RTL |
+| Slew 320 ps, load 23.04 fF | every pin | partition: none over (run 24); top, on the previous RTL: 8 pins over at SS in every mode, worst 322.6 ps, all far sinks of one net (u_meter/_2493_, 31 meter cells along the south strip), whose driver the ECO sized up and whose route the ECO's route made 43 ps slower; the ECO now splits such nets at their far sinks, and on run 20's routed top that left none over (worst 315.2 ps, trial 20a); load within its limit at both levels | run 24, 7ce4079 (partition); run 20, 4ed594b, and trial 20a (top) | partition met; **open at the top** until a whole run confirms the split |
 | SLVT share per level | 28% | partition 18.5%, top 6.1% | run 20 own checks, 4ed594b | met |
 | Partition utilization | 54% | 53.9% routed (cells and macros over the core) | run 20 own checks, 4ed594b | met, outline frozen |
 | Top channels | 12 um | widest 11.880 um (west column), 25 gaps measured | run 20 own checks, 4ed594b | met |
-| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition, run 22 (RTL before row 26): 0.32% in func, 0.12% in shift; on the previous RTL: partition func 0.32% VDD and 0.31% VSS, shift 0.12%; top func 1.77% VDD and 1.64% VSS, shift 0.77% VDD and 0.93% VSS with the partitions' power counted (run 18); run 20: the same worst figures, top 1.77% in func and 0.93% in shift, partition 0.12% in shift | run 22 sign-off, 91479ed (partition); runs 18 and 20 sign-off, ef93a7a and 4ed594b | partition met; top met on the previous RTL |
-| Scan chains | 34, within 10% | RTL before row 26 at scan insertion (run 22): 32 partition chains of 3,319 flops, the top's two of 1,799 with lockup latches, 45.8% apart; previous RTL (runs 18 and 20 own checks): 3,318 to 3,319 and 1,789 and 1,790, and the shift simulation through all 34 chains passes (3,383 shift cycles) | run 22 flow, 91479ed; runs 18 and 20 own checks, ef93a7a and 4ed594b | miss across the levels: the top would need at least 5,976 scan flops against its 3,598, which only padding would give |
-| BIST on 48 macros, gate level | pass | the own check passes on run 18's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each; the partition of the RTL before row 26 22 of 22 in run 22) | runs 18 and 20 own checks and sign-off, ef93a7a and 4ed594b; run 22 sign-off, 91479ed | met |
+| Static IR drop | 3% at 1.25x power (2.0% top, 0.4% partition) | partition, run 24: 0.32% in func, 0.12% in shift; on the previous RTL: partition func 0.32% VDD and 0.31% VSS, shift 0.12%; top func 1.77% VDD and 1.64% VSS, shift 0.77% VDD and 0.93% VSS with the partitions' power counted (run 18); run 20: the same worst figures, top 1.77% in func and 0.93% in shift, partition 0.12% in shift | run 24 sign-off, 7ce4079 (partition); runs 18 and 20 sign-off, ef93a7a and 4ed594b | partition met; top met on the previous RTL |
+| Scan chains | 34, within 10% | current RTL at scan insertion (run 24): 32 partition chains of 3,318 to 3,319 flops, the top's two of 1,799 with lockup latches, 45.8% apart; previous RTL (runs 18 and 20 own checks): 3,318 to 3,319 and 1,789 and 1,790, and the shift simulation through all 34 chains passes (3,383 shift cycles) | run 24 flow, 7ce4079; runs 18 and 20 own checks, ef93a7a and 4ed594b | miss across the levels: the top would need at least 5,976 scan flops against its 3,598, which only padding would give |
+| BIST on 48 macros, gate level | pass | the own check passes on run 18's final netlists (48 macros, then the planted stuck bit found at chain 6, macro 3, word 45); gatesim passes at both levels (18 of 18 each; the partition of the current RTL 24 of 24 in run 24) | runs 18 and 20 own checks and sign-off, ef93a7a and 4ed594b; run 24 sign-off, 7ce4079 | met |
 | Memory BIST catches a planted stuck bit | caught with its address | caught (bench run bist) | cb6f54d | met (RTL) |
 
 ## Status
