@@ -175,11 +175,12 @@ top, ``shift_clk1``   shift             250
 top, ``shift_clk3``   shift             250
 ====================  ================  =================
 
-Run 22 at the partition (sign-off report, on the RTL before the design
-review's row 26) gives the mean ``clk`` arrival
-at its registers as 308.7 ps at SS, 233.5 ps at TT and 190.5 ps at FF, a
-port skew of 16.2 ps, a clock skew at its registers of 28.9 ps and a
-clock slew of 23.1 ps, and passed 15 of 15 clock items. At the top, run 20, on the RTL
+Run 24 at the partition (sign-off report, current RTL) gives the mean
+``clk`` arrival at its registers as 306.0 ps at SS, 231.0 ps at TT and
+188.3 ps at FF, a port skew of 21.0 ps, a clock skew at its registers of
+36.6 ps and a clock slew of 40.8 ps, and passed 15 of 15 clock items (run
+22, on the RTL before the design review's row 26: 308.7, 233.5 and 190.5
+ps, 16.2 ps, 28.9 ps and 23.1 ps). At the top, run 20, on the RTL
 before the design review's rows 21 to 26, passed every clock item (24 of
 24), these port skews and the clock slew limit of 60 ps at TT among them;
 the top's figures for the current RTL come with its first whole sign-off.
@@ -324,7 +325,7 @@ pulses have passed, as the bench's bursts do. Run 11's shift simulation of both 
 netlists found two capture pulses at every partition's clock pin.
 
 The scan flops shift through an inverting path, so a chain of odd length
-delivers its input inverted. The chains of the current RTL, as run 22's
+delivers its input inverted. The chains of the current RTL, as run 24's
 scan insertion reports them (flow logs of both levels; the polarity follows
 from the length). The chain check and the shift simulation on the final
 databases of both levels have not yet run on them; in runs 13 to 20, on the
@@ -333,7 +334,9 @@ previous RTL, they confirmed every length and polarity given then:
 =====================  ==========  ======================  ================  =======  ========  ================================
 Chain                  Bits        Input clock             Output clock      Flops    Output    Lockup
 =====================  ==========  ======================  ================  =======  ========  ================================
-partition chains 0-3   4c to 4c+3  ``shift_clk[c mod 4]``  the same          3,319    inverted  none
+partition chain 0      4c          ``shift_clk[c mod 4]``  the same          3,318    as input  none
+partition chains 1-3   4c+1 to     ``shift_clk[c mod 4]``  the same          3,319    inverted  none
+                       4c+3
 top chain 32           32          ``shift_clk[3]``        ``shift_clk[1]``  1,799    inverted  ``DHLx1`` after flop 167, core
                                                                                                 tree to strip tree
 top chain 33           33          ``shift_clk[3]``        ``shift_clk[3]``  1,799    inverted  ``DLLx1`` after flop 1,719, core
@@ -490,7 +493,7 @@ under the release bars.
 Also open, outside that list:
 
 * The chain lengths miss the specification's 10% across the two levels. In
-  run 22 the partitions' chains hold 3,319 flops each and the top's two
+  run 24 the partitions' chains hold 3,318 to 3,319 flops and the top's two
   1,799 each (45.8% apart), and the top would need at least 5,976 scan
   flops, against its 3,598, to come within 10% of them.
 * Run 11's top shift run counted the partitions with no power. From f02d662

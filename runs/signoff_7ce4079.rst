@@ -65,18 +65,18 @@ beside a CI run and the top's route), passed in 238 s, with the note that
 nothing fails under the pending row in that run. The
 shift run ended ``SIGNOFF PARTIAL`` with lvs, power and ir passed.
 
-=============================  ===============  ===============
-Figure                         Run 22 (91479ed) Run 24 (7ce4079)
-=============================  ===============  ===============
-Synthesized cells              76,152           76,437
-Setup slack, SS                +11.4 ps         +10.1 ps
-Hold slack, FF                 +8.5 ps          +6.1 ps
-Port skew                      16.2 ps          21.0 ps
-Clock slew                     23.1 ps          40.8 ps
-Utilization (sign-off)         53.9%            54.0% (53.97)
-Power, func                    76.5 mW          76.6 mW
-IR drop, func and shift        0.32%, 0.12%     0.32%, 0.12%
-=============================  ===============  ===============
+=============================  ================  ================
+Figure                         Run 22 (91479ed)  Run 24 (7ce4079)
+=============================  ================  ================
+Synthesized cells              76,152            76,437
+Setup slack, SS                +11.4 ps          +10.1 ps
+Hold slack, FF                 +8.5 ps           +6.1 ps
+Port skew                      16.2 ps           21.0 ps
+Clock slew                     23.1 ps           40.8 ps
+Utilization (sign-off)         53.9%             54.0% (53.97)
+Power, func                    76.5 mW           76.6 mW
+IR drop, func and shift        0.32%, 0.12%      0.32%, 0.12%
+=============================  ================  ================
 
 The bench passed its twelve runs at this level, ``frame_end`` among them,
 and gatesim all 24 (12 runs on the synthesized and the final netlist).
