@@ -856,3 +856,14 @@ from global routing; area is the synthesized cell area with the macros.
      - partition 3 of 3 passed; top 10,749 after the first iteration
      - 76,437 synthesized cells; utilization 53.97%; top chains 1,799 and 1,799; placement density 0.45 at the top
      - signoff_7ce4079.rst
+   * - 24b
+     - ad88832, run 24's top tree database with one site of space each side of the south strip's 18,079 cells (strip_spread.tcl), then global route
+     - top
+     - global route; its repair did not end in 25 min and the trial was stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 363,681 um of global route (run 24: 339,917); 10,318 cells moved, at most 10.9 um; the step stays switched off
+     - signoff_7ce4079.rst

@@ -173,4 +173,11 @@ that the markers name lose their wires, and the ECO's route lays them out
 again. A report line that the step does not read stops the ECO: its
 reading loop, run alone in tclsh on the report after the 35th iteration,
 read the 5 markers and their sources, and with one line added it stopped
-on that line.
+on that line. The step itself, run on the global route's database with
+that report, first stopped on a cell that it could not find (the report's
+names were read as a Tcl list, which dropped the backslashes of their
+escaped brackets); reading them as words, it moved
+``u_scheduler/frame_next[11]`` and ``hold4592`` (the cell of ``net9124``
+nearest to its marker) four sites west and named the two signal nets, and
+the incremental legalisation placed them with 4 cells moved (2.1 um in
+all).

@@ -276,7 +276,9 @@ if {$eco_suffix eq "" && [chamois_eco_env CHAMOIS_ECO_MARKER_SHIFT_SITES ""] ne 
   set report_file [open $marker_report r]
   while {[gets $report_file line] >= 0} {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
-      set sources $list
+      # Split on spaces, not read as a Tcl list, which would drop the
+      # backslashes of the escaped brackets in the database's names.
+      set sources [regexp -all -inline {\S+} $list]
     } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
       lappend markers [list [expr {($x0 + $x1) / 2.0 * $dbu}] [expr {($y0 + $y1) / 2.0 * $dbu}] $sources]
       set sources {}
