@@ -1,19 +1,12 @@
 include = ["signoff/chamois_chain.limits.toml", "signoff/workload_$workload.toml"]
 name = "chamois_chain-$workload"
 design = "designs/chamois_chain.json"
-# Every tool's time-out is multiplied by 16 (4 up to run 19, 8 in
-# runs 20 to 22). In run 19, beside the top's flow and a DRC run on three
-# cores, the RTL comparison took 2,650 s, fell back to the optimised RTL and
-# failed on 1,028 unmatched registers; alone on the same netlist it passed
-# in 152 s, as it passed in run 18. In run 22 it failed in the same way at 8
-# inside the whole sign-off, once beside the top's flow (3,749 s) and once
-# with nothing else running (3,400 s), and passed alone in 196 s
-# (runs/signoff_91479ed.rst). At 16, in run 23, it failed the same way
-# (4,558 s) and passed alone in 196 s (runs/signoff_7e4f776.rst); it is
-# listed in signoff/pending as the command's own behaviour. The whole
-# sign-off's time, 5,162 s in run 23, is set by its mutation run, not by
-# this setting. Its tools' time-outs are the only part of it that this
-# setting changes.
+# Every tool's time-out is multiplied by 16. Inside the whole sign-off the
+# RTL comparison failed at 4, 8 and 16 in runs 19, 22, 23 and 24 (it fell
+# back to the optimised RTL and left 1,028 registers unmatched) and passed
+# alone on the same netlists; in run 25, under signoff 1.6d, it passed
+# inside the whole sign-off in 2,060 s (runs/signoff_9409aa7.rst). The
+# whole sign-off's time is set by its mutation run, not by this setting.
 patience = 16
 
 # The flow's build folder under build/, which "make signoff" fills, and the
