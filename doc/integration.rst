@@ -175,15 +175,14 @@ top, ``shift_clk1``   shift             250
 top, ``shift_clk3``   shift             250
 ====================  ================  =================
 
-Run 24 at the partition (sign-off report, current RTL) gives the mean
-``clk`` arrival at its registers as 306.0 ps at SS, 231.0 ps at TT and
-188.3 ps at FF, a port skew of 21.0 ps, a clock skew at its registers of
-36.6 ps and a clock slew of 40.8 ps, and passed 15 of 15 clock items (run
-22, on the RTL before the design review's row 26: 308.7, 233.5 and 190.5
-ps, 16.2 ps, 28.9 ps and 23.1 ps). At the top, run 20, on the RTL
-before the design review's rows 21 to 26, passed every clock item (24 of
-24), these port skews and the clock slew limit of 60 ps at TT among them;
-the top's figures for the current RTL come with its first whole sign-off.
+Run 25 at the partition (sign-off report, current RTL, ``SIGNOFF PASS``)
+gives the mean ``clk`` arrival at its registers as 306.0 ps at SS, 231.0
+ps at TT and 188.3 ps at FF, a port skew of 21.0 ps, a clock skew at its
+registers of 36.6 ps and a clock slew of 40.8 ps, and passed 15 of 15
+clock items. At the top, run 25's sign-off (current RTL) passed 22 of
+24 clock items, the clock slew limit of 60 ps at TT among them, and failed
+port skew in func and capture at SS: 58.1 ps on one of 582 port registers,
+``u_test_control/settle[3]`` (limit 50.9 ps; signoff/pending).
 ``shift_clk0`` and ``shift_clk2`` reach no register of the top, so their
 scan ports count from the clock pins of partitions 0, 2, 4 and 6.
 
@@ -325,11 +324,9 @@ pulses have passed, as the bench's bursts do. Run 11's shift simulation of both 
 netlists found two capture pulses at every partition's clock pin.
 
 The scan flops shift through an inverting path, so a chain of odd length
-delivers its input inverted. The chains of the current RTL, as run 24's
-scan insertion reports them (flow logs of both levels; the polarity follows
-from the length). The chain check and the shift simulation on the final
-databases of both levels have not yet run on them; in runs 13 to 20, on the
-previous RTL, they confirmed every length and polarity given then:
+delivers its input inverted. The chains of the current RTL, as the own
+chain check and the shift simulation on run 25's final databases of both
+levels confirmed them:
 
 =====================  ==========  ======================  ================  =======  ========  ================================
 Chain                  Bits        Input clock             Output clock      Flops    Output    Lockup
@@ -457,9 +454,11 @@ Open items
 ----------
 
 The RTL has changed since release 1.0 to mend six faults (design review,
-rows 21 to 26), and no layout of the current RTL is signed off yet. The views
-of release 1.0 are those of the previous RTL, and a chip must not take them
-with the current RTL's behaviour in mind.
+rows 21 to 26). Run 25 laid out the current RTL at both levels: its
+partition is signed off (``SIGNOFF PASS``), and its top is not: the top's
+sign-off fails slack, clocks and electrical (README, "Status";
+signoff/pending). The views of release 1.0 are those of the previous RTL,
+and a chip must not take them with the current RTL's behaviour in mind.
 
 Every item that sign-off found open in release 1.0 (run 14) is below with
 its figure; the project's pending list, which sign-off reads, holds those
@@ -493,8 +492,8 @@ under the release bars.
 Also open, outside that list:
 
 * The chain lengths miss the specification's 10% across the two levels. In
-  run 24 the partitions' chains hold 3,318 to 3,319 flops and the top's two
-  1,799 each (45.8% apart), and the top would need at least 5,976 scan
+  run 25 the partitions' chains hold 3,318 to 3,319 flops and the top's two
+  1,799 each (45.8% apart; own chain check on the final databases), and the top would need at least 5,976 scan
   flops, against its 3,598, to come within 10% of them.
 * Run 11's top shift run counted the partitions with no power. From f02d662
   the partition's shift run reads its GDS, and the top's shift run counts

@@ -867,3 +867,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not run
      - 363,681 um of global route (run 24: 339,917); 10,318 cells moved, at most 10.9 um; the step stays switched off
      - signoff_7ce4079.rst
+   * - 25
+     - ad88832, make signoff-flow-chain from a fresh clone at 9409aa7; partition sign-off at 9409aa7
+     - partition
+     - sign-off SIGNOFF PASS, 28 passed (the RTL comparison among them); flow in 2 h 08 min, every stage figure equal to run 24's
+     - +10.1
+     - 0
+     - +6.1
+     - 0
+     - 3 of 3 passed
+     - 76,437 synthesized cells, 69,001 logic cells at sign-off; utilization 53.97%; chains 3,318 to 3,319
+     - signoff_9409aa7.rst
+   * - 25
+     - ad88832, top flow from 02:12 on run 25's partition views; top sign-off at be2000f
+     - top
+     - routed (20 iterations, 1 marker), ECO (1 marker cell moved; its route clean in two sessions), finished; sign-off SIGNOFF FAIL on slack, clocks and electrical, drc unfinished
+     - -20.6 (21 input endpoints)
+     - -170.2
+     - -10.5 at FF in shift (3 endpoints)
+     - 0
+     - not ended
+     - 11,990 synthesized cells; 43,444 cells at the own SLVT check; global route 339,905 um; chains 1,799 and 1,799
+     - signoff_9409aa7.rst
