@@ -152,7 +152,7 @@ signoff-flow-chain:
 signoff-flow-top: $(if $(SIGNOFF_TOP_ALONE),,signoff-flow-chain)
 	rm -rf $(SIGNOFF_BUILD)/chamois
 	-$(call record,flow-chamois,\
-	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top eco-top final-top FLOW_BUILD=$(SIGNOFF_BUILD) FLOW_CORES=$(SIGNOFF_TOP_CORES) && \
+	  $(MAKE) --no-print-directory -j1 -f flow/flow.mk synth-top repair-top cts-top route-top eco-top vt-top final-top FLOW_BUILD=$(SIGNOFF_BUILD) FLOW_CORES=$(SIGNOFF_TOP_CORES) && \
 	  $(MAKE) --no-print-directory -f flow/views.mk views-pins-top VIEWS_TOP_RESULTS=$(TOP_FINAL))
 
 signoff-run-chain: signoff-flow-chain

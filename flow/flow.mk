@@ -31,7 +31,7 @@ TOP_RESULTS := $(FLOW_BUILD)/chamois/results
 CHECK_FLOORPLAN := openroad -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 .PHONY: synth-chain floorplan-chain place-chain repair-chain cts-chain grt-chain route-chain eco-chain final-chain congestion-chain abstract-chain check-open-layer-chain early-chain \
-	synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top picture-block \
+	synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top vt-top final-top early-top ci-flow clean-flow-chain clean-flow-top picture-chain picture-top picture-block \
 	test-check-floorplan
 
 # snapshot LEVEL: copy the RTL that a run reads, keeping the dates of
@@ -199,6 +199,27 @@ eco-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
 	$(call eco_repair,chamois,CHAMOIS_ECO_FROM=5_route_eco_placed_func.odb CHAMOIS_ECO_SDC=5_route_shift.sdc CHAMOIS_ECO_TAG=shift \
 	  CHAMOIS_ECO_PARASITICS=placement CHAMOIS_ECO_HOLD_WIRE=fastest CHAMOIS_ECO_SPEF_IN=5_route_eco_before.spef,_shift)
 	$(call eco_route,chamois)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco.odb
+
+# The top's threshold-voltage ECO (vt_swap.tcl) on the ECO's routed database
+# and its extraction: one session for each mode in VT_PASSES, each reading
+# the one before, the functional mode again last. It swaps cells for their
+# twins of another threshold voltage, which have the same outline, pins and
+# metal, so nothing is routed again. It writes 5_route.odb for the
+# finishing step and can run again from 5_route_eco.odb.
+VT_PASSES ?= func capture shift func
+vt-top: $(FLOW_BUILD)/chamois/rtl/chamois_pkg.sv
+	test -f $(TOP_RESULTS)/5_route_eco.odb
+	rm -f $(TOP_RESULTS)/5_route_vt_*.odb $(TOP_RESULTS)/5_route_vt_locks.txt
+	input=5_route_eco.odb; pass=0; \
+	for mode in $(VT_PASSES); do \
+	  pass=$$((pass + 1)); \
+	  $(call orfs,chamois,run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_$${pass}_$$mode \
+	    CHAMOIS_VT_FROM=$$input CHAMOIS_VT_TO=5_route_vt_$${pass}.odb CHAMOIS_VT_TAG=$${pass}_$$mode \
+	    CHAMOIS_VT_SDC=$(FLOW_DIR)/constraints/chamois_$$mode.sdc) || exit 1; \
+	  input=5_route_vt_$${pass}.odb; \
+	done; \
+	cp $(TOP_RESULTS)/$$input $(TOP_RESULTS)/5_route.odb
 
 early-top:
 	signoff run signoff/chamois.toml --early $(TOP_RESULTS)/1_synth.v
