@@ -889,3 +889,25 @@ from global routing; area is the synthesized cell area with the macros.
      - not ended
      - 11,990 synthesized cells; 43,444 cells at the own SLVT check; global route 339,905 um; chains 1,799 and 1,799
      - signoff_9409aa7.rst
+   * - 26
+     - ad88832, make signoff-flow-chain from a fresh clone at be2000f; partition sign-off at 188afbc
+     - partition
+     - sign-off SIGNOFF FAIL, 27 passed, rtl failed (1,028 regressor registers, as in runs 22 to 24; tool row back in signoff/pending); flow in 3 h 50 min on a slower machine, every stage figure equal to run 25's
+     - +10.1
+     - 0
+     - +6.1
+     - 0
+     - 3 of 3 passed
+     - 76,437 synthesized cells, 69,001 logic cells at sign-off; utilization 53.97%; vt_swap.tcl tried on the routed partition: setup -8.8 to +5.1 ps with 9 cells
+     - signoff_188afbc.rst
+   * - 26
+     - ad88832, top flow at 188afbc on run 26's partition views
+     - top
+     - detailed route, stopped at 09:30 in its iterations (10,717, 2,341, 1,821 after the first three)
+     - not routed
+     - not routed
+     - 0 at the tree
+     - 0
+     - not run
+     - 11,990 synthesized cells; global route 339,917 um on 22,274 nets
+     - signoff_188afbc.rst

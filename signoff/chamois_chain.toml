@@ -5,7 +5,8 @@ design = "designs/chamois_chain.json"
 # RTL comparison failed at 4, 8 and 16 in runs 19, 22, 23 and 24 (it fell
 # back to the optimised RTL and left 1,028 registers unmatched) and passed
 # alone on the same netlists; in run 25, under signoff 1.6d, it passed
-# inside the whole sign-off in 2,060 s (runs/signoff_9409aa7.rst). The
+# inside the whole sign-off in 2,060 s (runs/signoff_9409aa7.rst), and in
+# run 26 it failed again at 16 (4,369 s, runs/signoff_188afbc.rst). The
 # whole sign-off's time is set by its mutation run, not by this setting.
 patience = 16
 

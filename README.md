@@ -11,10 +11,12 @@ times under the top level `chamois`, in ASAP7 at 983.04 MHz.
 ad88832 mends six faults found after its freeze (design review, rows 21 to
 26). Run 25 laid out both levels of it from a fresh clone
 (runs/signoff_9409aa7.rst). The partition `chamois_chain` gives `SIGNOFF
-PASS` (28 checks, at 9409aa7). The top `chamois` was routed, repaired by
+PASS` (28 checks, at 9409aa7); run 26 gave the same figures and failed
+only the RTL comparison, a tool row of signoff/pending. The top `chamois` was routed, repaired by
 its ECO and finished, and its sign-off at be2000f gives `SIGNOFF FAIL`
 on slack, clocks and electrical, with its drc check unfinished when the
-session ended. No top has yet been signed off: run 20 (4ed594b), the last
+session ended; a threshold-voltage ECO aimed at those misses (`vt-top`,
+188afbc) has not yet run on a top. No top has yet been signed off: run 20 (4ed594b), the last
 finished top of the RTL before the mends, failed on electrical alone, and
 its layout and release 1.0 (58c2f35) hold the six faults. See "Status".
 
@@ -62,7 +64,7 @@ The last finished layout of each level:
 
 | Level | RTL | Run, commit | Sign-off |
 |---|---|---|---|
-| `chamois_chain` | current (ad88832) | run 25, 9409aa7 | `SIGNOFF PASS`, 28 checks |
+| `chamois_chain` | current (ad88832) | run 25, 9409aa7; run 26, 188afbc | `SIGNOFF PASS`, 28 checks (run 25); `SIGNOFF FAIL` on the RTL comparison alone, a tool row of signoff/pending (run 26) |
 | `chamois` | current (ad88832) | run 25, be2000f | `SIGNOFF FAIL` on slack, clocks and electrical; drc unfinished |
 
 Run 25 (runs/signoff_9409aa7.rst) laid out the current RTL from a fresh
@@ -97,10 +99,21 @@ replaced, so its databases and logs are gone:
 - clocks: port skew 58.1 ps at SS in func and capture (limit 50.9 ps) on
   one of 582 port registers, `u_test_control/settle[3]`.
 
-Each of these is work for a second, scripted ECO round on the routed
-database (hold buffers taken off the failing input paths within their
-hold slack, the new buffer's drive, the three shift endpoints, the one
-register's clock leaf); none has been written or run.
+The threshold-voltage ECO after the top's ECO (`vt-top`, 188afbc; see the
+flow's parts below) is aimed at all four: the input paths' hold buffers
+are BUFx2 cells of the slowest threshold voltage (R), and each of the
+misses is a few picoseconds against the 7 to 12 ps that one step of
+threshold voltage moves such a cell at SS. It has been tried on run 26's
+routed partition only (setup -8.8 to +5.1 ps with 9 cells swapped), not
+on a top.
+
+Run 26 (runs/signoff_188afbc.rst) laid out the partition again from a
+fresh clone on a machine at about half the speed (3 h 50 min), with every
+figure equal to run 25's. Its sign-off at 188afbc gave `SIGNOFF FAIL` on
+the RTL comparison alone, which failed inside the whole sign-off as in
+runs 19 to 24 and passed alone before, so its tool row is back in
+signoff/pending. Run 26's top flow reached its detailed route and was
+stopped when the session ran out; it has no routed top.
 
 **Release 1.0 is 58c2f35**, on run 14 (runs/signoff_58c2f35.rst), from
 the RTL as frozen at 9948327, before the six mends. Under the release bars
@@ -126,6 +139,12 @@ own steps at the top, each decided by a routed trial (runs/trials_*.rst):
   last markers in one patch of the south strip under slice 1's pins (x 100
   to 120 um, y below 10 um), where the input paths' hold buffers are
   densest.
+- The top's threshold-voltage ECO (`vt-top`, flow/scripts/vt_swap.tcl)
+  on the ECO's routed database and extraction: cells are swapped for their
+  twins of another threshold voltage, which have the same outline, pins
+  and metal, for slew, port skew, setup and hold, one session for each
+  mode, and nothing is routed again. Tried on run 26's routed partition
+  (runs/signoff_188afbc.rst); it has not yet run on a top.
 - The top's ECO stage (`eco-top`) on the routed and extracted database: a
   functional pass (marker step, slew step, setup and hold repair) and a
   shift-mode pass for hold that reads the functional pass's database,
@@ -172,6 +191,9 @@ Open items:
 
 - The top of the current RTL: its sign-off fails slack, clocks and
   electrical (run 25, above; signoff/pending gives each figure).
+- The partition's RTL comparison inside the whole sign-off (run 26):
+  a tool row of signoff/pending, with the same check alone as its
+  stand-in.
 - Chain lengths across the levels: the partitions' 32 chains hold 3,318
   to 3,319 flops and the top's two 1,799 (45.8% apart), against the
   specification's 10%; only padding the top with scan flops would close
