@@ -87,9 +87,9 @@ power,ir,lvs -j 2``) and the top's flow on 12 threads::
 The RTL comparison failed inside the whole sign-off as in runs 19 to 24,
 after passing there in run 25, so its tool row is back in signoff/pending
 (the row turns the verdict to ``SIGNOFF OPEN`` on the same reports). Its
-stand-in, ``--only rtl`` alone on the same netlist, was started at 09:30
-after the top's flow had been stopped, and had not ended when the session
-stopped. Every figure equals run 25's, and --record left runs/signoff.csv
+stand-in, ``--only rtl -j 4`` alone on the same netlist, started at 09:37
+after the top's flow had been stopped, passed: ``PASS  rtl  6 of 6 items
+passed, 245 s``. Every figure equals run 25's, and --record left runs/signoff.csv
 as it was: setup +10.1 ps at SS, hold +6.1 ps at FF, port skew 21.0 ps,
 clock skew 36.6 ps, clock slew 40.8 ps, utilization 53.97%, power 76.6 mW,
 IR drop 0.32%, 69,001 logic cells. The shift run passed lvs, power (27.1
